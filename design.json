@@ -1,0 +1,88 @@
+{
+  "top": "kupa_lec",
+  "files": [
+    "rtl/lec_clock_mux.sv",
+    "rtl/lec_clock_gate.sv",
+    "rtl/lec_sync.sv",
+    "rtl/lec_reset_sync.sv",
+    "rtl/lec_sram_2048x64.sv",
+    "rtl/lec_sram_256x64.sv",
+    "rtl/lec_g711.sv",
+    "rtl/lec_lane.sv",
+    "rtl/lec_channel_unit.sv",
+    "rtl/lec_sequencer.sv",
+    "rtl/lec_tdm.sv",
+    "rtl/lec_spi.sv",
+    "rtl/lec_regs.sv",
+    "rtl/lec_core.sv",
+    "rtl/lec_pad_in.sv",
+    "rtl/lec_pad_out.sv",
+    "rtl/lec_pad_supply.sv",
+    "rtl/kupa_lec.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 11.0973,
+      "target_ns": 11.0973
+    },
+    {
+      "port": "tdm_bclk",
+      "period_ns": 488.2813,
+      "target_ns": 488.2813
+    },
+    {
+      "port": "spi_sclk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    },
+    {
+      "port": "tclk",
+      "period_ns": null,
+      "target_ns": 50.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "kupa_lec_tb",
+    "files": [
+      "tb/kupa_lec_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/lec_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_2048x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "lec_core"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/kupa_lec_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "frame_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,118 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases through it: ordinary operation, limits and
+mode changes, and the budgets. A second reading of the plan added cases S1 to S5. Each row gives the failing case, its
+severity, the fix or the reason for none, and the test or run that covers it. Tests are runs of the testbench
+(``+test=NAME``) or the reference model's own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A new channel has all coefficients zero, so a floor of rho times the largest coefficient is zero, every gain
+       is zero and the channel never adapts.
+     - high
+     - Gain floor rho x max(DELTA, wmax) with DELTA = 0.01, in model and RTL.
+     - ``+test=converge`` (bit-exact, the estimate moves off zero), ``model/check_convergence.py``
+   * - R2
+     - With one channel enabled, its pending bytes sit behind the gated ``u_state`` clock and arrive late.
+     - high
+     - Pending bytes read one timeslot ahead into the TDM holding register, opening the gate for that read.
+     - ``+test=single``
+   * - R3
+     - The head moves one sample per pass, so a coefficient word needs two history words in three passes of four,
+       which breaks the 11-cycle write-back.
+     - high
+     - History stream two read periods ahead, two-word window.
+     - ``+test=workload`` over more than four frames, bit-exact
+   * - R4
+     - Tap 1023 needs x(n-1024), which the last lane overwrites in the same pass.
+     - medium
+     - Each lane keeps its oldest sample in a register for its last tap.
+     - ``+test=workload``, bit-exact with nonzero history in the last segment
+   * - R5
+     - With three lanes a shared address skips a word of the rotating 344/340/340 split.
+     - medium
+     - Per-lane base address and word count. Four lanes are used, so the case does not arise in this design.
+     - first synthesis record (``runs/``): LANES = 4 chosen
+   * - R6
+     - A reset synchronizer in the SCLK domain releases only at the second SCLK edge, so the first access after reset
+       loses two bits.
+     - high
+     - No synchronizer in the SCLK domain; reset ends at ``spi_cs_n`` falling, timed as recovery.
+     - ``+test=spi`` and ``+test=resets``: a write and a read in the first transaction after each reset
+   * - R7
+     - A core reset clears one side of the SPI toggle, so the write that set the core reset is seen again. A TDM reset
+       lets the CLK side take a cleared byte.
+     - high
+     - SPI crossing outside the core reset; receiving sides load their reference from the synchronized toggle while
+       either side is in reset.
+     - ``+test=resets``: each reset in mid-traffic, swept over the cycles of a transfer
+   * - R8
+     - The enable pass leaves the state words random.
+     - medium
+     - The initializing pass writes all eight state words.
+     - gate simulation from random memory contents (sign-off ``gatesim``), ``+test=laws``
+   * - R9
+     - In shift mode ``spi_cs_n`` and the reset bits still reach reset pins, and shifting reads and writes the SRAMs.
+     - medium
+     - ``rst_n`` is the only reset source in test mode; A_MEN held low.
+     - scan shift simulation of the final netlist (not built yet)
+   * - R10
+     - A 3 x 3 macro grid cannot reach 53% utilization in a square.
+     - high
+     - West column with lane 3's macros and ``u_state`` turned R90.
+     - CI floorplan check and the first global route (``runs/``)
+   * - R11
+     - ``u_state`` blocks vertical traffic through the hub.
+     - medium
+     - ``u_state`` turned along the hub's west edge; vertical traffic in channel V.
+     - global route overflow map of the first placement (``runs/``)
+   * - R12
+     - A scan input captured on its launching edge misses hold by 0.9 to 1.9 ns against the TCLK insertion.
+     - medium
+     - Hold repair at both corners inserts delay cells.
+     - flat timing of shift mode (not built yet)
+   * - R13
+     - The scan-output budget left out the derate and the uncertainty.
+     - low
+     - Budget rewritten; TCLK insertion at the chain ends budgeted at 4.0 ns.
+     - flat timing script (not built yet)
+   * - S1
+     - ``spi_cs_n`` rising 2 ns after the last falling edge of a write clears the request before the CLK side takes
+       it, so the write is lost.
+     - high
+     - Request toggle, address and data held in registers that only ``rst_n`` clears; ``spi_cs_n`` clears only the
+       bit counter and shift register.
+     - ``+test=spi`` (``spi_cs_n`` raised 2 ns after the last falling edge)
+   * - S2
+     - Normalizing the step by far-end power times mean gain gives an effective step of about 11 at speech onset on
+       a sparse converged filter, so good coefficients are destroyed.
+     - high
+     - The lanes accumulate the proportionate NLMS normalizer sum g(w) x^2 in every pass, and the step divides by it.
+     - ``model/check_convergence.py`` onset case
+   * - S3
+     - A core reset during an initializing pass leaves the channel enabled but running on random memory.
+     - high
+     - Initialized flag per channel, cleared by chip reset, core reset and disable; an uninitialized channel runs the
+       initializing pass first.
+     - ``+test=resets`` (core reset case)
+   * - S4
+     - The TDM output delay of 232.14 ns leaves 12 ns, less than the 14.65 ns setup uncertainty of BCLK, so no design
+       can meet it.
+     - medium
+     - None in the design: the outputs launch on BCLK rising as the board timing requires. The limit is kept and the
+       check is listed as open with this reason.
+     - flat timing and sign-off timing at the chip level (not built yet)
+   * - S5
+     - A newly enabled channel sends the stale or random pending bytes of its ``u_state`` words before its first pass.
+     - high
+     - Pending bytes are read only for initialized channels; otherwise the idle code is loaded.
+     - ``+test=laws`` (enable mid-frame), ``+test=single``

@@ -1,0 +1,239 @@
+# lec_core floorplan
+source flow/common/kit.tcl
+source flow/lec_core/settings.tcl
+set build $::env(FLOW_BUILD)
+open_stage $build/2_scan.odb $design(sdc)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Measure the standard-cell area
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+set needed_area [expr {$cell_area * (1.0 + $floorplan(allowance)) / $floorplan(utilization)}]
+puts [format "flow: standard cells %.0f um2, %.0f um2 with allowance, needing %.0f um2 of free core at %.0f%%" \
+  $cell_area [expr {$cell_area * (1.0 + $floorplan(allowance))}] $needed_area [expr {$floorplan(utilization) * 100}]]
+
+# Find the macros of the plan
+set placements {}
+foreach entry $floorplan(macros) {
+  lassign $entry pattern orient column row
+  set found [find_macro $pattern]
+  if {[llength $found] != 1} {
+    flow_error "macro pattern $pattern matches [llength $found] instances"
+  }
+  lappend placements [list [lindex $found 0] $orient $column $row]
+}
+
+# Size of a macro as placed
+proc placed_size {inst orient} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set width [expr {[$master getWidth] / double($dbu)}]
+  set height [expr {[$master getHeight] / double($dbu)}]
+  if {$orient in {R90 R270 MXR90 MYR90}} {
+    return [list $height $width]
+  }
+  return [list $width $height]
+}
+
+# Snap a coordinate down to a grid
+proc snap {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+# Lay out the macros for a core side
+# Columns: west at the west edge, b at the east edge, a one column gap west of b.
+# Rows: top and bottom flush with the core edges; the middle row of the east part sits midway, the
+# west column's middle macro midway in the hub.
+proc macro_boxes {side} {
+  global placements floorplan kit
+  set boxes {}
+  set row_height 3.78
+  set site_width 0.48
+  set right [snap $side $site_width]
+  foreach placement $placements {
+    lassign $placement inst orient column row
+    lassign [placed_size $inst $orient] width height
+    switch $column {
+      west { set x 0.0 }
+      b { set x [snap [expr {$right - $width}] $site_width] }
+      a {
+        set x [snap [expr {$right - 2 * $width - $floorplan(column_gap)}] $site_width]
+      }
+    }
+    switch $row {
+      top { set y [expr {$side - $height}] }
+      bottom { set y 0.0 }
+      middle { set y [snap [expr {($side - $height) / 2.0}] $row_height] }
+    }
+    set y [expr {round($y * 200) / 200.0}]
+    lappend boxes [list $inst $orient $x $y [expr {$x + $width}] [expr {$y + $height}]]
+  }
+  return $boxes
+}
+
+# Covered area of macros and halos inside the core
+proc keepout_area {side} {
+  global floorplan
+  set rects {}
+  foreach box [macro_boxes $side] {
+    lassign $box inst orient x1 y1 x2 y2
+    set halo $floorplan(halo)
+    lappend rects [list [expr {max(0, $x1 - $halo)}] [expr {max(0, $y1 - $halo)}] \
+      [expr {min($side, $x2 + $halo)}] [expr {min($side, $y2 + $halo)}]]
+  }
+  return [union_area $rects]
+}
+
+# Solve for the side
+# The side is a whole number of rows, so that the core stays square and the top row meets the north edge.
+set side 2400.0
+for {set pass 0} {$pass < 8} {incr pass} {
+  set side [expr {sqrt([keepout_area $side] + $needed_area)}]
+}
+set side [expr {round($side / 3.78) * 3.78}]
+
+# Make the die, rows and tracks
+initialize_floorplan -die_area [list 0 0 $side $side] -core_area [list 0 0 $side $side] -site $kit(site)
+make_tracks
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+set core [$block getCoreArea]
+set side [expr {[$core yMax] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set free_area [expr {$side * $side - [keepout_area $side]}]
+puts [format "flow: core side %.2f um, macros and halos %.0f um2, free %.0f um2" $side [keepout_area $side] $free_area]
+puts [format "flow: utilization %.1f%% now, %.1f%% with the allowance" [expr {100.0 * $cell_area / $free_area}] \
+  [expr {100.0 * $cell_area * (1.0 + $floorplan(allowance)) / $free_area}]]
+
+# Check the channels
+set boxes [macro_boxes $side]
+foreach box $boxes {
+  lassign $box inst orient x1 y1 x2 y2
+  set name [$inst getName]
+  set edge($name) [list $x1 $y1 $x2 $y2]
+}
+set west_right 0.0
+set east_left $side
+set hub_bottom 0.0
+set hub_top $side
+foreach box $boxes {
+  lassign $box inst orient x1 y1 x2 y2
+  if {$x1 == 0.0} {
+    set west_right [expr {max($west_right, $x2)}]
+  } else {
+    set east_left [expr {min($east_left, $x1)}]
+  }
+}
+set channel_v [expr {$east_left - $west_right}]
+puts [format "flow: channel V %.1f um wide" $channel_v]
+if {$channel_v < 100.0} {
+  flow_error "channel V is under 100 um, the side is too small for the macro plan"
+}
+
+# Place the macros
+foreach box $boxes {
+  lassign $box inst orient x1 y1 x2 y2
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  $inst setPlacementStatus FIRM
+  set bbox [$inst getBBox]
+  if {[$bbox xMin] != round($x1 * $dbu) || [$bbox yMin] != round($y1 * $dbu)} {
+    flow_error "[$inst getName] landed at [$bbox xMin] [$bbox yMin]"
+  }
+  puts [format "flow: %s %s at (%.2f, %.2f)" [$inst getName] $orient $x1 $y1]
+}
+
+# Cut rows and block halos
+cut_rows -halo_width_x $floorplan(halo) -halo_width_y $floorplan(halo)
+foreach box $boxes {
+  lassign $box inst orient x1 y1 x2 y2
+  set halo $floorplan(halo)
+  odb::dbBlockage_create $block \
+    [expr {round(max(0, $x1 - $halo) * $dbu)}] [expr {round(max(0, $y1 - $halo) * $dbu)}] \
+    [expr {round(min($side, $x2 + $halo) * $dbu)}] [expr {round(min($side, $y2 + $halo) * $dbu)}]
+}
+
+# Block the column gap between macros
+# The gap beside each east row is kept free of cells, because it is the only vertical route across the east part.
+set column_a_right 0.0
+set column_b_left $side
+foreach box $boxes {
+  lassign $box inst orient x1 y1 x2 y2
+  if {$x1 > $west_right} {
+    if {$x1 < $east_left + 1.0} {
+      set column_a_right [expr {max($column_a_right, $x2)}]
+    } else {
+      set column_b_left [expr {min($column_b_left, $x1)}]
+    }
+  }
+}
+foreach box $boxes {
+  lassign $box inst orient x1 y1 x2 y2
+  if {$x1 == $column_b_left} {
+    odb::dbBlockage_create $block [expr {round($column_a_right * $dbu)}] [expr {round($y1 * $dbu)}] \
+      [expr {round($column_b_left * $dbu)}] [expr {round($y2 * $dbu)}]
+  }
+}
+
+# Place the pins
+# Each group is centred on its channel, on that layer's tracks.
+set east_rows {}
+foreach box $boxes {
+  lassign $box inst orient x1 y1 x2 y2
+  if {$x1 == $column_b_left} {
+    lappend east_rows [list $y1 $y2]
+  }
+}
+set east_rows [lsort -real -index 0 $east_rows]
+set west_boxes {}
+foreach box $boxes {
+  lassign $box inst orient x1 y1 x2 y2
+  if {$x1 == 0.0 && [expr {$x2 - $x1}] > 200.0} {
+    lappend west_boxes [list $y1 $y2]
+  }
+}
+set west_boxes [lsort -real -index 0 $west_boxes]
+set span(V) [list $west_right $east_left]
+set span(U) [list [lindex $east_rows 1 1] [lindex $east_rows 2 0]]
+set span(L) [list [lindex $east_rows 0 1] [lindex $east_rows 1 0]]
+set span(hub) [list [lindex $west_boxes 0 1] [lindex $west_boxes 1 0]]
+foreach group {north south east_upper east_lower west} {
+  set layer [dict get $pins($group) layer]
+  set channel [dict get $pins($group) channel]
+  set ports [dict get $pins($group) ports]
+  lassign $span($channel) low high
+  set first [expr {($low + $high) / 2.0 - $pins(pitch) * ([llength $ports] - 1) / 2.0}]
+  set index 0
+  foreach port $ports {
+    set along [expr {$first + $index * $pins(pitch)}]
+    switch -glob $group {
+      north { set location [list [snap $along 0.48] $side] ; set size {0.2 1.0} }
+      south { set location [list [snap $along 0.48] 0] ; set size {0.2 1.0} }
+      east* { set location [list $side [snap $along 0.42]] ; set size {1.0 0.2} }
+      west { set location [list 0 [snap $along 0.42]] ; set size {1.0 0.2} }
+    }
+    place_pin -pin_name $port -layer $layer -location $location -pin_size $size -force_to_die_boundary -placed_status
+    incr index
+  }
+}
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced]} {
+  flow_error "pins without a place in the plan: $unplaced"
+}
+
+# Set the routing layers
+set_routing_layers -signal $route(min_layer)-$route(max_layer)
+
+save_stage $build/3_floorplan.odb

@@ -1,0 +1,44 @@
+# lec_core placement
+source flow/common/kit.tcl
+source flow/lec_core/settings.tcl
+set build $::env(FLOW_BUILD)
+set stage $::env(FLOW_STAGE)
+set_dont_use $kit(dont_use)
+
+# Place globally
+if {$stage eq "global"} {
+  open_stage $build/4_pdn.odb $design(sdc)
+  set_routing_layers -signal $route(min_layer)-$route(max_layer)
+  foreach {layer adjustment} $route(adjustments) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_placement -density $place(density) -routability_driven -pad_left 1 -pad_right 1
+
+  # Stitch the scan chains
+  # The chains are stitched on the placed cells, to the scan ports that the RTL declares.
+  set_dft_config -max_chains 6 -clock_mixing clock_mix -scan_enable_name_pattern scan_en \
+    -scan_in_name_pattern "scan_in\[{}\]" -scan_out_name_pattern "scan_out\[{}\]"
+  execute_dft_plan
+  save_stage $build/5_1_global_place.odb
+  exit
+}
+
+# Repair drive and fanout
+open_stage $build/5_1_global_place.odb $design(sdc)
+set_routing_layers -signal $route(min_layer)-$route(max_layer)
+estimate_parasitics -placement
+repair_design
+
+# Legalize
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+save_stage $build/5_2_detail_place.odb

@@ -1,0 +1,75 @@
+# lec_core flow settings
+
+# Design
+set design(top) lec_core
+set design(threads) 8
+set design(sdc) constraints/lec_core_func.sdc
+
+# Units kept as modules in synthesis
+set synth(keep_modules) {lec_lane lec_channel_unit lec_sequencer lec_tdm lec_spi lec_regs lec_g711}
+set synth(clock_period_ps) 11097
+
+# Utilization
+# Tree, hold and repair cells are not in the netlist that sizes the core, so the side is taken for the
+# scan netlist's cell area plus an allowance of 18% (the IHP block runs grew 15 to 20% from placement to routing).
+set floorplan(utilization) 0.53
+set floorplan(allowance) 0.18
+set floorplan(tolerance) 0.03
+
+# Macro plan
+# Each entry: instance pattern, orientation, column (west, a, b), row (top, middle, bottom).
+set floorplan(macros) {
+  {*u_coef?3?.u_sram.u_macro R90 west top}
+  {*u_hist?3?.u_sram.u_macro R90 west bottom}
+  {*u_state.u_sram.u_macro R90 west middle}
+  {*u_coef?0?.u_sram.u_macro R0 a top}
+  {*u_coef?1?.u_sram.u_macro R0 b top}
+  {*u_hist?0?.u_sram.u_macro MX a middle}
+  {*u_hist?1?.u_sram.u_macro MX b middle}
+  {*u_coef?2?.u_sram.u_macro MX a bottom}
+  {*u_hist?2?.u_sram.u_macro MX b bottom}
+}
+set floorplan(halo) 12.0
+set floorplan(column_gap) 40.0
+
+# Pin plan
+# Each side lists its pins in order (west to east, south to north) and the channel that they enter.
+set pins(north) {
+  layer Metal4 channel V
+  ports {spi_sclk spi_cs_n spi_mosi spi_miso rst_n irq_n}
+}
+set pins(south) {
+  layer Metal4 channel V
+  ports {tclk test_mode scan_en scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}
+}
+set pins(east_upper) {
+  layer Metal3 channel U
+  ports {scan_in[0] scan_out[0] scan_out[1] scan_out[2]}
+}
+set pins(east_lower) {
+  layer Metal3 channel L
+  ports {scan_out[3] scan_out[4] scan_out[5]}
+}
+set pins(west) {
+  layer Metal5 channel hub
+  ports {tdm_sout tdm_rout tdm_bclk clk tdm_fsync tdm_rin tdm_sin}
+}
+set pins(layers) {Metal2 Metal3 Metal4 Metal5}
+set pins(pitch) 6.0
+
+# Power grid
+set pdn(rail_width) 0.44
+set pdn(strap_layer) TopMetal1
+set pdn(strap_width) 4.0
+set pdn(strap_pitch) 50.0
+set pdn(strap_offset) 57.0
+set pdn(sram_strap_width) 4.0
+set pdn(sram_strap_pitch) 80.0
+
+# Routing
+set route(min_layer) Metal2
+set route(max_layer) Metal5
+set route(adjustments) {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+
+# Placement
+set place(density) 0.62

@@ -1,0 +1,359 @@
+#!/usr/bin/env python3
+# Testbench case generator
+
+import argparse
+import os
+import sys
+
+from lec_model import (ADDR_CHAN_CTRL, ADDR_CHIP_RESET, ADDR_CTRL, ADDR_MU, CHANNELS, FRAME_BEFORE_START,
+                       SLOTS, Chip)
+from signals import EchoPath, LineStimulus, Noise, Silence, Speech, Tone
+
+# Channel control bits
+ENABLE = 1
+ALAW = 2
+FREEZE = 4
+NLP_EN = 8
+
+# Echo paths seen from Rin (sample delay, tap gains)
+# Keep the bulk delays short, because a case gives each channel only one sample per frame.
+STRONG_ECHO = (0, (0.5, -0.3, 0.1))
+MODERATE_ECHO = (0, (0.3, -0.1, 0.05))
+DELAYED_ECHO = (2, (0.25, 0.1, -0.05))
+WEAK_ECHO = (1, (0.02,))
+
+
+class Case:
+
+    def __init__(self, name, frames, summary):
+        self.name = name
+        self.frames = frames
+        self.summary = summary
+        self.setup = []
+        self.events = {}
+        self.stimulus = {}
+
+    def before_start(self, address, data):
+        self.setup.append((address, data))
+
+    def at(self, frame, slot, address, data):
+        if (frame, slot) in self.events:
+            raise ValueError("%s: two events in frame %d slot %d" % (self.name, frame, slot))
+        self.events[(frame, slot)] = (address, data)
+
+
+# Pick a line stimulus by kind
+def line(kind, seed):
+    if kind == "speech":
+        return LineStimulus(Speech(seed, 4000), Silence(), EchoPath(*MODERATE_ECHO))
+    if kind == "tone":
+        return LineStimulus(Tone(300 + seed % 1700, 9000, seed % 7), Silence(), EchoPath(*DELAYED_ECHO))
+    if kind == "noise":
+        return LineStimulus(Noise(seed, 6000), Silence(), EchoPath(*MODERATE_ECHO))
+    if kind == "weak":
+        return LineStimulus(Noise(seed, 8000), Silence(), EchoPath(*WEAK_ECHO))
+    if kind == "double_talk":
+        return LineStimulus(Speech(seed, 3000), Speech(seed + 1, 6000), EchoPath(*MODERATE_ECHO))
+    if kind == "full_scale":
+        return LineStimulus(Noise(seed, 24000), Noise(seed + 1, 2000), EchoPath(*STRONG_ECHO))
+    if kind == "near_only":
+        return LineStimulus(Silence(), Noise(seed, 1500), EchoPath(*MODERATE_ECHO))
+    if kind == "strong":
+        return LineStimulus(Speech(seed, 5000), Silence(), EchoPath(*STRONG_ECHO))
+    raise ValueError(kind)
+
+
+KINDS = ("speech", "tone", "noise", "weak", "double_talk", "full_scale", "near_only", "strong")
+
+
+def traffic(case, seed):
+    for channel in range(CHANNELS):
+        case.stimulus[channel] = line(KINDS[channel % len(KINDS)], seed + 101 * channel)
+
+
+def mixed_setting(channel):
+    value = ENABLE
+    if channel % 3 == 1:
+        value |= ALAW
+    if channel % 8 == 3 or channel % 5 == 2:
+        value |= NLP_EN
+    if channel in (10, 26):
+        value |= FREEZE
+    return value
+
+
+# Case list
+def case_workload():
+    case = Case("workload", 6, "All 32 channels enabled from the start with mixed laws, NLP on some channels "
+                "and FREEZE on two adapting channels, carrying speech, tones, noise, double talk and full-scale signals "
+                "through echo paths. Normal passes run in frames 1 to 5, results are sent in frames 2 to 5.")
+    for channel in range(CHANNELS):
+        case.before_start(ADDR_CHAN_CTRL + channel, mixed_setting(channel))
+    traffic(case, 1000)
+    return case
+
+
+def case_idle():
+    case = Case("idle", 4, "Every channel disabled while traffic runs on both inputs. Channels 3, 9, 17 and 30 "
+                "have ALAW set before the start and channel 14 gets it in frame 0, so they send the A-law "
+                "idle code. This run also gives the activity for the idle power figure.")
+    for channel in (3, 9, 17, 30):
+        case.before_start(ADDR_CHAN_CTRL + channel, ALAW)
+    case.at(0, 12, ADDR_CHAN_CTRL + 14, ALAW)
+    traffic(case, 2000)
+    return case
+
+
+def case_single():
+    case = Case("single", 4, "Channel 13 alone enabled (A-law) with speech and echo. Its first result is "
+                "sent in frame 2 and every Sout byte must land in timeslot 13.")
+    case.before_start(ADDR_CHAN_CTRL + 13, ENABLE | ALAW)
+    traffic(case, 3000)
+    case.stimulus[13] = line("strong", 3013)
+    return case
+
+
+def case_converge():
+    case = Case("converge", 6, "Channel 7 enabled from zero coefficients with a strong echo and no near-end "
+                "signal. The echo estimate moves off zero at the second normal pass, so Sout differs "
+                "from Sin from frame 3 on.")
+    case.before_start(ADDR_CHAN_CTRL + 7, ENABLE)
+    traffic(case, 4000)
+    case.stimulus[7] = LineStimulus(Noise(4007, 9000), Silence(), EchoPath(0, (0.3, -0.1, 0.05)))
+    return case
+
+
+def case_laws_switch():
+    case = Case("laws_switch", 5, "Channels 0 to 15 enabled with mixed settings. During the run laws are "
+                "switched on enabled and disabled channels, channels are enabled and disabled in the middle "
+                "of a frame (before and after their arrival), FREEZE and NLP_EN are toggled and MU is changed.")
+    for channel in range(16):
+        case.before_start(ADDR_CHAN_CTRL + channel, mixed_setting(channel))
+    case.at(1, 3, ADDR_CHAN_CTRL + 8, ENABLE | ALAW)
+    case.at(1, 6, ADDR_CHAN_CTRL + 20, ENABLE)
+    case.at(1, 25, ADDR_CHAN_CTRL + 2, 0)
+    case.at(2, 1, ADDR_MU, 0x7000)
+    case.at(2, 4, ADDR_CHAN_CTRL + 4, ENABLE | FREEZE)
+    case.at(2, 9, ADDR_CHAN_CTRL + 10, mixed_setting(10) | NLP_EN)
+    case.at(2, 12, ADDR_CHAN_CTRL + 2, ENABLE | ALAW)
+    case.at(2, 17, ADDR_CHAN_CTRL + 16, ALAW)
+    case.at(2, 30, ADDR_CHAN_CTRL + 31, ENABLE | ALAW | NLP_EN)
+    case.at(3, 0, ADDR_CHAN_CTRL + 8, ENABLE)
+    case.at(3, 7, ADDR_CHAN_CTRL + 4, ENABLE)
+    case.at(3, 15, ADDR_MU, 0x1000)
+    case.at(3, 19, ADDR_CHAN_CTRL + 20, 0)
+    case.at(3, 22, ADDR_CHAN_CTRL + 16, 0)
+    case.at(4, 2, ADDR_CHAN_CTRL + 10, mixed_setting(10) & ~NLP_EN)
+    case.at(4, 5, ADDR_CHAN_CTRL + 5, 0)
+    case.at(4, 9, ADDR_CHAN_CTRL + 1, ENABLE | ALAW | FREEZE | NLP_EN)
+    traffic(case, 5000)
+    return case
+
+
+def case_core_reset():
+    case = Case("core_reset", 6, "Channels with a number not of the form 4k+3 enabled with mixed settings. "
+                "A core reset is written in frame 2 slot 12, channel 3 is enabled in the next slot, and "
+                "every enabled channel re-initializes in frame 3. Results return in frame 5.")
+    for channel in range(CHANNELS):
+        if channel % 4 != 3:
+            case.before_start(ADDR_CHAN_CTRL + channel, mixed_setting(channel))
+    case.at(2, 12, ADDR_CTRL, 1)
+    case.at(2, 13, ADDR_CHAN_CTRL + 3, ENABLE | ALAW | NLP_EN)
+    traffic(case, 6000)
+    return case
+
+
+def case_tdm_reset():
+    case = Case("tdm_reset", 5, "Every channel but 20 enabled with mixed settings. CTRL.TDM_RST is set in "
+                "frame 2 slot 20 and cleared in slot 23. Outputs are high to the end of frame 2 and in slots "
+                "0 and 1 of frame 3, then the kept channel state resumes without re-initialization.")
+    for channel in range(CHANNELS):
+        if channel != 20:
+            case.before_start(ADDR_CHAN_CTRL + channel, mixed_setting(channel))
+    case.at(2, 20, ADDR_CTRL, 2)
+    case.at(2, 23, ADDR_CTRL, 0)
+    traffic(case, 7000)
+    return case
+
+
+def case_chip_reset():
+    case = Case("chip_reset", 6, "All channels enabled with mixed settings and a chip reset in frame 2 slot 8. "
+                "Registers return to their reset values, then MU and five channels are configured again "
+                "in frame 2 and channel 30 gets ALAW alone. Results return in frame 5.")
+    for channel in range(CHANNELS):
+        case.before_start(ADDR_CHAN_CTRL + channel, mixed_setting(channel) | ALAW)
+    case.at(2, 8, ADDR_CHIP_RESET, 0)
+    case.at(2, 10, ADDR_MU, 0x5000)
+    case.at(2, 11, ADDR_CHAN_CTRL + 0, ENABLE)
+    case.at(2, 12, ADDR_CHAN_CTRL + 5, ENABLE | ALAW)
+    case.at(2, 13, ADDR_CHAN_CTRL + 9, ENABLE | ALAW | NLP_EN)
+    case.at(2, 14, ADDR_CHAN_CTRL + 17, ENABLE | NLP_EN)
+    case.at(2, 15, ADDR_CHAN_CTRL + 28, ENABLE | FREEZE)
+    case.at(2, 16, ADDR_CHAN_CTRL + 30, ALAW)
+    traffic(case, 8000)
+    return case
+
+
+CASES = (case_workload, case_idle, case_single, case_converge, case_laws_switch, case_core_reset,
+         case_tdm_reset, case_chip_reset)
+
+
+# Run one case through the model
+def run(case):
+    chip = Chip(keep_log=True)
+    for address, data in case.setup:
+        chip.configure(address, data)
+
+    frame_lines = []
+    sin_bytes = {}
+    for frame in range(case.frames):
+        for slot in range(SLOTS):
+            event = case.events.get((frame, slot))
+            control = chip.chan_ctrl[slot]
+            if event is not None and event[0] == ADDR_CHAN_CTRL + slot:
+                control = event[1]
+            if event is not None and event[0] == ADDR_CHIP_RESET:
+                control = 0
+            rin, sin = case.stimulus[slot].next_bytes(bool(control & ALAW))
+            sin_bytes[(frame, slot)] = sin
+            sout, rout, mask = chip.slot(frame, slot, rin, sin, event)
+            frame_lines.append("%02x%02x%02x%02x%02x" % (rin, sin, sout, rout, mask))
+
+    # Finish the last pass so that the log is complete
+    chip.advance(chip.time + chip.cycles_per_slot)
+
+    event_lines = ["%04x%02x%02x%04x" % (FRAME_BEFORE_START, 0, address, data) for address, data in case.setup]
+    for (frame, slot), (address, data) in sorted(case.events.items()):
+        event_lines.append("%04x%02x%02x%04x" % (frame, slot, address, data))
+    return chip, frame_lines, event_lines, sin_bytes
+
+
+# Check what each case must show
+def check(case, chip, frame_lines, sin_bytes):
+    log = chip.log
+    compared = sum(1 for line in frame_lines if line.endswith("03"))
+    print("  %d frames, %d events, %d normal passes, %d double talk, %d NLP active, %d of %d bytes compared"
+          % (case.frames, len(case.setup) + len(case.events), len(log),
+             sum(record.double_talk for record in log), sum(record.nlp_active for record in log),
+             compared, len(frame_lines)))
+
+    if case.name == "converge":
+        passes = [record for record in log if record.channel == 7]
+        moved = [record.frame for record in passes if record.yhat != 0]
+        print("  channel 7 yhat by pass: %s" % [record.yhat for record in passes])
+        differing = [frame for frame in range(2, case.frames)
+                     if frame_lines[frame * SLOTS + 7][4:6] != "%02x" % sin_bytes[(frame - 1, 7)]]
+        print("  Sout differs from the previous frame's Sin in frames %s" % differing)
+        if any(record.double_talk for record in passes) or not moved or differing[:1] != [3]:
+            return False
+
+    if case.name == "workload":
+        if not any(record.double_talk for record in log) or not any(record.nlp_active for record in log):
+            return False
+        if any(record.frame == 0 for record in log) or len(log) != CHANNELS * (case.frames - 1):
+            return False
+
+    if case.name == "idle" and log:
+        return False
+    return True
+
+
+def write_case(directory, case, frame_lines, event_lines):
+    os.makedirs(directory, exist_ok=True)
+    files = {
+        "header.hex": ["%04x%04x" % (case.frames, len(event_lines))],
+        "frames.hex": frame_lines,
+        "events.hex": event_lines,
+    }
+    for name, lines in files.items():
+        with open(os.path.join(directory, name), "w") as handle:
+            handle.write("".join(line + "\n" for line in lines))
+
+
+def compare_case(directory, case, frame_lines, event_lines):
+    expected = {
+        "header.hex": ["%04x%04x" % (case.frames, len(event_lines))],
+        "frames.hex": frame_lines,
+        "events.hex": event_lines,
+    }
+    same = True
+    for name, lines in expected.items():
+        path = os.path.join(directory, name)
+        if not os.path.exists(path):
+            print("  missing %s" % path)
+            same = False
+            continue
+        with open(path) as handle:
+            if handle.read().split() != lines:
+                print("  %s differs from the generator's output" % path)
+                same = False
+    return same
+
+
+def write_readme(out, cases):
+    table = [".. list-table::", "   :header-rows: 1", "   :widths: 15 10 75", "",
+             "   * - Case", "     - Frames", "     - Covers"]
+    for case in cases:
+        table += ["   * - %s" % case.name, "     - %d" % case.frames, "     - %s" % case.summary]
+    total = sum(case.frames for case in cases)
+    text = """Testbench cases
+===============
+
+Every file under tests/cases is generated by model/gen_cases.py from the reference model
+(model/lec_model.py) and must not be edited by hand. To regenerate them, run this from the
+repository root::
+
+    python3 model/gen_cases.py --out tests/cases
+
+To check that the committed files match the model, run::
+
+    python3 model/gen_cases.py --out tests/cases --check
+
+Each case directory holds header.hex, frames.hex and events.hex in the case file format of the
+specification. The echo paths, signal levels and seeds are typed into the generator. All cases
+together take {total} frames of 11,264 CLK cycles.
+
+{table}
+""".format(total=total, table="\n".join(table))
+    return text
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench case files from the reference model")
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--check", action="store_true", help="compare with the files in --out instead of writing")
+    arguments = parser.parse_args()
+
+    cases = []
+    passed = True
+    for build in CASES:
+        case = build()
+        print("case %s" % case.name)
+        chip, frame_lines, event_lines, sin_bytes = run(case)
+        if not check(case, chip, frame_lines, sin_bytes):
+            print("  FAIL: case does not show what it is meant to cover")
+            passed = False
+        directory = os.path.join(arguments.out, case.name)
+        if arguments.check:
+            passed = compare_case(directory, case, frame_lines, event_lines) and passed
+        else:
+            write_case(directory, case, frame_lines, event_lines)
+        cases.append(case)
+
+    readme = write_readme(arguments.out, cases)
+    readme_path = os.path.join(arguments.out, "README.rst")
+    if arguments.check:
+        if not os.path.exists(readme_path) or open(readme_path).read() != readme:
+            print("  %s differs from the generator's output" % readme_path)
+            passed = False
+    else:
+        with open(readme_path, "w") as handle:
+            handle.write(readme)
+
+    print("%d cases, %d frames in all" % (len(cases), sum(case.frames for case in cases)))
+    print("PASS" if passed else "FAIL")
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

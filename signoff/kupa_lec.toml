@@ -1,0 +1,48 @@
+# Kupa-LEC chip level
+include = "signoff/kupa_lec.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/kupa_lec/synth.v"
+odb = "build/kupa_lec/final.odb"
+gds = "build/kupa_lec/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "lec_core"
+lef = "build/lec_core/views/lec_core.lef"
+gds = "build/lec_core/final.gds"
+lib = { slow = "build/lec_core/views/lec_core_slow.lib", typical = "build/lec_core/views/lec_core_typ.lib", fast = "build/lec_core/views/lec_core_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kupa_lec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kupa_lec_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; in operation scan_en and test_mode are tied low"
+
+# Pad cells' Liberty at each locked corner
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]

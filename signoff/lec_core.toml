@@ -1,0 +1,29 @@
+# Kupa-LEC core partition
+include = "signoff/lec_core.limits.toml"
+design = "designs/lec_core.json"
+patience = 4
+
+[files]
+synth = "build/lec_core/synth.v"
+odb = "build/lec_core/final.odb"
+gds = "build/lec_core/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lec_core_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lec_core_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; in operation scan_en and test_mode are tied low"
