@@ -57,10 +57,18 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 12,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=single",
+      "+test=converge",
+      "+test=laws",
+      "+test=resets",
+      "+test=resets +seed=2",
+      "+test=spi",
+      "+test=overrun +clk_ns=60"
     ]
   },
   "spec": "doc/specification.rst",

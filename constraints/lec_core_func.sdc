@@ -74,9 +74,11 @@ set_max_delay 11.0 -ignore_clock_latency -to [get_ports irq_n]
 set_false_path -hold -to [get_ports irq_n]
 
 # Scan ports
-# scan_in and scan_out carry data only while scan_en is high, which this mode holds low.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# The board holds scan_in low outside test, like test_mode and scan_en. scan_out follows the last flip-flop of
+# each chain, which no one reads in this mode, so it is bounded like an asynchronous output.
+set_case_analysis 0 [get_ports {scan_in[*]}]
+set_max_delay 11.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # Clock crossings
 # Every crossing passes a toggle through lec_sync and holds its data until the receiver has taken it, so each

@@ -132,7 +132,8 @@ and 0 for a write, and whose bits 6 to 0 are the register address.
 A write takes effect once its 24th bit is sampled, even if ``spi_cs_n`` rises right after it. A transaction that ends
 before its last bit has no effect. Bits after the 24th (write) or the 32nd (read) are ignored, and MISO is low outside
 the data bits. A read returns the register's value at some point between the 8th and the 16th rising edge of SCLK.
-Keep ``spi_cs_n`` high for at least 50 ns between transactions.
+Keep ``spi_cs_n`` high for at least 50 ns between transactions. A read needs ``clk`` running at 20 MHz or faster,
+because the request crosses to the CLK domain and back within the turnaround byte; otherwise the read returns 0.
 
 Registers
 ---------
@@ -235,6 +236,8 @@ Resets
      - 4 BCLK periods
      - TDM outputs high; arrivals stop; channels keep their coefficients
 
+The TDM outputs go high within a few nanoseconds of ``rst_n`` falling. After ``rst_n`` rises, or TDM_RST is
+cleared, the TDM side leaves reset at the second BCLK rising edge, and a frame sync sampled before that is ignored.
 Send the first SPI transaction as soon as you like after ``rst_n`` rises. The chip resumes TDM framing at the first
 frame sync after a chip or TDM reset, and its core clock domain takes arrivals again from the first timeslot 0 that
 follows. A channel then misses the samples of the frames in which it had no arrival, and its filter continues from

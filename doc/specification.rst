@@ -133,7 +133,9 @@ words with their initial values (section "Channel state"). The pending bytes bec
 therefore quiet for one frame after it is enabled. Its first processed sample leaves the chip two frames after the
 enabling arrival.
 
-Disabling a channel clears its initialized flag and removes it from the queue. A chip reset and a core reset clear
+Disabling a channel clears its initialized flag and removes it from the queue. A channel disabled during its own
+initializing pass stays uninitialized, even if it is enabled again before the pass ends, and initializes at its next
+arrival. A chip reset and a core reset clear
 every initialized flag and the queue, so every enabled channel re-initializes at its next arrival. This keeps a
 channel from running on partly written memories after a reset that cut a pass short.
 
@@ -370,6 +372,11 @@ The minimum lengths cover what each reset must clear. The chip reset asserts asy
 a ``lec_reset_sync`` in the CLK and BCLK domains, so 2 us covers two BCLK periods and every CLK pipeline. The core
 reset outlasts the 11-cycle lane pipeline and the three-cycle synchronizers of the crossings. The TDM reset outlasts
 the BCLK-side synchronizers of both crossings, each two BCLK periods deep.
+
+The chip reset and the TDM reset take effect in the BCLK domain at once, so the TDM outputs go high within a few
+nanoseconds of ``rst_n`` falling and within a few CLK cycles of the write that sets TDM_RST. The BCLK side leaves
+reset at the second BCLK rising edge after the reset ends. A frame sync sampled on the falling edge between the
+first and the second rising edge is ignored, and one sampled on any later falling edge starts framing.
 
 The SCLK domain has no reset synchronizer, because SCLK runs only inside a transaction. Its bit counter and shift
 register are cleared while ``rst_n`` is low or ``spi_cs_n`` is high, and the reset ends at the falling edge of

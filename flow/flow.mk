@@ -14,7 +14,8 @@ flow_common := flow/common/kit.tcl $(flow_level)/settings.tcl
 flow_sdc := constraints/$(FLOW_DESIGN)_func.sdc constraints/$(FLOW_DESIGN)_shift.sdc
 flow_rtl = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_JSON))
 flow_env := FLOW_BUILD=$(FLOW_BUILD) FLOW_JSON=$(FLOW_JSON) TMPDIR=/tmp
-flow_openroad := $(flow_env) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS)
+flow_time := /usr/bin/time -f "flow: %e s"
+flow_openroad := $(flow_env) $(flow_time) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS)
 flow_stamp := bash flow/common/stamp.sh
 B := $(FLOW_BUILD)
 
@@ -27,7 +28,8 @@ $(B)/1_synth.stamp: flow-force
 $(B)/1_synth.v: $(B)/1_synth.stamp
 	@mkdir -p $(B)/logs $(B)/reports
 	@echo "flow: synthesis"
-	$(flow_env) $(YOSYS) -c $(flow_level)/synth.tcl > $(B)/logs/1_synth.log 2>&1 || (tail -20 $(B)/logs/1_synth.log; exit 1)
+	$(flow_env) $(flow_time) $(YOSYS) -c $(flow_level)/synth.tcl > $(B)/logs/1_synth.log 2>&1 || (tail -20 $(B)/logs/1_synth.log; exit 1)
+	@tail -1 $(B)/logs/1_synth.log
 	@grep -A3 "Chip area for top" $(B)/reports/synth_stat.txt | head -1
 
 # Scan flop replacement
@@ -37,6 +39,7 @@ $(B)/2_scan.stamp: flow-force $(B)/1_synth.v
 $(B)/2_scan.odb: $(B)/2_scan.stamp
 	@echo "flow: scan flop replacement"
 	$(flow_openroad) $(flow_level)/scan.tcl > $(B)/logs/2_scan.log 2>&1 || (tail -20 $(B)/logs/2_scan.log; exit 1)
+	@tail -1 $(B)/logs/2_scan.log
 
 # Floorplan
 $(B)/3_floorplan.stamp: flow-force $(B)/2_scan.odb
@@ -45,6 +48,7 @@ $(B)/3_floorplan.stamp: flow-force $(B)/2_scan.odb
 $(B)/3_floorplan.odb: $(B)/3_floorplan.stamp
 	@echo "flow: floorplan"
 	$(flow_openroad) $(flow_level)/floorplan.tcl > $(B)/logs/3_floorplan.log 2>&1 || (tail -20 $(B)/logs/3_floorplan.log; exit 1)
+	@tail -1 $(B)/logs/3_floorplan.log
 	@grep "^flow:" $(B)/logs/3_floorplan.log | head -5
 
 # Power grid
@@ -54,22 +58,25 @@ $(B)/4_pdn.stamp: flow-force $(B)/3_floorplan.odb
 $(B)/4_pdn.odb: $(B)/4_pdn.stamp
 	@echo "flow: power grid"
 	$(flow_openroad) $(flow_level)/pdn.tcl > $(B)/logs/4_pdn.log 2>&1 || (tail -20 $(B)/logs/4_pdn.log; exit 1)
+	@tail -1 $(B)/logs/4_pdn.log
 
 # Global placement and scan stitching
 $(B)/5_1_global_place.stamp: flow-force $(B)/4_pdn.odb
-	@$(flow_stamp) $@ $(B)/4_pdn.odb $(flow_level)/place.tcl $(flow_common) $(flow_sdc)
+	@$(flow_stamp) $@ $(B)/4_pdn.odb $(flow_level)/global_place.tcl $(flow_common) $(flow_sdc)
 
 $(B)/5_1_global_place.odb: $(B)/5_1_global_place.stamp
 	@echo "flow: global placement"
-	FLOW_STAGE=global $(flow_openroad) $(flow_level)/place.tcl > $(B)/logs/5_1_global_place.log 2>&1 || (tail -20 $(B)/logs/5_1_global_place.log; exit 1)
+	$(flow_openroad) $(flow_level)/global_place.tcl > $(B)/logs/5_1_global_place.log 2>&1 || (tail -20 $(B)/logs/5_1_global_place.log; exit 1)
+	@tail -1 $(B)/logs/5_1_global_place.log
 
 # Repair and detailed placement
 $(B)/5_2_detail_place.stamp: flow-force $(B)/5_1_global_place.odb
-	@$(flow_stamp) $@ $(B)/5_1_global_place.odb $(flow_level)/place.tcl $(flow_common) $(flow_sdc)
+	@$(flow_stamp) $@ $(B)/5_1_global_place.odb $(flow_level)/detail_place.tcl $(flow_common) $(flow_sdc)
 
 $(B)/5_2_detail_place.odb: $(B)/5_2_detail_place.stamp
 	@echo "flow: detailed placement"
-	FLOW_STAGE=detail $(flow_openroad) $(flow_level)/place.tcl > $(B)/logs/5_2_detail_place.log 2>&1 || (tail -20 $(B)/logs/5_2_detail_place.log; exit 1)
+	$(flow_openroad) $(flow_level)/detail_place.tcl > $(B)/logs/5_2_detail_place.log 2>&1 || (tail -20 $(B)/logs/5_2_detail_place.log; exit 1)
+	@tail -1 $(B)/logs/5_2_detail_place.log
 	@grep -E "^(worst slack|tns|Design area)" $(B)/logs/5_2_detail_place.log || true
 
 # Global route
@@ -79,6 +86,7 @@ $(B)/6_global_route.stamp: flow-force $(B)/5_2_detail_place.odb
 $(B)/6_global_route.odb: $(B)/6_global_route.stamp
 	@echo "flow: global route"
 	$(flow_openroad) $(flow_level)/route.tcl > $(B)/logs/6_global_route.log 2>&1 || (tail -20 $(B)/logs/6_global_route.log; exit 1)
+	@tail -1 $(B)/logs/6_global_route.log
 	@grep -E "Total|overflow|^worst slack|^tns" $(B)/logs/6_global_route.log | tail -8
 
 # Layout picture

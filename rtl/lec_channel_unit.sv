@@ -48,7 +48,7 @@ module lec_channel_unit #(
   output logic                   cu_busy
 );
 
-  // State word map, eight words per channel at 8c to 8c+7
+  // Map the words of channel c at 8c to 8c+7
   localparam logic [2:0] WORD_RECEIVED = 3'd0;
   localparam logic [2:0] WORD_PENDING  = 3'd1;
   localparam logic [2:0] WORD_STEP     = 3'd2;
@@ -72,35 +72,37 @@ module lec_channel_unit #(
   localparam logic [2:0] PHASE_RUN    = 3'd3;
   localparam logic [2:0] PHASE_FINISH = 3'd4;
 
-  // Start schedule, counted from the cycle after pass_start
-  localparam logic [5:0] START_EXPAND_X   = 6'd3;
-  localparam logic [5:0] START_EXPAND_S   = 6'd4;
-  localparam logic [5:0] START_PARAMS     = 6'd5;
-  localparam logic [5:0] START_MAGNITUDE_X = 6'd8;
-  localparam logic [5:0] START_LEVEL_X    = 6'd9;
-  localparam logic [5:0] START_LEVEL_S    = 6'd10;
-  localparam logic [5:0] START_LEVEL_N    = 6'd11;
-  localparam logic [5:0] START_NOISE_LOAD = 6'd12;
-  localparam logic [5:0] START_NOISE_LAST = 6'd28;
-  localparam logic [5:0] START_LAST       = 6'd29;
+  // Count the start phase from the cycle after pass_start
+  localparam logic [5:0] START_EXPAND_X       = 6'd3;
+  localparam logic [5:0] START_EXPAND_S       = 6'd4;
+  localparam logic [5:0] START_PARAMS         = 6'd5;
+  localparam logic [5:0] START_MAGNITUDE_X    = 6'd8;
+  localparam logic [5:0] START_LEVEL_X        = 6'd9;
+  localparam logic [5:0] START_LEVEL_S        = 6'd10;
+  localparam logic [5:0] START_LEVEL_N        = 6'd11;
+  localparam logic [5:0] START_NOISE_LOAD     = 6'd12;
+  localparam logic [5:0] START_NOISE_LAST     = 6'd28;
+  localparam logic [5:0] START_LAST           = 6'd29;
 
-  // Finish schedule, counted from the cycle after lanes_done
-  localparam logic [5:0] FINISH_FOLD      = 6'd4;
-  localparam logic [5:0] FINISH_ERROR     = 6'd5;
-  localparam logic [5:0] NORMALIZE_FIRST  = 6'd5;
-  localparam logic [5:0] NORMALIZE_LAST   = 6'd22;
-  localparam logic [5:0] FINISH_LOAD      = 6'd6;
-  localparam logic [5:0] FINISH_LEVEL_E   = 6'd7;
-  localparam logic [5:0] FINISH_SELECT    = 6'd8;
-  localparam logic [5:0] FINISH_COMPRESS  = 6'd9;
+  // Count the finish phase from the cycle after lanes_done
+  localparam logic [5:0] FINISH_FOLD          = 6'd4;
+  localparam logic [5:0] FINISH_ERROR         = 6'd5;
+  localparam logic [5:0] NORMALIZE_FIRST      = 6'd5;
+  localparam logic [5:0] NORMALIZE_LAST       = 6'd22;
+  localparam logic [5:0] FINISH_LOAD          = 6'd6;
+  localparam logic [5:0] FINISH_LEVEL_E       = 6'd7;
+  localparam logic [5:0] FINISH_SELECT        = 6'd8;
+  localparam logic [5:0] FINISH_COMPRESS      = 6'd9;
   localparam logic [5:0] FINISH_MULTIPLY_LAST = 6'd22;
-  localparam logic [5:0] FINISH_NUMERATOR = 6'd23;
-  localparam logic [5:0] DIVIDE_FIRST     = 6'd24;
-  localparam logic [5:0] DIVIDE_LAST      = 6'd38;
-  localparam logic [5:0] FINISH_LAST      = 6'd40;
-  localparam logic [5:0] INIT_LAST        = 6'd8;
+  localparam logic [5:0] FINISH_NUMERATOR     = 6'd23;
+  localparam logic [5:0] DIVIDE_FIRST         = 6'd24;
+  localparam logic [5:0] DIVIDE_LAST          = 6'd38;
+  localparam logic [5:0] FINISH_WRITE_FIRST   = 6'd10;
+  localparam logic [5:0] FINISH_WRITE_STEP    = 6'd39;
+  localparam logic [5:0] FINISH_LAST          = 6'd40;
+  localparam logic [5:0] INIT_LAST            = 6'd8;
 
-  // Helpers
+  // Define helper functions
   function automatic logic [15:0] abs16(input logic signed [15:0] value);
     if (value == -16'sd32768) begin
       return 16'd32767;
@@ -125,7 +127,7 @@ module lec_channel_unit #(
     return next;
   endfunction
 
-  // Pass and phase registers
+  // Declare pass control
   logic [2:0]  phase_q;
   logic [5:0]  count_q;
   logic [4:0]  channel_q;
@@ -135,13 +137,13 @@ module lec_channel_unit #(
   logic        nlp_en_q;
   logic [14:0] mu_q;
   logic        lanes_seen_q;
-  logic [LANES-1:0] lane_select_q;
+  logic [2:0]  lane_index_q;
   logic        params_valid_q;
   logic        pass_done_q;
   logic        status_double_talk_q;
   logic        status_nlp_active_q;
 
-  // State port registers
+  // Declare state port pipeline
   logic        port_enable_q;
   logic        port_write_q;
   logic [7:0]  port_addr_q;
@@ -149,14 +151,13 @@ module lec_channel_unit #(
   logic [7:0]  store_rin_q;
   logic [7:0]  store_sin_q;
   logic        read_valid_q;
-  logic        read_access_q;
   logic [2:0]  read_word_q;
   logic        access_stage_q;
   logic        access_done_q;
   logic [7:0]  access_sout_q;
   logic [7:0]  access_rout_q;
 
-  // Channel state fields
+  // Declare channel state fields
   logic [7:0]         rin_q;
   logic [7:0]         sin_q;
   logic signed [15:0] step_q;
@@ -174,7 +175,7 @@ module lec_channel_unit #(
   logic [7:0]         floor_q;
   logic [2:0]         gain_shift_q;
 
-  // Finish datapath
+  // Declare finish datapath
   logic signed [41:0] y_sum_q;
   logic               y_carry_q;
   logic [32:0]        d_sum_q;
@@ -196,7 +197,7 @@ module lec_channel_unit #(
   assign in_start = phase_q == PHASE_START;
   assign in_finish = phase_q == PHASE_FINISH;
 
-  // Port arbitration
+  // Claim the port for the pass
   logic       claim_port;
   logic       claim_write;
   logic [2:0] claim_word;
@@ -221,33 +222,34 @@ module lec_channel_unit #(
         end
       end
       PHASE_FINISH: begin
+        // Write back six words at once and the step when the quotient is done
         claim_write = 1'b1;
         case (count_q)
-          6'd10: begin
+          FINISH_WRITE_FIRST: begin
             claim_port = 1'b1;
             claim_word = WORD_PENDING;
           end
-          6'd11: begin
+          FINISH_WRITE_FIRST + 6'd1: begin
             claim_port = 1'b1;
             claim_word = WORD_WMAX;
           end
-          6'd12: begin
+          FINISH_WRITE_FIRST + 6'd2: begin
             claim_port = 1'b1;
             claim_word = WORD_HEAD;
           end
-          6'd13: begin
+          FINISH_WRITE_FIRST + 6'd3: begin
             claim_port = 1'b1;
             claim_word = WORD_LEVELS;
           end
-          6'd14: begin
+          FINISH_WRITE_FIRST + 6'd4: begin
             claim_port = 1'b1;
             claim_word = WORD_HANGOVER;
           end
-          6'd15: begin
+          FINISH_WRITE_FIRST + 6'd5: begin
             claim_port = 1'b1;
             claim_word = WORD_NOISE;
           end
-          6'd39: begin
+          FINISH_WRITE_STEP: begin
             claim_port = 1'b1;
             claim_word = WORD_STEP;
           end
@@ -262,7 +264,7 @@ module lec_channel_unit #(
     endcase
   end
 
-  // An access waits only while the pass owns the port in the next cycle
+  // Hold an access only while the pass claims the port
   assign access_ready = ~claim_port;
   assign access_accept = access_valid & ~claim_port;
 
@@ -301,7 +303,6 @@ module lec_channel_unit #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid_q <= 1'b0;
-      read_access_q <= 1'b0;
       read_word_q <= '0;
       access_stage_q <= 1'b0;
       access_done_q <= 1'b0;
@@ -309,7 +310,6 @@ module lec_channel_unit #(
       access_rout_q <= '0;
     end else begin
       read_valid_q <= port_enable_q & ~port_write_q;
-      read_access_q <= port_access_q;
       read_word_q <= port_addr_q[2:0];
       access_stage_q <= port_access_q;
       access_done_q <= access_stage_q;
@@ -324,7 +324,7 @@ module lec_channel_unit #(
   assign access_sout = access_sout_q;
   assign access_rout = access_rout_q;
 
-  // Write data
+  // Select the write data
   logic [7:0]         idle_code;
   logic               adapt;
   logic signed [15:0] step_new;
@@ -367,7 +367,6 @@ module lec_channel_unit #(
   // Expand and compress
   logic [7:0]         expand_code;
   logic signed [15:0] expand_linear;
-  logic signed [15:0] output_sample;
   logic [7:0]         compress_code;
 
   assign expand_code = (count_q == START_EXPAND_S) ? sin_q : rin_q;
@@ -376,13 +375,13 @@ module lec_channel_unit #(
     .alaw            (alaw_q),
     .expand_code     (expand_code),
     .expand_linear   (expand_linear),
-    .compress_linear (output_sample),
+    .compress_linear (output_sample_q),
     .compress_code   (compress_code)
   );
 
-  // Lane parameters from the largest coefficient
+  // Derive the gain floor
   logic [14:0] gain_base;
-  logic [5:0]  gain_msb;
+  logic [3:0]  gain_msb;
 
   assign gain_base = (wmax_q > DELTA) ? wmax_q : DELTA;
 
@@ -390,13 +389,13 @@ module lec_channel_unit #(
     gain_msb = '0;
     for (int i = 0; i < 15; i++) begin
       if (gain_base[i]) begin
-        gain_msb = 6'(i);
+        gain_msb = 4'(i);
       end
     end
   end
 
-  // Select one lane per cycle for the sums
-  // The select is a one-hot register rather than a count decode because it fans out to every lane bit.
+  // Select one lane per cycle
+  // The select has its own counter rather than a decode of the phase count, because it fans out to every lane bit.
   logic signed [39:0] lane_y;
   logic [30:0]        lane_d;
   logic [14:0]        lane_w;
@@ -408,7 +407,7 @@ module lec_channel_unit #(
     lane_w = '0;
     lane_x = '0;
     for (int k = 0; k < LANES; k++) begin
-      if (lane_select_q[k]) begin
+      if (lane_index_q == 3'(k)) begin
         lane_y = lane_acc_y[k*40 +: 40];
         lane_d = lane_acc_d[k*31 +: 31];
         lane_w = lane_wmax[k*15 +: 15];
@@ -417,31 +416,29 @@ module lec_channel_unit #(
     end
   end
 
-  // Echo estimate and error
+  // Form the estimate and error
   logic signed [26:0] y_rounded;
   logic signed [15:0] yhat;
   logic signed [16:0] error_wide;
-  logic signed [15:0] error;
+  logic signed [15:0] error_sample;
 
   assign y_rounded = 27'(y_sum_q >>> 15);
   assign yhat = (y_rounded > 27'sd32767) ? 16'sd32767 : (y_rounded < -27'sd32768) ? -16'sd32768 : 16'(y_rounded);
   assign error_wide = 17'(s_q) - 17'(yhat);
-  assign error = (error_wide > 17'sd32767) ? 16'sd32767 : (error_wide < -17'sd32768) ? -16'sd32768 : 16'(error_wide);
+  assign error_sample = (error_wide > 17'sd32767) ? 16'sd32767 : (error_wide < -17'sd32768) ? -16'sd32768 : 16'(error_wide);
 
-  // Share one level filter between x, s and e
-  logic               level_for_error;
+  // Share one level filter
   logic               level_for_far;
   logic [15:0]        level_old;
   logic signed [15:0] magnitude_sample;
   logic [15:0]        level_new;
 
-  assign level_for_error = in_finish;
   assign level_for_far = count_q == START_LEVEL_X;
-  assign level_old = level_for_error ? level_e_q : level_for_far ? level_x_q : level_s_q;
+  assign level_old = in_finish ? level_e_q : level_for_far ? level_x_q : level_s_q;
   assign magnitude_sample = in_finish ? e_q : (count_q == START_MAGNITUDE_X) ? x_q : s_q;
   assign level_new = level_update(level_old, magnitude_q);
 
-  // Noise floor and double talk
+  // Track noise floor and double talk
   logic [16:0] level_n_increment;
   logic [15:0] level_n_new;
   logic        talk_now;
@@ -452,7 +449,7 @@ module lec_channel_unit #(
   assign talk_now = abs16(s_q) >= {2'b00, xmax_q[14:1]};
   assign hangover_new = talk_now ? HANG : (hangover_q != 8'd0) ? (hangover_q - 8'd1) : 8'd0;
 
-  // Multiply magnitudes, one multiplier bit per cycle
+  // Multiply magnitudes, one bit per cycle
   logic signed [15:0] multiply_operand;
   logic               multiply_negative;
   logic [16:0]        multiply_sum;
@@ -461,16 +458,17 @@ module lec_channel_unit #(
   assign multiply_negative = multiply_operand[15];
   assign multiply_sum = {1'b0, product_q[31:16]} + (product_q[0] ? {1'b0, multiplicand_q} : 17'd0);
 
-  // Round the signed products toward minus infinity from their magnitudes
+  // Round signed products from magnitudes
+  // A negative product is rounded toward minus infinity, so its magnitude is rounded up.
   logic [16:0]        noise_whole;
   logic               noise_exact;
-  logic [16:0]        noise_negated;
+  logic [15:0]        noise_negated;
   logic [15:0]        numerator_magnitude;
   logic signed [15:0] comfort_noise;
 
   assign noise_whole = product_q[30:14];
   assign noise_exact = product_q[13:0] == 14'd0;
-  assign noise_negated = ~noise_whole + 17'(noise_exact);
+  assign noise_negated = ~noise_whole[15:0] + 16'(noise_exact);
   assign numerator_magnitude = product_q[30:15] + 16'(multiply_negative & (product_q[14:0] != 15'd0));
 
   always_comb begin
@@ -479,11 +477,12 @@ module lec_channel_unit #(
     end else if (noise_whole > 17'd32768 || (noise_whole == 17'd32768 && !noise_exact)) begin
       comfort_noise = -16'sd32768;
     end else begin
-      comfort_noise = 16'(noise_negated);
+      comfort_noise = noise_negated;
     end
   end
 
-  // Divide one quotient bit per cycle, remainder above the quotient in the product register
+  // Divide one quotient bit per cycle
+  // The remainder sits above the quotient in the product register, which is free by then.
   logic [15:0] divisor;
   logic [16:0] remainder_shifted;
   logic        remainder_fits;
@@ -496,7 +495,6 @@ module lec_channel_unit #(
   logic nlp_active;
 
   assign nlp_active = nlp_en_q & ~double_talk_q & (level_x_q >= 16'd64) & ({level_e_q, 3'b000} < {3'b000, level_x_q});
-  assign output_sample = output_sample_q;
 
   // Sequence the pass
   always_ff @(posedge clk or negedge rst_n) begin
@@ -510,7 +508,7 @@ module lec_channel_unit #(
       nlp_en_q <= 1'b0;
       mu_q <= '0;
       lanes_seen_q <= 1'b0;
-      lane_select_q <= '0;
+      lane_index_q <= 3'd4;
       params_valid_q <= 1'b0;
       pass_done_q <= 1'b0;
       status_double_talk_q <= 1'b0;
@@ -525,6 +523,7 @@ module lec_channel_unit #(
             alaw_q <= pass_alaw;
             freeze_q <= pass_freeze;
             nlp_en_q <= pass_nlp_en;
+            // Keep 15 bits of MU, because its register reads bit 15 as 0
             mu_q <= pass_mu[14:0];
             lanes_seen_q <= 1'b0;
             count_q <= '0;
@@ -552,7 +551,7 @@ module lec_channel_unit #(
           if (count_q == START_LAST) begin
             count_q <= '0;
             if (lanes_seen_q || lanes_done) begin
-              lane_select_q <= LANES'(1);
+              lane_index_q <= '0;
               phase_q <= PHASE_FINISH;
             end else begin
               phase_q <= PHASE_RUN;
@@ -562,13 +561,15 @@ module lec_channel_unit #(
         PHASE_RUN: begin
           if (lanes_done) begin
             count_q <= '0;
-            lane_select_q <= LANES'(1);
+            lane_index_q <= '0;
             phase_q <= PHASE_FINISH;
           end
         end
         PHASE_FINISH: begin
           count_q <= count_q + 6'd1;
-          lane_select_q <= lane_select_q << 1;
+          if (lane_index_q != 3'd4) begin
+            lane_index_q <= lane_index_q + 3'd1;
+          end
           if (count_q == FINISH_SELECT) begin
             status_double_talk_q <= double_talk_q;
             status_nlp_active_q <= nlp_active;
@@ -591,10 +592,10 @@ module lec_channel_unit #(
   assign status_double_talk = status_double_talk_q;
   assign status_nlp_active = status_nlp_active_q;
 
-  // Load the state words, lane parameters and levels
+  // Capture state words and update fields
   logic capture;
 
-  assign capture = read_valid_q & ~read_access_q;
+  assign capture = read_valid_q & ~access_stage_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -648,7 +649,7 @@ module lec_channel_unit #(
         endcase
       end
 
-      // Expand the samples, set the gain floor, update the far-end and near-end levels
+      // Expand samples and update far-end levels
       if (in_start) begin
         if (count_q == START_EXPAND_X) begin
           x_q <= expand_linear;
@@ -658,7 +659,7 @@ module lec_channel_unit #(
         end
         if (count_q == START_PARAMS) begin
           floor_q <= gain_base[14:7];
-          gain_shift_q <= 3'(6'd14 - gain_msb);
+          gain_shift_q <= 3'(4'd14 - gain_msb);
         end
         if (count_q == START_LEVEL_X) begin
           level_x_q <= level_new;
@@ -672,11 +673,9 @@ module lec_channel_unit #(
         end
       end
 
-      // Take the largest coefficient, update hangover and error level
+      // Update largest coefficient, hangover and Le
       if (in_finish) begin
-        if (count_q == 6'd0) begin
-          wmax_q <= lane_w;
-        end else if (count_q < 6'(LANES) && lane_w > wmax_q) begin
+        if (count_q == 6'd0 || lane_w > wmax_q) begin
           wmax_q <= lane_w;
         end
         if (count_q == FINISH_ERROR) begin
@@ -696,7 +695,7 @@ module lec_channel_unit #(
   assign lane_x_new = x_q;
   assign lane_head = head_q;
 
-  // Finish arithmetic
+  // Run the finish arithmetic
   logic [21:0] y_low_sum;
   logic [17:0] d_low_sum;
 
@@ -720,16 +719,17 @@ module lec_channel_unit #(
       output_sample_q <= '0;
       sout_q <= '0;
     end else begin
-      // Level magnitudes, one cycle ahead of the filter
+      // Register level magnitudes
       if ((in_start && (count_q == START_MAGNITUDE_X || count_q == START_LEVEL_X)) ||
           (in_finish && count_q == FINISH_LOAD)) begin
         magnitude_q <= abs16(magnitude_sample);
       end
 
-      // Comfort noise product while the lanes run
+      // Scale comfort noise while lanes run
       if (in_start) begin
         if (count_q == START_NOISE_LOAD) begin
           multiplicand_q <= multiply_negative ? 16'(-multiply_operand) : 16'(multiply_operand);
+          // Use 15 bits of Ln, which never exceeds 32767
           product_q <= {17'd0, level_n_q[14:0]};
         end else if (count_q > START_NOISE_LOAD && count_q <= START_NOISE_LAST) begin
           product_q <= {multiply_sum, product_q[15:1]};
@@ -740,7 +740,8 @@ module lec_channel_unit #(
       end
 
       if (in_finish) begin
-        // Sum the lanes in two halves with the carry one cycle behind, rounding and regularizer included
+        // Sum the lanes in two halves
+        // The low half's carry enters the high half one cycle later, and a fifth cycle folds the last carry.
         if (count_q == 6'd0) begin
           {y_carry_q, y_sum_q[20:0]} <= 22'd16384 + {1'b0, lane_y[20:0]};
           y_sum_q[41:21] <= 21'($signed(lane_y[39:21]));
@@ -762,11 +763,12 @@ module lec_channel_unit #(
         end
 
         if (count_q == FINISH_ERROR) begin
-          e_q <= error;
+          e_q <= error_sample;
           double_talk_q <= hangover_new != 8'd0;
         end
 
-        // Normalize the sum up to two bits per cycle, which takes at most 12 cycles from 512
+        // Normalize the regularized sum
+        // Two bits per cycle reach bit 32 from 512 in at most 12 cycles.
         if (count_q >= NORMALIZE_FIRST && count_q <= NORMALIZE_LAST) begin
           if (d_sum_q[32:31] == 2'b00) begin
             d_sum_q <= d_sum_q << 2;
@@ -777,7 +779,7 @@ module lec_channel_unit #(
           end
         end
 
-        // Step numerator product, then the quotient in the same register
+        // Multiply the step numerator, then divide
         if (count_q == FINISH_LOAD) begin
           multiplicand_q <= multiply_negative ? 16'(-multiply_operand) : 16'(multiply_operand);
           product_q <= {17'd0, mu_q};
@@ -791,7 +793,7 @@ module lec_channel_unit #(
           product_q[14:0] <= {product_q[13:0], remainder_fits};
         end
 
-        // Select and compress the output sample
+        // Select and compress the output
         if (count_q == FINISH_SELECT) begin
           output_sample_q <= nlp_active ? comfort_noise_q : e_q;
         end

@@ -51,6 +51,11 @@ module lec_lane (
   output logic        [14:0] xmax
 );
 
+  localparam logic signed [17:0] SHIFT_MAX = 18'sh1ffff;
+  localparam logic signed [17:0] SHIFT_MIN = 18'sh20000;
+  localparam logic signed [15:0] W_MAX     = 16'sh7fff;
+  localparam logic signed [15:0] W_MIN     = 16'sh8000;
+
   // Register commands beside the macros
   logic        init_q;
   logic        coef_enable_q;
@@ -242,15 +247,7 @@ module lec_lane (
   assign shifted_high = !shifted[39] && (shifted[38:17] != '0);
   assign shifted_low  = shifted[39] && (shifted[38:17] != '1);
 
-  always_comb begin
-    if (shifted_high) begin
-      shifted_clamped = 18'sh1ffff;
-    end else if (shifted_low) begin
-      shifted_clamped = -18'sh20000;
-    end else begin
-      shifted_clamped = shifted[17:0];
-    end
-  end
+  assign shifted_clamped = shifted_high ? SHIFT_MAX : (shifted_low ? SHIFT_MIN : shifted[17:0]);
 
   always_ff @(posedge clk) begin
     s4_delta_q <= shifted_clamped;
@@ -280,15 +277,7 @@ module lec_lane (
   assign delta_rounded  = shift_zero_q ? s4_delta_q : delta_plus_one[18:1];
   assign w_sum          = s4_w_q + delta_rounded;
 
-  always_comb begin
-    if (w_sum > 19'sd32767) begin
-      w_new = 16'sh7fff;
-    end else if (w_sum < -19'sd32768) begin
-      w_new = -16'sh8000;
-    end else begin
-      w_new = w_sum[15:0];
-    end
-  end
+  assign w_new = (w_sum > 19'sd32767) ? W_MAX : ((w_sum < -19'sd32768) ? W_MIN : w_sum[15:0]);
 
   always_ff @(posedge clk) begin
     s5_w_q  <= w_new;
@@ -300,7 +289,12 @@ module lec_lane (
     if (init_q) begin
       coef_wdata <= '0;
     end else if (s4_valid_q) begin
-      coef_wdata[16*s4_phase_q +: 16] <= w_new;
+      case (s4_phase_q)
+        2'd0:    coef_wdata[15:0]  <= w_new;
+        2'd1:    coef_wdata[31:16] <= w_new;
+        2'd2:    coef_wdata[47:32] <= w_new;
+        default: coef_wdata[63:48] <= w_new;
+      endcase
     end
   end
 

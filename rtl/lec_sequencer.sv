@@ -275,7 +275,11 @@ module lec_sequencer (
             out_sout <= read_idle_code;
             out_rout <= read_idle_code;
           end else if (access_issue) begin
-            access_state   <= chan_clock_enable ? ACCESS_REQUEST : ACCESS_OPEN;
+            if (chan_clock_enable) begin
+              access_state <= ACCESS_REQUEST;
+            end else begin
+              access_state <= ACCESS_OPEN;
+            end
             access_valid   <= chan_clock_enable;
             access_store   <= store_next;
             access_channel <= store_next ? store_channel : read_channel;
@@ -362,7 +366,11 @@ module lec_sequencer (
           lane_init   <= pass_init;
         end
         PASS_START: begin
-          pass_state <= pass_init ? PASS_ZERO : PASS_PARAM;
+          if (pass_init) begin
+            pass_state <= PASS_ZERO;
+          end else begin
+            pass_state <= PASS_PARAM;
+          end
           zero_count <= '0;
         end
         PASS_PARAM: begin

@@ -190,6 +190,45 @@ if {$top ne "Metal5"} {
 verdict "signal routing up to Metal5" $problems
 
 # Trace the scan chains
+# A chain may pass buffers and delay cells that repair has put on a flop's output.
+proc through_buffers {net} {
+  set nets [list $net]
+  set found {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+proc chain_step {net} {
+  foreach reached [through_buffers $net] {
+    foreach iterm [$reached getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        return [$iterm getInst]
+      }
+    }
+  }
+  return ""
+}
+proc chain_end {net} {
+  foreach reached [through_buffers $net] {
+    if {[llength [$reached getBTerms]]} {
+      return $reached
+    }
+  }
+  return $net
+}
 set problems {}
 set lengths {}
 for {set chain 0} {$chain < 6} {incr chain} {
@@ -201,17 +240,13 @@ for {set chain 0} {$chain < 6} {incr chain} {
   set net [$bterm getNet]
   set length 0
   while {$length < 100000} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SCD"} {
-        set next [$iterm getInst]
-      }
-    }
+    set next [chain_step $net]
     if {$next eq ""} break
     incr length
     set net [[$next findITerm Q] getNet]
     if {$net eq "NULL"} break
   }
+  set net [chain_end $net]
   set ends {}
   if {$net ne "NULL"} {
     foreach end [$net getBTerms] {

@@ -1,7 +1,8 @@
 A normal pass has four phases. The sequencer sends ``pass_start`` to the channel unit, which reads the channel's
 state words and presents the lane parameters with ``params_valid``. The sequencer then runs the four lanes in
 lockstep over 64 coefficient words each, one tap per cycle. When the last partial sums are in their registers it
-pulses ``lanes_done``, and the channel unit finishes the sample and writes the state back.
+pulses ``lanes_done``, and the channel unit finishes the sample and writes the state back. The enables of both
+clock gates rise one cycle before ``pass_start``.
 
 .. list-table:: Phases of a normal pass, four lanes
    :header-rows: 1

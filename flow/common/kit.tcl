@@ -10,6 +10,27 @@ set kit(lib,fast) {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
 set kit(site) CoreSite
 set kit(dont_use) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# Run-time copy of an SRAM's Liberty
+# The kit states the output pins' 64 fF limit in farads in a file whose unit is the picofarad, so the resizer
+# reads a limit of zero and stops (RSZ-0169). The copy under the build folder states it in picofarads.
+proc macro_liberty {name} {
+  global kit
+  set source $kit(platform)/lib/$name.lib
+  set copy $::env(FLOW_BUILD)/kit/$name.lib
+  if {![file exists $copy] || [file mtime $copy] < [file mtime $source]} {
+    file mkdir [file dirname $copy]
+    set in [open $source]
+    set text [read $in]
+    close $in
+    regsub -all {max_capacitance\s*:\s*"6\.4e-14"} $text {max_capacitance : 0.064} text
+    set out [open $copy.tmp w]
+    puts -nonewline $out $text
+    close $out
+    file rename -force $copy.tmp $copy
+  }
+  return $copy
+}
+
 # Read LEF and Liberty for both corners
 proc read_kit {{with_lef 1}} {
   global kit
@@ -25,7 +46,7 @@ proc read_kit {{with_lef 1}} {
     lassign $kit(lib,$corner) cell_lib macro_corner
     read_liberty -corner $corner $kit(platform)/lib/$cell_lib.lib
     foreach macro $kit(macros) {
-      read_liberty -corner $corner $kit(platform)/lib/${macro}_$macro_corner.lib
+      read_liberty -corner $corner [macro_liberty ${macro}_$macro_corner]
     }
   }
 }
@@ -55,7 +76,7 @@ proc flow_error {message} {
   exit 1
 }
 
-# Instances of a macro plan entry, by pattern on the name
+# Find a macro by a pattern on its name
 proc find_macro {pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -67,7 +88,7 @@ proc find_macro {pattern} {
   return $found
 }
 
-# Area of a union of rectangles, in um2
+# Measure a union of rectangles in um2
 proc union_area {rects} {
   set xs {}
   foreach rect $rects {

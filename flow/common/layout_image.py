@@ -28,9 +28,11 @@ def main():
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
+    view.set_config("min-inst-label-size", "100000")
     view.show_layout(layout, False)
     view.max_hier()
     view.zoom_fit()
+    os.makedirs(os.path.dirname(os.path.abspath(picture)), exist_ok=True)
     view.save_image(picture, size, size)
     print(f"layout_image: wrote {picture}")
 

@@ -29,7 +29,7 @@ foreach entry $floorplan(macros) {
   lappend placements [list [lindex $found 0] $orient $column $row]
 }
 
-# Size of a macro as placed
+# Give a macro's size as placed
 proc placed_size {inst orient} {
   set master [$inst getMaster]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -77,7 +77,7 @@ proc macro_boxes {side} {
   return $boxes
 }
 
-# Covered area of macros and halos inside the core
+# Measure the macros and halos inside the core
 proc keepout_area {side} {
   global floorplan
   set rects {}
@@ -114,15 +114,8 @@ puts [format "flow: utilization %.1f%% now, %.1f%% with the allowance" [expr {10
 
 # Check the channels
 set boxes [macro_boxes $side]
-foreach box $boxes {
-  lassign $box inst orient x1 y1 x2 y2
-  set name [$inst getName]
-  set edge($name) [list $x1 $y1 $x2 $y2]
-}
 set west_right 0.0
 set east_left $side
-set hub_bottom 0.0
-set hub_top $side
 foreach box $boxes {
   lassign $box inst orient x1 y1 x2 y2
   if {$x1 == 0.0} {

@@ -10,8 +10,8 @@ set synth(keep_modules) {lec_lane lec_channel_unit lec_sequencer lec_tdm lec_spi
 set synth(clock_period_ps) 11097
 
 # Utilization
-# Tree, hold and repair cells are not in the netlist that sizes the core, so the side is taken for the
-# scan netlist's cell area plus an allowance of 18% (the IHP block runs grew 15 to 20% from placement to routing).
+# Tree, hold and repair cells are not yet in the netlist that sizes the core, so the side is taken for the
+# scan netlist's cell area plus an allowance of 18%, the middle of the 15 to 20% that they add on this kit.
 set floorplan(utilization) 0.53
 set floorplan(allowance) 0.18
 set floorplan(tolerance) 0.03

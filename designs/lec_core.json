@@ -1,0 +1,96 @@
+{
+  "top": "lec_core",
+  "files": [
+    "rtl/lec_clock_mux.sv",
+    "rtl/lec_clock_gate.sv",
+    "rtl/lec_sync.sv",
+    "rtl/lec_reset_sync.sv",
+    "rtl/lec_sram_2048x64.sv",
+    "rtl/lec_sram_256x64.sv",
+    "rtl/lec_g711.sv",
+    "rtl/lec_lane.sv",
+    "rtl/lec_channel_unit.sv",
+    "rtl/lec_sequencer.sv",
+    "rtl/lec_tdm.sv",
+    "rtl/lec_spi.sv",
+    "rtl/lec_regs.sv",
+    "rtl/lec_core.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 11.0973,
+      "target_ns": 11.0973
+    },
+    {
+      "port": "tdm_bclk",
+      "period_ns": 488.2813,
+      "target_ns": 488.2813
+    },
+    {
+      "port": "spi_sclk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    },
+    {
+      "port": "tclk",
+      "period_ns": null,
+      "target_ns": 50.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "kupa_lec_tb",
+    "files": [
+      "rtl/lec_pad_in.sv",
+      "rtl/lec_pad_out.sv",
+      "rtl/lec_pad_supply.sv",
+      "rtl/kupa_lec.sv",
+      "tb/kupa_lec_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 12,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=single",
+      "+test=converge",
+      "+test=laws",
+      "+test=resets",
+      "+test=resets +seed=2",
+      "+test=spi",
+      "+test=overrun +clk_ns=60"
+    ],
+    "instance": "dut.u_core"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/lec_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_2048x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/lec_core_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_channel_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

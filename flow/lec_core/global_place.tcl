@@ -1,0 +1,24 @@
+# lec_core global placement
+source flow/common/kit.tcl
+source flow/lec_core/settings.tcl
+set build $::env(FLOW_BUILD)
+
+# Read the grid database
+open_stage $build/4_pdn.odb $design(sdc)
+set_dont_use $kit(dont_use)
+
+# Set the routing resources that the placer's congestion estimate sees
+set_routing_layers -signal $route(min_layer)-$route(max_layer)
+foreach {layer adjustment} $route(adjustments) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Place globally
+global_placement -density $place(density) -routability_driven -pad_left 1 -pad_right 1
+
+# Stitch the scan chains
+# The chains are stitched on the placed cells, to the scan ports that the RTL declares.
+set_dft_config -max_chains 6 -clock_mixing clock_mix -scan_enable_name_pattern scan_en \
+  -scan_in_name_pattern "scan_in\[{}\]" -scan_out_name_pattern "scan_out\[{}\]"
+execute_dft_plan
+save_stage $build/5_1_global_place.odb
