@@ -57,7 +57,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 12,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -68,7 +68,8 @@
       "+test=resets",
       "+test=resets +seed=2",
       "+test=spi",
-      "+test=overrun +clk_ns=60"
+      "+test=overrun +clk_ns=60",
+      "+test=chain +bclk_ns=61.035"
     ],
     "instance": "dut.u_core"
   },

@@ -5,9 +5,9 @@ import argparse
 import os
 import sys
 
-from lec_model import (ADDR_CHAN_CTRL, ADDR_CHIP_RESET, ADDR_CTRL, ADDR_MU, CHANNELS, FRAME_BEFORE_START,
-                       SLOTS, Chip)
-from signals import EchoPath, LineStimulus, Noise, Silence, Speech, Tone
+from lec_model import (ADDR_CHAN_CTRL, ADDR_CHAN_STATUS, ADDR_CHIP_RESET, ADDR_CTRL, ADDR_MU, CHANNELS,
+                       FRAME_BEFORE_START, SLOTS, TAPS, Chip)
+from signals import Burst, EchoPath, LineStimulus, Noise, Silence, SparseEchoPath, Speech, Tone
 
 # Channel control bits
 ENABLE = 1
@@ -22,13 +22,26 @@ MODERATE_ECHO = (0, (0.3, -0.1, 0.05))
 DELAYED_ECHO = (2, (0.25, 0.1, -0.05))
 WEAK_ECHO = (1, (0.02,))
 
+# Long echo path of the chain case, with a reflection in every lane and one at the oldest tap
+CHAIN_ECHO = ((100, 0.08), (300, -0.12), (600, 0.25), (1000, 0.1), (1023, -0.1))
+
+# Status bits of CHAN_STATUS
+INITIALIZED = 1
+DOUBLE_TALK = 2
+NLP_ACTIVE = 4
+
+# CLK cycles per timeslot at the nominal BCLK and at the chain case's BCLK (8 times faster)
+SLOT_CYCLES = 352
+FAST_SLOT_CYCLES = 44
+
 
 class Case:
 
-    def __init__(self, name, frames, summary):
+    def __init__(self, name, frames, summary, slot_cycles=SLOT_CYCLES):
         self.name = name
         self.frames = frames
         self.summary = summary
+        self.slot_cycles = slot_cycles
         self.setup = []
         self.events = {}
         self.stimulus = {}
@@ -51,7 +64,7 @@ def line(kind, seed):
     if kind == "noise":
         return LineStimulus(Noise(seed, 6000), Silence(), EchoPath(*MODERATE_ECHO))
     if kind == "weak":
-        return LineStimulus(Noise(seed, 8000), Silence(), EchoPath(*WEAK_ECHO))
+        return LineStimulus(Noise(seed, 8000), Noise(seed + 1, 120), EchoPath(*WEAK_ECHO))
     if kind == "double_talk":
         return LineStimulus(Speech(seed, 3000), Speech(seed + 1, 6000), EchoPath(*MODERATE_ECHO))
     if kind == "full_scale":
@@ -86,9 +99,14 @@ def mixed_setting(channel):
 def case_workload():
     case = Case("workload", 6, "All 32 channels enabled from the start with mixed laws, NLP on some channels "
                 "and FREEZE on two adapting channels, carrying speech, tones, noise, double talk and full-scale signals "
-                "through echo paths. Normal passes run in frames 1 to 5, results are sent in frames 2 to 5.")
+                "through echo paths. Normal passes run in frames 1 to 5, results are sent in frames 2 to 5. "
+                "Channel 19 also has FREEZE, so its NLP stays active to the end and sends comfort noise scaled "
+                "by its near-end background noise level.")
     for channel in range(CHANNELS):
-        case.before_start(ADDR_CHAN_CTRL + channel, mixed_setting(channel))
+        setting = mixed_setting(channel)
+        if channel == 19:
+            setting |= FREEZE
+        case.before_start(ADDR_CHAN_CTRL + channel, setting)
     traffic(case, 1000)
     return case
 
@@ -153,13 +171,17 @@ def case_laws_switch():
 def case_core_reset():
     case = Case("core_reset", 6, "Channels with a number not of the form 4k+3 enabled with mixed settings. "
                 "A core reset is written in frame 2 slot 12, channel 3 is enabled in the next slot, and "
-                "every enabled channel re-initializes in frame 3. Results return in frame 5.")
+                "every enabled channel re-initializes in frame 3. Results return in frame 5. Channel 0 is in "
+                "double talk at the core reset and is disabled just after it, so its DOUBLE_TALK bit must "
+                "survive to the end.")
     for channel in range(CHANNELS):
         if channel % 4 != 3:
             case.before_start(ADDR_CHAN_CTRL + channel, mixed_setting(channel))
     case.at(2, 12, ADDR_CTRL, 1)
     case.at(2, 13, ADDR_CHAN_CTRL + 3, ENABLE | ALAW | NLP_EN)
+    case.at(2, 14, ADDR_CHAN_CTRL + 0, 0)
     traffic(case, 6000)
+    case.stimulus[0] = line("double_talk", 6000)
     return case
 
 
@@ -194,13 +216,28 @@ def case_chip_reset():
     return case
 
 
+def case_chain(channel=5):
+    case = Case("chain", 1100, "Channel 5 alone enabled (mu-law, adapting, no NLP) with loud far-end noise "
+                "through echo reflections at 100, 300, 600, 1000 and 1023 samples, run at 8 times the nominal "
+                "BCLK. The history reaches lane 1 after 256 frames and lane 3 after 768, so the coefficients "
+                "of every lane adapt, and from frame 1025 the update of tap 1023 uses the oldest sample "
+                "x(n-1024). The largest coefficient lies in lane 2. A near-end burst in frames 350 to 389 "
+                "sets double talk, whose 240-pass hangover stops adaptation until frame 623.",
+                slot_cycles=FAST_SLOT_CYCLES)
+    case.before_start(ADDR_CHAN_CTRL + channel, ENABLE)
+    traffic(case, 9000)
+    near = Burst(Noise(9105, 12000), 350, 390)
+    case.stimulus[channel] = LineStimulus(Noise(9005, 8000), near, SparseEchoPath(CHAIN_ECHO))
+    return case
+
+
 CASES = (case_workload, case_idle, case_single, case_converge, case_laws_switch, case_core_reset,
-         case_tdm_reset, case_chip_reset)
+         case_tdm_reset, case_chip_reset, case_chain)
 
 
 # Run one case through the model
 def run(case):
-    chip = Chip(keep_log=True)
+    chip = Chip(cycles_per_slot=case.slot_cycles, keep_log=True)
     for address, data in case.setup:
         chip.configure(address, data)
 
@@ -219,23 +256,29 @@ def run(case):
             sout, rout, mask = chip.slot(frame, slot, rin, sin, event)
             frame_lines.append("%02x%02x%02x%02x%02x" % (rin, sin, sout, rout, mask))
 
-    # Finish the last pass so that the log is complete
-    chip.advance(chip.time + chip.cycles_per_slot)
+    # Finish every queued pass, then take the status the bench reads after the last frame
+    chip.advance(chip.time + CHANNELS * SLOT_CYCLES)
+    status_lines = ["%04x" % chip.read(ADDR_CHAN_STATUS + channel) for channel in range(CHANNELS)]
 
     event_lines = ["%04x%02x%02x%04x" % (FRAME_BEFORE_START, 0, address, data) for address, data in case.setup]
     for (frame, slot), (address, data) in sorted(case.events.items()):
         event_lines.append("%04x%02x%02x%04x" % (frame, slot, address, data))
-    return chip, frame_lines, event_lines, sin_bytes
+    return chip, frame_lines, event_lines, status_lines, sin_bytes
 
 
 # Check what each case must show
-def check(case, chip, frame_lines, sin_bytes):
+def check(case, chip, frame_lines, status_lines, sin_bytes):
     log = chip.log
+    status = [int(line, 16) for line in status_lines]
     compared = sum(1 for line in frame_lines if line.endswith("03"))
     print("  %d frames, %d events, %d normal passes, %d double talk, %d NLP active, %d of %d bytes compared"
           % (case.frames, len(case.setup) + len(case.events), len(log),
              sum(record.double_talk for record in log), sum(record.nlp_active for record in log),
              compared, len(frame_lines)))
+    print("  status at the end: %d initialized, double talk on %s, NLP active on %s"
+          % (sum(value & INITIALIZED for value in status),
+             [channel for channel in range(CHANNELS) if status[channel] & DOUBLE_TALK],
+             [channel for channel in range(CHANNELS) if status[channel] & NLP_ACTIVE]))
 
     if case.name == "converge":
         passes = [record for record in log if record.channel == 7]
@@ -248,9 +291,32 @@ def check(case, chip, frame_lines, sin_bytes):
             return False
 
     if case.name == "workload":
-        if not any(record.double_talk for record in log) or not any(record.nlp_active for record in log):
-            return False
         if any(record.frame == 0 for record in log) or len(log) != CHANNELS * (case.frames - 1):
+            return False
+
+        # Comfort noise shows in Sout on a channel with near-end background noise
+        last = {record.channel: record for record in log}
+        noisy = [channel for channel in range(CHANNELS) if KINDS[channel % len(KINDS)] == "weak"
+                 and last[channel].nlp_active and last[channel].out != 0]
+        print("  comfort noise sent on channels %s: %s" % (noisy, [last[channel].out for channel in noisy]))
+        if not noisy:
+            return False
+        if not any(value & DOUBLE_TALK for value in status) or not any(value & NLP_ACTIVE for value in status):
+            return False
+
+    if case.name == "core_reset":
+        if status[0] != DOUBLE_TALK:
+            return False
+
+    if case.name == "chain":
+        coefficients = chip.channels[5].coefficients
+        lanes = [max(abs(value) for value in coefficients[lane * 256:(lane + 1) * 256]) for lane in range(4)]
+        double_talk = [record.frame for record in log if record.double_talk]
+        print("  largest coefficient by lane %s, tap 1023 %d, double talk in frames %d to %d (%d passes)"
+              % (lanes, coefficients[TAPS - 1], double_talk[0], double_talk[-1], len(double_talk)))
+        if min(lanes) == 0 or lanes[2] != max(lanes) or coefficients[TAPS - 1] == 0:
+            return False
+        if double_talk[-1] != 623 or double_talk[-1] - double_talk[0] + 1 != len(double_talk):
             return False
 
     if case.name == "idle" and log:
@@ -258,26 +324,25 @@ def check(case, chip, frame_lines, sin_bytes):
     return True
 
 
-def write_case(directory, case, frame_lines, event_lines):
-    os.makedirs(directory, exist_ok=True)
-    files = {
+def case_files(case, frame_lines, event_lines, status_lines):
+    return {
         "header.hex": ["%04x%04x" % (case.frames, len(event_lines))],
         "frames.hex": frame_lines,
         "events.hex": event_lines,
+        "status.hex": status_lines,
     }
+
+
+def write_case(directory, files):
+    os.makedirs(directory, exist_ok=True)
     for name, lines in files.items():
         with open(os.path.join(directory, name), "w") as handle:
             handle.write("".join(line + "\n" for line in lines))
 
 
-def compare_case(directory, case, frame_lines, event_lines):
-    expected = {
-        "header.hex": ["%04x%04x" % (case.frames, len(event_lines))],
-        "frames.hex": frame_lines,
-        "events.hex": event_lines,
-    }
+def compare_case(directory, files):
     same = True
-    for name, lines in expected.items():
+    for name, lines in files.items():
         path = os.path.join(directory, name)
         if not os.path.exists(path):
             print("  missing %s" % path)
@@ -295,7 +360,8 @@ def write_readme(out, cases):
              "   * - Case", "     - Frames", "     - Covers"]
     for case in cases:
         table += ["   * - %s" % case.name, "     - %d" % case.frames, "     - %s" % case.summary]
-    total = sum(case.frames for case in cases)
+    nominal = sum(case.frames for case in cases if case.slot_cycles == SLOT_CYCLES)
+    fast = sum(case.frames for case in cases if case.slot_cycles != SLOT_CYCLES)
     text = """Testbench cases
 ===============
 
@@ -310,11 +376,17 @@ To check that the committed files match the model, run::
     python3 model/gen_cases.py --out tests/cases --check
 
 Each case directory holds header.hex, frames.hex and events.hex in the case file format of the
-specification. The echo paths, signal levels and seeds are typed into the generator. All cases
-together take {total} frames of 11,264 CLK cycles.
+specification, and status.hex, which gives the expected CHAN_STATUS value of each channel (32 lines
+of 4 hex digits) once every pass of the last frame has finished. The testbench stops BCLK after the
+last arrival, so that no further pass runs, and reads all 32 CHAN_STATUS registers. The echo paths,
+signal levels and seeds are typed into the generator.
+
+The cases at the nominal BCLK take {nominal} frames of 11,264 CLK cycles. The chain case runs
+{fast} frames at 8 times the nominal BCLK (+bclk_ns=61.035), which gives 1,408 CLK cycles per frame,
+enough for the pass of its single channel, so that the history of every lane fills.
 
 {table}
-""".format(total=total, table="\n".join(table))
+""".format(nominal=nominal, fast=fast, table="\n".join(table))
     return text
 
 
@@ -329,15 +401,16 @@ def main():
     for build in CASES:
         case = build()
         print("case %s" % case.name)
-        chip, frame_lines, event_lines, sin_bytes = run(case)
-        if not check(case, chip, frame_lines, sin_bytes):
+        chip, frame_lines, event_lines, status_lines, sin_bytes = run(case)
+        if not check(case, chip, frame_lines, status_lines, sin_bytes):
             print("  FAIL: case does not show what it is meant to cover")
             passed = False
         directory = os.path.join(arguments.out, case.name)
+        files = case_files(case, frame_lines, event_lines, status_lines)
         if arguments.check:
-            passed = compare_case(directory, case, frame_lines, event_lines) and passed
+            passed = compare_case(directory, files) and passed
         else:
-            write_case(directory, case, frame_lines, event_lines)
+            write_case(directory, files)
         cases.append(case)
 
     readme = write_readme(arguments.out, cases)

@@ -92,6 +92,38 @@ class EchoPath:
         return sum(gain * self.samples[self.delay + k] for k, gain in enumerate(self.gains))
 
 
+class SparseEchoPath:
+
+    # Reflect at scattered delays, each (delay, gain)
+    def __init__(self, taps):
+        self.taps = taps
+        self.samples = [0] * (max(delay for delay, _ in taps) + 1)
+        self.position = 0
+
+    def push(self, x):
+        self.position = (self.position - 1) % len(self.samples)
+        self.samples[self.position] = x
+        size = len(self.samples)
+        return sum(gain * self.samples[(self.position + delay) % size] for delay, gain in self.taps)
+
+
+class Burst:
+
+    # Pass the source only for samples first .. last - 1
+    def __init__(self, source, first, last):
+        self.source = source
+        self.first = first
+        self.last = last
+        self.index = 0
+
+    def sample(self):
+        value = self.source.sample()
+        self.index += 1
+        if self.first <= self.index - 1 < self.last:
+            return value
+        return 0.0
+
+
 class LineStimulus:
 
     def __init__(self, far, near, echo):

@@ -4,11 +4,11 @@
 module kupa_lec_tb;
 
   // Sizes and fixed timing
-  localparam int MAX_FRAMES = 192;
+  localparam int MAX_FRAMES = 1200;
   localparam int MAX_SLOTS = MAX_FRAMES * 32;
   localparam int MAX_EVENTS = 4096;
   localparam int PRE_FRAME = 'hFFFE;
-  localparam real BCLK_PERIOD = 488.2813;
+  localparam real BCLK_NOMINAL = 488.2813;
   localparam real SCLK_PERIOD = 50.0;
   localparam real SCLK_HALF = 25.0;
   localparam real CHIP_RESET_NS = 2000.0;
@@ -82,6 +82,7 @@ module kupa_lec_tb;
   int unsigned seed = 1;
   int sweep_points = 28;
   real clk_period = 11.0973;
+  real bclk_period = BCLK_NOMINAL;
   real watchdog_us = 20000.0;
 
   // Count errors
@@ -222,14 +223,35 @@ module kupa_lec_tb;
     end
   endtask
 
+  // Hold BCLK low on request; on release, restart half a period later with a new phase
+  bit bclk_hold = 1'b0;
+  bit bclk_held = 1'b0;
+
   task automatic run_bit_clock();
     forever begin
-      wait_until(bclk_phase + real'(bclk_index + 1) * BCLK_PERIOD);
+      wait_until(bclk_phase + real'(bclk_index + 1) * bclk_period);
+      if (bclk_hold) begin
+        bclk_held = 1'b1;
+        wait (!bclk_hold);
+        bclk_phase = $realtime + bclk_period / 2.0 - real'(bclk_index + 1) * bclk_period;
+        bclk_held = 1'b0;
+        wait_until(bclk_phase + real'(bclk_index + 1) * bclk_period);
+      end
       bclk_index = bclk_index + 1;
       tdm_bclk = 1'b1;
-      wait_until(bclk_phase + real'(bclk_index) * BCLK_PERIOD + BCLK_PERIOD / 2.0);
+      wait_until(bclk_phase + real'(bclk_index) * bclk_period + bclk_period / 2.0);
       tdm_bclk = 1'b0;
     end
+  endtask
+
+  task automatic stop_bit_clock();
+    bclk_hold = 1'b1;
+    wait (bclk_held);
+  endtask
+
+  task automatic resume_bit_clock();
+    bclk_hold = 1'b0;
+    wait (!bclk_held);
   endtask
 
   // Keep frame state and stimulus
@@ -240,15 +262,15 @@ module kupa_lec_tb;
   logic [7:0] sin_byte [MAX_SLOTS];
 
   function automatic real slot_start(input int frame, input int slot);
-    return bclk_phase + real'(frame0_index + longint'(frame) * 256 + longint'(slot) * 8) * BCLK_PERIOD;
+    return bclk_phase + real'(frame0_index + longint'(frame) * 256 + longint'(slot) * 8) * bclk_period;
   endfunction
 
   function automatic real arrival_edge(input int frame, input int slot);
-    return slot_start(frame, slot) + 7.5 * BCLK_PERIOD;
+    return slot_start(frame, slot) + 7.5 * bclk_period;
   endfunction
 
   function automatic int current_slot();
-    return int'($floor(($realtime - slot_start(0, 0)) / (8.0 * BCLK_PERIOD)));
+    return int'($floor(($realtime - slot_start(0, 0)) / (8.0 * bclk_period)));
   endfunction
 
   // Drive the far end on BCLK rising
@@ -517,6 +539,24 @@ module kupa_lec_tb;
     end
   endfunction
 
+  // Check that each Rout byte arrived earlier on Rin of its channel, because overruns leave the frame of each pass
+  // unknown. An idle code or all ones is also allowed.
+  bit rout_history_on = 1'b0;
+  int rout_history_bytes = 0;
+
+  function automatic void check_rout_history(input int frame, input int slot);
+    bit found;
+    found = rout_shift == 8'hFF || rout_shift == idle_code(1'b1);
+    for (int earlier = 0; earlier < frame && !found; earlier++) begin
+      found = rout_shift == rin_byte[earlier * 32 + slot];
+    end
+    rout_history_bytes = rout_history_bytes + 1;
+    if (!found) begin
+      report_error($sformatf("frame %0d slot %0d: Rout %02x was never received on Rin of channel %0d", frame, slot,
+                             rout_shift, slot));
+    end
+  endfunction
+
   // Sample the chip on BCLK falling
   always @(negedge tdm_bclk) begin : tdm_sample
     longint bit_number;
@@ -530,6 +570,9 @@ module kupa_lec_tb;
       rout_shift = {rout_shift[6:0], tdm_rout};
       if (position % 8 == 7) begin
         compare_slot(frame, position / 8);
+        if (rout_history_on && frame < MAX_FRAMES) begin
+          check_rout_history(frame, position / 8);
+        end
         if (forecast_on && frame < MAX_FRAMES) begin
           forecast_arrival(frame, position / 8);
         end
@@ -709,43 +752,75 @@ module kupa_lec_tb;
   // Write completing in the middle of a timeslot, known to the forecast
   task automatic write_in_slot(input int frame, input int slot, input int address, input logic [15:0] data);
     forecast_push(frame, slot, address, int'(data));
-    write_at(slot_start(frame, slot) + 4.0 * BCLK_PERIOD + random_real(-60.0, 60.0), address, data, normal_cs_rise());
+    write_at(slot_start(frame, slot) + 4.0 * bclk_period + random_real(-60.0, 60.0), address, data, normal_cs_rise());
   endtask
 
-  // Write started at once, tagged with the timeslot in whose middle half it completes
-  task automatic write_now(input int address, input logic [15:0] data);
-    real completion;
-    int slot_number;
-    real offset;
-    completion = ((spi_ready_time > $realtime) ? spi_ready_time : $realtime) + 1.0 + WRITE_SPAN;
-    slot_number = int'($floor((completion - slot_start(0, 0)) / (8.0 * BCLK_PERIOD)));
-    offset = completion - slot_start(0, 0) - real'(slot_number) * 8.0 * BCLK_PERIOD;
-    if (offset < 2.2 * BCLK_PERIOD || offset > 5.6 * BCLK_PERIOD) begin
-      report_error("bench: immediate write does not complete in the middle half of a timeslot");
-    end
-    forecast_push(slot_number / 32, slot_number % 32, address, int'(data));
-    write_at(completion, address, data, normal_cs_rise());
-  endtask
+  // Assert the chip reset, which must reach every output asynchronously
+  localparam real RESET_OUTPUT_NS = 20.0;
+  localparam real TDM_RESET_OUTPUT_NS = 200.0;
 
-  // Pulse the chip reset
-  task automatic pulse_chip_reset(input real length);
+  task automatic assert_chip_reset();
     real start;
+    resume_bit_clock();
     start = $realtime;
     rst_n = 1'b0;
+    wait_until(start + RESET_OUTPUT_NS);
+    if (tdm_sout !== 1'b1 || tdm_rout !== 1'b1 || irq_n !== 1'b1) begin
+      report_error($sformatf("outputs %0.0f ns after rst_n fell: sout %b rout %b irq_n %b", RESET_OUTPUT_NS,
+                             tdm_sout, tdm_rout, irq_n));
+    end
     if (spi_cs_n === 1'b0) begin
       wait_until(start + 100.0);
       spi_cs_n = 1'b1;
     end
-    wait_until(start + length - 1.0);
+  endtask
+
+  task automatic release_chip_reset(input real moment);
+    wait_until(moment - 1.0);
     if (tdm_sout !== 1'b1 || tdm_rout !== 1'b1 || spi_miso !== 1'b0 || irq_n !== 1'b1) begin
       report_error($sformatf("outputs during chip reset: sout %b rout %b miso %b irq_n %b", tdm_sout, tdm_rout,
                              spi_miso, irq_n));
     end
-    wait_until($realtime + 1.0);
+    wait_until(moment);
     rst_n = 1'b1;
     shadow_reset();
     spi_ready_time = $realtime;
   endtask
+
+  task automatic pulse_chip_reset(input real length);
+    real start;
+    start = $realtime;
+    assert_chip_reset();
+    release_chip_reset(start + length);
+  endtask
+
+  // Check in the background that both TDM outputs are high at a given time
+  task automatic expect_outputs_high(input real moment, input string label);
+    fork
+      begin
+        wait_until(moment);
+        if (tdm_sout !== 1'b1 || tdm_rout !== 1'b1) begin
+          report_error($sformatf("%s: outputs not high %0.0f ns after it: sout %b rout %b", label,
+                                 TDM_RESET_OUTPUT_NS, tdm_sout, tdm_rout));
+        end
+      end
+    join_none
+  endtask
+
+  // Find a bit from first to last of a timeslot that is expected to drive 0 on Sout or Rout, or return -1
+  function automatic int zero_bit(input int frame, input int slot, input int first, input int last);
+    int index;
+    index = frame * 32 + slot;
+    if (expect_mask[index] != 2'b11 || slot_free[index] || slot_high[index]) begin
+      return -1;
+    end
+    for (int position = first; position <= last; position++) begin
+      if (expect_sout[index][7 - position] == 1'b0 || expect_rout[index][7 - position] == 1'b0) begin
+        return position;
+      end
+    end
+    return -1;
+  endfunction
 
   // Stimulus for the forecast runs: Rin never 0x00 or 0xFF, so a cleared or idle byte shows on Rout
   function automatic void fill_stimulus();
@@ -784,6 +859,7 @@ module kupa_lec_tb;
 
   // Read case files
   logic [31:0] header_words [1];
+  logic [19:0] status_words [32];
   logic [39:0] frame_words [MAX_SLOTS];
   logic [47:0] event_words [MAX_EVENTS];
   int case_frames = 0;
@@ -804,7 +880,7 @@ module kupa_lec_tb;
     folder = {"tests/cases/", name, "/"};
     loaded = 1'b0;
     if (!file_exists({folder, "header.hex"}) || !file_exists({folder, "frames.hex"}) ||
-        !file_exists({folder, "events.hex"})) begin
+        !file_exists({folder, "events.hex"}) || !file_exists({folder, "status.hex"})) begin
       report_error({"case files missing in ", folder});
       return;
     end
@@ -824,6 +900,16 @@ module kupa_lec_tb;
       event_words[index] = 48'hFFFF_FFFF_FFFF;
     end
     $readmemh({folder, "frames.hex"}, frame_words);
+    for (int channel = 0; channel < 32; channel++) begin
+      status_words[channel] = 20'hFFFFF;
+    end
+    $readmemh({folder, "status.hex"}, status_words);
+    for (int channel = 0; channel < 32; channel++) begin
+      if (status_words[channel][19:16] != 4'h0) begin
+        report_error($sformatf("case %s: status.hex line %0d missing or malformed", name, channel + 1));
+        return;
+      end
+    end
     if (case_events > 0) begin
       $readmemh({folder, "events.hex"}, event_words);
     end
@@ -892,11 +978,11 @@ module kupa_lec_tb;
       end
       base = slot_start(schedule[first].frame, schedule[first].slot);
       if (count == 1) begin
-        schedule[first].moment = base + 4.0 * BCLK_PERIOD + random_real(-50.0, 50.0);
+        schedule[first].moment = base + 4.0 * bclk_period + random_real(-50.0, 50.0);
       end else if (count == 2 && schedule[first].kind != ENTRY_CHIP_RESET &&
                    schedule[first + 1].kind != ENTRY_CHIP_RESET) begin
-        schedule[first].moment = base + 2.15 * BCLK_PERIOD + random_real(-15.0, 15.0);
-        schedule[first + 1].moment = base + 2.15 * BCLK_PERIOD + 1270.0 + random_real(-15.0, 15.0);
+        schedule[first].moment = base + 2.15 * bclk_period + random_real(-15.0, 15.0);
+        schedule[first + 1].moment = base + 2.15 * bclk_period + 1270.0 + random_real(-15.0, 15.0);
       end else begin
         report_error($sformatf("bench: %0d accesses in frame %0d slot %0d cannot all complete in its middle half",
                                count, schedule[first].frame, schedule[first].slot));
@@ -927,6 +1013,8 @@ module kupa_lec_tb;
   endtask
 
   // Play a case
+  // Wait this long after the last arrival before reading CHAN_STATUS, which covers the queue of any case.
+  localparam int STATUS_WAIT_CYCLES = 4000;
   int figure_channel_cycles = -1;
   int figure_channels = -1;
 
@@ -960,6 +1048,7 @@ module kupa_lec_tb;
       return;
     end
     $display("case %s: %0d frames, %0d events", name, case_frames, case_events);
+    watchdog_us = watchdog_us + real'(case_frames) * 256.0 * bclk_period / 1000.0;
 
     // Fill stimulus and expectations
     clear_expectations();
@@ -1072,13 +1161,29 @@ module kupa_lec_tb;
       end
     end
     schedule_run();
-    wait_until(slot_start(case_frames, 0) + BCLK_PERIOD);
+
+    // Stop BCLK after the last arrival, so that no pass follows the last frame
+    wait_until(slot_start(case_frames, 0) - 0.25 * bclk_period);
+    stop_framing();
+    stop_bit_clock();
+    outputs_high_watch = 1'b0;
+    wait_until($realtime + real'(STATUS_WAIT_CYCLES) * clk_period);
 
     // Check that no overrun happened at the nominal clock
     if (clk_period < 11.2) begin
       check_register(REG_STATUS, 16'h0000, "STATUS after the case");
       check_register(REG_OVERRUN_COUNT, 16'h0000, "OVERRUN_COUNT after the case");
     end
+
+    // Compare every channel's status with the model's
+    for (int channel = 0; channel < 32; channel++) begin
+      register_read(REG_CHAN_STATUS + channel, value);
+      if (value !== status_words[channel][15:0]) begin
+        report_error($sformatf("case %s: CHAN_STATUS[%0d] read %04x after the last frame, expected %04x", name,
+                               channel, value, status_words[channel][15:0]));
+      end
+    end
+    $display("case %s: CHAN_STATUS of 32 channels compared", name);
 
     // Print throughput figures
     if (measure_throughput && clear_entry >= 0 && read_entry >= 0) begin
@@ -1247,37 +1352,37 @@ module kupa_lec_tb;
     compare_frames = 11;
     forecast_on = 1'b1;
     start_framing();
-    read_at(slot_start(3, 14) + 4.0 * BCLK_PERIOD, REG_PASS_COUNT, value);
+    read_at(slot_start(3, 14) + 4.0 * bclk_period, REG_PASS_COUNT, value);
     if (value !== 16'd6) begin
       report_error($sformatf("PASS_COUNT read %0d after three frames of two channels, expected 6", value));
     end
-    read_at(slot_start(3, 15) + 4.0 * BCLK_PERIOD, REG_PASS_CYCLES, value);
+    read_at(slot_start(3, 15) + 4.0 * bclk_period, REG_PASS_CYCLES, value);
     if (value == 16'd0 || value > 16'd400) begin
       report_error($sformatf("PASS_CYCLES read %0d", value));
     end
     write_in_slot(3, 16, REG_PASS_COUNT, 16'h0000);
-    read_at(slot_start(3, 17) + 4.0 * BCLK_PERIOD, REG_PASS_COUNT, value);
+    read_at(slot_start(3, 17) + 4.0 * bclk_period, REG_PASS_COUNT, value);
     if (value !== 16'd0) begin
       report_error($sformatf("PASS_COUNT read %0d after a write", value));
     end
-    read_at(slot_start(4, 17) + 4.0 * BCLK_PERIOD, REG_PASS_COUNT, value);
+    read_at(slot_start(4, 17) + 4.0 * bclk_period, REG_PASS_COUNT, value);
     if (value !== 16'd2) begin
       report_error($sformatf("PASS_COUNT read %0d one frame after clearing, expected 2", value));
     end
     write_in_slot(4, 18, REG_PASS_CYCLES, 16'h0000);
-    read_at(slot_start(4, 19) + 4.0 * BCLK_PERIOD, REG_PASS_CYCLES, value);
+    read_at(slot_start(4, 19) + 4.0 * bclk_period, REG_PASS_CYCLES, value);
     if (value !== 16'd0) begin
       report_error($sformatf("PASS_CYCLES read %0d after a write", value));
     end
-    read_at(slot_start(5, 19) + 4.0 * BCLK_PERIOD, REG_PASS_CYCLES, value);
+    read_at(slot_start(5, 19) + 4.0 * bclk_period, REG_PASS_CYCLES, value);
     if (value == 16'd0) begin
       report_error("PASS_CYCLES stayed 0 after a frame of passes");
     end
-    read_at(slot_start(5, 20) + 4.0 * BCLK_PERIOD, REG_CHAN_STATUS + 0, value);
+    read_at(slot_start(5, 20) + 4.0 * bclk_period, REG_CHAN_STATUS + 0, value);
     if (value[0] !== 1'b1) begin
       report_error("CHAN_STATUS[0].INITIALIZED not set on a running channel");
     end
-    read_at(slot_start(5, 21) + 4.0 * BCLK_PERIOD, REG_CHAN_STATUS + 1, value);
+    read_at(slot_start(5, 21) + 4.0 * bclk_period, REG_CHAN_STATUS + 1, value);
     if (value !== 16'h0000) begin
       report_error($sformatf("CHAN_STATUS[1] read %04x on a disabled channel", value));
     end
@@ -1303,7 +1408,7 @@ module kupa_lec_tb;
     write_in_slot(8, 12, REG_CTRL, 16'h0000);
     register_write(REG_MU, 16'h0555);
     check_register(REG_MU, 16'h0555, "first write after the TDM reset");
-    wait_until(slot_start(11, 0) + BCLK_PERIOD);
+    wait_until(slot_start(11, 0) + bclk_period);
   endtask
 
   // Provoke overruns with a slow core clock
@@ -1323,6 +1428,7 @@ module kupa_lec_tb;
       register_write(REG_CHAN_CTRL + channel, (channel % 2 == 0) ? 16'h0001 : 16'h0003);
     end
     compare_frames = 0;
+    rout_history_on = 1'b1;
     start_framing();
 
     // Check STATUS, the counter and irq_n
@@ -1396,6 +1502,8 @@ module kupa_lec_tb;
     end
     clk_period = saved_period;
     wait_until($realtime + 1000.0);
+    rout_history_on = 1'b0;
+    $display("overrun: %0d Rout bytes checked against the Rin history", rout_history_bytes);
   endtask
 
   // Apply resets alone, together and swept over crossings, with transparent channels
@@ -1404,6 +1512,7 @@ module kupa_lec_tb;
     logic [15:0] unused;
     int frame;
     int slot;
+    int position;
     real offset;
     real completion;
 
@@ -1428,20 +1537,34 @@ module kupa_lec_tb;
       check_register(REG_MU, 16'h0200 + 16'(delay), $sformatf("MU after cs_n rose %0d ns after the last bit",
                      delay));
     end
-    read_at(slot_start(5, 10) + 4.0 * BCLK_PERIOD, REG_CHAN_STATUS + 0, value);
+    read_at(slot_start(5, 10) + 4.0 * bclk_period, REG_CHAN_STATUS + 0, value);
     if (value[0] !== 1'b1) begin
       report_error("CHAN_STATUS[0].INITIALIZED not set again after the core reset");
     end
 
     // Reset the TDM side alone at its minimum length
+    // Complete the write just after a BCLK rising edge that launched a 0, so that the outputs show whether the
+    // reset acts before the next edge.
     $display("resets: TDM reset alone");
-    mark_free(6, 12, 12);
-    mark_high(6, 13, 31);
-    completion = slot_start(6, 12) + 4.0 * BCLK_PERIOD + random_real(-60.0, 60.0);
-    forecast_push(6, 12, REG_CTRL, 2);
+    slot = 12;
+    position = -1;
+    while (position < 0 && slot < 28) begin
+      wait_until(slot_start(6, slot - 1));
+      position = zero_bit(6, slot, 3, 5);
+      slot = (position < 0) ? slot + 1 : slot;
+    end
+    if (position < 0) begin
+      report_error("bench: no timeslot of frame 6 drives 0 in its middle bits");
+      position = 4;
+    end
+    mark_free(6, slot, slot);
+    mark_high(6, slot + 1, 31);
+    completion = slot_start(6, slot) + real'(position) * bclk_period + 30.0;
+    forecast_push(6, slot, REG_CTRL, 2);
+    expect_outputs_high(completion + TDM_RESET_OUTPUT_NS, "CTRL.TDM_RST write");
     write_at(completion, REG_CTRL, 16'h0002, normal_cs_rise());
-    forecast_push(6, 13, REG_CTRL, 0);
-    write_at(completion + 4.0 * BCLK_PERIOD + 2.0, REG_CTRL, 16'h0000, normal_cs_rise());
+    forecast_push(6, slot + 1, REG_CTRL, 0);
+    write_at(completion + 4.0 * bclk_period + 2.0, REG_CTRL, 16'h0000, normal_cs_rise());
     register_write(REG_MU, 16'h4000);
 
     // End a TDM reset just before the frame sync
@@ -1450,14 +1573,30 @@ module kupa_lec_tb;
     write_in_slot(8, 30, REG_CTRL, 16'h0002);
     write_in_slot(8, 31, REG_CTRL, 16'h0000);
 
-    // Reset the chip alone, then write at once
+    // Reset the chip alone while an output drives 0, then write in the first slot that allows it
     $display("resets: chip reset alone");
-    mark_free(10, 20, 20);
-    mark_high(10, 21, 31);
-    forecast_push(10, 20, CHIP_RESET_EVENT, 0);
-    wait_until(slot_start(10, 20) + 4.0 * BCLK_PERIOD);
+    slot = 20;
+    position = -1;
+    while (position < 0 && slot < 28) begin
+      wait_until(slot_start(10, slot - 1));
+      position = zero_bit(10, slot, 1, 4);
+      slot = (position < 0) ? slot + 1 : slot;
+    end
+    if (position < 0) begin
+      report_error("bench: no timeslot of frame 10 drives 0 in its middle bits");
+      position = 4;
+    end
+    mark_free(10, slot, slot);
+    mark_high(10, slot + 1, 31);
+    forecast_push(10, slot, CHIP_RESET_EVENT, 0);
+    wait_until(slot_start(10, slot) + real'(position) * bclk_period + 40.0);
+    if (tdm_sout !== 1'b0 && tdm_rout !== 1'b0) begin
+      report_error("bench: neither output drives 0 when the chip reset starts");
+    end
     pulse_chip_reset(CHIP_RESET_NS);
-    write_now(REG_CHAN_CTRL + 0, transparent_setting(0));
+    slot = int'($ceil(($realtime + WRITE_SPAN + 80.0 - slot_start(0, 0) - 4.0 * bclk_period) /
+                      (8.0 * bclk_period)));
+    write_in_slot(slot / 32, slot % 32, REG_CHAN_CTRL + 0, transparent_setting(0));
     slot = current_slot() + 1;
     for (int channel = 1; channel < 32; channel++) begin
       write_in_slot(slot / 32, slot % 32, REG_CHAN_CTRL + channel, transparent_setting(channel));
@@ -1471,7 +1610,7 @@ module kupa_lec_tb;
     mark_high(frame, 6, 31);
     forecast_push(frame, 5, REG_CTRL, 3);
     forecast_push(frame, 5, CHIP_RESET_EVENT, 0);
-    write_at(slot_start(frame, 5) + 4.0 * BCLK_PERIOD, REG_CTRL, 16'h0003, SCLK_HALF + 2.0);
+    write_at(slot_start(frame, 5) + 4.0 * bclk_period, REG_CTRL, 16'h0003, SCLK_HALF + 2.0);
     wait_until($realtime + 2.0);
     pulse_chip_reset(CHIP_RESET_NS);
     check_register(REG_CTRL, 16'h0000, "first read after every reset together");
@@ -1487,11 +1626,12 @@ module kupa_lec_tb;
     frame = slot / 32 + 2;
     mark_free(frame, 8, 10);
     mark_high(frame, 9, 31);
-    completion = slot_start(frame, 8) + 4.0 * BCLK_PERIOD + random_real(-60.0, 60.0);
+    completion = slot_start(frame, 8) + 4.0 * bclk_period + random_real(-60.0, 60.0);
     forecast_push(frame, 8, REG_CTRL, 3);
+    expect_outputs_high(completion + TDM_RESET_OUTPUT_NS, "CTRL write of CORE_RST and TDM_RST");
     write_at(completion, REG_CTRL, 16'h0003, normal_cs_rise());
     forecast_push(frame, 9, REG_CTRL, 0);
-    write_at(completion + 4.0 * BCLK_PERIOD + 2.0, REG_CTRL, 16'h0000, normal_cs_rise());
+    write_at(completion + 4.0 * bclk_period + 2.0, REG_CTRL, 16'h0000, normal_cs_rise());
 
     // Sweep the core reset over the arrival of a timeslot
     frame = frame + 3;
@@ -1515,24 +1655,76 @@ module kupa_lec_tb;
       mark_free(frame, slot, slot + 1);
       mark_high(frame, slot + 2, 31);
       forecast_push(frame, slot, REG_CTRL, 2);
+      expect_outputs_high(completion + TDM_RESET_OUTPUT_NS, "CTRL.TDM_RST write");
       write_at(completion, REG_CTRL, 16'h0002, normal_cs_rise());
       forecast_push(frame, slot + 1, REG_CTRL, 0);
-      write_at(completion + 4.0 * BCLK_PERIOD + 2.0, REG_CTRL, 16'h0000, normal_cs_rise());
+      write_at(completion + 4.0 * bclk_period + 2.0, REG_CTRL, 16'h0000, normal_cs_rise());
       frame = frame + 1;
     end
 
     // Let every channel pass bytes again
     compare_frames = frame + 3;
-    wait_until(slot_start(frame + 3, 0) + BCLK_PERIOD);
+    wait_until(slot_start(frame + 3, 0) + bclk_period);
     check_register(REG_STATUS, 16'h0000, "STATUS after the reset tests");
+  endtask
+
+  // Release the chip reset 30 ns before a BCLK rising edge and send the first frame sync in the bit period of that
+  // edge, where the BCLK side is still in reset and must ignore it, or in the next one, where it must take it
+  task automatic test_reset_release(input bit taken);
+    real start;
+    real release_edge;
+
+    if (taken) begin
+      $display("resets: first frame sync in the second bit period after the chip reset, taken");
+    end else begin
+      $display("resets: first frame sync in the first bit period after the chip reset, ignored");
+    end
+    stop_framing();
+    forecast_on = 1'b0;
+    outputs_high_watch = 1'b0;
+    irq_watch = 1'b0;
+    wait_until(spi_ready_time);
+
+    // Expect A-law idle codes in slots 2 and 3 of the first frame that the chip takes
+    clear_expectations();
+    for (int frame = taken ? 0 : 1; frame < 2; frame++) begin
+      for (int slot = 2; slot < 4; slot++) begin
+        expect_sout[frame * 32 + slot] = idle_code(1'b1);
+        expect_rout[frame * 32 + slot] = idle_code(1'b1);
+      end
+    end
+    compare_frames = 2;
+
+    // Time the release against the rising edge
+    start = $realtime;
+    assert_chip_reset();
+    release_edge = bclk_phase + $ceil((start + CHIP_RESET_NS + 30.0 - bclk_phase) / bclk_period) * bclk_period;
+    release_chip_reset(release_edge - 30.0);
+    outputs_high_watch = 1'b1;
+    irq_watch = 1'b1;
+    if (taken) begin
+      wait_until(release_edge + 0.25 * bclk_period);
+    end
+    framing_request = 1'b1;
+
+    // Set ALAW on two disabled channels before the arrival of slot 0
+    register_write(REG_CHAN_CTRL + 2, 16'h0002);
+    register_write(REG_CHAN_CTRL + 3, 16'h0002);
+    wait (framing);
+    wait_until(slot_start(2, 0) + bclk_period);
+    stop_framing();
+    outputs_high_watch = 1'b0;
   endtask
 
   // Stop a run that hangs
   bit started = 1'b0;
 
+  // Poll, so that a long case can extend the limit
   initial begin : watchdog
     wait (started);
-    #(watchdog_us * 1000.0);
+    while ($realtime < watchdog_us * 1000.0) begin
+      #(10000.0);
+    end
     report_error($sformatf("watchdog: no verdict after %0.0f us", watchdog_us));
     $display("BENCH FAIL: watchdog");
     $finish;
@@ -1551,9 +1743,10 @@ module kupa_lec_tb;
       clk_period = period;
     end
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("bclk_ns=%f", bclk_period));
     void'($value$plusargs("sweep=%d", sweep_points));
     random_state = mix(seed + 32'h51ED_270B) | 32'h1;
-    bclk_phase = random_real(5.0, 480.0);
+    bclk_phase = random_real(5.0, bclk_period - 8.0);
     shadow_reset();
     forecast_reset();
     clear_expectations();
@@ -1567,7 +1760,7 @@ module kupa_lec_tb;
     test_name = case_name;
     started = 1'b1;
     $display("test %s, seed %0d, clk %0.4f ns, BCLK %0.4f ns, SCLK %0.1f ns", test_name, seed, clk_period,
-             BCLK_PERIOD, SCLK_PERIOD);
+             bclk_period, SCLK_PERIOD);
 
     // Start the clocks, then reset the chip at its minimum length
     fork
@@ -1591,6 +1784,8 @@ module kupa_lec_tb;
       play_case("tdm_reset", 1'b0, 1'b0);
       play_case("chip_reset", 1'b0, 1'b0);
       test_resets_directed();
+      test_reset_release(1'b0);
+      test_reset_release(1'b1);
     end else if (test_name == "spi") begin
       test_spi();
     end else if (test_name == "overrun") begin

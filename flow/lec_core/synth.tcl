@@ -42,7 +42,9 @@ abc -script flow/common/abc_speed.script -liberty $cell_lib -D $synth(clock_peri
 opt_clean -purge
 
 # Tie constants and split buses
-hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+# Every constant bit gets its own tie cell, because one shared tie would join the SRAMs' BIST pins across the
+# whole core into a single net that the placer can't put anywhere legal.
+hilomap -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 splitnets
 opt_clean -purge
 
