@@ -5,7 +5,7 @@ PYTHON ?= python3
 BUILD := build
 export TMPDIR ?= /tmp
 
-.PHONY: all test bench mutants coverage cases model-check early ci signoff clean-signoff help
+.PHONY: all test bench mutants coverage cases cases-check model-check place floorplan-check chip-synth early ci help
 
 all: test
 
@@ -15,6 +15,7 @@ help:
 	@echo "make model-check   convergence check of the reference model"
 	@echo "make place         lec_core through global placement"
 	@echo "make early         signoff --early on both levels"
+	@echo "make cases-check   compare tests/cases with the reference model"
 	@echo "make ci            everything CI runs"
 
 $(BUILD):
@@ -24,12 +25,16 @@ $(BUILD):
 cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
 
+cases-check:
+	$(PYTHON) model/gen_cases.py --out tests/cases --check
+
 model-check:
 	$(PYTHON) model/check_convergence.py
 
 # Function checks by signoff
 test: | $(BUILD)
-	signoff run signoff/kupa_lec.toml --only lock,design,bench,mutants
+	$(PYTHON) model/gen_cases.py --out tests/cases --check
+	signoff run signoff/kupa_lec.toml --only lock,design,bench,mutants -j 12
 
 bench: | $(BUILD)
 	signoff run signoff/kupa_lec.toml --only lock,design,bench
@@ -39,4 +44,21 @@ coverage: | $(BUILD)
 
 include flow/flow.mk
 
-ci: test place early floorplan-check
+# Flow of lec_core through placement, with its checks
+place: flow-place
+
+floorplan-check: flow-check
+
+# Chip-level netlist (pads around the partition)
+build/kupa_lec/synth.v: design.json flow/kupa_lec/synth.tcl $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+	@mkdir -p build/kupa_lec
+	FLOW_BUILD=build/kupa_lec $(YOSYS) -c flow/kupa_lec/synth.tcl > build/kupa_lec/synth.log 2>&1 || (tail -20 build/kupa_lec/synth.log; exit 1)
+
+chip-synth: build/kupa_lec/synth.v
+
+# Constraints and taps of both levels before routing
+early: flow-place build/kupa_lec/synth.v
+	signoff run signoff/lec_core.toml --early build/lec_core/5_2_detail_place.odb -j 8 --out build/signoff/lec_core.early
+	signoff run signoff/kupa_lec.toml --early build/kupa_lec/synth.v -j 8 --out build/signoff/kupa_lec.early
+
+ci: test floorplan-check early

@@ -31,17 +31,17 @@ severity, the fix or the reason for none, and the test or run that covers it. Te
        which breaks the 11-cycle write-back.
      - high
      - History stream two read periods ahead, two-word window.
-     - ``+test=workload`` over more than four frames, bit-exact
+     - ``+test=workload`` and ``+test=chain`` (1,100 frames, every head alignment), bit-exact
    * - R4
      - Tap 1023 needs x(n-1024), which the last lane overwrites in the same pass.
      - medium
      - Each lane keeps its oldest sample in a register for its last tap.
-     - ``+test=workload``, bit-exact with nonzero history in the last segment
+     - ``+test=chain``, bit-exact with a reflection at tap 1023
    * - R5
      - With three lanes a shared address skips a word of the rotating 344/340/340 split.
      - medium
      - Per-lane base address and word count. Four lanes are used, so the case does not arise in this design.
-     - first synthesis record (``runs/``): LANES = 4 chosen
+     - first synthesis record in ``runs/``: LANES = 4 chosen; LANES = 3 is not implemented
    * - R6
      - A reset synchronizer in the SCLK domain releases only at the second SCLK edge, so the first access after reset
        loses two bits.
@@ -59,7 +59,8 @@ severity, the fix or the reason for none, and the test or run that covers it. Te
      - The enable pass leaves the state words random.
      - medium
      - The initializing pass writes all eight state words.
-     - gate simulation from random memory contents (sign-off ``gatesim``), ``+test=laws``
+     - ``+test=laws`` and ``+test=single`` after enabling; the gate simulation from random memory contents
+       (sign-off ``gatesim``) has not been run yet
    * - R9
      - In shift mode ``spi_cs_n`` and the reset bits still reach reset pins, and shifting reads and writes the SRAMs.
      - medium

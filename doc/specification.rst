@@ -326,12 +326,422 @@ earlier than the SRAM. It captures on every cycle of the lane clock.
 Channel pass schedule
 ---------------------
 
-.. include:: fragments/pass_schedule.rst
+A normal pass has four phases. The sequencer sends ``pass_start`` to the channel unit, which reads the channel's
+state words and presents the lane parameters with ``params_valid``. The sequencer then runs the four lanes in
+lockstep over 64 coefficient words each, one tap per cycle. When the last partial sums are in their registers it
+pulses ``lanes_done``, and the channel unit finishes the sample and writes the state back. The enables of both
+clock gates rise one cycle before ``pass_start``.
+
+.. list-table:: Phases of a normal pass, four lanes
+   :header-rows: 1
+
+   * - Phase
+     - Cycles
+     - Bound
+   * - Start, ``pass_start`` to ``params_valid``
+     - set by the channel unit
+     - at most 10
+   * - Lanes, ``params_valid`` to ``lanes_done``
+     - 268
+     - fixed
+   * - Finish, ``lanes_done`` to ``pass_done``
+     - set by the channel unit
+     - at most 60
+   * - Whole pass, ``pass_start`` to ``pass_done``
+     -
+     - at most 338
+
+The figure reported in PASS_CYCLES is the number of CLK cycles from the cycle in which ``pass_start`` is high to the
+cycle in which the channel unit's ``pass_done`` is high. The limit is 340.
+
+Lane phase
+~~~~~~~~~~
+
+Cycles below are counted from cycle 0, the first cycle in which the sequencer sees ``params_valid``. The sequencer
+registers each command at the end of a cycle and the lane registers it again beside its macros, so a macro samples
+a command at the end of the second cycle after the sequencer decided it. The table gives that macro cycle.
+
+Let b be the history word that holds the head h (``lane_head``, where x(n) is written), so b = h >> 2 and
+a = h mod 4 is the sample within that word. All addresses below are within the channel's 64 words.
+
+.. list-table:: Memory accesses of one lane
+   :header-rows: 1
+
+   * - Access
+     - Word
+     - Macro cycle
+   * - History read
+     - b
+     - 2
+   * - History read
+     - b + 1
+     - 3
+   * - History read, j = 2 to 64
+     - b + j (mod 64)
+     - 4j - 3
+   * - History write, one sample under the bit mask
+     - b
+     - 7
+   * - Coefficient read, m = 0 to 63
+     - m
+     - 4m + 4
+   * - Coefficient write-back, m = 0 to 63
+     - m
+     - 4m + 14
+
+From cycle 4 on, every lane repeats a four-cycle bank schedule. Period p covers cycles 4p + 4 to 4p + 7.
+
+.. list-table:: Bank schedule, period p
+   :header-rows: 1
+
+   * - Slot
+     - Cycle
+     - Coefficient macro
+     - History macro
+   * - 0
+     - 4p + 4
+     - read word p
+     -
+   * - 1
+     - 4p + 5
+     -
+     - read word b + p + 2 (periods 0 to 62)
+   * - 2
+     - 4p + 6
+     - write word p - 2 (periods 2 to 65)
+     -
+   * - 3
+     - 4p + 7
+     -
+     - write word b (period 0 only), otherwise free
+
+The history stream therefore runs two read periods ahead of the coefficient stream. Words b and b + 1 are read in
+cycles 2 and 3, ahead of the regular schedule, so that the taps can start in cycle 6. A coefficient word is
+written back 10 cycles after its read, within the limit of 11.
+
+Because the head moves by one sample per pass, the four taps of coefficient word m need history positions
+h + 4m to h + 4m + 4, which lie in words b + m and b + m + 1. The lane keeps these two words in a window register
+that shifts once per period. For tap l = 4m + j the filter sample is window sample a + j and the update sample is
+window sample a + j + 1, counted from the low word. Two taps take their samples elsewhere:
+
+* Tap 0 filters with the lane's incoming sample, which is x(n) in lane 0 and the previous lane's oldest sample in
+  the others.
+* Tap 255 updates with the lane's oldest sample, x(n - 256k - 256), which the lane saves from word b in cycle 4,
+  before its own write in cycle 7 replaces it.
+
+The same saved sample is handed to the next lane, which writes it at position h of its own segment and uses it as the
+filter sample of its tap 0. Lane 3 keeps its oldest sample for its last tap only.
+
+.. list-table:: Sequencer commands to the lanes
+   :header-rows: 1
+
+   * - Signal
+     - Registered by the sequencer in cycle
+   * - ``hist_first``
+     - 2
+   * - ``hist_shift``
+     - 2, 3, then 4j - 1 for j = 2 to 64
+   * - ``tap_valid``, ``tap_phase`` = cycle mod 4
+     - 4 to 259
+   * - ``tap_first``, ``tap_last``
+     - 4, 259
+   * - ``lanes_done``
+     - 267 (high in cycle 268)
+
+The lane clock gate closes at the end of cycle 268, after every lane command register has returned to idle and every
+pipeline stage has emptied, so that the next pass starts from a clean pipeline.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+Tap l enters stage 0 in cycle l + 6. Each stage holds at most one multiplier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+     - Registered result
+   * - Read
+     - coefficient and history read registers, connected straight to the macro outputs
+     - 64-bit words
+   * - 0
+     - select w and the two samples, gain g = max(abs16(w), floor) << sg
+     - g, w, xu, xf
+   * - 1
+     - t1 = (g x xu) >>> 7
+     - t1 (24 bits)
+   * - 2
+     - t1 x E_m and t1 x xu
+     - product (40 bits), normalizer term (23 bits)
+   * - 3
+     - shift the product right by sh - 1, clamp to 18 bits, accumulate D
+     - shifted product, D
+   * - 4
+     - round, w' = sat16(w + dw), place w' in the write data word
+     - w', write data
+   * - 5
+     - w' x xf, largest abs16(w') and abs16(xf)
+     - product (32 bits), wmax, xmax
+   * - 6
+     - accumulate Y
+     - Y (40 bits)
+
+The clamp in stage 3 keeps the result exact, because any shifted product outside 18 bits saturates w' anyway. The
+rounding uses (q + 1) >>> 1 with q = prod >>> (sh - 1), which equals (prod + 2^(sh - 1)) >>> sh.
+
+Tap 255 leaves stage 6 at the end of cycle 267. Stage 4 of the last tap of word m ends in cycle 4m + 13, and the
+write data word goes to the macro in cycle 4m + 14.
+
+Initializing pass
+~~~~~~~~~~~~~~~~~
+
+For an initializing pass the sequencer sends ``pass_start`` with ``pass_init`` and, from the next cycle, writes
+zero to the channel's 64 coefficient words and 64 history words in every lane, one word of each per cycle. The
+channel unit writes the eight state words meanwhile. The channel becomes initialized when both are done, about 70
+cycles after ``pass_start``, unless it was disabled in the meantime.
+
+Memory maps
+~~~~~~~~~~~
+
+With four lanes, lane k holds taps 256k to 256k + 255 of every channel.
+
+.. list-table:: Lane memories, four lanes
+   :header-rows: 1
+
+   * - Macro
+     - Word
+     - Bits [16j + 15:16j]
+   * - ``u_coef[k]``
+     - 64c + m
+     - coefficient w(256k + 4m + j) of channel c
+   * - ``u_hist[k]``
+     - 64c + m
+     - segment position p = 4m + j of channel c
+
+Before the pass of sample n, segment position (h + 1 + d) mod 256 of lane k holds x(n - 1 - 256k - d), for
+d = 0 to 255. After the pass, position h holds x(n - 256k) and the channel unit stores h as the new head.
+
+With three lanes (24 channels) a channel's taps are split 344, 340 and 340. Lane c mod 3 takes the 344-tap share
+(86 words), so that each lane's memories hold 8 long and 16 short shares, exactly 2,048 words. Lane k holds
+channel c from word 85c + floor((c + 2 - k) / 3). Each lane then needs its own base address and word count, and the
+short lanes idle for their last four-cycle period. The history segment of a lane is as long as its share, so the
+head position differs between lanes. The present RTL implements four lanes only.
 
 Channel unit
 ------------
 
-.. include:: fragments/channel_unit.rst
+The channel unit ``u_chan`` owns ``u_state`` and does the per-sample work of a pass that is not per tap. It runs on
+the gated clock of ``u_gate_chan``. A pass has three parts: the start reads the channel's state words and presents
+the lane parameters, the comfort noise is prepared while the lanes run, and the finish turns the lane sums into the
+output byte and the next step size and writes the state back. One instance of ``lec_g711`` (``u_chan.u_g711``)
+expands Rin and Sin and compresses the output with the law latched at ``pass_start``.
+
+State words
+~~~~~~~~~~~
+
+Channel c has the eight 64-bit words 8c to 8c+7 of ``u_state``. Bits that the table does not list are written as 0
+and never read. Every write uses the full bit mask.
+
+.. list-table:: State word map
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Contents
+     - Written by
+     - Value after an initializing pass
+   * - 8c
+     - [7:0] Rin, [15:8] Sin
+     - received bytes of the last arrival
+     - every arrival (store access)
+     - idle code in both bytes
+   * - 8c+1
+     - [7:0] Sout, [15:8] Rout
+     - pending output bytes
+     - normal pass
+     - idle code in both bytes
+   * - 8c+2
+     - [15:0] E_m, [21:16] sh
+     - step and its shift
+     - normal pass
+     - 0
+   * - 8c+3
+     - [14:0] wmax
+     - largest coefficient magnitude of the last pass
+     - normal pass
+     - 0
+   * - 8c+4
+     - [7:0] head
+     - history position of the newest far-end sample
+     - normal pass
+     - 0
+   * - 8c+5
+     - [15:0] Lx, [31:16] Ls, [47:32] Le, [63:48] Ln
+     - levels
+     - normal pass
+     - 0
+   * - 8c+6
+     - [7:0] hangover
+     - double-talk hangover counter
+     - normal pass
+     - 0
+   * - 8c+7
+     - [15:0] lfsr
+     - comfort noise generator
+     - normal pass
+     - 0xACE1
+
+The idle code is the one of the law latched at the start of the initializing pass. A normal pass writes the head as
+``lane_head``, which is the stored head minus 1 (modulo 256).
+
+Start
+~~~~~
+
+Cycle 0 is the cycle in which ``pass_start`` is high. The unit latches the channel, the law, FREEZE, NLP_EN and MU in
+that cycle. The u_state column gives the cycle in which the macro samples the request, and a read's data is captured
+at the end of the following cycle.
+
+.. list-table:: Start of a normal pass
+   :header-rows: 1
+
+   * - Cycle
+     - u_state
+     - Work
+   * - 0
+     -
+     - latch the pass controls
+   * - 1
+     - free for an access accepted in cycle 0
+     -
+   * - 2 to 8
+     - read words 0, 2, 3, 4, 5, 6, 7
+     -
+   * - 4
+     -
+     - expand x from Rin
+   * - 5
+     -
+     - expand s from Sin
+   * - 6
+     -
+     - capture the head and subtract 1, compute floor = M >> 7 and sg = 14 - msb(M) from M = max(328, wmax)
+   * - 7
+     -
+     - ``params_valid`` high, lane parameters stable until ``pass_done``
+   * - 10 to 12
+     -
+     - update Lx, then Ls, then Ln, and advance the LFSR by 16 steps
+   * - 13 to 30
+     -
+     - multiply the noise sample by Ln and register the comfort noise cng
+
+So ``params_valid`` rises 7 cycles after ``pass_start``. The lane parameters are registers that change only during
+the start of the next pass.
+
+The comfort noise depends on Ls, Ln and the LFSR alone, so it is complete before the lanes finish. The finish
+expects ``lanes_done`` no earlier than cycle 30, which the 256-cycle tap phase guarantees. An earlier ``lanes_done``
+is kept and the finish then starts at cycle 31, so the bound below holds from cycle 31 instead.
+
+Finish
+~~~~~~
+
+Cycle 0 is the cycle in which ``lanes_done`` is high. The lane results must stay stable until cycle 4, when the last
+of them is added. A lane counter of its own selects one lane per cycle, and each sum is split into a low and a high
+half with the carry registered between them, so no sum path holds more than one 21-bit adder.
+
+.. list-table:: Finish of a normal pass
+   :header-rows: 1
+
+   * - Cycle
+     - u_state
+     - Work
+   * - 1 to 4
+     -
+     - add lanes 0 to 3 into Y (started at 16384) and D (started at REG_D = 512), track the largest wmax and xmax
+   * - 5
+     -
+     - add the last carry of the low halves into the high halves
+   * - 6
+     -
+     - yhat = sat16(Y >>> 15), e = sat16(s - yhat), Geigel decision and hangover
+   * - 6 to 23
+     -
+     - normalize Dt = D + REG_D two bits per cycle, counting k = msb(Dt)
+   * - 7
+     -
+     - register abs16(e), load the multiplier with abs(e) and MU
+   * - 8
+     -
+     - update Le
+   * - 8 to 23
+     -
+     - 16 multiply steps for MU x abs(e)
+   * - 9
+     -
+     - NLP decision, select cng or e, status
+   * - 10
+     -
+     - compress the output into the pending Sout byte
+   * - 12 to 17
+     - write words 1, 3, 4, 5, 6, 7
+     -
+   * - 24
+     -
+     - abs(num) from the product, rounded up when e is negative
+   * - 25 to 39
+     -
+     - 15 divider steps
+   * - 41
+     - write word 2 (E_m and sh)
+     -
+   * - 42
+     -
+     - ``pass_done`` and the status outputs, ``params_valid`` low
+
+The finish therefore takes 42 cycles against the limit of 60. ``status_double_talk`` and ``status_nlp_active`` are
+valid in the ``pass_done`` cycle and hold until the next normal pass. An initializing pass writes words 0 to 7 in
+cycles 2 to 9 and raises ``pass_done`` in cycle 10, with both status outputs low.
+
+Multiplier and divider
+~~~~~~~~~~~~~~~~~~~~~~
+
+The unit has no parallel multiplier. One shift-and-add multiplier forms the product of a 16-bit magnitude and a
+15-bit unsigned factor in 16 cycles, once for the comfort noise (abs(noise) x Ln) and once for the step numerator
+(abs(e) x MU). The signed result of the specification rounds toward minus infinity, so the magnitude of a negative
+product is rounded up after the shift (by 14 for cng, by 15 for num). MU is taken as 15 bits because its register
+reads bit 15 as 0, and Ln never exceeds 32767.
+
+The divider is a restoring divider that produces one quotient bit per cycle for 15 cycles. The divisor Dn is the
+top 16 bits of Dt shifted left until bit 32 is set, which equals the specification's Dn for every k from 9 to 32.
+The numerator abs(num) is below 2^15 and so below Dn, and the quotient (abs(num) << 15) / Dn has exactly 15 bits.
+Remainder and quotient share the product register. The shift sh is k + 1, and k never exceeds 32, so the clamp at
+39 never acts.
+
+Access port
+~~~~~~~~~~~
+
+Stores of arrival bytes and reads of pending bytes use the same single port of ``u_state`` as the pass. An access
+is accepted in the cycle in which ``access_valid`` and ``access_ready`` are both high. The macro samples it in the
+next cycle, and ``access_done`` is high two cycles after that, with ``access_sout`` and ``access_rout`` for a read.
+A store writes the whole of word 8c. A read returns word 8c+1 as it stands at that moment.
+
+``access_ready`` is low only in a cycle whose next cycle belongs to the pass: the seven start reads, the eight
+writes of an initializing pass, and the seven finish writes. An access therefore waits at most 8 cycles, and an
+access that is held with ``access_valid`` is never lost. An access accepted in the ``pass_start`` cycle reaches
+the macro before the pass's first read, so a store of the channel's own bytes in that cycle is seen by the pass.
+
+Clock gate
+~~~~~~~~~~
+
+``cu_busy`` is high from a request's acceptance until its done pulse has been seen: through a whole pass up to and
+including the ``pass_done`` cycle, and from an accepted access through its ``access_done`` cycle. It is also high
+combinationally in the cycle of ``pass_start`` and of an accepted access. The sequencer keeps ``u_gate_chan`` open
+while ``cu_busy`` is high and in every cycle in which it presents a request, so a done pulse is always cleared by
+the following edge and never held by a stopped clock.
+
+A core reset clears every register of the unit asynchronously. A pass or access in progress is abandoned, and the
+state words of that channel are undefined until its next initializing pass.
 
 Clocks, resets and test
 -----------------------
@@ -396,6 +806,407 @@ A_MEN is held low in test mode, so shifting never reads or writes them.
 There are six scan chains of about equal length, stitched by placement. A chain that moves from one clock tree to
 another gets a lockup latch, and no chain ends on the first stage of a synchronizer. ``scan_in[0]`` and all six
 ``scan_out`` pads are on the east side, next to the chain ends.
+
+Ports, crossings and pads
+-------------------------
+
+The TDM and SPI ports run on their own clocks, and every word that they exchange with the CLK domain crosses as a
+toggle through a ``lec_sync``, with its data held in registers that do not change while the toggle crosses. The
+receiving side keeps a reference flip-flop beside each synchronizer and sees a transfer when the synchronized toggle
+differs from it. This section describes the three crossings, how each reset is built, and the pad ring.
+
+TDM receive crossing
+~~~~~~~~~~~~~~~~~~~~
+
+``lec_tdm`` samples ``tdm_fsync``, ``tdm_rin`` and ``tdm_sin`` on the falling edge of BCLK. A sampled frame sync
+restarts the bit counter, so the next bit period carries bit 7 of timeslot 0. When bit 0 of a timeslot is sampled,
+the two bytes and the timeslot number are loaded into holding registers and the arrival toggle changes. The holding
+registers keep their value for a whole timeslot (3.9 us), while the toggle needs three CLK cycles to cross.
+
+On the CLK side the toggle is synchronized outside the core reset, and the reference follows the synchronized
+toggle in every cycle. An arrival is passed on (``arrival_valid`` for one cycle, with registered slot and bytes) only
+when all of these hold:
+
+* the synchronized toggle differs from the reference,
+* the BCLK side has completed a byte since its last reset (a flag in the holding registers),
+* the CLK side is not in reset, and it has seen the first arrival of timeslot 0 since its reset.
+
+A TDM reset clears the arrival toggle together with that flag, so the toggle change that the reset itself causes is
+dropped. A core reset does not clear the synchronizer or the reference, so it never makes a transfer appear.
+
+TDM send crossing
+~~~~~~~~~~~~~~~~~
+
+The sequencer loads the bytes of timeslot c+2 after the arrival of timeslot c (``out_load``). ``lec_tdm`` keeps two
+buffers, selected by the parity of the timeslot, each holding the timeslot number, the Sout byte and the Rout byte,
+with one toggle per buffer. A buffer is written about one timeslot before it is sent and is read again only two
+timeslots later, so its data is stable whenever its toggle is seen.
+
+At the rising BCLK edge that starts a timeslot, the BCLK side compares the buffer of that parity with its reference.
+It sends the buffer when the toggle has changed and the stored timeslot number matches, and sends 0xFF otherwise.
+Either way the reference takes the synchronized toggle, so the buffer is consumed. Before the first frame sync after
+a chip or TDM reset, the references follow the toggles in every cycle, so no load from before the reset is sent
+later. Because the buffer data has no reset, a core reset changes only the toggles. A toggle change caused by the
+core reset then sends either the byte that was loaded for that timeslot or 0xFF, which is what the specification
+allows in timeslots p to p+2, and the timeslot check keeps a stale buffer out of every later timeslot.
+
+The outputs come straight from the shift registers, which are set to all ones by the BCLK reset and shift in ones,
+so ``tdm_sout`` and ``tdm_rout`` stay high in reset and before the first frame sync.
+
+SPI crossing
+~~~~~~~~~~~~
+
+The SCLK domain counts rising edges and shifts MOSI into a 23-bit register. At the 8th rising edge of a read, and at
+the 24th rising edge of a write, it stores the request (read or write, address and write data) in registers that only
+``rst_n`` clears, and changes the request toggle. ``spi_cs_n`` high therefore clears the bit counter and the shift
+register, but never a completed write, even when ``spi_cs_n`` rises 2 ns after the last SCLK falling edge.
+
+The CLK side synchronizes the request toggle, copies the request into CLK-domain registers, and presents it to
+``lec_regs`` with ``req_valid`` one cycle later. In that cycle it stores the read data and changes the response
+toggle, which goes back through a ``lec_sync`` clocked by SCLK. The CLK side is reset only by the chip reset, so a
+core reset written over SPI never repeats the write that started it.
+
+At the 16th rising edge of a read, the SCLK side marks the data ready if the response toggle has caught up with the
+request toggle. The data is loaded into the MISO shift register on the 16th falling edge and shifted out on the next
+16 falling edges, bit 15 first. The response needs about 6 CLK cycles and 2 SCLK cycles, against the 8 SCLK
+cycles that the turnaround byte gives. If the CLK domain has not answered by then (for example with ``clk``
+stopped), the read returns 0. MISO is low outside the 16 data bits.
+
+.. list-table:: Request timing at 20 MHz SCLK and 90.112 MHz CLK
+   :header-rows: 1
+
+   * - Step
+     - Time after the request edge
+   * - request toggle synchronized, request copied
+     - 3 CLK cycles
+   * - ``req_valid``, read data stored, response toggle changed
+     - 4 CLK cycles (45 ns)
+   * - response toggle synchronized on SCLK
+     - 2 SCLK rising edges after that (at most 150 ns)
+   * - read data checked (read only)
+     - 8 SCLK cycles (400 ns)
+
+Register outcomes within one cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case in one CLK cycle
+     - Result
+   * - overrun and a write of 1 to STATUS bit 0
+     - OVERRUN stays set
+   * - overrun and a write to OVERRUN_COUNT
+     - OVERRUN_COUNT becomes 1
+   * - completed pass and a write to PASS_COUNT
+     - PASS_COUNT becomes 1
+   * - completed pass and a write to PASS_CYCLES
+     - PASS_CYCLES takes that pass's length
+   * - write of 1 to CTRL.CORE_RST during a core reset
+     - the 16 cycles start again
+
+Reset implementation
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Built as
+     - Flip-flops it clears
+   * - Chip
+     - ``rst_n`` asynchronous; released through ``u_rst_clk`` on CLK and ``u_rst_bclk`` on BCLK
+     - all, including the SPI request registers (by ``rst_n`` directly)
+   * - Core
+     - CTRL.CORE_RST held for 16 cycles by a counter in ``lec_regs``; ``core_rst_n`` is a flip-flop in ``lec_core``
+     - sequencer, lanes, channel unit, the CLK side of ``lec_tdm`` except its arrival synchronizer and reference
+   * - SPI
+     - ``rst_n`` and (``spi_cs_n`` high and ``test_mode`` low), applied asynchronously, released at ``spi_cs_n``
+       falling
+     - SPI bit counter, shift register, read-ready flag and MISO shift register
+   * - TDM
+     - CTRL.TDM_RST and ``rst_n`` into ``u_rst_bclk``, masked by ``test_mode``
+     - the BCLK side of ``lec_tdm`` except its send synchronizers, their references and the holding data
+
+In test mode ``rst_n`` is the only reset source. The reset synchronizers pass ``rst_n`` straight through, and
+``spi_cs_n``, CTRL.CORE_RST and CTRL.TDM_RST are masked, so a scan pattern that sets them clears nothing.
+
+Pad ring
+~~~~~~~~
+
+The chip has 56 pads, 14 on each side: 28 signal pads and 28 supply pads. Inputs use ``sg13g2_IOPadIn`` and outputs
+``sg13g2_IOPadOut16mA``. Each side has one I/O supply pair. The ten core pairs are split as north 3, south 2, west 2
+and east 2, and the tenth pair has its VDD on the west side and its VSS on the east side.
+
+Pins are numbered counterclockwise seen from the top, starting at the north end of the west side, so pin 1 is the
+first west pad and each side is numbered in that direction: west from north to south, south from west to east, east
+from south to north and north from east to west. The instance name of each pad gives its side and its number on that
+side (``u_pad_w07_clk`` is the seventh west pad), and the bond order follows the pin numbers.
+
+.. list-table:: West side
+   :header-rows: 1
+
+   * - Pin
+     - Instance
+     - Cell
+     - Signal
+   * - 1
+     - ``u_pad_w01_iovdd``
+     - IOPadIOVdd
+     - IOVDD
+   * - 2
+     - ``u_pad_w02_tdm_sout``
+     - IOPadOut16mA
+     - ``tdm_sout``
+   * - 3
+     - ``u_pad_w03_tdm_rout``
+     - IOPadOut16mA
+     - ``tdm_rout``
+   * - 4
+     - ``u_pad_w04_iovss``
+     - IOPadIOVss
+     - IOVSS
+   * - 5
+     - ``u_pad_w05_vdd``
+     - IOPadVdd
+     - VDD
+   * - 6
+     - ``u_pad_w06_vss``
+     - IOPadVss
+     - VSS
+   * - 7
+     - ``u_pad_w07_clk``
+     - IOPadIn
+     - ``clk``
+   * - 8
+     - ``u_pad_w08_vdd``
+     - IOPadVdd
+     - VDD (tenth pair)
+   * - 9
+     - ``u_pad_w09_tdm_bclk``
+     - IOPadIn
+     - ``tdm_bclk``
+   * - 10
+     - ``u_pad_w10_tdm_fsync``
+     - IOPadIn
+     - ``tdm_fsync``
+   * - 11
+     - ``u_pad_w11_tdm_rin``
+     - IOPadIn
+     - ``tdm_rin``
+   * - 12
+     - ``u_pad_w12_tdm_sin``
+     - IOPadIn
+     - ``tdm_sin``
+   * - 13
+     - ``u_pad_w13_vss``
+     - IOPadVss
+     - VSS
+   * - 14
+     - ``u_pad_w14_vdd``
+     - IOPadVdd
+     - VDD
+
+.. list-table:: South side
+   :header-rows: 1
+
+   * - Pin
+     - Instance
+     - Cell
+     - Signal
+   * - 15
+     - ``u_pad_s01_tclk``
+     - IOPadIn
+     - ``tclk``
+   * - 16
+     - ``u_pad_s02_test_mode``
+     - IOPadIn
+     - ``test_mode``
+   * - 17
+     - ``u_pad_s03_scan_en``
+     - IOPadIn
+     - ``scan_en``
+   * - 18
+     - ``u_pad_s04_vdd``
+     - IOPadVdd
+     - VDD
+   * - 19
+     - ``u_pad_s05_vss``
+     - IOPadVss
+     - VSS
+   * - 20
+     - ``u_pad_s06_scan_in1``
+     - IOPadIn
+     - ``scan_in[1]``
+   * - 21
+     - ``u_pad_s07_scan_in2``
+     - IOPadIn
+     - ``scan_in[2]``
+   * - 22
+     - ``u_pad_s08_iovdd``
+     - IOPadIOVdd
+     - IOVDD
+   * - 23
+     - ``u_pad_s09_iovss``
+     - IOPadIOVss
+     - IOVSS
+   * - 24
+     - ``u_pad_s10_scan_in3``
+     - IOPadIn
+     - ``scan_in[3]``
+   * - 25
+     - ``u_pad_s11_scan_in4``
+     - IOPadIn
+     - ``scan_in[4]``
+   * - 26
+     - ``u_pad_s12_scan_in5``
+     - IOPadIn
+     - ``scan_in[5]``
+   * - 27
+     - ``u_pad_s13_vdd``
+     - IOPadVdd
+     - VDD
+   * - 28
+     - ``u_pad_s14_vss``
+     - IOPadVss
+     - VSS
+
+.. list-table:: East side
+   :header-rows: 1
+
+   * - Pin
+     - Instance
+     - Cell
+     - Signal
+   * - 29
+     - ``u_pad_e01_vdd``
+     - IOPadVdd
+     - VDD
+   * - 30
+     - ``u_pad_e02_vss``
+     - IOPadVss
+     - VSS
+   * - 31
+     - ``u_pad_e03_scan_out5``
+     - IOPadOut16mA
+     - ``scan_out[5]``
+   * - 32
+     - ``u_pad_e04_scan_out4``
+     - IOPadOut16mA
+     - ``scan_out[4]``
+   * - 33
+     - ``u_pad_e05_scan_out3``
+     - IOPadOut16mA
+     - ``scan_out[3]``
+   * - 34
+     - ``u_pad_e06_iovss``
+     - IOPadIOVss
+     - IOVSS
+   * - 35
+     - ``u_pad_e07_vss``
+     - IOPadVss
+     - VSS (tenth pair)
+   * - 36
+     - ``u_pad_e08_iovdd``
+     - IOPadIOVdd
+     - IOVDD
+   * - 37
+     - ``u_pad_e09_scan_in0``
+     - IOPadIn
+     - ``scan_in[0]``
+   * - 38
+     - ``u_pad_e10_scan_out2``
+     - IOPadOut16mA
+     - ``scan_out[2]``
+   * - 39
+     - ``u_pad_e11_scan_out1``
+     - IOPadOut16mA
+     - ``scan_out[1]``
+   * - 40
+     - ``u_pad_e12_scan_out0``
+     - IOPadOut16mA
+     - ``scan_out[0]``
+   * - 41
+     - ``u_pad_e13_vdd``
+     - IOPadVdd
+     - VDD
+   * - 42
+     - ``u_pad_e14_vss``
+     - IOPadVss
+     - VSS
+
+.. list-table:: North side
+   :header-rows: 1
+
+   * - Pin
+     - Instance
+     - Cell
+     - Signal
+   * - 43
+     - ``u_pad_n01_vdd``
+     - IOPadVdd
+     - VDD
+   * - 44
+     - ``u_pad_n02_vss``
+     - IOPadVss
+     - VSS
+   * - 45
+     - ``u_pad_n03_vdd``
+     - IOPadVdd
+     - VDD
+   * - 46
+     - ``u_pad_n04_vss``
+     - IOPadVss
+     - VSS
+   * - 47
+     - ``u_pad_n05_vdd``
+     - IOPadVdd
+     - VDD
+   * - 48
+     - ``u_pad_n06_vss``
+     - IOPadVss
+     - VSS
+   * - 49
+     - ``u_pad_n07_iovdd``
+     - IOPadIOVdd
+     - IOVDD
+   * - 50
+     - ``u_pad_n08_spi_miso``
+     - IOPadOut16mA
+     - ``spi_miso``
+   * - 51
+     - ``u_pad_n09_spi_sclk``
+     - IOPadIn
+     - ``spi_sclk``
+   * - 52
+     - ``u_pad_n10_spi_cs_n``
+     - IOPadIn
+     - ``spi_cs_n``
+   * - 53
+     - ``u_pad_n11_spi_mosi``
+     - IOPadIn
+     - ``spi_mosi``
+   * - 54
+     - ``u_pad_n12_rst_n``
+     - IOPadIn
+     - ``rst_n``
+   * - 55
+     - ``u_pad_n13_irq_n``
+     - IOPadOut16mA
+     - ``irq_n``
+   * - 56
+     - ``u_pad_n14_iovss``
+     - IOPadIOVss
+     - IOVSS
+
+``clk`` is the seventh of the 14 west pads, level with the clock root in the hub, with core supply pads on both
+sides. ``tclk`` is the first south pad, at the west end. The north signal pads (pins 50 to 55) lie in the west half
+of the north side, near the north end of channel V, between that side's I/O supply pads.
+
+The chip's ports are plain inputs and outputs. ``lec_pad_in`` joins its input port to the cell's inout ``pad`` pin
+through a net, because Verilator rejects an input port that reaches an inout pin directly (ASSIGNIN). The kit's pad
+models are otherwise a wire from ``pad`` to ``p2c`` or from ``c2p`` to ``pad`` and simulate in Verilator unchanged.
+The pad cells' supply pins are left open in the RTL and are connected by the flow.
 
 Board timing and budgets
 ------------------------
@@ -546,7 +1357,54 @@ every case in ``tests/cases/``. The self-checking testbench ``kupa_lec_tb`` driv
 applies each case's register writes and resets at their timeslots, and compares every output byte. The core
 partition is tested where it stands, as ``dut.u_core``.
 
-.. include:: fragments/test_plan.rst
+.. list-table:: Testbench runs
+   :header-rows: 1
+
+   * - Run
+     - Case or checks
+     - Covers
+   * - ``+test=workload``
+     - case ``workload``, 6 frames
+     - all 32 channels, mixed laws, NLP and FREEZE; prints ``FIGURE channel_cycles`` and ``FIGURE channels``;
+       gives the full-load activity
+   * - ``+test=idle``
+     - case ``idle``, 4 frames
+     - every channel disabled, idle codes of both laws; prints the window of the idle power figure
+   * - ``+test=single``
+     - case ``single``
+     - one channel alone, its Sout in its own timeslot (R2)
+   * - ``+test=converge``
+     - case ``converge``
+     - a channel enabled from zero coefficients adapts (R1)
+   * - ``+test=laws``
+     - case ``laws_switch``
+     - laws switched, channels enabled and disabled in mid-frame, FREEZE, NLP_EN and MU changed (S5)
+   * - ``+test=resets`` (two seeds)
+     - cases ``core_reset``, ``tdm_reset``, ``chip_reset``, then directed checks
+     - each reset alone in mid-traffic at its minimum length, all together, an access right after each, core reset
+       swept over the CLK cycles around an arrival, TDM reset swept around an arrival, ``spi_cs_n`` rise swept over
+       the request crossing (R6, R7, S1, S3)
+   * - ``+test=spi``
+     - directed
+     - reset values, read after write, RW1C, counters cleared by a write, unused addresses, a transaction cut short,
+       ``spi_cs_n`` raised 2 ns after the last falling edge, access during a core reset (S1)
+   * - ``+test=overrun``
+     - directed, CLK at 60 ns
+     - overrun status, counter and ``irq_n``, then the clear; every Rout byte is an idle code or an earlier Rin byte
+       of its channel
+   * - ``+test=chain``
+     - case ``chain``, 1,100 frames at 8x BCLK
+     - the history chain through all four lanes and the last tap (R3, R4)
+
+The directed reset checks have no model case. They run every channel with FREEZE set and NLP off, so each channel
+sends Sin through expansion and compression and Rin unchanged, and a stray or cleared sample shows on Rout.
+
+A channel's history fills at one sample per frame, so lane k sees nonzero samples only after 256k frames. The
+``chain`` run therefore drives BCLK eight times faster than specified (61.035 ns), which the design allows because
+no logic relies on the CLK to BCLK ratio. One channel runs 1,100 frames through an echo path with reflections at
+100, 300, 600, 1000 and 1023 samples, so every lane adapts and the last lane's oldest-sample register (R4) carries
+data. Every case run also reads the 32 CHAN_STATUS registers after its last frame and compares them with the
+model's.
 
 RTL freeze
 ----------

@@ -23,7 +23,7 @@ B := $(FLOW_BUILD)
 
 # Synthesis
 $(B)/1_synth.stamp: flow-force
-	@$(flow_stamp) $@ $(FLOW_JSON) $(flow_rtl) $(flow_level)/synth.tcl flow/common/abc_speed.script $(flow_common)
+	@$(flow_stamp) $@ $(FLOW_JSON) $(flow_rtl) $(flow_level)/synth.tcl flow/common/abc_map.script $(flow_common)
 
 $(B)/1_synth.v: $(B)/1_synth.stamp
 	@mkdir -p $(B)/logs $(B)/reports
@@ -95,15 +95,24 @@ $(FLOW_RUNS)/$(FLOW_DESIGN)_placed.png: $(B)/6_global_route.odb flow/common/layo
 	$(PYTHON_EXE) flow/common/layout_image.py $(B)/6_global_route.def $@ 800
 
 # Checks of the placed design
+# The two modes and the floorplan are checked side by side, within FLOW_THREADS in all.
+check_threads := $(shell echo $$(( $(FLOW_THREADS) > 2 ? ($(FLOW_THREADS) - 1) / 2 : 1 )))
 flow-check: $(B)/5_2_detail_place.odb
-	@for mode in func shift; do \
-	  echo "flow: checking the $$mode constraints"; \
-	  FLOW_ODB=$(B)/5_2_detail_place.odb FLOW_SDC=constraints/$(FLOW_DESIGN)_$$mode.sdc \
-	    $(flow_openroad) flow/common/check_design.tcl > $(B)/logs/check_$$mode.log 2>&1; \
-	  status=$$?; grep "^check_design:" $(B)/logs/check_$$mode.log; \
-	  [ $$status -eq 0 ] || exit 1; \
-	done
-	CHECK_ODB=$(B)/5_2_detail_place.odb $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
+	@echo "flow: checking the func and shift constraints and the floorplan"
+	@pids=""; \
+	for mode in func shift; do \
+	  FLOW_ODB=$(B)/5_2_detail_place.odb FLOW_SDC=constraints/$(FLOW_DESIGN)_$$mode.sdc $(flow_env) $(flow_time) \
+	    $(OPENROAD) -exit -no_init -threads $(check_threads) flow/common/check_design.tcl > $(B)/logs/check_$$mode.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	CHECK_ODB=$(B)/5_2_detail_place.odb $(OPENROAD) -exit -no_init -threads 1 scripts/check_floorplan.tcl \
+	  > $(B)/logs/check_floorplan.log 2>&1; \
+	status=$$?; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for mode in func shift; do grep "^check_design:" $(B)/logs/check_$$mode.log || status=1; done; \
+	grep "^check_floorplan:" $(B)/logs/check_floorplan.log || status=1; \
+	if [ $$status -ne 0 ]; then echo "flow: FAIL, see $(B)/logs/check_*.log"; exit 1; fi; \
+	echo "flow: checks PASS"
 
 flow-synth: $(B)/1_synth.v
 flow-floorplan: $(B)/3_floorplan.odb

@@ -46,3 +46,33 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Port timing outside the specification's table: the scan ports in func and the functional pins in shift.
+# Each uses the same board figures as its locked neighbours.
+[[timing.port]]
+name = ["tclk"]
+modes = ["func"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+load_ff = 10000
+
+[[timing.port]]
+name = ["spi_cs_n", "spi_mosi", "tdm_fsync", "tdm_rin", "tdm_sin"]
+modes = ["shift"]
+input_ns = [2.0, 12.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["irq_n", "spi_miso", "tdm_rout", "tdm_sout"]
+modes = ["shift"]
+output_ns = [0.0, 38.0]
+load_ff = 10000
+
+[[timing.port]]
+name = ["clk", "tdm_bclk", "spi_sclk", "rst_n", "test_mode", "scan_en"]
+modes = ["shift"]
+driver = "sg13g2_buf_4"
+optional = true

@@ -738,6 +738,22 @@ module kupa_lec_tb;
   endtask
 
   // Write that completes (24th SCLK rising edge) at a given time
+  // Find a timeslot whose output drives 0 in the given bits
+  task automatic find_zero_slot(input int frame, input int first_slot, input int first_bit, input int last_bit,
+                                output int slot, output int position);
+    slot = first_slot;
+    position = -1;
+    while (position < 0 && slot < 28) begin
+      wait_until(slot_start(frame, slot - 1));
+      position = zero_bit(frame, slot, first_bit, last_bit);
+      slot = (position < 0) ? slot + 1 : slot;
+    end
+    if (position < 0) begin
+      report_error($sformatf("bench: no timeslot of frame %0d drives 0 in its middle bits", frame));
+      position = 4;
+    end
+  endtask
+
   task automatic write_at(input real completion, input int address, input logic [15:0] data, input real cs_rise);
     logic [15:0] unused;
     spi_transfer(write_bits(address, data), 24, 24, cs_rise, completion - WRITE_SPAN, unused);
@@ -1546,17 +1562,7 @@ module kupa_lec_tb;
     // Complete the write just after a BCLK rising edge that launched a 0, so that the outputs show whether the
     // reset acts before the next edge.
     $display("resets: TDM reset alone");
-    slot = 12;
-    position = -1;
-    while (position < 0 && slot < 28) begin
-      wait_until(slot_start(6, slot - 1));
-      position = zero_bit(6, slot, 3, 5);
-      slot = (position < 0) ? slot + 1 : slot;
-    end
-    if (position < 0) begin
-      report_error("bench: no timeslot of frame 6 drives 0 in its middle bits");
-      position = 4;
-    end
+    find_zero_slot(6, 12, 3, 5, slot, position);
     mark_free(6, slot, slot);
     mark_high(6, slot + 1, 31);
     completion = slot_start(6, slot) + real'(position) * bclk_period + 30.0;
@@ -1575,17 +1581,7 @@ module kupa_lec_tb;
 
     // Reset the chip alone while an output drives 0, then write in the first slot that allows it
     $display("resets: chip reset alone");
-    slot = 20;
-    position = -1;
-    while (position < 0 && slot < 28) begin
-      wait_until(slot_start(10, slot - 1));
-      position = zero_bit(10, slot, 1, 4);
-      slot = (position < 0) ? slot + 1 : slot;
-    end
-    if (position < 0) begin
-      report_error("bench: no timeslot of frame 10 drives 0 in its middle bits");
-      position = 4;
-    end
+    find_zero_slot(10, 20, 1, 4, slot, position);
     mark_free(10, slot, slot);
     mark_high(10, slot + 1, 31);
     forecast_push(10, slot, CHIP_RESET_EVENT, 0);

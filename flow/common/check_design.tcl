@@ -1,6 +1,5 @@
 # Constraint, macro and supply checks of a stage database
 source flow/common/kit.tcl
-set design(threads) 8
 set odb $::env(FLOW_ODB)
 set sdc $::env(FLOW_SDC)
 set failures 0

@@ -60,7 +60,6 @@ proc open_stage {odb {sdc ""}} {
     read_sdc $sdc
   }
   source $kit(platform)/setRC.tcl
-  set_thread_count $design(threads)
 }
 
 # Write a stage database and say so

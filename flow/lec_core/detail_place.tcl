@@ -10,6 +10,14 @@ set_routing_layers -signal $route(min_layer)-$route(max_layer)
 estimate_parasitics -placement
 repair_design
 
+# Repair setup
+# The bclk outputs tdm_sout and tdm_rout miss by the bclk uncertainty, which no cell can recover, so they are left
+# out of the repair and put back for the reports.
+set infeasible [get_ports {tdm_sout tdm_rout}]
+set_false_path -setup -to $infeasible
+repair_timing -setup -setup_margin $place(setup_margin) -repair_tns 100 -skip_last_gasp
+unset_path_exceptions -setup -to $infeasible
+
 # Connect the new cells' supplies
 global_connect
 
@@ -18,11 +26,14 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+save_stage $build/5_2_detail_place.odb
 
 # Report
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_checks -path_delay max -to [get_clocks clk] -fields {slew cap fanout} -digits 3
+report_checks -path_delay max -to [get_clocks clk] -format end -group_path_count 400 -endpoint_path_count 1 \
+  -slack_max 0.0 > $build/reports/place_clk_failing.txt
 report_design_area
-save_stage $build/5_2_detail_place.odb

@@ -193,19 +193,38 @@ foreach box $boxes {
   }
 }
 set west_boxes [lsort -real -index 0 $west_boxes]
+set state_box {}
+foreach box $boxes {
+  lassign $box inst orient x1 y1 x2 y2
+  if {$x1 == 0.0 && [expr {$x2 - $x1}] <= 200.0} {
+    set state_box [list $y1 $y2]
+  }
+}
 set span(V) [list $west_right $east_left]
 set span(U) [list [lindex $east_rows 1 1] [lindex $east_rows 2 0]]
 set span(L) [list [lindex $east_rows 0 1] [lindex $east_rows 1 0]]
-set span(hub) [list [lindex $west_boxes 0 1] [lindex $west_boxes 1 0]]
+
+# Put the west pins beside u_state
+# The turned u_state fills most of the hub's height, and the via stacks to its supply pins leave the global router
+# no Metal5 over it, so pins at the hub's middle overflowed. They enter between u_state and the lower macro instead.
+set span(hub) [list [lindex $west_boxes 0 1] [lindex $state_box 0]]
+set west_width [expr {[dict get $pins(west) pitch] * ([llength [dict get $pins(west) ports]] - 1)}]
+if {[lindex $span(hub) 1] - [lindex $span(hub) 0] < $west_width + $floorplan(halo)} {
+  flow_error "the gap below u_state is too small for the west pins"
+}
 foreach group {north south east_upper east_lower west} {
   set layer [dict get $pins($group) layer]
   set channel [dict get $pins($group) channel]
   set ports [dict get $pins($group) ports]
   lassign $span($channel) low high
-  set first [expr {($low + $high) / 2.0 - $pins(pitch) * ([llength $ports] - 1) / 2.0}]
+  set pitch $pins(pitch)
+  if {[dict exists $pins($group) pitch]} {
+    set pitch [dict get $pins($group) pitch]
+  }
+  set first [expr {($low + $high) / 2.0 - $pitch * ([llength $ports] - 1) / 2.0}]
   set index 0
   foreach port $ports {
-    set along [expr {$first + $index * $pins(pitch)}]
+    set along [expr {$first + $index * $pitch}]
     switch -glob $group {
       north { set location [list [snap $along 0.48] $side] ; set size {0.2 1.0} }
       south { set location [list [snap $along 0.48] 0] ; set size {0.2 1.0} }

@@ -14,7 +14,7 @@ foreach {layer adjustment} $route(adjustments) {
 }
 
 # Place globally
-global_placement -density $place(density) -routability_driven -pad_left 1 -pad_right 1
+global_placement -density $place(density) -routability_driven -timing_driven -pad_left 1 -pad_right 1
 
 # Stitch the scan chains
 # The chains are stitched on the placed cells, to the scan ports that the RTL declares.

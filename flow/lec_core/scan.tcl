@@ -7,7 +7,6 @@ set build $::env(FLOW_BUILD)
 read_kit
 read_verilog $build/1_synth.v
 link_design $design(top)
-set_thread_count $design(threads)
 
 # Replace flip-flops by scan flip-flops
 # The power grid must not exist yet, because scan_replace stops on IHP once it does.

@@ -2,7 +2,6 @@
 
 # Design
 set design(top) lec_core
-set design(threads) 8
 set design(sdc) constraints/lec_core_func.sdc
 
 # Units kept as modules in synthesis
@@ -33,7 +32,8 @@ set floorplan(halo) 12.0
 set floorplan(column_gap) 40.0
 
 # Pin plan
-# Each side lists its pins in order (west to east, south to north) and the channel that they enter.
+# Each side lists its pins in order (west to east, south to north), the channel that they enter and, where it
+# differs from the common one, its pitch.
 set pins(north) {
   layer Metal4 channel V
   ports {spi_sclk spi_cs_n spi_mosi spi_miso rst_n irq_n}
@@ -51,7 +51,7 @@ set pins(east_lower) {
   ports {scan_out[3] scan_out[4] scan_out[5]}
 }
 set pins(west) {
-  layer Metal5 channel hub
+  layer Metal5 channel hub pitch 3.0
   ports {tdm_sout tdm_rout tdm_bclk clk tdm_fsync tdm_rin tdm_sin}
 }
 set pins(layers) {Metal2 Metal3 Metal4 Metal5}
@@ -73,3 +73,4 @@ set route(adjustments) {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 
 # Placement
 set place(density) 0.62
+set place(setup_margin) 0.1

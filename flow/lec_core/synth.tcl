@@ -29,7 +29,7 @@ foreach module $synth(keep_modules) {
 }
 
 # Run the generic passes
-synth -top $design(top) -flatten -noabc -extra-map +/choices/kogge-stone.v
+synth -top $design(top) -flatten -noabc -booth -extra-map +/choices/kogge-stone.v
 
 # Map flip-flops and name them after their outputs
 dfflibmap -liberty $cell_lib {*}$dont_use
@@ -37,8 +37,10 @@ opt
 yosys rename -wire -suffix _reg t:sg13g2_df*
 
 # Map logic
+# The script maps for delay without sizing. One that also sized for speed gave a lane 40% more cells for 0.9 ns of
+# slack before placement, which repair after placement makes up at less cost.
 setundef -zero
-abc -script flow/common/abc_speed.script -liberty $cell_lib -D $synth(clock_period_ps) {*}$dont_use
+abc -script flow/common/abc_map.script -liberty $cell_lib -D $synth(clock_period_ps) {*}$dont_use
 opt_clean -purge
 
 # Tie constants and split buses
