@@ -2,7 +2,9 @@ Runs
 ====
 
 One row per run that reached a stage. Figures are from the run named in the first column; slacks are at the slow
-corner (setup) and at the worst of slow and fast (hold), in ns. Area is the standard-cell area in um2.
+corner (setup) and at the worst of slow and fast (hold), in ns, with ideal clocks until the tree is built. The setup
+WNS of every clock is given first, and the clk domain's in parentheses, because the bclk outputs miss by their
+uncertainty alone. Area is the standard-cell area in um2.
 
 .. list-table::
    :header-rows: 1
@@ -16,3 +18,39 @@ corner (setup) and at the worst of slow and fast (hold), in ns. Area is the stan
      - Overflow
      - DRC
      - Area
+   * - build/flow_scratch/real
+     - 70879de
+     - global route
+     - -12.42 (clk -1.782)
+     - -70.73
+     - -0.63
+     - 12
+     - n/a
+     - 993,159
+   * - build/lec_core
+     - b27e5e3
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 682,783
+   * - build/lec_core
+     - b27e5e3
+     - detailed placement
+     - -11.48 (clk +0.268)
+     - -22.80
+     - -0.66
+     - n/a
+     - n/a
+     - 791,216
+   * - build/lec_core
+     - b27e5e3
+     - global route
+     - -11.51 (clk -2.140)
+     - -50.64
+     - -0.61
+     - 0
+     - n/a
+     - 791,216

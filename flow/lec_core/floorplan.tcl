@@ -205,8 +205,8 @@ set span(U) [list [lindex $east_rows 1 1] [lindex $east_rows 2 0]]
 set span(L) [list [lindex $east_rows 0 1] [lindex $east_rows 1 0]]
 
 # Put the west pins beside u_state
-# The turned u_state fills most of the hub's height, and the via stacks to its supply pins leave the global router
-# no Metal5 over it, so pins at the hub's middle overflowed. They enter between u_state and the lower macro instead.
+# The turned u_state fills most of the hub's height, and the global router finds no Metal5 capacity over it, so pins
+# at the hub's middle overflowed. They enter between u_state and the lower macro instead.
 set span(hub) [list [lindex $west_boxes 0 1] [lindex $state_box 0]]
 set west_width [expr {[dict get $pins(west) pitch] * ([llength [dict get $pins(west) ports]] - 1)}]
 if {[lindex $span(hub) 1] - [lindex $span(hub) 0] < $west_width + $floorplan(halo)} {

@@ -16,6 +16,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_checks -path_delay max -to [get_clocks clk] -fields {slew cap fanout} -digits 3
+report_checks -path_delay max -to [get_clocks clk] -format end -group_path_count 400 -endpoint_path_count 1 \
+  -slack_max 0.0 > $build/reports/route_clk_failing.txt
 
 save_stage $build/6_global_route.odb
 write_def $build/6_global_route.def
