@@ -70,12 +70,14 @@ severity, the fix or the reason for none, and the test or run that covers it. Te
      - A 3 x 3 macro grid cannot reach 53% utilization in a square.
      - high
      - West column with lane 3's macros and ``u_state`` turned R90.
-     - CI floorplan check and the first global route (``runs/``)
+     - CI floorplan check (core side 2,426.76 um, placed utilization 55.9%) and the first global route with no
+       overflow (placement record in ``runs/``)
    * - R11
      - ``u_state`` blocks vertical traffic through the hub.
      - medium
      - ``u_state`` turned along the hub's west edge; vertical traffic in channel V.
-     - global route overflow map of the first placement (``runs/``)
+     - first global route: overflow 12 at the west pins, then 0 once they moved beside ``u_state`` (placement
+       record in ``runs/``)
    * - R12
      - A scan input captured on its launching edge misses hold by 0.9 to 1.9 ns against the TCLK insertion.
      - medium

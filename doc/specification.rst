@@ -313,7 +313,8 @@ Memories
      - RM_IHPSG13_1P_256x64_c2_bm_bist
      - eight words per channel
 
-Lane k holds taps 256k to 256k+255 of every channel. History is a chain: each lane keeps a 256-sample circular
+The chip has four lanes. The plan also allows three lanes of eight channels each, which this RTL does not
+implement. Lane k holds taps 256k to 256k+255 of every channel. History is a chain: each lane keeps a 256-sample circular
 segment per channel, with its head moving back one sample per pass. Lane 0 writes the new Rin sample, and each lane
 hands its oldest sample to the next lane, which writes it into its own segment in the same pass. Each lane keeps its
 oldest sample in a register before the overwrite and uses it as the update sample of its last tap.
@@ -1277,8 +1278,9 @@ Floorplan
 The core partition is square. Its side follows from the standard-cell area of the placed design (scan, tree and
 repair cells included, fill excluded) at 53% of the core area that the macros and their halos leave. The eight
 2048x64 macros and ``u_state`` with their halos take about 4.3 mm2. The cells were estimated at 0.65 to 0.8 mm2, so
-the side is about 2,380 to 2,420 um. The measured figure and the die area derived from it are recorded at RTL freeze
-(section "RTL freeze").
+the side is about 2,380 to 2,420 um. The first placement measured 0.68 mm2 of synthesized cells and an 18%
+allowance for scan, tree and repair cells, which gives a side of 2,426.76 um. The die area derived from the measured
+figure is recorded at RTL freeze (section "RTL freeze").
 
 R0 puts a macro's pins on its bottom edge, MX on its top edge, and R90 on its right edge. Three R0 macros per row
 would need 2,353 um of macros alone and could not reach 53% in a square, so lane 3's two macros and ``u_state`` are
