@@ -27,6 +27,7 @@ Figures come from the runs named in the last column, at commit b27e5e3 for the f
 | Hold, slow and fast | 0 ns | -0.66 ns with ideal clocks, before the clock tree (open) | `runs/lec_core_placement.rst` |
 | Global-route overflow | 0 | 0 | `runs/lec_core_placement.rst` |
 | Bench runs | all pass | 10 of 10 runs pass, about 20 s of CPU | `signoff --only bench` |
+| Coverage, lines / branches | 90% / 90% | 99.2% / 97.9% | `signoff --only coverage` |
 | Mutants, all modules / control logic | 85% / 70% | 83% (25 of 30) / 95% (19 of 20) | `signoff --only mutants` |
 | Model convergence, ERLE after 2 s | 20 dB (own check) | 29.5 dB (noise), 31.4 dB (speech) | `make model-check` |
 | Early sign-off, both levels | pass | lock, sdc, constrained, exceptions pass | `make early` |
@@ -80,5 +81,5 @@ Open:
   and filter) and about 900 pipeline flip-flops.
 - Not started: clock trees, routing, GDS, the chip level's pad ring and assembly, the hand-off views, and every
   sign-off check beyond function and the early checks. Until then the design is not signed off.
-- The gate-level simulation (`gatesim`), coverage with the chain run, the scan shift simulation, flat timing, and
+- The gate-level simulation (`gatesim`), the scan shift simulation, flat timing, and
   the IR, idle-power and four-state scripts have not been run.
