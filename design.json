@@ -39,7 +39,7 @@
     },
     {
       "port": "tclk",
-      "period_ns": null,
+      "period_ns": 50.0,
       "target_ns": 50.0
     }
   ],
@@ -69,7 +69,8 @@
       "+test=resets +seed=2",
       "+test=spi",
       "+test=overrun +clk_ns=60",
-      "+test=chain +bclk_ns=61.035"
+      "+test=chain +bclk_ns=61.035",
+      "+test=geigel"
     ]
   },
   "spec": "doc/specification.rst",

@@ -35,7 +35,7 @@
     },
     {
       "port": "tclk",
-      "period_ns": null,
+      "period_ns": 50.0,
       "target_ns": 50.0
     }
   ],
@@ -69,7 +69,8 @@
       "+test=resets +seed=2",
       "+test=spi",
       "+test=overrun +clk_ns=60",
-      "+test=chain +bclk_ns=61.035"
+      "+test=chain +bclk_ns=61.035",
+      "+test=geigel"
     ],
     "instance": "dut.u_core"
   },

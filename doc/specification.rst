@@ -1174,14 +1174,19 @@ partition is tested where it stands, as ``dut.u_core``.
    * - ``+test=spi``
      - directed
      - reset values, read after write, RW1C, counters cleared by a write, unused addresses, a transaction cut short,
-       ``spi_cs_n`` raised 2 ns after the last falling edge, access during a core reset (S1)
+       ``spi_cs_n`` raised 2 ns after the last falling edge, access during a core reset (S1), and a read of ID in
+       test mode with ``scan_en`` low, clocked by TCLK
    * - ``+test=overrun``
      - directed, CLK at 60 ns
      - overrun status, counter and ``irq_n``, then the clear; every Rout byte is an idle code or an earlier Rin byte
-       of its channel
+       of its channel. Last, a chip reset with CLK stopped while ``irq_n`` is low, and a write sent before CLK
+       returns
    * - ``+test=chain``
      - case ``chain``, 1,100 frames at 8x BCLK
      - the history chain through all four lanes and the last tap (R3, R4)
+   * - ``+test=geigel``
+     - case ``geigel``
+     - the Geigel rule at its threshold, with near-end samples 16 below and exactly at half the far-end peak
 
 The directed reset checks have no model case. They run every channel with FREEZE set and NLP off, so each channel
 sends Sin through expansion and compression and Rin unchanged, and a stray or cleared sample shows on Rout.

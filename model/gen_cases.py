@@ -7,7 +7,8 @@ import sys
 
 from lec_model import (ADDR_CHAN_CTRL, ADDR_CHAN_STATUS, ADDR_CHIP_RESET, ADDR_CTRL, ADDR_MU, CHANNELS,
                        FRAME_BEFORE_START, SLOTS, TAPS, Chip)
-from signals import Burst, EchoPath, LineStimulus, Noise, Silence, SparseEchoPath, Speech, Tone
+from signals import (Alternating, Burst, EchoPath, LineStimulus, Noise, Pulses, Silence, SparseEchoPath, Speech,
+                     Tone)
 
 # Channel control bits
 ENABLE = 1
@@ -24,6 +25,12 @@ WEAK_ECHO = (1, (0.02,))
 
 # Long echo path of the chain case, with a reflection in every lane and one at the oldest tap
 CHAIN_ECHO = ((100, 0.08), (300, -0.12), (600, 0.25), (1000, 0.1), (1023, -0.1))
+
+# Geigel case: near-end samples 16 below and exactly at half the far-end peak, so that a peak taken even 32 low
+# turns the first into double talk
+GEIGEL_PEAK = 1008
+GEIGEL_BELOW = 488
+GEIGEL_FRAME = 3
 
 # Status bits of CHAN_STATUS
 INITIALIZED = 1
@@ -231,8 +238,23 @@ def case_chain(channel=5):
     return case
 
 
+def case_geigel():
+    case = Case("geigel", 6, "Channels 21 and 22 enabled (A-law, adapting, no NLP) with a far-end square wave "
+                "of peak %d and no echo. In frame %d channel 21 gets a near-end sample of %d, less than half the "
+                "peak by %d, and channel 22 one of exactly half the peak. Channel 21 keeps adapting, so its "
+                "echo estimate moves off zero and shows on Sout in frame 5, and channel 22 enters double talk, "
+                "which its DOUBLE_TALK bit shows at the end."
+                % (GEIGEL_PEAK, GEIGEL_FRAME, GEIGEL_BELOW, (GEIGEL_PEAK >> 1) - GEIGEL_BELOW))
+    traffic(case, 10000)
+    for channel, near in ((21, GEIGEL_BELOW), (22, -(GEIGEL_PEAK >> 1))):
+        case.before_start(ADDR_CHAN_CTRL + channel, ENABLE | ALAW)
+        case.stimulus[channel] = LineStimulus(Alternating(GEIGEL_PEAK), Pulses({GEIGEL_FRAME: near}),
+                                              EchoPath(0, (0.0,)))
+    return case
+
+
 CASES = (case_workload, case_idle, case_single, case_converge, case_laws_switch, case_core_reset,
-         case_tdm_reset, case_chip_reset, case_chain)
+         case_tdm_reset, case_chip_reset, case_chain, case_geigel)
 
 
 # Run one case through the model
@@ -317,6 +339,23 @@ def check(case, chip, frame_lines, status_lines, sin_bytes):
         if min(lanes) == 0 or lanes[2] != max(lanes) or coefficients[TAPS - 1] == 0:
             return False
         if double_talk[-1] != 623 or double_talk[-1] - double_talk[0] + 1 != len(double_talk):
+            return False
+
+    if case.name == "geigel":
+        below = [record for record in log if record.channel == 21]
+        at = [record for record in log if record.channel == 22]
+        probe = [record for record in below if record.frame == GEIGEL_FRAME]
+        after = [record for record in below if record.frame == GEIGEL_FRAME + 1]
+        print("  channel 21 s by pass %s, yhat by pass %s" % ([record.s for record in below],
+                                                              [record.yhat for record in below]))
+        print("  channel 22 double talk by pass %s" % [int(record.double_talk) for record in at])
+        if [abs(record.x) for record in below + at] != [GEIGEL_PEAK] * (len(below) + len(at)):
+            return False
+        if not probe or abs(probe[0].s) != GEIGEL_BELOW or any(record.double_talk for record in below):
+            return False
+        if not after or after[0].yhat == 0 or status[21] & DOUBLE_TALK:
+            return False
+        if [record.frame for record in at if record.double_talk][:1] != [GEIGEL_FRAME] or not status[22] & DOUBLE_TALK:
             return False
 
     if case.name == "idle" and log:

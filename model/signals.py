@@ -80,6 +80,32 @@ class Speech:
         return self.rms * 1.6 * envelope * self.colored
 
 
+class Alternating:
+
+    # Alternate the sign of a fixed magnitude at every sample
+    def __init__(self, amplitude):
+        self.amplitude = amplitude
+        self.index = 0
+
+    def sample(self):
+        value = self.amplitude if self.index % 2 == 0 else -self.amplitude
+        self.index += 1
+        return float(value)
+
+
+class Pulses:
+
+    # Give the listed samples {index: value} and silence elsewhere
+    def __init__(self, values):
+        self.values = values
+        self.index = 0
+
+    def sample(self):
+        value = self.values.get(self.index, 0)
+        self.index += 1
+        return float(value)
+
+
 class EchoPath:
 
     def __init__(self, delay, gains):

@@ -213,14 +213,35 @@ module kupa_lec_tb;
   real bclk_phase = 0.0;
   longint bclk_index = -1;
 
+  // Hold CLK low on request; on release, restart half a period later
+  bit clk_hold = 1'b0;
+  bit clk_held = 1'b0;
+
   task automatic run_core_clock();
     real edge_time;
     edge_time = random_real(0.5, clk_period);
     forever begin
       wait_until(edge_time);
+      if (clk_hold && !clk) begin
+        clk_held = 1'b1;
+        wait (!clk_hold);
+        clk_held = 1'b0;
+        edge_time = $realtime + clk_period / 2.0;
+        wait_until(edge_time);
+      end
       clk = ~clk;
       edge_time = edge_time + clk_period / 2.0;
     end
+  endtask
+
+  task automatic stop_core_clock();
+    clk_hold = 1'b1;
+    wait (clk_held);
+  endtask
+
+  task automatic resume_core_clock();
+    clk_hold = 1'b0;
+    wait (!clk_held);
   endtask
 
   // Hold BCLK low on request; on release, restart half a period later with a new phase
@@ -621,6 +642,7 @@ module kupa_lec_tb;
 
   // Shift one SPI transaction, mode 0
   real spi_ready_time = 0.0;
+  int requests_since_reset = 0;
 
   task automatic spi_shift(input logic [39:0] bits, input int total, input int run, input real cs_rise,
                            input real start_time, output logic [15:0] read_data);
@@ -674,6 +696,11 @@ module kupa_lec_tb;
     end
     spi_mosi = 1'b0;
     spi_ready_time = $realtime + SPI_GAP_NS;
+
+    // Count the requests that reached the CLK side's toggle: a read at its 8th bit, a write at its 24th
+    if (run >= (is_read ? 8 : 24)) begin
+      requests_since_reset = requests_since_reset + 1;
+    end
   endtask
   // Hand each transaction to one master process, so that its code exists once
   logic [39:0] request_bits = 40'h0;
@@ -801,6 +828,7 @@ module kupa_lec_tb;
     rst_n = 1'b1;
     shadow_reset();
     spi_ready_time = $realtime;
+    requests_since_reset = 0;
   endtask
 
   task automatic pulse_chip_reset(input real length);
@@ -1425,6 +1453,63 @@ module kupa_lec_tb;
     register_write(REG_MU, 16'h0555);
     check_register(REG_MU, 16'h0555, "first write after the TDM reset");
     wait_until(slot_start(11, 0) + bclk_period);
+    test_mode_read();
+  endtask
+
+  // Read ID in test mode with scan_en low, where TCLK clocks every domain and rst_n is the only reset. The SPI
+  // side then counts TCLK rising edges from the end of the reset, whatever spi_cs_n does, so one read fits in
+  // each reset. MOSI changes after each TCLK falling edge and MISO is sampled just before each rising edge.
+  localparam real TCLK_PERIOD = 50.0;
+
+  task automatic test_mode_read();
+    logic [31:0] bits;
+    logic [15:0] value;
+    real start;
+    real rising;
+
+    // Stop traffic and enter test mode in reset
+    $display("spi: read in test mode on TCLK");
+    stop_framing();
+    forecast_on = 1'b0;
+    compare_frames = 0;
+    outputs_high_watch = 1'b0;
+    irq_watch = 1'b0;
+    wait_until(spi_ready_time);
+    start = $realtime;
+    assert_chip_reset();
+    test_mode = 1'b1;
+    release_chip_reset(start + CHIP_RESET_NS);
+
+    // Shift the read command, the turnaround byte and the data
+    bits = {1'b1, 7'(REG_ID), 8'h00, 16'h0000};
+    value = 16'h0000;
+    start = $realtime + 20.0;
+    spi_mosi = bits[31];
+    for (int cycle = 0; cycle < 32; cycle++) begin
+      rising = start + TCLK_PERIOD * real'(cycle);
+      wait_until(rising - 1.0);
+      if (cycle >= 16) begin
+        value[31 - cycle] = spi_miso;
+      end else if (spi_miso !== 1'b0) begin
+        report_error($sformatf("test mode: spi_miso high before the data bits (TCLK cycle %0d)", cycle + 1));
+      end
+      wait_until(rising);
+      tclk = 1'b1;
+      wait_until(rising + TCLK_PERIOD / 2.0);
+      tclk = 1'b0;
+      wait_until(rising + TCLK_PERIOD / 2.0 + 10.0);
+      spi_mosi = (cycle < 31) ? bits[30 - cycle] : 1'b0;
+    end
+    if (value !== 16'h4C45) begin
+      report_error($sformatf("test mode: ID read %04x on TCLK, expected 4c45", value));
+    end
+
+    // Leave test mode in a chip reset and read once more on SCLK
+    start = $realtime;
+    assert_chip_reset();
+    test_mode = 1'b0;
+    release_chip_reset(start + CHIP_RESET_NS);
+    check_register(REG_ID, 16'h4C45, "first read after test mode");
   endtask
 
   // Provoke overruns with a slow core clock
@@ -1520,6 +1605,37 @@ module kupa_lec_tb;
     wait_until($realtime + 1000.0);
     rout_history_on = 1'b0;
     $display("overrun: %0d Rout bytes checked against the Rin history", rout_history_bytes);
+
+    // Raise the interrupt again with every channel enabled
+    $display("overrun: chip reset with the core clock stopped");
+    irq_watch = 1'b0;
+    for (int channel = 0; channel < 32; channel++) begin
+      register_write(REG_CHAN_CTRL + channel, 16'h0001);
+    end
+    for (int step = 0; step < 400 && irq_n !== 1'b0; step++) begin
+      wait_until($realtime + 1000.0);
+    end
+    if (irq_n !== 1'b0) begin
+      report_error("irq_n stayed high with channels overrunning and IRQ_EN set");
+    end
+
+    // Reset the chip with CLK stopped: irq_n must rise at once, and a write sent before CLK returns must be
+    // completed when it does. Each round leaves an odd number of requests since the last chip reset, so that
+    // the SCLK side's request toggle is 1 when the reset clears it. The second round then also finds a toggle
+    // that a reset failed to clear at 1, whatever it held before the first.
+    for (int round = 0; round < 2; round++) begin
+      if (requests_since_reset % 2 == 0) begin
+        check_register(REG_ID, 16'h4C45, "ID before the chip reset");
+      end
+      stop_core_clock();
+      pulse_chip_reset(CHIP_RESET_NS);
+      register_write(REG_MU, 16'h2A5C + 16'(round));
+      wait_until($realtime + 500.0);
+      resume_core_clock();
+      wait_until($realtime + 20.0 * clk_period);
+      check_register(REG_MU, 16'h2A5C + 16'(round), $sformatf("MU written with CLK stopped, round %0d", round));
+      check_register(REG_CHAN_CTRL + 0, 16'h0000, "CHAN_CTRL[0] after a chip reset with CLK stopped");
+    end
   endtask
 
   // Apply resets alone, together and swept over crossings, with transparent channels
