@@ -123,3 +123,46 @@ proc union_area {rects} {
   }
   return $area
 }
+
+# Split clock nets over the fanout limit
+# The tree builder's upper levels can drive up to 32 buffers, against Liberty's fanout limit of 8. Each such net is
+# cut into groups of loads in order of x, each behind a buffer at its group's centre, so every load gains the same
+# delay.
+proc split_clock_fanout {max_fanout buffer prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
+    if {[$net getFirstOutput] eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $x $y [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    if {[llength $loads] <= $max_fanout} continue
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {int(ceil([llength $loads] / double($max_fanout)))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set sum_x 0.0
+      set sum_y 0.0
+      set pins {}
+      foreach load $members {
+        lassign $load x y pin
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend pins $pin
+      }
+      set location [list [expr {$sum_x / [llength $members] / $dbu}] [expr {$sum_y / [llength $members] / $dbu}]]
+      set name ${prefix}_${split}_$group
+      insert_buffer -buffer_cell $buffer -load_pins $pins -buffer_name $name -net_name ${name}_net -location $location
+    }
+    puts "flow: split [$net getName] ([llength $loads] loads) into $groups groups"
+    incr split
+  }
+  return $split
+}

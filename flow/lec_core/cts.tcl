@@ -47,6 +47,9 @@ proc branch_of {iterm} {
       return root
     }
     set name [[$driver getInst] getName]
+    if {[regexp {^trunk_lane_([ULW])$} $name -> region]} {
+      return lane_$region
+    }
     if {$name eq "u_gate_lane.u_cell"} {
       return lane
     }
@@ -63,8 +66,13 @@ proc branch_of {iterm} {
 
 # Measure each branch's mean clk latency at one corner, in ns
 proc branch_means {corner} {
-  set sums {lane 0.0 chan 0.0 root 0.0}
-  set counts {lane 0 chan 0 root 0}
+  global cts
+  set sums {}
+  set counts {}
+  foreach branch $cts(branches) {
+    dict set sums $branch 0.0
+    dict set counts $branch 0
+  }
   dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
     set iterm [sta::sta_to_db_pin $pin]
     set branch [branch_of $iterm]
@@ -72,7 +80,7 @@ proc branch_means {corner} {
     dict incr counts $branch
   }
   set means {}
-  foreach branch {lane chan root} {
+  foreach branch $cts(branches) {
     dict set means $branch [format %.3f [expr {[dict get $sums $branch] / max(1, [dict get $counts $branch])}]]
   }
   return $means
@@ -111,7 +119,11 @@ proc shift_branch {branch steps round} {
     set top ""
     foreach inst $path {
       set name [$inst getName]
-      if {$name in {u_gate_lane.u_cell u_gate_chan.u_cell} || [string match *regs* $name]} {
+      if {[regexp {^lane_([ULW])$} $branch -> region]} {
+        if {$name eq "trunk_lane_$region"} {
+          set top $inst
+        }
+      } elseif {$name in {u_gate_chan.u_cell trunk_hub}} {
         set top $inst
       }
     }
@@ -142,6 +154,25 @@ proc shift_branch {branch steps round} {
   }
   remove_buffers {*}$removable
   puts "flow: took out [llength $removable] delay buffers above the $branch branch"
+}
+
+# Insert a buffer ahead of some clock pins and give it and its net the names asked for
+# insert_buffer appends a number to both names. The tree builder skips a net whose driver is one of its buffers
+# that a timing repair added, so the buffer is marked as part of the netlist.
+proc insert_clock_buffer {pins name net_name location} {
+  global cts
+  insert_buffer -buffer_cell $cts(root_buffer) -load_pins $pins -buffer_name $name -net_name $net_name \
+    -location $location
+  set block [ord::get_db_block]
+  set pin [lindex $pins 0]
+  set load_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  set pin_name [string range $pin [expr {[string last / $pin] + 1}] end]
+  set net [[[$block findInst $load_name] findITerm $pin_name] getNet]
+  set inst [[$net getFirstOutput] getInst]
+  $inst rename $name
+  $inst setSourceType NETLIST
+  $net rename $net_name
+  return $inst
 }
 
 # Place the clock root beside the clk pin
@@ -183,12 +214,110 @@ foreach inst [find_macro *u_macro] {
   $clock_pin disconnect
 }
 
+# Drive the test clock from its pin
+# tclk enters at the south end of channel V and runs about a millimetre to the clock muxes. As a data net of the
+# functional constraints it got the resizer's smallest buffers, 2.3 ns from the pin to the muxes at the slow corner,
+# so those are taken out and two strong buffers, one at the pin and one at the muxes, drive it.
+set cts(test_clock) tclk
+set test_clock [[$block findBTerm $cts(test_clock)] getNet]
+set repair_buffers {}
+set mux_pins {}
+set nets [list $test_clock]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match u_clkmux_* [$inst getName]]} {
+      lappend mux_pins [$inst getName]/[[$iterm getMTerm] getName]
+    } elseif {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      lappend repair_buffers [$inst getName]
+      lappend nets [[$inst getFirstOutput] getNet]
+    } else {
+      flow_error "$cts(test_clock) reaches [$inst getName] ahead of the clock muxes"
+    }
+  }
+}
+if {[llength $repair_buffers]} {
+  remove_buffers {*}$repair_buffers
+}
+set pin_box [[$block findBTerm $cts(test_clock)] getBBox]
+set mux_box [[$block findInst u_clkmux_clk.u_cell] getBBox]
+insert_clock_buffer $mux_pins $cts(test_clock)_mux $cts(test_clock)_muxes \
+  [list [expr {[$mux_box xMax] / double($dbu) + 10.0}] [expr {[$mux_box yMin] / double($dbu)}]]
+insert_clock_buffer [list $cts(test_clock)_mux/A] $cts(test_clock)_pin $cts(test_clock)_trunk \
+  [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMax] / double($dbu) + 10.0}]]
+puts "flow: [llength $repair_buffers] repair buffers taken off $cts(test_clock), [llength $mux_pins] mux pins driven"
+
+# Give the ungated registers a trunk of their own
+# Left on the mux's net, they would make the tree builder put two levels of buffers ahead of the clock gates too.
+set root_net [$block findNet $cts(root_net)]
+set hub_pins {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni {u_gate_lane.u_cell u_gate_chan.u_cell}} {
+    lappend hub_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+}
+set mux_box [[$block findInst u_clkmux_clk.u_cell] getBBox]
+insert_clock_buffer $hub_pins trunk_hub $cts(hub_net) \
+  [list [expr {[$mux_box xMax] / double($dbu) + 30.0}] [expr {[$mux_box yMin] / double($dbu)}]]
+
+# Split the lane branch into one trunk a region
+# The SRAM rows part channels U and L from each other and from channel V, and no clock wire crosses a macro. One
+# tree over all lanes hung leaves in one channel on buffers in another, with wires that ran round the macros for up
+# to 3 mm. Each region gets a buffer of its own at the centre of its sinks, fed from a buffer beside the lane gate
+# through a repeater in channel V, and the tree builder grows one tree inside each region.
+set coef0 [[lindex [find_macro *u_coef?0?.u_sram.u_macro] 0] getBBox]
+set hist0 [[lindex [find_macro *u_hist?0?.u_sram.u_macro] 0] getBBox]
+set west [[lindex [find_macro *u_coef?3?.u_sram.u_macro] 0] getBBox]
+set east_x [expr {[$coef0 xMin] / double($dbu) - $floorplan(halo)}]
+set middle_y [expr {([$hist0 yMin] + [$hist0 yMax]) / 2.0 / $dbu}]
+set channel_x [expr {([$west xMax] + [$coef0 xMin]) / 2.0 / $dbu}]
+set lane_net [$block findNet $cts(lane_net)]
+set region_pins {U {} L {} W {}}
+set region_sums {U {0 0 0} L {0 0 0} W {0 0 0}}
+foreach iterm [$lane_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  lassign [$iterm getAvgXY] found x y
+  set x [expr {$x / double($dbu)}]
+  set y [expr {$y / double($dbu)}]
+  set region [expr {$x < $east_x ? "W" : ($y > $middle_y ? "U" : "L")}]
+  dict lappend region_pins $region [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  lassign [dict get $region_sums $region] count sum_x sum_y
+  dict set region_sums $region [list [incr count] [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
+}
+set trunk_pins {}
+foreach region {U L W} {
+  lassign [dict get $region_sums $region] count sum_x sum_y
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  if {$region eq "W"} {
+    set x $channel_x
+  }
+  insert_clock_buffer [dict get $region_pins $region] trunk_lane_$region $cts(lane_net)_$region [list $x $y]
+  puts [format "flow: region %s, %d sinks, trunk buffer at (%.0f, %.0f)" $region $count $x $y]
+  if {$region eq "W"} {
+    lappend trunk_pins trunk_lane_$region/A
+    continue
+  }
+  insert_clock_buffer [list trunk_lane_$region/A] trunk_lane_${region}_repeater $cts(lane_net)_${region}_trunk \
+    [list $channel_x $y]
+  lappend trunk_pins trunk_lane_${region}_repeater/A
+}
+set gate_box [[$block findInst u_gate_lane.u_cell] getBBox]
+insert_clock_buffer $trunk_pins trunk_lane_root $cts(lane_net)_trunk \
+  [list [expr {[$gate_box xMax] / double($dbu) + 20.0}] [expr {[$gate_box yMin] / double($dbu)}]]
+detailed_placement
+
 # Build the trees
-# Liberty's fanout limit of 8 binds the clock nets too.
+# Liberty's fanout limit of 8 binds the clock nets too. Only the listed nets get a tree, so the trunks stay as
+# placed.
 repair_clock_inverters
 clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) -sink_clustering_enable \
   -sink_clustering_size $cts(cluster_size) -sink_clustering_max_diameter $cts(cluster_diameter) \
-  -distance_between_buffers $cts(buffer_distance) -repair_clock_nets {*}$cts(options)
+  -distance_between_buffers $cts(buffer_distance) -repair_clock_nets {*}$cts(options) \
+  -clk_nets $cts(tree_nets)
 set_propagated_clock [all_clocks]
 
 # Hang each SRAM on its read register's leaf net
@@ -199,20 +328,24 @@ foreach entry $sram_clocks {
   [$inst findITerm A_CLK] connect $leaf
   puts "flow: [$inst getName] A_CLK on [$leaf getName] with [$register getName]"
 }
+split_clock_fanout $cts(max_fanout) $cts(balance_buffer) split
 estimate_parasitics -placement
 detailed_placement
 
-# Balance the gated branches
-# The tree builder balances the gated branches only coarsely, so the channel-unit and ungated branches are brought to
-# the lane branch's mean latency at the slow corner by adding buffers below their root or taking out the delay
-# buffers that it put above them.
-for {set round 0} {$round < 3} {incr round} {
+# Balance the branches
+# The trees are built apart, so each branch is brought to the latest lane region's mean latency at the slow corner
+# by adding buffers below its top or taking out the delay buffers that the builder put above it.
+for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
   set means [branch_means slow]
   puts "flow: branch mean latencies $means"
+  set target 0.0
+  foreach branch {lane_U lane_L lane_W} {
+    set target [expr {max($target, [dict get $means $branch])}]
+  }
   set changed 0
-  foreach branch {chan root} {
-    set steps [expr {round(([dict get $means lane] - [dict get $means $branch]) / $cts(balance_step))}]
+  foreach branch $cts(branches) {
+    set steps [expr {round(($target - [dict get $means $branch]) / $cts(balance_step))}]
     if {$steps != 0} {
       shift_branch $branch $steps $round
       set changed 1

@@ -10,6 +10,16 @@ set_routing_layers -signal $route(min_layer)-$route(max_layer)
 estimate_parasitics -placement
 repair_design
 
+# Buffer test_mode at its pin
+# Case analysis holds it in the functional constraints, so repair_design leaves its whole net to the chip's pad,
+# whose slew limit it then breaks.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set pin_box [[$block findBTerm test_mode] getBBox]
+insert_buffer -buffer_cell $place(input_buffer) -net test_mode -buffer_name test_mode_buffer \
+  -location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMax] / double($dbu) + 10.0}]]
+puts "flow: test_mode drives [[[$block findBTerm test_mode] getNet] getITermCount] pin"
+
 # Repair setup
 # The bclk outputs tdm_sout and tdm_rout miss by the bclk uncertainty, which no cell can recover, so they are left
 # out of the repair and put back for the reports.

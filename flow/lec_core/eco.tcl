@@ -2,148 +2,228 @@
 source flow/common/kit.tcl
 source flow/lec_core/settings.tcl
 set build $::env(FLOW_BUILD)
+set round $::env(ECO_ROUND)
 set ::clock_tree_built 1
 set eco(max_fanout) 8
-set eco(hold_margin) 0.1
+set eco(setup_margin) 0.05
+set eco(hold_margin) 0.05
 set eco(diode) sg13g2_antennanp
+set eco(neighbour_reach) 2.0
+set eco(route_attempts) 3
+set eco(antenna_passes) 3
+
+# Record every cell's place and size
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+
+# List the gate pins that break an antenna rule, with their nets
+proc antenna_pins {report_file} {
+  check_antennas -report_file $report_file
+  set pins {}
+  set report [open $report_file]
+  foreach line [split [read $report] \n] {
+    if {[regexp {^Net: (\S+)} $line -> net_name]} {
+      set pin_name ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} {
+    } elseif {[string match *VIOLATED* $line] && $pin_name ne ""} {
+      dict set pins $pin_name $net_name
+    }
+  }
+  close $report
+  return $pins
+}
+
+# Put a diode beside each listed gate pin
+proc place_diodes {pins prefix} {
+  global eco
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $eco(diode)]
+  set count 0
+  dict for {pin_name net_name} $pins {
+    set net [$block findNet $net_name]
+    set iterm [$block findITerm $pin_name]
+    if {$net eq "NULL" || $iterm eq "NULL" || [$iterm getNet] ne $net} continue
+    set box [$iterm getBBox]
+    set diode [odb::dbInst_create $block $master ${prefix}_$count]
+    $diode setLocation [$box xMin] [$box yMin]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr count
+  }
+  return $count
+}
+
+# Legalize the new and resized cells only, and take the wires off what they touch
+# A new or moved cell can cover the access points of its neighbours' pins, so the router has to reach those
+# again too (DRT-1231 otherwise).
+proc free_changes {before extra_nets} {
+  global eco
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  check_placement -verbose
+
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    lappend changed $inst
+  }
+  set bucket [expr {round(20.0 * $dbu)}]
+  set buckets {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend buckets [expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}] $inst
+  }
+  set reach [expr {round($eco(neighbour_reach) * $dbu)}]
+  set touched_insts {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] - $reach}]
+    set y1 [expr {[$box yMin] - $reach}]
+    set x2 [expr {[$box xMax] + $reach}]
+    set y2 [expr {[$box yMax] + $reach}]
+    dict set touched_insts [$inst getName] $inst
+    for {set column [expr {$x1 / $bucket - 1}]} {$column <= $x2 / $bucket} {incr column} {
+      for {set row [expr {$y1 / $bucket - 1}]} {$row <= $y2 / $bucket} {incr row} {
+        if {![dict exists $buckets $column,$row]} continue
+        foreach neighbour [dict get $buckets $column,$row] {
+          set other [$neighbour getBBox]
+          if {[$other xMax] >= $x1 && [$other xMin] <= $x2 && [$other yMax] >= $y1 && [$other yMin] <= $y2} {
+            dict set touched_insts [$neighbour getName] $neighbour
+          }
+        }
+      }
+    }
+  }
+
+  set touched {}
+  dict for {name inst} $touched_insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net_name $extra_nets {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} {
+      dict set touched $net_name $net
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "flow: [llength $changed] cells changed, [dict size $touched_insts] with their neighbours,\
+    [dict size $touched] nets to route again"
+}
+
+# Route the changes
+# The repair cells add to the few gcells that are one track over, so the incremental route is allowed to end with
+# them, as the first global route was. A pin that still has no access point names its cell in DRT-1231, and that
+# cell's nets lose their wires too before the next try.
+proc route_changes {report_name} {
+  global eco route build
+  set block [ord::get_db_block]
+  global_route -end_incremental -congestion_report_file $build/reports/${report_name}_congestion.rpt \
+    -allow_congestion
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $build/reports/${report_name}_route_drc.rpt \
+      -droute_end_iter $route(end_iteration) -verbose 1} message]} {
+      return
+    }
+    puts "flow: detailed route stopped: $message"
+    if {$attempt >= $eco(route_attempts) || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+      flow_error "detailed route failed after $attempt attempts"
+    }
+    set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "flow: wires of [$inst getName] taken off, routing again"
+  }
+}
 
 # Read all three corners
 # The SRAMs' pins have a lower slew limit at the typical corner than at the others, so it is repaired too.
 set kit(corners) {slow typ fast}
-open_stage $build/8_detail_route.odb $design(sdc)
+open_stage $::env(ECO_INPUT) $design(sdc)
 set_dont_use $kit(dont_use)
 set block [ord::get_db_block]
 set_routing_layers -signal $route(min_layer)-$route(max_layer) -clock $route(clock_min_layer)-$route(max_layer)
 
 # Read the routed wires' parasitics
-# They come from the extraction session that runs before this stage.
-foreach corner $kit(corners) {
-  read_spef -corner $corner $build/reports/eco_before.spef
+# They come from the extraction session that runs before each round, with the slow and fast corners scaled as
+# sign-off scales them.
+read_spef -corner typ $::env(ECO_SPEF)
+foreach corner {slow fast} {
+  read_spef -corner $corner [file rootname $::env(ECO_SPEF)]_$corner.spef
 }
 report_worst_slack -max
 report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout
 
-# Record every cell's place and size
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-
-# Find the nets that break an antenna rule
-check_antennas -report_file $build/reports/eco_antennas_before.rpt
-set antenna_nets {}
-set report [open $build/reports/eco_antennas_before.rpt]
-foreach line [split [read $report] \n] {
-  if {[regexp {^Net: (\S+)} $line -> name]} {
-    lappend antenna_nets $name
-  }
-}
-close $report
-puts "flow: [llength $antenna_nets] nets break an antenna rule"
-
+# Find the antenna breaks before the repair
+set before [cell_states]
+set antennas [antenna_pins $build/reports/eco_${round}_antennas_before.rpt]
+puts "flow: [dict size $antennas] gate pins break an antenna rule"
 global_route -start_incremental
 
 # Split clock nets over the fanout limit
-# The tree builder's first level below a root can drive 16 buffers, twice Liberty's limit of 8. Each such net is cut
-# into groups of 8 loads in order of x, each behind a buffer of its own, so every load gains the same delay.
-set split 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [list [lindex [$iterm getAvgXY] 1] [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    }
-  }
-  if {[llength $loads] <= $eco(max_fanout)} continue
-  set loads [lsort -integer -index 0 $loads]
-  set groups [expr {int(ceil([llength $loads] / double($eco(max_fanout))))}]
-  set size [expr {int(ceil([llength $loads] / double($groups)))}]
-  for {set group 0} {$group < $groups} {incr group} {
-    set group_pins {}
-    foreach load [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
-      lappend group_pins [lindex $load 1]
-    }
-    set name eco_split_${split}_$group
-    insert_buffer -buffer_cell $cts(balance_buffer) -load_pins $group_pins -buffer_name $name -net_name ${name}_net
-  }
-  puts "flow: split [$net getName] ([llength $loads] loads) into $groups groups"
-  incr split
-}
+split_clock_fanout $eco(max_fanout) $cts(balance_buffer) eco_${round}_split
 
 # Repair slew, capacitance, setup and hold
 repair_design
 set infeasible [get_ports {tdm_sout tdm_rout}]
 set_false_path -setup -to $infeasible
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp
+repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $eco(hold_margin)
 unset_path_exceptions -setup -to $infeasible
-# Put a diode beside the SRAM pin of each antenna net
-# repair_antennas reroutes incrementally and stops on the few gcells that are one track over, so the diodes are
-# placed here, where legalization and the incremental route take them with the other changes.
-set diode_master [[ord::get_db] findMaster $eco(diode)]
-set diodes 0
-foreach name $antenna_nets {
-  set net [$block findNet $name]
-  foreach iterm [$net getITerms] {
-    if {![[[$iterm getInst] getMaster] isBlock]} continue
-    set box [$iterm getBBox]
-    set diode [odb::dbInst_create $block $diode_master eco_diode_$diodes]
-    $diode setLocation [$box xMin] [$box yMin]
-    $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect $net
-    incr diodes
+
+# Place the diodes and route the changes
+puts "flow: [place_diodes $antennas eco_${round}_diode] antenna diodes"
+free_changes $before [lsort -unique [dict values $antennas]]
+route_changes eco_$round
+
+# Mend the antenna breaks that the new routes made
+# Diodes add no long wire, so a few passes of diodes alone settle them.
+for {set pass 1} {$pass <= $eco(antenna_passes)} {incr pass} {
+  set antennas [antenna_pins $build/reports/eco_${round}_${pass}_antennas.rpt]
+  puts "flow: pass $pass, [dict size $antennas] gate pins break an antenna rule"
+  if {[dict size $antennas] == 0} {
+    break
   }
+  set before [cell_states]
+  global_route -start_incremental
+  puts "flow: [place_diodes $antennas eco_${round}_${pass}_diode] antenna diodes"
+  free_changes $before [lsort -unique [dict values $antennas]]
+  route_changes eco_${round}_$pass
 }
-puts "flow: $diodes antenna diodes beside SRAM pins"
-detailed_placement
-global_connect
-
-# Take the wires off every net whose cells changed
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach name $antenna_nets {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    dict set touched $name $net
-  }
-}
-puts "flow: [dict size $touched] nets changed"
-
-# Take the wires off every signal net
-# Taking them off the changed nets alone left pins of untouched nets beside the new cells without an access point
-# (DRT-1231), so every signal wire is routed again along its kept guide.
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-    odb::dbWire_destroy $wire
-  }
-}
-# The repair cells add to the few gcells at the hub's east edge that are one track over, so the incremental route
-# is allowed to end with them, as the first global route was; the detailed router clears them.
-global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt -allow_congestion
-
-check_placement -verbose
-
-# Route the changes
-detailed_route -output_drc $build/reports/eco_route_drc.rpt -droute_end_iter $route(end_iteration) -verbose 1
-check_antennas -report_file $build/reports/eco_antennas.rpt
-save_stage $build/9_eco.odb
-
-# Report on the repaired placement
-estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+antenna_pins $build/reports/eco_${round}_antennas.rpt
+save_stage $::env(ECO_OUTPUT)

@@ -444,7 +444,7 @@ proc place_beside {inst source} {
 # rising one on another tree already has half a period and needs none.
 set latch_master [$db findMaster sg13g2_dllrq_1]
 set tie_master [$db findMaster sg13g2_tiehi]
-set buffer_master [$db findMaster sg13g2_buf_1]
+set buffer_master [$db findMaster sg13g2_buf_4]
 set lockup_count 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set previous_net [$port(scan_in,$chain) getNet]

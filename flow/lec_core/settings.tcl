@@ -74,6 +74,7 @@ set route(adjustments) {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 # Placement
 set place(density) 0.62
 set place(setup_margin) 0.1
+set place(input_buffer) sg13g2_buf_8
 
 # Clock tree
 set cts(root_beside) {*u_state.u_sram.u_macro}
@@ -87,6 +88,12 @@ set cts(cluster_size) 7
 set cts(cluster_diameter) 150
 set cts(buffer_distance) 800
 set cts(options) {-balance_levels -obstruction_aware}
+set cts(root_net) clk_root
+set cts(hub_net) clk_hub
+set cts(lane_net) clk_lane
+set cts(tree_nets) {clk_hub clk_chan clk_lane_U clk_lane_L clk_lane_W bclk_root sclk_root}
+set cts(max_fanout) 8
+set cts(branches) {lane_U lane_L lane_W chan root}
 set cts(hold_margin) 0.05
 set route(clock_min_layer) Metal4
 set route(clock_wire_layer) Metal4
