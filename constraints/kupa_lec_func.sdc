@@ -24,6 +24,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# Hold the test clock low
+# The board holds tclk low outside test. The partition's view has it as a clock pin, and test_mode leaves it
+# unused inside it.
+set_case_analysis 0 [get_ports tclk]
+
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
@@ -69,11 +74,15 @@ set_false_path -hold -to [get_ports {scan_out[*]}]
 # Clock crossings
 # Every crossing passes a toggle through lec_sync and holds its data until the receiver has taken it, so each
 # path is bounded to one clk period instead of being timed against an edge of the other clock.
-set_max_delay 11.0 -ignore_clock_latency -from [get_clocks bclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks bclk] -to [get_clocks clk]
-set_max_delay 11.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks bclk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks bclk]
-set_max_delay 11.0 -ignore_clock_latency -from [get_clocks sclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks sclk] -to [get_clocks clk]
-set_max_delay 11.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks sclk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks sclk]
+# The crossings all lie inside the partition, whose Liberty view has no path between two clocks, so the bounds
+# are read only where the partition is linked flat.
+if {[info exists ::flat_partition] && $::flat_partition} {
+  set_max_delay 11.0 -ignore_clock_latency -from [get_clocks bclk] -to [get_clocks clk]
+  set_false_path -hold -from [get_clocks bclk] -to [get_clocks clk]
+  set_max_delay 11.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks bclk]
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks bclk]
+  set_max_delay 11.0 -ignore_clock_latency -from [get_clocks sclk] -to [get_clocks clk]
+  set_false_path -hold -from [get_clocks sclk] -to [get_clocks clk]
+  set_max_delay 11.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks sclk]
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks sclk]
+}

@@ -124,16 +124,22 @@ $(B)/8_detail_route.odb: $(B)/8_detail_route.stamp
 	$(flow_openroad) $(flow_level)/detail_route.tcl > $(B)/logs/8_detail_route.log 2>&1 || (tail -20 $(B)/logs/8_detail_route.log; exit 1)
 	@grep -E "^(flow:)|Total number of violations|ANT-" $(B)/logs/8_detail_route.log | tail -8
 
-# Repair on the routed database
-$(B)/9_eco.stamp: flow-force $(B)/8_detail_route.odb
-	@$(flow_stamp) $@ $(B)/8_detail_route.odb $(flow_level)/eco.tcl $(flow_level)/extract.tcl $(flow_common) $(flow_sdc)
+# Repair on the routed database, in two rounds
+# Each round repairs on the parasitics extracted from the stage before it and routes again only what it changed.
+define flow_eco_round
+$(B)/$(2).stamp: flow-force $(B)/$(1).odb
+	@$$(flow_stamp) $$@ $(B)/$(1).odb $$(flow_level)/eco.tcl $$(flow_level)/extract.tcl $$(flow_common) $$(flow_sdc)
 
-$(B)/9_eco.odb: $(B)/9_eco.stamp
-	@echo "flow: repair on the routes"
-	EXTRACT_ODB=$(B)/8_detail_route.odb EXTRACT_SPEF=$(B)/reports/eco_before.spef $(flow_openroad) $(flow_level)/extract.tcl \
-	  > $(B)/logs/9_extract.log 2>&1 || (tail -20 $(B)/logs/9_extract.log; exit 1)
-	$(flow_openroad) $(flow_level)/eco.tcl > $(B)/logs/9_eco.log 2>&1 || (tail -20 $(B)/logs/9_eco.log; exit 1)
-	@grep -E "^(flow:|worst slack)|Total number of violations|ANT-" $(B)/logs/9_eco.log | tail -14
+$(B)/$(2).odb: $(B)/$(2).stamp
+	@echo "flow: repair on the routes, round $(3)"
+	EXTRACT_ODB=$(B)/$(1).odb EXTRACT_SPEF=$(B)/reports/eco_$(3).spef $$(flow_openroad) $$(flow_level)/extract.tcl \
+	  > $(B)/logs/9_$(3)_extract.log 2>&1 || (tail -20 $(B)/logs/9_$(3)_extract.log; exit 1)
+	ECO_ROUND=$(3) ECO_INPUT=$(B)/$(1).odb ECO_SPEF=$(B)/reports/eco_$(3).spef ECO_OUTPUT=$(B)/$(2).odb \
+	  $$(flow_openroad) $$(flow_level)/eco.tcl > $(B)/logs/9_$(3)_eco.log 2>&1 || (tail -20 $(B)/logs/9_$(3)_eco.log; exit 1)
+	@grep -E "^(flow:|worst slack)|Total number of violations|ANT-" $(B)/logs/9_$(3)_eco.log | tail -14
+endef
+$(eval $(call flow_eco_round,8_detail_route,9_1_eco,1))
+$(eval $(call flow_eco_round,9_1_eco,9_eco,2))
 
 # Fill, final database, netlist and abstract
 $(B)/final.stamp: flow-force $(B)/9_eco.odb
@@ -166,11 +172,28 @@ $(B)/final.gds: $(B)/final.odb
 	mv $(B)/final.tmp.gds $(B)/final.gds
 	@grep -E "ERROR|flow:" $(B)/logs/9_gds.log | tail -4
 
-# Timing views, one corner a session
-$(B)/views/$(FLOW_DESIGN)_%.lib: $(B)/final.odb $(flow_level)/views.tcl
-	@echo "flow: timing view at $*"
-	VIEW_CORNER=$* $(flow_openroad) $(flow_level)/views.tcl > $(B)/logs/11_views_$*.log 2>&1 || (tail -20 $(B)/logs/11_views_$*.log; exit 1)
-	@grep -E "^(flow:|worst slack)" $(B)/logs/11_views_$*.log
+# Timing views, one corner and mode a session
+# The shift session reads the parasitics that the functional one extracted at its corner.
+define flow_view
+@echo "flow: $(1) timing view at $*"
+VIEW_CORNER=$* VIEW_MODE=$(1) $(flow_openroad) $(flow_level)/views.tcl > $(B)/logs/11_views_$*_$(1).log 2>&1 || (tail -20 $(B)/logs/11_views_$*_$(1).log; exit 1)
+@grep -E "^(flow:|worst slack)" $(B)/logs/11_views_$*_$(1).log
+endef
+
+$(B)/views/modes/$(FLOW_DESIGN)_%_func.lib: $(B)/final.odb $(flow_level)/views.tcl $(flow_sdc)
+	$(call flow_view,func)
+
+$(B)/views/modes/$(FLOW_DESIGN)_%_shift.lib: $(B)/views/modes/$(FLOW_DESIGN)_%_func.lib
+	$(call flow_view,shift)
+
+# Both modes in one view a corner
+# The chip level reads one Liberty view a corner in every mode, so the shift view's TCLK arcs are added to the
+# functional view, whose own arcs stay as they are.
+$(B)/views/$(FLOW_DESIGN)_%.lib: $(B)/views/modes/$(FLOW_DESIGN)_%_func.lib $(B)/views/modes/$(FLOW_DESIGN)_%_shift.lib flow/common/merge_views.py
+	$(PYTHON_EXE) flow/common/merge_views.py $@ $(filter %.lib,$^)
+
+flow_mode_views := $(foreach corner,slow typ fast,$(foreach mode,func shift,$(B)/views/modes/$(FLOW_DESIGN)_$(corner)_$(mode).lib))
+.SECONDARY: $(flow_mode_views)
 
 # Abstract for the chip level
 # write_abstract_lef bloats the obstructions 0.63 um past the outline, over the edge pins, so they are clipped.

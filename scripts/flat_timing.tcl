@@ -84,7 +84,9 @@ proc run_session {session} {
   set partition [get_full_name $partition]
 
   # Constrain the chip and propagate every clock
+  # The chip's SDC bounds the partition's clock crossings only when told that the partition is flat.
   set ::clock_tree_built 1
+  set ::flat_partition 1
   read_sdc constraints/kupa_lec_$mode.sdc
   set_propagated_clock [all_clocks]
 
