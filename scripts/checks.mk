@@ -17,6 +17,7 @@ flat-timing:
 	  FLAT_JOBS=$(CHECKS_JOBS) TMPDIR=/tmp $(STA) -no_init -exit scripts/flat_timing.tcl
 
 # Static drop shares and supply current density, from the sign-off runs' ir files
+# A chip run without the partition's load is analysed afresh at the partition's sign-off power.
 ir-em:
 	@mkdir -p $(CHECKS_BUILD)
 	TMPDIR=/tmp $(PYTHON_EXE) scripts/ir_em.py lec_core kupa_lec --out $(CHECKS_BUILD)/ir_em \

@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import json
 import math
 import os
 import re
@@ -16,7 +17,9 @@ from pathlib import Path
 SUPPLY_V = 1.2
 BUCKET_UM = 25.0
 TOLERANCE_UM = 0.002
-VIA_REACH_UM = 3.0
+# The solver splits a via array wider than its node pitch (10 um at most) into cuts and merges each cut's nodes
+# with grid nodes up to that pitch away, so a via segment's ends can lie that far from the array.
+VIA_REACH_UM = 10.0
 
 DUMP = r"""
 read_db $::env(IR_EM_ODB)
@@ -39,15 +42,13 @@ foreach net [$block getNets] {
       if {$via eq "NULL"} { set via [$box getTechVia] }
       lassign [$box getViaXY] x y
       set cuts 0
-      set area 0.0
       set layer ""
       foreach cut [$via getBoxes] {
         if {[[$cut getTechLayer] getType] ne "CUT"} continue
         set layer [[$cut getTechLayer] getName]
         incr cuts
-        set area [expr {$area + [$cut getDX] * [$cut getDY] / ($dbu * $dbu)}]
       }
-      puts $out [join [list via $name $layer [um $x] [um $y] $cuts $area {*}[rect $box]] \t]
+      puts $out [join [list via $name $layer [um $x] [um $y] $cuts {*}[rect $box]] \t]
     }
   }
   foreach port [$net getBTerms] {
@@ -69,6 +70,58 @@ close $out
 puts "ir_em: shapes written"
 """
 
+ANALYSE = r"""
+read_db $::env(IR_EM_ODB)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# Set the kit's resistances
+foreach {layer ohms} $::env(IR_EM_OHMS) { [$tech findLayer $layer] setResistance $ohms }
+
+# Check the feed points
+# The analysis feeds each net at its block pins, which must all stand on pad cells.
+foreach name $::env(IR_EM_NETS) {
+  set net [$block findNet $name]
+  set count 0
+  foreach port [$net getBTerms] { foreach pin [$port getBPins] { foreach box [$pin getBoxes] {
+    set on_pad 0
+    foreach inst [$block getInsts] {
+      set cell [$inst getBBox]
+      if {[string match PAD* [[$inst getMaster] getType]] && [$cell xMin] <= [$box xMin] && [$cell yMin] <= [$box yMin]
+          && [$cell xMax] >= [$box xMax] && [$cell yMax] >= [$box yMax]} { set on_pad 1 }
+    }
+    if {!$on_pad} { error "a pin of $name at [$box xMin] [$box yMin] stands on no pad" }
+    incr count
+  } } }
+  if {$count == 0} { error "$name has no pins on pads to feed it" }
+  puts "ir_em: $name fed at $count pad pins"
+  set_pdnsim_net_voltage -net $name -voltage [expr {[$net getSigType] eq "POWER" ? $::env(IR_EM_VOLTS) : 0}]
+}
+
+# Load the instances
+# Pad cells are left out, as the sign-off analysis leaves out their own current.
+set loads [dict create {*}$::env(IR_EM_LOADS)]
+set total 0.0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![dict exists $loads $name]} continue
+  set watts [dict get $loads $name]
+  dict unset loads $name
+  if {[string match PAD* [[$inst getMaster] getType]] || $watts == 0} continue
+  set_pdnsim_inst_power -inst [$inst getName] -power $watts
+  set total [expr {$total + $watts}]
+}
+if {[dict size $loads]} { error "no instances [dict keys $loads]" }
+puts "ir_em: load [format %.6g $total] W"
+
+# Solve each net
+foreach name $::env(IR_EM_NETS) {
+  analyze_power_grid -net $name -voltage_file $::env(IR_EM_DIR)/$name.voltage.csv -enable_em \
+    -em_outfile $::env(IR_EM_DIR)/$name.current.csv
+}
+puts "ir_em: grid analysed"
+"""
+
 
 def fail(reason):
     print(f"ir_em: FAIL {reason}")
@@ -87,7 +140,7 @@ def pairs(values, what):
 
 
 def read_lef_limits(path):
-    """Layer order, kind and DC current density limit of the technology LEF."""
+    """Layer order, kind, DC current density limit and resistance of the technology LEF."""
     text = re.sub(r"#.*", "", Path(path).read_text())
     layers = []
     for name, body in re.findall(r"^\s*LAYER\s+(\S+)\s*\n(.*?)^\s*END\s+\1\b", text, re.M | re.S):
@@ -100,7 +153,13 @@ def read_lef_limits(path):
             if not match:
                 fail(f"{path}: unparsed line '{line.strip()}' in layer {name}")
             limit = float(match[1])
-        layers.append((name, kind[1], limit))
+        ohms = None
+        for line in re.findall(r"^\s*RESISTANCE\b.*$", body, re.M):
+            match = re.fullmatch(r"\s*RESISTANCE\s+(?:RPERSQ\s+)?([\d.eE+-]+)\s*;\s*", line)
+            if not match:
+                fail(f"{path}: unparsed line '{line.strip()}' in layer {name}")
+            ohms = float(match[1])
+        layers.append((name, kind[1], limit, ohms))
     if not layers:
         fail(f"{path} holds no layers")
     return layers
@@ -121,11 +180,14 @@ def read_shapes(path):
     wires = defaultdict(lambda: defaultdict(list))
     pins = defaultdict(lambda: defaultdict(list))
     vias = defaultdict(lambda: defaultdict(list))
+    arrays = []
     kinds = {}
     with open(path) as stream:
         for number, line in enumerate(stream, 1):
             fields = line.rstrip("\n").split("\t")
             try:
+                if len(fields) != {"net": 3, "wire": 7, "cellpin": 7, "via": 10}.get(fields[0]):
+                    raise ValueError
                 if fields[0] == "net":
                     kinds[fields[1]] = fields[2]
                 elif fields[0] in ("wire", "cellpin"):
@@ -134,17 +196,18 @@ def read_shapes(path):
                     for key in bucket_keys(*rect):
                         index[(fields[1], fields[2])][key].append(rect)
                 elif fields[0] == "via":
-                    x, y, cuts, area = float(fields[3]), float(fields[4]), int(fields[5]), float(fields[6])
-                    rect = tuple(map(float, fields[7:11]))
+                    x, y, cuts = float(fields[3]), float(fields[4]), int(fields[5])
+                    rect = tuple(map(float, fields[6:10]))
                     if cuts == 0:
                         fail(f"{path}:{number}: a via of {fields[1]} has no cut")
+                    arrays.append((fields[2], x, y, cuts, rect))
                     for key in bucket_keys(*rect):
-                        vias[(fields[1], fields[2])][key].append((x, y, cuts, area, rect))
+                        vias[(fields[1], fields[2])][key].append(len(arrays) - 1)
                 else:
                     raise ValueError
             except (ValueError, IndexError):
                 fail(f"{path}:{number}: unparsed line '{line.strip()}'")
-    return kinds, wires, pins, vias
+    return kinds, wires, pins, vias, arrays
 
 
 def worst_drop(path, kind):
@@ -172,12 +235,13 @@ def on_shape(index, x, y):
     return any(inside(x, y, rect) for rect in index[(math.floor(x / BUCKET_UM), math.floor(y / BUCKET_UM))])
 
 
-def current_density(path, net, wires, pins, vias, cut_between, limits):
+def current_density(path, net, wires, pins, vias, arrays, cut_between, limits):
     """Each segment's current against its layer's limit: (ratio, text) items, the largest current inside the
     cells' own pins, and the count of segments on no shape."""
     items = []
     in_cells = 0.0
     unmatched = defaultdict(int)
+    on_array = defaultdict(list)
     with open(path) as stream:
         reader = csv.reader(stream)
         header = next(reader, None)
@@ -194,8 +258,13 @@ def current_density(path, net, wires, pins, vias, cut_between, limits):
             # Wire: current per um of width
             # Where shapes overlap, or a segment crosses from one shape to the next, the narrowest is taken.
             if low == high:
+                # A diagonal segment, which the solver draws across a wide shape, takes the shape's smaller side.
                 def width(rect):
-                    return rect[3] - rect[1] if abs(y0 - y1) < TOLERANCE_UM else rect[2] - rect[0]
+                    if abs(y0 - y1) < TOLERANCE_UM:
+                        return rect[3] - rect[1]
+                    if abs(x0 - x1) < TOLERANCE_UM:
+                        return rect[2] - rect[0]
+                    return min(rect[2] - rect[0], rect[3] - rect[1])
                 candidates = wires[(net, low)][key]
                 widths = [width(rect) for rect in candidates if inside(x0, y0, rect) and inside(x1, y1, rect)]
                 if not widths and on_shape(wires[(net, low)], x0, y0) and on_shape(wires[(net, low)], x1, y1):
@@ -218,31 +287,115 @@ def current_density(path, net, wires, pins, vias, cut_between, limits):
                               f"{milliamperes:.4g} mA, {milliamperes / narrowest:.4g} mA/um against {limit:g}"))
                 continue
 
-            # Via: current per cut
-            # The kit's cut-layer figures are its per-via limits (0.4 mA for a 0.19 um Via1 cut matches a
-            # minimum Metal2 wire at 2 mA/um), so they are applied per cut, not per um2 of cut as LEF defines them.
+            # Via: find its array
+            # The array whose shape holds either end is taken, else the nearest within reach.
             cut = cut_between.get((low, high)) or cut_between.get((high, low))
             if cut is None:
                 fail(f"{path}: no cut layer joins {low} and {high}")
-            # The solver places via nodes on its own grid, and the lower node may sit on a cell's pin beside the
-            # via, so the via nearest to either node is taken.
             found = []
             for x, y in ((x0, y0), (x1, y1)):
                 for i in (-1, 0, 1):
                     for j in (-1, 0, 1):
-                        for via in vias[(net, cut)][(math.floor(x / BUCKET_UM) + i, math.floor(y / BUCKET_UM) + j)]:
-                            found.append((math.hypot(via[0] - x, via[1] - y), via))
-            found = [min(found)[1]] if found and min(found)[0] <= VIA_REACH_UM else []
-            if not found:
+                        for index in vias[(net, cut)][(math.floor(x / BUCKET_UM) + i, math.floor(y / BUCKET_UM) + j)]:
+                            _, via_x, via_y, _, rect = arrays[index]
+                            outside = math.hypot(max(rect[0] - x, 0, x - rect[2]), max(rect[1] - y, 0, y - rect[3]))
+                            found.append((outside, math.hypot(via_x - x, via_y - y), index))
+            if not found or min(found)[0] > VIA_REACH_UM:
                 unmatched[f"{cut} via"] += 1
                 continue
-            cuts = min(via[2] for via in found)
-            limit = limits.get(cut)
-            if limit is None:
-                fail(f"the technology LEF gives {cut} no DCCURRENTDENSITY")
-            items.append((milliamperes / cuts / limit, cut, f"{net} {cut} array of {cuts} cuts at ({x0:g}, {y0:g}): "
-                          f"{milliamperes:.4g} mA, {milliamperes / cuts:.4g} mA per cut against {limit:g}"))
+            on_array[min(found)[2]].append((milliamperes, x0, y0))
+
+    # Via: current per cut
+    # The kit's cut-layer figures are its per-via limits (0.4 mA for a 0.19 um Via1 cut matches a minimum Metal2
+    # wire at 2 mA/um), so they are applied per cut, not per um2 of cut as LEF defines them. An array that the
+    # solver kept whole has one segment. A split array has several, each standing for one or more of its cuts in
+    # an unknown share, so each is counted as a single cut, which bounds the current per cut from above.
+    for index, segments in on_array.items():
+        cut, _, _, cuts, _ = arrays[index]
+        limit = limits.get(cut)
+        if limit is None:
+            fail(f"the technology LEF gives {cut} no DCCURRENTDENSITY")
+        share = cuts if len(segments) == 1 else 1
+        for milliamperes, x0, y0 in segments:
+            where = f"array of {cuts} cuts" if len(segments) == 1 else f"one of {len(segments)} segments of an array of {cuts} cuts"
+            items.append((milliamperes / share / limit, cut, f"{net} {cut} {where} at ({x0:g}, {y0:g}): "
+                          f"{milliamperes:.4g} mA, {milliamperes / share:.4g} mA per cut against {limit:g}"))
     return items, in_cells, unmatched
+
+
+def full_load(run, configuration, runs):
+    """Each instance's power in the run, with a hardened partition raised to its own sign-off figure, and a note
+    for each partition that the run gave less."""
+    names = [macro.get("name", "") for macro in configuration.get("macro", [])]
+    partitions = [name for name in names if Path(f"signoff/{name}.toml").is_file()]
+    if not partitions:
+        return {}, []
+    own = {}
+    for partition in partitions:
+        report = Path(runs.get(partition, f"build/signoff/{partition}")) / "report.json"
+        try:
+            summary = json.loads(report.read_text())
+            if summary["checks"]["power"]["status"] != "pass":
+                fail(f"{report}: the power check of {partition} did not pass")
+            own[partition] = summary["figures"]["power_mw"] / 1e3
+        except (OSError, KeyError, TypeError, json.JSONDecodeError) as error:
+            fail(f"{report} gives no sign-off power of {partition} ({error})")
+
+    table = run / "power" / "instances.tsv"
+    if not table.is_file():
+        fail(f"{table} is missing")
+    with open(table) as stream:
+        rows = list(csv.DictReader(stream, delimiter="\t"))
+    if not rows or not {"instance", "cell", "total_w"} <= rows[0].keys():
+        fail(f"{table} has no rows with instance, cell and total_w")
+    loads, short, placed = {}, [], set()
+    for row in rows:
+        try:
+            watts = float(row["total_w"])
+        except ValueError:
+            fail(f"{table}: unparsed power '{row['total_w']}' of {row['instance']}")
+        partition = row["cell"]
+        if partition in own:
+            placed.add(partition)
+            if watts < 0.99 * own[partition]:
+                short.append(f"{row['instance']} {watts * 1e3:.3g} mW against {own[partition] * 1e3:.4g} mW of {partition}'s own run")
+                watts = own[partition]
+        loads[row["instance"]] = watts
+    if placed != set(own):
+        fail(f"{table} lists no instance of {', '.join(sorted(set(own) - placed))}")
+    return loads, short
+
+
+def analyse(level, odb, out, nets, loads, ohms):
+    """Static analysis of the nets at the given instance powers, fed at the pads; the voltage files it writes."""
+    folder = out / level
+    folder.mkdir(parents=True, exist_ok=True)
+    files = [folder / f"{net}.{kind}.csv" for net in nets for kind in ("voltage", "current")]
+    for path in files:
+        path.unlink(missing_ok=True)
+    script = out / "analyse.tcl"
+    script.write_text(ANALYSE)
+    environment = dict(os.environ, IR_EM_ODB=str(odb), IR_EM_DIR=str(folder), IR_EM_NETS=" ".join(nets),
+                       IR_EM_VOLTS=str(SUPPLY_V), IR_EM_OHMS=" ".join(f"{name} {value}" for name, value in ohms.items()),
+                       IR_EM_LOADS=" ".join(f"{name} {watts!r}" for name, watts in loads.items()), TMPDIR="/tmp")
+    done = subprocess.run(["openroad", "-exit", "-no_init", "-threads", "1", str(script)],
+                          env=environment, capture_output=True, text=True)
+    if done.returncode or "ir_em: grid analysed" not in done.stdout:
+        print(done.stdout[-2000:], done.stderr[-2000:])
+        fail(f"{level}: the grid of {odb} could not be analysed")
+    for line in done.stdout.splitlines():
+        if line.startswith("ir_em:"):
+            print(f"ir_em: {level}: {line[7:]}")
+
+    # Check that the solver took the load
+    applied = float(re.search(r"^ir_em: load (\S+) W$", done.stdout, re.M)[1])
+    solved = [float(value) for value in re.findall(r"^Total power\s*:\s*(\S+) W$", done.stdout, re.M)]
+    if len(solved) != len(nets) or any(abs(value - applied) > 0.01 * applied for value in solved):
+        fail(f"{level}: the solver took {solved} W against the {applied:.4g} W applied")
+    for path in files:
+        if not path.is_file():
+            fail(f"{level}: the analysis wrote no {path}")
+    return files[::2]
 
 
 def main():
@@ -265,14 +418,17 @@ def main():
     if not lef.is_file():
         fail(f"{lef} is missing")
     layers = read_lef_limits(lef)
-    limits = {name: limit for name, kind, limit in layers if limit is not None}
-    routing = [(index, name) for index, (name, kind, _) in enumerate(layers) if kind == "ROUTING"]
+    limits = {name: limit for name, kind, limit, _ in layers if limit is not None}
+    routing = [(index, name) for index, (name, kind, _, _) in enumerate(layers) if kind == "ROUTING"]
     cut_between = {}
     for (low_index, low), (high_index, high) in zip(routing, routing[1:]):
-        cuts = [name for name, kind, _ in layers[low_index + 1:high_index] if kind == "CUT"]
+        cuts = [name for name, kind, _, _ in layers[low_index + 1:high_index] if kind == "CUT"]
         if len(cuts) != 1:
             fail(f"{lef}: {len(cuts)} cut layers between {low} and {high}")
         cut_between[(low, high)] = cuts[0]
+    ohms = {name: value for name, kind, _, value in layers if kind == "ROUTING" or name in cut_between.values()}
+    if None in ohms.values():
+        fail(f"{lef} gives no RESISTANCE to {', '.join(name for name, value in ohms.items() if value is None)}")
     print("ir_em: limits from " + str(lef) + ": " + ", ".join(f"{name} {limit:g}" for name, limit in limits.items()))
 
     failures = []
@@ -285,7 +441,8 @@ def main():
                 fail(f"{path} is missing")
         try:
             share = tomllib.loads(locked.read_text())["limits"]["ir_drop_pct"]
-            odb = Path(odbs.get(level) or tomllib.loads(configuration.read_text())["files"]["odb"])
+            settings = tomllib.loads(configuration.read_text())
+            odb = Path(odbs.get(level) or settings["files"]["odb"])
         except (KeyError, tomllib.TOMLDecodeError) as error:
             fail(f"{level}: no ir_drop_pct in {locked} or files.odb in {configuration} ({error})")
         if level in drops:
@@ -311,7 +468,17 @@ def main():
         if done.returncode or "ir_em: shapes written" not in done.stdout:
             print(done.stdout[-2000:], done.stderr[-2000:])
             fail(f"{level}: the shapes of {odb} could not be read")
-        kinds, wires, pins, vias = read_shapes(shapes)
+        kinds, wires, pins, vias, arrays = read_shapes(shapes)
+
+        # Check the partitions' load
+        # A chip run that gave a partition less than its own sign-off power has ir files without its current, so
+        # the grid is analysed here with the partition's figure, spread by the solver over its supply pins.
+        loads, short = full_load(run, settings, runs)
+        if short:
+            print(f"ir_em: {level}: the run's power table gives {'; '.join(short)}, so its ir files lack that current; "
+                  f"analysing the grid from the pads at full load")
+            nets = [path.name[:-len(".voltage.csv")] for path in voltage_files]
+            voltage_files = analyse(level, odb, out, nets, loads, ohms)
 
         # Judge each analysed net
         kinds_seen = set()
@@ -331,7 +498,7 @@ def main():
             current_file = voltage_file.with_name(f"{net}.current.csv")
             if not current_file.is_file():
                 fail(f"{current_file} is missing")
-            items, in_cells, unmatched = current_density(current_file, net, wires, pins, vias, cut_between, limits)
+            items, in_cells, unmatched = current_density(current_file, net, wires, pins, vias, arrays, cut_between, limits)
             if unmatched:
                 fail(f"{level} {net}: segments of {current_file} on no shape of {odb}: "
                      + ", ".join(f"{count} {what}" for what, count in sorted(unmatched.items())))
