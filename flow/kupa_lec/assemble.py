@@ -11,22 +11,27 @@ PLATFORM = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 # Fill patterns by layer: tile size, pitch, offset, spacing kept to drawn shapes, and whether the layer is a
 # device layer, which may not reach over any cell. Each GatPoly tile lies across the middle of an Activ tile and
 # overhangs it by 0.8 um at both ends, because a GatPoly tile that ends on an Activ tile breaks the end-cap rule.
+# Metal2 is also filled inside the pad ring cells ("pads"), which hold almost none of their own, because the chip
+# stays under the 35% global Metal2 density otherwise.
 FILL = [
     {"name": "Activ", "layer": 1, "size": (3.4, 3.4), "pitch": (5.9, 5.0), "space": 1.5, "device": True,
      "offset": (0.8, 0.8)},
     {"name": "GatPoly", "layer": 5, "size": (5.0, 1.4), "pitch": (5.9, 5.0), "space": 1.5, "device": True,
      "offset": (0.0, 1.8)},
     {"name": "Metal1", "layer": 8, "size": (4.0, 4.0), "pitch": (6.0, 6.0), "space": 1.0, "fine": True},
-    {"name": "Metal2", "layer": 10, "size": (4.0, 4.0), "pitch": (6.0, 6.0), "space": 1.0, "fine": True},
+    {"name": "Metal2", "layer": 10, "size": (4.0, 4.0), "pitch": (6.0, 6.0), "space": 1.0, "fine": True,
+     "pads": True},
     {"name": "Metal3", "layer": 30, "size": (4.0, 4.0), "pitch": (6.0, 6.0), "space": 1.0, "fine": True},
     {"name": "Metal4", "layer": 50, "size": (4.0, 4.0), "pitch": (6.0, 6.0), "space": 1.0, "fine": True},
     {"name": "Metal5", "layer": 67, "size": (4.0, 4.0), "pitch": (6.0, 6.0), "space": 1.0, "fine": True},
     {"name": "TopMetal1", "layer": 126, "size": (10.0, 10.0), "pitch": (14.0, 14.0), "space": 4.0},
     {"name": "TopMetal2", "layer": 134, "size": (10.0, 10.0), "pitch": (14.0, 14.0), "space": 4.0},
 ]
-# Second pass on the lower metals inside the hardened blocks: small tiles between the block's own wires, where
-# the large ones find no room. The blocks' routing leaves Metal2 under its 35% global minimum otherwise.
-FINE = {"size": (1.2, 1.2), "pitch": (2.0, 2.0), "space": 0.6}
+# Second pass on the metals inside the hardened blocks, where the large tiles find little room between the
+# blocks' own wires. The free room is cut on a grid of cells, and only parts a full width across are kept. The pass
+# keeps 0.6 um from wires rather than the kit's 0.42 um to limit the coupling that it adds to signal routes, and
+# the large tiles' own spacing from them, so that open areas keep the large tiles' density.
+FINE = {"cell": 4.0, "gap": 0.6, "space": 0.6, "width": 1.0}
 
 FILLER_DATATYPE = 22
 NOFILL_DATATYPE = 23
@@ -174,8 +179,29 @@ def tiles(die, size, pitch, offset):
     return region
 
 
+def room_fill(room, dbu):
+    """Cut free room into fill shapes of the fine pass"""
+    half = round(FINE["width"] / 2 / dbu)
+
+    # Keep the parts of the room that a full-width shape fits in
+    room = room.sized(-half).sized(half)
+
+    # Cut them on the grid of cells and drop the slivers that the cuts leave
+    cell = FINE["cell"]
+    pitch = cell + FINE["gap"]
+    pieces = room & tiles(room.bbox(), (cell, cell), (pitch, pitch), (0.0, 0.0))
+    pieces = pieces.sized(-half).sized(half)
+
+    # Drop the pieces that still break the width or spacing rule
+    # Two full-width squares that meet corner to corner leave a narrow neck, and a neck that the sizing removes
+    # can leave two parts nearer than the spacing rule allows. Both are rare, so such pieces are left out.
+    markers = pieces.width_check(2 * half).polygons(1)
+    markers += pieces.space_check(round(FINE["space"] / dbu)).polygons(1)
+    return pieces.not_interacting(markers)
+
+
 def add_fill(layout, top, die, seal, blocks):
-    """Fill each layer in tiles, clear of every shape, the pad ring and the seal ring"""
+    """Fill each layer clear of every shape and of the seal ring"""
     dbu = layout.dbu
     macros = macro_cells(layout, top, blocks)
 
@@ -193,8 +219,8 @@ def add_fill(layout, top, die, seal, blocks):
     for instance in top.each_inst():
         if instance.cell.name in blocks:
             block_area.insert(instance.bbox())
-    inside = db.Region(die).sized(-round(SEAL_INSET / dbu)) - seal.sized(round(SEAL_SPACE / dbu))
-    inside -= ring_cells.sized(round(1.0 / dbu))
+    sealed = db.Region(die).sized(-round(SEAL_INSET / dbu)) - seal.sized(round(SEAL_SPACE / dbu))
+    inside = sealed - ring_cells.sized(round(1.0 / dbu))
 
     # Drop the tiles that would come too near a shape
     # Each tile is grown by its spacing and kept only where it then touches nothing, which avoids merging the
@@ -206,7 +232,7 @@ def add_fill(layout, top, die, seal, blocks):
         device = spec.get("device", False)
         fill = tiles(die, spec["size"], spec["pitch"], spec.get("offset", (0.0, 0.0)))
         fill.merged_semantics = False
-        fill = fill.inside(inside)
+        fill = fill.inside(sealed if spec.get("pads") else inside)
         fill.merged_semantics = False
         if device:
             fill = fill.not_interacting(all_cells.sized(round(2.0 / dbu)))
@@ -223,13 +249,8 @@ def add_fill(layout, top, die, seal, blocks):
                 neighbours += shapes(layout, top, neighbour[0], neighbour[1], False)
             fill = grown_clear(fill, neighbours, round(1.5 / dbu))
         if spec.get("fine") and blocks:
-            fine = tiles(block_area.bbox(), FINE["size"], FINE["pitch"], (0.0, 0.0))
-            fine.merged_semantics = False
-            fine = fine.inside(block_area)
-            fine.merged_semantics = False
-            fine = grown_clear(fine, blockers, round(FINE["space"] / dbu))
-            fine = grown_clear(fine, fill, round(FINE["space"] / dbu))
-            fill += fine
+            room = block_area - blockers.sized(round(FINE["space"] / dbu)) - fill.sized(space)
+            fill += room_fill(room, dbu)
         top.shapes(layout.layer(layer, FILLER_DATATYPE)).insert(fill)
         log(f"fill {spec['name']}: {fill.count()} tiles, {fill.area() * dbu * dbu / 1e6:.3f} mm2 "
             f"in {time.time() - start:.0f} s")
