@@ -846,11 +846,15 @@ delay cells ahead of each chain's first flip-flop. ``spi_miso`` leaves on the fa
 its register launches on SCLK falling, and the tester strobes it within a period of that edge.
 
 The clock tree is built by ``flow/lec_core/cts.tcl``. The three muxes, the two root gates and the gates' enable
-flip-flops stand in a column at the hub's west end, beside the ``clk`` pin. The SRAM clock pins are taken off the
-tree while it is built and then hung on the leaf net of their own read register, so that each SRAM and its read
-register are clocked together. After the tree is built, the mean latencies of the lane, channel-unit and ungated
-branches are brought within 0.1 ns of each other by taking out or adding buffers above the shorter branches. Clock
-nets are routed on Metal4 and Metal5.
+flip-flops stand in a column at the hub's west end, beside the ``clk`` pin. The lane gate drives a trunk: a buffer
+beside the gate feeds one buffer at the centre of each lane region (channel U, channel L, and channel V with the
+hub), the two east regions through a repeater in channel V. The ungated registers have a trunk buffer of their own.
+A tree is then grown inside each region, so that no clock wire has to pass round an SRAM row. The SRAM clock pins are
+taken off the tree while it is built and then hung on the leaf net of their own read register, so that each SRAM and
+its read register are clocked together. Nets that drive more than eight loads are split behind buffers. After the
+tree is built, the mean latencies of the three lane regions, the channel unit and the ungated registers are brought
+within 0.1 ns of the latest region by adding buffers at each branch's top. ``tclk`` is driven from its pin at the south end of
+channel V to the muxes by two strong buffers. Clock nets are routed on Metal4 and Metal5.
 
 Ports, crossings and pads
 -------------------------

@@ -88,3 +88,58 @@ insertion.
 The builder's first level below some roots drives 16 buffers, twice Liberty's fanout limit of 8. Sign-off found
 four such nets on the routed design, and the repair stage on the routes (``flow/lec_core/eco.tcl``) splits each
 into groups of 8 loads behind buffers of their own, so every load gains the same delay.
+
+Region trees
+------------
+
+The routed tree of the first full pass missed the insertion and skew caps by far: the flat timing script read
+3.93 ns of CLK insertion from the ``clk`` pad and 1.31 ns of skew, against 2.01 to 2.50 ns at placement, and TCLK at
+the chain ends 4.53 to 5.43 ns. The latest register's path showed a leaf buffer 1.29 ns behind its driver::
+
+    ^ clkbuf_7_66__f_clk_lane/X (sg13g2_buf_16)     0.193   12.947   (0.836 pF)
+    ^ clkbuf_leaf_337_clk_lane/X (sg13g2_buf_16)    1.289   14.236
+    ^ g_lane[1].u_lane/hist_read_q[9]_reg/CLK
+
+The builder had grown one H-tree over all 3,628 lane sinks. With 800 um between buffers, the buffers of levels 5 to 7
+stood beside their level 4 parent, and 74 nets ran from a buffer in one channel to leaves in another: the net above
+sat in channel L at y = 870 um and fed leaves in channel U at y = 1,560 um. No clock wire can cross an SRAM row, so
+the router took it west through channel V and back, about 3.3 mm (2.8 kohm). The tclk input had the resizer's
+smallest buffers (1.07 ns on a buf_1 with 0.2 pF), so TCLK reached the muxes 2.3 ns after the pin.
+
+The stage now splits the lane branch before the tree is built. A trunk buffer beside the lane gate feeds one buffer at
+the centre of each region's sinks (channel U 1,397, channel L 985, channel V with the hub 1,246), the east ones
+through a repeater in channel V, and the builder is given only the region nets. The ungated registers get a trunk
+buffer of their own, which takes two buffer levels out of the gates' path. Clock nets over eight loads are split
+right after the tree, so the balancing that follows sees them. The tclk repair buffers are replaced by a buf_16 at the
+pin and one at the muxes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow corner)
+     - First pass (commit 0d512bb)
+     - Region trees (commit c9172ee)
+   * - Placement estimate, CLK latency at the partition
+     - 2.01 to 2.50 ns
+     - 2.20 to 2.45 ns
+   * - Global route overflow
+     - 7 gcells
+     - 0
+   * - CLK insertion from the pad, flat
+     - 3.93 ns
+     - 3.19 ns
+   * - CLK skew, flat
+     - 1.31 ns
+     - 0.41 ns
+   * - TCLK insertion at the chain ends, flat
+     - 4.53 to 5.43 ns
+     - 3.49 to 3.53 ns
+   * - Worst shift output (``scan_out``, ``irq_n``), flat
+     - -0.95 ns
+     - +0.29 ns
+
+Flat figures are from ``make flat-timing`` on the sign-off runs ``build/signoff/lec_core`` and
+``build/signoff/kupa_lec`` of commit c9172ee. Sign-off's own clock check of the partition still finds one clock pin
+at 182 ps against 150 ps at the typical corner (a hub register on a level-4 net 545 um wide) and port-register skew
+in shift of 1.62 ns against 1.5 ns, because the SCLK and BCLK trees reach their registers 1.3 to 1.6 ns before the CLK
+trees do, and in shift all of them run on TCLK.

@@ -81,3 +81,21 @@ uncertainty alone. Area is the standard-cell area in um2.
      - n/a
      - Metal2 density 29.82%
      - pads only
+   * - build/lec_core
+     - c9172ee
+     - global route, region clock trees
+     - -13.55 (clk -0.227)
+     - -27.49
+     - 0.05
+     - 0
+     - n/a
+     - n/a
+   * - build/lec_core
+     - c9172ee
+     - two repair rounds on the routes, signed off
+     - -13.51 (TDM outputs; clk met)
+     - n/a
+     - -0.053 (shift, fast)
+     - 0
+     - 0
+     - 860,606

@@ -442,7 +442,10 @@ def main():
         try:
             share = tomllib.loads(locked.read_text())["limits"]["ir_drop_pct"]
             settings = tomllib.loads(configuration.read_text())
-            odb = Path(odbs.get(level) or settings["files"]["odb"])
+            odb = odbs.get(level) or settings["files"]["odb"]
+            for name, value in settings.get("vars", {}).items():
+                odb = odb.replace(f"${name}", value)
+            odb = Path(odb)
         except (KeyError, tomllib.TOMLDecodeError) as error:
             fail(f"{level}: no ir_drop_pct in {locked} or files.odb in {configuration} ({error})")
         if level in drops:

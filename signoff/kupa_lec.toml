@@ -5,10 +5,14 @@ design = "design.json"
 cells = 31000
 patience = 4
 
+[vars]
+chip = "build/kupa_lec"
+core = "build/lec_core"
+
 [files]
-synth = "build/kupa_lec/synth.v"
-odb = "build/kupa_lec/final.odb"
-gds = "build/kupa_lec/final.gds"
+synth = "$chip/synth.v"
+odb = "$chip/final.odb"
+gds = "$chip/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
@@ -18,9 +22,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "lec_core"
-lef = "build/lec_core/views/lec_core_abstract.lef"
-gds = "build/lec_core/final.gds"
-lib = { slow = "build/lec_core/views/lec_core_slow.lib", typical = "build/lec_core/views/lec_core_typ.lib", fast = "build/lec_core/views/lec_core_fast.lib" }
+lef = "$core/views/lec_core_abstract.lef"
+gds = "$core/final.gds"
+lib = { slow = "$core/views/lec_core_slow.lib", typical = "$core/views/lec_core_typ.lib", fast = "$core/views/lec_core_fast.lib" }
 
 [[mode]]
 name = "func"

@@ -3,10 +3,13 @@ include = "signoff/lec_core.limits.toml"
 design = "designs/lec_core.json"
 patience = 4
 
+[vars]
+core = "build/lec_core"
+
 [files]
-synth = "build/lec_core/1_synth.v"
-odb = "build/lec_core/final.odb"
-gds = "build/lec_core/final.gds"
+synth = "$core/1_synth.v"
+odb = "$core/final.odb"
+gds = "$core/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"

@@ -7,48 +7,51 @@ SRAMs, run at 90.112 MHz, and a host reaches the registers over SPI.
 
 ![lec_core routed](runs/lec_core_layout.png)
 
-The design is not signed off. Both levels have been taken to GDS once: the core partition `lec_core` is routed,
-repaired on its routes, filled and streamed with its abstract and timing views, and the chip `kupa_lec` has its pad
-ring, bond pads, core ring, seal ring and fill around it. `signoff` has run in full on the partition and on the chip
-up to its DRC, which was cut short, and every miss is listed in `signoff/pending` with its figure. The RTL is frozen (section "RTL freeze" of the specification).
+The design is not signed off. Both levels are built to GDS by `make`: the core partition `lec_core` is routed with
+one clock tree per lane region, repaired on its routes in incremental rounds, filled and streamed with its abstract
+and timing views for both modes, and the chip `kupa_lec` has its pad ring, bond pads, core ring, seal ring and fill
+around it. `signoff` has run in full on both levels. The partition passes DRC, LVS, antennas, IR, equivalence, the
+bench and mutants; what fails at either level is listed in `signoff/pending` with its figure. The RTL is frozen
+(section "RTL freeze" of the specification).
 
 ## Targets and results
 
-The flow figures come from commit 0d512bb, built by `make lec_core chip` and signed off by
-`signoff run signoff/lec_core.toml --record` and `signoff run signoff/kupa_lec.toml --record`
-(`build/signoff/lec_core` and `build/signoff/kupa_lec`; the chip's run ended during DRC when memory ran out, before it
-wrote its figures), and the project's own checks on those runs
+The flow figures come from commit c9172ee, built by `make lec_core chip` and signed off by
+`signoff run signoff/lec_core.toml --record` and `signoff run signoff/kupa_lec.toml --record` (`build/signoff/lec_core`
+and `build/signoff/kupa_lec`), and the project's own checks on those runs
 (`make flat-timing ir-em utilization scan-shift four-state idle-power`). The bench figures come from the same runs.
+`make signoff`, which chains all of these from a clean checkout, was not run as one command in this pass.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Channels, tail length | 32, 128 ms (1024 taps) | 32 channels of 1024 taps, bit-exact with the model in every bench run | bench `+test=workload`, `+test=chain` |
 | Throughput: longest pass x channels per frame | at most 10,880 CLK cycles | 317 x 32 = 10,144 | bench `+test=workload` |
-| Cells (plan 31,000; ceiling 62,000) | about 31,000 | 48,052 synthesized; 56,761 placed after scan, tree and repair | `signoff` size; `make utilization` |
-| Utilization of the free core area | 53% | 52.5% on the final database (55.8% projected at placement) | `make utilization` |
-| Setup, clk domain, slow corner | 0 ns | -0.594 ns, 35 endpoints in lane 1's normalizer (open) | `signoff` slack |
-| Setup, TDM outputs | output delay 232.14 ns | -12.61 ns in the partition, -10.26 ns at the chip; the limit is infeasible (open) | `signoff` slack |
-| Hold, slow and fast | 0 ns | -0.007 ns at one scan path at the fast corner (open) | `signoff` slack |
-| CLK insertion from the `clk` pad | at most 3.5 ns | 3.93 ns (open) | `make flat-timing` |
-| CLK skew, registers and SRAM clock pins | at most 0.6 ns | 1.31 ns (open) | `make flat-timing` |
-| TCLK insertion at the chain ends | at most 4.0 ns | 4.53 to 5.43 ns (open) | `make flat-timing` |
-| Board windows through the pads | met | met but for the TDM outputs, `irq_n` and `scan_out` in shift (-0.66 and -0.95 ns) | `make flat-timing` |
+| Cells (plan 31,000; ceiling 62,000) | about 31,000 | 48,052 synthesized; 55,824 placed after scan, tree and repair | `signoff` size, placement |
+| Utilization of the free core area | 53% | 51.5% on the final database | `make utilization` |
+| Setup, clk domain, slow corner | 0 ns | +0.113 ns (lane 1's normalizer) | `signoff` slack |
+| Setup, TDM outputs | output delay 232.14 ns | -13.51 ns in the partition, -11.62 ns at the chip; the limit is infeasible (open) | `signoff` slack |
+| Hold, slow and fast | 0 ns | func met (+0.051 ns at the fast corner); shift -0.053 ns at `spi_mosi` in the partition at the fast corner (open), met flat | `signoff` slack, `make flat-timing` |
+| CLK insertion from the `clk` pad | at most 3.5 ns | 3.19 ns | `make flat-timing` |
+| CLK skew, registers and SRAM clock pins | at most 0.6 ns | 0.41 ns | `make flat-timing` |
+| TCLK insertion at the chain ends | at most 4.0 ns | 3.49 to 3.53 ns | `make flat-timing` |
+| Board windows through the pads | met | met flat but for the TDM outputs; `irq_n` in shift -0.67 ns in the partition and -0.14 ns through its view (open), +0.29 ns flat | `make flat-timing`, `signoff` slack |
+| Clock-pin slew at typical, port-register skew | 150 ps, 1.5 ns | one pin at 182 ps; 1.62 ns in shift (open) | `signoff` clocks |
 | Scan shift through six chains | every bit | 6 chains of 817 or 818 flip-flops, 0 mismatches | `make scan-shift` |
-| No unknown control output after reset | none | none in 542 checks | `make four-state` |
-| Idle standard-cell power | at most 15% of full load | 5.11 of 34.44 mW, 14.8% (typical corner, zero-delay activity) | `make idle-power` |
-| Static IR drop, core rails | 2% in the partition, 1% pads to pins | partition 0.036% (VDD) over its TopMetal1 pins; chip figure not valid yet (open) | `signoff` ir, `make ir-em` |
-| Supply current density | LEF DC limits | partition: worst segment 13.5% of its limit; chip not checked (open) | `make ir-em` |
+| No unknown control output after reset | none | none | `make four-state` |
+| Idle standard-cell power | at most 15% of full load | 5.13 of 32.03 mW, 16.0% (typical corner, zero-delay activity; open) | `make idle-power` |
+| Static IR drop, core rails | 2% in the partition, 1% pads to pins | partition 0.033% (VSS), chip 0.097% (VDD) with the partition at its 35.47 mW | `signoff` ir, `make ir-em` |
+| Supply current density | LEF DC limits | worst segment 10.9% of its limit in the partition, 10.3% at the chip | `make ir-em` |
 | DRC and LVS, partition | clean | DRC clean (density is judged at the chip), LVS clean, SRAMs as black boxes | `signoff` drc, lvs |
-| DRC and LVS, chip | clean | LVS 24 of 25 items (the partition is not signed off); Metal2 density 29.82% against 35%; the full deck did not finish (open) | `signoff` drc, lvs |
-| Antenna, partition | clean | 60 nets over the ratio at SRAM BIST pins (open) | `signoff` antenna |
-| Slew and capacitance, partition | Liberty limits | 186 pins over at the slow corner, after the repair stage's reroute (open) | `signoff` electrical |
-| Bench runs, gate simulation | all pass | 10 of 10 runs on RTL, gate simulation 20 of 20 items | `signoff` bench, gatesim |
-| Coverage, lines / branches | 90% / 90% | 99.2% / 97.9% | `signoff` coverage |
-| Mutants, all modules / control logic | 85% / 70% | 83% (25 of 30) at both levels; control 95% (19 of 20) at the chip (open) | `signoff` mutants |
+| DRC and LVS, chip | clean | DRC clean with the partition as a black box (signed in its own run), Metal2 density 39.99%; LVS clean | `signoff` drc, lvs |
+| Antenna, partition | clean | clean | `signoff` antenna |
+| Slew and capacitance, partition | Liberty limits | 20 pins over the slew limit and 38 over the capacitance limit at the slow corner (open) | `signoff` electrical |
+| Bench runs, gate simulation | all pass | 11 of 11 runs on RTL, gate simulation 22 of 22 items | `signoff` bench, gatesim |
+| Coverage, lines / branches | 90% / 90% | 99.2% / 98.3% | `signoff` coverage |
+| Mutants, all modules / control logic | 85% / 70% | partition 96.7% (29 of 30), control 75%; chip 83.3% (25 of 30), control 95% (open) | `signoff` mutants |
 | Die | square, from 53% | 3,267 um square, 10.67 mm2; 10.65 mm2 derived | specification, "RTL freeze" |
 
 Figures from the SRAMs rest on the kit's Liberty views of the macros, with the fast view characterized at -55 C
-against the fast corner's -40 C.
+against the fast corner's -40 C. The chip's timing through the partition rests on the partition's Liberty views.
 
 ## Using it
 
@@ -86,13 +89,14 @@ committed files.
 Closed:
 - Specification, interface and review table (`doc/`), with the review's cases R1 to R13 and S1 to S5; the pad ring and
   bond order in `doc/pads.rst` and the specification.
-- Bit-exact reference model and its cases, the self-checking chip testbench with ten runs, all passing on RTL and in
-  the gate simulation of the routed netlist.
+- Bit-exact reference model and its cases, the self-checking chip testbench with eleven runs, all passing on RTL and
+  in the gate simulation of the routed netlist.
 - Full-size RTL of both levels, frozen.
-- Six scan chains stitched by placement with lockup latches, the clock tree with the designed root, routing, a repair
-  stage on the routes, fill, GDS, abstract and one-corner timing views of `lec_core`.
+- Six scan chains stitched by placement with lockup latches; a clock trunk to each lane region with a tree grown
+  inside each, within the insertion, skew and TCLK budgets on the routes; routing with no overflow; repair on the
+  routes in incremental rounds with antenna diodes; fill, GDS, abstract and timing views of `lec_core` for both modes.
 - The chip's pad ring (56 pads, corners, fillers, bond pads), core ring and straps, pad-to-core routes, seal ring and
-  fill, in one GDS with the partition.
+  fill, in one GDS with the partition, DRC and LVS clean.
 - The project's own checks: flat timing, IR drop and current density, utilization, scan shift, four-state and idle
   power, each run on this pass's results.
 - CI: the test command with coverage, the flow through scan stitching with its checks, and `signoff --early` on both
@@ -101,17 +105,17 @@ Closed:
 Open (each stands in `signoff/pending` with its figure):
 - The TDM output window is infeasible as the specification states it: its output delay of 232.14 ns and its 3% BCLK
   uncertainty (14.65 ns) leave -2.65 ns before any delay.
-- Clock tree: CLK insertion 3.93 ns and skew 1.31 ns on the routes, against 2.01 to 2.50 ns at placement; TCLK insertion
-  at the chain ends 4.5 to 5.4 ns. The full reroute of the repair stage and the SRAM loads on their leaf nets are the
-  first suspects; the tree needs a second pass with the routed parasitics.
-- The repair stage rerouted every net to clear pin-access faults, and its repairs were made on the routes before that
-  reroute. The new routes leave the clk domain 0.59 ns short, 186 pins over their slew limit, 60 antenna nets at the
-  SRAM BIST pins and three clock pins over 150 ps. A second repair round on the new routes is the next step.
-- The chip's sign-off run was ended when memory ran out, during DRC and after every other check had reported; the
-  deck's density step found Metal2 at 29.82% against 35%, and the rest of the deck has not been run on this GDS.
-- The chip level is timed through the partition's functional views only: its shift mode has no clock in the views, and
-  8 of its exceptions match no path through them.
-- Mutants over all modules, at both levels: 25 of 30 caught against 26 needed.
+- Shift mode in the partition: `irq_n` misses its window by 0.67 ns and `spi_mosi` its hold by 0.053 ns, because the
+  repair rounds read only the functional constraints.
+- 20 slew and 38 capacitance violations at the slow corner remain after the repair rounds, which repair new nets
+  without parasitics and with no margin.
+- Clocks: one hub register's clock pin at 182 ps against 150 ps, and port-register skew of 1.62 ns in shift, where
+  the SCLK and BCLK trees reach their registers 1.3 to 1.6 ns before the CLK trees.
+- Idle power is 16.0% of full load against 15%: the region trees cut the full-load clock power, and the idle figure,
+  mostly the ungated hub registers and their tree, stayed.
+- Chip mutants: 25 of 30 caught against 26 needed; no survivor is visible at the pins.
+- The chip-level antenna check has nothing to judge, because the pads' LEF and the partition's abstract carry no gate
+  area.
 - LANES = 3 is not implemented. Four lanes are used (32 channels); three would cut the chip to 24 channels.
 - The cell count is 55% over the plan's 31,000, because each lane needs four multipliers (gain, update, normalizer
   and filter) and about 900 pipeline flip-flops.
