@@ -55,7 +55,7 @@ $(C)/1_floorplan.stamp: chip-force $(C)/synth.v $(chip_core_lef)
 	@$(chip_stamp) $@ $(C)/synth.v $(chip_core_lef) $(chip_level)/floorplan.tcl $(chip_common)
 
 $(C)/1_floorplan.odb: $(C)/1_floorplan.stamp
-	@mkdir -p $(C)/logs
+	@mkdir -p $(C)/logs $(C)/reports
 	@echo "flow: chip floorplan and pad ring"
 	$(chip_openroad) $(chip_level)/floorplan.tcl > $(C)/logs/1_floorplan.log 2>&1 || (tail -20 $(C)/logs/1_floorplan.log; exit 1)
 	@grep "^flow: partition" $(C)/logs/1_floorplan.log
