@@ -124,8 +124,9 @@ $(B)/8_detail_route.odb: $(B)/8_detail_route.stamp
 	$(flow_openroad) $(flow_level)/detail_route.tcl > $(B)/logs/8_detail_route.log 2>&1 || (tail -20 $(B)/logs/8_detail_route.log; exit 1)
 	@grep -E "^(flow:)|Total number of violations|ANT-" $(B)/logs/8_detail_route.log | tail -8
 
-# Repair on the routed database, in two rounds
+# Repair on the routed database, in three rounds
 # Each round repairs on the parasitics extracted from the stage before it and routes again only what it changed.
+# The middle round reads the shift constraints.
 define flow_eco_round
 $(B)/$(2).stamp: flow-force $(B)/$(1).odb
 	@$$(flow_stamp) $$@ $(B)/$(1).odb $$(flow_level)/eco.tcl $$(flow_level)/extract.tcl $$(flow_common) $$(flow_sdc)
@@ -134,12 +135,13 @@ $(B)/$(2).odb: $(B)/$(2).stamp
 	@echo "flow: repair on the routes, round $(3)"
 	EXTRACT_ODB=$(B)/$(1).odb EXTRACT_SPEF=$(B)/reports/eco_$(3).spef $$(flow_openroad) $$(flow_level)/extract.tcl \
 	  > $(B)/logs/9_$(3)_extract.log 2>&1 || (tail -20 $(B)/logs/9_$(3)_extract.log; exit 1)
-	ECO_ROUND=$(3) ECO_INPUT=$(B)/$(1).odb ECO_SPEF=$(B)/reports/eco_$(3).spef ECO_OUTPUT=$(B)/$(2).odb \
+	ECO_ROUND=$(3) ECO_MODE=$(4) ECO_INPUT=$(B)/$(1).odb ECO_SPEF=$(B)/reports/eco_$(3).spef ECO_OUTPUT=$(B)/$(2).odb \
 	  $$(flow_openroad) $$(flow_level)/eco.tcl > $(B)/logs/9_$(3)_eco.log 2>&1 || (tail -20 $(B)/logs/9_$(3)_eco.log; exit 1)
 	@grep -E "^(flow:|worst slack)|Total number of violations|ANT-" $(B)/logs/9_$(3)_eco.log | tail -14
 endef
-$(eval $(call flow_eco_round,8_detail_route,9_1_eco,1))
-$(eval $(call flow_eco_round,9_1_eco,9_eco,2))
+$(eval $(call flow_eco_round,8_detail_route,9_1_eco,1,func))
+$(eval $(call flow_eco_round,9_1_eco,9_2_eco,2,shift))
+$(eval $(call flow_eco_round,9_2_eco,9_eco,3,func))
 
 # Fill, final database, netlist and abstract
 $(B)/final.stamp: flow-force $(B)/9_eco.odb

@@ -3,6 +3,7 @@ source flow/common/kit.tcl
 source flow/lec_core/settings.tcl
 set build $::env(FLOW_BUILD)
 set round $::env(ECO_ROUND)
+set mode $::env(ECO_MODE)
 set ::clock_tree_built 1
 set eco(max_fanout) 8
 set eco(setup_margin) 0.05
@@ -11,6 +12,8 @@ set eco(diode) sg13g2_antennanp
 set eco(neighbour_reach) 2.0
 set eco(route_attempts) 3
 set eco(antenna_passes) 3
+set eco(electrical_margin) 10
+set eco(clock_slew) 0.15
 
 # Record every cell's place and size
 proc cell_states {} {
@@ -170,10 +173,11 @@ proc route_changes {report_name} {
   }
 }
 
-# Read all three corners
-# The SRAMs' pins have a lower slew limit at the typical corner than at the others, so it is repaired too.
+# Read all three corners and the round's mode
+# The SRAMs' pins have a lower slew limit at the typical corner than at the others, so it is repaired too. Shift
+# paths are disabled in func by case analysis, so a round in shift repairs their setup and hold.
 set kit(corners) {slow typ fast}
-open_stage $::env(ECO_INPUT) $design(sdc)
+open_stage $::env(ECO_INPUT) constraints/lec_core_$mode.sdc
 set_dont_use $kit(dont_use)
 set block [ord::get_db_block]
 set_routing_layers -signal $route(min_layer)-$route(max_layer) -clock $route(clock_min_layer)-$route(max_layer)
@@ -198,13 +202,35 @@ global_route -start_incremental
 # Split clock nets over the fanout limit
 split_clock_fanout $eco(max_fanout) $cts(balance_buffer) eco_${round}_split
 
+# Buffer clock pins with slow edges
+# A register at the far end of a long tree net gets a buffer of its own beside it. The threshold is taken over
+# all corners and lies about 20% above the typical corner's slew.
+set dbu [$block getDbUnitsPerMicron]
+set clock_buffers 0
+foreach pin [sta::all_registers -clock_pins] {
+  if {[get_property $pin slew_max_rise] <= $eco(clock_slew)} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  set name eco_${round}_clock_$clock_buffers
+  insert_buffer -buffer_cell $cts(balance_buffer) -load_pins [list [get_full_name $pin]] -buffer_name $name \
+    -net_name ${name}_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 4.0}]]
+  incr clock_buffers
+}
+puts "flow: $clock_buffers clock pins buffered"
+
 # Repair slew, capacitance, setup and hold
-repair_design
+# The changed nets have no parasitics until they are routed, so slew and capacitance are repaired with a margin.
+repair_design -slew_margin $eco(electrical_margin) -cap_margin $eco(electrical_margin)
 set infeasible [get_ports {tdm_sout tdm_rout}]
-set_false_path -setup -to $infeasible
-repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100 -skip_last_gasp
+if {$mode eq "func"} {
+  set_false_path -setup -to $infeasible
+}
+# Buffers are never taken out, since a port's own buffer would go with them.
+repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100 -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin $eco(hold_margin)
-unset_path_exceptions -setup -to $infeasible
+if {$mode eq "func"} {
+  unset_path_exceptions -setup -to $infeasible
+}
 
 # Place the diodes and route the changes
 puts "flow: [place_diodes $antennas eco_${round}_diode] antenna diodes"
