@@ -71,8 +71,8 @@ severity, the fix or the reason for none, and the test or run that covers it. Te
      - A 3 x 3 macro grid cannot reach 53% utilization in a square.
      - high
      - West column with lane 3's macros and ``u_state`` turned R90.
-     - CI floorplan check (core side 2,426.76 um) and ``make utilization``: 52.5% of the free core area on the
-       final database (first full pass)
+     - CI floorplan check (core side 2,426.76 um) and ``make utilization``: 51.5% of the free core area on the
+       final database (second full pass, commit 68135a2)
    * - R11
      - ``u_state`` blocks vertical traffic through the hub.
      - medium
@@ -83,14 +83,14 @@ severity, the fix or the reason for none, and the test or run that covers it. Te
      - A scan input captured on its launching edge misses hold by 0.9 to 1.9 ns against the TCLK insertion.
      - medium
      - Hold repair at both corners inserts delay cells.
-     - ``make flat-timing``, shift mode at slow and fast: every ``scan_in`` meets hold, 2.73 ns or more (first full
-       pass)
+     - ``make flat-timing``, shift mode at slow and fast: every ``scan_in`` meets hold, 3.06 ns or more (second
+       full pass, commit 68135a2)
    * - R13
      - The scan-output budget left out the derate and the uncertainty.
      - low
      - Budget rewritten; TCLK insertion at the chain ends budgeted at 4.0 ns.
-     - ``make flat-timing``: TCLK insertion at the chain ends is 4.53 to 5.43 ns and ``scan_out[0]`` to
-       ``scan_out[5]`` miss setup by up to 0.95 ns at the slow corner (open, listed in ``signoff/pending``)
+     - ``make flat-timing``: TCLK insertion at the chain ends is 3.49 to 3.53 ns, and ``scan_out[0]`` to
+       ``scan_out[5]`` meet setup with 1.20 ns or more at the slow corner (second full pass, commit 68135a2)
    * - S1
      - ``spi_cs_n`` rising 2 ns after the last falling edge of a write clears the request before the CLK side takes
        it, so the write is lost.

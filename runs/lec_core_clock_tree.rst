@@ -138,8 +138,9 @@ pin and one at the muxes.
      - -0.95 ns
      - +0.29 ns
 
-Flat figures are from ``make flat-timing`` on the sign-off runs ``build/signoff/lec_core`` and
-``build/signoff/kupa_lec`` of commit c9172ee. Sign-off's own clock check of the partition still finds one clock pin
+Flat figures are from ``make flat-timing`` on the sign-off runs of both levels of commit c9172ee; the runs of commit
+68135a2 gave 3.19 ns, 0.41 ns and 3.49 to 3.53 ns. Sign-off's own clock check of the partition still finds one clock pin
 at 182 ps against 150 ps at the typical corner (a hub register on a level-4 net 545 um wide) and port-register skew
 in shift of 1.62 ns against 1.5 ns, because the SCLK and BCLK trees reach their registers 1.3 to 1.6 ns before the CLK
-trees do, and in shift all of them run on TCLK.
+trees do, and in shift all of them run on TCLK. The repair stage of commit 68135a2 buffers that clock pin; the port
+skew is still open.

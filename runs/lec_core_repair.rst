@@ -70,3 +70,81 @@ extraction with sign-off's factors:
 
 Each round's detailed route ended with no violation. The first pass's single round took 874 s and rerouted all
 signal nets. Sign-off of the result is in ``runs/signoff.csv`` and the run table.
+
+A round in shift
+----------------
+
+Sign-off of the two-round result (commit c9172ee) still found three misses that only the shift constraints show,
+since scan_en's case analysis disables those paths in func: ``irq_n`` -0.666 ns in shift at the slow corner (a buf_2
+into 230 fF and an inv_1 at the pin), ``spi_mosi`` hold -0.053 ns at the fast corner, and one hub clock pin at
+182 ps against 150 ps. The stage now runs three rounds, the middle one on the shift constraints; every round buffers
+a register clock pin whose slew exceeds 0.15 ns at any corner; slew and capacitance are repaired with a 10% margin;
+and timing repair keeps every buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round (commit 68135a2)
+     - Mode
+     - Slew / cap below the margin
+     - Setup endpoints
+     - Hold endpoints
+     - Cells changed
+     - Nets rerouted
+     - Time, s
+   * - 1
+     - func
+     - 43 / 77
+     - 7
+     - 26
+     - 113
+     - 1,243
+     - 517
+   * - 2
+     - shift
+     - 25 / 67
+     - 2
+     - 7
+     - 18
+     - 232
+     - 338
+   * - 3
+     - func
+     - 22 / 65
+     - 2
+     - 1
+     - 6
+     - 90
+     - 214
+
+.. list-table:: Partition sign-off, slow corner unless stated
+   :header-rows: 1
+
+   * - Figure
+     - Two rounds (c9172ee)
+     - Three rounds (68135a2)
+   * - clk setup WNS
+     - +0.113 ns
+     - +0.093 ns
+   * - ``irq_n`` in shift
+     - -0.666 ns
+     - -0.175 ns
+   * - Hold, worst
+     - -0.053 ns (shift, fast)
+     - met
+   * - Clock-pin slew at typical
+     - 182 ps at one pin
+     - met
+   * - Pins over the slew / capacitance limit
+     - 20 / 38
+     - 7 / 34
+   * - Ports with no buffer
+     - none
+     - 5
+   * - Antenna
+     - clean
+     - clean
+
+The shift round's hold repair put delay cells straight at five inputs (``scan_in[0]``, ``scan_in[5]``,
+``tdm_fsync``, ``tdm_rin``, ``tdm_sin``), which sign-off counts as ports that meet logic with no buffer. A round
+still leaves what its own reroute breaks, since nothing repairs after the last detailed route.

@@ -99,3 +99,12 @@ uncertainty alone. Area is the standard-cell area in um2.
      - 0
      - 0
      - 860,606
+   * - build/lec_core
+     - 68135a2
+     - three repair rounds on the routes, the second in shift, signed off
+     - -13.51 (TDM outputs; clk +0.093)
+     - n/a
+     - met
+     - 0
+     - 0
+     - 860,866

@@ -16,7 +16,7 @@ bench and mutants; what fails at either level is listed in `signoff/pending` wit
 
 ## Targets and results
 
-The flow figures come from commit c9172ee, built by `make lec_core chip` and signed off by
+The flow figures come from commit 68135a2, built by `make lec_core chip` and signed off by
 `signoff run signoff/lec_core.toml --record` and `signoff run signoff/kupa_lec.toml --record` (`build/signoff/lec_core`
 and `build/signoff/kupa_lec`), and the project's own checks on those runs
 (`make flat-timing ir-em utilization scan-shift four-state idle-power`). The bench figures come from the same runs.
@@ -26,25 +26,25 @@ and `build/signoff/kupa_lec`), and the project's own checks on those runs
 |---|---|---|---|
 | Channels, tail length | 32, 128 ms (1024 taps) | 32 channels of 1024 taps, bit-exact with the model in every bench run | bench `+test=workload`, `+test=chain` |
 | Throughput: longest pass x channels per frame | at most 10,880 CLK cycles | 317 x 32 = 10,144 | bench `+test=workload` |
-| Cells (plan 31,000; ceiling 62,000) | about 31,000 | 48,052 synthesized; 55,824 placed after scan, tree and repair | `signoff` size, placement |
+| Cells (plan 31,000; ceiling 62,000) | about 31,000 | 48,052 synthesized; 55,845 placed after scan, tree and repair | `signoff` size, placement |
 | Utilization of the free core area | 53% | 51.5% on the final database | `make utilization` |
-| Setup, clk domain, slow corner | 0 ns | +0.113 ns (lane 1's normalizer) | `signoff` slack |
+| Setup, clk domain, slow corner | 0 ns | +0.093 ns (lane 1's normalizer) | `signoff` slack |
 | Setup, TDM outputs | output delay 232.14 ns | -13.51 ns in the partition, -11.62 ns at the chip; the limit is infeasible (open) | `signoff` slack |
-| Hold, slow and fast | 0 ns | func met (+0.051 ns at the fast corner); shift -0.053 ns at `spi_mosi` in the partition at the fast corner (open), met flat | `signoff` slack, `make flat-timing` |
+| Hold, slow and fast | 0 ns | met in both modes at both levels | `signoff` slack, `make flat-timing` |
 | CLK insertion from the `clk` pad | at most 3.5 ns | 3.19 ns | `make flat-timing` |
 | CLK skew, registers and SRAM clock pins | at most 0.6 ns | 0.41 ns | `make flat-timing` |
 | TCLK insertion at the chain ends | at most 4.0 ns | 3.49 to 3.53 ns | `make flat-timing` |
-| Board windows through the pads | met | met flat but for the TDM outputs; `irq_n` in shift -0.67 ns in the partition and -0.14 ns through its view (open), +0.29 ns flat | `make flat-timing`, `signoff` slack |
-| Clock-pin slew at typical, port-register skew | 150 ps, 1.5 ns | one pin at 182 ps; 1.62 ns in shift (open) | `signoff` clocks |
+| Board windows through the pads | met | met at the chip but for the TDM outputs (+0.95 ns on `irq_n` in shift, flat); `irq_n` misses by 0.175 ns in the partition's own budget (open) | `make flat-timing`, `signoff` slack |
+| Clock-pin slew at typical, port-register skew | 150 ps, 1.5 ns | met; port-register skew 1.61 ns in shift (open) | `signoff` clocks |
 | Scan shift through six chains | every bit | 6 chains of 817 or 818 flip-flops, 0 mismatches | `make scan-shift` |
 | No unknown control output after reset | none | none | `make four-state` |
-| Idle standard-cell power | at most 15% of full load | 5.13 of 32.03 mW, 16.0% (typical corner, zero-delay activity; open) | `make idle-power` |
-| Static IR drop, core rails | 2% in the partition, 1% pads to pins | partition 0.033% (VSS), chip 0.097% (VDD) with the partition at its 35.47 mW | `signoff` ir, `make ir-em` |
-| Supply current density | LEF DC limits | worst segment 10.9% of its limit in the partition, 10.3% at the chip | `make ir-em` |
+| Idle standard-cell power | at most 15% of full load | 5.15 of 32.05 mW, 16.1% (typical corner, zero-delay activity; open) | `make idle-power` |
+| Static IR drop, core rails | 2% in the partition, 1% pads to pins | partition 0.033% (VSS), chip 0.097% (VDD) with the partition at its 35.49 mW | `signoff` ir, `make ir-em` |
+| Supply current density | LEF DC limits | worst segment 11.3% of its limit in the partition, 10.3% at the chip | `make ir-em` |
 | DRC and LVS, partition | clean | DRC clean (density is judged at the chip), LVS clean, SRAMs as black boxes | `signoff` drc, lvs |
-| DRC and LVS, chip | clean | DRC clean with the partition as a black box (signed in its own run), Metal2 density 39.99%; LVS clean | `signoff` drc, lvs |
+| DRC and LVS, chip | clean | DRC clean with the partition as a black box (checked in its own run), Metal2 density 39.98%; LVS clean | `signoff` drc, lvs |
 | Antenna, partition | clean | clean | `signoff` antenna |
-| Slew and capacitance, partition | Liberty limits | 20 pins over the slew limit and 38 over the capacitance limit at the slow corner (open) | `signoff` electrical |
+| Slew and capacitance, partition | Liberty limits | 7 pins over the slew limit and 34 over the capacitance limit at the slow corner, 5 input ports with a hold cell and no buffer (open) | `signoff` electrical |
 | Bench runs, gate simulation | all pass | 11 of 11 runs on RTL, gate simulation 22 of 22 items | `signoff` bench, gatesim |
 | Coverage, lines / branches | 90% / 90% | 99.2% / 98.3% | `signoff` coverage |
 | Mutants, all modules / control logic | 85% / 70% | partition 96.7% (29 of 30), control 75%; chip 83.3% (25 of 30), control 95% (open) | `signoff` mutants |
@@ -94,7 +94,7 @@ Closed:
 - Full-size RTL of both levels, frozen.
 - Six scan chains stitched by placement with lockup latches; a clock trunk to each lane region with a tree grown
   inside each, within the insertion, skew and TCLK budgets on the routes; routing with no overflow; repair on the
-  routes in incremental rounds with antenna diodes; fill, GDS, abstract and timing views of `lec_core` for both modes.
+  routes in three incremental rounds (the second in shift) with antenna diodes; fill, GDS, abstract and timing views of `lec_core` for both modes.
 - The chip's pad ring (56 pads, corners, fillers, bond pads), core ring and straps, pad-to-core routes, seal ring and
   fill, in one GDS with the partition, DRC and LVS clean.
 - The project's own checks: flat timing, IR drop and current density, utilization, scan shift, four-state and idle
@@ -105,13 +105,12 @@ Closed:
 Open (each stands in `signoff/pending` with its figure):
 - The TDM output window is infeasible as the specification states it: its output delay of 232.14 ns and its 3% BCLK
   uncertainty (14.65 ns) leave -2.65 ns before any delay.
-- Shift mode in the partition: `irq_n` misses its window by 0.67 ns and `spi_mosi` its hold by 0.053 ns, because the
-  repair rounds read only the functional constraints.
-- 20 slew and 38 capacitance violations at the slow corner remain after the repair rounds, which repair new nets
-  without parasitics and with no margin.
-- Clocks: one hub register's clock pin at 182 ps against 150 ps, and port-register skew of 1.62 ns in shift, where
-  the SCLK and BCLK trees reach their registers 1.3 to 1.6 ns before the CLK trees.
-- Idle power is 16.0% of full load against 15%: the region trees cut the full-load clock power, and the idle figure,
+- In shift, `irq_n` misses its window in the partition by 0.175 ns, through a long wire to the north pin.
+- 7 slew and 34 capacitance violations at the slow corner remain after the repair rounds, which repair new nets
+  without parasitics, and the shift round's hold cells sit straight at five input ports, with no buffer.
+- Port-register skew of 1.61 ns in shift against 1.5 ns, where the SCLK and BCLK trees reach their registers 1.3 to
+  1.6 ns before the CLK trees.
+- Idle power is 16.1% of full load against 15%: the region trees cut the full-load clock power, and the idle figure,
   mostly the ungated hub registers and their tree, stayed.
 - Chip mutants: 25 of 30 caught against 26 needed; no survivor is visible at the pins.
 - The chip-level antenna check has nothing to judge, because the pads' LEF and the partition's abstract carry no gate
