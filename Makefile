@@ -72,39 +72,29 @@ include tb/sims.mk
 
 # Full sign-off of both levels
 # Each level is built from its committed files and signed off, then the project's own checks run on the results.
-# Every step runs even when an earlier one fails, and the summary gives each step's last line.
+# scripts/signoff_all.sh orders the steps, runs the independent ones side by side and writes the summary. The
+# *-run targets sign off what is already built and never rebuild it.
 SIGNOFF_JOBS ?= 8
-signoff_steps := signoff-lec_core signoff-kupa_lec flat-timing ir-em utilization scan-shift four-state idle-power
+SIGNOFF_FLAGS ?=
+
+signoff-lec_core-run:
+	signoff run signoff/lec_core.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/lec_core
+
+signoff-kupa_lec-run:
+	signoff run signoff/kupa_lec.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/kupa_lec
 
 signoff-lec_core: flow-final
-	signoff run signoff/lec_core.toml -j $(SIGNOFF_JOBS) --out build/signoff/lec_core
+	$(MAKE) --no-print-directory signoff-lec_core-run
 
 signoff-kupa_lec: flow-final chip
-	signoff run signoff/kupa_lec.toml -j $(SIGNOFF_JOBS) --out build/signoff/kupa_lec
+	$(MAKE) --no-print-directory signoff-kupa_lec-run
 
 signoff: | $(BUILD)
-	@mkdir -p build/summary
-	@status=0; \
-	for step in $(signoff_steps); do \
-	  echo "signoff: step $$step"; \
-	  if $(MAKE) --no-print-directory $$step > build/summary/$$step.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
-	  echo "$$step $$result $$(grep -E '^(SIGNOFF|[a-z_-]+: (PASS|FAIL))' build/summary/$$step.log | tail -1)" \
-	    >> build/summary/steps.new; \
-	done; \
-	mv build/summary/steps.new build/summary/steps.txt; \
-	echo "signoff: summary"; \
-	column -t -l 3 build/summary/steps.txt; \
-	exit $$status
+	SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash scripts/signoff_all.sh
 
 # Hand-off views of both levels
+# The views must match what the last sign-off of each level read, so run make signoff first.
 handoff: flow-final chip
-	@mkdir -p build/handoff
-	cp build/lec_core/final.gds build/lec_core/views/lec_core.lef build/lec_core/views/lec_core_*.lib \
-	  build/lec_core/final.v build/lec_core/views/lec_core_*.spef build/handoff/
-	cp constraints/lec_core_func.sdc constraints/lec_core_shift.sdc build/handoff/
-	cp build/kupa_lec/final.gds build/handoff/kupa_lec.gds
-	cp build/kupa_lec/final.v build/handoff/kupa_lec.v
-	cp constraints/kupa_lec_func.sdc constraints/kupa_lec_shift.sdc build/handoff/
-	@ls build/handoff
+	$(PYTHON_EXE) scripts/handoff.py --build $(BUILD) --out $(BUILD)/handoff
 
-.PHONY: lec_core signoff signoff-lec_core signoff-kupa_lec handoff
+.PHONY: lec_core signoff signoff-lec_core signoff-kupa_lec signoff-lec_core-run signoff-kupa_lec-run handoff

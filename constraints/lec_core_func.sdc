@@ -12,10 +12,8 @@
 #   output max = board output delay + 1.05 x (0.30 + insertion) + 1.05 x (0.10 + 4.30)
 #   output min = 0, the board's own hold
 # | Interface | Board window | Input max, min | Output max |
-# | TDM, bclk insertion 3.0 | in 2 to 12 ns after BCLK rising, out 232.14 ns before BCLK falling | 9.18, -1.18 | 240.23 |
-# | SPI, sclk insertion 3.0 | in 2 to 12 ns after SCLK falling, out 13 ns before SCLK rising | 9.18, -1.18 | 21.09 |
-# The bclk setup uncertainty of 14.65 ns exceeds the 3.9 ns that the TDM output budget leaves after the pads,
-# so tdm_sout and tdm_rout can't meet the window as specified.
+# | TDM, bclk insertion 3.0 | in 2 to 12 ns after BCLK rising, out 217.493 ns before BCLK falling | 9.18, -1.18 | 225.58 |
+# | SPI, sclk insertion 3.0 | in 2 to 12 ns after SCLK falling, out 11.5 ns before SCLK rising | 9.18, -1.18 | 19.59 |
 
 # Clocks
 create_clock -name clk -period 11.0973 [get_ports clk]
@@ -52,14 +50,14 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival bclk]
 set_input_delay {*}$outside -max 9.18 [get_ports {tdm_fsync tdm_rin tdm_sin}]
 set_input_delay {*}$outside -min -1.18 [get_ports {tdm_fsync tdm_rin tdm_sin}]
-set_output_delay {*}$outside -clock_fall -max 240.23 [get_ports {tdm_sout tdm_rout}]
+set_output_delay {*}$outside -clock_fall -max 225.58 [get_ports {tdm_sout tdm_rout}]
 set_output_delay {*}$outside -clock_fall -min 0.0 [get_ports {tdm_sout tdm_rout}]
 
 # SPI interface
 set outside [at_mean_arrival sclk]
 set_input_delay {*}$outside -clock_fall -max 9.18 [get_ports {spi_cs_n spi_mosi}]
 set_input_delay {*}$outside -clock_fall -min -1.18 [get_ports {spi_cs_n spi_mosi}]
-set_output_delay {*}$outside -max 21.09 [get_ports spi_miso]
+set_output_delay {*}$outside -max 19.59 [get_ports spi_miso]
 set_output_delay {*}$outside -min 0.0 [get_ports spi_miso]
 
 # Asynchronous reset

@@ -4,7 +4,7 @@
 # Derived as for the functional mode, with the tclk insertion budget of 4.0 ns at the chain ends:
 #   input max  = 12 + 1.05 x (0.20 + 0.10) - 0.95 x (0.30 + 4.0) = 8.23 ns
 #   input min  =  2 + 0.95 x (0.20 + 0.10) - 1.05 x (0.30 + 4.0) = -2.23 ns
-#   output max = 38 + 1.05 x (0.30 + 4.0) + 1.05 x (0.10 + 4.30) = 47.14 ns
+#   output max = 36.5 + 1.05 x (0.30 + 4.0) + 1.05 x (0.10 + 4.30) = 45.64 ns
 #   output min = 0, the board's own hold
 # A scan input is captured on the edge that launches it, so its first stage needs 2.23 ns of hold delay
 # beyond the hold uncertainty.
@@ -42,7 +42,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival tclk]
 set_input_delay {*}$outside -max 8.23 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min -2.23 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 47.14 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 45.64 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # Functional ports
@@ -51,11 +51,11 @@ set functional_inputs [get_ports {tdm_fsync tdm_rin tdm_sin spi_cs_n spi_mosi}]
 set functional_outputs [get_ports {tdm_sout tdm_rout irq_n}]
 set_input_delay {*}$outside -max 8.23 $functional_inputs
 set_input_delay {*}$outside -min -2.23 $functional_inputs
-set_output_delay {*}$outside -max 47.14 $functional_outputs
+set_output_delay {*}$outside -max 45.64 $functional_outputs
 set_output_delay {*}$outside -min 0.0 $functional_outputs
 
 # Strobe spi_miso on the falling edge
 # Its register launches on SCLK falling (SPI mode 0), which is TCLK falling in shift, so the tester strobes it a
 # full period after that edge, before the next falling edge, with the same budget.
-set_output_delay {*}$outside -clock_fall -max 47.14 [get_ports spi_miso]
+set_output_delay {*}$outside -clock_fall -max 45.64 [get_ports spi_miso]
 set_output_delay {*}$outside -clock_fall -min 0.0 [get_ports spi_miso]

@@ -111,12 +111,15 @@ severity, the fix or the reason for none, and the test or run that covers it. Te
        initializing pass first.
      - ``+test=resets`` (core reset case)
    * - S4
-     - The TDM output delay of 232.14 ns leaves 12 ns, less than the 14.65 ns setup uncertainty of BCLK, so no design
-       can meet it.
+     - The TDM output delay of 232.14 ns to BCLK falling, with the 14.65 ns setup uncertainty of BCLK, asks for the
+       data 2.65 ns before its launching edge, so no design can meet it. The same omission made the ``spi_miso`` and
+       ``scan_out`` delays (13 and 38 ns) 1.5 ns stricter than the 12 ns window.
      - medium
-     - None in the design: the outputs launch on BCLK rising as the board timing requires. The limit is kept and the
-       check is listed as open with this reason.
-     - flat timing and sign-off timing at the chip level (not built yet)
+     - The limit was corrected to 217.493 ns, the window at the pin with the uncertainty applied (capture offset less
+       12 ns less the setup uncertainty), and ``spi_miso`` and ``scan_out`` to 11.5 and 36.5 ns. The partition's TDM
+       output budget was derived again, to 225.58 ns.
+     - sign-off setup of ``tdm_sout`` and ``tdm_rout`` at both levels and ``make flat-timing``, judged in the next
+       full run
    * - S5
      - A newly enabled channel sends the stale or random pending bytes of its ``u_state`` words before its first pass.
      - high

@@ -752,8 +752,8 @@ CLK tree, ``u_gate_lane`` drives the lanes and the eight 2048x64 SRAMs, and ``u_
 and ``u_state``. The lane gate is open while a pass is starting or running. The channel gate opens one cycle before
 any request to the channel unit and stays open while the channel unit is busy. Both enables come from flip-flops
 placed beside the gates, because the gates see the clock at the root while the enable flip-flops see it after the
-full insertion delay. ``scan_en`` forces both gates open. The rest of the core is not gated, and it is small, so the
-idle power stays low.
+full insertion delay. ``scan_en`` forces both gates open. Eight more gates clock the register groups of the hub that
+change only on an event (section "Register clock gates").
 
 .. list-table:: Resets
    :header-rows: 1
@@ -855,6 +855,90 @@ its read register are clocked together. Nets that drive more than eight loads ar
 tree is built, the mean latencies of the three lane regions, the channel unit and the ungated registers are brought
 within 0.1 ns of the latest region by adding buffers at each branch's top. ``tclk`` is driven from its pin at the south end of
 channel V to the muxes by two strong buffers. Clock nets are routed on Metal4 and Metal5.
+
+In shift mode every register runs on TCLK, and the bclk and sclk trees, which hold 70 and 73 flip-flops, are about
+1.5 ns shallower than the clk trees. The hold repair in shift (``flow/lec_core/shift_hold.tcl``) therefore first
+puts a chain of ``sg13g2_buf_2`` on the test input (A1) of ``u_clkmux_bclk`` and of ``u_clkmux_sclk``, until the
+mean TCLK arrival at their port registers lies within half a buffer of that at the clk domain's port registers. The
+chains carry no functional clock, so the functional trees and the CLK insertion stay as they are.
+
+Every data port meets one fixed buffer (``sg13g2_buf_4``, ``sg13g2_buf_8`` for ``test_mode``) beside its pin, placed
+before any timing repair. The net between pin and buffer is marked do-not-touch, so that later hold cells, resizing
+and rebuffering go behind the buffer. The scan ports get theirs when the chains are stitched. The registers that drive
+``tdm_sout`` and ``tdm_rout`` are placed beside their pins. Those of ``irq_n`` and ``spi_miso`` are not, because the
+tree builder then gives such a distant sink a clone of its tree's root, whose clock arrives about 2.4 ns before the
+rest of its domain. Each input also gets an antenna diode beside its first gate before global routing, and the
+abstract states each pin's gate and diffusion area, so that the chip's wires into the partition are judged.
+
+The routed database is repaired in rounds on extracted parasitics, the slow and fast corners scaled as sign-off
+scales them, with a 10% slew and capacitance margin. A round in func and one in shift are followed by closing rounds
+in func. Each closing round first counts the slew, capacitance, fanout, setup and hold misses left by the stage
+before it, and the rounds stop when a stage has none or no fewer than the best before it. The best stage is kept.
+
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+With every channel disabled the lanes and the channel unit stand still, and the idle power is set by the hub
+registers that see every CLK edge. Most of them change only on an SPI request, an arrival, an access to ``u_state``
+or the end of a pass, so each such group is clocked through a ``lec_clock_gate`` of its own, instantiated in the unit
+that holds the group. Each gate's enable comes straight from a flip-flop beside it, for the same reason as the root
+gates. That flip-flop is loaded in the cycle before the group's load condition can hold, from the signal that
+registers the condition or from a superset of it. The group keeps its own load condition, so a gate that is open
+longer than needed changes nothing.
+
+.. list-table:: Register clock gates
+   :header-rows: 1
+
+   * - Gate
+     - Enable flip-flop, loaded from
+     - Registers
+     - Flip-flops
+   * - ``u_regs.u_gate_control``
+     - ``control_clock_enable_q``, the synchronized request event (``req_valid`` one cycle early)
+     - per-channel controls, MU, IRQ_EN, CTRL.TDM_RST
+     - 145
+   * - ``u_regs.u_gate_status``
+     - ``status_clock_enable_q``, the request event, ``pass_done`` one cycle early and the overrun one cycle early
+     - per-channel status, OVERRUN_COUNT, PASS_CYCLES, PASS_COUNT
+     - 105
+   * - ``u_spi.u_gate_response``
+     - ``response_clock_enable_q``, the request event or ``req_valid``
+     - SPI read data ``response_data``
+     - 16
+   * - ``u_tdm.u_gate_buffer``
+     - ``buffer_clock_enable_q``, ``out_load`` one cycle early
+     - TDM send buffers ``buffer_slot``, ``buffer_sout``, ``buffer_rout``
+     - 42
+   * - ``u_seq.u_gate_arrival``
+     - ``arrival_clock_enable_q``, the synchronized arrival event (a superset of ``arrival_valid`` one cycle early)
+     - last arrival slot, the arrival's store request and pending read
+     - 40
+   * - ``u_seq.u_gate_access``
+     - ``access_clock_enable_q``, a store or read pending, ``arrival_valid``, or an access in progress
+     - the access's channel and bytes, the bytes for the TDM buffer (``out_slot``, ``out_sout``, ``out_rout``)
+     - 43
+   * - ``u_seq.u_gate_pass``
+     - ``pass_clock_enable_q``, a channel queued or ``arrival_valid``
+     - the pass's channel, initializing flag, law, freeze, NLP enable and MU
+     - 25
+   * - ``u_seq.u_gate_report``
+     - ``report_clock_enable_q``, the channel gate's enable, ``unit_pass_done``, or the pass cycle counter running
+     - pass cycle counter, PASS_CYCLES value, status channel and flags
+     - 25
+
+The table counts register bits. Synthesis merges the six bits of the idle code that always agree, so the partition's
+synthesized netlist has 435 flip-flops behind the eight gates and 208 on the root, the eight enable flip-flops
+included, where the root clocked 635 before. The control flags, state machines, strobes, crossing toggles and
+synchronizers stay on the root clock.
+
+Every enable flip-flop is cleared by the reset of its group, and no group can load in the first cycle after its
+reset. The pass cycle counter therefore leaves reset saturated (511), where it rests between passes, and is loaded
+with 1 by ``pass_start``. An enable flip-flop leaves reset together with the strobe that it anticipates, so a
+request in the first cycle after a reset opens the gate in the cycle of its strobe. ``response_clock_enable_q`` stays
+set for the cycle after ``req_valid`` too, so that synthesis does not merge it with ``req_valid`` and take the enable
+away from its gate. The read mux of ``lec_regs`` reads the registers themselves, so an SPI read of a gated register
+returns the held value. ``scan_en`` forces every gate open in shift. In capture the gates follow their enable
+flip-flops, which are scanned like any other.
 
 Ports, crossings and pads
 -------------------------
@@ -1003,63 +1087,137 @@ Board timing and budgets
 
 Every interface has the same board window: data is valid at most 12 ns and held at least 2 ns after the launching
 edge at the pin, into 10 pF. Budgets count from the package pin and include the 5% derate and the setup uncertainty
-(3% of the period). The figures below are the slow-corner estimates used for planning. Flat timing through the pad
-cells checks them (section "Verification").
+(3% of the period). An output delay is the capture offset less 12 ns less the capture clock's setup uncertainty, so
+the setup check, with the uncertainty applied, asks for exactly 12 ns at the pin. The first issue of these limits left
+the uncertainty out, which made the TDM outputs infeasible and ``spi_miso`` and ``scan_out`` 1.5 ns stricter than the
+window (232.14, 13 and 38 ns).
 
-.. list-table:: Pad and wire estimates, slow corner
-   :header-rows: 1
-
-   * - Element
-     - Delay
-   * - Input pad ``sg13g2_IOPadIn``, pad to core
-     - 0.2 to 1.0 ns, following the board edge rate
-   * - Output pad ``sg13g2_IOPadOut16mA`` into 10 pF
-     - 4.3 ns (the 4 mA pad would take 8.6 ns)
-   * - Chip-level wire, pad to partition pin
-     - 0.3 ns
-   * - Flip-flop clock to output
-     - 0.6 ns
-
-.. list-table:: Budgets
+.. list-table:: Board limits at the package pins
    :header-rows: 1
 
    * - Interface
-     - Window
-     - Split
-     - Margin
-   * - TDM in (BCLK rising launch, falling capture)
-     - 244.14 ns - 14.65 ns uncertainty
-     - 12 board + 1.0 pad + 0.3 wire + 0.5 core wire against 244.14 + BCLK insertion 2.5
-     - about 218 ns
-   * - TDM out (BCLK rising launch, falling capture, output delay 232.14 ns)
-     - 244.14 - 232.14 - 14.65 = -2.65 ns
-     - BCLK insertion 2.5 + 0.6 + 0.3 + 4.3 = 7.7 ns
-     - -10.7 ns, not met (see below)
-   * - SPI in (SCLK falling launch, rising capture)
-     - 25 ns - 1.5 ns
-     - 12 board + 1.0 pad + 0.3 + 0.5 against 25 + SCLK insertion 2.0
-     - about 11 ns
-   * - SPI out ``spi_miso`` (falling launch, output delay 13 ns)
-     - 25 - 13 - 1.5 = 10.5 ns
-     - (1.0 + 1.5 insertion + 0.6 + 0.3 + 4.3) x 1.05 = 8.2 ns
-     - 2.3 ns
-   * - Scan out (TCLK rising, output delay 38 ns)
-     - 50 - 38 - 1.5 = 10.5 ns
-     - (0.2 + T + 0.6 + 0.3 + 4.3) x 1.05, with T the TCLK insertion at the chain's last flip-flop
-     - T at most 4.0 ns is budgeted (4.6 ns would leave no margin)
-   * - Scan in hold (TCLK rising launch and capture)
-     - 2 ns + input pad
-     - against the full TCLK insertion of 3 to 4 ns
-     - -1.9 to -0.9 ns before repair; hold repair inserts delay cells at both corners
+     - Launch
+     - Capture
+     - Input delay (max, min)
+     - Output delay (max)
+   * - TDM
+     - BCLK rising
+     - BCLK falling, 244.14 ns later
+     - 12, 2 ns after BCLK rising
+     - 244.14 - 12 - 14.65 = 217.493 ns to BCLK falling
+   * - SPI (mode 0)
+     - SCLK falling
+     - SCLK rising, 25 ns later
+     - 12, 2 ns after SCLK falling
+     - 25 - 12 - 1.5 = 11.5 ns to SCLK rising
+   * - Scan shift
+     - TCLK rising
+     - next TCLK rising, 50 ns later
+     - 12, 2 ns after TCLK rising
+     - 50 - 12 - 1.5 = 36.5 ns to TCLK rising
 
-The TDM output window cannot be met as written. The board allows 12 ns from the BCLK rising edge, which leaves
-12 ns before the falling edge that captures, and the 3% setup uncertainty of BCLK is 14.65 ns. No pad or placement
-can deliver data before its launching edge. The design launches the TDM outputs on BCLK rising as the board timing
-requires and meets the 12 ns validity with about 4 ns to spare (7.7 ns x 1.05 against 12 ns). The limit stays as
-specified and the TDM output setup check is listed as open, with this reason.
+In shift mode the functional pins follow the scan window on TCLK. ``spi_miso`` launches on the falling TCLK edge,
+because its register launches on SCLK falling, and is checked against the next falling edge. In functional mode
+``irq_n``, ``rst_n`` and ``scan_out`` are bounded by a maximum delay of 11 ns instead of a window.
 
-The core partition's budgets are the chip windows less the pad and chip-level wire delays above. They are written in
-the partition's constraints with the same derates and uncertainties.
+The partition's budgets take the pad and top-level wire delays below, as slow-corner estimates, off the board window.
+The measured figures beside them come from the sign-off runs of commit 68135a2 (``signoff/kupa_lec.toml`` with the
+partition's Liberty views, ``signoff/lec_core.toml`` for the clocks inside the partition) and the flat timing check
+on those runs, which links both levels' netlists and parasitics through the pad cells. Those runs still used the first
+issue's output delays, which changes no delay in this table. Measured delays are at the slow corner with the 5%
+derate applied (late on data, early on a capturing clock), so compare them with 1.05 times the estimate.
+
+.. list-table:: Estimates and measured delays, slow corner
+   :header-rows: 1
+
+   * - Element
+     - Estimate or budget
+     - Measured, commit 68135a2
+     - Run
+   * - Input pad ``sg13g2_IOPadIn``, pad to core
+     - 0.20 ns
+     - 0.17 to 0.23 ns rising, 0.76 to 0.97 ns falling
+     - chip sign-off
+   * - Top-level wire, input pad to partition pin
+     - 0.10 ns
+     - 0.004 to 0.022 ns
+     - chip sign-off
+   * - Top-level wire and output pad ``sg13g2_IOPadOut16mA`` into 10 pF
+     - 0.10 + 4.30 ns
+     - 4.51 to 4.53 ns (``scan_out``), 4.61 (``irq_n``), 4.70 (``spi_miso``), 4.71 to 4.75 (TDM)
+     - chip sign-off
+   * - BCLK insertion, partition pin to port registers
+     - 3.0 ns
+     - 0.74 ns mean, 0.79 ns latest
+     - partition sign-off
+   * - SCLK insertion, partition pin to port registers
+     - 3.0 ns
+     - 1.05 ns mean, 1.11 ns latest
+     - partition sign-off
+   * - TCLK insertion at the last flip-flop of each chain
+     - 4.0 ns
+     - 3.49 to 3.53 ns from the package pin
+     - flat timing
+   * - CLK insertion from the package pin, and skew
+     - 3.5 ns, 0.6 ns
+     - 3.19 ns, 0.41 ns
+     - flat timing
+
+The chip constraints drive every input pin through a ``sg13g2_buf_4`` model of the board driver, which adds 0.19 to
+0.30 ns ahead of each pad in the chip sign-off and in flat timing. The input pad is slow on falling edges. The TDM
+inputs lose nothing by it, because their data and their capturing BCLK edge both fall through a pad. The SPI inputs
+do, because SCLK rises into the capture, and their margin covers it. The output pads are up to 0.13 ns slower than
+their derated estimate (4.62 ns with the wire), where the partition's output driver gives a slow edge.
+
+The partition's port delays count from the mean clock arrival at its port registers. With the insertion budgets
+above (BCLK and SCLK 3.0 ns, TCLK 4.0 ns at the chain ends):
+
+* input max = board max + 1.05 x (0.20 + 0.10) - 0.95 x (0.30 + insertion)
+* input min = board min + 0.95 x (0.20 + 0.10) - 1.05 x (0.30 + insertion)
+* output max = board output delay + 1.05 x (0.30 + insertion) + 1.05 x (0.10 + 4.30)
+* output min = 0, the board's own hold
+
+.. list-table:: Partition budgets
+   :header-rows: 1
+
+   * - Mode and interface
+     - Ports
+     - Input max, min
+     - Output max
+   * - func, TDM (BCLK)
+     - ``tdm_fsync``, ``tdm_rin``, ``tdm_sin``; ``tdm_sout``, ``tdm_rout`` on the falling edge
+     - 9.18, -1.18 ns
+     - 217.493 + 3.465 + 4.62 = 225.58 ns
+   * - func, SPI (SCLK)
+     - ``spi_cs_n``, ``spi_mosi`` from the falling edge; ``spi_miso``
+     - 9.18, -1.18 ns
+     - 11.5 + 3.465 + 4.62 = 19.59 ns
+   * - shift (TCLK)
+     - ``scan_in``, functional inputs; ``scan_out``, ``irq_n``, ``tdm_sout``, ``tdm_rout``, and ``spi_miso`` on the
+       falling edge
+     - 8.23, -2.23 ns
+     - 36.5 + 4.515 + 4.62 = 45.64 ns
+
+Read as a split of the 12 ns output window at the slow corner, the clock's pad and wire take 0.32 ns, its insertion
+3.15 ns (BCLK, SCLK) or 4.20 ns (TCLK), the wire and output pad 4.62 ns, and the partition keeps 3.91 ns (TDM, SPI)
+or 2.86 ns (scan) from its register's clock to its pin. The scan outputs are therefore the tightest case, and their
+last flip-flops sit near their pins.
+
+The TDM outputs launch on BCLK rising and are captured on BCLK falling, 244.14 ns later. With the 14.65 ns setup
+uncertainty, the output delay of 217.493 ns asks that the data be valid 12 ns after BCLK rising at the pin, which is
+feasible, and the split above fits within it. The first issue's 232.14 ns asked for the data 2.65 ns before its
+launching edge, which no design can meet, and the runs of commit 68135a2 were judged against it (-11.38 ns in flat
+timing at the slow corner). Their TDM data reached the pins 8.74 ns after BCLK rising (flat timing, slow corner).
+The corrected limit is judged in the next full run.
+
+A scan input is captured on the TCLK edge that launches it, so its 2 ns hold window is set against the full TCLK
+insertion. The input min of -2.23 ns asks for 2.23 ns of delay ahead of each chain's first flip-flop beyond the hold
+uncertainty, which hold repair in shift mode inserts at the slow and fast corners. In flat timing of commit 68135a2
+the scan inputs hold with 3.06 ns or more at the fast corner. The TDM and SPI inputs are captured on the opposite edge
+and have no such hold problem.
+
+The partition's constraints hold these budgets with the same derates and uncertainties, and the flat timing check
+holds the board limits through the pad cells (section "Verification").
 
 Floorplan
 ---------
@@ -1237,3 +1395,45 @@ ring margin, which gives a die of 3,263.49 um square, or 10,650,398 um2.
 The built partition is 3.27 um wider than the derivation, because its side was fixed at placement from an
 18% allowance that the final cells undershot by 0.5 points of utilization, within the floorplan's 3% tolerance. The
 built outline is the frozen one.
+
+The planned size is four lanes, which synthesize to 48,052 standard cells beside the nine SRAMs. The first plan
+estimated 31,000 cells and let the first synthesis choose three or four lanes, whichever came nearer. Three lanes
+would come nearer, at about 38,500 cells, but would serve 24 channels with seven SRAMs and take about 425 cycles a
+pass, against the specification's 32 channels, nine macros and 340 cycles. Four lanes therefore stay, 55% over the
+first estimate and within the sign-off limit of 62,000 synthesized cells.
+
+Most of the excess is in the lanes. Each lane holds four 16 x 16 multipliers (gain, update, normalizer and filter)
+and about 900 pipeline flip-flops, and every register bit without a reset takes a tie cell of its own (925 in each
+lane, 5,149 in all). The counts below are from the synthesis that the sign-off runs of commit 68135a2 used, as Yosys
+reports them after mapping, ties included and the SRAMs left out.
+
+.. list-table:: Cells per unit
+   :header-rows: 1
+
+   * - Unit
+     - First estimate
+     - Synthesized
+   * - Lanes ``lec_lane``, four
+     - 20,000
+     - 38,186 (9,531 to 9,570 each)
+   * - Channel unit ``lec_channel_unit`` with its ``lec_g711``
+     - 4,000
+     - 5,091 (4,747 and 344)
+   * - Sequencer ``lec_sequencer``
+     - 7,000 for these five rows
+     - 1,681
+   * - Registers ``lec_regs``
+     -
+     - 1,048
+   * - TDM ``lec_tdm``
+     -
+     - 419
+   * - SPI ``lec_spi``
+     -
+     - 279
+   * - Partition top: clock muxes, root gates, reset synchronizers, tie cells
+     -
+     - 1,348 (1,310 tie cells)
+   * - Total
+     - 31,000
+     - 48,052

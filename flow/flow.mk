@@ -108,7 +108,8 @@ $(B)/6_2_shift_hold.odb: $(B)/6_2_shift_hold.stamp
 
 # Global route with repair and antennas
 $(B)/7_global_route.stamp: flow-force $(B)/6_2_shift_hold.odb
-	@$(flow_stamp) $@ $(B)/6_2_shift_hold.odb $(flow_level)/route.tcl $(flow_common) $(flow_sdc)
+	@$(flow_stamp) $@ $(B)/6_2_shift_hold.odb $(flow_level)/route.tcl $(flow_level)/port_diodes.tcl $(flow_common) \
+	  $(flow_sdc)
 
 $(B)/7_global_route.odb: $(B)/7_global_route.stamp
 	@echo "flow: global route"
@@ -124,9 +125,9 @@ $(B)/8_detail_route.odb: $(B)/8_detail_route.stamp
 	$(flow_openroad) $(flow_level)/detail_route.tcl > $(B)/logs/8_detail_route.log 2>&1 || (tail -20 $(B)/logs/8_detail_route.log; exit 1)
 	@grep -E "^(flow:)|Total number of violations|ANT-" $(B)/logs/8_detail_route.log | tail -8
 
-# Repair on the routed database, in three rounds
+# Repair on the routed database
 # Each round repairs on the parasitics extracted from the stage before it and routes again only what it changed.
-# The middle round reads the shift constraints.
+# A round in func and one in shift are followed by closing rounds in func, which stop when they gain nothing.
 define flow_eco_round
 $(B)/$(2).stamp: flow-force $(B)/$(1).odb
 	@$$(flow_stamp) $$@ $(B)/$(1).odb $$(flow_level)/eco.tcl $$(flow_level)/extract.tcl $$(flow_common) $$(flow_sdc)
@@ -141,7 +142,16 @@ $(B)/$(2).odb: $(B)/$(2).stamp
 endef
 $(eval $(call flow_eco_round,8_detail_route,9_1_eco,1,func))
 $(eval $(call flow_eco_round,9_1_eco,9_2_eco,2,shift))
-$(eval $(call flow_eco_round,9_2_eco,9_eco,3,func))
+
+FLOW_CLOSING_ROUNDS ?= 3
+$(B)/9_eco.stamp: flow-force $(B)/9_2_eco.odb
+	@$(flow_stamp) $@ $(B)/9_2_eco.odb $(flow_level)/eco.tcl $(flow_level)/extract.tcl $(flow_level)/closing.sh \
+	  $(flow_common) $(flow_sdc)
+
+$(B)/9_eco.odb: $(B)/9_eco.stamp
+	@echo "flow: closing repair on the routes"
+	FLOW_THREADS=$(FLOW_THREADS) $(flow_env) $(flow_time) bash $(flow_level)/closing.sh $(B) $(B)/9_2_eco.odb $@ \
+	  $(FLOW_CLOSING_ROUNDS)
 
 # Fill, final database, netlist and abstract
 $(B)/final.stamp: flow-force $(B)/9_eco.odb
@@ -199,8 +209,13 @@ flow_mode_views := $(foreach corner,slow typ fast,$(foreach mode,func shift,$(B)
 
 # Abstract for the chip level
 # write_abstract_lef bloats the obstructions 0.63 um past the outline, over the edge pins, so they are clipped.
-$(B)/views/$(FLOW_DESIGN)_abstract.lef: $(B)/final.odb flow/common/clip_lef.py
-	$(PYTHON_EXE) flow/common/clip_lef.py $(B)/views/$(FLOW_DESIGN).lef $@
+# It has no antenna areas either, so each pin gets those of the cells on its net in the final netlist.
+flow_antenna_lefs = $(flow_platform)/lef/sg13g2_stdcell.lef $(flow_platform)/lef/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef \
+  $(flow_platform)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+$(B)/views/$(FLOW_DESIGN)_abstract.lef: $(B)/final.odb flow/common/clip_lef.py flow/common/lef_antenna.py
+	$(PYTHON_EXE) flow/common/clip_lef.py $(B)/views/$(FLOW_DESIGN).lef $@.clipped
+	$(PYTHON_EXE) flow/common/lef_antenna.py $@.clipped $(B)/final.v $@ $(addprefix --lef ,$(flow_antenna_lefs))
+	rm -f $@.clipped
 
 flow_views = $(B)/views/$(FLOW_DESIGN)_abstract.lef $(B)/views/$(FLOW_DESIGN)_slow.lib $(B)/views/$(FLOW_DESIGN)_typ.lib $(B)/views/$(FLOW_DESIGN)_fast.lib
 

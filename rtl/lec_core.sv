@@ -110,6 +110,7 @@ module lec_core #(
   );
 
   // SPI and registers
+  logic        req_next;
   logic        req_valid;
   logic        req_write;
   logic [6:0]  req_addr;
@@ -120,12 +121,14 @@ module lec_core #(
   logic [31:0] chan_freeze;
   logic [31:0] chan_nlp_en;
   logic [15:0] mu;
+  logic        overrun_next;
   logic        overrun;
   logic [31:0] chan_initialized;
   logic        status_valid;
   logic [4:0]  status_channel;
   logic        status_double_talk;
   logic        status_nlp_active;
+  logic        regs_pass_done_next;
   logic        regs_pass_done;
   logic [8:0]  pass_cycles;
 
@@ -138,6 +141,8 @@ module lec_core #(
     .miso      (spi_miso),
     .clk       (clk_root),
     .clk_rst_n (clk_rst_n),
+    .scan_en   (scan_en),
+    .req_next  (req_next),
     .req_valid (req_valid),
     .req_write (req_write),
     .req_addr  (req_addr),
@@ -148,6 +153,8 @@ module lec_core #(
   lec_regs u_regs (
     .clk                (clk_root),
     .clk_rst_n          (clk_rst_n),
+    .scan_en            (scan_en),
+    .req_next           (req_next),
     .req_valid          (req_valid),
     .req_write          (req_write),
     .req_addr           (req_addr),
@@ -160,22 +167,26 @@ module lec_core #(
     .mu                 (mu),
     .core_rst           (core_rst),
     .tdm_rst            (tdm_rst),
+    .overrun_next       (overrun_next),
     .overrun            (overrun),
     .chan_initialized   (chan_initialized),
     .status_valid       (status_valid),
     .status_channel     (status_channel),
     .status_double_talk (status_double_talk),
     .status_nlp_active  (status_nlp_active),
+    .pass_done_next     (regs_pass_done_next),
     .pass_done          (regs_pass_done),
     .pass_cycles        (pass_cycles),
     .irq_n              (irq_n)
   );
 
   // TDM ports
+  logic       arrival_next;
   logic       arrival_valid;
   logic [4:0] arrival_slot;
   logic [7:0] arrival_rin;
   logic [7:0] arrival_sin;
+  logic       out_load_next;
   logic       out_load;
   logic [4:0] out_slot;
   logic [7:0] out_sout;
@@ -191,10 +202,13 @@ module lec_core #(
     .rout          (tdm_rout),
     .clk           (clk_root),
     .clk_rst_n     (core_rst_n),
+    .scan_en       (scan_en),
+    .arrival_next  (arrival_next),
     .arrival_valid (arrival_valid),
     .arrival_slot  (arrival_slot),
     .arrival_rin   (arrival_rin),
     .arrival_sin   (arrival_sin),
+    .out_load_next (out_load_next),
     .out_load      (out_load),
     .out_slot      (out_slot),
     .out_sout      (out_sout),
@@ -249,10 +263,13 @@ module lec_core #(
   lec_sequencer u_seq (
     .clk                (clk_root),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
+    .arrival_next       (arrival_next),
     .arrival_valid      (arrival_valid),
     .arrival_slot       (arrival_slot),
     .arrival_rin        (arrival_rin),
     .arrival_sin        (arrival_sin),
+    .out_load_next      (out_load_next),
     .out_load           (out_load),
     .out_slot           (out_slot),
     .out_sout           (out_sout),
@@ -262,12 +279,14 @@ module lec_core #(
     .chan_freeze        (chan_freeze),
     .chan_nlp_en        (chan_nlp_en),
     .mu                 (mu),
+    .overrun_next       (overrun_next),
     .overrun            (overrun),
     .chan_initialized   (chan_initialized),
     .status_valid       (status_valid),
     .status_channel     (status_channel),
     .status_double_talk (status_double_talk),
     .status_nlp_active  (status_nlp_active),
+    .pass_done_next     (regs_pass_done_next),
     .pass_done          (regs_pass_done),
     .pass_cycles        (pass_cycles),
     .pass_start         (pass_start),

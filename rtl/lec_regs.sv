@@ -3,7 +3,9 @@
 module lec_regs (
   input  logic        clk,
   input  logic        clk_rst_n,
+  input  logic        scan_en,
 
+  input  logic        req_next,
   input  logic        req_valid,
   input  logic        req_write,
   input  logic [6:0]  req_addr,
@@ -24,6 +26,8 @@ module lec_regs (
   input  logic [4:0]  status_channel,
   input  logic        status_double_talk,
   input  logic        status_nlp_active,
+  input  logic        pass_done_next,
+  input  logic        overrun_next,
   input  logic        pass_done,
   input  logic [8:0]  pass_cycles,
 
@@ -55,10 +59,46 @@ module lec_regs (
   logic [15:0] pass_count;
   logic [31:0] chan_double_talk;
   logic [31:0] chan_nlp_active;
+  logic        control_clock_enable_q;
+  logic        status_clock_enable_q;
+  logic        clk_control;
+  logic        clk_status;
 
   // Decode writes
   assign write_strobe = req_valid & req_write;
   assign channel = req_addr[4:0];
+
+  // Gate the control registers, open in every req_valid cycle
+  always_ff @(posedge clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      control_clock_enable_q <= 1'b0;
+    end else begin
+      control_clock_enable_q <= req_next;
+    end
+  end
+
+  lec_clock_gate u_gate_control (
+    .clk         (clk),
+    .enable      (control_clock_enable_q),
+    .test_enable (scan_en),
+    .gated_clk   (clk_control)
+  );
+
+  // Gate the status and counters, open in every req_valid, pass_done and overrun cycle
+  always_ff @(posedge clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      status_clock_enable_q <= 1'b0;
+    end else begin
+      status_clock_enable_q <= req_next | pass_done_next | overrun_next;
+    end
+  end
+
+  lec_clock_gate u_gate_status (
+    .clk         (clk),
+    .enable      (status_clock_enable_q),
+    .test_enable (scan_en),
+    .gated_clk   (clk_status)
+  );
 
   // Core reset, exactly 16 cycles from the write
   always_ff @(posedge clk or negedge clk_rst_n) begin
@@ -79,7 +119,7 @@ module lec_regs (
   assign core_rst = core_reset_active;
 
   // TDM reset bit
-  always_ff @(posedge clk or negedge clk_rst_n) begin
+  always_ff @(posedge clk_control or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       tdm_rst <= 1'b0;
     end else if (write_strobe && req_addr == ADDR_CTRL) begin
@@ -99,7 +139,7 @@ module lec_regs (
   end
 
   // Interrupt enable
-  always_ff @(posedge clk or negedge clk_rst_n) begin
+  always_ff @(posedge clk_control or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       irq_enable <= 1'b0;
     end else if (write_strobe && req_addr == ADDR_IRQ_EN) begin
@@ -114,7 +154,7 @@ module lec_regs (
   assign overrun_count_clear = write_strobe && req_addr == ADDR_OVERRUN_COUNT;
   assign overrun_count_base = overrun_count_clear ? 16'd0 : overrun_count;
 
-  always_ff @(posedge clk or negedge clk_rst_n) begin
+  always_ff @(posedge clk_status or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       overrun_count <= '0;
     end else if (overrun && overrun_count_base != 16'hFFFF) begin
@@ -125,7 +165,7 @@ module lec_regs (
   end
 
   // Step size
-  always_ff @(posedge clk or negedge clk_rst_n) begin
+  always_ff @(posedge clk_control or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       mu_value <= MU_RESET;
     end else if (write_strobe && req_addr == ADDR_MU) begin
@@ -142,7 +182,7 @@ module lec_regs (
   assign pass_cycles_clear = write_strobe && req_addr == ADDR_PASS_CYCLES;
   assign pass_cycles_base = pass_cycles_clear ? 9'd0 : pass_cycles_max;
 
-  always_ff @(posedge clk or negedge clk_rst_n) begin
+  always_ff @(posedge clk_status or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       pass_cycles_max <= '0;
     end else if (pass_done && pass_cycles > pass_cycles_base) begin
@@ -159,7 +199,7 @@ module lec_regs (
   assign pass_count_clear = write_strobe && req_addr == ADDR_PASS_COUNT;
   assign pass_count_base = pass_count_clear ? 16'd0 : pass_count;
 
-  always_ff @(posedge clk or negedge clk_rst_n) begin
+  always_ff @(posedge clk_status or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       pass_count <= '0;
     end else if (pass_done) begin
@@ -170,7 +210,7 @@ module lec_regs (
   end
 
   // Channel control
-  always_ff @(posedge clk or negedge clk_rst_n) begin
+  always_ff @(posedge clk_control or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       chan_enable <= '0;
       chan_alaw <= '0;
@@ -185,7 +225,7 @@ module lec_regs (
   end
 
   // Channel status from the last pass
-  always_ff @(posedge clk or negedge clk_rst_n) begin
+  always_ff @(posedge clk_status or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       chan_double_talk <= '0;
       chan_nlp_active <= '0;

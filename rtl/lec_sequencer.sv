@@ -3,12 +3,15 @@
 module lec_sequencer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // arrivals and pending bytes
+  input  logic        arrival_next,
   input  logic        arrival_valid,
   input  logic [4:0]  arrival_slot,
   input  logic [7:0]  arrival_rin,
   input  logic [7:0]  arrival_sin,
+  output logic        out_load_next,
   output logic        out_load,
   output logic [4:0]  out_slot,
   output logic [7:0]  out_sout,
@@ -20,12 +23,14 @@ module lec_sequencer (
   input  logic [31:0] chan_freeze,
   input  logic [31:0] chan_nlp_en,
   input  logic [15:0] mu,
+  output logic        overrun_next,
   output logic        overrun,
   output logic [31:0] chan_initialized,
   output logic        status_valid,
   output logic [4:0]  status_channel,
   output logic        status_double_talk,
   output logic        status_nlp_active,
+  output logic        pass_done_next,
   output logic        pass_done,
   output logic [8:0]  pass_cycles,
 
@@ -124,6 +129,15 @@ module lec_sequencer (
   logic [6:0]  zero_count;
   logic [8:0]  cycle_count;
 
+  logic        arrival_clock_enable_q;
+  logic        access_clock_enable_q;
+  logic        pass_clock_enable_q;
+  logic        report_clock_enable_q;
+  logic        clk_arrival;
+  logic        clk_access;
+  logic        clk_pass;
+  logic        clk_report;
+
   assign chan_initialized = initialized;
 
   // Decode the arrival
@@ -175,7 +189,6 @@ module lec_sequencer (
     if (!rst_n) begin
       queued      <= '0;
       initialized <= '0;
-      last_slot   <= 5'd31;
     end else begin
       for (int c = 0; c < 32; c++) begin
         if (!chan_enable[c]) begin
@@ -190,18 +203,17 @@ module lec_sequencer (
           initialized[c] <= 1'b1;
         end
       end
-      if (arrival_valid) begin
-        last_slot <= arrival_slot;
-      end
     end
   end
 
   // Signal an overrun
+  assign overrun_next = arrival_overrun;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       overrun <= 1'b0;
     end else begin
-      overrun <= arrival_overrun;
+      overrun <= overrun_next;
     end
   end
 
@@ -221,70 +233,103 @@ module lec_sequencer (
   assign read_idle_load = (access_state == ACCESS_IDLE) && read_pending && read_idle;
   assign access_issue   = (access_state == ACCESS_IDLE) && !read_idle_load && access_want;
 
-  // Clear each request as it is issued, so that a later arrival can post a new one
+  // Gate the arrival registers, open in every arrival_valid cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      store_pending  <= 1'b0;
+      arrival_clock_enable_q <= 1'b0;
+    end else begin
+      arrival_clock_enable_q <= arrival_next;
+    end
+  end
+
+  lec_clock_gate u_gate_arrival (
+    .clk         (clk),
+    .enable      (arrival_clock_enable_q),
+    .test_enable (scan_en),
+    .gated_clk   (clk_arrival)
+  );
+
+  // Take the arrival's slot, bytes and pending read
+  always_ff @(posedge clk_arrival or negedge rst_n) begin
+    if (!rst_n) begin
+      last_slot      <= 5'd31;
       store_channel  <= '0;
       store_rin      <= '0;
       store_sin      <= '0;
-      read_pending   <= 1'b0;
       read_idle      <= 1'b0;
       read_channel   <= '0;
       read_idle_code <= '0;
     end else begin
+      if (arrival_valid) begin
+        last_slot <= arrival_slot;
+      end
       if (arrival_queue && initialized[arrival_slot]) begin
-        store_pending <= 1'b1;
         store_channel <= arrival_slot;
         store_rin     <= arrival_rin;
         store_sin     <= arrival_sin;
+      end
+      if (arrival_valid) begin
+        read_idle      <= !read_enabled;
+        read_channel   <= read_slot;
+        read_idle_code <= chan_alaw[read_slot] ? IDLE_A_LAW : IDLE_MU_LAW;
+      end
+    end
+  end
+
+  // Clear each request as it is issued, so that a later arrival can post a new one
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_pending <= 1'b0;
+      read_pending  <= 1'b0;
+    end else begin
+      if (arrival_queue && initialized[arrival_slot]) begin
+        store_pending <= 1'b1;
       end else if (access_issue && store_next) begin
         store_pending <= 1'b0;
       end
       if (arrival_valid) begin
-        read_pending   <= 1'b1;
-        read_idle      <= !read_enabled;
-        read_channel   <= read_slot;
-        read_idle_code <= chan_alaw[read_slot] ? IDLE_A_LAW : IDLE_MU_LAW;
+        read_pending <= 1'b1;
       end else if (read_idle_load || (access_issue && !store_next)) begin
         read_pending <= 1'b0;
       end
     end
   end
 
-  // Serve accesses one at a time, stores first
+  // Gate the access and output registers, open from any pending request until the access ends
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      access_state   <= ACCESS_IDLE;
-      access_valid   <= 1'b0;
-      access_store   <= 1'b0;
-      access_channel <= '0;
-      access_rin     <= '0;
-      access_sin     <= '0;
-      out_load       <= 1'b0;
-      out_slot       <= '0;
-      out_sout       <= '0;
-      out_rout       <= '0;
+      access_clock_enable_q <= 1'b0;
     end else begin
-      out_load <= 1'b0;
+      access_clock_enable_q <= store_pending || read_pending || arrival_valid || (access_state != ACCESS_IDLE);
+    end
+  end
+
+  lec_clock_gate u_gate_access (
+    .clk         (clk),
+    .enable      (access_clock_enable_q),
+    .test_enable (scan_en),
+    .gated_clk   (clk_access)
+  );
+
+  // Serve accesses one at a time, stores first
+  assign out_load_next = read_idle_load || ((access_state == ACCESS_WAIT) && access_done && !access_store);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_state <= ACCESS_IDLE;
+      access_valid <= 1'b0;
+      out_load     <= 1'b0;
+    end else begin
+      out_load <= out_load_next;
       case (access_state)
         ACCESS_IDLE: begin
-          if (read_idle_load) begin
-            out_load <= 1'b1;
-            out_slot <= read_channel;
-            out_sout <= read_idle_code;
-            out_rout <= read_idle_code;
-          end else if (access_issue) begin
+          if (access_issue) begin
             if (chan_clock_enable) begin
               access_state <= ACCESS_REQUEST;
             end else begin
               access_state <= ACCESS_OPEN;
             end
-            access_valid   <= chan_clock_enable;
-            access_store   <= store_next;
-            access_channel <= store_next ? store_channel : read_channel;
-            access_rin     <= store_rin;
-            access_sin     <= store_sin;
+            access_valid <= chan_clock_enable;
           end
         end
         ACCESS_OPEN: begin
@@ -300,15 +345,38 @@ module lec_sequencer (
         ACCESS_WAIT: begin
           if (access_done) begin
             access_state <= ACCESS_IDLE;
-            if (!access_store) begin
-              out_load <= 1'b1;
-              out_slot <= access_channel;
-              out_sout <= access_sout;
-              out_rout <= access_rout;
-            end
           end
         end
       endcase
+    end
+  end
+
+  // Hold the access's channel and bytes, and the bytes for the TDM buffer
+  always_ff @(posedge clk_access or negedge rst_n) begin
+    if (!rst_n) begin
+      access_store   <= 1'b0;
+      access_channel <= '0;
+      access_rin     <= '0;
+      access_sin     <= '0;
+      out_slot       <= '0;
+      out_sout       <= '0;
+      out_rout       <= '0;
+    end else begin
+      if (access_issue) begin
+        access_store   <= store_next;
+        access_channel <= store_next ? store_channel : read_channel;
+        access_rin     <= store_rin;
+        access_sin     <= store_sin;
+      end
+      if (read_idle_load) begin
+        out_slot <= read_channel;
+        out_sout <= read_idle_code;
+        out_rout <= read_idle_code;
+      end else if (access_state == ACCESS_WAIT && access_done && !access_store) begin
+        out_slot <= access_channel;
+        out_sout <= access_sout;
+        out_rout <= access_rout;
+      end
     end
   end
 
@@ -323,12 +391,6 @@ module lec_sequencer (
     if (!rst_n) begin
       pass_state        <= PASS_IDLE;
       pass_start        <= 1'b0;
-      pass_init         <= 1'b0;
-      pass_channel      <= '0;
-      pass_alaw         <= 1'b0;
-      pass_freeze       <= 1'b0;
-      pass_nlp_en       <= 1'b0;
-      pass_mu           <= '0;
       pass_abort        <= 1'b0;
       unit_done_seen    <= 1'b0;
       run_count         <= '0;
@@ -349,21 +411,15 @@ module lec_sequencer (
         PASS_IDLE: begin
           if (pass_begin) begin
             pass_state        <= PASS_OPEN;
-            pass_channel      <= next_channel;
-            pass_init         <= !initialized[next_channel];
             pass_abort        <= 1'b0;
             unit_done_seen    <= 1'b0;
             lane_clock_enable <= 1'b1;
           end
         end
         PASS_OPEN: begin
-          pass_state  <= PASS_START;
-          pass_start  <= 1'b1;
-          pass_alaw   <= chan_alaw[pass_channel];
-          pass_freeze <= chan_freeze[pass_channel];
-          pass_nlp_en <= chan_nlp_en[pass_channel];
-          pass_mu     <= mu;
-          lane_init   <= pass_init;
+          pass_state <= PASS_START;
+          pass_start <= 1'b1;
+          lane_init  <= pass_init;
         end
         PASS_START: begin
           if (pass_init) begin
@@ -415,6 +471,45 @@ module lec_sequencer (
           end
         end
       endcase
+    end
+  end
+
+  // Gate the pass parameters, open while a channel is or may become queued
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_clock_enable_q <= 1'b0;
+    end else begin
+      pass_clock_enable_q <= queued_any || arrival_valid;
+    end
+  end
+
+  lec_clock_gate u_gate_pass (
+    .clk         (clk),
+    .enable      (pass_clock_enable_q),
+    .test_enable (scan_en),
+    .gated_clk   (clk_pass)
+  );
+
+  // Take the channel at the pass's start and its controls one cycle later
+  always_ff @(posedge clk_pass or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_channel <= '0;
+      pass_init    <= 1'b0;
+      pass_alaw    <= 1'b0;
+      pass_freeze  <= 1'b0;
+      pass_nlp_en  <= 1'b0;
+      pass_mu      <= '0;
+    end else begin
+      if (pass_begin) begin
+        pass_channel <= next_channel;
+        pass_init    <= !initialized[next_channel];
+      end
+      if (pass_state == PASS_OPEN) begin
+        pass_alaw   <= chan_alaw[pass_channel];
+        pass_freeze <= chan_freeze[pass_channel];
+        pass_nlp_en <= chan_nlp_en[pass_channel];
+        pass_mu     <= mu;
+      end
     end
   end
 
@@ -495,13 +590,40 @@ module lec_sequencer (
     end
   end
 
-  // Report the finished pass
+  // Gate the pass report, open while the channel gate is open and until the cycle counter stops
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cycle_count        <= '0;
-      pass_done          <= 1'b0;
+      report_clock_enable_q <= 1'b0;
+    end else begin
+      report_clock_enable_q <= chan_clock_enable || unit_pass_done || (cycle_count != 9'h1FF);
+    end
+  end
+
+  lec_clock_gate u_gate_report (
+    .clk         (clk),
+    .enable      (report_clock_enable_q),
+    .test_enable (scan_en),
+    .gated_clk   (clk_report)
+  );
+
+  // Report the finished pass
+  assign pass_done_next = unit_pass_done && !pass_init;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_done    <= 1'b0;
+      status_valid <= 1'b0;
+    end else begin
+      pass_done    <= pass_done_next;
+      status_valid <= pass_done_next;
+    end
+  end
+
+  // The cycle counter leaves reset saturated, so that the report gate stays closed until the first pass
+  always_ff @(posedge clk_report or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_count        <= 9'h1FF;
       pass_cycles        <= '0;
-      status_valid       <= 1'b0;
       status_channel     <= '0;
       status_double_talk <= 1'b0;
       status_nlp_active  <= 1'b0;
@@ -511,12 +633,8 @@ module lec_sequencer (
       end else if (cycle_count != 9'h1FF) begin
         cycle_count <= cycle_count + 9'd1;
       end
-      pass_done    <= 1'b0;
-      status_valid <= 1'b0;
-      if (unit_pass_done && !pass_init) begin
-        pass_done          <= 1'b1;
+      if (pass_done_next) begin
         pass_cycles        <= cycle_count;
-        status_valid       <= 1'b1;
         status_channel     <= pass_channel;
         status_double_talk <= unit_double_talk;
         status_nlp_active  <= unit_nlp_active;

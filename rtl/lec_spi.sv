@@ -10,7 +10,9 @@ module lec_spi (
 
   input  logic        clk,
   input  logic        clk_rst_n,
+  input  logic        scan_en,
 
+  output logic        req_next,
   output logic        req_valid,
   output logic        req_write,
   output logic [6:0]  req_addr,
@@ -46,6 +48,8 @@ module lec_spi (
   logic        request_event;
   logic        response_toggle;
   logic [15:0] response_data;
+  logic        response_clock_enable_q;
+  logic        clk_response;
 
   // SCLK side
 
@@ -151,13 +155,39 @@ module lec_spi (
     end
   end
 
+  // Flag the request one cycle ahead of req_valid
+  assign req_next = request_event;
+
   // Answer every request, with the read data held until the next one
   always_ff @(posedge clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       response_toggle <= 1'b0;
-      response_data <= '0;
     end else if (req_valid) begin
       response_toggle <= ~response_toggle;
+    end
+  end
+
+  // Clock the read data in the req_valid cycle
+  // The gate stays open one cycle longer than req_valid, so that synthesis keeps its enable apart from req_valid.
+  always_ff @(posedge clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      response_clock_enable_q <= 1'b0;
+    end else begin
+      response_clock_enable_q <= request_event | req_valid;
+    end
+  end
+
+  lec_clock_gate u_gate_response (
+    .clk         (clk),
+    .enable      (response_clock_enable_q),
+    .test_enable (scan_en),
+    .gated_clk   (clk_response)
+  );
+
+  always_ff @(posedge clk_response or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      response_data <= '0;
+    end else if (req_valid) begin
       response_data <= req_rdata;
     end
   end

@@ -11,12 +11,15 @@ module lec_tdm (
 
   input  logic       clk,
   input  logic       clk_rst_n,
+  input  logic       scan_en,
 
+  output logic       arrival_next,
   output logic       arrival_valid,
   output logic [4:0] arrival_slot,
   output logic [7:0] arrival_rin,
   output logic [7:0] arrival_sin,
 
+  input  logic       out_load_next,
   input  logic       out_load,
   input  logic [4:0] out_slot,
   input  logic [7:0] out_sout,
@@ -47,6 +50,8 @@ module lec_tdm (
   logic [4:0] buffer_slot [2];
   logic [7:0] buffer_sout [2];
   logic [7:0] buffer_rout [2];
+  logic       buffer_clock_enable_q;
+  logic       clk_buffer;
 
   logic       arrival_toggle_sync;
   logic       arrival_seen;
@@ -148,9 +153,25 @@ module lec_tdm (
 
   // CLK side
 
+  // Gate the buffers, open in every out_load cycle
+  always_ff @(posedge clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      buffer_clock_enable_q <= 1'b0;
+    end else begin
+      buffer_clock_enable_q <= out_load_next;
+    end
+  end
+
+  lec_clock_gate u_gate_buffer (
+    .clk         (clk),
+    .enable      (buffer_clock_enable_q),
+    .test_enable (scan_en),
+    .gated_clk   (clk_buffer)
+  );
+
   // Fill the buffer of the slot's parity; the data needs no reset because the slot number is
   // checked before it is sent
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_buffer) begin
     if (out_load) begin
       buffer_slot[out_slot[0]] <= out_slot;
       buffer_sout[out_slot[0]] <= out_sout;
@@ -181,6 +202,9 @@ module lec_tdm (
 
   // Drop a toggle change that a TDM reset made, and everything before slot 0 after a core reset
   assign arrival_event = arrival_toggle_sync != arrival_seen;
+
+  // Flag a possible arrival one cycle ahead of arrival_valid
+  assign arrival_next = arrival_event;
   assign arrival_accept = arrival_event && arrival_fresh && (!arrival_waiting || arrival_hold_slot == 5'd0);
 
   always_ff @(posedge clk or negedge clk_rst_n) begin

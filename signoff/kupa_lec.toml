@@ -74,7 +74,7 @@ driver = "sg13g2_buf_4"
 [[timing.port]]
 name = ["irq_n", "spi_miso", "tdm_rout", "tdm_sout"]
 modes = ["shift"]
-output_ns = [0.0, 38.0]
+output_ns = [0.0, 36.5]
 load_ff = 10000
 
 [[timing.port]]

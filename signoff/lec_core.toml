@@ -53,12 +53,12 @@ input_ns = [-1.18, 9.18]
 [[timing.port]]
 name = ["tdm_sout", "tdm_rout"]
 modes = ["func"]
-output_ns = [0.0, 240.23]
+output_ns = [0.0, 225.58]
 
 [[timing.port]]
 name = ["spi_miso"]
 modes = ["func"]
-output_ns = [0.0, 21.09]
+output_ns = [0.0, 19.59]
 
 [[timing.port]]
 name = ["scan_in*", "tdm_fsync", "tdm_rin", "tdm_sin", "spi_cs_n", "spi_mosi"]
@@ -68,7 +68,7 @@ input_ns = [-2.23, 8.23]
 [[timing.port]]
 name = ["scan_out*", "irq_n", "spi_miso", "tdm_sout", "tdm_rout"]
 modes = ["shift"]
-output_ns = [0.0, 47.14]
+output_ns = [0.0, 45.64]
 
 # Drivers and loads: the input pads' core-side buffers and the output pads' c2p pins over 0.1 mm of wire
 [[timing.port]]

@@ -166,3 +166,24 @@ proc split_clock_fanout {max_fanout buffer prefix} {
   }
   return $split
 }
+
+# Find a point inside the core a given distance in from a pin, in um
+proc inside_pin {bterm distance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set reach [expr {$distance + 2.0}]
+  if {$x < [$die xMin] / double($dbu) + $reach} {
+    set x [expr {$x + $distance}]
+  } elseif {$x > [$die xMax] / double($dbu) - $reach} {
+    set x [expr {$x - $distance}]
+  } elseif {$y < [$die yMin] / double($dbu) + $reach} {
+    set y [expr {$y + $distance}]
+  } else {
+    set y [expr {$y - $distance}]
+  }
+  return [list $x $y]
+}

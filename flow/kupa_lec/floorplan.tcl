@@ -145,8 +145,10 @@ proc supply_pads {side kind} {
 }
 
 # Lay out one side
-# Returns the pads in row order with their lower edges along the row.
-proc side_plan {side low high} {
+# Returns the pads in row order with their lower edges along the row. The first and last pads stand level with the
+# partition's corners, given as the two end centres, because the corner leads of the QFN lie far beyond the die's
+# ends and a pad further in would make its bond wire too steep.
+proc side_plan {side first_centre last_centre} {
   global pads
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -177,18 +179,22 @@ proc side_plan {side low high} {
     set items [lreverse $items]
   }
 
-  # Centre each run of signal pads on the pins that it feeds
-  set positions {}
+  # Put the end pads at the partition's corners
+  set last_index [expr {[llength $items] - 1}]
+  set positions [dict create 0 [expr {round($first_centre - $pads(width) / 2.0)}] \
+    $last_index [expr {round($last_centre - $pads(width) / 2.0)}]]
+
+  # Centre each run of signal pads between the ends on the pins that it feeds
   set runs {}
-  set index 0
-  while {$index < [llength $items]} {
+  set index 1
+  while {$index < $last_index} {
     if {[lindex $items $index 1] ne "signal"} {
       incr index
       continue
     }
     set first $index
     set targets {}
-    while {$index < [llength $items] && [lindex $items $index 1] eq "signal"} {
+    while {$index < $last_index && [lindex $items $index 1] eq "signal"} {
       lappend targets [lindex $items $index 2]
       incr index
     }
@@ -201,14 +207,14 @@ proc side_plan {side low high} {
     lappend runs [list $first [expr {$index - 1}]]
   }
 
-  # Spread the supply pads between the runs
-  set bounds [list [list -1 $low]]
+  # Spread the other pads between the ends and the runs
+  set bounds [list [list 0 [expr {[dict get $positions 0] + $pads(width)}]]]
   foreach run $runs {
     lassign $run first last
     lappend bounds [list $first [dict get $positions $first]]
     lappend bounds [list $last [expr {[dict get $positions $last] + $pads(width)}]]
   }
-  lappend bounds [list [llength $items] $high]
+  lappend bounds [list $last_index [dict get $positions $last_index]]
   foreach {start stop} $bounds {
     lassign $start start_index start_edge
     lassign $stop stop_index stop_edge
@@ -231,13 +237,11 @@ proc side_plan {side low high} {
 }
 
 # Place the pads
-set low [expr {$corner_depth + $die(pad_height)}]
-set high [expr {$side - $low}]
 set rows {west IO_WEST south IO_SOUTH east IO_EAST north IO_NORTH}
 set pad_names {}
 foreach {pad_side row} $rows {
   set previous -1e9
-  foreach entry [side_plan $pad_side $low $high] {
+  foreach entry [side_plan $pad_side $core_x [expr {$core_x + $core_width}]] {
     lassign $entry name location
     if {$location - $previous < $pads(width) + $pads(min_gap)} {
       flow_error "$pad_side side: pads overlap at $location um"

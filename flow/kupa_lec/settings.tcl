@@ -25,8 +25,10 @@ set pads(min_gap) 10.0
 
 # Pad order
 # Each side lists its pads in bond order: west from north to south, south from west to east, east from south to
-# north, north from east to west. A signal pad is named by its port. A run of signal pads is centred on the
-# partition pins that it feeds, and the supply pads between runs are spread evenly over the rest of the side.
+# north, north from east to west. A signal pad is named by its port. The first and last pads of a side stand level
+# with the partition's corners, which keeps the corner bond wires of the 56-lead QFN within 45 degrees. A run of
+# signal pads between them is centred on the partition pins that it feeds, and the other pads are spread evenly over
+# the rest of the side.
 set pads(west) {
   VDD VSS VDD VSS VDD
   tdm_sin tdm_rin tdm_fsync clk tdm_bclk tdm_rout tdm_sout

@@ -40,6 +40,7 @@ proc read_register {inst} {
 
 # Name the branch that a clock pin hangs on: lane, chan or root
 proc branch_of {iterm} {
+  global cts
   set net [$iterm getNet]
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
@@ -53,8 +54,8 @@ proc branch_of {iterm} {
     if {$name eq "u_gate_lane.u_cell"} {
       return lane
     }
-    if {$name eq "u_gate_chan.u_cell"} {
-      return chan
+    if {[dict exists $cts(gates) $name]} {
+      return [dict get $cts(gates) $name]
     }
     if {[string match u_clkmux_* $name]} {
       return root
@@ -110,7 +111,7 @@ proc branch_path {branch} {
   flow_error "the $branch branch has no sink"
 }
 
-# Add buffers at a branch's top, or take delay buffers out of its path
+# Add buffers at a branch's top, or take delay or balance buffers out of its path
 # A branch's top is its clock gate, or for the ungated branch the first buffer of its own tree.
 proc shift_branch {branch steps round} {
   global cts
@@ -123,7 +124,7 @@ proc shift_branch {branch steps round} {
         if {$name eq "trunk_lane_$region"} {
           set top $inst
         }
-      } elseif {$name in {u_gate_chan.u_cell trunk_hub}} {
+      } elseif {$name eq "trunk_hub" || [dict exists $cts(gates) $name]} {
         set top $inst
       }
     }
@@ -136,7 +137,7 @@ proc shift_branch {branch steps round} {
     }
     for {set index 0} {$index < $steps} {incr index} {
       set name balance_${branch}_${round}_$index
-      insert_buffer -buffer_cell $cts(balance_buffer) -load_pins [list [$top getName]/[[$input getMTerm] getName]] \
+      insert_buffer -buffer_cell $cts(branch_buffer) -load_pins [list [$top getName]/[[$input getMTerm] getName]] \
         -buffer_name $name -net_name ${name}_net
     }
     puts "flow: added $steps buffers above [$top getName]"
@@ -144,7 +145,7 @@ proc shift_branch {branch steps round} {
   }
   set removable {}
   foreach inst $path {
-    if {[string match delaybuf_* [$inst getName]] && [llength $removable] < -$steps} {
+    if {[regexp {^(delaybuf|balance)_} [$inst getName]] && [llength $removable] < -$steps} {
       lappend removable [$inst getName]
     }
   }
@@ -252,13 +253,26 @@ puts "flow: [llength $repair_buffers] repair buffers taken off $cts(test_clock),
 
 # Give the ungated registers a trunk of their own
 # Left on the mux's net, they would make the tree builder put two levels of buffers ahead of the clock gates too.
+# Every gate stays on the mux's net, and its gated net gets a tree of its own.
 set root_net [$block findNet $cts(root_net)]
 set hub_pins {}
 foreach iterm [$root_net getITerms] {
-  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni {u_gate_lane.u_cell u_gate_chan.u_cell}} {
-    lappend hub_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set name [[$iterm getInst] getName]
+  if {[$iterm isInputSignal] && $name ne "u_gate_lane.u_cell" && ![dict exists $cts(gates) $name]} {
+    lappend hub_pins $name/[[$iterm getMTerm] getName]
   }
 }
+dict for {name branch} $cts(gates) {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[[$inst findITerm CLK] getNet] getName] ne $cts(root_net)} {
+    flow_error "clock gate $name is missing or not on $cts(root_net)"
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {[$gated_net getName] ni $cts(tree_nets)} {
+    lappend cts(tree_nets) [$gated_net getName]
+  }
+}
+puts "flow: trees on $cts(tree_nets)"
 set mux_box [[$block findInst u_clkmux_clk.u_cell] getBBox]
 insert_clock_buffer $hub_pins trunk_hub $cts(hub_net) \
   [list [expr {[$mux_box xMax] / double($dbu) + 30.0}] [expr {[$mux_box yMin] / double($dbu)}]]
@@ -334,8 +348,9 @@ detailed_placement
 
 # Balance the branches
 # The trees are built apart, so each branch is brought to the latest lane region's mean latency at the slow corner
-# by adding buffers below its top or taking out the delay buffers that the builder put above it.
-for {set round 0} {$round < 4} {incr round} {
+# by adding buffers below its top or taking out the delay buffers that the builder put above it. The added buffers
+# above the root gates run in idle too, so they are small ones.
+for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
   estimate_parasitics -placement
   set means [branch_means slow]
   puts "flow: branch mean latencies $means"
@@ -345,7 +360,9 @@ for {set round 0} {$round < 4} {incr round} {
   }
   set changed 0
   foreach branch $cts(branches) {
-    set steps [expr {round(($target - [dict get $means $branch]) / $cts(balance_step))}]
+    # A step is taken only for a gap of more than 0.7 of its size, so that branches within one step stop chasing
+    set ratio [expr {($target - [dict get $means $branch]) / $cts(balance_step)}]
+    set steps [expr {$ratio > 0 ? int(floor($ratio + 0.3)) : -int(floor(0.3 - $ratio))}]
     if {$steps != 0} {
       shift_branch $branch $steps $round
       set changed 1
@@ -367,11 +384,8 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair setup and hold in func
-set infeasible [get_ports {tdm_sout tdm_rout}]
-set_false_path -setup -to $infeasible
 repair_timing -setup -setup_margin $place(setup_margin) -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $cts(hold_margin)
-unset_path_exceptions -setup -to $infeasible
 global_connect
 detailed_placement
 check_placement -verbose

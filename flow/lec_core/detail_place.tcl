@@ -3,30 +3,101 @@ source flow/common/kit.tcl
 source flow/lec_core/settings.tcl
 set build $::env(FLOW_BUILD)
 
-# Repair drive and fanout
 open_stage $build/5_1_global_place.odb $design(sdc)
 set_dont_use $kit(dont_use)
 set_routing_layers -signal $route(min_layer)-$route(max_layer)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Move the TDM output registers to their pins
+# Each output port is driven by one register, which global placement leaves among its unit's logic. Beside the pin,
+# the wire lies on the register's input side, where the bclk period pays for it. The registers of irq_n and
+# spi_miso stay where they are, because the tree builder gives a sink that far from its tree a clone of the tree's
+# root of its own, which reaches it 2.4 ns before the rest of its domain.
+foreach port $place(moved_registers) {
+  set registers [get_fanin -to [get_ports $port] -startpoints_only -only_cells -flat]
+  if {[llength $registers] != 1} {
+    flow_error "$port is driven from [llength $registers] registers, not one"
+  }
+  set inst [sta::sta_to_db_inst [lindex $registers 0]]
+  lassign [inside_pin [$block findBTerm $port] $place(register_reach)] x y
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  puts [format "flow: %s moved beside %s at (%.1f, %.1f)" [$inst getName] $port $x $y]
+}
+
+# Move the SRAMs' tie cells to their pins
+# Global placement leaves some of the ties on the SRAMs' unused BIST pins hundreds of microns away, and a tie's
+# weak output then breaks the pin's slew limit. Each goes just outside the halo, level with its pin.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {$iterm ne $output} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} continue
+  set pin [[lindex $loads 0] getBBox]
+  set macro [[[lindex $loads 0] getInst] getBBox]
+  lassign [$inst getLocation] x y
+  if {abs($x - [$pin xMin]) + abs($y - [$pin yMin]) < $place(tie_reach) * $dbu} continue
+  set away [expr {round(($floorplan(halo) + 1.0) * $dbu)}]
+  set x [$pin xMin]
+  set y [$pin yMin]
+  set gaps [list [expr {[$pin xMin] - [$macro xMin]}] [expr {[$macro xMax] - [$pin xMax]}] \
+    [expr {[$pin yMin] - [$macro yMin]}] [expr {[$macro yMax] - [$pin yMax]}]]
+  switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+    0 {set x [expr {[$macro xMin] - $away}]}
+    1 {set x [expr {[$macro xMax] + $away}]}
+    2 {set y [expr {[$macro yMin] - $away}]}
+    3 {set y [expr {[$macro yMax] + $away}]}
+  }
+  $inst setLocation $x $y
+  incr moved
+}
+puts "flow: $moved SRAM tie cells moved to their pins"
+
+# Repair drive and fanout
 estimate_parasitics -placement
 repair_design
 
-# Buffer test_mode at its pin
-# Case analysis holds it in the functional constraints, so repair_design leaves its whole net to the chip's pad,
-# whose slew limit it then breaks.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set pin_box [[$block findBTerm test_mode] getBBox]
-insert_buffer -buffer_cell $place(input_buffer) -net test_mode -buffer_name test_mode_buffer \
-  -location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMax] / double($dbu) + 10.0}]]
-puts "flow: test_mode drives [[[$block findBTerm test_mode] getNet] getITermCount] pin"
+# Buffer the data ports at their pins
+# Each port meets one fixed buffer beside its pin, and the net between them is kept from every later repair, so
+# that hold cells and resizing go behind the buffer. test_mode is held by case analysis in the functional
+# constraints, and repair_design leaves its whole net to the chip's pad otherwise.
+set db [ord::get_db]
+foreach port [concat $place(input_ports) $place(output_ports)] {
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  set cell [expr {$port eq "test_mode" ? $place(input_buffer) : $place(port_buffer)}]
+  set buffer [odb::dbInst_create $block [$db findMaster $cell] ${port}_buffer]
+  set inner_net [odb::dbNet_create $block ${port}_buffered]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$port_net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner_net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $inner_net
+  } else {
+    $bterm disconnect
+    $bterm connect $inner_net
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $inner_net
+    set port_net $inner_net
+  }
+  lassign [inside_pin $bterm $place(buffer_reach)] x y
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  $port_net setDoNotTouch 1
+  puts "flow: $port buffered by $cell, [[$bterm getNet] getITermCount] pin on the port's net"
+}
 
 # Repair setup
-# The bclk outputs tdm_sout and tdm_rout miss by the bclk uncertainty, which no cell can recover, so they are left
-# out of the repair and put back for the reports.
-set infeasible [get_ports {tdm_sout tdm_rout}]
-set_false_path -setup -to $infeasible
 repair_timing -setup -setup_margin $place(setup_margin) -repair_tns 100 -skip_last_gasp
-unset_path_exceptions -setup -to $infeasible
 
 # Connect the new cells' supplies
 global_connect

@@ -55,7 +55,10 @@ proc place_diodes {pins prefix} {
     set diode [odb::dbInst_create $block $master ${prefix}_$count]
     $diode setLocation [$box xMin] [$box yMin]
     $diode setPlacementStatus PLACED
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$diode findITerm A] connect $net
+    $net setDoNotTouch $kept
     incr count
   }
   return $count
@@ -193,6 +196,24 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout
 
+# Count what is left to repair
+# A closing round names the fewest misses that an earlier stage left, and stops without a change when this stage
+# has none or no fewer.
+set left [dict create slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+  fanout [sta::max_fanout_violation_count] setup [sta::endpoint_violation_count max] \
+  hold [sta::endpoint_violation_count min]]
+set total [tcl::mathop::+ {*}[dict values $left]]
+puts "flow: left before round $round: $left, $total in all"
+if {[info exists ::env(ECO_LEFT)]} {
+  set file [open $::env(ECO_LEFT) w]
+  puts $file $total
+  close $file
+}
+if {[info exists ::env(ECO_FEWEST)] && ($total == 0 || $total >= $::env(ECO_FEWEST))} {
+  puts "flow: round $round stops, [expr {$total == 0 ? "nothing left" : "no gain on $::env(ECO_FEWEST)"}]"
+  exit
+}
+
 # Find the antenna breaks before the repair
 set before [cell_states]
 set antennas [antenna_pins $build/reports/eco_${round}_antennas_before.rpt]
@@ -221,16 +242,9 @@ puts "flow: $clock_buffers clock pins buffered"
 # Repair slew, capacitance, setup and hold
 # The changed nets have no parasitics until they are routed, so slew and capacitance are repaired with a margin.
 repair_design -slew_margin $eco(electrical_margin) -cap_margin $eco(electrical_margin)
-set infeasible [get_ports {tdm_sout tdm_rout}]
-if {$mode eq "func"} {
-  set_false_path -setup -to $infeasible
-}
-# Buffers are never taken out, since a port's own buffer would go with them.
+# Buffers are never taken out, since the tree's balance buffers would go with them.
 repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100 -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin $eco(hold_margin)
-if {$mode eq "func"} {
-  unset_path_exceptions -setup -to $infeasible
-}
 
 # Place the diodes and route the changes
 puts "flow: [place_diodes $antennas eco_${round}_diode] antenna diodes"

@@ -98,6 +98,13 @@ for {set pass 0} {$pass < 8} {incr pass} {
 }
 set side [expr {round($side / 3.78) * 3.78}]
 
+# Keep the frozen outline
+# The side was fixed at RTL freeze, and the chip's die is built round it, so later growth of the cells is taken
+# within the utilization tolerance instead of by a larger core.
+set solved $side
+set side $floorplan(side)
+puts [format "flow: core side %.2f um frozen, %.2f um solved" $side $solved]
+
 # Make the die, rows and tracks
 initialize_floorplan -die_area [list 0 0 $side $side] -core_area [list 0 0 $side $side] -site $kit(site)
 make_tracks

@@ -6,6 +6,13 @@ set ::clock_tree_built 1
 open_stage $build/6_2_shift_hold.odb $design(sdc)
 set_dont_use $kit(dont_use)
 
+# Protect the input ports
+# The chip's wires into the partition are judged against the gates behind its pins, so each input gets a diode.
+source flow/lec_core/port_diodes.tcl
+place_port_diodes
+detailed_placement
+check_placement -verbose
+
 # Route globally
 set_routing_layers -signal $route(min_layer)-$route(max_layer) -clock $route(clock_min_layer)-$route(max_layer)
 foreach {layer adjustment} $route(adjustments) {
@@ -22,9 +29,7 @@ report_worst_slack -min
 report_tns
 
 # Repair setup on the routes
-# The TDM outputs are left out as at placement. Hold was repaired on the tree in both modes.
-set infeasible [get_ports {tdm_sout tdm_rout}]
-set_false_path -setup -to $infeasible
+# Hold was repaired on the tree in both modes.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp
@@ -32,7 +37,6 @@ repair_timing -hold -hold_margin $cts(hold_margin)
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
-unset_path_exceptions -setup -to $infeasible
 
 # Repair antennas
 repair_antennas -iterations 5 -ratio_margin 30

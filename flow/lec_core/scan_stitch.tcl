@@ -425,8 +425,29 @@ foreach inst $flops {
   }
 }
 
-# Connect scan_en
-set scan_en [[$block findBTerm scan_en] getNet]
+# Connect scan_en behind a buffer at its pin
+# Like the data ports, scan_en and every scan_in meet one fixed buffer beside the pin, and the net between them is
+# kept from every later repair, so that hold cells go behind the buffer.
+proc buffer_input {bterm name} {
+  global place
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set port_net [$bterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $place(port_buffer)] ${name}_buffer]
+  set inner_net [odb::dbNet_create $block ${name}_buffered]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $inner_net
+  lassign [inside_pin $bterm $place(buffer_reach)] x y
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  $port_net setDoNotTouch 1
+  return $inner_net
+}
+set scan_en [buffer_input [$block findBTerm scan_en] scan_en]
 foreach inst $flops {
   [$inst findITerm SCE] connect $scan_en
 }
@@ -447,7 +468,7 @@ set tie_master [$db findMaster sg13g2_tiehi]
 set buffer_master [$db findMaster sg13g2_buf_4]
 set lockup_count 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set previous_net [$port(scan_in,$chain) getNet]
+  set previous_net [buffer_input $port(scan_in,$chain) scan_in_$chain]
   set previous ""
   set elements($chain) {}
   set lockups($chain) 0
@@ -491,6 +512,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   [$buffer findITerm A] connect $previous_net
   [$buffer findITerm X] connect [$port(scan_out,$chain) getNet]
   place_beside $buffer $previous
+  [$port(scan_out,$chain) getNet] setDoNotTouch 1
   lappend elements($chain) [list buffer $buffer - -]
 }
 foreach inst $flops {

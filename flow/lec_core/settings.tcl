@@ -9,11 +9,13 @@ set synth(keep_modules) {lec_lane lec_channel_unit lec_sequencer lec_tdm lec_spi
 set synth(clock_period_ps) 11097
 
 # Utilization
-# Tree, hold and repair cells are not yet in the netlist that sizes the core, so the side is taken for the
-# scan netlist's cell area plus an allowance of 18%, the middle of the 15 to 20% that they add on this kit.
+# The side was taken at RTL freeze for the scan netlist's cell area plus 18% for the tree, hold and repair cells,
+# and is kept since. Those cells then added 7.7% from scan stitching to the final database (47.8% to 51.5% of the
+# free core in the second full pass), so the placed design is held to the target with an allowance of 10%.
 set floorplan(utilization) 0.53
-set floorplan(allowance) 0.18
+set floorplan(allowance) 0.10
 set floorplan(tolerance) 0.03
+set floorplan(side) 2426.76
 
 # Macro plan
 # Each entry: instance pattern, orientation, column (west, a, b), row (top, middle, bottom).
@@ -75,12 +77,39 @@ set route(adjustments) {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set place(density) 0.62
 set place(setup_margin) 0.1
 set place(input_buffer) sg13g2_buf_8
+set place(port_buffer) sg13g2_buf_4
+set place(buffer_reach) 8.0
+set place(register_reach) 16.0
+set place(tie_reach) 50.0
+set place(input_ports) {tdm_fsync tdm_rin tdm_sin spi_cs_n spi_mosi rst_n test_mode}
+set place(output_ports) {irq_n spi_miso tdm_sout tdm_rout}
+set place(moved_registers) {tdm_sout tdm_rout}
 
 # Clock tree
 set cts(root_beside) {*u_state.u_sram.u_macro}
 set cts(root_cells) {
   u_clkmux_clk.u_cell u_clkmux_bclk.u_cell u_clkmux_sclk.u_cell
   u_gate_lane.u_cell u_gate_chan.u_cell u_seq/lane_clock_enable_reg u_seq/chan_clock_enable_reg
+  u_regs/u_gate_control.u_cell u_regs/control_clock_enable_q_reg
+  u_regs/u_gate_status.u_cell u_regs/status_clock_enable_q_reg
+  u_spi/u_gate_response.u_cell u_spi/response_clock_enable_q_reg
+  u_tdm/u_gate_buffer.u_cell u_tdm/buffer_clock_enable_q_reg
+  u_seq/u_gate_arrival.u_cell u_seq/arrival_clock_enable_q_reg
+  u_seq/u_gate_access.u_cell u_seq/access_clock_enable_q_reg
+  u_seq/u_gate_pass.u_cell u_seq/pass_clock_enable_q_reg
+  u_seq/u_gate_report.u_cell u_seq/report_clock_enable_q_reg
+}
+# Clock gates below the root and the branch that each one starts
+set cts(gates) {
+  u_gate_chan.u_cell chan
+  u_regs/u_gate_control.u_cell control
+  u_regs/u_gate_status.u_cell status
+  u_spi/u_gate_response.u_cell response
+  u_tdm/u_gate_buffer.u_cell buffer
+  u_seq/u_gate_arrival.u_cell arrival
+  u_seq/u_gate_access.u_cell access
+  u_seq/u_gate_pass.u_cell pass
+  u_seq/u_gate_report.u_cell report
 }
 set cts(root_buffer) sg13g2_buf_16
 set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -93,7 +122,7 @@ set cts(hub_net) clk_hub
 set cts(lane_net) clk_lane
 set cts(tree_nets) {clk_hub clk_chan clk_lane_U clk_lane_L clk_lane_W bclk_root sclk_root}
 set cts(max_fanout) 8
-set cts(branches) {lane_U lane_L lane_W chan root}
+set cts(branches) {lane_U lane_L lane_W chan root control status response buffer arrival access pass report}
 set cts(hold_margin) 0.05
 set route(clock_min_layer) Metal4
 set route(clock_wire_layer) Metal4
@@ -102,4 +131,15 @@ set route(end_iteration) 64
 # Final
 set final(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set cts(balance_buffer) sg13g2_buf_16
-set cts(balance_step) 0.1
+set cts(balance_step) 0.13
+set cts(branch_buffer) sg13g2_buf_4
+set cts(balance_rounds) 6
+
+# Shift clock balance
+set shift(input_ports) {scan_in[*] tdm_fsync tdm_rin tdm_sin spi_cs_n spi_mosi}
+set shift(output_ports) {scan_out[*] irq_n spi_miso tdm_sout tdm_rout}
+set shift(reference_mux) u_clkmux_clk.u_cell
+set shift(delayed_muxes) {u_clkmux_bclk.u_cell u_clkmux_sclk.u_cell}
+set shift(delay_cell) sg13g2_buf_2
+set shift(delay_step) 0.12
+set shift(delay_attempts) 4

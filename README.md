@@ -86,6 +86,13 @@ committed files.
 
 ## Closed and open
 
+The lists below describe commit 68135a2. The commit after it corrects the board windows from the specification
+(every output now has exactly 12 ns at its pin, and the TDM window is feasible), gates eight register groups of the
+hub for idle power, puts a fixed buffer at every data port before any repair, delays TCLK ahead of the bclk and sclk
+muxes in shift, repairs the routes in closing rounds until they gain nothing, keeps the partition's frozen side, and
+gives the partition's abstract its antenna areas with a diode at each input. `signoff/pending` is empty in that
+commit, and its `make signoff` run decides which of the open items below are closed.
+
 Closed:
 - Specification, interface and review table (`doc/`), with the review's cases R1 to R13 and S1 to S5; the pad ring and
   bond order in `doc/pads.rst` and the specification.
