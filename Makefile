@@ -83,18 +83,26 @@ signoff-lec_core-run:
 signoff-kupa_lec-run:
 	signoff run signoff/kupa_lec.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/kupa_lec
 
+signoff-lec_core-release:
+	signoff run signoff/lec_core.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/lec_core.release
+
+signoff-kupa_lec-release:
+	signoff run signoff/kupa_lec.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/kupa_lec.release
+
 signoff-lec_core: flow-final
 	$(MAKE) --no-print-directory signoff-lec_core-run
 
 signoff-kupa_lec: flow-final chip
 	$(MAKE) --no-print-directory signoff-kupa_lec-run
 
+SIGNOFF_RELEASE ?= 0
 signoff: | $(BUILD)
-	SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash scripts/signoff_all.sh
+	SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) bash scripts/signoff_all.sh
 
 # Hand-off views of both levels
 # The views must match what the last sign-off of each level read, so run make signoff first.
 handoff: flow-final chip
 	$(PYTHON_EXE) scripts/handoff.py --build $(BUILD) --out $(BUILD)/handoff
 
-.PHONY: lec_core signoff signoff-lec_core signoff-kupa_lec signoff-lec_core-run signoff-kupa_lec-run handoff
+.PHONY: lec_core signoff signoff-lec_core signoff-kupa_lec signoff-lec_core-run signoff-kupa_lec-run signoff-lec_core-release \
+  signoff-kupa_lec-release handoff

@@ -125,3 +125,52 @@ severity, the fix or the reason for none, and the test or run that covers it. Te
      - high
      - Pending bytes are read only for initialized channels; otherwise the idle code is loaded.
      - ``+test=laws`` (enable mid-frame), ``+test=single``
+
+Register clock gates
+--------------------
+
+The clock gates of section "Register clock gates" of the specification came after RTL freeze, for idle power. They
+were reviewed from the requirements, the specification and the change alone, by working the cases below through the
+change and by simulation: the gated core ran in lock step with the core before the change, with the pins, every
+gated group and the queue and state registers compared on each CLK edge, over 2.35 million cycles of random traffic,
+overruns and resets, and ``lec_regs`` alone against its earlier version under dense random events. Gating faults
+planted on purpose (the control enable a cycle late, the overrun term left out of the status enable, the busy term
+left out of the access enable) each failed that comparison. The lock-step benches compare against the earlier RTL,
+so they are not kept in the repository. No fault was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 24 30
+
+   * - No.
+     - Case
+     - Outcome
+     - Covered by
+   * - G1
+     - Every load of every register in a gated group, including clears by a register write and loads in consecutive
+       cycles, has its enable flip-flop set in the cycle before; every gate's enable comes straight from a flip-flop.
+     - correct
+     - lock-step simulation; bench runs on RTL; sign-off clock-gating setup and hold on the layout
+   * - G2
+     - ``scan_en`` opens every gate in shift; in capture each gate follows its enable flip-flop, which is an ordinary
+       scan flip-flop.
+     - correct
+     - ``make scan-shift`` on the routed netlist
+   * - G3
+     - Chip reset, core reset and TDM reset reach every gated register asynchronously with its gate closed; no group
+       relies on a synchronous clear.
+     - correct
+     - ``+test=resets``, ``+test=chip_reset``, ``+test=tdm_reset``; lock-step simulation with random resets
+   * - G4
+     - An SPI read of a gated register returns its held value; no register clears on a read.
+     - correct
+     - ``+test=spi``, lock-step simulation
+   * - G5
+     - A write in the first cycle after the release of each reset lands.
+     - correct
+     - lock-step simulation swept across each release
+   * - G6
+     - ``arrival_valid`` in the pass enable is redundant, since an arrival always sets the pending read that holds off
+       the pass; the report gate stays open about 170 cycles after each pass.
+     - no fault, some power under load
+     - none needed

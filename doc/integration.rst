@@ -17,8 +17,13 @@ at that commit, and what stays open is listed at the end.
 Views
 -----
 
-``make handoff`` builds both levels where needed and copies their views into ``build/handoff``. It writes no
-manifest and lists the folder instead, so check the list against this table.
+``make handoff`` builds both levels where needed and copies their views into ``build/handoff/lec_core`` and
+``build/handoff/kupa_lec``, with ``build/handoff/manifest.csv``. Each manifest row gives the file, its level, view,
+corner and mode, its source, size and SHA-256, the commit that built it and the verdict of that level's last sign-off.
+The script stops when a view is missing or empty, when a layout, database, Liberty view or abstract differs from
+the one that the last sign-off read, and when the chip's GDS does not read in KLayout as one top cell ``kupa_lec``
+holding the partition, 56 pads, 56 bond pads and the seal ring. That the partition's LEF pins match its GDS pins is
+shown by the chip's LVS at sign-off, which takes the partition's ports from its GDS.
 
 .. list-table::
    :header-rows: 1
@@ -27,22 +32,23 @@ manifest and lists the folder instead, so check the list against this table.
      - File
      - How it is made
    * - Partition layout
-     - ``final.gds``
+     - ``lec_core.gds``
      - the routed, repaired and filled database, streamed by KLayout with the kit's cell and SRAM layouts
    * - Partition abstract
      - ``lec_core.lef``
-     - ``write_abstract_lef`` on the final database, with its pins and the blockages of every layer it uses
+     - ``write_abstract_lef`` on the final database, its blockages clipped to the outline, with each pin's gate and
+       diffusion area from the cells on its net (``flow/common/lef_antenna.py``)
    * - Partition timing
-     - ``lec_core_slow.lib``, ``lec_core_typ.lib``, ``lec_core_fast.lib``
-     - ``write_timing_model`` at each corner, once with the ``func`` and once with the ``shift`` constraints; the
-       shift view's arcs, all on ``tclk``, are then added to the functional view, whose own arcs stay as written
+     - ``lec_core_slow.lib``, ``lec_core_typ.lib``, ``lec_core_fast.lib``, and one per corner and mode
+     - ``write_timing_model`` at each corner in a session of its own, once with the ``func`` and once with the
+       ``shift`` constraints; the shift view's arcs, all on ``tclk``, are then added to the functional view, whose
+       own arcs stay as written
    * - Partition netlist
-     - ``final.v``
-     - ``write_verilog`` of the final database, without supply pins
+     - ``lec_core.v``, ``lec_core_pg.v``
+     - ``write_verilog`` of the final database, without and with supply pins
    * - Partition parasitics
      - ``lec_core_slow.spef``, ``lec_core_typ.spef``, ``lec_core_fast.spef``
-     - OpenRCX with the kit's rules; the capacitance unit carries sign-off's factor of the corner (1.12 at slow,
-       0.88 at fast)
+     - the sign-off run's extraction at each corner
    * - Partition constraints
      - ``lec_core_func.sdc``, ``lec_core_shift.sdc``
      - the partition's port budgets, derived in the specification
@@ -53,19 +59,17 @@ manifest and lists the folder instead, so check the list against this table.
      - ``kupa_lec.v``
      - ``write_verilog`` of the chip's database, with the pads and the partition, without corner, bond pad and
        filler cells
+   * - Chip parasitics
+     - ``kupa_lec_slow.spef``, ``kupa_lec_typ.spef``, ``kupa_lec_fast.spef``
+     - the chip sign-off run's extraction of the top-level routes at each corner
    * - Chip constraints
      - ``kupa_lec_func.sdc``, ``kupa_lec_shift.sdc``
      - the board windows at the package pins
 
 The corners are slow (1.08 V core, 3.0 V I/O, 125 C), typical (1.2 V, 3.3 V, 25 C) and fast (1.32 V, 3.6 V,
--40 C). The figures below rest on the Liberty views and SPEF of the 68135a2 build, while the SDC files in the folder
-are the corrected ones.
-
-Note that the chip itself is built with ``lec_core_abstract.lef`` from ``build/lec_core/views``, the same abstract
-with its blockages clipped to the outline. ``write_abstract_lef`` extends them 0.63 um past the outline, over the
-edge pins, and ``make handoff`` copies that unclipped file. The partition's SDC files also read a helper of the
-sign-off installation (``/opt/signoff/sdc.tcl``) that refers each port delay to the port register nearest the mean
-clock arrival, so a tool without that file stops there. No chip-level SPEF or abstract is handed over.
+-40 C). Nothing instantiates the chip, so it has no abstract or Liberty view. The partition's SDC files read a helper
+of the sign-off installation (``/opt/signoff/sdc.tcl``) that refers each port delay to the mean clock arrival at the
+partition's registers, so a tool without that file stops there.
 
 Pins and bond order
 -------------------

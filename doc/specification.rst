@@ -1071,11 +1071,12 @@ The chip has 56 pads, 14 on each side: 28 signal pads and 28 supply pads. Inputs
 ``sg13g2_IOPadOut16mA``. Each side has one I/O supply pair. The ten core pairs are split as north 3, south 2, west 2
 and east 2, and the tenth pair has its VDD on the west side and its VSS on the east side.
 
-The pad order within each side puts every signal pad in front of the partition pin that it feeds, and the bond order
-follows the pin numbers, counterclockwise from the north end of the west side. Both are frozen, and the pad ring
+The pad order within each side puts every signal pad in front of the partition pin that it feeds, but for ``tclk``,
+and the bond order follows the pin numbers, counterclockwise from the north end of the west side. Both are frozen, and the pad ring
 document gives the full list (section "Pad list") with each pad's cell, signal and position. The pads' instance names
 keep the numbering of the first plan, which is not their position. ``clk`` is the ninth of the 14 west pads, level
-with the partition's ``clk`` pin, and ``tclk`` is the first south pad, at the west end.
+with the partition's ``clk`` pin, and ``tclk`` is the first south pad, level with the partition's south-west corner
+so that the corner bond wire stays within 45 degrees (pad ring document, section "Bonding").
 
 The chip's ports are plain inputs and outputs. ``lec_pad_in`` joins its input port to the cell's inout ``pad`` pin
 through a net, because Verilator rejects an input port that reaches an inout pin directly (ASSIGNIN). The kit's pad

@@ -108,3 +108,30 @@ uncertainty alone. Area is the standard-cell area in um2.
      - 0
      - 0
      - 860,866
+   * - build/dev_flow
+     - 2bb602b with the new scripts
+     - detailed route, port buffers, shift balance, input diodes
+     - -0.22 (clk)
+     - -0.41
+     - 0.05
+     - 0
+     - 0
+     - n/a
+   * - build/dev_flow
+     - 2bb602b with the new scripts
+     - one closing round on the routes
+     - -0.33 (clk)
+     - n/a
+     - 0.04
+     - 0
+     - n/a
+     - n/a
+   * - build/dev_rtl
+     - 3473cdb
+     - clock tree with the gated hub branches
+     - +0.16 (clk)
+     - 0.00
+     - 0.05
+     - n/a
+     - n/a
+     - n/a

@@ -33,19 +33,30 @@ step chip &
 wait
 
 # Sign off the chip and check the partition
+# With SIGNOFF_RELEASE=1 the partition is also judged against the release bars, in a run of its own.
 step signoff-kupa_lec-run &
 (step idle-power; step scan-shift; step four-state; step utilization) &
+if [[ ${SIGNOFF_RELEASE:-0} == 1 ]]; then
+  step signoff-lec_core-release &
+fi
 wait
 
 # Check across the levels
 step flat-timing &
 step ir-em &
+if [[ ${SIGNOFF_RELEASE:-0} == 1 ]]; then
+  step signoff-kupa_lec-release &
+fi
 wait
 
 echo "signoff: summary"
 status=0
-for name in flow-final signoff-lec_core-run chip signoff-kupa_lec-run flat-timing ir-em utilization scan-shift \
-  four-state idle-power; do
+names=(flow-final signoff-lec_core-run chip signoff-kupa_lec-run flat-timing ir-em utilization scan-shift four-state
+  idle-power)
+if [[ ${SIGNOFF_RELEASE:-0} == 1 ]]; then
+  names+=(signoff-lec_core-release signoff-kupa_lec-release)
+fi
+for name in "${names[@]}"; do
   if [[ ! -f $summary/$name.result ]]; then
     echo "$name FAIL no result"
     status=1

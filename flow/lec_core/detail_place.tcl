@@ -75,19 +75,17 @@ foreach port [concat $place(input_ports) $place(output_ports)] {
   set cell [expr {$port eq "test_mode" ? $place(input_buffer) : $place(port_buffer)}]
   set buffer [odb::dbInst_create $block [$db findMaster $cell] ${port}_buffer]
   set inner_net [odb::dbNet_create $block ${port}_buffered]
+  # The port's net keeps its name and pins only the port and the buffer, so that the netlist needs no assign
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
   if {[$bterm getIoType] eq "INPUT"} {
-    foreach iterm [$port_net getITerms] {
-      $iterm disconnect
-      $iterm connect $inner_net
-    }
     [$buffer findITerm A] connect $port_net
     [$buffer findITerm X] connect $inner_net
   } else {
-    $bterm disconnect
-    $bterm connect $inner_net
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm X] connect $inner_net
-    set port_net $inner_net
+    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm X] connect $port_net
   }
   lassign [inside_pin $bterm $place(buffer_reach)] x y
   $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]

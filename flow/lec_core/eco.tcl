@@ -14,6 +14,8 @@ set eco(route_attempts) 3
 set eco(antenna_passes) 3
 set eco(electrical_margin) 10
 set eco(clock_slew) 0.15
+set eco(split_buffer) sg13g2_buf_8
+set ::eco_split_count 0
 
 # Record every cell's place and size
 proc cell_states {} {
@@ -61,6 +63,72 @@ proc place_diodes {pins prefix} {
     $net setDoNotTouch $kept
     incr count
   }
+  return $count
+}
+
+# Upsize the drivers of the nets that break a slew or capacitance limit on the extracted wires
+# repair_design judges a routed net by its estimate from placement, which lies below the extraction on nets that
+# the router took round the SRAMs, so it leaves these alone. Each driver takes the next drive strength of its cell,
+# and a net whose driver is already the strongest gets a buffer among its loads.
+proc upsize_drivers {report_file} {
+  global kit eco
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  sta::redirect_file_begin $report_file
+  report_check_types -max_slew -max_capacitance -violators
+  sta::redirect_file_end
+  set drivers {}
+  set report [open $report_file]
+  foreach line [split [read $report] \n] {
+    if {![regexp {^(\S+)/([^/\s]+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
+    # The report gives plain names, while odb keeps the brackets of instance names escaped
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    if {$inst eq "NULL"} {
+      flow_error "$inst_name of the electrical report is not in the database"
+    }
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set driver [expr {[$iterm isOutputSignal] ? $iterm : [[$iterm getNet] getFirstOutput]}]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
+    dict set drivers [[$driver getInst] getName] [$driver getInst]
+  }
+  close $report
+  set count 0
+  set split 0
+  dict for {name inst} $drivers {
+    if {![regexp {^(.*)_([0-9]+)$} [[$inst getMaster] getName] -> base size]} continue
+    set upsized 0
+    foreach larger {2 4 8 16} {
+      set master ${base}_$larger
+      if {$larger <= $size || $master in $kit(dont_use) || [$db findMaster $master] eq "NULL"} continue
+      replace_cell $name $master
+      set upsized 1
+      incr count
+      break
+    }
+    if {$upsized} continue
+
+    # Split the net of a driver at its largest size with a buffer among its loads
+    set net [[$inst getFirstOutput] getNet]
+    if {[$net isDoNotTouch]} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr loads
+    }
+    if {$loads == 0} continue
+    set dbu [$block getDbUnitsPerMicron]
+    set buffer_name eco_${::round}_split_[incr ::eco_split_count]
+    insert_buffer -buffer_cell $eco(split_buffer) -net [$net getName] -buffer_name $buffer_name \
+      -net_name ${buffer_name}_net -location [list [expr {$sum_x / $loads / $dbu}] [expr {$sum_y / $loads / $dbu}]]
+    incr split
+  }
+  puts "flow: $split nets split among their loads"
   return $count
 }
 
@@ -241,6 +309,7 @@ puts "flow: $clock_buffers clock pins buffered"
 
 # Repair slew, capacitance, setup and hold
 # The changed nets have no parasitics until they are routed, so slew and capacitance are repaired with a margin.
+puts "flow: [upsize_drivers $build/reports/eco_${round}_electrical.rpt] drivers upsized"
 repair_design -slew_margin $eco(electrical_margin) -cap_margin $eco(electrical_margin)
 # Buffers are never taken out, since the tree's balance buffers would go with them.
 repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100 -skip_last_gasp -skip_buffer_removal

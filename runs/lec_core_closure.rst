@@ -1,0 +1,118 @@
+Closure of the second pass's misses
+===================================
+
+The second full pass (commit 68135a2) left the TDM outputs, five unbuffered input ports, slew and capacitance after
+the last reroute, port-register skew in shift, ``irq_n`` in shift and idle power open. The corrected board windows
+and the fixes below were tried on scratch builds before the release run, each judged at the stage where it acts.
+
+Port buffers, shift balance and antenna diodes
+----------------------------------------------
+
+Run ``build/dev_flow``: the 68135a2 global placement, taken from detailed placement to detailed routing with the new
+scripts. Each data port got its buffer beside the pin and its net was kept from repairs, so the shift round's hold
+cells went behind the buffers. The first try stopped at the diodes, since odb refuses a new pin on a do-not-touch
+net::
+
+    [ERROR ODB-0383] scan_in_1_buffer is marked do not touch and will be skipped in global connections.
+    [ERROR ODB-0373] Attempt to connect iterm to dont_touch net rst_n
+
+The buffers themselves are therefore not marked, only the pin's net, and the diode code lifts the mark while it
+connects. Moving the ``irq_n`` and ``spi_miso`` registers to their pins made the tree builder give each a clone of
+its tree's root (``clone_1_u_clkmux_sclk.u_cell``, ``clone_1_trunk_hub``), so only the TDM output registers move.
+
+The TCLK delay ahead of the bclk and sclk muxes, 16 ``sg13g2_buf_2`` each, brought the port registers together in
+shift (placement estimate, slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port registers under
+     - Before
+     - After
+   * - ``u_clkmux_clk`` (11)
+     - 3.00 to 3.10 ns
+     - 3.00 to 3.10 ns
+   * - ``u_clkmux_bclk`` (16)
+     - 1.41 to 1.50 ns
+     - 2.92 to 3.10 ns
+   * - ``u_clkmux_sclk`` (4)
+     - 1.46 to 1.55 ns
+     - 2.97 to 3.15 ns
+
+Global route ended with no overflow and clk setup at -0.22 ns (the lane normalizer path that extraction recovers),
+hold +0.05 ns, and the 18 input diodes placed legally. Detailed routing ended with 0 violations in 11 minutes.
+
+Closing rounds
+--------------
+
+``flow/lec_core/closing.sh`` with one round on the same routes, as a test of its stop rule: the round repaired 159
+misses counted on extracted parasitics and left 63, which the measuring round then counted and kept::
+
+    flow: left before round 3: slew 80 capacitance 57 fanout 8 setup 7 hold 7, 159 in all
+    flow: left before round 4: slew 17 capacitance 38 fanout 2 setup 6 hold 0, 63 in all
+    flow: closing keeps 9_3_eco.odb with 63 misses
+
+A single round leaves misses on the nets it rerouted, which is why the flow runs up to three closing rounds.
+
+Gated hub branches
+------------------
+
+Run ``build/dev_rtl``: the gated RTL through the tree. With the frozen side the scan netlist projects 56.1% with the
+18% allowance, above the 53% +- 3 of the floorplan check, while the second pass grew 7.7% from scan stitching to
+its final database (47.8% to 51.5%). The allowance is 10% since, which projects 52.5%. The eight new gates stand in
+the root column, and their branches are balanced by ``sg13g2_buf_4`` chains above the gates. The first attempt, at
+the 0.1 ns step of ``sg13g2_buf_16``, overshot by up to 0.5 ns (a ``buf_4`` step is 0.13 ns) and then chased the
+lanes upward round by round. With the measured step and a step taken only for a gap over 0.7 of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch means at the slow corner (ns)
+     - Lanes U, L, W
+     - Channel unit
+     - Ungated hub
+     - Eight gated groups
+   * - Tree built
+     - 2.530, 2.442, 2.333
+     - 1.715
+     - 1.511
+     - 1.329 to 1.693
+   * - Balanced
+     - 2.518, 2.435, 2.481
+     - 2.467
+     - 2.548
+     - 2.444 to 2.578
+
+Setup after the tree's repair was +0.16 ns and hold +0.05 ns in func; the shift hold repair left -0.03 ns for the
+routed rounds.
+
+First release attempt
+---------------------
+
+The first ``make signoff`` from a clean checkout of commit 3473cdb (``SIGNOFF_FLAGS="--record --release"``) built the
+partition to its GDS in 39 minutes and then stopped twice:
+
+::
+
+    lef_antenna: ERROR assign statements are not supported (assign irq_n = irq_n_buffered)
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The output port buffers had put the port on a new net, so ``write_verilog`` joined it to the old one with an assign.
+The port's net now keeps its name and only the port and its buffer, as for the inputs. The sign-off run records its
+figures, and the release bars are applied in runs of their own.
+
+Its closing rounds also showed where the last electrical misses come from. They stopped on the stage of round 3:
+
+::
+
+    flow: left before round 3: slew 24 capacitance 24 fanout 2 setup 22 hold 0, 72 in all
+    flow: left before round 4: slew 16 capacitance 18 fanout 1 setup 0 hold 0, 35 in all
+    flow: left before round 5: slew 20 capacitance 19 fanout 0 setup 22 hold 0, 61 in all
+    flow: closing keeps 9_3_eco.odb with 35 misses
+
+Every capacitance miss is a placement repeater in lane 1 (``g_lane[1].u_lane/place13095`` and others) driving up to
+0.71 pF against 0.60, and most slew misses are their loads. ``repair_design`` judges such a routed net by its
+placement estimate and found nothing to do. Each closing round now first upsizes the driver of every net that
+breaks a slew or capacitance limit on the extracted wires, and buffers the net among its loads where the driver is
+already the strongest. On a copy of the attempt's second round (``build/inv``), upsizing alone took the misses from
+72 to 29, and left the lane 1 repeaters, all ``sg13g2_buf_16`` already, and four SRAM pins.

@@ -70,7 +70,7 @@ KLayout and Python 3, with the IHP SG13G2 kit in `$PDK_ROOT` and OpenROAD-flow-s
 | `make lec_core` | `lec_core` to GDS, with its abstract, Liberty at slow, typical and fast, and SPEF |
 | `make chip` | the chip around the routed partition: pad ring, grid, routes, seal ring, fill and GDS |
 | `make signoff` | both levels from a clean checkout, `signoff` on each, then the own checks, with a summary (hours) |
-| `make handoff` | copies GDS, LEF, Liberty, netlists, SPEF and SDC of both levels to `build/handoff` |
+| `make handoff` | collects GDS, LEF, Liberty, netlists, SPEF and SDC of both levels into `build/handoff` with a manifest |
 | `make flat-timing` and so on | each own check alone, on the sign-off runs' results |
 | `make ci` | all of the above that CI runs |
 
