@@ -7,7 +7,7 @@ partition ``lec_core``, 2,426.76 um square with its lower left corner at (420, 4
 to build the board and the package around it: the views, the pins and bond order, the supplies, the clocks, the
 budget of each interface, reset and test use, and the power figures.
 
-Every figure names its run. Unless a row says otherwise, figures come from commit 68135a2: the sign-off runs of both
+The release run of commit 02c164a (README, section "Targets and results") gives the current figures, and where this document and the README differ the README holds. Every figure here names its run. Unless a row says otherwise, figures come from commit 68135a2: the sign-off runs of both
 levels (``signoff run signoff/lec_core.toml`` and ``signoff run signoff/kupa_lec.toml``) and the project's own checks
 on them (``make flat-timing ir-em scan-shift idle-power``). Those runs came before the output windows were corrected
 (specification, section "Board timing and budgets"), so their output checks were judged against the first issue's

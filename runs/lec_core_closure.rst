@@ -116,3 +116,59 @@ placement estimate and found nothing to do. Each closing round now first upsizes
 breaks a slew or capacitance limit on the extracted wires, and buffers the net among its loads where the driver is
 already the strongest. On a copy of the attempt's second round (``build/inv``), upsizing alone took the misses from
 72 to 29, and left the lane 1 repeaters, all ``sg13g2_buf_16`` already, and four SRAM pins.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_RELEASE=1`` on a clean checkout of commit 02c164a, with an empty build
+folder, ran in about 3 hours 10 minutes (summary in ``release_summary.txt``, flat timing in
+``release_flat_timing.txt``). The closing rounds stopped on round 5's stage:
+
+::
+
+    flow: left before round 3: ...
+    flow: left before round 4: slew 10 capacitance 1 fanout 1 setup 1 hold 0, 13 in all
+    flow: left before round 5: slew 10 capacitance 1 fanout 1 setup 0 hold 0, 12 in all
+    flow: left before round 6: slew 9 capacitance 1 fanout 0 setup 0 hold 0, 10 in all
+    flow: closing keeps 9_5_eco.odb with 10 misses
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 68135a2
+     - 02c164a
+   * - Partition verdict
+     - FAIL: slack, electrical, clocks
+     - FAIL: electrical (one net)
+   * - Chip verdict
+     - FAIL: slack, mutants, antenna, levels
+     - FAIL: levels
+   * - clk setup, partition, slow
+     - +0.093 ns
+     - +0.023 ns
+   * - TDM output setup, partition
+     - -13.51 ns (old window)
+     - met, flat +5.45 ns
+   * - Port-register skew in shift
+     - 1.61 ns
+     - 0.20 ns
+   * - Slew / capacitance pins over, slow
+     - 7 / 34, 5 unbuffered ports
+     - 9 / 1 on one net, 0 unbuffered ports
+   * - CLK insertion, skew (flat)
+     - 3.19, 0.41 ns
+     - 3.29, 0.28 ns
+   * - TCLK at chain ends (flat)
+     - 3.49 to 3.53 ns
+     - 3.75 to 3.81 ns
+   * - Idle power
+     - 16.1%
+     - 7.6% (2.23 of 29.51 mW)
+   * - Chip mutants
+     - 83.3%
+     - 90.0%
+
+The one net left, ``fanout16149``, carries the channel unit's step to the four lanes. Its driver was upsized by one
+strength in each of rounds 3 to 5 and still loads 503 fF against 300. Not run: a closing round that buffers such a
+net among its loads at once.

@@ -135,3 +135,21 @@ uncertainty alone. Area is the standard-cell area in um2.
      - n/a
      - n/a
      - n/a
+   * - release (clean checkout)
+     - 3473cdb
+     - partition GDS; stopped at the abstract (assign in the netlist) and at --record with --release
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+   * - release (clean checkout)
+     - 02c164a
+     - both levels signed off in full, every own check
+     - +0.023 (clk)
+     - 0.00
+     - 0.052
+     - 0
+     - 0
+     - 865,850

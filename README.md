@@ -5,50 +5,48 @@ channel runs a 1024-tap proportionate NLMS filter on G.711 samples from two 2.04
 double-talk detection and a nonlinear processor with comfort noise. Four lanes, each with its own coefficient and history
 SRAMs, run at 90.112 MHz, and a host reaches the registers over SPI.
 
-![lec_core routed](runs/lec_core_layout.png)
+![kupa_lec routed](runs/kupa_lec_layout.png)
 
-The design is not signed off. Both levels are built to GDS by `make`: the core partition `lec_core` is routed with
-one clock tree per lane region, repaired on its routes in incremental rounds, filled and streamed with its abstract
-and timing views for both modes, and the chip `kupa_lec` has its pad ring, bond pads, core ring, seal ring and fill
-around it. `signoff` has run in full on both levels. The partition passes DRC, LVS, antennas, IR, equivalence, the
-bench and mutants; what fails at either level is listed in `signoff/pending` with its figure. The RTL is frozen
-(section "RTL freeze" of the specification).
+The design is not signed off. One clean-checkout `make signoff` (commit 02c164a, `SIGNOFF_FLAGS=--record
+SIGNOFF_RELEASE=1`, summary in `runs/release_summary.txt`) built both levels to GDS and ran `signoff` and every own
+check. Every own check passes. `lec_core` passes 26 checks and fails only `electrical`, on one net; `kupa_lec` passes
+28 checks and fails only `levels`, because the partition's run is not PASS. The release bars (`--release`) give the
+same two verdicts. Both misses stand in `signoff/pending`.
 
 ## Targets and results
 
-The flow figures come from commit 68135a2, built by `make lec_core chip` and signed off by
-`signoff run signoff/lec_core.toml --record` and `signoff run signoff/kupa_lec.toml --record` (`build/signoff/lec_core`
-and `build/signoff/kupa_lec`), and the project's own checks on those runs
-(`make flat-timing ir-em utilization scan-shift four-state idle-power`). The bench figures come from the same runs.
-`make signoff`, which chains all of these from a clean checkout, was not run as one command in this pass.
+Every figure below comes from that run of commit 02c164a: `build/signoff/lec_core` and `build/signoff/kupa_lec`
+(`signoff run ... --record`, figures in `runs/signoff.csv`), and the own checks on them (flat timing in
+`runs/release_flat_timing.txt`).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Channels, tail length | 32, 128 ms (1024 taps) | 32 channels of 1024 taps, bit-exact with the model in every bench run | bench `+test=workload`, `+test=chain` |
 | Throughput: longest pass x channels per frame | at most 10,880 CLK cycles | 317 x 32 = 10,144 | bench `+test=workload` |
-| Cells (plan 31,000; ceiling 62,000) | about 31,000 | 48,052 synthesized; 55,845 placed after scan, tree and repair | `signoff` size, placement |
-| Utilization of the free core area | 53% | 51.5% on the final database | `make utilization` |
-| Setup, clk domain, slow corner | 0 ns | +0.093 ns (lane 1's normalizer) | `signoff` slack |
-| Setup, TDM outputs | output delay 232.14 ns | -13.51 ns in the partition, -11.62 ns at the chip; the limit is infeasible (open) | `signoff` slack |
-| Hold, slow and fast | 0 ns | met in both modes at both levels | `signoff` slack, `make flat-timing` |
-| CLK insertion from the `clk` pad | at most 3.5 ns | 3.19 ns | `make flat-timing` |
-| CLK skew, registers and SRAM clock pins | at most 0.6 ns | 0.41 ns | `make flat-timing` |
-| TCLK insertion at the chain ends | at most 4.0 ns | 3.49 to 3.53 ns | `make flat-timing` |
-| Board windows through the pads | met | met at the chip but for the TDM outputs (+0.95 ns on `irq_n` in shift, flat); `irq_n` misses by 0.175 ns in the partition's own budget (open) | `make flat-timing`, `signoff` slack |
-| Clock-pin slew at typical, port-register skew | 150 ps, 1.5 ns | met; port-register skew 1.61 ns in shift (open) | `signoff` clocks |
-| Scan shift through six chains | every bit | 6 chains of 817 or 818 flip-flops, 0 mismatches | `make scan-shift` |
+| Cells | planned 48,000 (specification, "RTL freeze") | 48,128 synthesized; 56,223 placed after scan, tree and repair | `signoff` size, placement |
+| Utilization of the free core area | 53% | 51.8% on the final database | `make utilization` |
+| Die | at most 10,673,289 um2 | 3,267 um square, 10,673,289 um2 | `signoff` goals |
+| Routing layers | signals Metal1 to Metal5, supplies to TopMetal2 | met | `signoff` routing |
+| CLK 90.112 MHz, setup, slow corner | 0 ns | partition +0.023 ns (lane 1's normalizer), chip +1.13 ns, flat +0.023 ns | `signoff` slack, `make flat-timing` |
+| Setup in shift, slow corner | 0 ns | partition +0.86 ns (spi_miso), flat +1.08 ns | `signoff` slack, `make flat-timing` |
+| Hold, func and shift, slow and fast | 0 ns | partition +0.052 ns (func, fast) and +0.052 ns (shift, fast); flat +0.052 ns | `signoff` slack, `make flat-timing` |
+| Board windows through the pads (12 ns out, 2 ns hold) | met | met on every pin in both modes; TDM outputs +5.45 ns, spi_miso +3.42 ns, irq_n +1.83 ns in shift, flat at the slow corner | `make flat-timing` |
+| CLK insertion from the `clk` pad | at most 3.5 ns | 3.29 ns | `make flat-timing` |
+| CLK skew, registers and SRAM clock pins | at most 0.6 ns | 0.28 ns | `make flat-timing` |
+| TCLK insertion at the chain ends | at most 4.0 ns | 3.75 to 3.81 ns | `make flat-timing` |
+| Clock-pin slew at typical, port-register skew | 150 ps, 1.5 ns | 117 ps; port-register skew 0.20 ns in shift (was 1.61), 0.09 ns in func | `signoff` clocks |
+| Slew and capacitance, partition | Liberty limits | one net over (open): `fanout16149`, 503 fF against 300, 9 loads at 3.20 ns against 2.507, slow corner; port buffers met | `signoff` electrical |
+| Scan shift through six chains | every bit | 6 chains of 819 or 820 flip-flops, 0 mismatches | `make scan-shift` |
 | No unknown control output after reset | none | none | `make four-state` |
-| Idle standard-cell power | at most 15% of full load | 5.15 of 32.05 mW, 16.1% (typical corner, zero-delay activity; open) | `make idle-power` |
-| Static IR drop, core rails | 2% in the partition, 1% pads to pins | partition 0.033% (VSS), chip 0.097% (VDD) with the partition at its 35.49 mW | `signoff` ir, `make ir-em` |
-| Supply current density | LEF DC limits | worst segment 11.3% of its limit in the partition, 10.3% at the chip | `make ir-em` |
-| DRC and LVS, partition | clean | DRC clean (density is judged at the chip), LVS clean, SRAMs as black boxes | `signoff` drc, lvs |
-| DRC and LVS, chip | clean | DRC clean with the partition as a black box (checked in its own run), Metal2 density 39.98%; LVS clean | `signoff` drc, lvs |
-| Antenna, partition | clean | clean | `signoff` antenna |
-| Slew and capacitance, partition | Liberty limits | 7 pins over the slew limit and 34 over the capacitance limit at the slow corner, 5 input ports with a hold cell and no buffer (open) | `signoff` electrical |
-| Bench runs, gate simulation | all pass | 11 of 11 runs on RTL, gate simulation 22 of 22 items | `signoff` bench, gatesim |
-| Coverage, lines / branches | 90% / 90% | 99.2% / 98.3% | `signoff` coverage |
-| Mutants, all modules / control logic | 85% / 70% | partition 96.7% (29 of 30), control 75%; chip 83.3% (25 of 30), control 95% (open) | `signoff` mutants |
-| Die | square, from 53% | 3,267 um square, 10.67 mm2; 10.65 mm2 derived | specification, "RTL freeze" |
+| Idle standard-cell power | at most 15% of full load | 2.23 of 29.51 mW, 7.6% (typical corner, zero-delay activity) | `make idle-power` |
+| Full-load power | | partition 32.92 mW (SRAMs 10.69), chip 33.02 mW | `signoff` power |
+| Static IR drop, core rails | 2% in the partition, 1% pads to pins | partition 0.040% (VSS), chip 0.086% (VDD) | `signoff` ir, `make ir-em` |
+| Supply current density | LEF DC limits | worst segment 16.3% of its limit in the partition, 9.5% at the chip | `make ir-em` |
+| DRC and LVS, both levels | clean | clean; the chip with the partition as a black box, checked in its own run; SRAMs and pads as the kit's black boxes | `signoff` drc, lvs |
+| Antenna, both levels | clean | clean; the chip now judges its 18 input nets into the partition through the abstract's gate areas | `signoff` antenna |
+| Bench runs, gate simulation | all pass | 17 of 17 bench items, gate simulation 22 of 22 | `signoff` bench, gatesim |
+| Coverage, lines / branches | 90% / 90% | 99.3% / 98.2% | `signoff` coverage |
+| Mutants, all modules / control logic | 85% / 70% | partition 96.7% / 75%; chip 90.0% / 95% | `signoff` mutants |
 
 Figures from the SRAMs rest on the kit's Liberty views of the macros, with the fast view characterized at -55 C
 against the fast corner's -40 C. The chip's timing through the partition rests on the partition's Liberty views.
@@ -86,42 +84,27 @@ committed files.
 
 ## Closed and open
 
-The lists below describe commit 68135a2. The commit after it corrects the board windows from the specification
-(every output now has exactly 12 ns at its pin, and the TDM window is feasible), gates eight register groups of the
-hub for idle power, puts a fixed buffer at every data port before any repair, delays TCLK ahead of the bclk and sclk
-muxes in shift, repairs the routes in closing rounds until they gain nothing, keeps the partition's frozen side, and
-gives the partition's abstract its antenna areas with a diode at each input. `signoff/pending` is empty in that
-commit, and its `make signoff` run decides which of the open items below are closed.
+Closed in commit 02c164a:
+- Specification, interface, integration notes, pad ring with bond diagram, and review table with cases R1 to R13,
+  S1 to S5 and the clock-gate review G1 to G6 (`doc/`).
+- Bit-exact reference model and cases, the self-checking chip testbench, passing on RTL and on the routed netlist.
+- Full-size RTL of both levels; eight register groups of the hub behind clock gates since freeze, for idle power.
+- The board windows as the corrected limits state them, met at the chip, flat and in the partition's budgets.
+- Port buffers at every data port, TCLK balance in shift, clock trees within the insertion, skew and TCLK budgets,
+  routing with no overflow and no DRC, closing repair rounds on the routes, antenna diodes at every input.
+- The chip's pad ring, core ring, straps, seal ring and fill, DRC and LVS clean, bond wires within the limits of the
+  pad ring document, section "Bonding".
+- Every own check: flat timing, IR and EM, utilization, scan shift, four-state and idle power.
+- `make handoff` with its manifest; CI (test, floorplan checks, `signoff --early`).
 
-Closed:
-- Specification, interface and review table (`doc/`), with the review's cases R1 to R13 and S1 to S5; the pad ring and
-  bond order in `doc/pads.rst` and the specification.
-- Bit-exact reference model and its cases, the self-checking chip testbench with eleven runs, all passing on RTL and
-  in the gate simulation of the routed netlist.
-- Full-size RTL of both levels, frozen.
-- Six scan chains stitched by placement with lockup latches; a clock trunk to each lane region with a tree grown
-  inside each, within the insertion, skew and TCLK budgets on the routes; routing with no overflow; repair on the
-  routes in three incremental rounds (the second in shift) with antenna diodes; fill, GDS, abstract and timing views of `lec_core` for both modes.
-- The chip's pad ring (56 pads, corners, fillers, bond pads), core ring and straps, pad-to-core routes, seal ring and
-  fill, in one GDS with the partition, DRC and LVS clean.
-- The project's own checks: flat timing, IR drop and current density, utilization, scan shift, four-state and idle
-  power, each run on this pass's results.
-- CI: the test command with coverage, the flow through scan stitching with its checks, and `signoff --early` on both
-  levels.
-
-Open (each stands in `signoff/pending` with its figure):
-- The TDM output window is infeasible as the specification states it: its output delay of 232.14 ns and its 3% BCLK
-  uncertainty (14.65 ns) leave -2.65 ns before any delay.
-- In shift, `irq_n` misses its window in the partition by 0.175 ns, through a long wire to the north pin.
-- 7 slew and 34 capacitance violations at the slow corner remain after the repair rounds, which repair new nets
-  without parasitics, and the shift round's hold cells sit straight at five input ports, with no buffer.
-- Port-register skew of 1.61 ns in shift against 1.5 ns, where the SCLK and BCLK trees reach their registers 1.3 to
-  1.6 ns before the CLK trees.
-- Idle power is 16.1% of full load against 15%: the region trees cut the full-load clock power, and the idle figure,
-  mostly the ungated hub registers and their tree, stayed.
-- Chip mutants: 25 of 30 caught against 26 needed; no survivor is visible at the pins.
-- The chip-level antenna check has nothing to judge, because the pads' LEF and the partition's abstract carry no gate
-  area.
-- LANES = 3 is not implemented. Four lanes are used (32 channels); three would cut the chip to 24 channels.
-- The cell count is 55% over the plan's 31,000, because each lane needs four multipliers (gain, update, normalizer
-  and filter) and about 900 pipeline flip-flops.
+Open (each in `signoff/pending`):
+- `lec_core` electrical: one net, `fanout16149` (the channel unit's step to the four lanes), 503 fF against 300 and
+  9 loads at 3.20 ns against 2.507 at the slow corner. The closing rounds upsize a driver by one strength a round and
+  ended before it reached the strongest; a buffer among the loads or a jump to the needed strength is the next step.
+  Three attempts are recorded in `runs/lec_core_repair.rst` and `runs/lec_core_closure.rst`.
+- `kupa_lec` levels, which follows from the partition's row.
+- Chip mutant survivors 14, 21 and 33 remain above the bar; none was shown to reach a pin (21, the store guard, only
+  moves the next access under overload, which the specification leaves free), and no proof of equivalence finished.
+- The kit's pad LEF carries no antenna data, so the nets from the partition's outputs to the output pads' `c2p` pins
+  and every pad pin stay unjudged by the antenna check.
+- LANES = 3 is not built: it would give 24 channels and seven SRAMs against the specification's 32 and nine.
