@@ -143,7 +143,7 @@ endef
 $(eval $(call flow_eco_round,8_detail_route,9_1_eco,1,func))
 $(eval $(call flow_eco_round,9_1_eco,9_2_eco,2,shift))
 
-FLOW_CLOSING_ROUNDS ?= 3
+FLOW_CLOSING_ROUNDS ?= 5
 $(B)/9_eco.stamp: flow-force $(B)/9_2_eco.odb
 	@$(flow_stamp) $@ $(B)/9_2_eco.odb $(flow_level)/eco.tcl $(flow_level)/extract.tcl $(flow_level)/closing.sh \
 	  $(flow_common) $(flow_sdc)

@@ -68,8 +68,10 @@ proc place_diodes {pins prefix} {
 
 # Upsize the drivers of the nets that break a slew or capacitance limit on the extracted wires
 # repair_design judges a routed net by its estimate from placement, which lies below the extraction on nets that
-# the router took round the SRAMs, so it leaves these alone. Each driver takes the next drive strength of its cell,
-# and a net whose driver is already the strongest gets a buffer among its loads.
+# the router took round the SRAMs, so it leaves these alone. Each driver takes at once the smallest drive strength
+# of its cell that covers the worst ratio of value to limit on its net with the electrical margin, at least the
+# next one; a net whose driver is already the strongest gets a buffer among its loads. A step of one size a round
+# left a buffer that the last round had added at a third of the capacitance it needed.
 proc upsize_drivers {report_file} {
   global kit eco
   set block [ord::get_db_block]
@@ -78,9 +80,11 @@ proc upsize_drivers {report_file} {
   report_check_types -max_slew -max_capacitance -violators
   sta::redirect_file_end
   set drivers {}
+  set ratios {}
   set report [open $report_file]
   foreach line [split [read $report] \n] {
-    if {![regexp {^(\S+)/([^/\s]+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
+    if {![regexp {^(\S+)/([^/\s]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name \
+      limit value]} continue
     # The report gives plain names, while odb keeps the brackets of instance names escaped
     set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
     if {$inst eq "NULL"} {
@@ -90,21 +94,32 @@ proc upsize_drivers {report_file} {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
     set driver [expr {[$iterm isOutputSignal] ? $iterm : [[$iterm getNet] getFirstOutput]}]
     if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
-    dict set drivers [[$driver getInst] getName] [$driver getInst]
+    set driver_name [[$driver getInst] getName]
+    dict set drivers $driver_name [$driver getInst]
+    set ratio [expr {$limit > 0 ? $value / $limit : 2.0}]
+    if {![dict exists $ratios $driver_name] || $ratio > [dict get $ratios $driver_name]} {
+      dict set ratios $driver_name $ratio
+    }
   }
   close $report
   set count 0
   set split 0
   dict for {name inst} $drivers {
     if {![regexp {^(.*)_([0-9]+)$} [[$inst getMaster] getName] -> base size]} continue
-    set upsized 0
+    set target [expr {$size * [dict get $ratios $name] * (1.0 + $eco(electrical_margin) / 100.0)}]
+    set chosen ""
     foreach larger {2 4 8 16} {
       set master ${base}_$larger
       if {$larger <= $size || $master in $kit(dont_use) || [$db findMaster $master] eq "NULL"} continue
-      replace_cell $name $master
+      set chosen $master
+      if {$larger >= $target} break
+    }
+    set upsized 0
+    if {$chosen ne ""} {
+      puts "flow: $name [[$inst getMaster] getName] to $chosen, [format %.2f [dict get $ratios $name]] of its limit"
+      replace_cell $name $chosen
       set upsized 1
       incr count
-      break
     }
     if {$upsized} continue
 

@@ -97,11 +97,13 @@ Closed in commit 02c164a:
 - Every own check: flat timing, IR and EM, utilization, scan shift, four-state and idle power.
 - `make handoff` with its manifest; CI (test, floorplan checks, `signoff --early`).
 
-Open (each in `signoff/pending`):
+Open at commit 02c164a (its rows are taken out of `signoff/pending` for the next clean-checkout run, which decides
+them again):
 - `lec_core` electrical: one net, `fanout16149` (the channel unit's step to the four lanes), 503 fF against 300 and
-  9 loads at 3.20 ns against 2.507 at the slow corner. The closing rounds upsize a driver by one strength a round and
-  ended before it reached the strongest; a buffer among the loads or a jump to the needed strength is the next step.
-  Three attempts are recorded in `runs/lec_core_repair.rst` and `runs/lec_core_closure.rst`.
+  9 loads at 3.20 ns against 2.507 at the slow corner. The last closing round's `repair_design` added that buffer at
+  the size its placement estimate asked for, and only a measuring round followed. The repair now gives a driver at
+  once the strength that its extracted net needs, and up to five closing rounds run while they gain.
+  Earlier attempts are recorded in `runs/lec_core_repair.rst` and `runs/lec_core_closure.rst`.
 - `kupa_lec` levels, which follows from the partition's row.
 - Chip mutant survivors 14, 21 and 33 remain above the bar; none was shown to reach a pin (21, the store guard, only
   moves the next access under overload, which the specification leaves free), and no proof of equivalence finished.
