@@ -872,8 +872,11 @@ abstract states each pin's gate and diffusion area, so that the chip's wires int
 
 The routed database is repaired in rounds on extracted parasitics, the slow and fast corners scaled as sign-off
 scales them, with a 10% slew and capacitance margin. A round in func and one in shift are followed by closing rounds
-in func. Each closing round first counts the slew, capacitance, fanout, setup and hold misses left by the stage
-before it, and the rounds stop when a stage has none or no fewer than the best before it. The best stage is kept.
+in func, five at most. Each closing round first counts the slew, capacitance, fanout, setup and hold misses left by
+the stage before it, and the rounds stop when a stage has none or no fewer than the best before it. The best stage is
+kept. A driver whose extracted net breaks a slew or capacitance limit takes at once the smallest drive strength that
+covers its worst ratio of value to limit with the margin. The resizer has no wire estimate for the nets that a round
+changes, so the buffers that it adds there are sized as if the wire were short, and the next round corrects them.
 
 Register clock gates
 ~~~~~~~~~~~~~~~~~~~~

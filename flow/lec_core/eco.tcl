@@ -15,6 +15,7 @@ set eco(antenna_passes) 3
 set eco(electrical_margin) 10
 set eco(clock_slew) 0.15
 set eco(split_buffer) sg13g2_buf_8
+set eco(fanout_buffer) sg13g2_buf_4
 set ::eco_split_count 0
 
 # Record every cell's place and size
@@ -144,6 +145,74 @@ proc upsize_drivers {report_file} {
     incr split
   }
   puts "flow: $split nets split among their loads"
+  return $count
+}
+
+# Split the loads of nets over the fanout limit
+# Antenna diodes count as loads, so a diode on a long net can take it one over the limit. The resizer's own fanout
+# repair then adds its weakest buffer with no wire estimate, and that buffer broke the slew and capacitance limits
+# once routed. The half of the loads that lies nearest the farthest load gets a buffer of its own among them
+# instead, and the diodes stay on the driver's net.
+proc split_fanout {report_file} {
+  global eco
+  set block [ord::get_db_block]
+  sta::redirect_file_begin $report_file
+  report_check_types -max_fanout -violators
+  sta::redirect_file_end
+  set report [open $report_file]
+  set lines [split [read $report] \n]
+  close $report
+  set count 0
+  foreach line $lines {
+    if {![regexp {^(\S+)/([^/\s]+)\s+[0-9]+\s+[0-9]+\s+\(VIOLATED\)} $line -> inst_name pin_name]} continue
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    if {$inst eq "NULL"} {
+      flow_error "$inst_name of the fanout report is not in the database"
+    }
+    set driver [$inst findITerm $pin_name]
+    if {$driver eq "NULL" || [$driver getNet] eq "NULL" || [[$driver getNet] isDoNotTouch]} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+
+    # Find the load farthest from the driver
+    set loads {}
+    set farthest ""
+    set reach -1
+    foreach iterm [[$driver getNet] getITerms] {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq $eco(diode)} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance > $reach} {
+        set reach $distance
+        set farthest [list $x $y]
+      }
+    }
+    if {[llength $loads] < 2} continue
+
+    # Move the half nearest it behind a buffer at their centre
+    lassign $farthest far_x far_y
+    set ordered {}
+    foreach load $loads {
+      lassign $load iterm x y
+      lappend ordered [list [expr {abs($x - $far_x) + abs($y - $far_y)}] $iterm $x $y]
+    }
+    set group [lrange [lsort -real -index 0 $ordered] 0 [expr {([llength $loads] + 1) / 2 - 1}]]
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $group {
+      lassign $load distance iterm x y
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set buffer_name eco_${::round}_fanout_[incr ::eco_split_count]
+    insert_buffer -buffer_cell $eco(fanout_buffer) -load_pins $pins -buffer_name $buffer_name \
+      -net_name ${buffer_name}_net -location [list [expr {$sum_x / [llength $group] / $dbu}] \
+      [expr {$sum_y / [llength $group] / $dbu}]]
+    incr count
+  }
   return $count
 }
 
@@ -325,6 +394,7 @@ puts "flow: $clock_buffers clock pins buffered"
 # Repair slew, capacitance, setup and hold
 # The changed nets have no parasitics until they are routed, so slew and capacitance are repaired with a margin.
 puts "flow: [upsize_drivers $build/reports/eco_${round}_electrical.rpt] drivers upsized"
+puts "flow: [split_fanout $build/reports/eco_${round}_fanout.rpt] nets split at the fanout limit"
 repair_design -slew_margin $eco(electrical_margin) -cap_margin $eco(electrical_margin)
 # Buffers are never taken out, since the tree's balance buffers would go with them.
 repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100 -skip_last_gasp -skip_buffer_removal
