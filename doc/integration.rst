@@ -4,70 +4,87 @@ Kupa-LEC integration
 Kupa-LEC is a 3,267 um square die (10,673,289 um2) in IHP SG13G2, made for a 56-lead QFN. The die holds the core
 partition ``lec_core``, 2,426.76 um square with its lower left corner at (420, 420), inside a ring of 56 pads with a
 70 um bond pad on the outer edge of each pad and the kit's seal ring around them. These notes give you what you need
-to build the board and the package around it: the views, the pins and bond order, the supplies, the clocks, the
-budget of each interface, reset and test use, and the power figures.
+to build the board and the package around it.
 
-The release run of commit 02c164a (README, section "Targets and results") gives the current figures, and where this document and the README differ the README holds. Every figure here names its run. Unless a row says otherwise, figures come from commit 68135a2: the sign-off runs of both
-levels (``signoff run signoff/lec_core.toml`` and ``signoff run signoff/kupa_lec.toml``) and the project's own checks
-on them (``make flat-timing ir-em scan-shift idle-power``). Those runs came before the output windows were corrected
-(specification, section "Board timing and budgets"), so their output checks were judged against the first issue's
-delays of 232.14, 13 and 38 ns. The release run replaces every figure in this document. The design is not signed off
-at that commit, and what stays open is listed at the end.
+Every measured figure in these notes comes from the release run of commit 02c164a, called the release run below. It
+was one ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_RELEASE=1`` on a clean checkout with an empty build folder. It
+built both levels to GDS and ran ``signoff run signoff/lec_core.toml`` and ``signoff run signoff/kupa_lec.toml`` with
+``--record`` (the partition sign-off and the chip sign-off below). Then it ran the project's own checks on their
+results (``make flat-timing ir-em utilization scan-shift four-state idle-power``), and last both sign-offs again with
+``--release``. Every own check passed. The partition sign-off passed 26 checks and failed ``electrical`` on one net,
+and the chip sign-off passed 28 checks and failed only ``levels``, which follows from the partition's verdict. The
+release bars gave the same two verdicts. The design is therefore not signed off at commit 02c164a, and the two misses
+are listed at the end.
 
 Views
 -----
 
-``make handoff`` builds both levels where needed and copies their views into ``build/handoff/lec_core`` and
-``build/handoff/kupa_lec``, with ``build/handoff/manifest.csv``. Each manifest row gives the file, its level, view,
-corner and mode, its source, size and SHA-256, the commit that built it and the verdict of that level's last sign-off.
-The script stops when a view is missing or empty, when a layout, database, Liberty view or abstract differs from
-the one that the last sign-off read, and when the chip's GDS does not read in KLayout as one top cell ``kupa_lec``
-holding the partition, 56 pads, 56 bond pads and the seal ring. That the partition's LEF pins match its GDS pins is
-shown by the chip's LVS at sign-off, which takes the partition's ports from its GDS.
+``make handoff`` copies the views of both levels into ``build/handoff/lec_core`` and ``build/handoff/kupa_lec``, with
+``build/handoff/manifest.csv``. Each manifest row gives the file, its level, view, corner and mode, its source, size
+and SHA-256, the commit that built it and the verdict of that level's last sign-off. The script stops when a view is
+missing or empty, when a file that the last sign-off read has changed since, when a netlist was not written with its
+database or a Liberty view is older than it, and when the chip's GDS does not read in KLayout as one top cell
+``kupa_lec`` holding the partition, 56 pads, 56 bond pads and the seal ring. That the partition's LEF pins match its
+GDS pins is shown by the chip's LVS at sign-off, which takes the partition's ports from its GDS.
+
+On the release run's build folder ``make handoff`` wrote the 25 views below. Every manifest row names commit 02c164a
+and the verdict FAIL, because neither level signed off.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Size
      - How it is made
    * - Partition layout
      - ``lec_core.gds``
+     - 73.3 MB
      - the routed, repaired and filled database, streamed by KLayout with the kit's cell and SRAM layouts
    * - Partition abstract
      - ``lec_core.lef``
+     - 17.6 kB
      - ``write_abstract_lef`` on the final database, its blockages clipped to the outline, with each pin's gate and
        diffusion area from the cells on its net (``flow/common/lef_antenna.py``)
    * - Partition timing
      - ``lec_core_slow.lib``, ``lec_core_typ.lib``, ``lec_core_fast.lib``, and one per corner and mode
+       (``lec_core_slow_func.lib``, ``lec_core_slow_shift.lib`` and so on)
+     - 34.3 kB each, 19.2 kB per mode
      - ``write_timing_model`` at each corner in a session of its own, once with the ``func`` and once with the
-       ``shift`` constraints; the shift view's arcs, all on ``tclk``, are then added to the functional view, whose
-       own arcs stay as written
+       ``shift`` constraints. The shift view's arcs, all on ``tclk``, are then added to the functional view, whose
+       own arcs stay as written.
    * - Partition netlist
      - ``lec_core.v``, ``lec_core_pg.v``
+     - 14.1 MB, 18.4 MB
      - ``write_verilog`` of the final database, without and with supply pins
    * - Partition parasitics
      - ``lec_core_slow.spef``, ``lec_core_typ.spef``, ``lec_core_fast.spef``
-     - the sign-off run's extraction at each corner
+     - 60.1 MB each
+     - the partition sign-off's extraction at each corner
    * - Partition constraints
      - ``lec_core_func.sdc``, ``lec_core_shift.sdc``
+     - 4.9 kB, 2.7 kB
      - the partition's port budgets, derived in the specification
    * - Chip layout
      - ``kupa_lec.gds``
+     - 172.8 MB
      - the chip's routed database with the pad, bond pad and partition layouts, the kit's seal ring and fill
    * - Chip netlist
      - ``kupa_lec.v``
+     - 6.6 kB
      - ``write_verilog`` of the chip's database, with the pads and the partition, without corner, bond pad and
        filler cells
    * - Chip parasitics
      - ``kupa_lec_slow.spef``, ``kupa_lec_typ.spef``, ``kupa_lec_fast.spef``
-     - the chip sign-off run's extraction of the top-level routes at each corner
+     - 21.2 kB each
+     - the chip sign-off's extraction of the top-level routes at each corner
    * - Chip constraints
      - ``kupa_lec_func.sdc``, ``kupa_lec_shift.sdc``
+     - 4.5 kB, 2.7 kB
      - the board windows at the package pins
 
 The corners are slow (1.08 V core, 3.0 V I/O, 125 C), typical (1.2 V, 3.3 V, 25 C) and fast (1.32 V, 3.6 V,
--40 C). Nothing instantiates the chip, so it has no abstract or Liberty view. The partition's SDC files read a helper
+-40 C). Nothing instantiates the chip, so it has no abstract or Liberty view. The partition's SDC files read a script
 of the sign-off installation (``/opt/signoff/sdc.tcl``) that refers each port delay to the mean clock arrival at the
 partition's registers, so a tool without that file stops there.
 
@@ -77,7 +94,8 @@ Pins and bond order
 Pins are numbered counterclockwise seen from the top, from the north end of the west side, and pin n is bonded to
 lead n. Each bond pad is 70 um square, centred 105 um in from the die edge. The pad centres along each side are in
 the pad ring document, section "Pad list", and the bond diagram with its wire length and angle limits in section
-"Bonding". Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``.
+"Bonding". Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``. The order below is that of the chip
+layout in the release run.
 
 .. list-table:: Signal pins
    :header-rows: 1
@@ -251,8 +269,8 @@ and one IOVSS pad on each side feed one ring. The core supply takes this path fr
      - 10 um wide, VDD and VSS alternating every 30 um from ring to ring across the partition
    * - Partition pins
      - TopMetal1, vertical
-     - 4 um straps, VDD and VSS alternating every 25 um (147 VDD and 144 VSS pin shapes), met by the chip straps
-       through TopVia2
+     - 4 um straps, VDD and VSS alternating every 25 um (147 VDD and 144 VSS pin shapes in the release run's
+       partition sign-off), met by the chip straps through TopVia2
    * - Inside the partition
      - Metal5 and Metal1
      - Metal5 straps over the upright SRAMs, via stacks from TopMetal1 to the turned SRAMs' Metal4 pins, Metal1
@@ -266,7 +284,8 @@ Clocks
 ------
 
 The four clocks are asynchronous to each other. Setup uncertainty is 3% of the period and hold uncertainty 50 ps.
-Insertion inside the partition is measured from the partition's pin, and at the chip from the package pin.
+Insertion inside the partition is measured from the partition's pin, and at the chip from the package pin. Flat
+timing gives the late, derated arrival of the rising edge.
 
 .. list-table::
    :header-rows: 1
@@ -283,29 +302,29 @@ Insertion inside the partition is measured from the partition's pin, and at the 
      - 90.112 MHz (11.097 ns)
      - func
      - 3.5 ns from the package pin, skew 0.6 ns
-     - 3.19 ns, skew 0.41 ns (fast corner 1.43 ns, 0.26 ns)
-     - flat timing
+     - 3.29 ns, skew 0.28 ns over every register and SRAM clock pin (fast corner 1.49 ns, 0.26 ns)
+     - release run, flat timing
    * - ``tdm_bclk``
      - 10
      - 2.048 MHz (488.281 ns)
      - func
      - 3.0 ns to the port registers
-     - 0.74 ns mean, 0.79 ns latest
-     - partition sign-off
+     - 0.88 ns mean and 1.04 ns latest over the 71 BCLK sinks, port registers within 0.07 ns of the mean
+     - release run, partition sign-off
    * - ``spi_sclk``
      - 54
      - up to 20 MHz (50 ns)
      - func
      - 3.0 ns to the port registers
-     - 1.05 ns mean, 1.11 ns latest
-     - partition sign-off
+     - 1.04 ns mean and 1.13 ns latest over the 74 SCLK sinks, port registers within 0.09 ns of the mean
+     - release run, partition sign-off
    * - ``tclk``
      - 15
      - 20 MHz (50 ns)
      - shift
      - 4.0 ns at the last flip-flop of each chain
-     - 3.49 to 3.53 ns from the package pin (fast corner 1.53 to 1.54 ns)
-     - flat timing
+     - 3.75 to 3.81 ns from the package pin (fast corner 1.64 to 1.68 ns)
+     - release run, flat timing
 
 Each functional clock passes a clock mux in the partition that selects ``tclk`` when ``test_mode`` is high. Hold
 ``tclk`` low in operation. CLK is nominally 44 times BCLK, but no logic relies on that ratio.
@@ -316,10 +335,12 @@ Interface budgets
 Each budget splits the 12 ns board window at the pin into the clock's input pad and wire, the clock insertion, the
 partition's time from its register clock to its pin, and the wire and output pad into 10 pF. The specification
 derives the budgets (section "Board timing and budgets"). In the tables, the budget rows are the slow-corner
-estimates with the 5% derate, and the measured rows come from the chip sign-off, which times the partition through
-its Liberty view and so gives insertion and the partition's time as one arc. Flat timing links both levels' netlists
-and parasitics through the pad cells. Both drive every input through a ``sg13g2_buf_4`` model of the board driver,
-which adds 0.19 to 0.30 ns ahead of each pad, and that delay is counted in the clock column.
+estimates with the 5% derate. The chip sign-off rows time the partition through its Liberty view, which gives
+insertion and the partition's time as one arc. Flat timing links both levels' netlists and parasitics through the
+pad cells and reports slack against the output limits below. Each of those limits asks for valid data exactly 12 ns
+after the launching edge, so the flat timing rows give 12 ns less the slack. Both drive every input through a
+``sg13g2_buf_4`` model of the board driver, which adds 0.19 to 0.30 ns ahead of each pad, and that delay is counted
+in the clock column. All measured rows are from the release run.
 
 .. list-table:: Outputs, ns from the launching edge at the pin, slow corner
    :header-rows: 1
@@ -338,16 +359,16 @@ which adds 0.19 to 0.30 ns ahead of each pad, and that delay is counted in the c
      - 12.00
    * -
      - chip sign-off
-     - 0.47
-     - 3.75
-     - 4.75
-     - 8.97
+     - 0.52
+     - 1.48
+     - 4.53
+     - 6.53
    * -
      - flat timing
      -
      -
      -
-     - 8.74 (fast corner 3.67)
+     - 6.55 (fast corner 2.76)
    * - SPI, ``spi_miso`` from SCLK falling
      - budget
      - 0.32
@@ -356,16 +377,16 @@ which adds 0.19 to 0.30 ns ahead of each pad, and that delay is counted in the c
      - 12.00
    * -
      - chip sign-off
-     - 1.23
-     - 3.17
-     - 4.70
-     - 9.10
+     - 1.22
+     - 2.81
+     - 4.51
+     - 8.55
    * -
      - flat timing
      -
      -
      -
-     - 9.24 (fast corner 3.93)
+     - 8.58 (fast corner 3.56)
    * - Scan, ``scan_out`` from TCLK rising, worst chain
      - budget
      - 0.32
@@ -374,31 +395,35 @@ which adds 0.19 to 0.30 ns ahead of each pad, and that delay is counted in the c
      - 12.00
    * -
      - chip sign-off
-     - 0.51
-     - 4.27
-     - 4.51
-     - 9.29
+     - 0.57
+     - 4.63
+     - 4.53
+     - 9.72
    * -
      - flat timing
      -
      -
      -
-     - 8.66 to 9.30
+     - 8.89 to 9.75
    * - Shift, ``irq_n``, ``tdm_sout``, ``tdm_rout`` from TCLK rising, ``spi_miso`` from TCLK falling
+     - chip sign-off, ``spi_miso``
+     - 1.22
+     - 5.14
+     - 4.51
+     - 10.87
+   * -
      - flat timing
      -
      -
      -
-     - 9.35 to 9.55
+     - 9.06 to 10.92
 
 The output limits at the pins are 217.493 ns to BCLK falling (TDM), 11.5 ns to SCLK rising (SPI) and 36.5 ns to the
-next TCLK edge (scan and the functional pins in shift), each of which asks for valid data 12 ns after the launching
-edge. The 68135a2 runs judged the same outputs against the first issue's 232.14, 13 and 38 ns, and their TDM outputs
-failed by 11.38 ns in flat timing. The checks against the corrected limits are made in the next full run. The output
-pads take up to 0.13 ns more than their derated estimate where the partition's driver gives a slow edge (TDM and
-``spi_miso``).
+next TCLK edge (scan and the functional pins in shift). Every output meets them at the slow and the fast corner in
+flat timing. The tightest is ``spi_miso`` in shift, with 1.08 ns of slack at the slow corner. The wire and output
+pad take 4.51 to 4.53 ns, within their derated estimate of 4.62 ns.
 
-.. list-table:: Inputs, slow corner for setup and fast corner for hold
+.. list-table:: Inputs, worst of the slow and fast corners
    :header-rows: 1
 
    * - Interface
@@ -411,45 +436,47 @@ pads take up to 0.13 ns more than their derated estimate where the partition's d
      - ``tdm_fsync``, ``tdm_rin``, ``tdm_sin``
      - 12, 2 ns
      - 9.18, -1.18 ns
-     - 217.18 ns
-     - 245.53 ns
+     - 217.23 ns (slow)
+     - 244.82 ns (slow)
    * - SPI, from SCLK falling, captured on SCLK rising
      - ``spi_cs_n``, ``spi_mosi``
      - 12, 2 ns
      - 9.18, -1.18 ns
-     - 5.56 ns
-     - 2.79 ns
+     - 3.16 ns (slow)
+     - 2.83 ns (fast)
    * - Scan, from TCLK rising, captured on the same edge
      - ``scan_in[5:0]``
      - 12, 2 ns
      - 8.23, -2.23 ns
-     - 11.71 ns
-     - 3.06 ns
+     - 12.26 ns (fast)
+     - 3.04 ns (fast)
    * - Shift, functional inputs on TCLK
      - ``tdm_fsync``, ``tdm_rin``, ``tdm_sin``, ``spi_mosi``
      - 12, 2 ns
      - 8.23, -2.23 ns
-     - 11.76 ns
-     - 3.17 ns
+     - 12.46 ns (fast)
+     - 3.22 ns (fast)
 
-The input limits did not change, so these figures were judged against the limits in force. Measured input pads take
-0.17 to 0.23 ns on a rising edge, close to their 0.20 ns estimate, but 0.76 to 0.97 ns on a falling edge. The TDM
-inputs lose nothing by it, because their data and their capturing BCLK edge both fall. The SPI inputs carry it in
-their 5.56 ns of setup slack. The top-level wire from an input pad to the partition pin takes 0.004 to 0.022 ns
-against its 0.10 ns estimate.
+``spi_cs_n`` is masked by ``test_mode``, so it is not timed in shift. In the chip sign-off, input pads take 0.11 to
+0.25 ns on a rising edge, close to their 0.20 ns estimate, but 0.72 to 0.96 ns on a falling edge (slow corner, with
+the derate). The TDM inputs lose nothing by it, because their data and their capturing BCLK edge both fall. The SPI
+inputs carry it in their 3.16 ns of setup slack. The top-level wire from an input pad to the partition pin takes
+0.001 to 0.030 ns against its 0.10 ns estimate.
 
 Three ports are bounded by a maximum delay of 11 ns instead of a window: ``rst_n`` into the partition (flat slack
-6.78 ns), ``irq_n`` from its register (5.02 ns in functional mode), and ``scan_out`` in functional mode (5.19 ns).
+7.19 ns), ``irq_n`` from its register (4.76 ns in functional mode), and ``scan_out`` in functional mode (5.01 ns).
+These figures are at the slow corner.
 
 Reset
 -----
 
 ``rst_n`` is the chip reset, active low and asynchronous, with a minimum length of 2 us. It is released through
 reset synchronizers in the CLK and BCLK domains, and the SPI domain is also held in reset while ``spi_cs_n`` is
-high. While ``rst_n`` is low, ``tdm_sout``, ``tdm_rout`` and ``irq_n`` are high and ``spi_miso`` is low. The
-four-state simulation of the 68135a2 netlists (``make four-state``) found every control output known 20 ns after
-reset began and through 6 us after its release. The interface document gives the effect of
-each reset and what an access during one returns.
+high. While ``rst_n`` is low, ``tdm_sout``, ``tdm_rout`` and ``irq_n`` are high and ``spi_miso`` is low. In the
+release run, the four-state simulation (``make four-state``, on the chip's netlist with the partition's final
+netlist) held ``rst_n`` low for 2 us. It found ``spi_miso`` known 0.1 ns and the other control outputs 20.2 ns after
+reset began, and all of them known through 6 us after its release. The interface document gives the effect of each
+reset and what an access during one returns.
 
 Test
 ----
@@ -484,7 +511,7 @@ TCLK but has no constraints of its own. In test mode ``rst_n`` is the only reset
 the reset bits of the control register are masked. ``spi_miso`` launches on the falling TCLK edge in shift, so
 strobe it within a period of that edge.
 
-.. list-table:: Scan chains
+.. list-table:: Scan chains in the release run
    :header-rows: 1
 
    * - Chain
@@ -496,49 +523,55 @@ strobe it within a period of that edge.
    * - 0
      - 37
      - 38
-     - 818 (16 on the falling edge first)
+     - 820 (16 on the falling edge first)
      - 1
-     - 817
+     - 819
    * - 1
      - 22
      - 39
-     - 818
+     - 819
      - 0
-     - 818
+     - 819
    * - 2
      - 21
      - 40
-     - 818
+     - 819
      - 0
-     - 818
+     - 819
    * - 3
      - 20
      - 31
-     - 818
+     - 819
      - 0
-     - 818
+     - 819
    * - 4
      - 19
      - 32
-     - 818
+     - 819
      - 0
-     - 818
+     - 819
    * - 5
      - 18
      - 33
-     - 817 (46 on the falling edge first)
+     - 819 (46 on the falling edge first)
      - 1
-     - 816
+     - 818
 
-The chains hold all 4,907 flip-flops of the partition. The scan shift simulation of the 68135a2 netlist
-(``make scan-shift``) shifted a pattern through every chain with no mismatch and gave the cycle counts above.
+The chains hold all 4,915 flip-flops of the partition. At 20 MHz a load of the longest chain takes 41 us. The scan
+shift simulation of the release run's final netlist (``make scan-shift``) shifted a pattern through every chain with
+no mismatch and gave the cycle counts above. It loaded the four registers that drive reset logic with 1 while
+shifting.
 
-The nine SRAMs are not on the chains. Their A_MEN is held low in test mode, so shifting never reads or writes them.
-Their BIST pins (A_BIST_EN, A_BIST_CLK and the BIST address, data, mask and enables) are tied low inside the wrappers
-and reach no pin, so no memory test runs from the package.
+The nine SRAMs are not on the chains. Their A_MEN is held low in test mode, so shifting never reads or writes them,
+and the scan shift simulation checked all nine A_MEN pins low in every shift cycle. Their BIST pins (A_BIST_EN,
+A_BIST_CLK and the BIST address, data, mask and enables) are tied low inside the wrappers and reach no pin, so no
+memory test runs from the package.
 
 Power
 -----
+
+All figures in this section are estimates at the typical corner. The SRAMs' share rests on the kit's typical
+Liberty view of the macros.
 
 .. list-table::
    :header-rows: 1
@@ -547,31 +580,34 @@ Power
      - Value
      - Run
    * - Partition at full load, all 32 channels
-     - 35.49 mW, of which SRAMs 10.69 mW and clock tree 12.19 mW
-     - partition sign-off, power over the whole ``+test=workload`` run
+     - 32.92 mW, of which SRAMs 10.69 mW and clock tree 11.02 mW
+     - release run, partition sign-off, power over the whole ``+test=workload`` run (899 us)
    * - Chip at full load
-     - 35.59 mW, of which pads 0.10 mW
-     - chip sign-off, same run
+     - 33.02 mW, of which pads 0.10 mW
+     - release run, chip sign-off, same workload
    * - Standard cells at full load, SRAMs apart
-     - 32.05 mW, SRAMs 18.24 mW
-     - ``make idle-power``, 500 us of the workload run
+     - 29.51 mW, SRAMs 18.24 mW
+     - release run, ``make idle-power``, 500 us of the workload run (171.8 to 671.8 us)
    * - Standard cells at idle, every channel disabled and frames running
-     - 5.15 mW, 16.1% of full load against 15% (open)
-     - ``make idle-power``, 500 us of the ``+test=idle`` run
+     - 2.23 mW, 7.6% of full load against 15%
+     - release run, ``make idle-power``, 500 us of the ``+test=idle`` run (11.7 to 511.7 us)
    * - Static drop inside the partition
-     - VDD 0.021% (0.26 mV), VSS 0.033% (0.40 mV) against 2%
-     - partition sign-off, ``make ir-em``
+     - VDD 0.026% (0.32 mV), VSS 0.040% (0.48 mV) against 2%
+     - release run, partition sign-off and ``make ir-em``
    * - Static drop from the pads to the partition's pins
-     - VDD 0.097% (1.17 mV), VSS 0.094% (1.13 mV) against 1%, at the partition's 35.49 mW
-     - chip sign-off, ``make ir-em``
+     - VDD 0.086% (1.03 mV), VSS 0.084% (1.01 mV) against 1%, with the partition drawing its 32.92 mW
+     - release run, chip sign-off and ``make ir-em``
    * - Current density, worst segment against the LEF's DC limit
-     - partition 8.3% (VDD), 11.3% (VSS), both on Metal1 rails; chip 5.8% (VDD), 10.3% (VSS)
-     - ``make ir-em``
+     - partition 7.8% (VDD) and 16.3% (VSS) on Metal1 rails, chip 9.5% (VDD) and 8.6% (VSS) on TopVia2 arrays
+     - release run, ``make ir-em``
 
-All power figures are at the typical corner, with activity from a gate-level run without cell delays, so glitch power
-is left out. The sign-off figure averages the whole workload run, its start included, while the idle-power check
-takes a 500 us window of full traffic, so the two full-load figures differ. The larger of them, 50.3 mW, draws
-about 42 mA from VDD, or about 4.2 mA on each of the ten VDD pads.
+The activity comes from a gate-level run without cell delays, so glitch power is left out, and the 11,437 pins to
+which the timer gives no activity (internal nodes and loads of SRAM outputs) count as idle. The sign-off figure
+averages the whole workload run, its start included, while the idle-power check takes a 500 us window of full
+traffic, so the two full-load figures differ. The larger of them, 47.75 mW with the SRAMs, draws about 40 mA from
+VDD, or about 4.0 mA on each of the ten VDD pads. The drops were analysed at the sign-off figure of 32.92 mW.
+Scaled linearly to 47.75 mW they would reach about 0.06% in the partition and 0.13% from the pads, still far inside
+their shares.
 
 Not run or estimated
 --------------------
@@ -588,43 +624,44 @@ Not run or estimated
      - The kit's fast SRAM view is characterized at 1.32 V and -55 C, against the -40 C of the fast corner, and the
        fast-corner hold figures through the SRAMs rest on it.
    * - Inside the pads
-     - Pads, bond pads, corners and fillers are the kit's black boxes in the chip's DRC and LVS. The 828 markers
-       where a bond pad meets its I/O cell (Pad.fR rules on Metal2 to TopMetal2) lie inside them and are not counted.
+     - Pads, bond pads, corners and fillers are the kit's black boxes in the chip's DRC and LVS. In the release run
+       the 828 markers where a bond pad meets its I/O cell (Pad.fR rules on Metal2 to TopMetal2) lie inside them
+       and are not counted.
    * - Chip antenna check
-     - The pads' LEF and the partition's abstract carry no antenna gate area, so the check has nothing to judge, and
-       no diode stands beside the partition's inputs at the chip level. The partition's own nets pass its antenna
-       check.
+     - The partition's abstract carries gate area on its 18 input pins, so the chip judges the nets from the input
+       pads into the partition, with no violation in the release run. The kit's LEF gives no antenna gate area for
+       the output pad's inputs or the bond pad, so the nets from the partition's outputs to the output pads and the
+       pad pins are not judged.
+   * - Density
+     - The partition's DRC does not check density. Density is checked on the chip's filled GDS, clean in the
+       release run.
    * - Corners of the power figures
      - Power, idle power, IR drop and current density are typical-corner estimates only, and the drop is static.
        IOVDD, IOVSS and the pads' own current are not analysed.
    * - Chip timing through the partition
      - The chip sign-off reads the partition's Liberty views. Only the project's flat timing script links both
        netlists and parasitics.
-   * - Scan in equivalence
-     - Equivalence is proved with ``scan_en`` and ``test_mode`` low. The scan path is covered by the scan shift
-       simulation.
-   * - Corrected output windows
-     - Not yet run. Every output figure above was judged against the first issue's delays.
-   * - ``make signoff`` as one command
-     - Not run for commit 68135a2; its steps were run one at a time on the same results.
+   * - Equivalence
+     - Equivalence is proved with ``scan_en`` and ``test_mode`` low, and ``scan_out`` is not compared. The scan path
+       is covered by the scan shift simulation. Against the RTL, 433 of the partition's 17,350 compare points rest
+       on 64 random runs of 20,000 cycles instead of a proof.
+   * - Checks with nothing to judge
+     - The sign-off command found no locked copy of the limits, frozen design, rebuilt view or listed fault at
+       either level, and no hardened block or bounded goal in the partition, so those rows were not applicable.
 
-Open at commit 68135a2
+Open at commit 02c164a
 ----------------------
+
+The release run left two sign-off rows failing. Every other row of both sign-offs and every own check passed.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - TDM outputs against the first issue's 232.14 ns
-     - -11.38 ns in flat timing, -11.62 ns at the chip, -13.51 ns in the partition's budget, all at the slow corner
-   * - ``irq_n`` in shift against the partition's budget of the first issue (47.14 ns)
-     - -0.175 ns at the slow corner
-   * - Slew and capacitance in the partition
-     - 7 pins over the slew limit and 34 over the capacitance limit at the slow corner
-   * - Port-register skew in shift
-     - 1.61 ns against 1.5 ns at the slow corner
-   * - Idle standard-cell power
-     - 16.1% of full load against 15%
-   * - Mutants at the chip level
-     - 83% (25 of 30) against 85%
+   * - Partition ``electrical``, slew and capacitance of one net, ``fanout16149``, which carries a step bit from
+       the channel unit to the four lanes
+     - 503 fF against 300 fF at the slow corner (452 fF typical, 401 fF fast), and 9 pins on the net at up to
+       3.20 ns against 2.507 ns at the slow corner, in both modes
+   * - Chip ``levels``
+     - fails because the partition's sign-off is not PASS
