@@ -169,6 +169,59 @@ folder, ran in about 3 hours 10 minutes (summary in ``release_summary.txt``, fla
      - 83.3%
      - 90.0%
 
-The one net left, ``fanout16149``, carries the channel unit's step to the four lanes. Its driver was upsized by one
-strength in each of rounds 3 to 5 and still loads 503 fF against 300. Not run: a closing round that buffers such a
-net among its loads at once.
+The one net left, ``fanout16149``, carries the channel unit's step to the four lanes, and loads its ``sg13g2_buf_1``
+with 503 fF against 300. The section below corrects where that buffer came from.
+
+The last net
+------------
+
+The buffer was not in round 4's stage. Round 5's ``repair_design`` added it, and only the measuring round followed:
+
+::
+
+    flow: left before round 5: slew 10 capacitance 1 fanout 1 setup 0 hold 0, 12 in all
+    flow: left before round 6: slew 9 capacitance 1 fanout 0 setup 0 hold 0, 10 in all
+    [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+In every round the same thing happens on this net. The antenna passes put a diode on the long broadcast, a diode
+counts as a load, and the net ends one over the fanout limit of 8. The resizer's fanout repair then adds a buffer,
+and with no wire estimate for a net that a round changes it takes the weakest one, ``sg13g2_buf_1``, which the
+routed wire (about 1,700 um across the four lanes) loads far over its limit. The next round upsizes it by one
+strength, the antenna pass adds a diode, and so on (``fanout16130``, ``16134``, ``16141``, ``16147``, ``16149`` and
+``16150`` are its generations).
+
+Two changes were tried on a copy of the release build (``build/lec_core``, 12 threads as in the release run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Closing rounds, misses before each
+     - Kept
+   * - 02c164a
+     - one strength a round, 3 closing rounds
+     - 30, 13, 12, 10 (measure)
+     - 9_5, 10 misses
+   * - e2482e5
+     - smallest strength for the extracted net, up to 5 rounds
+     - 30, 13, 12, 10, 1, 12 (measure)
+     - 9_6, 1 miss (``fanout16149`` at 9)
+   * - 9b4f522
+     - as e2482e5, and nets over the fanout limit split by the flow
+     - on 9_6 of the trial above: 1, 0
+     - 0 misses
+
+With e2482e5 round 6 took ``fanout16149`` to ``sg13g2_buf_2`` and cleared slew and capacitance, but the diode left
+it at 9 loads, and round 7's fanout repair added ``fanout16150``, again a ``sg13g2_buf_1`` at 0.47 pF. The clean
+checkout run started on e2482e5 was stopped in its first closing round for this reason. Since 9b4f522 each round
+moves the half of an over-limit net's loads that lies nearest its farthest load behind a ``sg13g2_buf_4`` at their
+centre, before the resizer's repair, and keeps the diodes on the driver's net. On the e2482e5 trial's stage 9_6
+(``build/fo_test``) one such round split ``fanout16149`` and the measuring round found nothing left:
+
+::
+
+    flow: 1 nets split at the fanout limit
+    flow: left before round 8: slew 0 capacitance 0 fanout 0 setup 0 hold 0, 0 in all
+
+That trial judged the flow's own extraction, not sign-off. The clean-checkout run of 9b4f522 judges both levels.

@@ -153,3 +153,30 @@ uncertainty alone. Area is the standard-cell area in um2.
      - 0
      - 0
      - 865,850
+   * - build/lec_core (closing trial, copy of the release build)
+     - e2482e5
+     - routed, closing rounds to 9_6 (1 fanout miss), final
+     - +0.03 (flow's extraction)
+     - n/a
+     - 0.05
+     - 0
+     - n/a
+     - n/a
+   * - clean checkout, stopped in its first closing round
+     - e2482e5
+     - routed (9_2)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - build/fo_test (two rounds on the trial's 9_6)
+     - 9b4f522
+     - routed, 0 misses on the flow's extraction
+     - +0.02 (flow's extraction)
+     - n/a
+     - 0.05
+     - 0
+     - n/a
+     - n/a
