@@ -220,7 +220,11 @@ proc run_session {session} {
         puts $result [list chain $port none none none]
         continue
       }
+      # Read everything from the path before the next query
+      # An arrival query can update the search and free the path, and sta then crashed on it (general protection
+      # fault in most shift sessions).
       set launch [[get_property $path startpoint] instance]
+      set launch_clock [get_name [get_property $path startpoint_clock]]
       set logic {}
       foreach point [lrange [get_property $path points] 1 end] {
         set pin [get_property $point pin]
@@ -238,7 +242,7 @@ proc run_session {session} {
           set arrival [get_property $pin arrival_max_rise]
         }
       }
-      if {[get_name [get_property $path startpoint_clock]] ne "tclk"} {
+      if {$launch_clock ne "tclk"} {
         set arrival none
       }
       puts $result [list chain $port $start $arrival [lsort -unique $logic]]
