@@ -225,3 +225,79 @@ centre, before the resizer's repair, and keeps the diodes on the driver's net. O
     flow: left before round 8: slew 0 capacitance 0 fanout 0 setup 0 hold 0, 0 in all
 
 That trial judged the flow's own extraction, not sign-off. The clean-checkout run of 9b4f522 judges both levels.
+
+Release run of 9b4f522
+----------------------
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_RELEASE=1`` on a clean checkout of commit 9b4f522, with an empty
+build folder and 12 flow threads, ran in about 3 hours 10 minutes (summary in ``release_summary.txt``). The closing
+rounds ended on a stage with nothing left:
+
+::
+
+    flow: left before round 1: slew 77 capacitance 45 fanout 4 setup 24 hold 3, 153 in all
+    flow: 2 nets split at the fanout limit
+    flow: left before round 2: slew 6 capacitance 3 fanout 4 setup 0 hold 5, 18 in all
+    flow: 3 nets split at the fanout limit
+    flow: left before round 3: slew 0 capacitance 1 fanout 2 setup 17 hold 0, 20 in all
+    flow: 2 nets split at the fanout limit
+    flow: left before round 4: slew 0 capacitance 0 fanout 0 setup 0 hold 0, 0 in all
+
+Both levels signed off:
+
+::
+
+    SIGNOFF PASS lec_core: 27 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS kupa_lec: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+    SIGNOFF PASS lec_core: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults   (--release)
+    SIGNOFF PASS kupa_lec: 30 passed; not applicable: lock, frozen, rebuilt, faults   (--release)
+
+Flat timing failed in that run, because its shift/slow session ended without a message:
+
+::
+
+    flat_timing: shift/slow ended with an error, see build/checks/flat_timing/shift_slow.log
+    traps: sta[6533] general protection fault ip:55fbefcbc700 sp:7ffd45bb5f28 error:0 in sta[...]
+
+The session crashed while tracing the chain ends, where the script asked for a path's startpoint clock after an
+arrival query on the launching flip-flop. That query can update the search and free the path. The 02c164a netlist
+had passed by chance. On this run's results the unchanged script crashed in four of five further runs (in shift/slow
+and shift/fast), and passed once. Commit 4392c97 reads the clock before the arrival query, and then passed in four of
+four runs, each with the same summary as the one passing run of the old script (``release_flat_timing.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 02c164a
+     - 9b4f522
+   * - Partition verdict
+     - FAIL: electrical (one net)
+     - PASS, 27 checks
+   * - Chip verdict
+     - FAIL: levels
+     - PASS, 29 checks
+   * - Slew / capacitance / fanout pins over, slow
+     - 9 / 1 / 0
+     - 0 / 0 / 0
+   * - clk setup, partition, slow
+     - +0.023 ns
+     - +0.012 ns
+   * - Hold, partition, fast
+     - +0.052 ns
+     - +0.051 ns
+   * - CLK insertion, skew (flat)
+     - 3.29, 0.28 ns
+     - 3.28, 0.28 ns
+   * - TCLK at chain ends (flat)
+     - 3.75 to 3.81 ns
+     - 3.74 to 3.78 ns
+   * - Placed cells, cell area
+     - 56,223, 865,850 um2
+     - 56,214, 865,808 um2
+   * - Idle power
+     - 7.6% (2.23 of 29.51 mW)
+     - 7.6% (2.23 of 29.52 mW)
+
+Not in this run: flat timing by the fixed script, which was run on its results afterwards. A clean-checkout run of
+4392c97 holds every own check in one run.

@@ -180,3 +180,12 @@ uncertainty alone. Area is the standard-cell area in um2.
      - 0
      - n/a
      - n/a
+   * - release (clean checkout)
+     - 9b4f522
+     - both levels SIGNOFF PASS; flat timing crashed in sta, passing with the script of 4392c97 on the same results
+     - +0.012 (clk)
+     - 0.00
+     - 0.051
+     - 0
+     - 0
+     - 865,808

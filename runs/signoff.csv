@@ -9,11 +9,11 @@ kupa_lec,die_area_um2,1.06733e+07
 kupa_lec,excepted_endpoints,18
 kupa_lec,exceptions,14
 kupa_lec,frame_cycles,10144
-kupa_lec,hold_slack_ns,2.93855
+kupa_lec,hold_slack_ns,2.93854
 kupa_lec,max_delays_ns,11
 kupa_lec,period_ns,11.0973
-kupa_lec,power_mw,33.0168
-kupa_lec,setup_slack_ns,1.12876
+kupa_lec,power_mw,33.0199
+kupa_lec,setup_slack_ns,1.13473
 kupa_lec,synth_cells,28
 kupa_lec,timed_endpoints,37
 kupa_lec,wire_length_um,6832.7
@@ -21,16 +21,16 @@ lec_core,bench_channel_cycles,317
 lec_core,bench_channels,32
 lec_core,bench_idle_end_ns,511666
 lec_core,bench_idle_start_ns,11666
-lec_core,cell_area_um2,865850
+lec_core,cell_area_um2,865808
 lec_core,core_area_um2,5.88829e+06
 lec_core,die_area_um2,5.88916e+06
 lec_core,excepted_endpoints,348
 lec_core,exceptions,20
-lec_core,hold_slack_ns,0.051885
+lec_core,hold_slack_ns,0.05137
 lec_core,max_delays_ns,11
 lec_core,period_ns,11.0973
-lec_core,power_mw,32.9166
-lec_core,setup_slack_ns,0.02305
+lec_core,power_mw,32.9197
+lec_core,setup_slack_ns,0.01192
 lec_core,synth_cells,48128
 lec_core,timed_endpoints,22050
-lec_core,wire_length_um,3.372e+06
+lec_core,wire_length_um,3.37008e+06

@@ -7,43 +7,45 @@ SRAMs, run at 90.112 MHz, and a host reaches the registers over SPI.
 
 ![kupa_lec routed](runs/kupa_lec_layout.png)
 
-The design is not signed off. One clean-checkout `make signoff` (commit 02c164a, `SIGNOFF_FLAGS=--record
-SIGNOFF_RELEASE=1`, summary in `runs/release_summary.txt`) built both levels to GDS and ran `signoff` and every own
-check. Every own check passes. `lec_core` passes 26 checks and fails only `electrical`, on one net; `kupa_lec` passes
-28 checks and fails only `levels`, because the partition's run is not PASS. The release bars (`--release`) give the
-same two verdicts. Both misses stand in `signoff/pending`.
+Both levels are signed off by `signoff`. One clean-checkout `make signoff` of commit 9b4f522 (`SIGNOFF_FLAGS=--record
+SIGNOFF_RELEASE=1`, summary in `runs/release_summary.txt`) built both levels to GDS and gave SIGNOFF PASS on
+`lec_core` (27 checks passed) and on `kupa_lec` (29 passed), and SIGNOFF PASS again against the release bars
+(`--release`, 28 and 30 passed). Every own check of that run passed except flat timing, whose `sta` session crashed in the script's
+chain-end trace. That defect of the script is fixed in commit 4392c97, and the fixed script, run on the same
+sign-off results, passes. A clean-checkout run of 4392c97 had not finished when these figures were written, so that
+no single run yet holds every own check. `signoff/pending` is empty.
 
 ## Targets and results
 
-Every figure below comes from that run of commit 02c164a: `build/signoff/lec_core` and `build/signoff/kupa_lec`
-(`signoff run ... --record`, figures in `runs/signoff.csv`), and the own checks on them (flat timing in
-`runs/release_flat_timing.txt`).
+Every figure below comes from the clean-checkout run of commit 9b4f522: `build/signoff/lec_core` and
+`build/signoff/kupa_lec` (`signoff run ... --record`, figures in `runs/signoff.csv`), and the own checks on them.
+The flat-timing figures come from the script of commit 4392c97 on that run's results (`runs/release_flat_timing.txt`).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Channels, tail length | 32, 128 ms (1024 taps) | 32 channels of 1024 taps, bit-exact with the model in every bench run | bench `+test=workload`, `+test=chain` |
 | Throughput: longest pass x channels per frame | at most 10,880 CLK cycles | 317 x 32 = 10,144 | bench `+test=workload` |
-| Cells | planned 48,000 (specification, "RTL freeze") | 48,128 synthesized; 56,223 placed after scan, tree and repair | `signoff` size, placement |
+| Cells | planned 48,000 (specification, "RTL freeze") | 48,128 synthesized; 56,214 placed after scan, tree and repair | `signoff` size, placement |
 | Utilization of the free core area | 53% | 51.8% on the final database | `make utilization` |
 | Die | at most 10,673,289 um2 | 3,267 um square, 10,673,289 um2 | `signoff` goals |
 | Routing layers | signals Metal1 to Metal5, supplies to TopMetal2 | met | `signoff` routing |
-| CLK 90.112 MHz, setup, slow corner | 0 ns | partition +0.023 ns (lane 1's normalizer), chip +1.13 ns, flat +0.023 ns | `signoff` slack, `make flat-timing` |
-| Setup in shift, slow corner | 0 ns | partition +0.86 ns (spi_miso), flat +1.08 ns | `signoff` slack, `make flat-timing` |
-| Hold, func and shift, slow and fast | 0 ns | partition +0.052 ns (func, fast) and +0.052 ns (shift, fast); flat +0.052 ns | `signoff` slack, `make flat-timing` |
-| Board windows through the pads (12 ns out, 2 ns hold) | met | met on every pin in both modes; TDM outputs +5.45 ns, spi_miso +3.42 ns, irq_n +1.83 ns in shift, flat at the slow corner | `make flat-timing` |
-| CLK insertion from the `clk` pad | at most 3.5 ns | 3.29 ns | `make flat-timing` |
+| CLK 90.112 MHz, setup, slow corner | 0 ns | partition +0.012 ns (lane 1, `s2_xu_q` to `s3_power_q`), chip +1.97 ns, flat +0.012 ns | `signoff` slack, `make flat-timing` |
+| Setup in shift, slow corner | 0 ns | partition +0.85 ns (`spi_miso`), chip +1.13 ns, flat +1.09 ns | `signoff` slack, `make flat-timing` |
+| Hold, func and shift, slow and fast | 0 ns | partition +0.051 ns (func, fast) and +0.059 ns (shift, fast); chip +2.94 ns; flat +0.051 ns | `signoff` slack, `make flat-timing` |
+| Board windows through the pads (12 ns out, 2 ns hold) | met | met on every pin in both modes; TDM outputs +5.45 ns, `spi_miso` +3.42 ns, `irq_n` +1.83 ns in shift, flat at the slow corner | `make flat-timing` |
+| CLK insertion from the `clk` pad | at most 3.5 ns | 3.28 ns | `make flat-timing` |
 | CLK skew, registers and SRAM clock pins | at most 0.6 ns | 0.28 ns | `make flat-timing` |
-| TCLK insertion at the chain ends | at most 4.0 ns | 3.75 to 3.81 ns | `make flat-timing` |
-| Clock-pin slew at typical, port-register skew | 150 ps, 1.5 ns | 117 ps; port-register skew 0.20 ns in shift (was 1.61), 0.09 ns in func | `signoff` clocks |
-| Slew and capacitance, partition | Liberty limits | one net over (open): `fanout16149`, 503 fF against 300, 9 loads at 3.20 ns against 2.507, slow corner; port buffers met | `signoff` electrical |
-| Scan shift through six chains | every bit | 6 chains of 819 or 820 flip-flops, 0 mismatches | `make scan-shift` |
+| TCLK insertion at the chain ends | at most 4.0 ns | 3.74 to 3.78 ns | `make flat-timing` |
+| Clock-pin slew at typical, port-register skew | 150 ps, 1.5 ns | 115 ps; port-register skew 0.22 ns in shift, 0.09 ns in func | `signoff` clocks |
+| Slew, capacitance and fanout, partition | Liberty limits | met at every corner in both modes; worst slew 2.496 ns against 2.507 (slow); port buffers met | `signoff` electrical |
+| Scan shift through six chains | every bit | 6 chains of 819 to 821 elements, 0 mismatches | `make scan-shift` |
 | No unknown control output after reset | none | none | `make four-state` |
-| Idle standard-cell power | at most 15% of full load | 2.23 of 29.51 mW, 7.6% (typical corner, zero-delay activity) | `make idle-power` |
+| Idle standard-cell power | at most 15% of full load | 2.23 of 29.52 mW, 7.6% (typical corner, zero-delay activity) | `make idle-power` |
 | Full-load power | | partition 32.92 mW (SRAMs 10.69), chip 33.02 mW | `signoff` power |
 | Static IR drop, core rails | 2% in the partition, 1% pads to pins | partition 0.040% (VSS), chip 0.086% (VDD) | `signoff` ir, `make ir-em` |
 | Supply current density | LEF DC limits | worst segment 16.3% of its limit in the partition, 9.5% at the chip | `make ir-em` |
 | DRC and LVS, both levels | clean | clean; the chip with the partition as a black box, checked in its own run; SRAMs and pads as the kit's black boxes | `signoff` drc, lvs |
-| Antenna, both levels | clean | clean; the chip now judges its 18 input nets into the partition through the abstract's gate areas | `signoff` antenna |
+| Antenna, both levels | clean | clean; the chip judges its input nets into the partition through the abstract's gate areas | `signoff` antenna |
 | Bench runs, gate simulation | all pass | 17 of 17 bench items, gate simulation 22 of 22 | `signoff` bench, gatesim |
 | Coverage, lines / branches | 90% / 90% | 99.3% / 98.2% | `signoff` coverage |
 | Mutants, all modules / control logic | 85% / 70% | partition 96.7% / 75%; chip 90.0% / 95% | `signoff` mutants |
@@ -84,28 +86,29 @@ committed files.
 
 ## Closed and open
 
-Closed in commit 02c164a:
+Closed in commit 9b4f522 (its clean-checkout run above):
 - Specification, interface, integration notes, pad ring with bond diagram, and review table with cases R1 to R13,
   S1 to S5 and the clock-gate review G1 to G6 (`doc/`).
 - Bit-exact reference model and cases, the self-checking chip testbench, passing on RTL and on the routed netlist.
 - Full-size RTL of both levels; eight register groups of the hub behind clock gates since freeze, for idle power.
 - The board windows as the corrected limits state them, met at the chip, flat and in the partition's budgets.
 - Port buffers at every data port, TCLK balance in shift, clock trees within the insertion, skew and TCLK budgets,
-  routing with no overflow and no DRC, closing repair rounds on the routes, antenna diodes at every input.
+  routing with no overflow and no DRC, antenna diodes at every input.
+- Closing repair on the routes: each round sizes a driver for its extracted net at once and splits nets over the
+  fanout limit, and the rounds ran until one found nothing left (`runs/lec_core_closure.rst`, section "The last net").
+- SIGNOFF PASS on both levels, with the recorded figures and with the release bars.
 - The chip's pad ring, core ring, straps, seal ring and fill, DRC and LVS clean, bond wires within the limits of the
   pad ring document, section "Bonding".
-- Every own check: flat timing, IR and EM, utilization, scan shift, four-state and idle power.
-- `make handoff` with its manifest; CI (test, floorplan checks, `signoff --early`).
+- IR and EM, utilization, scan shift, four-state and idle power in the same run; flat timing on its results with
+  the script of commit 4392c97.
+- `make handoff` with its manifest, run on that build: 25 views, each row naming 9b4f522 and PASS; CI (test,
+  floorplan checks, `signoff --early`).
 
-Open at commit 02c164a (its rows are taken out of `signoff/pending` for the next clean-checkout run, which decides
-them again):
-- `lec_core` electrical: one net, `fanout16149` (the channel unit's step to the four lanes), 503 fF against 300 and
-  9 loads at 3.20 ns against 2.507 at the slow corner. The last closing round's `repair_design` added that buffer at
-  the size its placement estimate asked for, and only a measuring round followed. The repair now gives a driver at
-  once the strength that its extracted net needs, and up to five closing rounds run while they gain.
-  Earlier attempts are recorded in `runs/lec_core_repair.rst` and `runs/lec_core_closure.rst`.
-- `kupa_lec` levels, which follows from the partition's row.
-- Chip mutant survivors 14, 21 and 33 remain above the bar; none was shown to reach a pin (21, the store guard, only
+Open:
+- Flat timing crashed in the clean-checkout run of 9b4f522 (`sta` general protection fault in the chain-end trace,
+  which read a path after a later query had freed it). Fixed in commit 4392c97 and passing on the same results, but
+  not yet inside one clean-checkout `make signoff`.
+- Chip mutant survivors 14, 21 and 33 (all modules) and 97 (control) remain, with both scores above their bars; none was shown to reach a pin (21, the store guard, only
   moves the next access under overload, which the specification leaves free), and no proof of equivalence finished.
 - The kit's pad LEF carries no antenna data, so the nets from the partition's outputs to the output pads' `c2p` pins
   and every pad pin stay unjudged by the antenna check.
