@@ -6,15 +6,48 @@ partition ``lec_core``, 2,426.76 um square with its lower left corner at (420, 4
 70 um bond pad on the outer edge of each pad and the kit's seal ring around them. These notes give you what you need
 to build the board and the package around it.
 
-Every measured figure in these notes comes from the release run of commit 02c164a, called the release run below. It
+Every measured figure in these notes comes from the release run of commit 9b4f522, called the release run below. It
 was one ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_RELEASE=1`` on a clean checkout with an empty build folder. It
 built both levels to GDS and ran ``signoff run signoff/lec_core.toml`` and ``signoff run signoff/kupa_lec.toml`` with
 ``--record`` (the partition sign-off and the chip sign-off below). Then it ran the project's own checks on their
 results (``make flat-timing ir-em utilization scan-shift four-state idle-power``), and last both sign-offs again with
-``--release``. Every own check passed. The partition sign-off passed 26 checks and failed ``electrical`` on one net,
-and the chip sign-off passed 28 checks and failed only ``levels``, which follows from the partition's verdict. The
-release bars gave the same two verdicts. The design is therefore not signed off at commit 02c164a, and the two misses
-are listed at the end.
+``--release``. Its summary gives the verdicts below. The last row is the flat timing script of commit 4392c97, run
+afterwards on the same sign-off results.
+
+.. list-table:: Verdicts of the release run and of the fixed flat timing script
+   :header-rows: 1
+
+   * - Step
+     - Verdict
+   * - Partition sign-off
+     - ``SIGNOFF PASS lec_core: 27 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults, record``
+   * - Chip sign-off
+     - ``SIGNOFF PASS kupa_lec: 29 passed; not applicable: lock, frozen, rebuilt, faults, record``
+   * - Flat timing
+     - ``flat_timing: FAIL shift/slow did not finish (see build/checks/flat_timing/shift_slow.log)``
+   * - IR drop and current density
+     - ``ir_em: PASS``
+   * - Utilization
+     - ``utilization: PASS``
+   * - Scan shift
+     - ``scan_shift: PASS``
+   * - Four-state simulation
+     - ``four_state: PASS``
+   * - Idle power
+     - ``idle_power: PASS``
+   * - Partition sign-off, release bars
+     - ``SIGNOFF PASS lec_core: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults``
+   * - Chip sign-off, release bars
+     - ``SIGNOFF PASS kupa_lec: 30 passed; not applicable: lock, frozen, rebuilt, faults``
+   * - Flat timing, script of commit 4392c97 on the release run's results
+     - PASS in four of four runs, every row of the summary within its limit
+
+Both levels are signed off by ``signoff`` in the release run, at the record and the release bars. Every own check of
+the run passed except flat timing, whose ``sta`` session for shift mode at the slow corner crashed while the script
+traced the chain ends. The defect was in the script and is fixed in commit 4392c97. The fixed script passes on the
+same sign-off results, but it has not yet run inside one clean-checkout ``make signoff``, so no single run holds
+every own check yet (section "Open at commit 9b4f522"). The flat figures of shift mode at the slow corner below come
+from the fixed script. The other flat figures are the same in the release run and in the fixed script's runs.
 
 Views
 -----
@@ -27,8 +60,8 @@ database or a Liberty view is older than it, and when the chip's GDS does not re
 ``kupa_lec`` holding the partition, 56 pads, 56 bond pads and the seal ring. That the partition's LEF pins match its
 GDS pins is shown by the chip's LVS at sign-off, which takes the partition's ports from its GDS.
 
-On the release run's build folder ``make handoff`` wrote the 25 views below. Every manifest row names commit 02c164a
-and the verdict FAIL, because neither level signed off.
+On the release run's build folder ``make handoff`` wrote the 25 views below. Every manifest row names commit 9b4f522
+and the verdict PASS. That verdict is the level's sign-off alone and does not cover the project's own checks.
 
 .. list-table::
    :header-rows: 1
@@ -302,14 +335,14 @@ timing gives the late, derated arrival of the rising edge.
      - 90.112 MHz (11.097 ns)
      - func
      - 3.5 ns from the package pin, skew 0.6 ns
-     - 3.29 ns, skew 0.28 ns over every register and SRAM clock pin (fast corner 1.49 ns, 0.26 ns)
+     - 3.28 ns, skew 0.28 ns over every register and SRAM clock pin (fast corner 1.47 ns, 0.25 ns)
      - release run, flat timing
    * - ``tdm_bclk``
      - 10
      - 2.048 MHz (488.281 ns)
      - func
      - 3.0 ns to the port registers
-     - 0.88 ns mean and 1.04 ns latest over the 71 BCLK sinks, port registers within 0.07 ns of the mean
+     - 0.88 ns mean and 1.05 ns latest over the 71 BCLK sinks, port registers within 0.07 ns of the mean
      - release run, partition sign-off
    * - ``spi_sclk``
      - 54
@@ -323,8 +356,8 @@ timing gives the late, derated arrival of the rising edge.
      - 20 MHz (50 ns)
      - shift
      - 4.0 ns at the last flip-flop of each chain
-     - 3.75 to 3.81 ns from the package pin (fast corner 1.64 to 1.68 ns)
-     - release run, flat timing
+     - 3.735 to 3.779 ns from the package pin (fast corner 1.63 to 1.66 ns)
+     - release run's results, flat timing by the script of commit 4392c97
 
 Each functional clock passes a clock mux in the partition that selects ``tclk`` when ``test_mode`` is high. Hold
 ``tclk`` low in operation. CLK is nominally 44 times BCLK, but no logic relies on that ratio.
@@ -340,7 +373,8 @@ insertion and the partition's time as one arc. Flat timing links both levels' ne
 pad cells and reports slack against the output limits below. Each of those limits asks for valid data exactly 12 ns
 after the launching edge, so the flat timing rows give 12 ns less the slack. Both drive every input through a
 ``sg13g2_buf_4`` model of the board driver, which adds 0.19 to 0.30 ns ahead of each pad, and that delay is counted
-in the clock column. All measured rows are from the release run.
+in the clock column. All measured rows are from the release run. The flat timing rows of shift mode at the slow
+corner come from the script of commit 4392c97, run on the release run's results.
 
 .. list-table:: Outputs, ns from the launching edge at the pin, slow corner
    :header-rows: 1
@@ -396,19 +430,19 @@ in the clock column. All measured rows are from the release run.
    * -
      - chip sign-off
      - 0.57
-     - 4.63
+     - 4.61
      - 4.53
-     - 9.72
+     - 9.70
    * -
      - flat timing
      -
      -
      -
-     - 8.89 to 9.75
+     - 8.87 to 9.73 (fast corner 3.82 to 4.10)
    * - Shift, ``irq_n``, ``tdm_sout``, ``tdm_rout`` from TCLK rising, ``spi_miso`` from TCLK falling
      - chip sign-off, ``spi_miso``
      - 1.22
-     - 5.14
+     - 5.13
      - 4.51
      - 10.87
    * -
@@ -416,12 +450,13 @@ in the clock column. All measured rows are from the release run.
      -
      -
      -
-     - 9.06 to 10.92
+     - 9.05 to 10.91 (fast corner 3.85 to 4.55)
 
 The output limits at the pins are 217.493 ns to BCLK falling (TDM), 11.5 ns to SCLK rising (SPI) and 36.5 ns to the
 next TCLK edge (scan and the functional pins in shift). Every output meets them at the slow and the fast corner in
-flat timing. The tightest is ``spi_miso`` in shift, with 1.08 ns of slack at the slow corner. The wire and output
-pad take 4.51 to 4.53 ns, within their derated estimate of 4.62 ns.
+flat timing. The tightest is ``spi_miso`` in shift, with 1.09 ns of slack at the slow corner (script of commit
+4392c97 on the release run's results). The wire and output pad take 4.51 to 4.53 ns, within their derated estimate
+of 4.62 ns.
 
 .. list-table:: Inputs, worst of the slow and fast corners
    :header-rows: 1
@@ -437,34 +472,37 @@ pad take 4.51 to 4.53 ns, within their derated estimate of 4.62 ns.
      - 12, 2 ns
      - 9.18, -1.18 ns
      - 217.23 ns (slow)
-     - 244.82 ns (slow)
+     - 244.81 ns (slow)
    * - SPI, from SCLK falling, captured on SCLK rising
      - ``spi_cs_n``, ``spi_mosi``
      - 12, 2 ns
      - 9.18, -1.18 ns
-     - 3.16 ns (slow)
+     - 3.18 ns (slow)
      - 2.83 ns (fast)
    * - Scan, from TCLK rising, captured on the same edge
      - ``scan_in[5:0]``
      - 12, 2 ns
      - 8.23, -2.23 ns
-     - 12.26 ns (fast)
-     - 3.04 ns (fast)
+     - 12.28 ns (fast)
+     - 3.05 ns (fast)
    * - Shift, functional inputs on TCLK
      - ``tdm_fsync``, ``tdm_rin``, ``tdm_sin``, ``spi_mosi``
      - 12, 2 ns
      - 8.23, -2.23 ns
-     - 12.46 ns (fast)
+     - 12.45 ns (fast)
      - 3.22 ns (fast)
 
-``spi_cs_n`` is masked by ``test_mode``, so it is not timed in shift. In the chip sign-off, input pads take 0.11 to
-0.25 ns on a rising edge, close to their 0.20 ns estimate, but 0.72 to 0.96 ns on a falling edge (slow corner, with
-the derate). The TDM inputs lose nothing by it, because their data and their capturing BCLK edge both fall. The SPI
-inputs carry it in their 3.16 ns of setup slack. The top-level wire from an input pad to the partition pin takes
-0.001 to 0.030 ns against its 0.10 ns estimate.
+The worst slack of the scan and shift rows falls at the fast corner. At the slow corner the script of commit 4392c97,
+run on the release run's results, gives every scan and shift input at least 13.32 ns of setup slack and 5.04 ns of
+hold slack. ``spi_cs_n`` is masked by ``test_mode``, so it is not timed in shift.
+
+In the chip sign-off, input pads take 0.11 to 0.25 ns on a rising edge, close to their 0.20 ns estimate, but 0.72 to
+0.96 ns on a falling edge (slow corner, with the derate). The TDM inputs lose nothing by it, because their data and
+their capturing BCLK edge both fall. The SPI inputs carry it in their 3.18 ns of setup slack. The top-level wire from
+an input pad to the partition pin takes 0.001 to 0.030 ns against its 0.10 ns estimate.
 
 Three ports are bounded by a maximum delay of 11 ns instead of a window: ``rst_n`` into the partition (flat slack
-7.19 ns), ``irq_n`` from its register (4.76 ns in functional mode), and ``scan_out`` in functional mode (5.01 ns).
+7.20 ns), ``irq_n`` from its register (4.75 ns in functional mode), and ``scan_out`` in functional mode (5.01 ns).
 These figures are at the slow corner.
 
 Reset
@@ -586,13 +624,13 @@ Liberty view of the macros.
      - 33.02 mW, of which pads 0.10 mW
      - release run, chip sign-off, same workload
    * - Standard cells at full load, SRAMs apart
-     - 29.51 mW, SRAMs 18.24 mW
+     - 29.52 mW, SRAMs 18.24 mW
      - release run, ``make idle-power``, 500 us of the workload run (171.8 to 671.8 us)
    * - Standard cells at idle, every channel disabled and frames running
      - 2.23 mW, 7.6% of full load against 15%
      - release run, ``make idle-power``, 500 us of the ``+test=idle`` run (11.7 to 511.7 us)
    * - Static drop inside the partition
-     - VDD 0.026% (0.32 mV), VSS 0.040% (0.48 mV) against 2%
+     - VDD 0.026% (0.31 mV), VSS 0.040% (0.48 mV) against 2%
      - release run, partition sign-off and ``make ir-em``
    * - Static drop from the pads to the partition's pins
      - VDD 0.086% (1.03 mV), VSS 0.084% (1.01 mV) against 1%, with the partition drawing its 32.92 mW
@@ -604,9 +642,9 @@ Liberty view of the macros.
 The activity comes from a gate-level run without cell delays, so glitch power is left out, and the 11,437 pins to
 which the timer gives no activity (internal nodes and loads of SRAM outputs) count as idle. The sign-off figure
 averages the whole workload run, its start included, while the idle-power check takes a 500 us window of full
-traffic, so the two full-load figures differ. The larger of them, 47.75 mW with the SRAMs, draws about 40 mA from
+traffic, so the two full-load figures differ. The larger of them, 47.76 mW with the SRAMs, draws about 40 mA from
 VDD, or about 4.0 mA on each of the ten VDD pads. The drops were analysed at the sign-off figure of 32.92 mW.
-Scaled linearly to 47.75 mW they would reach about 0.06% in the partition and 0.13% from the pads, still far inside
+Scaled linearly to 47.76 mW they would reach about 0.06% in the partition and 0.13% from the pads, still far inside
 their shares.
 
 Not run or estimated
@@ -649,19 +687,23 @@ Not run or estimated
      - The sign-off command found no locked copy of the limits, frozen design, rebuilt view or listed fault at
        either level, and no hardened block or bounded goal in the partition, so those rows were not applicable.
 
-Open at commit 02c164a
+Open at commit 9b4f522
 ----------------------
 
-The release run left two sign-off rows failing. Every other row of both sign-offs and every own check passed.
+Both levels are signed off by ``signoff`` in the release run. What is open is flat timing, which has not yet passed
+inside one clean-checkout ``make signoff``.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - Partition ``electrical``, slew and capacitance of one net, ``fanout16149``, which carries a step bit from
-       the channel unit to the four lanes
-     - 503 fF against 300 fF at the slow corner (452 fF typical, 401 fF fast), and 9 pins on the net at up to
-       3.20 ns against 2.507 ns at the slow corner, in both modes
-   * - Chip ``levels``
-     - fails because the partition's sign-off is not PASS
+   * - Flat timing in the release run
+     - The ``sta`` session for shift mode at the slow corner ended with a general protection fault while the script
+       traced the chain ends, and it wrote no result. The script read a path's startpoint clock after an arrival
+       query on the launching flip-flop, and that query can update the search and free the path.
+   * - Flat timing by the script of commit 4392c97 on the release run's results
+     - Commit 4392c97 reads the clock before the arrival query. On the same results the fixed script passed in four
+       of four runs, each with the same summary as the one passing run of the old script. Its figures stand above.
+   * - Flat timing inside one clean-checkout ``make signoff``
+     - No such run of the fixed script had finished when these notes were written.

@@ -1125,53 +1125,55 @@ because its register launches on SCLK falling, and is checked against the next f
 ``irq_n``, ``rst_n`` and ``scan_out`` are bounded by a maximum delay of 11 ns instead of a window.
 
 The partition's budgets take the pad and top-level wire delays below, as slow-corner estimates, off the board window.
-The measured figures beside them come from the sign-off runs of commit 68135a2 (``signoff/kupa_lec.toml`` with the
-partition's Liberty views, ``signoff/lec_core.toml`` for the clocks inside the partition) and the flat timing check
-on those runs, which links both levels' netlists and parasitics through the pad cells. Those runs still used the first
-issue's output delays, which changes no delay in this table. Measured delays are at the slow corner with the 5%
-derate applied (late on data, early on a capturing clock), so compare them with 1.05 times the estimate.
+The measured figures beside them come from the release run of commit 9b4f522, a clean-checkout ``make signoff``
+with the corrected output delays. They are taken from its sign-off runs (``signoff/kupa_lec.toml`` with the
+partition's Liberty views, ``signoff/lec_core.toml`` for the clocks inside the partition) and from the flat timing
+check on those runs, which links both levels' netlists and parasitics through the pad cells. The TCLK insertion
+comes from the flat timing script of commit 4392c97, run on the same results, because the run's own session for
+shift mode at the slow corner crashed in the script's chain-end trace. Measured delays are at the slow corner with
+the 5% derate applied (late on data, early on a capturing clock), so compare them with 1.05 times the estimate.
 
 .. list-table:: Estimates and measured delays, slow corner
    :header-rows: 1
 
    * - Element
      - Estimate or budget
-     - Measured, commit 68135a2
+     - Measured, release run of commit 9b4f522
      - Run
    * - Input pad ``sg13g2_IOPadIn``, pad to core
      - 0.20 ns
-     - 0.17 to 0.23 ns rising, 0.76 to 0.97 ns falling
+     - 0.11 to 0.25 ns rising, 0.72 to 0.96 ns falling
      - chip sign-off
    * - Top-level wire, input pad to partition pin
      - 0.10 ns
-     - 0.004 to 0.022 ns
+     - 0.001 to 0.030 ns
      - chip sign-off
    * - Top-level wire and output pad ``sg13g2_IOPadOut16mA`` into 10 pF
      - 0.10 + 4.30 ns
-     - 4.51 to 4.53 ns (``scan_out``), 4.61 (``irq_n``), 4.70 (``spi_miso``), 4.71 to 4.75 (TDM)
+     - 4.51 to 4.53 ns on every output
      - chip sign-off
    * - BCLK insertion, partition pin to port registers
      - 3.0 ns
-     - 0.74 ns mean, 0.79 ns latest
+     - 0.88 ns mean and 1.05 ns latest over the 71 BCLK sinks, port registers within 0.07 ns of the mean
      - partition sign-off
    * - SCLK insertion, partition pin to port registers
      - 3.0 ns
-     - 1.05 ns mean, 1.11 ns latest
+     - 1.04 ns mean and 1.13 ns latest over the 74 SCLK sinks, port registers within 0.09 ns of the mean
      - partition sign-off
    * - TCLK insertion at the last flip-flop of each chain
      - 4.0 ns
-     - 3.49 to 3.53 ns from the package pin
-     - flat timing
+     - 3.735 to 3.779 ns from the package pin
+     - flat timing by the script of commit 4392c97 on the release run's results
    * - CLK insertion from the package pin, and skew
      - 3.5 ns, 0.6 ns
-     - 3.19 ns, 0.41 ns
+     - 3.28 ns, 0.28 ns
      - flat timing
 
 The chip constraints drive every input pin through a ``sg13g2_buf_4`` model of the board driver, which adds 0.19 to
 0.30 ns ahead of each pad in the chip sign-off and in flat timing. The input pad is slow on falling edges. The TDM
 inputs lose nothing by it, because their data and their capturing BCLK edge both fall through a pad. The SPI inputs
-do, because SCLK rises into the capture, and their margin covers it. The output pads are up to 0.13 ns slower than
-their derated estimate (4.62 ns with the wire), where the partition's output driver gives a slow edge.
+do, because SCLK rises into the capture, and their margin covers it. The wire and output pad take 4.51 to 4.53 ns,
+within their derated estimate of 4.62 ns.
 
 The partition's port delays count from the mean clock arrival at its port registers. With the insertion budgets
 above (BCLK and SCLK 3.0 ns, TCLK 4.0 ns at the chain ends):
@@ -1210,15 +1212,15 @@ last flip-flops sit near their pins.
 The TDM outputs launch on BCLK rising and are captured on BCLK falling, 244.14 ns later. With the 14.65 ns setup
 uncertainty, the output delay of 217.493 ns asks that the data be valid 12 ns after BCLK rising at the pin, which is
 feasible, and the split above fits within it. The first issue's 232.14 ns asked for the data 2.65 ns before its
-launching edge, which no design can meet, and the runs of commit 68135a2 were judged against it (-11.38 ns in flat
-timing at the slow corner). Their TDM data reached the pins 8.74 ns after BCLK rising (flat timing, slow corner).
-The corrected limit is judged in the next full run.
+launching edge, which no design can meet. The release run of commit 9b4f522 judged the corrected limit, and the TDM
+outputs meet it. In flat timing at the slow corner they have 5.45 ns of slack, so their data is valid at the pins
+6.55 ns after BCLK rising, and the chip sign-off gives 5.47 ns of slack.
 
 A scan input is captured on the TCLK edge that launches it, so its 2 ns hold window is set against the full TCLK
 insertion. The input min of -2.23 ns asks for 2.23 ns of delay ahead of each chain's first flip-flop beyond the hold
-uncertainty, which hold repair in shift mode inserts at the slow and fast corners. In flat timing of commit 68135a2
-the scan inputs hold with 3.06 ns or more at the fast corner. The TDM and SPI inputs are captured on the opposite edge
-and have no such hold problem.
+uncertainty, which hold repair in shift mode inserts at the slow and fast corners. In flat timing of the release run
+of commit 9b4f522 the scan inputs hold with 3.05 ns or more at the fast corner. The TDM and SPI inputs are captured
+on the opposite edge and have no such hold problem.
 
 The partition's constraints hold these budgets with the same derates and uncertainties, and the flat timing check
 holds the board limits through the pad cells (section "Verification").

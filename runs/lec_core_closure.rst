@@ -291,7 +291,7 @@ four runs, each with the same summary as the one passing run of the old script (
      - 3.28, 0.28 ns
    * - TCLK at chain ends (flat)
      - 3.75 to 3.81 ns
-     - 3.74 to 3.78 ns
+     - 3.735 to 3.779 ns
    * - Placed cells, cell area
      - 56,223, 865,850 um2
      - 56,214, 865,808 um2

@@ -35,7 +35,7 @@ The flat-timing figures come from the script of commit 4392c97 on that run's res
 | Board windows through the pads (12 ns out, 2 ns hold) | met | met on every pin in both modes; TDM outputs +5.45 ns, `spi_miso` +3.42 ns, `irq_n` +1.83 ns in shift, flat at the slow corner | `make flat-timing` |
 | CLK insertion from the `clk` pad | at most 3.5 ns | 3.28 ns | `make flat-timing` |
 | CLK skew, registers and SRAM clock pins | at most 0.6 ns | 0.28 ns | `make flat-timing` |
-| TCLK insertion at the chain ends | at most 4.0 ns | 3.74 to 3.78 ns | `make flat-timing` |
+| TCLK insertion at the chain ends | at most 4.0 ns | 3.735 to 3.779 ns | `make flat-timing` |
 | Clock-pin slew at typical, port-register skew | 150 ps, 1.5 ns | 115 ps; port-register skew 0.22 ns in shift, 0.09 ns in func | `signoff` clocks |
 | Slew, capacitance and fanout, partition | Liberty limits | met at every corner in both modes; worst slew 2.496 ns against 2.507 (slow); port buffers met | `signoff` electrical |
 | Scan shift through six chains | every bit | 6 chains of 819 to 821 elements, 0 mismatches | `make scan-shift` |
