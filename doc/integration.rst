@@ -44,9 +44,9 @@ afterwards on the same sign-off results.
 
 Both levels are signed off by ``signoff`` in the release run, at the record and the release bars. Every own check of
 the run passed except flat timing, whose ``sta`` session for shift mode at the slow corner crashed while the script
-traced the chain ends. The defect was in the script and is fixed in commit 4392c97. The fixed script passes on the
-same sign-off results, but it has not yet run inside one clean-checkout ``make signoff``, so no single run holds
-every own check yet (section "Open at commit 9b4f522"). The flat figures of shift mode at the slow corner below come
+traced the chain ends. The defect was in the script and is fixed in commit 4392c97. A clean-checkout ``make signoff``
+of commit 4392c97 then gave the same results, with every step passing, flat timing included (section "Flat timing in
+one run"). The flat figures of shift mode at the slow corner below come
 from the fixed script. The other flat figures are the same in the release run and in the fixed script's runs.
 
 Views
@@ -687,23 +687,16 @@ Not run or estimated
      - The sign-off command found no locked copy of the limits, frozen design, rebuilt view or listed fault at
        either level, and no hardened block or bounded goal in the partition, so those rows were not applicable.
 
-Open at commit 9b4f522
+Flat timing in one run
 ----------------------
 
-Both levels are signed off by ``signoff`` in the release run. What is open is flat timing, which has not yet passed
-inside one clean-checkout ``make signoff``.
+In the release run the ``sta`` session for shift mode at the slow corner ended with a general protection fault while
+the script traced the chain ends, and it wrote no result. The script read a path's startpoint clock after an arrival
+query on the launching flip-flop, and that query can update the search and free the path. Commit 4392c97 reads the
+clock before the arrival query. On the release run's results the fixed script passed in four of four runs, each with
+the same summary as the one passing run of the old script.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure
-   * - Flat timing in the release run
-     - The ``sta`` session for shift mode at the slow corner ended with a general protection fault while the script
-       traced the chain ends, and it wrote no result. The script read a path's startpoint clock after an arrival
-       query on the launching flip-flop, and that query can update the search and free the path.
-   * - Flat timing by the script of commit 4392c97 on the release run's results
-     - Commit 4392c97 reads the clock before the arrival query. On the same results the fixed script passed in four
-       of four runs, each with the same summary as the one passing run of the old script. Its figures stand above.
-   * - Flat timing inside one clean-checkout ``make signoff``
-     - No such run of the fixed script had finished when these notes were written.
+The clean-checkout ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_RELEASE=1`` of commit 4392c97 rebuilt both levels
+with results identical to the release run's (the same recorded figures, layout and flat-timing summary). Both levels
+gave SIGNOFF PASS, the partition passed the release bars again, and every own check passed in that run, flat timing
+included. No sign-off item is open.

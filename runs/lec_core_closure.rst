@@ -301,3 +301,26 @@ four runs, each with the same summary as the one passing run of the old script (
 
 Not in this run: flat timing by the fixed script, which was run on its results afterwards. A clean-checkout run of
 4392c97 holds every own check in one run.
+
+Release run of 4392c97
+----------------------
+
+The same ``make signoff`` on a clean checkout of commit 4392c97, with 12 flow threads, gave the same results as the
+run of 9b4f522 (the closing rounds ended on round 4's stage with nothing left, and the flat-timing summary, the
+recorded figures and the layout pictures are identical), and this time every step passed:
+
+::
+
+    flow-final PASS 2767s
+    signoff-lec_core-run PASS 1935s SIGNOFF PASS lec_core: 27 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults, record
+    chip PASS 314s
+    signoff-kupa_lec-run PASS 2909s SIGNOFF PASS kupa_lec: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+    flat-timing PASS 50s flat_timing: PASS
+    ir-em PASS 41s ir_em: PASS
+    utilization PASS 7s utilization: PASS
+    scan-shift PASS 107s scan_shift: PASS
+    four-state PASS 10s four_state: PASS
+    idle-power PASS 1493s idle_power: PASS
+    signoff-lec_core-release PASS 1126s SIGNOFF PASS lec_core: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
+
+``make handoff`` on its build collected the 25 views, each manifest row naming 4392c97 and PASS.

@@ -189,3 +189,12 @@ uncertainty alone. Area is the standard-cell area in um2.
      - 0
      - 0
      - 865,808
+   * - release (clean checkout)
+     - 4392c97
+     - both levels SIGNOFF PASS, every own check passed in the run
+     - +0.012 (clk)
+     - 0.00
+     - 0.051
+     - 0
+     - 0
+     - 865,808

@@ -7,19 +7,19 @@ SRAMs, run at 90.112 MHz, and a host reaches the registers over SPI.
 
 ![kupa_lec routed](runs/kupa_lec_layout.png)
 
-Both levels are signed off by `signoff`. One clean-checkout `make signoff` of commit 9b4f522 (`SIGNOFF_FLAGS=--record
+Both levels are signed off. The clean-checkout `make signoff` of commit 4392c97 (`SIGNOFF_FLAGS=--record
 SIGNOFF_RELEASE=1`, summary in `runs/release_summary.txt`) built both levels to GDS and gave SIGNOFF PASS on
-`lec_core` (27 checks passed) and on `kupa_lec` (29 passed), and SIGNOFF PASS again against the release bars
-(`--release`, 28 and 30 passed). Every own check of that run passed except flat timing, whose `sta` session crashed in the script's
-chain-end trace. That defect of the script is fixed in commit 4392c97, and the fixed script, run on the same
-sign-off results, passes. A clean-checkout run of 4392c97 had not finished when these figures were written, so that
-no single run yet holds every own check. `signoff/pending` is empty.
+`lec_core` (27 checks passed) and on `kupa_lec` (29 passed), SIGNOFF PASS on `lec_core` against the release bars
+(`--release`, 28 passed), and every own check passed: flat timing, IR and EM, utilization, scan shift, four-state and
+idle power. Its results are identical to those of the clean-checkout run of commit 9b4f522 (same figures, same
+flat-timing summary and recorded figures), whose flat-timing step had crashed in `sta` on a defect of the script
+that 4392c97 fixes, and which passed the release bars on both levels (28 and 30). `signoff/pending` is empty.
 
 ## Targets and results
 
-Every figure below comes from the clean-checkout run of commit 9b4f522: `build/signoff/lec_core` and
-`build/signoff/kupa_lec` (`signoff run ... --record`, figures in `runs/signoff.csv`), and the own checks on them.
-The flat-timing figures come from the script of commit 4392c97 on that run's results (`runs/release_flat_timing.txt`).
+Every figure below comes from the clean-checkout run of commit 4392c97, and equally from that of 9b4f522:
+`build/signoff/lec_core` and `build/signoff/kupa_lec` (`signoff run ... --record`, figures in `runs/signoff.csv`),
+and the own checks on them (flat timing in `runs/release_flat_timing.txt`).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -86,7 +86,7 @@ committed files.
 
 ## Closed and open
 
-Closed in commit 9b4f522 (its clean-checkout run above):
+Closed in commit 4392c97 (its clean-checkout run above):
 - Specification, interface, integration notes, pad ring with bond diagram, and review table with cases R1 to R13,
   S1 to S5 and the clock-gate review G1 to G6 (`doc/`).
 - Bit-exact reference model and cases, the self-checking chip testbench, passing on RTL and on the routed netlist.
@@ -99,15 +99,11 @@ Closed in commit 9b4f522 (its clean-checkout run above):
 - SIGNOFF PASS on both levels, with the recorded figures and with the release bars.
 - The chip's pad ring, core ring, straps, seal ring and fill, DRC and LVS clean, bond wires within the limits of the
   pad ring document, section "Bonding".
-- IR and EM, utilization, scan shift, four-state and idle power in the same run; flat timing on its results with
-  the script of commit 4392c97.
-- `make handoff` with its manifest, run on that build: 25 views, each row naming 9b4f522 and PASS; CI (test,
+- Every own check in the same run: flat timing, IR and EM, utilization, scan shift, four-state and idle power.
+- `make handoff` with its manifest, run on that build: 25 views, each row naming 4392c97 and PASS; CI (test,
   floorplan checks, `signoff --early`).
 
 Open:
-- Flat timing crashed in the clean-checkout run of 9b4f522 (`sta` general protection fault in the chain-end trace,
-  which read a path after a later query had freed it). Fixed in commit 4392c97 and passing on the same results, but
-  not yet inside one clean-checkout `make signoff`.
 - Chip mutant survivors 14, 21 and 33 (all modules) and 97 (control) remain, with both scores above their bars; none was shown to reach a pin (21, the store guard, only
   moves the next access under overload, which the specification leaves free), and no proof of equivalence finished.
 - The kit's pad LEF carries no antenna data, so the nets from the partition's outputs to the output pads' `c2p` pins
