@@ -698,5 +698,5 @@ the same summary as the one passing run of the old script.
 
 The clean-checkout ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_RELEASE=1`` of commit 4392c97 rebuilt both levels
 with results identical to the release run's (the same recorded figures, layout and flat-timing summary). Both levels
-gave SIGNOFF PASS, the partition passed the release bars again, and every own check passed in that run, flat timing
+gave SIGNOFF PASS, both passed the release bars again, and every own check passed in that run, flat timing
 included. No sign-off item is open.

@@ -322,5 +322,6 @@ recorded figures and the layout pictures are identical), and this time every ste
     four-state PASS 10s four_state: PASS
     idle-power PASS 1493s idle_power: PASS
     signoff-lec_core-release PASS 1126s SIGNOFF PASS lec_core: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
+    signoff-kupa_lec-release PASS 2734s SIGNOFF PASS kupa_lec: 30 passed; not applicable: lock, frozen, rebuilt, faults
 
 ``make handoff`` on its build collected the 25 views, each manifest row naming 4392c97 and PASS.

@@ -9,8 +9,8 @@ SRAMs, run at 90.112 MHz, and a host reaches the registers over SPI.
 
 Both levels are signed off. The clean-checkout `make signoff` of commit 4392c97 (`SIGNOFF_FLAGS=--record
 SIGNOFF_RELEASE=1`, summary in `runs/release_summary.txt`) built both levels to GDS and gave SIGNOFF PASS on
-`lec_core` (27 checks passed) and on `kupa_lec` (29 passed), SIGNOFF PASS on `lec_core` against the release bars
-(`--release`, 28 passed), and every own check passed: flat timing, IR and EM, utilization, scan shift, four-state and
+`lec_core` (27 checks passed) and on `kupa_lec` (29 passed), SIGNOFF PASS on both against the release bars
+(`--release`, 28 and 30 passed), and every own check passed: flat timing, IR and EM, utilization, scan shift, four-state and
 idle power. Its results are identical to those of the clean-checkout run of commit 9b4f522 (same figures, same
 flat-timing summary and recorded figures), whose flat-timing step had crashed in `sta` on a defect of the script
 that 4392c97 fixes, and which passed the release bars on both levels (28 and 30). `signoff/pending` is empty.
