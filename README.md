@@ -14,6 +14,7 @@ SIGNOFF_RELEASE=1`, summary in `runs/release_summary.txt`) built both levels to 
 idle power. Its results are identical to those of the clean-checkout run of commit 9b4f522 (same figures, same
 flat-timing summary and recorded figures), whose flat-timing step had crashed in `sta` on a defect of the script
 that 4392c97 fixes, and which passed the release bars on both levels (28 and 30). `signoff/pending` is empty.
+Release 1.0 is the tag `v1.0`, on the commit that records the 4392c97 run.
 
 ## Targets and results
 
