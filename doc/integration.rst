@@ -124,6 +124,15 @@ partition's registers, so a tool without that file stops there.
 Pins and bond order
 -------------------
 
+.. image:: ../runs/lec_core_floorplan.png
+   :alt: Floorplan of lec_core with its SRAM macros, standard-cell channels and pin groups
+
+The picture shows ``lec_core`` from the final DEF of the release run of commit 4392c97 (section "Flat timing in one
+run"), drawn by ``make floorplan-image``. You can see each SRAM with its instance name, size, orientation and signal
+pin edge, the standard-cell area of the hub and channels U, L and V in green, and each group of partition pins with
+its layer and its ports in order along the edge. The specification gives the lane in each channel (section
+"Floorplan"), and the signal pads on each side of the die connect to the pin group on the same side.
+
 Pins are numbered counterclockwise seen from the top, from the north end of the west side, and pin n is bonded to
 lead n. Each bond pad is 70 um square, centred 105 um in from the die edge. The pad centres along each side are in
 the pad ring document, section "Pad list", and the bond diagram with its wire length and angle limits in section
