@@ -43,6 +43,7 @@ coverage: | $(BUILD)
 	signoff run signoff/kupa_lec.toml --only coverage
 
 include flow/flow.mk
+include flow/floorplan_image.mk
 
 # Flow of lec_core through placement, with its checks
 place: flow-place
@@ -69,6 +70,7 @@ lec_core: flow-final
 include flow/kupa_lec.mk
 include scripts/checks.mk
 include tb/sims.mk
+include eco/eco.mk
 
 # Full sign-off of both levels
 # Each level is built from its committed files and signed off, then the project's own checks run on the results.
