@@ -1,0 +1,487 @@
+#!/bin/bash
+# Equivalence proofs of the surviving chip mutants
+
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+out=${1:-$root/build/mutant_equiv}
+rtl=$root/rtl
+failures=0
+
+rm -rf "$out"
+mkdir -p "$out"
+
+# Model the kit's clock gate: a latch open while CLK is low, ANDed with CLK
+cat > "$out/cells.sv" <<'EOF'
+module sg13g2_slgcp_1 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
+EOF
+
+# Wrap the miter so that its exposed signals can carry invariants; bad is the one property
+cat > "$out/wrap.py" <<'EOF'
+import json
+import sys
+
+ports = json.load(open(sys.argv[1]))['modules']['miter']['ports']
+body = open(sys.argv[2]).read()
+inputs = [name for name, port in ports.items() if port['direction'] == 'input']
+declarations = []
+connections = []
+for name, port in ports.items():
+    width = len(port['bits'])
+    vector = f'[{width - 1}:0] ' if width > 1 else ''
+    if port['direction'] == 'input':
+        declarations.append(f'  input {vector}{name};')
+        connections.append(f'    .{name}({name})')
+    else:
+        declarations.append(f'  wire {vector}{name.replace(".", "_")};')
+        connections.append(f'    .\\{name} ({name.replace(".", "_")})')
+print('module proof (' + ', '.join(inputs + ['bad']) + ');')
+print('\n'.join(declarations))
+print('  output bad;')
+print('  miter u_miter (\n' + ',\n'.join(connections) + '\n  );')
+print(body)
+print('endmodule')
+EOF
+
+# Copy the sources and apply one mutation with sed; exactly the expected number of lines must change
+make_copies() {
+  local work=$1 file=$2 changed=$3 script=$4
+  shift 4
+  mkdir -p "$work/gold" "$work/gate"
+  for source in "$@"; do
+    cp "$rtl/$source" "$work/gold/"
+    cp "$rtl/$source" "$work/gate/"
+  done
+  sed -e "$script" "$work/gold/$file" > "$work/gate/$file"
+  local count
+  count=$(diff "$work/gold/$file" "$work/gate/$file" | grep -c '^>' || true)
+  if [ "$count" != "$changed" ]; then
+    echo "mutant_equiv: sed changed $count lines of $file, expected $changed"
+    exit 2
+  fi
+}
+
+# Build the miter of gold and gate harnesses, expose the invariant signals and write one AIGER per property
+build_miter() {
+  local work=$1 tops=$2 sources=$3 harness=$4 clocking=$5 exposed=$6 invariant=$7
+  local side
+  : > "$work/build.ys"
+  for side in gold gate; do
+    cat >> "$work/build.ys" <<EOF
+read_slang -j 1 $tops $out/cells.sv $(for source in $sources; do printf '%s ' "$work/$side/$source"; done)
+read_verilog -formal $work/harness.v
+hierarchy -top proof_top
+proc
+flatten
+opt_clean
+rename proof_top $side
+design -stash $side
+EOF
+  done
+  cat >> "$work/build.ys" <<EOF
+design -copy-from gold -as gold gold
+design -copy-from gate -as gate gate
+miter -equiv -flatten gold gate miter
+hierarchy -top miter
+$(for signal in $exposed; do printf 'expose w:gold.%s\nexpose w:gate.%s\n' "$signal" "$signal"; done)
+write_json $work/miter.json
+write_rtlil $work/miter.il
+EOF
+  printf '%s\n' "$harness" > "$work/harness.v"
+  yosys -q -l "$work/build.log" "$work/build.ys" > /dev/null 2>&1
+
+  printf '%s\n' "$invariant" > "$work/invariant.v"
+  printf '  assign bad = trigger;\n' > "$work/outputs.v"
+  python3 "$out/wrap.py" "$work/miter.json" "$work/invariant.v" > "$work/proof.v"
+  python3 "$out/wrap.py" "$work/miter.json" "$work/outputs.v" > "$work/outputs_proof.v"
+
+  local property
+  for property in proof outputs_proof; do
+    cat > "$work/$property.ys" <<EOF
+read_rtlil $work/miter.il
+read_verilog -formal $work/$property.v
+hierarchy -top proof
+flatten
+delete t:\$scopeinfo
+memory -nomap
+memory_map
+opt -fast
+$clocking
+techmap
+opt -fast
+dffunmap
+setundef -zero -init
+aigmap
+opt_clean
+write_aiger -zinit $work/$property.aig
+EOF
+    yosys -q -l "$work/$property.log" "$work/$property.ys" > /dev/null 2>&1
+  done
+}
+
+# Classify an ABC run: proved, counterexample or undecided
+abc_verdict() {
+  if grep -q 'Property proved' "$1"; then
+    echo proved
+  elif grep -q 'was asserted in frame' "$1"; then
+    echo counterexample
+  else
+    echo undecided
+  fi
+}
+
+# Prove the miter with its invariants from a start of zeros; a negative run must instead reach an output difference
+check() {
+  local work=$1 expect=$2 verdict outputs
+  yosys-abc -c "read_aiger $work/proof.aig; &get; &scorr; &put; pdr -T 600" > "$work/pdr.log" 2>&1 || true
+  verdict=$(abc_verdict "$work/pdr.log")
+  if [ "$expect" = proved ]; then
+    echo "  $(basename "$work"): $verdict ($(grep -E 'Property proved|asserted|UNDECIDED|timeout' "$work/pdr.log" | tail -1))"
+    if [ "$verdict" != proved ]; then
+      failures=$((failures + 1))
+    fi
+    return
+  fi
+  yosys-abc -c "read_aiger $work/outputs_proof.aig; &get; &scorr; &put; bmc3 -F 300 -T 300" > "$work/bmc.log" 2>&1 || true
+  outputs=$(abc_verdict "$work/bmc.log")
+  echo "  $(basename "$work"): proof $verdict, outputs $outputs ($(grep -E 'asserted' "$work/bmc.log" | tail -1))"
+  if [ "$verdict" = proved ] || [ "$outputs" != counterexample ]; then
+    failures=$((failures + 1))
+  fi
+}
+
+# Mutant 14: the second load toggle synchronizer's output inverted
+# The sign-off inverts stage2_q of g_load_sync[1] alone, whose only reader is q, so the inversion is applied to that
+# instance's q in lec_tdm. The clocks are held low in the first step, so that no edge takes a flip-flop input
+# sampled before time zero.
+harness_tdm='module proof_top (
+  input        bclk, bclk_rst_n, fsync, rin, sin, clk, clk_rst_n, scan_en,
+  input        out_load_next, out_load,
+  input  [4:0] out_slot,
+  input  [7:0] out_sout, out_rout,
+  output       sout, rout, arrival_next, arrival_valid,
+  output [4:0] arrival_slot,
+  output [7:0] arrival_rin, arrival_sin
+);
+  reg started = 1'"'"'b0;
+  always @($global_clock) started <= 1'"'"'b1;
+  lec_tdm u_tdm (
+    .bclk(bclk & started), .bclk_rst_n(bclk_rst_n), .fsync(fsync), .rin(rin), .sin(sin), .sout(sout), .rout(rout),
+    .clk(clk & started), .clk_rst_n(clk_rst_n), .scan_en(scan_en),
+    .arrival_next(arrival_next), .arrival_valid(arrival_valid), .arrival_slot(arrival_slot),
+    .arrival_rin(arrival_rin), .arrival_sin(arrival_sin),
+    .out_load_next(out_load_next), .out_load(out_load), .out_slot(out_slot), .out_sout(out_sout),
+    .out_rout(out_rout)
+  );
+endmodule'
+sync_output='s/^\(      \.q     \)(load_toggle_sync\[buffer\])/\1(load_toggle_stage2[buffer])/'
+sync_declare='/^  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_load_sync/i\  logic [1:0] load_toggle_stage2;'
+
+echo "mutant_equiv: 14, lec_sync.sv:15, g_load_sync[1].u_sync.stage2_q inverted"
+make_copies "$out/m14" lec_tdm.sv 3 \
+  "$sync_output;$sync_declare"'\n  assign load_toggle_sync = load_toggle_stage2 ^ 2'"'"'b10;' \
+  lec_tdm.sv lec_sync.sv lec_clock_gate.sv
+build_miter "$out/m14" "--top lec_tdm" "lec_sync.sv lec_clock_gate.sv lec_tdm.sv" "$harness_tdm" clk2fflogic "" \
+  '  assign bad = trigger;'
+check "$out/m14" proved
+
+echo "mutant_equiv: self-test, the same stage2_q stuck at 0"
+make_copies "$out/m14_stuck" lec_tdm.sv 3 \
+  "$sync_output;$sync_declare"'\n  assign load_toggle_sync = load_toggle_stage2 \& 2'"'"'b01;' \
+  lec_tdm.sv lec_sync.sv lec_clock_gate.sv
+build_miter "$out/m14_stuck" "--top lec_tdm" "lec_sync.sv lec_clock_gate.sv lec_tdm.sv" "$harness_tdm" clk2fflogic "" \
+  '  assign bad = trigger;'
+check "$out/m14_stuck" counterexample
+
+# Mutant 33: the noise multiply condition stuck at 1
+# u_state takes state_wdata only in a write, so the harness compares it only then.
+harness_channel='module proof_top (
+  input          clk, rst_n,
+  input  [63:0]  state_rdata,
+  input          pass_start, pass_init,
+  input  [4:0]   pass_channel,
+  input          pass_alaw, pass_freeze, pass_nlp_en,
+  input  [15:0]  pass_mu,
+  input          lanes_done,
+  input  [159:0] lane_acc_y,
+  input  [123:0] lane_acc_d,
+  input  [59:0]  lane_wmax, lane_xmax,
+  input          access_valid, access_store,
+  input  [4:0]   access_channel,
+  input  [7:0]   access_rin, access_sin,
+  output         state_enable, state_write,
+  output [7:0]   state_addr,
+  output [63:0]  state_written, state_wmask,
+  output         params_valid,
+  output [15:0]  lane_step,
+  output [5:0]   lane_shift,
+  output [7:0]   lane_floor,
+  output [2:0]   lane_gain_shift,
+  output [15:0]  lane_x_new,
+  output [7:0]   lane_head,
+  output         pass_done, status_double_talk, status_nlp_active,
+  output         access_ready, access_done,
+  output [7:0]   access_sout, access_rout,
+  output         cu_busy
+);
+  wire [63:0] state_wdata;
+  lec_channel_unit u_chan (
+    .clk(clk), .rst_n(rst_n),
+    .state_enable(state_enable), .state_write(state_write), .state_addr(state_addr), .state_wdata(state_wdata),
+    .state_wmask(state_wmask), .state_rdata(state_rdata),
+    .pass_start(pass_start), .pass_init(pass_init), .pass_channel(pass_channel), .pass_alaw(pass_alaw),
+    .pass_freeze(pass_freeze), .pass_nlp_en(pass_nlp_en), .pass_mu(pass_mu), .params_valid(params_valid),
+    .lane_step(lane_step), .lane_shift(lane_shift), .lane_floor(lane_floor), .lane_gain_shift(lane_gain_shift),
+    .lane_x_new(lane_x_new), .lane_head(lane_head), .lanes_done(lanes_done),
+    .lane_acc_y(lane_acc_y), .lane_acc_d(lane_acc_d), .lane_wmax(lane_wmax), .lane_xmax(lane_xmax),
+    .pass_done(pass_done), .status_double_talk(status_double_talk), .status_nlp_active(status_nlp_active),
+    .access_valid(access_valid), .access_store(access_store), .access_channel(access_channel),
+    .access_rin(access_rin), .access_sin(access_sin), .access_ready(access_ready), .access_done(access_done),
+    .access_sout(access_sout), .access_rout(access_rout), .cu_busy(cu_busy)
+  );
+  assign state_written = (state_enable && state_write) ? state_wdata : 64'"'"'d0;
+endmodule'
+channel_exposed="u_chan.phase_q u_chan.count_q u_chan.product_q u_chan.comfort_noise_q u_chan.output_sample_q u_chan.sout_q"
+
+# The product register may differ from the start of the start phase to its reload at 12, in the lane run, and up to
+# the finish reload at 6; every other register of the unit is the same in both copies.
+channel_invariant='  localparam INIT = 3'"'"'d1, START = 3'"'"'d2, RUN = 3'"'"'d3, FINISH = 3'"'"'d4;
+  wire [2:0] phase = gold_u_chan_phase_q;
+  wire [5:0] count = gold_u_chan_count_q;
+  wire counts_in_range = phase <= FINISH && (phase != INIT || count <= 6'"'"'d8)
+                         && (phase != START || count <= 6'"'"'d29) && (phase != FINISH || count <= 6'"'"'d40);
+  wire product_may_differ = (phase == START && count >= 6'"'"'d1 && count <= 6'"'"'d12) || phase == RUN
+                            || (phase == FINISH && count <= 6'"'"'d6);
+  wire same_control = gold_u_chan_phase_q == gate_u_chan_phase_q && gold_u_chan_count_q == gate_u_chan_count_q;
+  wire same_product = gold_u_chan_product_q == gate_u_chan_product_q;
+  wire same_results = gold_u_chan_comfort_noise_q == gate_u_chan_comfort_noise_q
+                      && gold_u_chan_output_sample_q == gate_u_chan_output_sample_q
+                      && gold_u_chan_sout_q == gate_u_chan_sout_q;
+  assign bad = trigger || !counts_in_range || !same_control || !(same_product || product_may_differ)
+               || !same_results;'
+
+echo "mutant_equiv: 33, lec_channel_unit.sv:734, noise multiply condition stuck at 1"
+make_copies "$out/m33" lec_channel_unit.sv 1 \
+  '734s/count_q > START_NOISE_LOAD && count_q <= START_NOISE_LAST/1'"'"'b1/' \
+  lec_channel_unit.sv lec_g711.sv
+build_miter "$out/m33" "--top lec_channel_unit" "lec_g711.sv lec_channel_unit.sv" "$harness_channel" async2sync \
+  "$channel_exposed" "$channel_invariant"
+check "$out/m33" proved
+
+echo "mutant_equiv: self-test, the same condition stuck at 0"
+make_copies "$out/m33_stuck" lec_channel_unit.sv 1 \
+  '734s/count_q > START_NOISE_LOAD && count_q <= START_NOISE_LAST/1'"'"'b0/' \
+  lec_channel_unit.sv lec_g711.sv
+build_miter "$out/m33_stuck" "--top lec_channel_unit" "lec_g711.sv lec_channel_unit.sv" "$harness_channel" \
+  async2sync "$channel_exposed" "$channel_invariant"
+check "$out/m33_stuck" counterexample
+
+# Mutant 97: run_now taken from params_valid in every state
+# The sequencer's history commands reach the lanes and their SRAMs only through flip-flops on the lane clock, so
+# the harness adds those flip-flops behind the lane gate and compares them instead; the channel unit drives
+# params_valid and runs on its own gate. scan_en is low, as in operation.
+harness_pass='module proof_top (
+  input          clk, rst_n,
+  input          arrival_next, arrival_valid,
+  input  [4:0]   arrival_slot,
+  input  [7:0]   arrival_rin, arrival_sin,
+  input  [31:0]  chan_enable, chan_alaw, chan_freeze, chan_nlp_en,
+  input  [15:0]  mu,
+  input  [63:0]  state_rdata,
+  input  [159:0] lane_acc_y,
+  input  [123:0] lane_acc_d,
+  input  [59:0]  lane_wmax, lane_xmax,
+  output         out_load_next, out_load,
+  output [4:0]   out_slot,
+  output [7:0]   out_sout, out_rout,
+  output         overrun_next, overrun,
+  output [31:0]  chan_initialized,
+  output         status_valid,
+  output [4:0]   status_channel,
+  output         status_double_talk, status_nlp_active, pass_done_next, pass_done,
+  output [8:0]   pass_cycles,
+  output         state_enable, state_write,
+  output [7:0]   state_addr,
+  output [63:0]  state_wdata, state_wmask,
+  output [15:0]  lane_step,
+  output [5:0]   lane_shift,
+  output [7:0]   lane_floor,
+  output [2:0]   lane_gain_shift,
+  output [15:0]  lane_x_new,
+  output [7:0]   lane_head,
+  output         lane_init, coef_enable, coef_write,
+  output [10:0]  coef_addr,
+  output         hist_write, hist_shift, hist_first, tap_valid,
+  output [1:0]   tap_phase,
+  output         tap_first, tap_last, lanes_done,
+  output reg     lane_hist_enable,
+  output reg [10:0] lane_hist_addr,
+  output reg [1:0]  lane_hist_offset
+);
+  reg started = 1'"'"'b0;
+  always @($global_clock) started <= 1'"'"'b1;
+  wire clk_root = clk & started;
+
+  wire        pass_start, pass_init, pass_alaw, pass_freeze, pass_nlp_en, params_valid;
+  wire [4:0]  pass_channel;
+  wire [15:0] pass_mu;
+  wire        unit_pass_done, unit_double_talk, unit_nlp_active, cu_busy;
+  wire        access_valid, access_store, access_ready, access_done;
+  wire [4:0]  access_channel;
+  wire [7:0]  access_rin, access_sin, access_sout, access_rout;
+  wire        hist_enable;
+  wire [10:0] hist_addr;
+  wire [1:0]  hist_offset;
+  wire        lane_clock_enable, chan_clock_enable, clk_lane, clk_chan;
+
+  lec_clock_gate u_gate_lane (.clk(clk_root), .enable(lane_clock_enable), .test_enable(1'"'"'b0),
+                              .gated_clk(clk_lane));
+  lec_clock_gate u_gate_chan (.clk(clk_root), .enable(chan_clock_enable), .test_enable(1'"'"'b0),
+                              .gated_clk(clk_chan));
+
+  lec_sequencer u_seq (
+    .clk(clk_root), .rst_n(rst_n), .scan_en(1'"'"'b0),
+    .arrival_next(arrival_next), .arrival_valid(arrival_valid), .arrival_slot(arrival_slot),
+    .arrival_rin(arrival_rin), .arrival_sin(arrival_sin),
+    .out_load_next(out_load_next), .out_load(out_load), .out_slot(out_slot), .out_sout(out_sout),
+    .out_rout(out_rout),
+    .chan_enable(chan_enable), .chan_alaw(chan_alaw), .chan_freeze(chan_freeze), .chan_nlp_en(chan_nlp_en),
+    .mu(mu), .overrun_next(overrun_next), .overrun(overrun), .chan_initialized(chan_initialized),
+    .status_valid(status_valid), .status_channel(status_channel), .status_double_talk(status_double_talk),
+    .status_nlp_active(status_nlp_active), .pass_done_next(pass_done_next), .pass_done(pass_done),
+    .pass_cycles(pass_cycles),
+    .pass_start(pass_start), .pass_init(pass_init), .pass_channel(pass_channel), .pass_alaw(pass_alaw),
+    .pass_freeze(pass_freeze), .pass_nlp_en(pass_nlp_en), .pass_mu(pass_mu), .params_valid(params_valid),
+    .lane_head(lane_head), .lanes_done(lanes_done), .unit_pass_done(unit_pass_done),
+    .unit_double_talk(unit_double_talk), .unit_nlp_active(unit_nlp_active), .cu_busy(cu_busy),
+    .access_valid(access_valid), .access_store(access_store), .access_channel(access_channel),
+    .access_rin(access_rin), .access_sin(access_sin), .access_ready(access_ready), .access_done(access_done),
+    .access_sout(access_sout), .access_rout(access_rout),
+    .lane_init(lane_init), .coef_enable(coef_enable), .coef_write(coef_write), .coef_addr(coef_addr),
+    .hist_enable(hist_enable), .hist_write(hist_write), .hist_addr(hist_addr), .hist_offset(hist_offset),
+    .hist_shift(hist_shift), .hist_first(hist_first), .tap_valid(tap_valid), .tap_phase(tap_phase),
+    .tap_first(tap_first), .tap_last(tap_last),
+    .lane_clock_enable(lane_clock_enable), .chan_clock_enable(chan_clock_enable)
+  );
+
+  lec_channel_unit u_chan (
+    .clk(clk_chan), .rst_n(rst_n),
+    .state_enable(state_enable), .state_write(state_write), .state_addr(state_addr), .state_wdata(state_wdata),
+    .state_wmask(state_wmask), .state_rdata(state_rdata),
+    .pass_start(pass_start), .pass_init(pass_init), .pass_channel(pass_channel), .pass_alaw(pass_alaw),
+    .pass_freeze(pass_freeze), .pass_nlp_en(pass_nlp_en), .pass_mu(pass_mu), .params_valid(params_valid),
+    .lane_step(lane_step), .lane_shift(lane_shift), .lane_floor(lane_floor), .lane_gain_shift(lane_gain_shift),
+    .lane_x_new(lane_x_new), .lane_head(lane_head), .lanes_done(lanes_done),
+    .lane_acc_y(lane_acc_y), .lane_acc_d(lane_acc_d), .lane_wmax(lane_wmax), .lane_xmax(lane_xmax),
+    .pass_done(unit_pass_done), .status_double_talk(unit_double_talk), .status_nlp_active(unit_nlp_active),
+    .access_valid(access_valid), .access_store(access_store), .access_channel(access_channel),
+    .access_rin(access_rin), .access_sin(access_sin), .access_ready(access_ready), .access_done(access_done),
+    .access_sout(access_sout), .access_rout(access_rout), .cu_busy(cu_busy)
+  );
+
+  always @(posedge clk_lane or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_hist_enable <= 1'"'"'b0;
+      lane_hist_addr <= 11'"'"'d0;
+    end else begin
+      lane_hist_enable <= hist_enable;
+      lane_hist_addr <= hist_addr;
+    end
+  end
+
+  always @(posedge clk_lane) begin
+    lane_hist_offset <= hist_offset;
+  end
+endmodule'
+pass_exposed="u_seq.pass_state u_seq.unit_done_seen u_seq.run_count u_seq.lane_clock_enable u_seq.pass_channel
+  u_seq.pass_start u_seq.lanes_done u_seq.hist_enable u_seq.hist_addr u_seq.hist_offset u_chan.phase_q
+  u_chan.count_q u_chan.params_valid_q u_chan.pass_done_q u_chan.head_q u_chan.lanes_seen_q u_chan.port_enable_q
+  u_chan.port_write_q u_chan.port_addr_q u_chan.port_access_q u_chan.read_valid_q u_chan.read_word_q
+  u_chan.access_stage_q u_gate_lane.u_cell.enable_latched"
+
+# The invariants tie the sequencer's pass states to the channel unit's phases, so that params_valid is high only
+# from the parameter wait to the finish, and hold the history address and offset at the head through the finish;
+# only hist_enable then differs, and only in the finish, while the lane gate is closed.
+pass_invariant='  localparam IDLE = 3'"'"'d0, OPEN = 3'"'"'d1, START = 3'"'"'d2, PARAM = 3'"'"'d3, RUN = 3'"'"'d4, FINISH = 3'"'"'d5;
+  localparam ZERO = 3'"'"'d6, ZERO_WAIT = 3'"'"'d7;
+  localparam UNIT_IDLE = 3'"'"'d0, UNIT_INIT = 3'"'"'d1, UNIT_START = 3'"'"'d2, UNIT_RUN = 3'"'"'d3, UNIT_FINISH = 3'"'"'d4;
+  localparam HEAD = 3'"'"'d4;
+  wire [2:0] state = gold_u_seq_pass_state;
+  wire [8:0] run_count = gold_u_seq_run_count;
+  wire       done_seen = gold_u_seq_unit_done_seen;
+  wire [2:0] phase = gold_u_chan_phase_q;
+  wire [5:0] count = gold_u_chan_count_q;
+  wire       params = gold_u_chan_params_valid_q;
+  wire [7:0] head = gold_u_chan_head_q;
+  wire [10:0] head_address = {gold_u_seq_pass_channel, head[7:2]};
+
+  wire counts_ok = phase <= UNIT_FINISH && (phase != UNIT_INIT || count <= 6'"'"'d8)
+                   && (phase != UNIT_START || count <= 6'"'"'d29) && (phase != UNIT_FINISH || count <= 6'"'"'d40)
+                   && (state != RUN || (run_count >= 9'"'"'d1 && run_count <= 9'"'"'d268));
+  wire params_ok = !params || ((state == PARAM || state == RUN || state == FINISH)
+                   && ((phase == UNIT_START && count >= 6'"'"'d6) || phase == UNIT_RUN || phase == UNIT_FINISH));
+  wire busy_ok = !(phase == UNIT_START || phase == UNIT_RUN || phase == UNIT_FINISH)
+                 || ((state == PARAM || state == RUN || state == FINISH) && !done_seen);
+  wire done_ok = (!done_seen || phase == UNIT_IDLE) && (!gold_u_chan_pass_done_q || (phase == UNIT_IDLE && !params));
+  wire start_ok = !gold_u_seq_pass_start || (state == START && phase == UNIT_IDLE);
+  wire init_ok = phase != UNIT_INIT || state == ZERO;
+  wire state_ok = ((state != IDLE && state != OPEN && state != START) || phase == UNIT_IDLE)
+                  && ((state != ZERO && state != ZERO_WAIT) || phase == UNIT_IDLE || phase == UNIT_INIT)
+                  && (state != PARAM || (phase == UNIT_START && count <= 6'"'"'d6))
+                  && (state != RUN || phase == UNIT_RUN || (phase == UNIT_START && count >= 6'"'"'d7
+                      && run_count == {3'"'"'d0, count} - 9'"'"'d6 && !gold_u_chan_lanes_seen_q))
+                  && (state != FINISH || done_seen || phase == UNIT_FINISH
+                      || (phase == UNIT_IDLE && gold_u_chan_pass_done_q))
+                  && (!gold_u_seq_lanes_done || (state == RUN && run_count == 9'"'"'d268));
+  wire lane_ok = !((state == IDLE || state == FINISH) && gold_u_seq_lane_clock_enable);
+  wire head_ok = !(state == RUN || state == FINISH)
+                 || (!(gold_u_chan_read_valid_q && gold_u_chan_read_word_q == HEAD && !gold_u_chan_access_stage_q)
+                     && !(gold_u_chan_port_enable_q && !gold_u_chan_port_write_q
+                          && gold_u_chan_port_addr_q[2:0] == HEAD && !gold_u_chan_port_access_q));
+  wire hist_ok = (state != FINISH || (gold_u_seq_hist_addr == head_address && gold_u_seq_hist_offset == head[1:0]))
+                 && (state != RUN || gold_u_seq_hist_offset == head[1:0])
+                 && (state != RUN || run_count < 9'"'"'d252 || gold_u_seq_hist_addr == head_address);
+  wire copies_ok = gold_u_seq_hist_addr == gate_u_seq_hist_addr && gold_u_seq_hist_offset == gate_u_seq_hist_offset
+                   && (gold_u_seq_hist_enable == gate_u_seq_hist_enable || state == FINISH)
+                   && (!gold_u_gate_lane_u_cell_enable_latched || gold_u_seq_hist_enable == gate_u_seq_hist_enable);
+  assign bad = trigger || !counts_ok || !params_ok || !busy_ok || !done_ok || !start_ok || !init_ok || !state_ok
+               || !lane_ok || !head_ok || !hist_ok || !copies_ok;'
+pass_sources="lec_clock_gate.sv lec_g711.sv lec_channel_unit.sv lec_sequencer.sv"
+
+echo "mutant_equiv: 97, lec_sequencer.sv:387, 'pass_state == PASS_PARAM' stuck at 1 in run_now"
+make_copies "$out/m97" lec_sequencer.sv 1 \
+  '387s/(pass_state == PASS_PARAM) && params_valid/1'"'"'b1 \&\& params_valid/' $pass_sources
+build_miter "$out/m97" "--top lec_sequencer --top lec_channel_unit --top lec_clock_gate" "$pass_sources" \
+  "$harness_pass" clk2fflogic "$pass_exposed" "$pass_invariant"
+check "$out/m97" proved
+
+echo "mutant_equiv: self-test, 'pass_state == PASS_RUN' stuck at 1 on the same line"
+make_copies "$out/m97_stuck" lec_sequencer.sv 1 \
+  '387s/run_now   = (pass_state == PASS_RUN)/run_now   = 1'"'"'b1/' $pass_sources
+build_miter "$out/m97_stuck" "--top lec_sequencer --top lec_channel_unit --top lec_clock_gate" "$pass_sources" \
+  "$harness_pass" clk2fflogic "$pass_exposed" "$pass_invariant"
+check "$out/m97_stuck" counterexample
+
+# Report
+if [ "$failures" -ne 0 ]; then
+  echo "mutant_equiv: FAIL, $failures of 6 runs not as expected"
+  exit 1
+fi
+echo "mutant_equiv: PASS, 3 proofs complete and 3 real changes refuted"
