@@ -5,12 +5,12 @@ PYTHON ?= python3
 BUILD := build
 export TMPDIR ?= /tmp
 
-.PHONY: all test bench mutants coverage cases cases-check model-check place floorplan-check chip-synth early ci help
+.PHONY: all test bench mutants mutant-equiv coverage cases cases-check model-check place floorplan-check chip-synth early ci help
 
 all: test
 
 help:
-	@echo "make test          bench, lock and design checks, mutants (the CI test command)"
+	@echo "make test          bench, lock and design checks, mutants of both releases (the CI test command)"
 	@echo "make cases         regenerate tests/cases from the reference model"
 	@echo "make model-check   convergence check of the reference model"
 	@echo "make place         lec_core through global placement"
@@ -32,15 +32,24 @@ model-check:
 	$(PYTHON) model/check_convergence.py
 
 # Function checks by signoff
+# Release 1.1 is checked on its patched copy of the sources.
 test: | $(BUILD)
 	$(PYTHON) model/gen_cases.py --out tests/cases --check
 	signoff run signoff/kupa_lec.toml --only lock,design,bench,mutants,coverage -j 12
+	bash scripts/mutant_equiv.sh
+	$(MAKE) --no-print-directory bypass-src
+	signoff run signoff/kupa_lec_bypass.toml --only lock,design,bench,mutants,coverage -j 12 \
+	  --out build/signoff/kupa_lec_bypass.function
 
 bench: | $(BUILD)
 	signoff run signoff/kupa_lec.toml --only lock,design,bench
 
 coverage: | $(BUILD)
 	signoff run signoff/kupa_lec.toml --only coverage
+
+# Proofs of the equivalent chip mutants listed in mutants/mutants.csv
+mutant-equiv: | $(BUILD)
+	bash scripts/mutant_equiv.sh
 
 include flow/flow.mk
 include flow/floorplan_image.mk
@@ -101,10 +110,11 @@ SIGNOFF_RELEASE ?= 0
 signoff: | $(BUILD)
 	SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) bash scripts/signoff_all.sh
 
-# Hand-off views of both levels
+# Hand-off views of both levels of each release
 # The views must match what the last sign-off of each level read, so run make signoff first.
-handoff: flow-final chip
-	$(PYTHON_EXE) scripts/handoff.py --build $(BUILD) --out $(BUILD)/handoff
+handoff: flow-final chip bypass-chip
+	$(PYTHON_EXE) scripts/handoff.py --build $(BUILD) --release 1.0 --out $(BUILD)/handoff/1.0
+	$(PYTHON_EXE) scripts/handoff.py --build $(BUILD) --release 1.1 --out $(BUILD)/handoff/1.1
 
 .PHONY: lec_core signoff signoff-lec_core signoff-kupa_lec signoff-lec_core-run signoff-kupa_lec-run signoff-lec_core-release \
   signoff-kupa_lec-release handoff

@@ -174,3 +174,99 @@ so they are not kept in the repository. No fault was found.
        the pass; the report gate stays open about 170 cycles after each pass.
      - no fault, some power under load
      - none needed
+
+Release 1.1: transparent bypass
+-------------------------------
+
+The bypass of release 1.1 (specification, section "Release 1.1: transparent bypass") was reviewed twice. The plan's
+review gave E1 to E4. The change itself, as RTL and documents, was then reviewed from the requirements, the release
+1.0 documents and the change alone, by working the cases below through it and by simulation: small directed benches,
+a sweep of the BYPASS write across a whole pass, and the 1.1 core in lock step with the 1.0 core over eight seeds of
+about 300 frames with random CHAN_CTRL, MU and CTRL writes and random chip, core and TDM resets, at the nominal CLK and
+down to 25 MHz to force overruns. Only the bypassed Sout bytes differed, each the Sin byte of the arrival that its
+pass served. Those benches compare against the earlier RTL, so they are not kept in the repository. The review found
+no fault in the logic. B1 to B8 are its findings on the documents and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan put every new flip-flop on the per-channel control group's gate, which passes edges only on an SPI
+       write. With one write of BYPASS and no SPI traffic after it, the per-pass copy is never loaded at the
+       channel's ``pass_start``, and Sout stays processed while BYPASS reads back 1.
+     - high
+     - Only the 32 CHAN_CTRL bits join the control gate. The per-pass copies are taken with the law on the pass's
+       own clocks, ``pass_bypass`` behind ``u_seq.u_gate_pass`` and ``bypass_q`` on the channel unit's gate.
+     - ``+test=bypass``, its case with BYPASS written once and no SPI traffic after it
+   * - E2
+     - The signed-off database has every free site filled, and the ECO legalizer locks fillers, so new cells find
+       no site. Removing fillers, or moving a resized 1.0 driver, breaks the ``[frozen]`` placement item.
+     - high
+     - The ECO starts from the routed database before fill, locks every 1.0 cell while new cells are legalized,
+       keeps a resized 1.0 cell only where it fits in place, and fills last.
+     - ``signoff/lec_core_bypass.toml``, check ``frozen`` with placement kept, and goals ``cells_moved`` and
+       ``cells_removed`` at 0
+   * - E3
+     - The closing rounds run in func only, where the scan hops are off by case analysis, so the new Q-to-SI hops
+       never get hold repair. Release 1.0's shift hold slack is +0.059 ns at the fast corner.
+     - high
+     - One repair round in shift, at every corner, before the functional closing rounds.
+     - ``signoff/lec_core_bypass.toml``, check ``slack`` in shift at both corners
+   * - E4
+     - All new flip-flops on one chain make it about 34 longer than the others, against the rule of one.
+     - low
+     - The new flip-flops are spread over the six chains, at most one more on a chain than on any other.
+     - ``make floorplan-check-bypass`` (chain lengths) and ``make scan-shift-bypass``
+   * - B1
+     - The outcome of a BYPASS write near the end of timeslot c was tied to the start of the pass, which the
+       interface document never placed in time, so a bench could not tell which frame's Sout is raw first.
+     - medium
+     - The outcomes table gives it in pin terms: before the end of the timeslot acts from frame f+1, after the
+       pass has started from frame f+2, free in between, with the 14 and 9 CLK cycles to the start.
+     - ``+test=bypass``, its timing case
+   * - B2
+     - The change came with no model, case or bench run, so a mutant that drops the selection would pass.
+     - medium
+     - The model gained BYPASS and ``+test=bypass`` plays its generated cases.
+     - ``+test=bypass``, mutants of the 1.1 configuration
+   * - B3
+     - The first pass that takes FREEZE still applies the step of the pass before it, which the new text did not
+       say.
+     - low
+     - The interface document says so, as release 1.0 behaves.
+     - ``+test=bypass``, its FREEZE case against the model
+   * - B4
+     - An arrival during its own channel's initializing pass, possible only when CLK is too slow for the passes to
+       keep up, has its bytes dropped, so the next pass with BYPASS set sends the idle code.
+     - low
+     - Listed in the outcomes table. The pins match release 1.0, so the RTL stays as it is.
+     - none; outside the nominal clock
+   * - B5
+     - After a TDM reset the first frame carries what the passes before the reset left, so "the delay stays one
+       frame" does not hold for it.
+     - low
+     - The sentence now applies to a channel with an arrival in frame f, and names the TDM reset.
+     - ``+test=bypass``, its reset case
+   * - B6
+     - CHAN_CTRL is written whole, so a host that writes 0x0010 to set BYPASS disables the channel and loses its
+       coefficients.
+     - low
+     - The interface document tells the host to write ENABLE, ALAW and NLP_EN as they stand.
+     - documentation only
+   * - B7
+     - The plan repaired the new scan hops' hold at the fast corner only.
+     - low
+     - The shift round reads the slow, typical and fast corners, as every repair round does, and the document says so.
+     - ``signoff/lec_core_bypass.toml``, check ``slack``
+   * - B8
+     - The specification still listed the 1.0 latched controls, gate counts and chain lengths, and gave chains of 818
+       or 817 flip-flops where the database holds 820 or 819.
+     - low
+     - Corrected in the specification as part of release 1.1's patch.
+     - documentation only

@@ -14,6 +14,10 @@ CORNERS = {"slow": "slow_1p08V_125C", "typical": "typ_1p20V_25C", "fast": "fast_
 LIB_CORNERS = {"slow": "slow", "typical": "typ", "fast": "fast"}
 MODES = ("func", "shift")
 
+# Build and sign-off folders of each level in each release
+RELEASES = {"1.0": {"lec_core": "lec_core", "kupa_lec": "kupa_lec"},
+            "1.1": {"lec_core": "lec_core_bypass", "kupa_lec": "kupa_lec_bypass"}}
+
 # A netlist written more than this long apart from its database comes from another run of the final stage
 NETLIST_SKEW_S = 120.0
 
@@ -44,11 +48,11 @@ def git(*args):
 
 # List the views of each level
 # Each entry is (view, corner, mode, source, name in the hand-off folder).
-def view_list(build):
-    core = build / "lec_core"
-    chip = build / "kupa_lec"
-    core_signoff = build / "signoff" / "lec_core"
-    chip_signoff = build / "signoff" / "kupa_lec"
+def view_list(build, folders):
+    core = build / folders["lec_core"]
+    chip = build / folders["kupa_lec"]
+    core_signoff = build / "signoff" / folders["lec_core"]
+    chip_signoff = build / "signoff" / folders["kupa_lec"]
     views = {"lec_core": [], "kupa_lec": []}
 
     views["lec_core"].append(("gds", "-", "-", core / "final.gds", "lec_core.gds"))
@@ -80,10 +84,10 @@ def view_list(build):
 
 
 # Read a level's sign-off record
-def signoff_record(build, level):
-    path = build / "signoff" / level / "report.json"
+def signoff_record(build, folder):
+    path = build / "signoff" / folder / "report.json"
     if not path.is_file():
-        fail(f"no sign-off record {path}, run make signoff-{level} first")
+        fail(f"no sign-off record {path}, run make signoff-{folder}-run first")
     record = json.loads(path.read_text())
     if "inputs" not in record or "verdict" not in record:
         fail(f"{path} has no inputs or verdict")
@@ -143,6 +147,7 @@ def main():
     parser = argparse.ArgumentParser(description="Collect and check the hand-off views")
     parser.add_argument("--build", default="build", help="build folder to take the views from")
     parser.add_argument("--out", default="build/handoff", help="hand-off folder, emptied first")
+    parser.add_argument("--release", default="1.0", choices=sorted(RELEASES), help="release whose views to collect")
     parser.add_argument("--check-gds", help="only check that this chip stream reads in KLayout")
     args = parser.parse_args()
     if args.check_gds:
@@ -150,9 +155,11 @@ def main():
         return
     build = Path(args.build)
     out = Path(args.out)
+    folders = RELEASES[args.release]
+    log(f"release {args.release}: {', '.join(folders.values())}")
 
     # Find every view
-    views = view_list(build)
+    views = view_list(build, folders)
     missing = []
     for level, entries in views.items():
         for view, corner, mode, source, _ in entries:
@@ -171,17 +178,17 @@ def main():
     commits = {}
     contents = {}
     for level, entries in views.items():
-        record = signoff_record(build, level)
+        record = signoff_record(build, folders[level])
         records[level] = record
-        if f"build/{level}/final.odb" not in record["inputs"]:
-            fail(f"the sign-off of {level} did not read build/{level}/final.odb")
+        if f"build/{folders[level]}/final.odb" not in record["inputs"]:
+            fail(f"the sign-off of {level} did not read build/{folders[level]}/final.odb")
         for name, digest in record["inputs"].items():
             if not name.startswith("build/"):
                 continue
             path = build / Path(name).relative_to("build")
             if not path.is_file() or sha256(path) != digest:
-                fail(f"{path} changed after the sign-off of {level}, run make signoff-{level} again")
-        database = build / level / "final.odb"
+                fail(f"{path} changed after the sign-off of {level}, run make signoff-{folders[level]}-run again")
+        database = build / folders[level] / "final.odb"
         for view, corner, mode, source, _ in entries:
             if view.startswith("netlist") and abs(source.stat().st_mtime - database.stat().st_mtime) > NETLIST_SKEW_S:
                 fail(f"{source} was not written with {database}")
@@ -208,7 +215,7 @@ def main():
             log(f"{level}: the sign-off did not pass, so these views are not signed off")
 
     # Check the chip's stream
-    check_chip_gds(build / "kupa_lec" / "final.gds", 56)
+    check_chip_gds(build / folders["kupa_lec"] / "final.gds", 56)
 
     # Copy the views
     if out.exists():
@@ -222,8 +229,9 @@ def main():
                 shutil.copyfile(source, target)
             else:
                 target.write_bytes(contents[source])
-            rows.append({"file": target.relative_to(out).as_posix(), "level": level, "view": view,
-                         "corner": corner, "mode": mode, "source": source.as_posix(), "bytes": target.stat().st_size,
+            rows.append({"file": target.relative_to(out).as_posix(), "release": args.release, "level": level,
+                         "view": view, "corner": corner, "mode": mode, "source": source.as_posix(),
+                         "bytes": target.stat().st_size,
                          "sha256": sha256(target), "commit": commits[level], "signoff": records[level]["verdict"]})
             log(f"{level} {view:21s} {corner:7s} {mode:5s} {target}")
 

@@ -1,8 +1,8 @@
 #!/bin/bash
-# Full sign-off of both levels
-# Each step runs even when an earlier one fails, and steps that share no input run side by side: the partition's
-# sign-off beside the chip's flow, and the chip's sign-off beside the partition's own checks. The summary gives
-# each step's verdict and its last result line.
+# Full sign-off of both releases and both levels
+# Each step runs even when an earlier one fails, and steps that share no input run side by side. Release 1.1 is
+# an ECO on release 1.0's routed partition and final chip, so its steps follow theirs. The summary gives each
+# step's verdict and its last result line.
 set -uo pipefail
 summary=build/summary
 mkdir -p "$summary"
@@ -11,9 +11,10 @@ rm -f "$summary"/*.result
 # Run one make target as a step and record its verdict
 step() {
   local name=$1
+  shift
   local start=$SECONDS
   echo "signoff: step $name started"
-  if make --no-print-directory "$name" > "$summary/$name.log" 2>&1; then
+  if make --no-print-directory "$name" "$@" > "$summary/$name.log" 2>&1; then
     result=PASS
   else
     result=FAIL
@@ -24,45 +25,59 @@ step() {
   echo "signoff: step $name $result in $((SECONDS - start)) s"
 }
 
+release=${SIGNOFF_RELEASE:-0}
+threads=${FLOW_THREADS:-8}
+
 # Build the partition
 step flow-final
 
-# Sign off the partition and build the chip around it
+# Sign off the partition, and build the chip and the release 1.1 partition
+# The ECO's flow shares the cores with the two others, so it takes half the threads.
 step signoff-lec_core-run &
 step chip &
+step bypass-lec_core FLOW_THREADS=$(((threads + 1) / 2)) &
 wait
 
-# Sign off the chip and check the partition
-# With SIGNOFF_RELEASE=1 the partition is also judged against the release bars, in a run of its own.
+# Sign off the chip and release 1.1's partition, check release 1.0's partition and reassemble the chip
 step signoff-kupa_lec-run &
+step signoff-lec_core_bypass-run &
 (step idle-power; step scan-shift; step four-state; step utilization) &
-if [[ ${SIGNOFF_RELEASE:-0} == 1 ]]; then
+step bypass-chip &
+wait
+
+# Sign off release 1.1's chip, check release 1.1's partition, and check release 1.0 across the levels
+step signoff-kupa_lec_bypass-run &
+(step scan-shift-bypass; step four-state-bypass; step utilization-bypass; step floorplan-check-bypass; \
+  step idle-power-bypass) &
+(step flat-timing; step ir-em) &
+if [[ $release == 1 ]]; then
   step signoff-lec_core-release &
+  step signoff-lec_core_bypass-release &
 fi
 wait
 
-# Check across the levels
-step flat-timing &
-step ir-em &
-if [[ ${SIGNOFF_RELEASE:-0} == 1 ]]; then
+# Check release 1.1 across the levels
+step flat-timing-bypass &
+step ir-em-bypass &
+if [[ $release == 1 ]]; then
   step signoff-kupa_lec-release &
+  step signoff-kupa_lec_bypass-release &
 fi
 wait
 
 echo "signoff: summary"
-status=0
 names=(flow-final signoff-lec_core-run chip signoff-kupa_lec-run flat-timing ir-em utilization scan-shift four-state
-  idle-power)
-if [[ ${SIGNOFF_RELEASE:-0} == 1 ]]; then
-  names+=(signoff-lec_core-release signoff-kupa_lec-release)
+  idle-power bypass-lec_core signoff-lec_core_bypass-run bypass-chip signoff-kupa_lec_bypass-run flat-timing-bypass
+  ir-em-bypass utilization-bypass floorplan-check-bypass scan-shift-bypass four-state-bypass idle-power-bypass)
+if [[ $release == 1 ]]; then
+  names+=(signoff-lec_core-release signoff-kupa_lec-release signoff-lec_core_bypass-release
+    signoff-kupa_lec_bypass-release)
 fi
 for name in "${names[@]}"; do
   if [[ ! -f $summary/$name.result ]]; then
     echo "$name FAIL no result"
-    status=1
     continue
   fi
   cat "$summary/$name.result"
-  grep -q "^$name PASS" "$summary/$name.result" || status=1
 done | tee "$summary/steps.txt"
 ! grep -q " FAIL " "$summary/steps.txt"

@@ -1,0 +1,33 @@
+# Kupa-LEC core partition, release 1.1
+include = ["signoff/lec_core.limits.toml", "signoff/lec_core.common.toml"]
+name = "lec_core-bypass"
+design = "designs/lec_core_bypass.json"
+patience = 4
+
+[vars]
+core = "build/lec_core_bypass"
+
+[files]
+synth = "$core/1_synth.v"
+odb = "$core/final.odb"
+gds = "$core/final.gds"
+
+# Release 1.0's routed database before fill
+[frozen]
+start = "build/lec_core/9_eco.odb"
+keep = ["ports", "placement", "pins", "pin_order", "outline"]
+reason = "release 1.1 adds its cells to the routed release 1.0 database before fill, with every 1.0 cell locked in place and marked do-not-touch; the logic, netlist and clock tree change, because the new registers add logic and clock sinks"
+
+# The change adds 113 cells (specification, "Release 1.1: transparent bypass"), and the repair rounds up to 60 more
+[[goal]]
+figure = "cells_added"
+min = 113
+max = 173
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
