@@ -63,6 +63,20 @@ read_def $::env(CHIP_RELEASE_DEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Set the core area to the partition's box, as the floorplan did
+# A DEF carries the die but not the core area, which the chip takes from the partition (flow/kupa_lec/floorplan.tcl).
+set partition ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "lec_core"} {
+    set partition $inst
+  }
+}
+if {$partition eq ""} {
+  flow_error "no instance of lec_core"
+}
+set box [$partition getBBox]
+$block setCoreArea [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+
 # Check every instance is placed
 set unplaced {}
 foreach inst [$block getInsts] {
