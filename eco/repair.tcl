@@ -87,13 +87,16 @@ proc detailed_placement {args} {
   }
   puts "flow: $kept resized 1.0 cells fit in place, $returned returned to their 1.0 size"
 
-  # Legalize the new cells around the 1.0 cells
+  # Legalize the new cells around the 1.0 cells, which keep their placement status
+  set statuses {}
   foreach entry $release {
-    [lindex $entry 0] setPlacementStatus LOCKED
+    set inst [lindex $entry 0]
+    lappend statuses [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
   }
   legalize_new_cells {*}$args
-  foreach entry $release {
-    [lindex $entry 0] setPlacementStatus PLACED
+  foreach entry $release status $statuses {
+    [lindex $entry 0] setPlacementStatus $status
   }
 }
 
