@@ -175,6 +175,35 @@ so they are not kept in the repository. No fault was found.
      - no fault, some power under load
      - none needed
 
+Finding from the chip mutants
+-----------------------------
+
+Working chip mutant 21 through the sequencer showed a fault of release 1.0 under overload. While a channel's pass
+runs, its store is held back by the guard of ``store_allowed``. If an arrival of another initialized channel comes
+in the meantime, it overwrites the held store, so the first arrival's bytes are never processed and no overrun is
+counted, and that channel's next pass processes its previous frame's bytes again. The interface document allows
+only an arrival whose channel is still queued to be dropped. A scratch simulation with all 32 channels enabled lost
+one store with CLK at 60 ns and three at 30 ns, and none at 20 ns. It cannot happen at the nominal 90.112 MHz, where
+a pass ends well inside a timeslot, and the ``overrun`` run, at 60 ns, checks only that each Rout byte appeared
+earlier on Rin, so it does not see it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - With CLK at 60 ns and every channel enabled, an arrival that meets another channel's held store overwrites
+       it, and an accepted arrival is lost without an overrun.
+     - medium (outside the nominal clock)
+     - None in release 1.0, whose RTL is frozen, nor in release 1.1, which changes only the bypass. A fix would
+       keep one held store per channel, or count the overwritten arrival as an overrun.
+     - none; listed in the README as open
+
 Release 1.1: transparent bypass
 -------------------------------
 

@@ -34,3 +34,20 @@ lec_core,setup_slack_ns,0.01192
 lec_core,synth_cells,48128
 lec_core,timed_endpoints,22050
 lec_core,wire_length_um,3.37008e+06
+lec_core-bypass,bench_channel_cycles,317
+lec_core-bypass,bench_channels,32
+lec_core-bypass,bench_idle_end_ns,511666
+lec_core-bypass,bench_idle_start_ns,11666
+lec_core-bypass,cell_area_um2,869912
+lec_core-bypass,core_area_um2,5.88829e+06
+lec_core-bypass,die_area_um2,5.88916e+06
+lec_core-bypass,excepted_endpoints,348
+lec_core-bypass,exceptions,20
+lec_core-bypass,hold_slack_ns,0.051354
+lec_core-bypass,max_delays_ns,11
+lec_core-bypass,period_ns,11.0973
+lec_core-bypass,power_mw,32.9309
+lec_core-bypass,setup_slack_ns,0.009364
+lec_core-bypass,synth_cells,48263
+lec_core-bypass,timed_endpoints,22220
+lec_core-bypass,wire_length_um,3.40202e+06

@@ -7,49 +7,59 @@ SRAMs, run at 90.112 MHz, and a host reaches the registers over SPI.
 
 ![kupa_lec routed](runs/kupa_lec_layout.png)
 
-Both levels are signed off. The clean-checkout `make signoff` of commit 4392c97 (`SIGNOFF_FLAGS=--record
-SIGNOFF_RELEASE=1`, summary in `runs/release_summary.txt`) built both levels to GDS and gave SIGNOFF PASS on
-`lec_core` (27 checks passed) and on `kupa_lec` (29 passed), SIGNOFF PASS on both against the release bars
-(`--release`, 28 and 30 passed), and every own check passed: flat timing, IR and EM, utilization, scan shift, four-state and
-idle power. Its results are identical to those of the clean-checkout run of commit 9b4f522 (same figures, same
-flat-timing summary and recorded figures), whose flat-timing step had crashed in `sta` on a defect of the script
-that 4392c97 fixes, and which passed the release bars on both levels (28 and 30). `signoff/pending` is empty.
-Release 1.0 is the tag `v1.0`, on the commit that records the 4392c97 run.
+Two releases are built from this repository, and `make` rebuilds both.
+
+| Release | Design commit | What it is | Signed off by |
+|---|---|---|---|
+| 1.0 | 4392c97 | the echo canceller | the clean-checkout `make signoff SIGNOFF_FLAGS=--record SIGNOFF_RELEASE=1` of 4392c97 (`runs/release_summary.txt`): SIGNOFF PASS on `lec_core` (27 checks) and `kupa_lec` (29), and at the release bars (28 and 30), with every own check passing |
+| 1.1 | af537f7 (release 1.0 and its ECO) | 1.0 plus CHAN_CTRL bit 4, BYPASS: Sout carries Sin bit for bit for modem and fax calls | the ECO's sign-off runs on release 1.0's databases of the 4392c97 release run (`runs/bypass_summary.txt`): SIGNOFF PASS on `lec_core-bypass` (30 checks); the chip's run and the own checks across the levels are not finished at this commit |
+
+Release 1.0's RTL, scripts and databases stay as they were signed off. Release 1.1 is an ECO on them: its RTL,
+model, bench and document change is `eco/bypass.patch`, which make applies to a copy in `build/bypass/src`, and
+`eco/` holds the scripts that add its 113 cells to the routed 1.0 partition before fill and reassemble the chip
+around it (`runs/lec_core_bypass_eco.rst`). Each release has its own sign-off configurations
+(`signoff/lec_core.toml` and `signoff/kupa_lec.toml`, `signoff/lec_core_bypass.toml` and
+`signoff/kupa_lec_bypass.toml`), which include the same locked limits, and release 1.1's hold a `[frozen]` table
+against release 1.0's databases and goals for the cells added. `signoff/pending` is empty.
 
 ## Targets and results
 
-Every figure below comes from the clean-checkout run of commit 4392c97, and equally from that of 9b4f522:
-`build/signoff/lec_core` and `build/signoff/kupa_lec` (`signoff run ... --record`, figures in `runs/signoff.csv`),
-and the own checks on them (flat timing in `runs/release_flat_timing.txt`).
+Release 1.0's figures come from the clean-checkout run of commit 4392c97 (`build/signoff/lec_core` and
+`build/signoff/kupa_lec`, figures in `runs/signoff.csv`, flat timing in `runs/release_flat_timing.txt`). Release
+1.1's come from its sign-off runs on that run's 1.0 databases (`build/signoff/lec_core_bypass` and
+`build/signoff/kupa_lec_bypass`, rows `lec_core-bypass` and `kupa_lec-bypass` of `runs/signoff.csv`, flat timing in
+`runs/bypass_flat_timing.txt`) and its own checks, listed in `runs/bypass_summary.txt`.
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Channels, tail length | 32, 128 ms (1024 taps) | 32 channels of 1024 taps, bit-exact with the model in every bench run | bench `+test=workload`, `+test=chain` |
-| Throughput: longest pass x channels per frame | at most 10,880 CLK cycles | 317 x 32 = 10,144 | bench `+test=workload` |
-| Cells | planned 48,000 (specification, "RTL freeze") | 48,128 synthesized; 56,214 placed after scan, tree and repair | `signoff` size, placement |
-| Utilization of the free core area | 53% | 51.8% on the final database | `make utilization` |
-| Die | at most 10,673,289 um2 | 3,267 um square, 10,673,289 um2 | `signoff` goals |
-| Routing layers | signals Metal1 to Metal5, supplies to TopMetal2 | met | `signoff` routing |
-| CLK 90.112 MHz, setup, slow corner | 0 ns | partition +0.012 ns (lane 1, `s2_xu_q` to `s3_power_q`), chip +1.97 ns, flat +0.012 ns | `signoff` slack, `make flat-timing` |
-| Setup in shift, slow corner | 0 ns | partition +0.85 ns (`spi_miso`), chip +1.13 ns, flat +1.09 ns | `signoff` slack, `make flat-timing` |
-| Hold, func and shift, slow and fast | 0 ns | partition +0.051 ns (func, fast) and +0.059 ns (shift, fast); chip +2.94 ns; flat +0.051 ns | `signoff` slack, `make flat-timing` |
-| Board windows through the pads (12 ns out, 2 ns hold) | met | met on every pin in both modes; TDM outputs +5.45 ns, `spi_miso` +3.42 ns, `irq_n` +1.83 ns in shift, flat at the slow corner | `make flat-timing` |
-| CLK insertion from the `clk` pad | at most 3.5 ns | 3.28 ns | `make flat-timing` |
-| CLK skew, registers and SRAM clock pins | at most 0.6 ns | 0.28 ns | `make flat-timing` |
-| TCLK insertion at the chain ends | at most 4.0 ns | 3.735 to 3.779 ns | `make flat-timing` |
-| Clock-pin slew at typical, port-register skew | 150 ps, 1.5 ns | 115 ps; port-register skew 0.22 ns in shift, 0.09 ns in func | `signoff` clocks |
-| Slew, capacitance and fanout, partition | Liberty limits | met at every corner in both modes; worst slew 2.496 ns against 2.507 (slow); port buffers met | `signoff` electrical |
-| Scan shift through six chains | every bit | 6 chains of 819 to 821 elements, 0 mismatches | `make scan-shift` |
-| No unknown control output after reset | none | none | `make four-state` |
-| Idle standard-cell power | at most 15% of full load | 2.23 of 29.52 mW, 7.6% (typical corner, zero-delay activity) | `make idle-power` |
-| Full-load power | | partition 32.92 mW (SRAMs 10.69), chip 33.02 mW | `signoff` power |
-| Static IR drop, core rails | 2% in the partition, 1% pads to pins | partition 0.040% (VSS), chip 0.086% (VDD) | `signoff` ir, `make ir-em` |
-| Supply current density | LEF DC limits | worst segment 16.3% of its limit in the partition, 9.5% at the chip | `make ir-em` |
-| DRC and LVS, both levels | clean | clean; the chip with the partition as a black box, checked in its own run; SRAMs and pads as the kit's black boxes | `signoff` drc, lvs |
-| Antenna, both levels | clean | clean; the chip judges its input nets into the partition through the abstract's gate areas | `signoff` antenna |
-| Bench runs, gate simulation | all pass | 17 of 17 bench items, gate simulation 22 of 22 | `signoff` bench, gatesim |
-| Coverage, lines / branches | 90% / 90% | 99.3% / 98.2% | `signoff` coverage |
-| Mutants, all modules / control logic | 85% / 70% | partition 96.7% / 75%; chip 90.0% / 95% | `signoff` mutants |
+| Target | Limit | Release 1.0 | Release 1.1 | Run |
+|---|---|---|---|---|
+| Channels, tail length | 32, 128 ms (1024 taps) | 32 channels of 1024 taps, bit-exact with the model in every bench run | the same, and BYPASS bit-exact over all 256 codes of both laws | bench `+test=workload`, `+test=chain`, `+test=bypass` |
+| Throughput: longest pass x channels per frame | at most 10,880 CLK cycles | 317 x 32 = 10,144 | 317 x 32 = 10,144 | bench `+test=workload` |
+| Cells | planned 48,000 (specification, "RTL freeze") | 48,128 synthesized; 56,214 placed after scan, tree and repair | 48,263 when the patched RTL is synthesized; 56,342 placed, 123 added by the ECO (113 of the change, 10 of repair) | `signoff` size, placement, frozen |
+| ECO: cells added, moved, removed | 113 to 173 added, none moved or removed (goals) | | 123 added, 0 moved, 0 removed, 0 resized, 932 nets rerouted; ports, placement, pins, pin order and outline unchanged | `signoff` frozen, goals |
+| Utilization of the free core area | 53% | 51.8% on the final database | 52.1% | `make utilization`, `make utilization-bypass` |
+| Die | at most 10,673,289 um2 | 3,267 um square, 10,673,289 um2 | the same | `signoff` goals |
+| Routing layers | signals Metal1 to Metal5, supplies to TopMetal2 | met | met | `signoff` routing |
+| CLK 90.112 MHz, setup, slow corner | 0 ns | partition +0.012 ns (lane 1, `s2_xu_q` to `s3_power_q`), chip +1.97 ns, flat +0.012 ns | partition +0.009 ns (the same path), chip not yet run, flat not yet run | `signoff` slack, `make flat-timing` |
+| Setup in shift, slow corner | 0 ns | partition +0.85 ns (`spi_miso`), chip +1.13 ns, flat +1.09 ns | partition +0.77 ns (`spi_miso`), chip not yet run, flat not yet run | `signoff` slack, `make flat-timing` |
+| Hold, func and shift, slow and fast | 0 ns | partition +0.051 ns (func, fast) and +0.059 ns (shift, fast); chip +2.94 ns; flat +0.051 ns | partition +0.051 ns (func, fast) and +0.053 ns (shift, fast, a new scan hop's neighbour); chip not yet run; flat not yet run | `signoff` slack, `make flat-timing` |
+| Board windows through the pads (12 ns out, 2 ns hold) | met | met on every pin in both modes; TDM outputs +5.45 ns, `spi_miso` +3.42 ns, `irq_n` +1.83 ns in shift, flat at the slow corner | not yet run | `make flat-timing` |
+| CLK insertion from the `clk` pad | at most 3.5 ns | 3.28 ns | not yet run | `make flat-timing` |
+| CLK skew, registers and SRAM clock pins | at most 0.6 ns | 0.28 ns | not yet run | `make flat-timing` |
+| TCLK insertion at the chain ends | at most 4.0 ns | 3.735 to 3.779 ns | not yet run | `make flat-timing` |
+| Clock-pin slew at typical, port-register skew | 150 ps, 1.5 ns | 115 ps; port-register skew 0.22 ns in shift, 0.09 ns in func | 115 ps; 0.19 ns in shift, 0.09 ns in func | `signoff` clocks |
+| Slew, capacitance and fanout, partition | Liberty limits | met at every corner in both modes; worst slew 2.496 ns against 2.507 (slow); port buffers met | met at every corner in both modes; worst slew 0.550 ns against 0.595 (an SRAM input, slow), since `test_mode`'s net now has a buffer among its loads; worst SRAM output 58.85 fF against 64 | `signoff` electrical |
+| Scan shift through six chains | every bit, chains within one of each other | 6 chains of 819 to 821 elements, 0 mismatches | 6 chains of 825 and 824 flip-flops, 0 mismatches | `make scan-shift`, `make scan-shift-bypass`, `make floorplan-check-bypass` |
+| No unknown control output after reset | none | none | none | `make four-state`, `make four-state-bypass` |
+| Idle standard-cell power | at most 15% of full load | 2.23 of 29.52 mW, 7.6% (typical corner, zero-delay activity) | not yet run | `make idle-power`, `make idle-power-bypass` |
+| Full-load power | | partition 32.92 mW (SRAMs 10.69), chip 33.02 mW | partition 32.93 mW (SRAMs 10.69), chip not yet run | `signoff` power |
+| Static IR drop, core rails | 2% in the partition, 1% pads to pins | partition 0.040% (VSS), chip 0.086% (VDD) | partition 0.040%, chip not yet run | `signoff` ir, `make ir-em` |
+| Supply current density | LEF DC limits | worst segment 16.3% of its limit in the partition, 9.5% at the chip | not yet run | `make ir-em`, `make ir-em-bypass` |
+| DRC and LVS, both levels | clean | clean; the chip with the partition as a black box, checked in its own run; SRAMs and pads as the kit's black boxes | clean, in the same way | `signoff` drc, lvs |
+| Antenna, both levels | clean | clean; the chip judges its input nets into the partition through the abstract's gate areas | clean | `signoff` antenna |
+| Equivalence with the (patched) RTL | proved | proved | 4,951 register next states, 4,949 clocks and resets and 2,586 SRAM inputs proved against the patched RTL's synthesis | `signoff` equiv |
+| Bench runs, gate simulation | all pass | 17 of 17 bench items, gate simulation 22 of 22 | 18 of 18 bench items, gate simulation 24 of 24 | `signoff` bench, gatesim |
+| Coverage, lines / branches | 90% / 90% | 99.3% / 98.2% | 99.3% / 98.8% | `signoff` coverage |
+| Mutants, all modules / control logic | 85% / 70% | partition 96.7% / 75%; chip 90.0% / 95% | partition 96.7% / 75%; chip 90.0% / 95% (the same four survivors as release 1.0) | `signoff` mutants |
 
 Figures from the SRAMs rest on the kit's Liberty views of the macros, with the fast view characterized at -55 C
 against the fast corner's -40 C. The chip's timing through the partition rests on the partition's Liberty views.
@@ -62,7 +72,7 @@ KLayout and Python 3, with the IHP SG13G2 kit in `$PDK_ROOT` and OpenROAD-flow-s
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: lock, design, bench and mutants by `signoff`, and the case files against the model |
+| `make test` | the test command: lock, design, bench, coverage and mutants of both releases' chips by `signoff`, the case files against the model, and the proofs of the equivalent mutants |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make model-check` | the model's convergence check (about 30 s) |
 | `make place` | synthesis, scan, floorplan, grid, placement and scan stitching of `lec_core` |
@@ -70,9 +80,14 @@ KLayout and Python 3, with the IHP SG13G2 kit in `$PDK_ROOT` and OpenROAD-flow-s
 | `make early` | `signoff --early` on both levels |
 | `make lec_core` | `lec_core` to GDS, with its abstract, Liberty at slow, typical and fast, and SPEF |
 | `make chip` | the chip around the routed partition: pad ring, grid, routes, seal ring, fill and GDS |
-| `make signoff` | both levels from a clean checkout, `signoff` on each, then the own checks, with a summary (hours) |
-| `make handoff` | collects GDS, LEF, Liberty, netlists, SPEF and SDC of both levels into `build/handoff` with a manifest |
-| `make flat-timing` and so on | each own check alone, on the sign-off runs' results |
+| `make signoff` | both levels of both releases from a clean checkout, `signoff` on each, then the own checks, with a summary (hours) |
+| `make bypass-src` | release 1.1's sources: the patch applied to a copy in `build/bypass/src`, with its cases |
+| `make bypass-lec_core` | release 1.1's partition: the ECO on release 1.0's routed database, its repair rounds, fill, GDS and views |
+| `make bypass-chip` | release 1.1's chip: release 1.0's top level around the new partition, sealed and filled |
+| `make handoff` | collects GDS, LEF, Liberty, netlists, SPEF and SDC of both levels of each release into `build/handoff/1.0` and `build/handoff/1.1`, each with a manifest |
+| `make mutant-equiv` | the proofs of the chip mutants that `mutants/mutants.csv` calls equivalent |
+| `make floorplan-image` | the floorplan picture of `lec_core` in `runs/` |
+| `make flat-timing` and so on | each own check alone, on the sign-off runs' results; `make flat-timing-bypass` and so on for release 1.1 |
 | `make ci` | all of the above that CI runs |
 
 `build/` holds every result. It is best made a link to a folder under `/var/cache`, and `make` rebuilds it from the
@@ -84,29 +99,48 @@ committed files.
 - `doc/interface.rst`: pins, TDM and SPI protocols, registers, resets and the outcomes of requests that meet
 - `doc/design_review.rst`: the review's failing cases and what covers each
 - `runs/`: the table of runs and the records of the runs that decided something
+- `eco/`: release 1.1's patch and scripts; release 1.1's documents are the patched copies in `build/bypass/src/doc`
+- `mutants/mutants.csv`: the reason for each surviving mutant
 
 ## Closed and open
 
-Closed in commit 4392c97 (its clean-checkout run above):
-- Specification, interface, integration notes, pad ring with bond diagram, and review table with cases R1 to R13,
-  S1 to S5 and the clock-gate review G1 to G6 (`doc/`).
+Closed for release 1.0 in commit 4392c97 (its clean-checkout run above):
+- Specification, interface, integration notes with a floorplan picture, pad ring with bond diagram, and review table
+  with cases R1 to R13, S1 to S5 and the clock-gate review G1 to G6 (`doc/`).
 - Bit-exact reference model and cases, the self-checking chip testbench, passing on RTL and on the routed netlist.
 - Full-size RTL of both levels; eight register groups of the hub behind clock gates since freeze, for idle power.
 - The board windows as the corrected limits state them, met at the chip, flat and in the partition's budgets.
 - Port buffers at every data port, TCLK balance in shift, clock trees within the insertion, skew and TCLK budgets,
   routing with no overflow and no DRC, antenna diodes at every input.
-- Closing repair on the routes: each round sizes a driver for its extracted net at once and splits nets over the
-  fanout limit, and the rounds ran until one found nothing left (`runs/lec_core_closure.rst`, section "The last net").
-- SIGNOFF PASS on both levels, with the recorded figures and with the release bars.
-- The chip's pad ring, core ring, straps, seal ring and fill, DRC and LVS clean, bond wires within the limits of the
-  pad ring document, section "Bonding".
-- Every own check in the same run: flat timing, IR and EM, utilization, scan shift, four-state and idle power.
-- `make handoff` with its manifest, run on that build: 25 views, each row naming 4392c97 and PASS; CI (test,
-  floorplan checks, `signoff --early`).
+- SIGNOFF PASS on both levels, with the recorded figures and with the release bars, and every own check in the same
+  run: flat timing, IR and EM, utilization, scan shift, four-state and idle power.
+- `make handoff` with its manifest; CI (test, floorplan checks, `signoff --early`).
+- Chip mutant survivors 14, 33 and 97 are proved equivalent by `scripts/mutant_equiv.sh` (each proof seen to fail on
+  a real change of the same line), and 21 is free in the documents (`mutants/mutants.csv`).
+
+Closed for release 1.1 (ECO sources at commit af537f7):
+- The change specified first: CHAN_CTRL bit 4 in the interface document and the specification, reviewed from the
+  requirements, the specification and the patch alone (`doc/design_review.rst`, E1 to E4 and B1 to B8).
+- Model, six generated cases and `+test=bypass`, written from the interface document; release 1.0's bench still
+  passes on release 1.0's RTL.
+- The ECO by query on the routed database before fill, with no 1.0 cell moved, removed or resized, the new flops
+  spread over the six chains, a shift repair round before the functional closing rounds, and fill last.
+- SIGNOFF PASS on `lec_core-bypass` with its `[frozen]` table and goals, and scan shift, four-state, utilization and
+  the floorplan check on its database. The chip's sign-off, flat timing, IR and EM and idle power of release 1.1 are
+  open at this commit.
 
 Open:
-- Chip mutant survivors 14, 21 and 33 (all modules) and 97 (control) remain, with both scores above their bars; none was shown to reach a pin (21, the store guard, only
-  moves the next access under overload, which the specification leaves free), and no proof of equivalence finished.
+- The requirement that one `make signoff` from a clean checkout build and sign off both releases is written
+  (`scripts/signoff_all.sh`) but has not been run as one: release 1.1 was signed off on copies of the 4392c97 release
+  run's 1.0 databases, which make rebuilds identically from the committed 1.0 sources.
+- In overload (CLK at 60 ns with every channel enabled) an arrival can overwrite another channel's held store and be
+  lost without an overrun, a fault of release 1.0 that release 1.1 keeps (`doc/design_review.rst`, L1).
+- The repair round of release 1.0 (`flow/lec_core/eco.tcl`) splits only nets one sink over the fanout limit, because
+  its report parser skips lines that carry a slack; the release 1.1 ECO therefore leaves no net further over.
+- The chip mutant proofs run on release 1.0's modules; release 1.1's draw has the same four survivors, and the
+  proofs were not repeated on the patched sequencer and channel unit.
+- Release 1.1 runs no `signoff --early` in CI: it has no placed database short of the full 1.0 route, and on its
+  synthesized netlist the scan ports' exceptions match nothing, since scan is stitched at placement.
 - The kit's pad LEF carries no antenna data, so the nets from the partition's outputs to the output pads' `c2p` pins
   and every pad pin stay unjudged by the antenna check.
 - LANES = 3 is not built: it would give 24 channels and seven SRAMs against the specification's 32 and nine.
