@@ -709,3 +709,38 @@ The clean-checkout ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_RELEASE=1`` of 
 with results identical to the release run's (the same recorded figures, layout and flat-timing summary). Both levels
 gave SIGNOFF PASS, both passed the release bars again, and every own check passed in that run, flat timing
 included. No sign-off item is open.
+
+Release 1.1
+-----------
+
+Release 1.1 adds CHAN_CTRL bit 4, BYPASS, and changes nothing that you integrate: the pins, their order, the
+outline, the supplies, the die, the pad ring and the bond order are those of release 1.0, and the chip's top-level
+netlist, placement and routes are release 1.0's, as its ``[frozen]`` check shows. Take the partition's GDS, abstract,
+Liberty views, netlists and SPEF from ``build/handoff/1.1``. The host programs BYPASS as the interface document of
+release 1.1 describes (section "Transparent bypass"), and must write ENABLE, ALAW and NLP_EN as they stand in the same
+write.
+
+The 34 new flip-flops lengthen the scan chains. The release 1.1 database holds 4,949 flip-flops, and the scan shift
+simulation of its final netlist (``make scan-shift-bypass``) shifted a pattern through every chain with no mismatch.
+
+.. list-table:: Scan chains of release 1.1
+   :header-rows: 1
+
+   * - Chain
+     - Flip-flops
+     - Lockup latches
+     - TCLK cycles, input to output
+   * - 0
+     - 825 (16 on the falling edge first)
+     - 1
+     - 824
+   * - 1 to 4
+     - 825 each
+     - 0
+     - 825
+   * - 5
+     - 824 (46 on the falling edge first)
+     - 1
+     - 823
+
+At 20 MHz a load of the longest chain takes 41 us, as before.

@@ -63,3 +63,75 @@ With the shift round working, four outputs of ``u_state`` came out over their 64
 net by its estimate, and an SRAM can't be upsized, so ``eco/repair.tcl`` now buffers an SRAM output that the
 extraction puts over its limit, ahead of the resizer's repair. The neighbours' nets that an SRAM drives also keep
 their wires when the change reroutes the nets around its new cells.
+
+Placement status and the chip's core
+------------------------------------
+
+The first repair rounds set every 1.0 cell PLACED after legalization, so the nine SRAMs lost their FIRM status and
+the floorplan check of the release 1.1 database failed on each (``u_coef[3].u_sram.u_macro is PLACED, not fixed``).
+Each cell now gets its own status back, commit af537f7. The chip read from release 1.0's DEF had its core area over
+the whole die, since a DEF carries no core area, and the chip's ``frozen`` check failed on the outline (``core (was
+420.0 420.0 2846.76 2846.76, is 0.0 0.0 3267.0 3267.0)``). The reassembly now takes the core from the partition's
+box, as the chip floorplan does. Its check of the new abstract against the old one failed, as it should, on a copy
+with one pin moved by 0.5 um (``flow: ERROR pin or size tdm_sin differs between the abstracts``).
+
+The run
+-------
+
+Commit af537f7, ``build/lec_core_bypass`` and ``build/kupa_lec_bypass`` built by ``make bypass-lec_core`` and
+``make bypass-chip`` on the release run's 1.0 databases, signed off by ``make signoff-lec_core_bypass-run
+signoff-kupa_lec_bypass-run SIGNOFF_FLAGS=--record``. The shift round (11) and two closing rounds (12 and 13) ran; the
+measure of round 14 found nothing left:
+
+::
+
+  flow: left before round 11: slew 4 capacitance 2 fanout 4 setup 0 hold 0, 10 in all
+  flow: left before round 12: slew 0 capacitance 2 fanout 0 setup 0 hold 0, 2 in all
+  flow: left before round 13: slew 0 capacitance 0 fanout 0 setup 1 hold 0, 1 in all
+  flow: left before round 14: slew 0 capacitance 0 fanout 0 setup 0 hold 0, 0 in all
+  flow: closing keeps 9_13_eco.odb with 0 misses
+
+The sign-off's ``frozen`` check compared the final database with release 1.0's routed database before fill
+(``build/lec_core/9_eco.odb``) and found no change of ports, placement, pins, pin order or outline: 123 cells added,
+0 removed, resized or moved, 932 nets rerouted. At the chip it compared with release 1.0's final database and found
+no change of ports, netlist, placement, pins, pin order or outline.
+
+.. list-table:: Partition before and after the ECO
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Cells placed
+     - 56,214
+     - 56,342
+   * - Setup, func, slow
+     - +0.012 ns
+     - +0.009 ns (the same lane 1 path)
+   * - Output setup in shift, slow (``spi_miso``)
+     - +0.847 ns
+     - +0.773 ns
+   * - Hold, func, fast
+     - +0.051 ns
+     - +0.051 ns
+   * - Hold, shift, fast
+     - +0.059 ns
+     - +0.053 ns
+   * - Worst slew against its limit, slow
+     - 2.496 of 2.507 ns (``test_mode``'s loads)
+     - 0.550 of 0.595 ns (an SRAM input)
+   * - Worst SRAM output capacitance, slow
+     - 60.65 of 64 fF
+     - 58.85 of 64 fF
+   * - Port-register skew in shift
+     - 0.217 ns
+     - 0.191 ns
+   * - Power, full load
+     - 32.92 mW
+     - 32.93 mW
+   * - Scan chains
+     - 820 and 819
+     - 825 and 824
+
+Not checked: the ECO's own trials ran on copies of the release run's 1.0 databases, not on a clean checkout that
+builds release 1.0 and then release 1.1 in one ``make signoff``.
