@@ -198,3 +198,12 @@ uncertainty alone. Area is the standard-cell area in um2.
      - 0
      - 0
      - 865,808
+   * - build/lec_core_bypass, build/kupa_lec_bypass (release 1.1 ECO on the 4392c97 release run's 1.0 databases)
+     - af537f7
+     - both levels SIGNOFF PASS with their frozen tables and goals, every own check passed
+     - +0.009 (clk)
+     - 0.00
+     - 0.051
+     - 0
+     - 0
+     - 869,912

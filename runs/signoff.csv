@@ -17,6 +17,24 @@ kupa_lec,setup_slack_ns,1.13473
 kupa_lec,synth_cells,28
 kupa_lec,timed_endpoints,37
 kupa_lec,wire_length_um,6832.7
+kupa_lec-bypass,bench_channel_cycles,317
+kupa_lec-bypass,bench_channels,32
+kupa_lec-bypass,bench_idle_end_ns,511666
+kupa_lec-bypass,bench_idle_start_ns,11666
+kupa_lec-bypass,cell_area_um2,0
+kupa_lec-bypass,core_area_um2,5.88916e+06
+kupa_lec-bypass,die_area_um2,1.06733e+07
+kupa_lec-bypass,excepted_endpoints,18
+kupa_lec-bypass,exceptions,14
+kupa_lec-bypass,frame_cycles,10144
+kupa_lec-bypass,hold_slack_ns,2.94427
+kupa_lec-bypass,max_delays_ns,11
+kupa_lec-bypass,period_ns,11.0973
+kupa_lec-bypass,power_mw,33.0312
+kupa_lec-bypass,setup_slack_ns,1.13771
+kupa_lec-bypass,synth_cells,28
+kupa_lec-bypass,timed_endpoints,37
+kupa_lec-bypass,wire_length_um,6832.7
 lec_core,bench_channel_cycles,317
 lec_core,bench_channels,32
 lec_core,bench_idle_end_ns,511666
