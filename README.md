@@ -12,7 +12,7 @@ Two releases are built from this repository, and `make` rebuilds both.
 | Release | Design commit | What it is | Signed off by |
 |---|---|---|---|
 | 1.0 | 4392c97 | the echo canceller | the clean-checkout `make signoff SIGNOFF_FLAGS=--record SIGNOFF_RELEASE=1` of 4392c97 (`runs/release_summary.txt`): SIGNOFF PASS on `lec_core` (27 checks) and `kupa_lec` (29), and at the release bars (28 and 30), with every own check passing |
-| 1.1 | af537f7 (release 1.0 and its ECO) | 1.0 plus CHAN_CTRL bit 4, BYPASS: Sout carries Sin bit for bit for modem and fax calls | the ECO's sign-off runs on release 1.0's databases of the 4392c97 release run (`runs/bypass_summary.txt`): SIGNOFF PASS on `lec_core-bypass` (30 checks); the chip's run and the own checks across the levels are not finished at this commit |
+| 1.1 | af537f7 (release 1.0 and its ECO) | 1.0 plus CHAN_CTRL bit 4, BYPASS: Sout carries Sin bit for bit for modem and fax calls | the ECO's sign-off runs on release 1.0's databases of the 4392c97 release run (`runs/bypass_summary.txt`): SIGNOFF PASS on `lec_core-bypass` (30 checks) and `kupa_lec-bypass` (31), and the partition at the release bars (31), with every own check passing |
 
 Release 1.0's RTL, scripts and databases stay as they were signed off. Release 1.1 is an ECO on them: its RTL,
 model, bench and document change is `eco/bypass.patch`, which make applies to a copy in `build/bypass/src`, and
@@ -39,21 +39,21 @@ Release 1.0's figures come from the clean-checkout run of commit 4392c97 (`build
 | Utilization of the free core area | 53% | 51.8% on the final database | 52.1% | `make utilization`, `make utilization-bypass` |
 | Die | at most 10,673,289 um2 | 3,267 um square, 10,673,289 um2 | the same | `signoff` goals |
 | Routing layers | signals Metal1 to Metal5, supplies to TopMetal2 | met | met | `signoff` routing |
-| CLK 90.112 MHz, setup, slow corner | 0 ns | partition +0.012 ns (lane 1, `s2_xu_q` to `s3_power_q`), chip +1.97 ns, flat +0.012 ns | partition +0.009 ns (the same path), chip not yet run, flat not yet run | `signoff` slack, `make flat-timing` |
-| Setup in shift, slow corner | 0 ns | partition +0.85 ns (`spi_miso`), chip +1.13 ns, flat +1.09 ns | partition +0.77 ns (`spi_miso`), chip not yet run, flat not yet run | `signoff` slack, `make flat-timing` |
-| Hold, func and shift, slow and fast | 0 ns | partition +0.051 ns (func, fast) and +0.059 ns (shift, fast); chip +2.94 ns; flat +0.051 ns | partition +0.051 ns (func, fast) and +0.053 ns (shift, fast, a new scan hop's neighbour); chip not yet run; flat not yet run | `signoff` slack, `make flat-timing` |
-| Board windows through the pads (12 ns out, 2 ns hold) | met | met on every pin in both modes; TDM outputs +5.45 ns, `spi_miso` +3.42 ns, `irq_n` +1.83 ns in shift, flat at the slow corner | not yet run | `make flat-timing` |
-| CLK insertion from the `clk` pad | at most 3.5 ns | 3.28 ns | not yet run | `make flat-timing` |
-| CLK skew, registers and SRAM clock pins | at most 0.6 ns | 0.28 ns | not yet run | `make flat-timing` |
-| TCLK insertion at the chain ends | at most 4.0 ns | 3.735 to 3.779 ns | not yet run | `make flat-timing` |
+| CLK 90.112 MHz, setup, slow corner | 0 ns | partition +0.012 ns (lane 1, `s2_xu_q` to `s3_power_q`), chip +1.97 ns, flat +0.012 ns | partition +0.009 ns (the same path), chip +1.95 ns, flat +0.009 ns | `signoff` slack, `make flat-timing` |
+| Setup in shift, slow corner | 0 ns | partition +0.85 ns (`spi_miso`), chip +1.13 ns, flat +1.09 ns | partition +0.77 ns (`spi_miso`), chip +1.14 ns, flat +1.09 ns | `signoff` slack, `make flat-timing` |
+| Hold, func and shift, slow and fast | 0 ns | partition +0.051 ns (func, fast) and +0.059 ns (shift, fast); chip +2.94 ns; flat +0.051 ns | partition +0.051 ns (func, fast) and +0.053 ns (shift, fast, a new scan hop's neighbour); chip +2.94 ns; flat +0.051 ns | `signoff` slack, `make flat-timing` |
+| Board windows through the pads (12 ns out, 2 ns hold) | met | met on every pin in both modes; TDM outputs +5.45 ns, `spi_miso` +3.42 ns, `irq_n` +1.83 ns in shift, flat at the slow corner | met on every pin in both modes; TDM outputs +5.46 ns, `spi_miso` +3.43 ns, `irq_n` +1.81 ns in shift, flat at the slow corner | `make flat-timing` |
+| CLK insertion from the `clk` pad | at most 3.5 ns | 3.28 ns | 3.29 ns | `make flat-timing` |
+| CLK skew, registers and SRAM clock pins | at most 0.6 ns | 0.28 ns | 0.26 ns | `make flat-timing` |
+| TCLK insertion at the chain ends | at most 4.0 ns | 3.735 to 3.779 ns | 3.765 to 3.819 ns | `make flat-timing` |
 | Clock-pin slew at typical, port-register skew | 150 ps, 1.5 ns | 115 ps; port-register skew 0.22 ns in shift, 0.09 ns in func | 115 ps; 0.19 ns in shift, 0.09 ns in func | `signoff` clocks |
 | Slew, capacitance and fanout, partition | Liberty limits | met at every corner in both modes; worst slew 2.496 ns against 2.507 (slow); port buffers met | met at every corner in both modes; worst slew 0.550 ns against 0.595 (an SRAM input, slow), since `test_mode`'s net now has a buffer among its loads; worst SRAM output 58.85 fF against 64 | `signoff` electrical |
 | Scan shift through six chains | every bit, chains within one of each other | 6 chains of 819 to 821 elements, 0 mismatches | 6 chains of 825 and 824 flip-flops, 0 mismatches | `make scan-shift`, `make scan-shift-bypass`, `make floorplan-check-bypass` |
 | No unknown control output after reset | none | none | none | `make four-state`, `make four-state-bypass` |
-| Idle standard-cell power | at most 15% of full load | 2.23 of 29.52 mW, 7.6% (typical corner, zero-delay activity) | not yet run | `make idle-power`, `make idle-power-bypass` |
-| Full-load power | | partition 32.92 mW (SRAMs 10.69), chip 33.02 mW | partition 32.93 mW (SRAMs 10.69), chip not yet run | `signoff` power |
-| Static IR drop, core rails | 2% in the partition, 1% pads to pins | partition 0.040% (VSS), chip 0.086% (VDD) | partition 0.040%, chip not yet run | `signoff` ir, `make ir-em` |
-| Supply current density | LEF DC limits | worst segment 16.3% of its limit in the partition, 9.5% at the chip | not yet run | `make ir-em`, `make ir-em-bypass` |
+| Idle standard-cell power | at most 15% of full load | 2.23 of 29.52 mW, 7.6% (typical corner, zero-delay activity) | 2.24 of 29.53 mW, 7.6% | `make idle-power`, `make idle-power-bypass` |
+| Full-load power | | partition 32.92 mW (SRAMs 10.69), chip 33.02 mW | partition 32.93 mW (SRAMs 10.69), chip 33.03 mW | `signoff` power |
+| Static IR drop, core rails | 2% in the partition, 1% pads to pins | partition 0.040% (VSS), chip 0.086% (VDD) | partition 0.040% (VSS), chip 0.086% (VDD) | `signoff` ir, `make ir-em` |
+| Supply current density | LEF DC limits | worst segment 16.3% of its limit in the partition, 9.5% at the chip | worst segment 16.4% of its limit in the partition, 9.5% at the chip | `make ir-em`, `make ir-em-bypass` |
 | DRC and LVS, both levels | clean | clean; the chip with the partition as a black box, checked in its own run; SRAMs and pads as the kit's black boxes | clean, in the same way | `signoff` drc, lvs |
 | Antenna, both levels | clean | clean; the chip judges its input nets into the partition through the abstract's gate areas | clean | `signoff` antenna |
 | Equivalence with the (patched) RTL | proved | proved | 4,951 register next states, 4,949 clocks and resets and 2,586 SRAM inputs proved against the patched RTL's synthesis | `signoff` equiv |
@@ -125,9 +125,10 @@ Closed for release 1.1 (ECO sources at commit af537f7):
   passes on release 1.0's RTL.
 - The ECO by query on the routed database before fill, with no 1.0 cell moved, removed or resized, the new flops
   spread over the six chains, a shift repair round before the functional closing rounds, and fill last.
-- SIGNOFF PASS on `lec_core-bypass` with its `[frozen]` table and goals, and scan shift, four-state, utilization and
-  the floorplan check on its database. The chip's sign-off, flat timing, IR and EM and idle power of release 1.1 are
-  open at this commit.
+- SIGNOFF PASS on `lec_core-bypass` and `kupa_lec-bypass` with their `[frozen]` tables and goals, the partition at
+  the release bars too, and every own check on the 1.1 databases (`runs/bypass_summary.txt`).
+- `make handoff` on that build: 25 views for each release in `build/handoff/1.0` and `build/handoff/1.1`, each row
+  naming its sign-off's PASS.
 
 Open:
 - The requirement that one `make signoff` from a clean checkout build and sign off both releases is written
