@@ -20,7 +20,9 @@ model, bench and document change is `eco/bypass.patch`, which make applies to a 
 around it (`runs/lec_core_bypass_eco.rst`). Each release has its own sign-off configurations
 (`signoff/lec_core.toml` and `signoff/kupa_lec.toml`, `signoff/lec_core_bypass.toml` and
 `signoff/kupa_lec_bypass.toml`), which include the same locked limits, and release 1.1's hold a `[frozen]` table
-against release 1.0's databases and goals for the cells added. `signoff/pending` is empty.
+against release 1.0's databases and goals for the cells added. `signoff/pending` is empty. Commits after af537f7
+change only documents and records, the patch's interface text included. One clean-checkout `make signoff` that
+builds and signs off both releases together has not been run yet (see "Closed and open").
 
 ## Targets and results
 
