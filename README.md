@@ -12,7 +12,7 @@ Two releases are built from this repository, and `make` rebuilds both.
 | Release | Design commit | What it is | Signed off by |
 |---|---|---|---|
 | 1.0 | 4392c97 | the echo canceller | the clean-checkout `make signoff SIGNOFF_FLAGS=--record SIGNOFF_RELEASE=1` of 4392c97 (`runs/release_summary.txt`): SIGNOFF PASS on `lec_core` (27 checks) and `kupa_lec` (29), and at the release bars (28 and 30), with every own check passing |
-| 1.1 | af537f7 (release 1.0 and its ECO) | 1.0 plus CHAN_CTRL bit 4, BYPASS: Sout carries Sin bit for bit for modem and fax calls | the ECO's sign-off runs on release 1.0's databases of the 4392c97 release run (`runs/bypass_summary.txt`): SIGNOFF PASS on `lec_core-bypass` (30 checks) and `kupa_lec-bypass` (31), and the partition at the release bars (31), with every own check passing |
+| 1.1 | af537f7 (release 1.0 and its ECO) | 1.0 plus CHAN_CTRL bit 4, BYPASS: Sout carries Sin bit for bit for modem and fax calls | the ECO's sign-off runs on release 1.0's databases of the 4392c97 release run (`runs/bypass_summary.txt`): SIGNOFF PASS on `lec_core-bypass` (30 checks) and `kupa_lec-bypass` (31), and at the release bars (31 and 32), with every own check passing |
 
 Release 1.0's RTL, scripts and databases stay as they were signed off. Release 1.1 is an ECO on them: its RTL,
 model, bench and document change is `eco/bypass.patch`, which make applies to a copy in `build/bypass/src`, and
@@ -127,8 +127,8 @@ Closed for release 1.1 (ECO sources at commit af537f7):
   passes on release 1.0's RTL.
 - The ECO by query on the routed database before fill, with no 1.0 cell moved, removed or resized, the new flops
   spread over the six chains, a shift repair round before the functional closing rounds, and fill last.
-- SIGNOFF PASS on `lec_core-bypass` and `kupa_lec-bypass` with their `[frozen]` tables and goals, the partition at
-  the release bars too, and every own check on the 1.1 databases (`runs/bypass_summary.txt`).
+- SIGNOFF PASS on `lec_core-bypass` and `kupa_lec-bypass` with their `[frozen]` tables and goals, both at the
+  release bars too, and every own check on the 1.1 databases (`runs/bypass_summary.txt`).
 - `make handoff` on that build: 25 views for each release in `build/handoff/1.0` and `build/handoff/1.1`, each row
   naming its sign-off's PASS.
 
