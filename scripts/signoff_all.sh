@@ -26,16 +26,16 @@ step() {
 }
 
 release=${SIGNOFF_RELEASE:-0}
-threads=${FLOW_THREADS:-8}
 
 # Build the partition
 step flow-final
 
 # Sign off the partition, and build the chip and the release 1.1 partition
-# The ECO's flow shares the cores with the two others, so it takes half the threads.
+# The ECO's flow runs at a fixed thread count of its own (8, the count its recorded runs used), since a route
+# repeats exactly only at the same count.
 step signoff-lec_core-run &
 step chip &
-step bypass-lec_core FLOW_THREADS=$(((threads + 1) / 2)) &
+step bypass-lec_core FLOW_THREADS=${ECO_THREADS:-8} &
 wait
 
 # Sign off the chip and release 1.1's partition, check release 1.0's partition and reassemble the chip
