@@ -32,24 +32,29 @@ model-check:
 	$(PYTHON) model/check_convergence.py
 
 # Function checks by signoff
-# Release 1.1 is checked on its patched copy of the sources.
+# Release 1.1 is checked on its patched copy of the sources. Each run has a folder of its own, since a run empties
+# its folder and the sign-off runs' reports must stay.
 test: | $(BUILD)
 	$(PYTHON) model/gen_cases.py --out tests/cases --check
-	signoff run signoff/kupa_lec.toml --only lock,design,bench,mutants,coverage -j 12
-	bash scripts/mutant_equiv.sh
+	signoff run signoff/kupa_lec.toml --only lock,design,bench,mutants,coverage -j 12 \
+	  --out build/signoff/kupa_lec.function
+	bash scripts/mutant_equiv.sh 1.0
 	$(MAKE) --no-print-directory bypass-src
+	bash scripts/mutant_equiv.sh 1.1
 	signoff run signoff/kupa_lec_bypass.toml --only lock,design,bench,mutants,coverage -j 12 \
 	  --out build/signoff/kupa_lec_bypass.function
 
 bench: | $(BUILD)
-	signoff run signoff/kupa_lec.toml --only lock,design,bench
+	signoff run signoff/kupa_lec.toml --only lock,design,bench --out build/signoff/kupa_lec.bench
 
 coverage: | $(BUILD)
-	signoff run signoff/kupa_lec.toml --only coverage
+	signoff run signoff/kupa_lec.toml --only coverage --out build/signoff/kupa_lec.coverage
 
-# Proofs of the equivalent chip mutants listed in mutants/mutants.csv
+# Proofs of the equivalent chip mutants listed in mutants/mutants.csv, on each release's modules
 mutant-equiv: | $(BUILD)
-	bash scripts/mutant_equiv.sh
+	bash scripts/mutant_equiv.sh 1.0
+	$(MAKE) --no-print-directory bypass-src
+	bash scripts/mutant_equiv.sh 1.1
 
 include flow/flow.mk
 include flow/floorplan_image.mk

@@ -1,11 +1,34 @@
 #!/bin/bash
-# Equivalence proofs of the surviving chip mutants
+# Equivalence proofs of the surviving chip mutants, on one release's modules
+# Usage: mutant_equiv.sh 1.0|1.1 [output folder]. Release 1.1's modules are the patched copy in build/bypass/src
+# (make bypass-src), where the mutated lines sit lower and the sequencer and the channel unit have the BYPASS ports.
 
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-out=${1:-$root/build/mutant_equiv}
-rtl=$root/rtl
+release=${1:-}
+case $release in
+  1.0)
+    rtl=$root/rtl
+    out=${2:-$root/build/mutant_equiv}
+    line33=734
+    line97=387
+    ;;
+  1.1)
+    rtl=$root/build/bypass/src/rtl
+    out=${2:-$root/build/mutant_equiv_bypass}
+    line33=741
+    line97=389
+    ;;
+  *)
+    echo "mutant_equiv: FAIL, give the release, 1.0 or 1.1"
+    exit 2
+    ;;
+esac
+if [ ! -f "$rtl/lec_sequencer.sv" ]; then
+  echo "mutant_equiv: FAIL, no sources in $rtl"
+  exit 2
+fi
 failures=0
 
 rm -rf "$out"
@@ -191,6 +214,22 @@ harness_tdm='module proof_top (
     .out_rout(out_rout)
   );
 endmodule'
+# Add release 1.1's BYPASS ports to a harness; each replacement must find its text
+add_bypass() {
+  local name=$1 text
+  text=${!name}
+  shift
+  while [ $# -gt 0 ]; do
+    if [[ $text != *"$1"* ]]; then
+      echo "mutant_equiv: FAIL, no '$1' in $name"
+      exit 2
+    fi
+    text=${text//"$1"/"$2"}
+    shift 2
+  done
+  printf -v "$name" '%s' "$text"
+}
+
 sync_output='s/^\(      \.q     \)(load_toggle_sync\[buffer\])/\1(load_toggle_stage2[buffer])/'
 sync_declare='/^  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_load_sync/i\  logic [1:0] load_toggle_stage2;'
 
@@ -258,6 +297,11 @@ harness_channel='module proof_top (
   );
   assign state_written = (state_enable && state_write) ? state_wdata : 64'"'"'d0;
 endmodule'
+if [ "$release" = 1.1 ]; then
+  add_bypass harness_channel \
+    'pass_alaw, pass_freeze, pass_nlp_en,' 'pass_alaw, pass_freeze, pass_nlp_en, pass_bypass,' \
+    '.pass_nlp_en(pass_nlp_en), .pass_mu' '.pass_nlp_en(pass_nlp_en), .pass_bypass(pass_bypass), .pass_mu'
+fi
 channel_exposed="u_chan.phase_q u_chan.count_q u_chan.product_q u_chan.comfort_noise_q u_chan.output_sample_q u_chan.sout_q"
 
 # The product register may differ from the start of the start phase to its reload at 12, in the lane run, and up to
@@ -277,9 +321,9 @@ channel_invariant='  localparam INIT = 3'"'"'d1, START = 3'"'"'d2, RUN = 3'"'"'d
   assign bad = trigger || !counts_in_range || !same_control || !(same_product || product_may_differ)
                || !same_results;'
 
-echo "mutant_equiv: 33, lec_channel_unit.sv:734, noise multiply condition stuck at 1"
+echo "mutant_equiv: 33, lec_channel_unit.sv:$line33 of release $release, noise multiply condition stuck at 1"
 make_copies "$out/m33" lec_channel_unit.sv 1 \
-  '734s/count_q > START_NOISE_LOAD && count_q <= START_NOISE_LAST/1'"'"'b1/' \
+  "${line33}s/count_q > START_NOISE_LOAD && count_q <= START_NOISE_LAST/1'b1/" \
   lec_channel_unit.sv lec_g711.sv
 build_miter "$out/m33" "--top lec_channel_unit" "lec_g711.sv lec_channel_unit.sv" "$harness_channel" async2sync \
   "$channel_exposed" "$channel_invariant"
@@ -287,7 +331,7 @@ check "$out/m33" proved
 
 echo "mutant_equiv: self-test, the same condition stuck at 0"
 make_copies "$out/m33_stuck" lec_channel_unit.sv 1 \
-  '734s/count_q > START_NOISE_LOAD && count_q <= START_NOISE_LAST/1'"'"'b0/' \
+  "${line33}s/count_q > START_NOISE_LOAD && count_q <= START_NOISE_LAST/1'b0/" \
   lec_channel_unit.sv lec_g711.sv
 build_miter "$out/m33_stuck" "--top lec_channel_unit" "lec_g711.sv lec_channel_unit.sv" "$harness_channel" \
   async2sync "$channel_exposed" "$channel_invariant"
@@ -463,25 +507,32 @@ pass_invariant='  localparam IDLE = 3'"'"'d0, OPEN = 3'"'"'d1, START = 3'"'"'d2,
                    && (!gold_u_gate_lane_u_cell_enable_latched || gold_u_seq_hist_enable == gate_u_seq_hist_enable);
   assign bad = trigger || !counts_ok || !params_ok || !busy_ok || !done_ok || !start_ok || !init_ok || !state_ok
                || !lane_ok || !head_ok || !hist_ok || !copies_ok;'
+if [ "$release" = 1.1 ]; then
+  add_bypass harness_pass \
+    'chan_freeze, chan_nlp_en,' 'chan_freeze, chan_nlp_en, chan_bypass,' \
+    '.chan_nlp_en(chan_nlp_en),' '.chan_nlp_en(chan_nlp_en), .chan_bypass(chan_bypass),' \
+    'pass_freeze, pass_nlp_en, params_valid;' 'pass_freeze, pass_nlp_en, pass_bypass, params_valid;' \
+    '.pass_nlp_en(pass_nlp_en), .pass_mu' '.pass_nlp_en(pass_nlp_en), .pass_bypass(pass_bypass), .pass_mu'
+fi
 pass_sources="lec_clock_gate.sv lec_g711.sv lec_channel_unit.sv lec_sequencer.sv"
 
-echo "mutant_equiv: 97, lec_sequencer.sv:387, 'pass_state == PASS_PARAM' stuck at 1 in run_now"
+echo "mutant_equiv: 97, lec_sequencer.sv:$line97 of release $release, 'pass_state == PASS_PARAM' stuck at 1 in run_now"
 make_copies "$out/m97" lec_sequencer.sv 1 \
-  '387s/(pass_state == PASS_PARAM) && params_valid/1'"'"'b1 \&\& params_valid/' $pass_sources
+  "${line97}s/(pass_state == PASS_PARAM) && params_valid/1'b1 \&\& params_valid/" $pass_sources
 build_miter "$out/m97" "--top lec_sequencer --top lec_channel_unit --top lec_clock_gate" "$pass_sources" \
   "$harness_pass" clk2fflogic "$pass_exposed" "$pass_invariant"
 check "$out/m97" proved
 
 echo "mutant_equiv: self-test, 'pass_state == PASS_RUN' stuck at 1 on the same line"
 make_copies "$out/m97_stuck" lec_sequencer.sv 1 \
-  '387s/run_now   = (pass_state == PASS_RUN)/run_now   = 1'"'"'b1/' $pass_sources
+  "${line97}s/run_now   = (pass_state == PASS_RUN)/run_now   = 1'b1/" $pass_sources
 build_miter "$out/m97_stuck" "--top lec_sequencer --top lec_channel_unit --top lec_clock_gate" "$pass_sources" \
   "$harness_pass" clk2fflogic "$pass_exposed" "$pass_invariant"
 check "$out/m97_stuck" counterexample
 
 # Report
 if [ "$failures" -ne 0 ]; then
-  echo "mutant_equiv: FAIL, $failures of 6 runs not as expected"
+  echo "mutant_equiv: FAIL, release $release, $failures of 6 runs not as expected"
   exit 1
 fi
-echo "mutant_equiv: PASS, 3 proofs complete and 3 real changes refuted"
+echo "mutant_equiv: PASS, release $release, 3 proofs complete and 3 real changes refuted"

@@ -87,7 +87,7 @@ KLayout and Python 3, with the IHP SG13G2 kit in `$PDK_ROOT` and OpenROAD-flow-s
 | `make bypass-lec_core` | release 1.1's partition: the ECO on release 1.0's routed database, its repair rounds, fill, GDS and views |
 | `make bypass-chip` | release 1.1's chip: release 1.0's top level around the new partition, sealed and filled |
 | `make handoff` | collects GDS, LEF, Liberty, netlists, SPEF and SDC of both levels of each release into `build/handoff/1.0` and `build/handoff/1.1`, each with a manifest |
-| `make mutant-equiv` | the proofs of the chip mutants that `mutants/mutants.csv` calls equivalent |
+| `make mutant-equiv` | the proofs of the chip mutants that `mutants/mutants.csv` calls equivalent, on each release's modules |
 | `make floorplan-image` | the floorplan picture of `lec_core` in `runs/` |
 | `make flat-timing` and so on | each own check alone, on the sign-off runs' results; `make flat-timing-bypass` and so on for release 1.1 |
 | `make ci` | all of the above that CI runs |
@@ -129,6 +129,8 @@ Closed for release 1.1 (ECO sources at commit af537f7):
   spread over the six chains, a shift repair round before the functional closing rounds, and fill last.
 - SIGNOFF PASS on `lec_core-bypass` and `kupa_lec-bypass` with their `[frozen]` tables and goals, both at the
   release bars too, and every own check on the 1.1 databases (`runs/bypass_summary.txt`).
+- The chip mutant proofs on release 1.1's patched modules too (`scripts/mutant_equiv.sh 1.1`, in `make test`): 14,
+  33 and 97 proved, and the same real changes refuted.
 - `make handoff` on that build: 25 views for each release in `build/handoff/1.0` and `build/handoff/1.1`, each row
   naming its sign-off's PASS.
 
@@ -140,8 +142,6 @@ Open:
   lost without an overrun, a fault of release 1.0 that release 1.1 keeps (`doc/design_review.rst`, L1).
 - The repair round of release 1.0 (`flow/lec_core/eco.tcl`) splits only nets one sink over the fanout limit, because
   its report parser skips lines that carry a slack; the release 1.1 ECO therefore leaves no net further over.
-- The chip mutant proofs run on release 1.0's modules; release 1.1's draw has the same four survivors, and the
-  proofs were not repeated on the patched sequencer and channel unit.
 - Release 1.1 runs no `signoff --early` in CI: it has no placed database short of the full 1.0 route, and on its
   synthesized netlist the scan ports' exceptions match nothing, since scan is stitched at placement.
 - The kit's pad LEF carries no antenna data, so the nets from the partition's outputs to the output pads' `c2p` pins
