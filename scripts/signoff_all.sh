@@ -56,12 +56,13 @@ if [[ $release == 1 ]]; then
 fi
 wait
 
-# Check release 1.1 across the levels
+# Check release 1.1 across the levels, and judge both chips at the release bars
+# A chip-level sign-off run holds up to 25 GB, so the two chips' runs go one after the other: side by side on a
+# 47 GB machine, one was killed for want of memory.
 step flat-timing-bypass &
 step ir-em-bypass &
 if [[ $release == 1 ]]; then
-  step signoff-kupa_lec-release &
-  step signoff-kupa_lec_bypass-release &
+  (step signoff-kupa_lec-release; step signoff-kupa_lec_bypass-release) &
 fi
 wait
 
