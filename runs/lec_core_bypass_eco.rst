@@ -6,7 +6,7 @@ fill (``eco/lec_core_bypass.tcl``), one repair round in shift and the functional
 around release 1.0's ``flow/lec_core/eco.tcl``), then release 1.0's own fill, GDS, views and abstract. The chip is
 release 1.0's routed top level read around the new abstract (``eco/kupa_lec_bypass.tcl``). The trials below ran on
 a copy of the release run's 1.0 databases (commit 4392c97), which the clean-checkout release run of that commit
-built.
+built. The last section gives the clean-checkout run that built and signed off both releases in one ``make signoff``.
 
 Netlist change
 --------------
@@ -133,5 +133,29 @@ no change of ports, netlist, placement, pins, pin order or outline.
      - 820 and 819
      - 825 and 824
 
-Not checked: the ECO's own trials ran on copies of the release run's 1.0 databases, not on a clean checkout that
-builds release 1.0 and then release 1.1 in one ``make signoff``.
+Clean-checkout run of both releases
+-----------------------------------
+
+``FLOW_THREADS=12 make signoff SIGNOFF_FLAGS=--record SIGNOFF_RELEASE=1`` on a clean checkout of commit a20ebfa, with
+an empty build folder, built release 1.0 from its sources and then release 1.1 on the 1.0 databases that it had
+just built, with the ECO's flow pinned at 8 threads as in the trials above. It ran in about 3 hours 20 minutes. Of
+its 25 steps 24 passed (``runs/release_summary.txt``), the four ``--record`` sign-off runs and every own check among
+them; release 1.1's chip at the release bars was killed for want of memory beside release 1.0's chip at the same
+bars (a chip-level run holds up to 25 GB of the machine's 47), and passed when run again alone on the same build.
+Commit 6eddf4e runs the two in turn. Release 1.0's databases (``8_detail_route.odb``, ``9_eco.odb``
+and ``final.odb`` of ``lec_core``, ``final.odb`` of ``kupa_lec``) and release 1.1's (``9_13_eco.odb`` and
+``final.odb`` of ``lec_core_bypass``, ``final.odb`` of ``kupa_lec_bypass``) have the same checksums as those of the
+release run of 4392c97 and of the trials above; the GDS files differ only inside their BGNLIB and BGNSTR records,
+which hold the time of writing. The four ``--record`` runs wrote figures equal to the committed
+``runs/signoff.csv``, and the flat timing summaries equal ``runs/release_flat_timing.txt`` and
+``runs/bypass_flat_timing.txt``. The ECO step's own lines:
+
+::
+
+  flow: 113 cells added, 113 expected
+  flow: chain lengths after 825 825 825 825 825 824
+  flow: repair in shift, round 11
+  flow: left before round 12: slew 0 capacitance 2 fanout 0 setup 0 hold 0, 2 in all
+  flow: left before round 13: slew 0 capacitance 0 fanout 0 setup 1 hold 0, 1 in all
+  flow: left before round 14: slew 0 capacitance 0 fanout 0 setup 0 hold 0, 0 in all
+  flow: closing keeps 9_13_eco.odb with 0 misses

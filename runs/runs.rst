@@ -207,3 +207,21 @@ uncertainty alone. Area is the standard-cell area in um2.
      - 0
      - 0
      - 869,912
+   * - release (clean checkout), release 1.0
+     - a20ebfa
+     - all four configurations SIGNOFF PASS in one make signoff, every own check passed; databases equal 4392c97's; 1.1's chip at the release bars killed for memory, passing when run again alone
+     - +0.012 (clk)
+     - 0.00
+     - 0.051
+     - 0
+     - 0
+     - 865,808
+   * - release (clean checkout), release 1.1
+     - a20ebfa
+     - the same run; databases equal those of the af537f7 trials
+     - +0.009 (clk)
+     - 0.00
+     - 0.051
+     - 0
+     - 0
+     - 869,912

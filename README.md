@@ -11,8 +11,21 @@ Two releases are built from this repository, and `make` rebuilds both.
 
 | Release | Design commit | What it is | Signed off by |
 |---|---|---|---|
-| 1.0 | 4392c97 | the echo canceller | the clean-checkout `make signoff SIGNOFF_FLAGS=--record SIGNOFF_RELEASE=1` of 4392c97 (`runs/release_summary.txt`): SIGNOFF PASS on `lec_core` (27 checks) and `kupa_lec` (29), and at the release bars (28 and 30), with every own check passing |
-| 1.1 | af537f7 (release 1.0 and its ECO) | 1.0 plus CHAN_CTRL bit 4, BYPASS: Sout carries Sin bit for bit for modem and fax calls | the ECO's sign-off runs on release 1.0's databases of the 4392c97 release run (`runs/bypass_summary.txt`): SIGNOFF PASS on `lec_core-bypass` (30 checks) and `kupa_lec-bypass` (31), and at the release bars (31 and 32), with every own check passing |
+| 1.0 | 4392c97 | the echo canceller | the clean-checkout run below: SIGNOFF PASS on `lec_core` (27 checks) and `kupa_lec` (29), and at the release bars (28 and 30), with every own check passing |
+| 1.1 | af537f7 (release 1.0 and its ECO) | 1.0 plus CHAN_CTRL bit 4, BYPASS: Sout carries Sin bit for bit for modem and fax calls | the clean-checkout run below: SIGNOFF PASS on `lec_core-bypass` (29 checks) and `kupa_lec-bypass` (30), and at the release bars (30 and 31), with every own check passing |
+
+Both releases were built and signed off by one `FLOW_THREADS=12 make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_RELEASE=1` on a clean checkout of commit a20ebfa with an empty build folder (`runs/release_summary.txt`):
+release 1.0 from its sources, then release 1.1 as the ECO on the 1.0 databases that the same run had just built. Of
+its 25 steps, 24 passed, among them the four sign-off runs that recorded their figures and every own check of both
+releases. The 25th, release 1.1's chip at the release bars, was killed for want of memory while release 1.0's chip
+ran beside it at the same bars, so the command ended in an error. The script now runs the two chips' runs one after
+the other (commit 6eddf4e), and that step, run again alone on the same build, passed (31 checks). The design sources
+of release 1.0 are unchanged since 4392c97 and those of release 1.1 since af537f7; later commits add records,
+documents, the full sign-off script and the proofs' harnesses. The run's 1.0 and 1.1 databases are bit for bit those
+of the earlier runs of those commits, and its recorded figures equal the committed `runs/signoff.csv`. The `lock`
+check is not applicable in a checkout outside the project's folder, which has no locked files beside it; in the
+project's folder it passes on all four configurations (`signoff run ... --only lock`).
 
 Release 1.0's RTL, scripts and databases stay as they were signed off. Release 1.1 is an ECO on them: its RTL,
 model, bench and document change is `eco/bypass.patch`, which make applies to a copy in `build/bypass/src`, and
@@ -20,17 +33,15 @@ model, bench and document change is `eco/bypass.patch`, which make applies to a 
 around it (`runs/lec_core_bypass_eco.rst`). Each release has its own sign-off configurations
 (`signoff/lec_core.toml` and `signoff/kupa_lec.toml`, `signoff/lec_core_bypass.toml` and
 `signoff/kupa_lec_bypass.toml`), which include the same locked limits, and release 1.1's hold a `[frozen]` table
-against release 1.0's databases and goals for the cells added. `signoff/pending` is empty. Commits after af537f7
-change only documents and records, the patch's interface text included. One clean-checkout `make signoff` that
-builds and signs off both releases together has not been run yet (see "Closed and open").
+against release 1.0's databases and goals for the cells added. `signoff/pending` is empty.
 
 ## Targets and results
 
-Release 1.0's figures come from the clean-checkout run of commit 4392c97 (`build/signoff/lec_core` and
-`build/signoff/kupa_lec`, figures in `runs/signoff.csv`, flat timing in `runs/release_flat_timing.txt`). Release
-1.1's come from its sign-off runs on that run's 1.0 databases (`build/signoff/lec_core_bypass` and
-`build/signoff/kupa_lec_bypass`, rows `lec_core-bypass` and `kupa_lec-bypass` of `runs/signoff.csv`, flat timing in
-`runs/bypass_flat_timing.txt`) and its own checks, listed in `runs/bypass_summary.txt`.
+Every figure comes from the clean-checkout run of commit a20ebfa above: release 1.0's from `build/signoff/lec_core`
+and `build/signoff/kupa_lec` (rows `lec_core` and `kupa_lec` of `runs/signoff.csv`, flat timing in
+`runs/release_flat_timing.txt`), release 1.1's from `build/signoff/lec_core_bypass` and
+`build/signoff/kupa_lec_bypass` (rows `lec_core-bypass` and `kupa_lec-bypass`, flat timing in
+`runs/bypass_flat_timing.txt`), and the own checks of both from the same run (`runs/release_summary.txt`).
 
 | Target | Limit | Release 1.0 | Release 1.1 | Run |
 |---|---|---|---|---|
@@ -106,7 +117,7 @@ committed files.
 
 ## Closed and open
 
-Closed for release 1.0 in commit 4392c97 (its clean-checkout run above):
+Closed for release 1.0 (design commit 4392c97, signed off by the clean-checkout run of a20ebfa above):
 - Specification, interface, integration notes with a floorplan picture, pad ring with bond diagram, and review table
   with cases R1 to R13, S1 to S5 and the clock-gate review G1 to G6 (`doc/`).
 - Bit-exact reference model and cases, the self-checking chip testbench, passing on RTL and on the routed netlist.
@@ -120,7 +131,7 @@ Closed for release 1.0 in commit 4392c97 (its clean-checkout run above):
 - Chip mutant survivors 14, 33 and 97 are proved equivalent by `scripts/mutant_equiv.sh` (each proof seen to fail on
   a real change of the same line), and 21 is free in the documents (`mutants/mutants.csv`).
 
-Closed for release 1.1 (ECO sources at commit af537f7):
+Closed for release 1.1 (design commit af537f7, signed off by the same run):
 - The change specified first: CHAN_CTRL bit 4 in the interface document and the specification, reviewed from the
   requirements, the specification and the patch alone (`doc/design_review.rst`, E1 to E4 and B1 to B8).
 - Model, six generated cases and `+test=bypass`, written from the interface document; release 1.0's bench still
@@ -128,16 +139,19 @@ Closed for release 1.1 (ECO sources at commit af537f7):
 - The ECO by query on the routed database before fill, with no 1.0 cell moved, removed or resized, the new flops
   spread over the six chains, a shift repair round before the functional closing rounds, and fill last.
 - SIGNOFF PASS on `lec_core-bypass` and `kupa_lec-bypass` with their `[frozen]` tables and goals, both at the
-  release bars too, and every own check on the 1.1 databases (`runs/bypass_summary.txt`).
+  release bars too, and every own check on the 1.1 databases (`runs/release_summary.txt`).
+- One `make signoff` from a clean checkout (commit a20ebfa) built and signed off both releases, with SIGNOFF PASS on
+  all four configurations and every own check passing on both (`runs/release_summary.txt`). Of the release-bar runs
+  that it adds, release 1.1's chip ran out of memory beside release 1.0's, and passed when run again alone on the
+  same build; commit 6eddf4e runs the two in turn, and has not yet been run as a whole.
 - The chip mutant proofs on release 1.1's patched modules too (`scripts/mutant_equiv.sh 1.1`, in `make test`): 14,
   33 and 97 proved, and the same real changes refuted.
-- `make handoff` on that build: 25 views for each release in `build/handoff/1.0` and `build/handoff/1.1`, each row
-  naming its sign-off's PASS.
+- `make handoff` on the clean-checkout run's build: 25 views for each release in `build/handoff/1.0` and
+  `build/handoff/1.1`, each row naming commit a20ebfa and its sign-off's PASS.
 
 Open:
-- The requirement that one `make signoff` from a clean checkout build and sign off both releases is written
-  (`scripts/signoff_all.sh`) but has not been run as one: release 1.1 was signed off on copies of the 4392c97 release
-  run's 1.0 databases, which make rebuilds identically from the committed 1.0 sources.
+- `make signoff` with the two chips' release-bar runs in turn (commit 6eddf4e) has not been run from a clean checkout
+  as a whole; its steps are those of the run of a20ebfa, reordered.
 - In overload (CLK at 60 ns with every channel enabled) an arrival can overwrite another channel's held store and be
   lost without an overrun, a fault of release 1.0 that release 1.1 keeps (`doc/design_review.rst`, L1).
 - The repair round of release 1.0 (`flow/lec_core/eco.tcl`) splits only nets one sink over the fanout limit, because
