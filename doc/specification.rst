@@ -1086,6 +1086,32 @@ through a net, because Verilator rejects an input port that reaches an inout pin
 models are otherwise a wire from ``pad`` to ``p2c`` or from ``c2p`` to ``pad`` and simulate in Verilator unchanged.
 The pad cells' supply pins are left open in the RTL and are connected by the flow.
 
+The chip level's own netlist holds the 56 pads and the partition ``u_core``, and nothing else. Corner cells, I/O
+fillers and bond pads are added by the flow. The partition counts as one macro and the pads as the level's cells, so
+the chip level's planned size is 56 cells. The estimate of 31,000 cells is the partition's (section "RTL freeze").
+
+.. list-table:: Cells of the chip level's netlist
+   :header-rows: 1
+
+   * - Cell
+     - Use
+     - Count
+   * - ``sg13g2_IOPadIn``
+     - signal input
+     - 18
+   * - ``sg13g2_IOPadOut16mA``
+     - signal output
+     - 10
+   * - ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``
+     - core supply
+     - 10 each
+   * - ``sg13g2_IOPadIOVdd``, ``sg13g2_IOPadIOVss``
+     - I/O supply
+     - 4 each
+   * - ``lec_core``
+     - the partition, a macro
+     - 1
+
 Board timing and budgets
 ------------------------
 

@@ -1,8 +1,8 @@
 # Kupa-LEC chip level
 include = ["signoff/kupa_lec.limits.toml", "signoff/kupa_lec.common.toml"]
 design = "design.json"
-# The chip's planned size; its own netlist holds the pads and the partition
-cells = 31000
+# The chip level's own 56 pads, with the partition as a macro (specification, "Pad ring")
+cells = 56
 patience = 4
 
 [vars]

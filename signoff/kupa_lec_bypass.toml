@@ -2,7 +2,8 @@
 include = ["signoff/kupa_lec.limits.toml", "signoff/kupa_lec.common.toml"]
 name = "kupa_lec-bypass"
 design = "designs/kupa_lec_bypass.json"
-cells = 31000
+# The chip level's own 56 pads, with the partition as a macro (specification, "Pad ring")
+cells = 56
 patience = 4
 
 [vars]

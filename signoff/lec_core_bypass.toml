@@ -16,7 +16,7 @@ gds = "$core/final.gds"
 [frozen]
 start = "build/lec_core/9_eco.odb"
 keep = ["ports", "placement", "pins", "pin_order", "outline"]
-reason = "release 1.1 adds its cells to the routed release 1.0 database before fill, with every 1.0 cell locked in place and marked do-not-touch; the logic, netlist and clock tree change, because the new registers add logic and clock sinks"
+reason = "release 1.1 adds its cells to the routed release 1.0 database before fill. Every 1.0 cell is LOCKED while new cells are legalized and then gets its own placement status back, and its 1.0 master is recorded in the database property release_master, so each repair round keeps it in place and at its 1.0 size unless the larger cell fits on free sites of its row. The logic, netlist and clock tree change, because the new registers add logic and clock sinks"
 
 # The change adds 113 cells (specification, "Release 1.1: transparent bypass"), and the repair rounds up to 60 more
 [[goal]]

@@ -1,0 +1,396 @@
+Kupa-LEC releases
+=================
+
+Kupa-LEC is built in releases from this one repository. Release 1.0 is built from its own sources, and each later
+release is an ECO on the routed databases of the release before it, so ``make`` rebuilds every release in turn. A
+release's RTL, scripts and databases stay as they were signed off. Each release has its own sign-off
+configurations, which include the same locked limits.
+
+Building and signing off
+------------------------
+
+Each release has its own make targets. ``build/`` holds every result, is best made a link to a folder under
+``/var/cache``, and is rebuilt by make from the committed files.
+
+.. list-table:: Make targets
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make test``
+     - the test command: lock, design, bench, coverage and mutants of both releases' chips by ``signoff``, the case
+       files against the model, and the proofs of the equivalent mutants
+   * - ``make cases``
+     - regenerates ``tests/cases`` from the reference model
+   * - ``make model-check``
+     - the model's convergence check (about 30 s)
+   * - ``make place``
+     - synthesis, scan, floorplan, grid, placement and scan stitching of ``lec_core``
+   * - ``make floorplan-check``
+     - checks of the placed core: constraints, macros, supplies, floorplan and pin targets
+   * - ``make early``
+     - ``signoff --early`` on both levels
+   * - ``make lec_core``
+     - ``lec_core`` to GDS, with its abstract, Liberty at slow, typical and fast, and SPEF
+   * - ``make chip``
+     - the chip around the routed partition: pad ring, grid, routes, seal ring, fill and GDS
+   * - ``make signoff``
+     - both levels of both releases from a clean checkout, ``signoff`` on each, then the own checks, with a summary
+       (hours)
+   * - ``make bypass-src``
+     - release 1.1's sources: the patch applied to a copy in ``build/bypass/src``, with its cases
+   * - ``make bypass-lec_core``
+     - release 1.1's partition: the ECO on release 1.0's routed database, its repair rounds, fill, GDS and views
+   * - ``make bypass-chip``
+     - release 1.1's chip: release 1.0's top level around the new partition, sealed and filled
+   * - ``make handoff``
+     - collects GDS, LEF, Liberty, netlists, SPEF and SDC of both levels of each release into ``build/handoff/1.0``
+       and ``build/handoff/1.1``, each with a manifest
+   * - ``make mutant-equiv``
+     - the proofs of the chip mutants that ``mutants/mutants.csv`` calls equivalent, on each release's modules
+   * - ``make floorplan-image``
+     - the floorplan picture of ``lec_core`` in ``runs/``
+   * - ``make flat-timing`` and so on
+     - each own check alone, on the sign-off runs' results, and ``make flat-timing-bypass`` and so on for release
+       1.1
+   * - ``make ci``
+     - all of the above that CI runs
+
+The layout picture of release 1.1's partition in ``runs/lec_core_bypass_overview.png`` is drawn from its final GDS
+by ``$PYTHON_EXE scripts/layout_picture.py build/lec_core_bypass/final.gds runs/lec_core_bypass_overview.png``.
+
+Both releases below were built and signed off by one clean-checkout run of commit a20ebfa, in which
+``FLOW_THREADS=12 make signoff SIGNOFF_FLAGS=--record SIGNOFF_RELEASE=1`` started from an empty build folder. It built
+release 1.0 from its sources and then release 1.1 as the ECO on the 1.0 databases that it had just built. Of its 25
+steps, 24 passed, among them the four sign-off runs that recorded their figures and every own check of both
+releases. The 25th, release 1.1's chip at the release bars, was killed for want of memory while release 1.0's chip
+ran beside it at the same bars, so the command ended in an error. Run again alone on the same build, that step
+passed with 31 checks. Commit 6eddf4e runs the two chips' release-bar runs one after the other. The run's 1.0 and 1.1
+databases are bit for bit those of the earlier runs of the design commits, and its recorded figures equal the
+committed ``runs/signoff.csv``. The run is recorded in "Release 1.1 ECO: transparent bypass" in ``runs/``, section
+"Clean-checkout run of both releases", and the steps' verdicts are in ``runs/release_summary.txt``.
+
+The ``lock`` check is not applicable in a checkout outside the project's folder, which has no locked files beside
+it. In the project's folder it passes on all four configurations (``signoff run ... --only lock``).
+
+Figures from the SRAMs rest on the kit's Liberty views of the macros, and the fast view is characterized at -55 C
+against the fast corner's -40 C. The chip's timing through the partition rests on the partition's Liberty views.
+
+Release 1.0
+-----------
+
+Release 1.0 is the echo canceller. Its design commit is 4392c97, and its design sources are unchanged since then.
+Later commits add records, documents, the full sign-off script and the proofs' harnesses. Its sign-off
+configurations are ``signoff/lec_core.toml`` and ``signoff/kupa_lec.toml``. In the clean-checkout run of a20ebfa
+both gave SIGNOFF PASS, ``lec_core`` with 27 checks and ``kupa_lec`` with 29, and at the release bars with 28 and 30,
+and every own check passed.
+
+The figures below come from ``build/signoff/lec_core`` and ``build/signoff/kupa_lec`` of that run (rows ``lec_core``
+and ``kupa_lec`` of ``runs/signoff.csv``), with the flat timing in ``runs/release_flat_timing.txt``. The chip's
+layout, from the clean-checkout run of 9b4f522, is drawn in ``runs/kupa_lec_layout.png``.
+
+.. list-table:: Release 1.0 against its targets
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.0
+     - Checked by
+   * - Channels, tail length
+     - 32, 128 ms (1024 taps)
+     - 32 channels of 1024 taps, bit-exact with the model in every bench run
+     - bench ``+test=workload``, ``+test=chain``
+   * - Throughput: longest pass x channels per frame
+     - at most 10,880 CLK cycles
+     - 317 x 32 = 10,144
+     - bench ``+test=workload``
+   * - Cells
+     - planned 48,000 (specification, "RTL freeze")
+     - 48,128 synthesized; 56,214 placed after scan, tree and repair
+     - ``signoff`` size, placement
+   * - Utilization of the free core area
+     - 53%
+     - 51.8% on the final database
+     - ``make utilization``
+   * - Die
+     - at most 10,673,289 um2
+     - 3,267 um square, 10,673,289 um2
+     - ``signoff`` goals
+   * - Routing layers
+     - signals Metal1 to Metal5, supplies to TopMetal2
+     - met
+     - ``signoff`` routing
+   * - CLK 90.112 MHz, setup, slow corner
+     - 0 ns
+     - partition +0.012 ns (lane 1, ``s2_xu_q`` to ``s3_power_q``), chip +1.97 ns, flat +0.012 ns
+     - ``signoff`` slack, ``make flat-timing``
+   * - Setup in shift, slow corner
+     - 0 ns
+     - partition +0.85 ns (``spi_miso``), chip +1.13 ns, flat +1.09 ns
+     - ``signoff`` slack, ``make flat-timing``
+   * - Hold, func and shift, slow and fast
+     - 0 ns
+     - partition +0.051 ns (func, fast) and +0.059 ns (shift, fast), chip +2.94 ns, flat +0.051 ns
+     - ``signoff`` slack, ``make flat-timing``
+   * - Board windows through the pads (12 ns out, 2 ns hold)
+     - met
+     - met on every pin in both modes, flat at the slow corner: TDM outputs +5.45 ns, ``spi_miso`` +3.42 ns,
+       ``irq_n`` +1.83 ns in shift
+     - ``make flat-timing``
+   * - CLK insertion from the ``clk`` pad
+     - at most 3.5 ns
+     - 3.28 ns
+     - ``make flat-timing``
+   * - CLK skew, registers and SRAM clock pins
+     - at most 0.6 ns
+     - 0.28 ns
+     - ``make flat-timing``
+   * - TCLK insertion at the chain ends
+     - at most 4.0 ns
+     - 3.735 to 3.779 ns
+     - ``make flat-timing``
+   * - Clock-pin slew at typical, port-register skew
+     - 150 ps, 1.5 ns
+     - 115 ps, port-register skew 0.22 ns in shift and 0.09 ns in func
+     - ``signoff`` clocks
+   * - Slew, capacitance and fanout, partition
+     - Liberty limits
+     - met at every corner in both modes, worst slew 2.496 ns against 2.507 (slow), port buffers met
+     - ``signoff`` electrical
+   * - Scan shift through six chains
+     - every bit, chains within one of each other
+     - 6 chains of 819 to 821 elements, 0 mismatches
+     - ``make scan-shift``
+   * - No unknown control output after reset
+     - none
+     - none
+     - ``make four-state``
+   * - Idle standard-cell power
+     - at most 15% of full load
+     - 2.23 of 29.52 mW, 7.6% (typical corner, zero-delay activity)
+     - ``make idle-power``
+   * - Full-load power
+     -
+     - partition 32.92 mW (SRAMs 10.69), chip 33.02 mW
+     - ``signoff`` power
+   * - Static IR drop, core rails
+     - 2% in the partition, 1% pads to pins
+     - partition 0.040% (VSS), chip 0.086% (VDD)
+     - ``signoff`` ir, ``make ir-em``
+   * - Supply current density
+     - LEF DC limits
+     - worst segment 16.3% of its limit in the partition, 9.5% at the chip
+     - ``make ir-em``
+   * - DRC and LVS, both levels
+     - clean
+     - clean, the chip with the partition as a black box, checked in its own run, and the SRAMs and pads as the
+       kit's black boxes
+     - ``signoff`` drc, lvs
+   * - Antenna, both levels
+     - clean
+     - clean, the chip judging its input nets into the partition through the abstract's gate areas
+     - ``signoff`` antenna
+   * - Equivalence with the RTL
+     - proved
+     - proved
+     - ``signoff`` equiv
+   * - Bench runs, gate simulation
+     - all pass
+     - 17 of 17 bench items, gate simulation 22 of 22
+     - ``signoff`` bench, gatesim
+   * - Coverage, lines and branches
+     - 90% and 90%
+     - 99.3% and 98.2%
+     - ``signoff`` coverage
+   * - Mutants, all modules and control logic
+     - 85% and 70%
+     - partition 96.7% and 75%, chip 90.0% and 95%
+     - ``signoff`` mutants
+
+Closed in release 1.0:
+
+- The specification, interface, integration notes with a floorplan picture, pad ring with bond diagram, and the
+  review table with cases R1 to R13, S1 to S5 and the clock-gate review G1 to G6 (``doc/``).
+- The bit-exact reference model and cases, and the self-checking chip testbench, which passes on RTL and on the
+  routed netlist.
+- Full-size RTL of both levels. Eight register groups of the hub are behind clock gates since RTL freeze, for idle
+  power.
+- The board windows as the corrected limits state them, met at the chip, flat and in the partition's budgets.
+- Port buffers at every data port, TCLK balance in shift, clock trees within the insertion, skew and TCLK budgets,
+  routing with no overflow and no DRC, and antenna diodes at every input.
+- SIGNOFF PASS on both levels, with the recorded figures and at the release bars, and every own check in the same
+  run: flat timing, IR and EM, utilization, scan shift, four-state and idle power.
+- ``make handoff`` with its manifest, and CI (test, floorplan checks, ``signoff --early``).
+- Chip mutant survivors 14, 33 and 97 are proved equivalent by ``scripts/mutant_equiv.sh``, and each proof was seen
+  to fail on a real change of the same line. Survivor 21 is free in the documents (``mutants/mutants.csv``).
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 plus CHAN_CTRL bit 4, BYPASS, which makes Sout carry Sin bit for bit for modem and fax
+calls. Its design commit is af537f7, release 1.0 and its ECO, and its design sources are unchanged since then. The
+change is specified in the specification's section "Release 1.1: transparent bypass" and in the interface document
+as patched.
+
+The RTL, model, bench and document change is ``eco/bypass.patch``, which make applies to a copy in
+``build/bypass/src``. Release 1.1's documents are the patched copies in ``build/bypass/src/doc``. The scripts in
+``eco/`` add the change's 113 cells to the routed 1.0 partition before fill and reassemble the chip around it. The
+ECO and its trials are recorded in "Release 1.1 ECO: transparent bypass" in ``runs/``.
+
+Its sign-off configurations are ``signoff/lec_core_bypass.toml`` and ``signoff/kupa_lec_bypass.toml``, each with a
+``[frozen]`` table against release 1.0's databases and goals for the cells added. In the clean-checkout run of
+a20ebfa both gave SIGNOFF PASS, ``lec_core-bypass`` with 29 checks and ``kupa_lec-bypass`` with 30, and at the release
+bars with 30 and 31 (the chip's on the rerun alone), and every own check passed.
+
+The figures below come from ``build/signoff/lec_core_bypass`` and ``build/signoff/kupa_lec_bypass`` of that run (rows
+``lec_core-bypass`` and ``kupa_lec-bypass`` of ``runs/signoff.csv``), with the flat timing in
+``runs/bypass_flat_timing.txt``.
+
+.. list-table:: Release 1.1 against its targets
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.1
+     - Checked by
+   * - Channels, tail length
+     - 32, 128 ms (1024 taps)
+     - 32 channels of 1024 taps, bit-exact with the model in every bench run, and BYPASS bit-exact over all 256
+       codes of both laws
+     - bench ``+test=workload``, ``+test=chain``, ``+test=bypass``
+   * - Throughput: longest pass x channels per frame
+     - at most 10,880 CLK cycles
+     - 317 x 32 = 10,144
+     - bench ``+test=workload``
+   * - Cells
+     - planned 48,000 (specification, "RTL freeze")
+     - 48,263 when the patched RTL is synthesized, 56,342 placed, 123 added by the ECO (113 of the change, 10 of
+       repair)
+     - ``signoff`` size, placement, frozen
+   * - ECO: cells added, moved, removed
+     - 113 to 173 added, none moved or removed (goals)
+     - 123 added, 0 moved, 0 removed, 0 resized, 932 nets rerouted, and ports, placement, pins, pin order and
+       outline unchanged
+     - ``signoff`` frozen, goals
+   * - Utilization of the free core area
+     - 53%
+     - 52.1%
+     - ``make utilization-bypass``
+   * - Die
+     - at most 10,673,289 um2
+     - 3,267 um square, 10,673,289 um2
+     - ``signoff`` goals
+   * - Routing layers
+     - signals Metal1 to Metal5, supplies to TopMetal2
+     - met
+     - ``signoff`` routing
+   * - CLK 90.112 MHz, setup, slow corner
+     - 0 ns
+     - partition +0.009 ns (lane 1, ``s2_xu_q`` to ``s3_power_q``), chip +1.95 ns, flat +0.009 ns
+     - ``signoff`` slack, ``make flat-timing-bypass``
+   * - Setup in shift, slow corner
+     - 0 ns
+     - partition +0.77 ns (``spi_miso``), chip +1.14 ns, flat +1.09 ns
+     - ``signoff`` slack, ``make flat-timing-bypass``
+   * - Hold, func and shift, slow and fast
+     - 0 ns
+     - partition +0.051 ns (func, fast) and +0.053 ns (shift, fast, a new scan hop's neighbour), chip +2.94 ns,
+       flat +0.051 ns
+     - ``signoff`` slack, ``make flat-timing-bypass``
+   * - Board windows through the pads (12 ns out, 2 ns hold)
+     - met
+     - met on every pin in both modes, flat at the slow corner: TDM outputs +5.46 ns, ``spi_miso`` +3.43 ns,
+       ``irq_n`` +1.81 ns in shift
+     - ``make flat-timing-bypass``
+   * - CLK insertion from the ``clk`` pad
+     - at most 3.5 ns
+     - 3.29 ns
+     - ``make flat-timing-bypass``
+   * - CLK skew, registers and SRAM clock pins
+     - at most 0.6 ns
+     - 0.26 ns
+     - ``make flat-timing-bypass``
+   * - TCLK insertion at the chain ends
+     - at most 4.0 ns
+     - 3.765 to 3.819 ns
+     - ``make flat-timing-bypass``
+   * - Clock-pin slew at typical, port-register skew
+     - 150 ps, 1.5 ns
+     - 115 ps, port-register skew 0.19 ns in shift and 0.09 ns in func
+     - ``signoff`` clocks
+   * - Slew, capacitance and fanout, partition
+     - Liberty limits
+     - met at every corner in both modes, worst slew 0.550 ns against 0.595 (an SRAM input, slow), since
+       ``test_mode``'s net now has a buffer among its loads, and worst SRAM output 58.85 fF against 64
+     - ``signoff`` electrical
+   * - Scan shift through six chains
+     - every bit, chains within one of each other
+     - 6 chains of 825 and 824 flip-flops, 0 mismatches
+     - ``make scan-shift-bypass``, ``make floorplan-check-bypass``
+   * - No unknown control output after reset
+     - none
+     - none
+     - ``make four-state-bypass``
+   * - Idle standard-cell power
+     - at most 15% of full load
+     - 2.24 of 29.53 mW, 7.6% (typical corner, zero-delay activity)
+     - ``make idle-power-bypass``
+   * - Full-load power
+     -
+     - partition 32.93 mW (SRAMs 10.69), chip 33.03 mW
+     - ``signoff`` power
+   * - Static IR drop, core rails
+     - 2% in the partition, 1% pads to pins
+     - partition 0.040% (VSS), chip 0.086% (VDD)
+     - ``signoff`` ir, ``make ir-em-bypass``
+   * - Supply current density
+     - LEF DC limits
+     - worst segment 16.4% of its limit in the partition, 9.5% at the chip
+     - ``make ir-em-bypass``
+   * - DRC and LVS, both levels
+     - clean
+     - clean, in the same way as release 1.0: the chip with the partition as a black box, checked in its own run,
+       and the SRAMs and pads as the kit's black boxes
+     - ``signoff`` drc, lvs
+   * - Antenna, both levels
+     - clean
+     - clean, the chip judging its input nets into the partition through the abstract's gate areas
+     - ``signoff`` antenna
+   * - Equivalence with the patched RTL
+     - proved
+     - 4,951 register next states, 4,949 clocks and resets and 2,586 SRAM inputs proved against the patched RTL's
+       synthesis
+     - ``signoff`` equiv
+   * - Bench runs, gate simulation
+     - all pass
+     - 18 of 18 bench items, gate simulation 24 of 24
+     - ``signoff`` bench, gatesim
+   * - Coverage, lines and branches
+     - 90% and 90%
+     - 99.3% and 98.8%
+     - ``signoff`` coverage
+   * - Mutants, all modules and control logic
+     - 85% and 70%
+     - partition 96.7% and 75%, chip 90.0% and 95%, with the same four survivors as release 1.0
+     - ``signoff`` mutants
+
+Closed in release 1.1:
+
+- The change was specified first, as CHAN_CTRL bit 4 in the interface document and the specification, and reviewed
+  from the requirements, the specification and the patch alone (design review, section "Release 1.1: transparent
+  bypass", cases E1 to E4 and B1 to B8).
+- The model, six generated cases and ``+test=bypass`` were written from the interface document. Release 1.0's bench
+  still passes on release 1.0's RTL.
+- The ECO works by query on the routed database before fill. No 1.0 cell is moved, removed or resized, the new
+  flip-flops are spread over the six chains, a shift repair round runs before the functional closing rounds, and
+  fill goes in last.
+- SIGNOFF PASS on ``lec_core-bypass`` and ``kupa_lec-bypass`` with their ``[frozen]`` tables and goals, at the
+  release bars too, and every own check on the 1.1 databases (``runs/release_summary.txt``).
+- One ``make signoff`` from a clean checkout of commit a20ebfa built and signed off both releases, with SIGNOFF PASS
+  on all four configurations and every own check passing on both. Of the release-bar runs that it adds, release
+  1.1's chip ran out of memory beside release 1.0's and passed when run again alone on the same build. Commit
+  6eddf4e runs the two in turn and has not yet been run as a whole.
+- The chip mutant proofs also run on release 1.1's patched modules (``scripts/mutant_equiv.sh 1.1``, in
+  ``make test``). Mutants 14, 33 and 97 are proved, and the same real changes are refuted.
+- ``make handoff`` on the clean-checkout run's build gives 25 views for each release in ``build/handoff/1.0`` and
+  ``build/handoff/1.1``, each row naming commit a20ebfa and its sign-off's PASS.
