@@ -10,7 +10,7 @@ export TMPDIR ?= /tmp
 all: test
 
 help:
-	@echo "make test          bench, lock and design checks, mutants of both releases (the CI test command)"
+	@echo "make test          bench, lock and design checks, mutants of every release (the CI test command)"
 	@echo "make cases         regenerate tests/cases from the reference model"
 	@echo "make model-check   convergence check of the reference model"
 	@echo "make place         lec_core through global placement"
@@ -32,7 +32,7 @@ model-check:
 	$(PYTHON) model/check_convergence.py
 
 # Function checks by signoff
-# Release 1.1 is checked on its patched copy of the sources. Each run has a folder of its own, since a run empties
+# Releases 1.1 and 1.2 are checked on their patched copies of the sources. Each run has a folder of its own, since a run empties
 # its folder and the sign-off runs' reports must stay.
 test: | $(BUILD)
 	$(PYTHON) model/gen_cases.py --out tests/cases --check
@@ -43,6 +43,9 @@ test: | $(BUILD)
 	bash scripts/mutant_equiv.sh 1.1
 	signoff run signoff/kupa_lec_bypass.toml --only lock,design,bench,mutants,coverage -j 12 \
 	  --out build/signoff/kupa_lec_bypass.function
+	$(MAKE) --no-print-directory spares-src
+	signoff run signoff/kupa_lec_spares.toml --only lock,design,bench,mutants,coverage -j 12 \
+	  --out build/signoff/kupa_lec_spares.function
 
 bench: | $(BUILD)
 	signoff run signoff/kupa_lec.toml --only lock,design,bench --out build/signoff/kupa_lec.bench
@@ -86,10 +89,12 @@ include scripts/checks.mk
 include tb/sims.mk
 include eco/eco.mk
 
-# Full sign-off of both levels
-# Each level is built from its committed files and signed off, then the project's own checks run on the results.
+# Build of every release and full sign-off of the newest
+# Each release is built from its committed files, releases 1.0 and 1.1 are compared with their recorded databases,
+# and release 1.2 is signed off at both levels, at the release bars too, with the project's own checks.
 # scripts/signoff_all.sh orders the steps, runs the independent ones side by side and writes the summary. The
-# *-run targets sign off what is already built and never rebuild it.
+# *-run targets sign off what is already built and never rebuild it; those of releases 1.0 and 1.1 rerun their
+# sign-off.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
@@ -111,15 +116,19 @@ signoff-lec_core: flow-final
 signoff-kupa_lec: flow-final chip
 	$(MAKE) --no-print-directory signoff-kupa_lec-run
 
-SIGNOFF_RELEASE ?= 0
 signoff: | $(BUILD)
-	SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) bash scripts/signoff_all.sh
+	SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash scripts/signoff_all.sh
+
+# Databases of releases 1.0 and 1.1 against the checksums recorded at their release
+release-checksums:
+	grep -v '^#' signoff/release_checksums.sha256 | sha256sum --check --strict
 
 # Hand-off views of both levels of each release
 # The views must match what the last sign-off of each level read, so run make signoff first.
-handoff: flow-final chip bypass-chip
+handoff: flow-final chip bypass-chip spares-chip
 	$(PYTHON_EXE) scripts/handoff.py --build $(BUILD) --release 1.0 --out $(BUILD)/handoff/1.0
 	$(PYTHON_EXE) scripts/handoff.py --build $(BUILD) --release 1.1 --out $(BUILD)/handoff/1.1
+	$(PYTHON_EXE) scripts/handoff.py --build $(BUILD) --release 1.2 --out $(BUILD)/handoff/1.2
 
 .PHONY: lec_core signoff signoff-lec_core signoff-kupa_lec signoff-lec_core-run signoff-kupa_lec-run signoff-lec_core-release \
-  signoff-kupa_lec-release handoff
+  signoff-kupa_lec-release handoff release-checksums

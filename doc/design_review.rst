@@ -299,3 +299,81 @@ no fault in the logic. B1 to B8 are its findings on the documents and the plan.
      - low
      - Corrected in the specification as part of release 1.1's patch.
      - documentation only
+
+Release 1.2: a base for metal-only changes
+------------------------------------------
+
+The plan of release 1.2 (specification, section "Release 1.2: a base for metal-only changes") was reviewed before the
+change was written, which gave P1 to P4. The change, as its specification section, interface entry, RTL and bench,
+was then reviewed from the requirements and the change alone by working cases through it: REVISION reads after each
+reset and during a core reset, reads at 0x07 to 0x09 and writes to 0x08, a metal-only use of a spare gate, of a
+spare flip-flop and of a diode in each region, scan shift and capture with the spare flip-flops clocked, and idle
+power with them as sinks. That review simulated the 1.2 chip bench's ``+test=revision`` run (BENCH PASS) and found
+no fault in the logic. R1 to R5 are its findings on the documents and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The decap test placed decap cells in a copy of the filled partition after detailed routing. Metal1 routed
+       over filler-only rows then meets the decap cells' Metal1 and fails M1.b, so release 1.2 would ship without
+       decap on a test of the wrong order, and fill is a base layer from then on.
+     - medium
+     - The ECO places decap cells on free sites before its own detailed route, and the final DRC judges them.
+     - ``signoff/lec_core_spares.toml``, check ``drc``, with the decap count in the ECO's run record
+   * - P2
+     - A spare flip-flop with its clock tied low must join a lane-clock leaf in the metal-only release, and the
+       fanout limit of 8 binds the clock leaves and reset nets, so the ninth sink fails and cannot be split without
+       a new cell.
+     - medium
+     - Each spare flip-flop joins a leaf of its region's clock and its region's reset net in release 1.2, with full
+       leaves split by added buffers, and release 1.2's sign-off judges them as sinks.
+     - ``signoff/lec_core_spares.toml``, checks ``electrical`` and ``clocks``; the trial of a metal-only change
+   * - P3
+     - A spare buffer 230 um from its driver, reached by Metal2, has an antenna ratio of about 255 against the kit's
+       200, and a metal-only change cannot add a diode.
+     - medium
+     - One ``sg13g2_antennanp`` in every group, its pin tied through the group's tie cell.
+     - ``make spares-check`` (every group complete); the trial's antenna check
+   * - P4
+     - Telling release 1.0 from 1.1 by setting BYPASS on an enabled channel passes a frame of Sin unprocessed on a
+       full card.
+     - low
+     - The probe is made on a disabled channel.
+     - ``+test=revision``, which writes and reads back BYPASS on disabled channels and checks that their Sout stays
+       the idle code
+   * - R1
+     - A hub spare flip-flop took the reset of the nearest flip-flop on its clock branch, which could be a
+       synchronizer stage's raw ``rst_n``, or the core reset for a register fix that must survive it.
+     - medium
+     - Each clock domain lists the resets that its spares may take (specification, "Spare groups"), which leave
+       out synchronizer stages and the SPI unit's transfer reset. Hub spares on CLK take the chip reset near the
+       registers and the core reset near the sequencer.
+     - the ECO's log, which names each spare's clock leaf and reset
+   * - R2
+     - The interface document gave the wrong cost of making the release probe on an enabled channel.
+     - low
+     - It now says that the probe as written disables the channel, and what BYPASS alone would do.
+     - documentation only
+   * - R3
+     - The description of a metal change of a REVISION bit left out Via1, the fill and the other files that hold
+       the value.
+     - low
+     - The specification lists them.
+     - documentation only
+   * - R4
+     - The specification did not say how a change wires a spare flip-flop's scan pins.
+     - low
+     - A change cuts only D and leaves the spare off the chains. Its logic is then not covered by scan capture.
+     - documentation only; a weakness of any such change
+   * - R5
+     - The hub's spare flip-flops on the ungated CLK branch, and any leaf buffers added for them, toggle in idle.
+     - low
+     - Judged by the idle power check of release 1.2.
+     - ``make idle-power-spares``

@@ -1,7 +1,7 @@
-# kupa_lec release 1.1 reassembly
-# The top level of release 1.0 is read as it was routed, with the release 1.1 abstract of the partition in place of
-# the old one. Its pins and outline are checked against the old abstract first, since the top's
-# routes end on those pins.
+# kupa_lec reassembly around a changed partition
+# The top level of the release before is read as it was routed, with the new abstract of the partition in place of
+# the old one. Its pins and outline are checked against the old abstract first, since the top's routes end on those
+# pins.
 source flow/common/kit.tcl
 source flow/kupa_lec/settings.tcl
 set build $::env(FLOW_BUILD)
@@ -51,9 +51,10 @@ dict for {name shapes} $old_pins {
     flow_error "pin or size $name differs between the abstracts"
   }
 }
-puts "flow: the release 1.1 abstract has the [expr {[dict size $old_pins] - 1}] pins and the size of release 1.0"
+puts "flow: the release $::env(CHIP_RELEASE) abstract has the [expr {[dict size $old_pins] - 1}] pins and the size of\
+  release $::env(CHIP_BASE)"
 
-# Read the release 1.0 top level around the new abstract
+# Read the top level before the change around the new abstract
 read_lef $kit(tech_lef)
 read_lef $kit(cell_lef)
 read_lef $kit(platform)/lef/sg13g2_io.lef

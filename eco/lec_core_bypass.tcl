@@ -3,17 +3,17 @@ source flow/common/kit.tcl
 source flow/lec_core/settings.tcl
 set build $::env(FLOW_BUILD)
 set ::clock_tree_built 1
-set bypass(flop) sg13g2_sdfrbpq_1
-set bypass(mux2) sg13g2_mux2_1
-set bypass(mux4) sg13g2_mux4_1
-set bypass(bank) sg13g2_nor2b_1
-set bypass(read_or) sg13g2_a21o_1
-set bypass(buffer) sg13g2_buf_4
-set bypass(max_fanout) 8
-set bypass(neighbour_reach) 2.0
-set bypass(neighbour_net_pins) 6
-set bypass(route_attempts) 5
-set bypass(expected_cells) 113
+set change(flop) sg13g2_sdfrbpq_1
+set change(mux2) sg13g2_mux2_1
+set change(mux4) sg13g2_mux4_1
+set change(bank) sg13g2_nor2b_1
+set change(read_or) sg13g2_a21o_1
+set change(buffer) sg13g2_buf_4
+set change(max_fanout) 8
+set change(neighbour_reach) 2.0
+set change(neighbour_net_pins) 6
+set change(route_attempts) 5
+set change(expected_cells) 113
 
 open_stage $::env(BYPASS_INPUT) constraints/lec_core_func.sdc
 set block [ord::get_db_block]
@@ -21,171 +21,13 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $route(min_layer)-$route(max_layer) -clock $route(clock_min_layer)-$route(max_layer)
 
-# Escape a plain name as odb keeps it
-proc odb_name {name} {
-  return [string map {[ \\[ ] \\]} $name]
-}
-
-proc find_inst {name} {
-  set inst [[ord::get_db_block] findInst [odb_name $name]]
-  if {$inst eq "NULL"} {
-    flow_error "no instance $name"
-  }
-  return $inst
-}
-
-proc find_net {name} {
-  set net [[ord::get_db_block] findNet [odb_name $name]]
-  if {$net eq "NULL"} {
-    flow_error "no net $name"
-  }
-  return $net
-}
-
-proc pin_net {inst pin} {
-  set net [[$inst findITerm $pin] getNet]
-  if {$net eq "NULL"} {
-    flow_error "[$inst getName]/$pin is not connected"
-  }
-  return $net
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  flow_error "net [$net getName] has no driver"
-}
-
-# Read the hold multiplexer in front of a register
-# Returns the select net and the pin of the input that loads, after checking that the other input is the register's
-# own output.
-proc load_mux {register} {
-  global bypass
-  set mux [driver_of [pin_net $register D]]
-  set q [pin_net $register Q]
-  if {[[$mux getMaster] getName] ne $bypass(mux2)} {
-    flow_error "[$register getName] is loaded by [[$mux getMaster] getName], not by $bypass(mux2)"
-  }
-  if {[pin_net $mux A1] eq $q} {
-    return [list [pin_net $mux S] A0 [pin_net $mux A0]]
-  }
-  if {[pin_net $mux A0] eq $q} {
-    return [list [pin_net $mux S] A1 [pin_net $mux A1]]
-  }
-  flow_error "the multiplexer [$mux getName] in front of [$register getName] does not hold its output"
-}
-
-# Add a placed cell and its output net
-set added {}
-proc add_cell {master_name name x y} {
-  global db added
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [$db findMaster $master_name] [odb_name $name]]
-  if {$inst eq "NULL"} {
-    flow_error "cannot create $name"
-  }
-  $inst setLocation [expr {int($x)}] [expr {int($y)}]
-  $inst setPlacementStatus PLACED
-  lappend added $inst
-  return $inst
-}
-
-proc add_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] [odb_name $name]]
-  if {$net eq "NULL"} {
-    flow_error "cannot create net $name"
-  }
-  return $net
-}
-
-proc connect {inst pin net} {
-  [$inst findITerm $pin] connect $net
-}
-
-proc centre {insts} {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach inst $insts {
-    lassign [$inst getLocation] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
-}
-
-# Pick the net nearest a register, by its driver, that has room for one more sink
-proc nearest_with_room {reference nets pin_name} {
-  global bypass
-  lassign [$reference getLocation] x y
-  set best ""
-  set reach 1e30
-  foreach net $nets {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [sink_count $net] >= $bypass(max_fanout) || [$net isDoNotTouch]} continue
-    lassign [[$driver getInst] getLocation] net_x net_y
-    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
-    if {$distance < $reach} {
-      set reach $distance
-      set best $net
-    }
-  }
-  if {$best eq ""} {
-    flow_error "no net of the tree of $pin_name has room"
-  }
-  return $best
-}
-
-# Pick the net of a buffer tree nearest a register that has room for one more sink
-# The reset and scan enable reach the registers through trees of buffers, whose nets are at the fanout limit near
-# the 1.0 registers, so a new register takes the nearest net of its neighbour's tree that has room.
-proc tree_net {reference pin} {
-  global bypass
-  set net [pin_net $reference $pin]
-  if {[sink_count $net] < $bypass(max_fanout)} {
-    return $net
-  }
-  set root $net
-  while {[set driver [$root getFirstOutput]] ne "NULL" && \
-    [regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
-    set root [pin_net [$driver getInst] A]
-  }
-  set nets [list $root]
-  set tree {}
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    lappend tree $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
-        lappend nets [pin_net $inst X]
-      }
-    }
-  }
-  return [nearest_with_room $reference $tree "[$reference getName]/$pin"]
-}
-
-# Put a group of new load pins behind a buffer of their own at their centre
-proc buffer_pins {name net iterms} {
-  global bypass
-  set insts [lmap iterm $iterms {$iterm getInst}]
-  set buffer [add_cell $bypass(buffer) $name {*}[centre $insts]]
-  connect $buffer A $net
-  set out [add_net ${name}_x]
-  connect $buffer X $out
-  foreach iterm $iterms {
-    $iterm connect $out
-  }
-  return $buffer
-}
+source eco/procs.tcl
 
 # Add a flop beside a 1.0 register, on its clock and on its reset and scan enable trees
 proc add_flop {name q_name reference clock} {
-  global bypass
+  global change
   lassign [$reference getLocation] x y
-  set flop [add_cell $bypass(flop) $name $x $y]
+  set flop [add_cell $change(flop) $name $x $y]
   set q [add_net $q_name]
   connect $flop Q $q
   connect $flop CLK $clock
@@ -197,11 +39,11 @@ proc add_flop {name q_name reference clock} {
 
 # Add the hold multiplexer of a new flop, with the select of its neighbour's
 proc add_load_mux {name flop reference load_net} {
-  global bypass
+  global change
   lassign [load_mux $reference] select load_pin
   set hold_pin [expr {$load_pin eq "A0" ? "A1" : "A0"}]
   lassign [$flop getLocation] x y
-  set mux [add_cell $bypass(mux2) $name $x $y]
+  set mux [add_cell $change(mux2) $name $x $y]
   set d [add_net ${name}_d]
   connect $mux S $select
   connect $mux $load_pin $load_net
@@ -213,12 +55,12 @@ proc add_load_mux {name flop reference load_net} {
 
 # Add a level of 4-to-1 multiplexers, each over four nets in order, on two select nets
 proc add_mux4_level {prefix inputs select0 select1} {
-  global bypass
+  global change
   set muxes {}
   set outputs {}
   for {set group 0} {$group < [llength $inputs] / 4} {incr group} {
     set sources [lrange $inputs [expr {4 * $group}] [expr {4 * $group + 3}]]
-    set mux [add_cell $bypass(mux4) $prefix$group {*}[centre [lmap net $sources {driver_of $net}]]]
+    set mux [add_cell $change(mux4) $prefix$group {*}[centre [lmap net $sources {driver_of $net}]]]
     foreach net $sources pin {A0 A1 A2 A3} {
       connect $mux $pin $net
     }
@@ -234,7 +76,7 @@ proc add_mux4_level {prefix inputs select0 select1} {
 
 # Build a 32-to-1 multiplexer of the BYPASS bits on five select nets
 proc add_select32 {prefix inputs selects end} {
-  global bypass
+  global change
   lassign [add_mux4_level ${prefix}_a $inputs {*}[lrange $selects 0 1]] level first_muxes
   lassign [add_mux4_level ${prefix}_b $level {*}[lrange $selects 2 3]] upper second_muxes
 
@@ -245,7 +87,7 @@ proc add_select32 {prefix inputs selects end} {
       [lmap mux $second_muxes {$mux findITerm S$bit}]
   }
   lassign [$end getLocation] x y
-  set mux [add_cell $bypass(mux2) ${prefix}_c $x $y]
+  set mux [add_cell $change(mux2) ${prefix}_c $x $y]
   connect $mux A0 [lindex $upper 0]
   connect $mux A1 [lindex $upper 1]
   connect $mux S [lindex $selects 4]
@@ -254,24 +96,13 @@ proc add_select32 {prefix inputs selects end} {
   return $out
 }
 
-# Count the sinks of a net
-proc sink_count {net} {
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr count
-    }
-  }
-  return $count
-}
-
 # Pick the clock leaf of a new register
 # The neighbour's leaf serves while it has room under the fanout limit; otherwise the nearest leaf of the same gate
 # that has room.
 proc clock_leaf {reference leaves} {
-  global bypass
+  global change
   set own [pin_net $reference CLK]
-  if {[sink_count $own] < $bypass(max_fanout)} {
+  if {[sink_count $own] < $change(max_fanout)} {
     return $own
   }
   return [nearest_with_room $reference $leaves "[$reference getName]/CLK"]
@@ -319,12 +150,12 @@ set response_mux [driver_of [pin_net $response D]]
 set addresses [lmap bit {0 1 2 3 4} {find_net "req_addr\[$bit\]"}]
 set selected [add_select32 u_regs/eco_bypass_read $bypass_bits $addresses $response]
 lassign [$response getLocation] x y
-set bank [add_cell $bypass(bank) u_regs/eco_bypass_bank $x $y]
+set bank [add_cell $change(bank) u_regs/eco_bypass_bank $x $y]
 connect $bank A [find_net "req_addr\[6\]"]
 connect $bank B_N [find_net "req_addr\[5\]"]
 set bank_net [add_net u_regs/eco_bypass_bank_y]
 connect $bank Y $bank_net
-set read_or [add_cell $bypass(read_or) u_regs/eco_bypass_read $x $y]
+set read_or [add_cell $change(read_or) u_regs/eco_bypass_read $x $y]
 connect $read_or A1 $bank_net
 connect $read_or A2 $selected
 connect $read_or B1 $read_bit
@@ -380,7 +211,7 @@ for {set bit 0} {$bit < 8} {incr bit} {
     flow_error "sout_q\[$bit\] has no load in the state write data"
   }
   lassign [[[lindex $loads 0] getInst] getLocation] x y
-  set mux [add_cell $bypass(mux2) "u_chan/eco_pending_sout_$bit" $x $y]
+  set mux [add_cell $change(mux2) "u_chan/eco_pending_sout_$bit" $x $y]
   connect $mux A0 $sout_net
   connect $mux A1 [pin_net [find_inst "u_chan/sin_q\[$bit\]_reg"] Q]
   connect $mux S $select_net
@@ -401,22 +232,22 @@ foreach inst $added {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    if {[sink_count $net] > $bypass(max_fanout)} {
+    if {[sink_count $net] > $change(max_fanout)} {
       dict set crowded [$net getName] [sink_count $net]
     }
   }
 }
 dict for {name count} $crowded {
   puts "flow: $name has $count sinks"
-  if {$count > $bypass(max_fanout) + 1} {
-    flow_error "$name has $count sinks, more than one over the limit of $bypass(max_fanout)"
+  if {$count > $change(max_fanout) + 1} {
+    flow_error "$name has $count sinks, more than one over the limit of $change(max_fanout)"
   }
 }
 
 set cells_added [expr {[llength [$block getInsts]] - $cells_before}]
-puts "flow: $cells_added cells added, $bypass(expected_cells) expected"
-if {$cells_added != $bypass(expected_cells)} {
-  flow_error "the change added $cells_added cells, not $bypass(expected_cells)"
+puts "flow: $cells_added cells added, $change(expected_cells) expected"
+if {$cells_added != $change(expected_cells)} {
+  flow_error "the change added $cells_added cells, not $change(expected_cells)"
 }
 
 # Legalize the new cells with every 1.0 cell locked
@@ -509,7 +340,7 @@ puts "flow: chain lengths before $lengths"
 # The chains end within one flop of each other, the longest ones taking the odd flops.
 set new_flops {}
 foreach inst $added {
-  if {[[$inst getMaster] getName] eq $bypass(flop)} {
+  if {[[$inst getMaster] getName] eq $change(flop)} {
     lappend new_flops $inst
   }
 }
@@ -580,86 +411,10 @@ if {[tcl::mathop::+ {*}$after] != $total || [tcl::mathfunc::max {*}$after] - [tc
   flow_error "the chains hold [tcl::mathop::+ {*}$after] flops in lengths $after, not $total within one of each other"
 }
 
-# Take the wires off every net of the new cells and the small nets of their neighbours
-# A new cell can cover the access points of its neighbours' pins, so those are routed again too (DRT-1231 otherwise).
-# A neighbour's net of more pins, or one that an SRAM drives, keeps its wires, because a new route can take it over a
-# limit that it met (an SRAM output's 64 fF), and a pin of it that has lost its access is routed again below.
-set reach [expr {round($bypass(neighbour_reach) * $dbu)}]
-set bucket [expr {round(20.0 * $dbu)}]
-set buckets {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  dict lappend buckets [expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}] $inst
-}
-set touched {}
-foreach inst $added {
-  set box [$inst getBBox]
-  set x1 [expr {[$box xMin] - $reach}]
-  set y1 [expr {[$box yMin] - $reach}]
-  set x2 [expr {[$box xMax] + $reach}]
-  set y2 [expr {[$box yMax] + $reach}]
-  set nearby {}
-  for {set column [expr {$x1 / $bucket - 1}]} {$column <= $x2 / $bucket} {incr column} {
-    for {set row [expr {$y1 / $bucket - 1}]} {$row <= $y2 / $bucket} {incr row} {
-      if {[dict exists $buckets $column,$row]} {
-        lappend nearby {*}[dict get $buckets $column,$row]
-      }
-    }
-  }
-  foreach other $nearby {
-    set box [$other getBBox]
-    if {[$box xMax] < $x1 || [$box xMin] > $x2 || [$box yMax] < $y1 || [$box yMin] > $y2} continue
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      set driver [$net getFirstOutput]
-      set from_macro [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] isBlock]}]
-      if {$other eq $inst || (!$from_macro && [llength [$net getITerms]] <= $bypass(neighbour_net_pins))} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "flow: [dict size $touched] nets to route again"
+# Route the new nets
+route_change $added bypass
 
-# Route the changes
-# The steps are those of the repair rounds in flow/lec_core/eco.tcl, which stays as release 1.0 left it.
-global_route -end_incremental -congestion_report_file $build/reports/bypass_congestion.rpt -allow_congestion
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $build/reports/bypass_route_drc.rpt -droute_end_iter $route(end_iteration) \
-    -verbose 1} message]} {
-    break
-  }
-  puts "flow: detailed route stopped: $message"
-  if {$attempt >= $bypass(route_attempts) || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-    flow_error "detailed route failed after $attempt attempts"
-  }
-  set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-
-# Record every 1.0 cell and its master for the repair rounds
-# The rounds then keep each one in its place, at its 1.0 size unless a larger one fits there.
-set release_cells 0
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
-    odb::dbStringProperty_create $inst release_master [[$inst getMaster] getName]
-    incr release_cells
-  }
-}
-odb::dbIntProperty_create $block release_cells $release_cells
-puts "flow: $release_cells cells of release 1.0 recorded"
+record_release $before 1.0
 report_worst_slack -max
 report_worst_slack -min
 save_stage $::env(BYPASS_OUTPUT)

@@ -370,13 +370,34 @@ for {set chain 0} {$chain < 6} {incr chain} {
   }
   lappend lengths $length
 }
+# Count the scan flops, and hold the spares off the chains with their scan enable tied low
 set scan_flops 0
+set spares 0
+set off_chain [expr {[info exists floorplan(off_chain)] ? $floorplan(off_chain) : ""}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    set name [string map {\\ ""} [$inst getName]]
+    if {$off_chain ne "" && [string match $off_chain $name]} {
+      incr spares
+      set enable [[$inst findITerm SCE] getNet]
+      set driver [expr {$enable eq "NULL" ? "NULL" : [$enable getFirstOutput]}]
+      if {[info exists visited($inst)]} {
+        lappend problems "the spare $name is on chain $visited($inst)"
+      } elseif {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sg13g2_tielo"} {
+        lappend problems "the spare $name has its scan enable not on a tie-low cell"
+      }
+      continue
+    }
     incr scan_flops
     if {![info exists visited($inst)]} {
-      lappend problems "[string map {\\ ""} [$inst getName]] is in no chain"
+      lappend problems "$name is in no chain"
     }
+  }
+}
+if {$off_chain ne ""} {
+  puts "check_floorplan: $spares spare flip-flops off the chains"
+  if {$spares == 0} {
+    lappend problems "no spare flip-flop matches $off_chain"
   }
 }
 puts "check_floorplan: chain lengths $lengths, $scan_flops scan flip-flops, $lockup_total lockup latches"

@@ -25,12 +25,21 @@ STYLES = {
     "detail_b": ((255, 7), None, 0x8e44ad, 2),
 }
 
+# Layers of the marked cells and of the frames around their groups, drawn only with --mark-prefix
+MARK_STYLES = {
+    "marked": ((255, 8), 0xe01b1b, 0x7a0c0c, 1),
+    "group": ((255, 9), None, 0xe01b1b, 2),
+}
+
 # Sizes in pixels of the finished picture
 OVERVIEW = 600
 DETAIL = 290
 COLUMN_GAP = 10
 ROW_GAP = 20
 DETAIL_UM = 60.0
+
+# Marked cells closer than twice this margin count as one group, framed this far out from its cells
+GROUP_MARGIN_UM = 6.0
 
 
 def kind_of(name):
@@ -52,7 +61,7 @@ def boundary(layout, cell):
 
 def refresh(view, nodes):
     iterator = view.begin_layers()
-    for kind in STYLES:
+    for kind in nodes:
         view.set_layer_properties(iterator, nodes[kind])
         iterator.next()
 
@@ -67,7 +76,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("stream")
     parser.add_argument("picture")
+    parser.add_argument("--mark-prefix", help="draw the cells whose instance names start with this in red")
     arguments = parser.parse_args()
+    styles = dict(STYLES)
+    if arguments.mark_prefix:
+        styles.update(MARK_STYLES)
 
     # Read the stream
     print(f"layout_picture: reading {arguments.stream}")
@@ -75,7 +88,7 @@ def main():
     layout.read(arguments.stream)
     top = layout.top_cell()
     dbu = layout.dbu
-    markers = {kind: layout.layer(*style[0]) for kind, style in STYLES.items()}
+    markers = {kind: layout.layer(*style[0]) for kind, style in styles.items()}
     top.shapes(markers["outline"]).insert(boundary(layout, top))
 
     # Replace every cell's drawing by its boundary on the marker of its kind
@@ -97,6 +110,8 @@ def main():
     counts = {}
     bins = {}
     macro_boxes = []
+    marked_boxes = []
+    centres = []
     for instance in top.each_inst():
         kind = kind_of(instance.cell.name)
         counts[kind] = counts.get(kind, 0) + 1
@@ -106,6 +121,13 @@ def main():
         elif kind in ("logic", "register"):
             key = (box.center().x // step, box.center().y // step)
             bins[key] = bins.get(key, 0) + 1
+            if arguments.mark_prefix:
+                centres.append((box.center().x, box.center().y))
+
+        # Keep the marked cells by the instance name that the stream holds as property 1
+        if arguments.mark_prefix and kind != "macro":
+            if (instance.property(1) or "").startswith(arguments.mark_prefix):
+                marked_boxes.append(box)
     if not macro_boxes or not bins:
         print("layout_picture: ERROR no macro or no logic cell found")
         sys.exit(1)
@@ -113,6 +135,7 @@ def main():
     print(f"layout_picture: {found} cells")
     column, row = max(bins, key=bins.get)
     dense = db.Box(column * step, row * step, (column + 1) * step, (row + 1) * step)
+    dense_count = bins[(column, row)]
 
     # Centre the second close-up on the macro corner nearest the die's centre
     centre = top.bbox().center()
@@ -120,9 +143,38 @@ def main():
     corner = min(corners, key=lambda point: point.distance(centre))
     half = step // 2
     edge = db.Box(corner.x - half, corner.y - half, corner.x + half, corner.y + half)
+
+    # Frame each group of marked cells
+    if arguments.mark_prefix:
+        if not marked_boxes:
+            print(f"layout_picture: ERROR no cell name starts with {arguments.mark_prefix}")
+            sys.exit(1)
+        margin = int(GROUP_MARGIN_UM / dbu)
+        cells = db.Region()
+        for box in marked_boxes:
+            cells.insert(box)
+            top.shapes(markers["marked"]).insert(box)
+        groups = [polygon.bbox() for polygon in cells.sized(margin).merged().each()]
+        for box in groups:
+            top.shapes(markers["group"]).insert(box)
+        print(f"layout_picture: {len(marked_boxes)} cells marked in {len(groups)} groups")
+
+        # Centre the close-ups on the group with the most logic around it and on the group nearest the macro corner
+        points = numpy.array(centres, dtype=numpy.int64)
+
+        def neighbours(group):
+            near = numpy.abs(points - (group.center().x, group.center().y)) <= half
+            return int(numpy.count_nonzero(near.all(axis=1)))
+
+        first = max(groups, key=neighbours)
+        others = [group for group in groups if group != first] or groups
+        second = min(others, key=lambda group: group.center().distance(corner))
+        dense, edge = [db.Box(group.center().x - half, group.center().y - half, group.center().x + half,
+                              group.center().y + half) for group in (first, second)]
+        dense_count = neighbours(first)
     top.shapes(markers["detail_a"]).insert(dense)
     top.shapes(markers["detail_b"]).insert(edge)
-    print(f"layout_picture: close-ups at {dense.to_dtype(dbu)} ({bins[(column, row)]} cells) and {edge.to_dtype(dbu)}")
+    print(f"layout_picture: close-ups at {dense.to_dtype(dbu)} ({dense_count} cells) and {edge.to_dtype(dbu)}")
 
     # Set up the view with four drawing threads
     view = lay.LayoutView()
@@ -132,7 +184,7 @@ def main():
     view.show_layout(layout, False)
     view.clear_layers()
     nodes = {}
-    for kind, ((number, datatype), fill, frame, width) in STYLES.items():
+    for kind, ((number, datatype), fill, frame, width) in styles.items():
         node = lay.LayerPropertiesNode()
         node.source = f"{number}/{datatype}"
         node.frame_color = frame
@@ -147,15 +199,16 @@ def main():
     view.max_hier()
 
     # Draw the whole partition, the cells without frames
-    for kind in ("fill", "logic", "register"):
+    cell_kinds = [kind for kind in ("fill", "logic", "register", "marked") if kind in nodes]
+    for kind in cell_kinds:
         nodes[kind].frame_color = nodes[kind].fill_color
     refresh(view, nodes)
     whole = top.bbox().to_dtype(dbu).enlarged(10.0, 10.0)
     overview = pixels(view, OVERVIEW, OVERVIEW, whole)
 
     # Draw the close-ups with each cell framed
-    for kind in ("fill", "logic", "register"):
-        nodes[kind].frame_color = STYLES[kind][2]
+    for kind in cell_kinds:
+        nodes[kind].frame_color = styles[kind][2]
     for kind in ("detail_a", "detail_b", "outline"):
         nodes[kind].visible = False
     refresh(view, nodes)

@@ -277,6 +277,8 @@ def main():
     parser.add_argument("--out", default="build/sim/scan_shift")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--off-chain", default="",
+                        help="prefix of the scan flip-flops that must stay off the chains, with scan enable held at 0")
     arguments = parser.parse_args()
     os.chdir(ROOT)
     out = arguments.out
@@ -324,6 +326,23 @@ def main():
     missing = [name for name in scan_cells if name not in on_chain]
     say(NAME, f"{len(scan_cells)} scan flip-flops, {len(on_chain)} elements on chains, "
               f"{len(plain)} flip-flops without scan")
+
+    # Hold the spare flip-flops off the chains
+    if arguments.off_chain:
+        spares = [name for name in scan_cells if instance_label(name).startswith(arguments.off_chain)]
+        chained = [name for name in spares if name in on_chain]
+        enabled = [name for name in spares
+                   if netlist.value(values, netlist.instances[name][1][cells[netlist.instances[name][0]].scan_enable][0])
+                   != 0]
+        say(NAME, f"{len(spares)} scan flip-flops named {arguments.off_chain}* kept off the chains, "
+                  f"{len(chained)} on a chain, {len(enabled)} with scan enable not held at 0")
+        if not spares:
+            problems.append(f"no scan flip-flop named {arguments.off_chain}*")
+        if chained:
+            problems.append(f"{len(chained)} of the {arguments.off_chain}* flip-flops on a chain")
+        if enabled:
+            problems.append(f"{len(enabled)} of the {arguments.off_chain}* flip-flops with scan enable not held at 0")
+        missing = [name for name in missing if name not in spares]
     if missing:
         problems.append(f"{len(missing)} scan flip-flops on no chain, e.g. {instance_label(missing[0])}")
     if not scan_cells:

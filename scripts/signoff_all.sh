@@ -1,8 +1,9 @@
 #!/bin/bash
-# Full sign-off of both releases and both levels
-# Each step runs even when an earlier one fails, and steps that share no input run side by side. Release 1.1 is
-# an ECO on release 1.0's routed partition and final chip, so its steps follow theirs. The summary gives each
-# step's verdict and its last result line.
+# Build of every release and sign-off of the newest
+# Each step runs even when an earlier one fails, and steps that share no input run side by side. Each release is an
+# ECO on the routed partition and final chip of the one before, so its steps follow theirs. Releases 1.0 and 1.1
+# are rebuilt and compared with the checksums recorded at their release; release 1.2 is signed off in full and at
+# the release bars, with its own checks. The summary gives each step's verdict and its last result line.
 set -uo pipefail
 summary=build/summary
 mkdir -p "$summary"
@@ -25,55 +26,46 @@ step() {
   echo "signoff: step $name $result in $((SECONDS - start)) s"
 }
 
-release=${SIGNOFF_RELEASE:-0}
-
-# Build the partition
+# Build release 1.0's partition
 step flow-final
 
-# Sign off the partition, and build the chip and the release 1.1 partition
-# The ECO's flow runs at a fixed thread count of its own (8, the count its recorded runs used), since a route
+# Build release 1.0's chip and release 1.1's partition
+# The ECOs' flows run at a fixed thread count of their own (8, the count their recorded runs used), since a route
 # repeats exactly only at the same count.
-step signoff-lec_core-run &
 step chip &
 step bypass-lec_core FLOW_THREADS=${ECO_THREADS:-8} &
 wait
 
-# Sign off the chip and release 1.1's partition, check release 1.0's partition and reassemble the chip
-step signoff-kupa_lec-run &
-step signoff-lec_core_bypass-run &
-(step idle-power; step scan-shift; step four-state; step utilization) &
+# Build release 1.1's chip and release 1.2's partition
 step bypass-chip &
+step spares-lec_core FLOW_THREADS=${ECO_THREADS:-8} &
 wait
 
-# Sign off release 1.1's chip, check release 1.1's partition, and check release 1.0 across the levels
-step signoff-kupa_lec_bypass-run &
-(step scan-shift-bypass; step four-state-bypass; step utilization-bypass; step floorplan-check-bypass; \
-  step idle-power-bypass) &
-(step flat-timing; step ir-em) &
-if [[ $release == 1 ]]; then
-  step signoff-lec_core-release &
-  step signoff-lec_core_bypass-release &
-fi
+# Compare releases 1.0 and 1.1 with their recorded databases, build release 1.2's chip and sign off its partition
+step release-checksums
+step spares-chip &
+step signoff-lec_core_spares-run &
 wait
 
-# Check release 1.1 across the levels, and judge both chips at the release bars
-# A chip-level sign-off run holds up to 25 GB, so the two chips' runs go one after the other: side by side on a
-# 47 GB machine, one was killed for want of memory.
-step flat-timing-bypass &
-step ir-em-bypass &
-if [[ $release == 1 ]]; then
-  (step signoff-kupa_lec-release; step signoff-kupa_lec_bypass-release) &
-fi
+# Sign off release 1.2's chip, check its partition and judge the partition at the release bars
+# A chip-level sign-off run holds up to 25 GB, so no two run side by side on a 47 GB machine.
+step signoff-kupa_lec_spares-run &
+(step scan-shift-spares; step four-state-spares; step utilization-spares; step floorplan-check-spares; \
+  step spares-check; step spares-check-probe; step idle-power-spares) &
+step signoff-lec_core_spares-release &
+wait
+
+# Check release 1.2 across the levels, and judge its chip at the release bars
+step flat-timing-spares &
+step ir-em-spares &
+step signoff-kupa_lec_spares-release &
 wait
 
 echo "signoff: summary"
-names=(flow-final signoff-lec_core-run chip signoff-kupa_lec-run flat-timing ir-em utilization scan-shift four-state
-  idle-power bypass-lec_core signoff-lec_core_bypass-run bypass-chip signoff-kupa_lec_bypass-run flat-timing-bypass
-  ir-em-bypass utilization-bypass floorplan-check-bypass scan-shift-bypass four-state-bypass idle-power-bypass)
-if [[ $release == 1 ]]; then
-  names+=(signoff-lec_core-release signoff-kupa_lec-release signoff-lec_core_bypass-release
-    signoff-kupa_lec_bypass-release)
-fi
+names=(flow-final chip bypass-lec_core bypass-chip spares-lec_core release-checksums spares-chip
+  signoff-lec_core_spares-run signoff-kupa_lec_spares-run scan-shift-spares four-state-spares utilization-spares
+  floorplan-check-spares spares-check spares-check-probe idle-power-spares flat-timing-spares ir-em-spares
+  signoff-lec_core_spares-release signoff-kupa_lec_spares-release)
 for name in "${names[@]}"; do
   if [[ ! -f $summary/$name.result ]]; then
     echo "$name FAIL no result"

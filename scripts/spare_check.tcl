@@ -1,0 +1,177 @@
+# Spare groups of lec_core
+
+source flow/common/kit.tcl
+source flow/lec_core/settings.tcl
+source eco/spares_settings.tcl
+
+proc fail {reason} {
+  puts "spare_check: FAIL $reason"
+  exit 1
+}
+
+set odb $::env(SPARES_ODB)
+if {![file readable $odb]} {
+  fail "$odb is missing"
+}
+read_db $odb
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set points [spare_points $floorplan(halo)]
+puts "spare_check: [llength $points] grid points in $odb"
+
+# Remove one region's groups, to show that the check fails
+if {[info exists ::env(SPARES_REMOVE)]} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[string match spare_$::env(SPARES_REMOVE)_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "spare_check: removed $removed cells of region $::env(SPARES_REMOVE) from the copy in memory"
+}
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Check each group's cells, ties and flop
+set problems {}
+set complete {}
+set per_region {}
+foreach point $points {
+  lassign $point name region
+  set faults {}
+  set members {}
+  foreach entry $spares(ties) {
+    lassign $entry tie master pin
+    set inst [$block findInst ${name}_$tie]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+      lappend faults "no $master ${name}_$tie"
+      continue
+    }
+    lappend members $inst
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      lappend faults "${name}_$tie drives nothing"
+      continue
+    }
+    set tie_net($tie) $net
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {$loads > $spares(max_fanout)} {
+      lappend faults "${name}_$tie drives $loads pins"
+    }
+  }
+  foreach entry $spares(cells) {
+    lassign $entry cell master inputs
+    set inst [$block findInst ${name}_$cell]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+      lappend faults "no $master ${name}_$cell"
+      continue
+    }
+    lappend members $inst
+    foreach {pin tie} $inputs {
+      set net [[$inst findITerm $pin] getNet]
+      if {![info exists tie_net($tie)] || $net ne $tie_net($tie)} {
+        lappend faults "${name}_$cell/$pin is not on the group's $tie tie"
+      }
+    }
+    foreach pin {CLK RESET_B} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL"} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [driver $net] eq ""} {
+        lappend faults "${name}_$cell/$pin is not driven"
+        continue
+      }
+      set source [[[driver $net] getInst] getMaster]
+      if {[string match sg13g2_tie* [$source getName]]} {
+        lappend faults "${name}_$cell/$pin is tied"
+      }
+      set sinks [expr {[llength [$net getITerms]] - 1}]
+      if {$sinks > $spares(max_fanout)} {
+        lappend faults "${name}_$cell/$pin is on a net of $sinks sinks"
+      }
+    }
+  }
+  array unset tie_net
+  if {[llength $faults]} {
+    lappend problems {*}$faults
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $members {
+    lassign [centre_of $inst] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  lappend complete [list $name $region [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+  dict incr per_region $region
+}
+
+# Count the complete groups per region
+foreach entry $spares(grid) {
+  lassign $entry region columns rows
+  set count [expr {[dict exists $per_region $region] ? [dict get $per_region $region] : 0}]
+  set planned [expr {$columns * $rows}]
+  puts "spare_check: region $region has $count complete groups of $planned planned"
+  if {$count != $planned} {
+    lappend problems "region $region has $count complete groups, not $planned"
+  }
+}
+if {[llength $complete] == 0} {
+  fail "no complete group"
+}
+
+# Measure each logic cell's distance to the nearest complete group
+set worst {}
+set far 0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [string match spare_* [$inst getName]]} continue
+  lassign [centre_of $inst] x y
+  set nearest 1e30
+  set region ""
+  foreach group $complete {
+    set distance [expr {abs($x - [lindex $group 2]) + abs($y - [lindex $group 3])}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set region [lindex $group 1]
+    }
+  }
+  set nearest [expr {$nearest / $dbu}]
+  incr cells
+  if {![dict exists $worst $region] || $nearest > [lindex [dict get $worst $region] 0]} {
+    dict set worst $region [list $nearest [$inst getName]]
+  }
+  if {$nearest > $spares(reach)} {
+    incr far
+  }
+}
+dict for {region entry} $worst {
+  puts [format "spare_check: cells nearest region %s lie at most %.1f um from a group (%s)" $region {*}$entry]
+}
+puts [format "spare_check: %d logic cells, %d farther than %.0f um from a complete group" $cells $far $spares(reach)]
+if {$far} {
+  lappend problems "$far logic cells lie farther than $spares(reach) um from a complete group"
+}
+
+foreach problem [lrange $problems 0 19] {
+  puts "spare_check: $problem"
+}
+if {[llength $problems]} {
+  fail "[llength $problems] problems"
+}
+puts "spare_check: PASS"

@@ -1,0 +1,35 @@
+# Kupa-LEC core partition, release 1.2
+include = ["signoff/lec_core.limits.toml", "signoff/lec_core.common.toml"]
+name = "lec_core-spares"
+design = "designs/lec_core_spares.json"
+patience = 4
+
+[vars]
+core = "build/lec_core_spares"
+
+[files]
+synth = "$core/1_synth.v"
+odb = "$core/final.odb"
+gds = "$core/final.gds"
+
+# Release 1.1's routed database before fill
+[frozen]
+start = "build/lec_core_bypass/9_eco.odb"
+keep = ["ports", "placement", "pins", "pin_order", "outline"]
+reason = "release 1.2 adds spare groups, the revision's ties and read gates, and decap cells to the routed release 1.1 database before fill. Every 1.1 cell is LOCKED while the new cells are legalized, and every cell's master is recorded in the database property release_master, so each repair round keeps it in place and at its size unless the larger cell fits on free sites of its row. The logic, netlist and clock tree change, because the read gates add logic and the spare flip-flops add clock sinks"
+
+# The change adds 1,235 logic cells (specification, "Release 1.2: a base for metal-only changes"): 1,170 in the 78
+# spare groups, 7 clock leaf and 1 reset net buffers that the groups' flip-flops need, 53 for the revision and 4
+# address buffers. The repair rounds may add up to 60 more. Decap cells, like fill, are physical cells.
+[[goal]]
+figure = "cells_added"
+min = 1235
+max = 1295
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0

@@ -75,6 +75,8 @@ and every own check passing. `lock` is not applicable outside the project's fold
 `signoff/pending` is empty. `doc/releases.rst` lists what each release closed.
 
 Open:
+- Release 1.2 (spare groups, a metal-set REVISION register and decap, as an ECO on release 1.1) has its sources,
+  ECO stage, sign-off configurations and own checks in the repository, and has not yet been built and signed off.
 - `make signoff` with the two chips' release-bar runs in turn (commit 6eddf4e) has not been run as a whole. Its
   steps are those of a20ebfa's run, in which release 1.1's chip ran out of memory beside release 1.0's and passed
   alone on the same build.
