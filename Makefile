@@ -44,6 +44,7 @@ test: | $(BUILD)
 	signoff run signoff/kupa_lec_bypass.toml --only lock,design,bench,mutants,coverage -j 12 \
 	  --out build/signoff/kupa_lec_bypass.function
 	$(MAKE) --no-print-directory spares-src
+	bash scripts/mutant_equiv.sh 1.2
 	signoff run signoff/kupa_lec_spares.toml --only lock,design,bench,mutants,coverage -j 12 \
 	  --out build/signoff/kupa_lec_spares.function
 
@@ -58,6 +59,8 @@ mutant-equiv: | $(BUILD)
 	bash scripts/mutant_equiv.sh 1.0
 	$(MAKE) --no-print-directory bypass-src
 	bash scripts/mutant_equiv.sh 1.1
+	$(MAKE) --no-print-directory spares-src
+	bash scripts/mutant_equiv.sh 1.2
 
 include flow/flow.mk
 include flow/floorplan_image.mk

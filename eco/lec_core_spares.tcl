@@ -16,9 +16,10 @@ set revision(read) sg13g2_a21o_1
 set revision(decode_high) sg13g2_nor4_1
 set revision(decode_low) sg13g2_nor2_1
 set revision(decode) sg13g2_and3_1
-set clock_reach 150.0
+set clock_reach 60.0
 set decap(master) sg13g2_decap_8
 set decap(keep) 4
+set decap(free_run) 40
 
 open_stage $::env(SPARES_INPUT) constraints/lec_core_func.sdc
 set block [ord::get_db_block]
@@ -515,13 +516,15 @@ foreach point $points {
 
 # Place decap cells in the free rows
 # Each run of free sites keeps a few sites at both ends for the repair rounds' cells and for fill, and its middle
-# takes as many decap cells as fit.
+# takes as many decap cells as fit. Runs of 40 sites or more stay free, so that the repair rounds' largest cells
+# (a clock buffer of 25 sites) find room near any pin, as the legalizer moves no locked cell to make it.
 set decap_master [$db findMaster $decap(master)]
 set decap_sites [expr {[$decap_master getWidth] / $site_width}]
 set decaps 0
 foreach gap [free_gaps] {
   lassign $gap row x1 x2
   set free [expr {($x2 - $x1) / $site_width}]
+  if {$free >= $decap(free_run)} continue
   set count [expr {($free - 2 * $decap(keep)) / $decap_sites}]
   set start [expr {$x1 + (($free - $count * $decap_sites) / 2) * $site_width}]
   for {set index 0} {$index < $count} {incr index} {

@@ -52,7 +52,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 diff -ruN a/doc/specification.rst b/doc/specification.rst
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -1554,3 +1554,215 @@
+@@ -1554,3 +1554,217 @@
  1.0 cell that a round resized keeps its new size only where the larger cell covers free sites of its row, and
  returns to its 1.0 size otherwise. A 1.0 driver that the round would upsize and that has no such room gets a buffer
  among its loads instead.
@@ -184,8 +184,8 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 +the CLK branch of the sequencer and registers (below ``u_clkmux_clk``, ungated), except for the two groups nearest
 +the TDM unit's BCLK flip-flops, which take BCLK, and the two nearest the SPI unit's SCLK flip-flops, which take
 +SCLK. Every spare flip-flop takes the rising edge. A flip-flop joins the nearest leaf of its branch that has room
-+under the limit within 150 um. Where there is none, a new leaf buffer of the nearest full leaf's cell, driven by
-+the nearest net above that leaf with room, takes it.
++under the limit within 60 um, so that no leaf gains a long wire. Where there is none, a new leaf buffer of the
++nearest full leaf's cell, driven by the nearest net above that leaf with room, takes it.
 +
 +The reset is that of the nearest flip-flop on the same branch whose reset is one of its domain's:
 +
@@ -264,8 +264,10 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 +~~~~~
 +
 +Decap cells (``sg13g2_decap_8``) go on free sites after the spare groups and revision cells are legalized and
-+before the ECO's own detailed route, so the router sees their Metal1. Each run of free sites keeps four sites at
-+both ends, for the repair rounds' cells and for fill, and takes as many decap cells as fit between. The DRC of the
++before the ECO's own detailed route, so the router sees their Metal1. Each run of fewer than 40 free sites keeps
++four sites at both ends, for the repair rounds' cells and for fill, and takes as many decap cells as fit between.
++Runs of 40 sites or more stay free, because the legalizer moves no locked cell, and the repair rounds' largest cell
++(a clock buffer of 25 sites) must find room near any pin. The DRC of the
 +final partition judges them. Fill goes in last, and fill is a base layer from this release on, so this is the last
 +release that can add decap.
 diff -ruN a/rtl/lec_regs.sv b/rtl/lec_regs.sv

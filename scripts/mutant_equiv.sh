@@ -1,7 +1,8 @@
 #!/bin/bash
 # Equivalence proofs of the surviving chip mutants, on one release's modules
-# Usage: mutant_equiv.sh 1.0|1.1 [output folder]. Release 1.1's modules are the patched copy in build/bypass/src
-# (make bypass-src), where the mutated lines sit lower and the sequencer and the channel unit have the BYPASS ports.
+# Usage: mutant_equiv.sh 1.0|1.1|1.2 [output folder]. Release 1.1's modules are the patched copy in build/bypass/src
+# (make bypass-src) and release 1.2's that in build/spares/src (make spares-src). Release 1.2 keeps release 1.1's
+# sequencer and channel unit, so in both the mutated lines sit lower and those modules have the BYPASS ports.
 
 set -euo pipefail
 
@@ -11,17 +12,31 @@ case $release in
   1.0)
     rtl=$root/rtl
     out=${2:-$root/build/mutant_equiv}
+    sync_mutant=14
+    noise_mutant=33
     line33=734
     line97=387
     ;;
   1.1)
     rtl=$root/build/bypass/src/rtl
     out=${2:-$root/build/mutant_equiv_bypass}
+    sync_mutant=14
+    noise_mutant=33
     line33=741
     line97=389
     ;;
+  1.2)
+    rtl=$root/build/spares/src/rtl
+    out=${2:-$root/build/mutant_equiv_spares}
+    sync_mutant=15
+    noise_mutant="release 1.0's 33"
+    line33=741
+    line97=389
+    line103=542
+    line_status=581
+    ;;
   *)
-    echo "mutant_equiv: FAIL, give the release, 1.0 or 1.1"
+    echo "mutant_equiv: FAIL, give the release, 1.0, 1.1 or 1.2"
     exit 2
     ;;
 esac
@@ -171,17 +186,22 @@ abc_verdict() {
 }
 
 # Prove the miter with its invariants from a start of zeros; a negative run must instead reach an output difference
+# A negative run uses BMC on both properties, because PDR can spend its whole time limit on a miter that fails
+# only after some 70 cycles.
 check() {
   local work=$1 expect=$2 verdict outputs
-  yosys-abc -c "read_aiger $work/proof.aig; &get; &scorr; &put; pdr -T 600" > "$work/pdr.log" 2>&1 || true
-  verdict=$(abc_verdict "$work/pdr.log")
   if [ "$expect" = proved ]; then
+    yosys-abc -c "read_aiger $work/proof.aig; &get; &scorr; &put; pdr -T 600" > "$work/pdr.log" 2>&1 || true
+    verdict=$(abc_verdict "$work/pdr.log")
     echo "  $(basename "$work"): $verdict ($(grep -E 'Property proved|asserted|UNDECIDED|timeout' "$work/pdr.log" | tail -1))"
     if [ "$verdict" != proved ]; then
       failures=$((failures + 1))
     fi
     return
   fi
+  yosys-abc -c "read_aiger $work/proof.aig; &get; &scorr; &put; bmc3 -F 300 -T 300" > "$work/bmc_proof.log" 2>&1 \
+    || true
+  verdict=$(abc_verdict "$work/bmc_proof.log")
   yosys-abc -c "read_aiger $work/outputs_proof.aig; &get; &scorr; &put; bmc3 -F 300 -T 300" > "$work/bmc.log" 2>&1 || true
   outputs=$(abc_verdict "$work/bmc.log")
   echo "  $(basename "$work"): proof $verdict, outputs $outputs ($(grep -E 'asserted' "$work/bmc.log" | tail -1))"
@@ -214,8 +234,8 @@ harness_tdm='module proof_top (
     .out_rout(out_rout)
   );
 endmodule'
-# Add release 1.1's BYPASS ports to a harness; each replacement must find its text
-add_bypass() {
+# Replace text in a harness, such as the BYPASS ports of releases 1.1 and 1.2; each replacement must find its text
+edit_harness() {
   local name=$1 text
   text=${!name}
   shift
@@ -233,7 +253,7 @@ add_bypass() {
 sync_output='s/^\(      \.q     \)(load_toggle_sync\[buffer\])/\1(load_toggle_stage2[buffer])/'
 sync_declare='/^  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_load_sync/i\  logic [1:0] load_toggle_stage2;'
 
-echo "mutant_equiv: 14, lec_sync.sv:15, g_load_sync[1].u_sync.stage2_q inverted"
+echo "mutant_equiv: $sync_mutant, lec_sync.sv:15, g_load_sync[1].u_sync.stage2_q inverted"
 make_copies "$out/m14" lec_tdm.sv 3 \
   "$sync_output;$sync_declare"'\n  assign load_toggle_sync = load_toggle_stage2 ^ 2'"'"'b10;' \
   lec_tdm.sv lec_sync.sv lec_clock_gate.sv
@@ -297,8 +317,8 @@ harness_channel='module proof_top (
   );
   assign state_written = (state_enable && state_write) ? state_wdata : 64'"'"'d0;
 endmodule'
-if [ "$release" = 1.1 ]; then
-  add_bypass harness_channel \
+if [ "$release" != 1.0 ]; then
+  edit_harness harness_channel \
     'pass_alaw, pass_freeze, pass_nlp_en,' 'pass_alaw, pass_freeze, pass_nlp_en, pass_bypass,' \
     '.pass_nlp_en(pass_nlp_en), .pass_mu' '.pass_nlp_en(pass_nlp_en), .pass_bypass(pass_bypass), .pass_mu'
 fi
@@ -321,7 +341,7 @@ channel_invariant='  localparam INIT = 3'"'"'d1, START = 3'"'"'d2, RUN = 3'"'"'d
   assign bad = trigger || !counts_in_range || !same_control || !(same_product || product_may_differ)
                || !same_results;'
 
-echo "mutant_equiv: 33, lec_channel_unit.sv:$line33 of release $release, noise multiply condition stuck at 1"
+echo "mutant_equiv: $noise_mutant, lec_channel_unit.sv:$line33 of release $release, noise multiply condition stuck at 1"
 make_copies "$out/m33" lec_channel_unit.sv 1 \
   "${line33}s/count_q > START_NOISE_LOAD && count_q <= START_NOISE_LAST/1'b1/" \
   lec_channel_unit.sv lec_g711.sv
@@ -507,8 +527,8 @@ pass_invariant='  localparam IDLE = 3'"'"'d0, OPEN = 3'"'"'d1, START = 3'"'"'d2,
                    && (!gold_u_gate_lane_u_cell_enable_latched || gold_u_seq_hist_enable == gate_u_seq_hist_enable);
   assign bad = trigger || !counts_ok || !params_ok || !busy_ok || !done_ok || !start_ok || !init_ok || !state_ok
                || !lane_ok || !head_ok || !hist_ok || !copies_ok;'
-if [ "$release" = 1.1 ]; then
-  add_bypass harness_pass \
+if [ "$release" != 1.0 ]; then
+  edit_harness harness_pass \
     'chan_freeze, chan_nlp_en,' 'chan_freeze, chan_nlp_en, chan_bypass,' \
     '.chan_nlp_en(chan_nlp_en),' '.chan_nlp_en(chan_nlp_en), .chan_bypass(chan_bypass),' \
     'pass_freeze, pass_nlp_en, params_valid;' 'pass_freeze, pass_nlp_en, pass_bypass, params_valid;' \
@@ -530,9 +550,64 @@ build_miter "$out/m97_stuck" "--top lec_sequencer --top lec_channel_unit --top l
   "$harness_pass" clk2fflogic "$pass_exposed" "$pass_invariant"
 check "$out/m97_stuck" counterexample
 
+# Mutant 103 of release 1.2: the double-talk status cleared in every cycle of an initializing pass
+# The sign-off sticks 'count_q == INIT_LAST' at 1 only in the logic of status_double_talk_q, so the copy clears the
+# bit ahead of that test, which leaves the clear inside it redundant. The unit alone is proved with its double-talk
+# output compared only in pass_done cycles, the only cycles in which the sequencer takes it.
+if [ "$release" = 1.2 ]; then
+  harness_reported=$harness_channel
+  edit_harness harness_reported \
+    '  wire [63:0] state_wdata;' '  wire [63:0] state_wdata;
+  wire unit_double_talk;' \
+    '.status_double_talk(status_double_talk)' '.status_double_talk(unit_double_talk)' \
+    '  assign state_written' '  assign status_double_talk = pass_done && unit_double_talk;
+  assign state_written'
+
+  # The status bits may differ only inside an initializing pass, and pass_done is high only in the idle phase
+  status_exposed="u_chan.phase_q u_chan.pass_done_q u_chan.status_double_talk_q"
+  status_invariant='  localparam IDLE = 3'"'"'d0, INIT = 3'"'"'d1;
+  wire same_status = gold_u_chan_status_double_talk_q == gate_u_chan_status_double_talk_q;
+  wire differ_in_init = same_status || gold_u_chan_phase_q == INIT;
+  wire done_in_idle = !gold_u_chan_pass_done_q || gold_u_chan_phase_q == IDLE;
+  assign bad = trigger || !differ_in_init || !done_in_idle;'
+  init_clear="${line103}s/^          if (count_q == INIT_LAST) begin\$/          status_double_talk_q <= 1'b0;\n&/"
+  unit_sources="lec_g711.sv lec_channel_unit.sv"
+
+  echo "mutant_equiv: 103, lec_channel_unit.sv:$line103 of release $release, 'count_q == INIT_LAST' stuck at 1 for" \
+    "status_double_talk_q, on the sequencer and the channel unit"
+  make_copies "$out/m103_pass" lec_channel_unit.sv 1 "$init_clear" $pass_sources
+  build_miter "$out/m103_pass" "--top lec_sequencer --top lec_channel_unit --top lec_clock_gate" "$pass_sources" \
+    "$harness_pass" clk2fflogic "$status_exposed" "$status_invariant"
+  check "$out/m103_pass" proved
+
+  echo "mutant_equiv: 103 on the channel unit alone, double talk compared in pass_done cycles"
+  make_copies "$out/m103_unit" lec_channel_unit.sv 1 "$init_clear" $unit_sources
+  build_miter "$out/m103_unit" "--top lec_channel_unit" "$unit_sources" "$harness_reported" async2sync \
+    "$status_exposed" "$status_invariant"
+  check "$out/m103_unit" proved
+
+  echo "mutant_equiv: self-test, 103 on the channel unit alone, double talk compared in every cycle"
+  make_copies "$out/m103_every" lec_channel_unit.sv 1 "$init_clear" $unit_sources
+  build_miter "$out/m103_every" "--top lec_channel_unit" "$unit_sources" "$harness_channel" async2sync \
+    "$status_exposed" "$status_invariant"
+  check "$out/m103_every" counterexample
+
+  echo "mutant_equiv: self-test, the finish's status load at line $line_status stuck at 0, double talk compared in" \
+    "pass_done cycles"
+  make_copies "$out/m103_finish" lec_channel_unit.sv 1 \
+    "${line_status}s/status_double_talk_q <= double_talk_q;/status_double_talk_q <= 1'b0;/" $unit_sources
+  build_miter "$out/m103_finish" "--top lec_channel_unit" "$unit_sources" "$harness_reported" async2sync \
+    "$status_exposed" "$status_invariant"
+  check "$out/m103_finish" counterexample
+fi
+
 # Report
+runs=6
+if [ "$release" = 1.2 ]; then
+  runs=10
+fi
 if [ "$failures" -ne 0 ]; then
-  echo "mutant_equiv: FAIL, release $release, $failures of 6 runs not as expected"
+  echo "mutant_equiv: FAIL, release $release, $failures of $runs runs not as expected"
   exit 1
 fi
-echo "mutant_equiv: PASS, release $release, 3 proofs complete and 3 real changes refuted"
+echo "mutant_equiv: PASS, release $release, $((runs / 2)) proofs complete and $((runs / 2)) real changes refuted"
