@@ -744,3 +744,18 @@ simulation of its final netlist (``make scan-shift-bypass``) shifted a pattern t
      - 823
 
 At 20 MHz a load of the longest chain takes 41 us, as before.
+
+Release 1.2
+-----------
+
+Release 1.2 adds 79 groups of spare cells on a grid over the hub, the rows under ``u_state`` and channels U, L and V,
+which are every standard-cell region of the partition, and fills short gaps in the rows with decap cells. The pins,
+their order and the outline are those of release 1.1, and the timing views keep their form, so you integrate the
+partition as before.
+
+.. image:: ../runs/spares/lec_core_floorplan_spares.png
+   :alt: Floorplan of release 1.2's lec_core with the centre of each spare group and the regions of the spare grid
+
+The picture is drawn from the final DEF of release 1.2 by ``make floorplan-image-spares``. Each red square is the centre
+of one group's cells, and the thin red boxes are the regions over which the grid of ``eco/spares_settings.tcl`` spreads
+the groups.

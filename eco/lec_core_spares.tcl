@@ -17,7 +17,10 @@ set revision(decode_high) sg13g2_nor4_1
 set revision(decode_low) sg13g2_nor2_1
 set revision(decode) sg13g2_and3_1
 set clock_reach 60.0
+set reset_reach 100.0
 set decap(master) sg13g2_decap_8
+set expected(logic) 1340
+set expected(decap) 12840
 set decap(keep) 4
 set decap(free_run) 40
 
@@ -279,26 +282,44 @@ proc reset_root {net} {
   return [$net getName]
 }
 
-# Pick the reset net of the flop nearest a point on a branch whose reset is one of the domain's
-# The domain's resets leave out synchronizer stages and the SPI unit's transfer reset.
-proc reset_net {domain gate x y name} {
-  global leaf_flops spares
+# List the reset pins of every flop with the reset root that drives them
+set reset_pins {}
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm RESET_B]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+  set root [reset_root [$pin getNet]]
+  lassign [$inst getLocation] pin_x pin_y
+  dict lappend reset_pins $root [list $pin $pin_x $pin_y]
+}
+
+# Pick the reset net of a spare flop: the net of the nearest reset pin of the domain's resets
+# The net must keep room for the flop and an antenna diode, and the pin lie within reach. Otherwise the pin and the
+# flop get a buffer of their own beside the pin, so that no long wire loads a reset net's small driver. Synchronizer stages and the SPI unit's transfer
+# reset are never among the domain's resets.
+proc reset_net {domain x y name} {
+  global reset_pins spares change splits reset_reach dbu
   set best ""
   set reach 1e30
-  foreach flop [dict get $leaf_flops $gate] {
-    set net [pin_net $flop RESET_B]
-    if {[reset_root $net] ni $spares(resets,$domain)} continue
-    lassign [$flop getLocation] flop_x flop_y
-    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
-    if {$distance < $reach} {
-      set reach $distance
-      set best $flop
+  foreach root $spares(resets,$domain) {
+    if {![dict exists $reset_pins $root]} {
+      flow_error "no reset pin on $root"
+    }
+    foreach entry [dict get $reset_pins $root] {
+      lassign $entry pin pin_x pin_y
+      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+      if {$distance < $reach} {
+        set reach $distance
+        set best $pin
+      }
     }
   }
-  if {$best eq ""} {
-    flow_error "no flop below $gate on a reset of $domain for $name"
+  set net [$best getNet]
+  if {[sink_count $net] <= $change(max_fanout) - 2 && $reach <= $reset_reach * $dbu} {
+    return $net
   }
-  return [net_with_room [pin_net $best RESET_B] $x $y ${name}_reset reset]
+  set buffer [buffer_pins ${name}_reset_split $net [list $best]]
+  dict incr splits reset
+  return [pin_net $buffer X]
 }
 
 # Choose the clock of each hub group
@@ -429,7 +450,7 @@ foreach point $points {
   }
   foreach entry $spares(ties) {
     lassign $entry tie master pin
-    set net [add_net ${name}_$tie]
+    set net [add_net ${name}_${tie}_net]
     connect [dict get $group $tie] $pin $net
     set tie_net($tie) $net
   }
@@ -456,7 +477,7 @@ foreach point $points {
   set flop [dict get $group flop_0]
   set leaf [clock_leaf $branch($domain) $x $y $name]
   connect $flop CLK $leaf
-  set reset [reset_net $domain $branch($domain) $x $y $name]
+  set reset [reset_net $domain $x $y $name]
   connect $flop RESET_B $reset
   dict set reset_nets [$reset getName] 1
   puts "flow: $name in $region, flop on [$leaf getName] ($domain) and [$reset getName] ([reset_root $reset])"
@@ -544,6 +565,9 @@ check_placement -verbose
 set cells_added [expr {[llength [$block getInsts]] - [dict size $before]}]
 puts "flow: $cells_added cells added: $group_added for the spare groups, $revision_added for the revision,\
   $decaps decap"
+if {$group_added + $revision_added != $expected(logic) || $decaps != $expected(decap)} {
+  flow_error "expected $expected(logic) logic and $expected(decap) decap cells (specification, \"Cells added\")"
+}
 route_change $added spares
 
 # Record every cell for the repair rounds

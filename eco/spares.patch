@@ -52,7 +52,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 diff -ruN a/doc/specification.rst b/doc/specification.rst
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -1554,3 +1554,217 @@
+@@ -1554,3 +1554,251 @@
  1.0 cell that a round resized keeps its new size only where the larger cell covers free sites of its row, and
  returns to its 1.0 size otherwise. A 1.0 driver that the round would upsize and that has no such room gets a buffer
  among its loads instead.
@@ -187,7 +187,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 +under the limit within 60 um, so that no leaf gains a long wire. Where there is none, a new leaf buffer of the
 +nearest full leaf's cell, driven by the nearest net above that leaf with room, takes it.
 +
-+The reset is that of the nearest flip-flop on the same branch whose reset is one of its domain's:
++The reset is one of the domain's resets:
 +
 +.. list-table::
 +   :header-rows: 1
@@ -198,15 +198,18 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 +     - ``core_rst_n``
 +   * - CLK
 +     - ``clk_rst_n`` (registers and the SPI unit's CLK side) or ``core_rst_n`` (sequencer and the TDM unit's CLK
-+       side), whichever the nearest such flip-flop has
++       side), whichever the nearest reset pin carries
 +   * - BCLK
 +     - ``bclk_rst_n``
 +   * - SCLK
 +     - ``rst_n``
 +
-+Synchronizer stages and the SPI unit's ``transfer_rst_n`` are never taken. The spare joins the nearest net of that
-+reset's buffer tree with room. Where the whole tree is full, the nearest sink moves behind an added buffer that
-+takes the spare flip-flop too.
++Synchronizer stages and the SPI unit's ``transfer_rst_n`` are never taken. The spare flip-flop joins the net of the
++nearest reset pin of those resets, on any clock branch, where that pin lies within 100 um and the net keeps room
++for the flip-flop and an antenna diode (six sinks or fewer). Otherwise that pin and the spare flip-flop get a
++``sg13g2_buf_4`` of their own beside the pin, driven by the pin's net, so that no long wire loads a reset tree's
++small drivers. The reset pins lie far apart in the channels, whose datapath flip-flops have no reset, so most
++groups take such a buffer.
 +
 +The groups stand on a regular grid over each standard-cell region. The regions are bounded by the macros and their
 +12 um halos:
@@ -253,12 +256,42 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 +in the run of at least 40 free sites nearest the grid point and its other cells around it, and no cell of a group
 +may lie more than 50 um from the group's centre after legalization.
 +
-+Names start with ``spare_``: the cells of group i of region R (``hub``, ``hub_south``, ``V``, ``U`` or ``L``) are
-+``spare_R_i_CELL`` (``nand2_0``, ``flop_0``,
-+``diode_0`` and the rest, as in the table above), its ties ``spare_R_i_high``, ``spare_R_i_low_0`` and
-+``spare_R_i_low_1`` on nets of the same names, and an added clock or reset buffer ``spare_R_i_clock`` or
++Names start with ``spare_``. The cells of group i of region R (``hub``, ``hub_south``, ``V``, ``U`` or ``L``) are
++``spare_R_i_CELL`` (``nand2_0``, ``flop_0``, ``diode_0`` and the rest, as in the table above), its ties
++``spare_R_i_high``, ``spare_R_i_low_0`` and ``spare_R_i_low_1`` on nets of those names with ``_net`` appended (a
++Verilog netlist cannot give a net and a cell one name), and an added clock or reset buffer ``spare_R_i_clock`` or
 +``spare_R_i_reset_split``. The project's spare check measures the distance rule and the groups per region on the
 +final database.
++
++Cells added
++~~~~~~~~~~~
++
++The change adds these cells to the routed release 1.1 database, each count following from the rules above and that
++database:
++
++.. list-table::
++   :header-rows: 1
++
++   * - Kind
++     - Cells
++   * - Spare groups: 79 kits of twelve cells, diodes included, with their three ties
++     - 1,185
++   * - Clock leaf buffers for spare flip-flops with no leaf with room within 60 um
++     - 25
++   * - Reset buffers for spare flip-flops with no reset pin with room within 100 um
++     - 73
++   * - REVISION tie cells
++     - 32
++   * - Read gates, address decode and its two buffers
++     - 21
++   * - Address buffers where a bit's buffer tree is full
++     - 4
++   * - In all
++     - 1,340
++
++The repair rounds that follow add hold buffers, antenna diodes and resized drivers. The new clock leaf buffers load
++their parents, which moves the clock of neighbouring chain hops, so the shift round's hold repair adds most of them.
++The partition's sign-off allows 120 cells for the rounds.
 +
 +Decap
 +~~~~~
@@ -267,7 +300,8 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 +before the ECO's own detailed route, so the router sees their Metal1. Each run of fewer than 40 free sites keeps
 +four sites at both ends, for the repair rounds' cells and for fill, and takes as many decap cells as fit between.
 +Runs of 40 sites or more stay free, because the legalizer moves no locked cell, and the repair rounds' largest cell
-+(a clock buffer of 25 sites) must find room near any pin. The DRC of the
++(a clock buffer of 25 sites) must find room near any pin. In the release 1.1 database this places 12,840 decap
++cells. The DRC of the
 +final partition judges them. Fill goes in last, and fill is a base layer from this release on, so this is the last
 +release that can add decap.
 diff -ruN a/rtl/lec_regs.sv b/rtl/lec_regs.sv

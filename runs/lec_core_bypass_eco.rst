@@ -4,7 +4,7 @@ Release 1.1 ECO: transparent bypass
 Release 1.1 adds CHAN_CTRL bit 4, BYPASS, by a script on the routed release 1.0 database of ``lec_core`` before
 fill (``eco/lec_core_bypass.tcl``), one repair round in shift and the functional closing rounds (``eco/repair.tcl``
 around release 1.0's ``flow/lec_core/eco.tcl``), then release 1.0's own fill, GDS, views and abstract. The chip is
-release 1.0's routed top level read around the new abstract (``eco/kupa_lec_bypass.tcl``). The trials below ran on
+release 1.0's routed top level read around the new abstract (``eco/kupa_lec_reassemble.tcl``). The trials below ran on
 a copy of the release run's 1.0 databases (commit 4392c97), which the clean-checkout release run of that commit
 built. The last section gives the clean-checkout run that built and signed off both releases in one ``make signoff``.
 

@@ -24,6 +24,11 @@ if {[info exists ::env(SPARES_REMOVE)]} {
   set removed 0
   foreach inst [$block getInsts] {
     if {[string match spare_$::env(SPARES_REMOVE)_* [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          [$iterm getNet] setDoNotTouch 0
+        }
+      }
       odb::dbInst_destroy $inst
       incr removed
     }

@@ -18,13 +18,12 @@ start = "build/lec_core_bypass/9_eco.odb"
 keep = ["ports", "placement", "pins", "pin_order", "outline"]
 reason = "release 1.2 adds spare groups, the revision's ties and read gates, and decap cells to the routed release 1.1 database before fill. Every 1.1 cell is LOCKED while the new cells are legalized, and every cell's master is recorded in the database property release_master, so each repair round keeps it in place and at its size unless the larger cell fits on free sites of its row. The logic, netlist and clock tree change, because the read gates add logic and the spare flip-flops add clock sinks"
 
-# The change adds 1,235 logic cells (specification, "Release 1.2: a base for metal-only changes"): 1,170 in the 78
-# spare groups, 7 clock leaf and 1 reset net buffers that the groups' flip-flops need, 53 for the revision and 4
-# address buffers. The repair rounds may add up to 60 more. Decap cells, like fill, are physical cells.
+# The change adds 1,340 logic cells (specification, "Release 1.2: a base for metal-only changes", section "Cells
+# added"), and the repair rounds up to 120 more. Decap cells, like fill, are physical cells.
 [[goal]]
 figure = "cells_added"
-min = 1235
-max = 1295
+min = 1340
+max = 1460
 
 [[goal]]
 figure = "cells_removed"

@@ -25,6 +25,7 @@ LEADER_LENGTH = 14
 PIN_EDGE_THICKNESS = 4
 KEY_SIZE = 12
 KEY_SPACING = 1.5
+SPARE_SIZE = 7
 
 # Fill, frame and line width of each layer, bottom first
 STYLES = {
@@ -41,9 +42,49 @@ STYLES = {
     "text": (None, "#000000", 0),
 }
 
+# Layers of the spare grid, drawn above the core only with --spares
+SPARE_STYLES = {
+    "spare_region": (None, "#e01b1b", 1),
+    "spare": ("#e01b1b", "#7a0c0c", 1),
+}
+
 # Key
 KEY_ENTRIES = [("free", "standard-cell area"), ("keepout", "halo or keep-out"), ("macro", "SRAM macro"),
                ("pin_edge", "SRAM signal pin edge"), ("pin_bar", "pin group")]
+SPARE_KEY_ENTRIES = [("spare_region", "spare grid region"), ("spare", "spare group")]
+
+# Stand-ins for the database calls of spare_regions, answered from the macros of the DEF
+SPARE_QUERIES = """
+namespace eval ord {}
+proc ord::get_db_block {} {return picture_block}
+proc picture_block {method} {
+  switch $method {
+    getDbUnitsPerMicron {return 1000}
+    getCoreArea {return picture_core}
+  }
+}
+proc picture_box {self x1 y1 x2 y2 method} {
+  switch $method {
+    getBBox {return $self}
+    xMin {return $x1}
+    yMin {return $y1}
+    xMax {return $x2}
+    yMax {return $y2}
+  }
+}
+proc find_macro {pattern} {
+  set found {}
+  foreach {name command} $::picture_macros {
+    if {[string match $pattern $name]} {
+      lappend found $command
+    }
+  }
+  return $found
+}
+proc flow_error {message} {
+  error $message
+}
+"""
 
 # Orientation names by KLayout's rotation and mirror code
 ORIENTATIONS = ("R0", "R90", "R180", "R270", "MX", "MXR90", "MY", "MYR90")
@@ -92,7 +133,17 @@ def main():
     parser.add_argument("picture")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--spares", help="spare settings, to draw the spare groups of the DEF on their grid")
     arguments = parser.parse_args()
+    styles = dict(STYLES)
+    key_entries = list(KEY_ENTRIES)
+    if arguments.spares:
+        styles = {}
+        for name, style in STYLES.items():
+            styles[name] = style
+            if name == "core":
+                styles.update(SPARE_STYLES)
+        key_entries += SPARE_KEY_ENTRIES
 
     # Read the macro plan and the pin plan
     # The settings are sourced in a Tcl interpreter, so that their lists and patterns read as the flow reads them.
@@ -182,6 +233,51 @@ def main():
     print(f"floorplan_image: {sum(len(group['ports']) for group in pin_groups.values())} pins in "
           f"{len(pin_groups)} groups")
 
+    # Find the spare groups on the grid of the spare settings
+    # The grid comes from the ECO's own procs, so that the regions are exactly those that it filled.
+    spare_groups = []
+    spare_regions = {}
+    if arguments.spares:
+        print(f"floorplan_image: reading {arguments.spares}")
+        tcl.call("source", arguments.spares)
+        tcl.eval(SPARE_QUERIES)
+        tcl.call("set", "picture_macros", "")
+        for index, macro in enumerate(macros):
+            box = macro["box"].moved(origin)
+            command = f"picture_macro_{index}"
+            tcl.call("interp", "alias", "", command, "", "picture_box", command,
+                     *(round(value * 1000) for value in (box.left, box.bottom, box.right, box.top)))
+            tcl.call("lappend", "picture_macros", macro["name"].replace("\\", ""), command)
+        tcl.call("interp", "alias", "", "picture_core", "", "picture_box", "picture_core",
+                 *(round(value * 1000) for value in (core.left, core.bottom, core.right, core.top)))
+        halo = tcl.eval("set floorplan(halo)")
+        regions_found = tcl.eval(f"spare_regions {halo}")
+        for region, edges in zip(*[iter(tcl.splitlist(regions_found))] * 2):
+            x1, y1, x2, y2 = (float(value) for value in tcl.splitlist(edges))
+            spare_regions[region] = (db.DBox(x1, y1, x2, y2) & core).moved(-origin)
+
+        # Place each group at the centre of its cells
+        centres = {}
+        for name, instance in instances:
+            if name is not None and name.startswith("spare_"):
+                centres.setdefault(name, instance.dbbox().center())
+        missing = []
+        for point in tcl.splitlist(tcl.eval(f"spare_points {halo}")):
+            group, region = tcl.splitlist(point)[:2]
+            cells = [centre for name, centre in centres.items() if name.startswith(group + "_")]
+            if not cells:
+                missing.append(group)
+                continue
+            x = sum(cell.x for cell in cells) / len(cells)
+            y = sum(cell.y for cell in cells) / len(cells)
+            spare_groups.append((group, region, db.DPoint(x, y) - origin, len(cells)))
+        if missing:
+            fail(f"no spare cells in the DEF for {' '.join(missing)}")
+        per_region = ", ".join(f"{sum(1 for group in spare_groups if group[1] == region)} in {region}"
+                               for region in spare_regions)
+        print(f"floorplan_image: {len(spare_groups)} spare groups of "
+              f"{sum(group[3] for group in spare_groups)} cells, {per_region}")
+
     # Work out the free standard-cell area
     dbu = source.dbu
     core_region = db.Region(db.Box(0, 0, round(side_x / dbu), round(side_y / dbu)))
@@ -231,7 +327,7 @@ def main():
         else:
             margin[side] = max(margin[side], BAR_GAP + BAR_THICKNESS + LEADER_LENGTH
                                + 2 * LINE_SPACING * PIN_SIZE + 6)
-    margin["south"] = max(margin["south"], KEY_SIZE * KEY_SPACING * len(KEY_ENTRIES) + 16)
+    margin["south"] = max(margin["south"], KEY_SIZE * KEY_SPACING * len(key_entries) + 16)
     scale = (arguments.width - margin["west"] - margin["east"]) / side_x
     height = round(margin["south"] + margin["north"] + side_y * scale)
     pixel = 1.0 / scale
@@ -240,7 +336,7 @@ def main():
     layout = db.Layout()
     layout.dbu = dbu
     picture = layout.create_cell(top.name + "_floorplan")
-    layer = {name: layout.layer(number + 1, 0) for number, name in enumerate(STYLES)}
+    layer = {name: layout.layer(number + 1, 0) for number, name in enumerate(styles)}
 
     def add_text(layer_name, text, x, y, size, horizontal="left", vertical="bottom", rotated=False):
         shape = db.DText(text, db.DTrans(1 if rotated else 0, False, db.DVector(x, y)))
@@ -315,6 +411,14 @@ def main():
             else:
                 add_text("macro_text", text, center.x, center.y + offset * pixel, size, "center", "center")
             offset -= size * LINE_SPACING / 2
+
+    # Draw the spare regions and a square at each group's centre
+    for box in spare_regions.values():
+        picture.shapes(layer["spare_region"]).insert(box)
+    half = SPARE_SIZE * pixel / 2
+    for _, _, centre, _ in spare_groups:
+        picture.shapes(layer["spare"]).insert(db.DBox(centre.x - half, centre.y - half, centre.x + half,
+                                                      centre.y + half))
 
     # Name the channels that the pin plan uses
     for name, box in regions.items():
@@ -394,10 +498,10 @@ def main():
     add_text("text", f"{top.name}, {side_x:.2f} x {side_y:.2f} um", side_x + margin["east"] * pixel - 8 * pixel,
              side_y + margin["north"] * pixel - 8 * pixel, TITLE_SIZE, "right", "top")
     swatch = KEY_SIZE * pixel
-    key_width = max(text_width(text, DETAIL_SIZE) for _, text in KEY_ENTRIES) * pixel + swatch * 2
+    key_width = max(text_width(text, DETAIL_SIZE) for _, text in key_entries) * pixel + swatch * 2
     key_x = side_x + margin["east"] * pixel - key_width - 8 * pixel
     key_y = -margin["south"] * pixel + 8 * pixel
-    for index, (style, text) in enumerate(reversed(KEY_ENTRIES)):
+    for index, (style, text) in enumerate(reversed(key_entries)):
         y = key_y + index * swatch * KEY_SPACING
         picture.shapes(layer[style]).insert(db.DBox(key_x, y, key_x + swatch, y + swatch))
         add_text("text", text, key_x + swatch * 1.5, y + swatch / 2, DETAIL_SIZE, "left", "center")
@@ -414,7 +518,7 @@ def main():
     view.cellview(index).layout().assign(layout)
     view.cellview(index).cell_name = picture.name
     view.clear_layers()
-    for number, (fill, frame, width) in enumerate(STYLES.values()):
+    for number, (fill, frame, width) in enumerate(styles.values()):
         properties = lay.LayerProperties()
         properties.source = f"{number + 1}/0@1"
         properties.frame_color = int(frame[1:], 16)

@@ -7,7 +7,8 @@ open_stage $build/9_eco.odb $design(sdc)
 set block [ord::get_db_block]
 
 # Fill the rows
-# Decap cells are left out of the fill because they break the kit's Metal1 spacing rule (M1.b).
+# Decap cells are left out of the fill, which follows detailed routing: placed then, their Metal1 meets routes that
+# the router drew without them. Release 1.2 places its decap cells before its own detailed route.
 filler_placement $final(fill_cells)
 global_connect
 check_placement -verbose
