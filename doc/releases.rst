@@ -18,7 +18,7 @@ Each release has its own make targets. ``build/`` holds every result, is best ma
    * - Command
      - What it does
    * - ``make test``
-     - the test command: lock, design, bench, coverage and mutants of both releases' chips by ``signoff``, the case
+     - the test command: lock, design, bench, coverage and mutants of every release's chip by ``signoff``, the case
        files against the model, and the proofs of the equivalent mutants
    * - ``make cases``
      - regenerates ``tests/cases`` from the reference model
@@ -35,24 +35,36 @@ Each release has its own make targets. ``build/`` holds every result, is best ma
    * - ``make chip``
      - the chip around the routed partition: pad ring, grid, routes, seal ring, fill and GDS
    * - ``make signoff``
-     - both levels of both releases from a clean checkout, ``signoff`` on each, then the own checks, with a summary
-       (hours)
+     - every release from a clean checkout, each from the one before; releases 1.0 and 1.1 compared with the
+       checksums recorded at their release (``make release-checksums``); ``signoff`` on both levels of release 1.2,
+       at the release bars too, and its own checks, with a summary (hours)
+   * - ``make signoff-lec_core-run`` and so on
+     - ``signoff`` on what is built of one level of one release (``-bypass-`` for release 1.1, ``-spares-`` for 1.2,
+       ``-release`` for the release bars)
    * - ``make bypass-src``
      - release 1.1's sources: the patch applied to a copy in ``build/bypass/src``, with its cases
    * - ``make bypass-lec_core``
      - release 1.1's partition: the ECO on release 1.0's routed database, its repair rounds, fill, GDS and views
    * - ``make bypass-chip``
      - release 1.1's chip: release 1.0's top level around the new partition, sealed and filled
+   * - ``make spares-src``, ``make spares-lec_core``, ``make spares-chip``
+     - release 1.2's sources, partition (the ECO on release 1.1's routed database) and chip
+   * - ``make spares-check``
+     - the spare groups per region and the distance rule on release 1.2's final database, and
+       ``make spares-check-probe`` shows that the check fails with one region's groups removed
+   * - ``make spares-trial``
+     - the trial of a metal-only change on a copy of release 1.2's partition, judged by ``signoff`` (not a release)
    * - ``make handoff``
-     - collects GDS, LEF, Liberty, netlists, SPEF and SDC of both levels of each release into ``build/handoff/1.0``
-       and ``build/handoff/1.1``, each with a manifest
+     - collects GDS, LEF, Liberty, netlists, SPEF and SDC of both levels of each release into ``build/handoff/1.0``,
+       ``1.1`` and ``1.2``, each with a manifest
    * - ``make mutant-equiv``
      - the proofs of the chip mutants that ``mutants/mutants.csv`` calls equivalent, on each release's modules
    * - ``make floorplan-image``
-     - the floorplan picture of ``lec_core`` in ``runs/``
+     - the floorplan picture of ``lec_core`` in ``runs/``, and ``make floorplan-image-spares`` that of release 1.2
+       with its spare grid
    * - ``make flat-timing`` and so on
-     - each own check alone, on the sign-off runs' results, and ``make flat-timing-bypass`` and so on for release
-       1.1
+     - each own check alone, on the sign-off runs' results, and ``make flat-timing-bypass`` or
+       ``make flat-timing-spares`` and so on for releases 1.1 and 1.2
    * - ``make ci``
      - all of the above that CI runs
 

@@ -18,6 +18,13 @@ start = "build/lec_core_bypass/9_eco.odb"
 keep = ["ports", "placement", "pins", "pin_order", "outline"]
 reason = "release 1.2 adds spare groups, the revision's ties and read gates, and decap cells to the routed release 1.1 database before fill. Every 1.1 cell is LOCKED while the new cells are legalized, and every cell's master is recorded in the database property release_master, so each repair round keeps it in place and at its size unless the larger cell fits on free sites of its row. The logic, netlist and clock tree change, because the read gates add logic and the spare flip-flops add clock sinks"
 
+# The spare flip-flops on SCLK take the sclk domain's reset as the SPI unit's own flip-flops there do
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["spare_*_flop_0"]
+reason = "the spare flip-flops of the groups beside the SPI unit are clocked by SCLK and reset by rst_n, like u_spi's own sclk flip-flops, which have no reset synchronizer because SCLK runs only inside a transaction; their D is tied low, so nothing crosses until a later change uses one"
+
 # The change adds 1,340 logic cells (specification, "Release 1.2: a base for metal-only changes", section "Cells
 # added"), and the repair rounds up to 120 more. Decap cells, like fill, are physical cells.
 [[goal]]

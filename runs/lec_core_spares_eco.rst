@@ -1,0 +1,56 @@
+Release 1.2 ECO: spare groups, REVISION and decap
+==================================================
+
+Release 1.2 adds spare-cell groups, a metal-set REVISION register and decap to the routed release 1.1 database of
+``lec_core`` before fill (``eco/lec_core_spares.tcl``, with the grid in ``eco/spares_settings.tcl``), then one
+repair round in shift and the functional closing rounds (``eco/repair.tcl``), and release 1.0's own fill, GDS, views
+and abstract. The chip is release 1.1's routed top level read around the new abstract
+(``eco/kupa_lec_reassemble.tcl``). The builds below ran on the release 1.1 databases of the clean-checkout run of
+a20ebfa, whose checksums ``signoff/release_checksums.sha256`` records.
+
+First builds
+------------
+
+Four builds of the ECO stage were stopped or changed before the one that was signed off.
+
+The first placed the groups at their grid points and let the legalizer spread them. With every 1.1 cell locked, the
+legalizer took the flip-flop of a group beside ``u_state`` 103 um away, since no run of free sites there held it.
+Each group's flip-flop now starts in the run of at least 40 free sites nearest its grid point, and the other cells
+around it, which kept every group within 50 um of its centre.
+
+The second build's groups passed that check, but the spare check found 15 cells more than 250 um from a group, all
+in the three rows under ``u_state`` that hold the west pins' buffers:
+
+::
+
+  spare_check: cells nearest region hub lie at most 319.6 um from a group (clkload4)
+  spare_check: 56144 logic cells, 15 farther than 250 um from a complete group
+
+Those rows now have a group of their own (region ``hub_south``).
+
+The third build filled every run of free sites with decap but four sites at each end, and its shift round could not
+place three clock buffers of 25 sites:
+
+::
+
+  [INFO DPL-0035]  u_seq/eco_21_clock_216159
+  [ERROR DPL-0036] Detailed placement failed.
+
+Runs of 40 sites or more now stay free. That build also joined spare flip-flops to clock leaves up to 150 um away,
+which slowed three clock pins, so a leaf must now lie within 60 um, and a new leaf buffer serves the rest.
+
+The fourth build took each spare flip-flop's reset from the tree net with room nearest by its driver. In the
+channels, whose datapath flip-flops have no reset, that left reset wires of up to 2.1 mm, and the closing rounds
+kept four capacitance and four fanout misses on the reset trees' ``sg13g2_buf_1`` drivers, the fanout ones from
+antenna diodes on those wires:
+
+::
+
+  flow: closing keeps 9_2_eco.odb with 8 misses
+  place11608/X                              8     10     -2 (VIOLATED)
+  g_lane[1].u_lane/place11608/X           0.30    0.37   -0.07 (VIOLATED)
+
+A spare flip-flop now joins the net of the nearest reset pin of its domain where that pin lies within 100 um and the
+net has room for it and a diode, and otherwise that pin and the flip-flop get a ``sg13g2_buf_4`` beside the pin.
+Its first sign-off run then stopped in the crossings check, because the groups' tie cells and their nets had the
+same names, which a Verilog netlist does not allow. The tie nets now end in ``_net``.
