@@ -47,8 +47,10 @@ step spares-chip &
 step signoff-lec_core_spares-run &
 wait
 
-# Sign off release 1.2's chip, check its partition and judge the partition at the release bars
+# Compare release 1.2's chip with release 1.1's, sign it off, check its partition and judge the partition at the
+# release bars
 # A chip-level sign-off run holds up to 25 GB, so no two run side by side on a 47 GB machine.
+step spares-chip-unchanged
 step signoff-kupa_lec_spares-run &
 (step scan-shift-spares; step four-state-spares; step utilization-spares; step floorplan-check-spares; \
   step spares-check; step spares-check-probe; step idle-power-spares) &
@@ -63,7 +65,7 @@ wait
 
 echo "signoff: summary"
 names=(flow-final chip bypass-lec_core bypass-chip spares-lec_core release-checksums spares-chip
-  signoff-lec_core_spares-run signoff-kupa_lec_spares-run scan-shift-spares four-state-spares utilization-spares
+  spares-chip-unchanged signoff-lec_core_spares-run signoff-kupa_lec_spares-run scan-shift-spares four-state-spares utilization-spares
   floorplan-check-spares spares-check spares-check-probe idle-power-spares flat-timing-spares ir-em-spares
   signoff-lec_core_spares-release signoff-kupa_lec_spares-release)
 for name in "${names[@]}"; do

@@ -25,6 +25,8 @@ lib = { slow = "$core/views/lec_core_slow.lib", typical = "$core/views/lec_core_
 report = "$core_run/report.json"
 
 # Release 1.1's final chip database
+# Release 1.2's chip database is release 1.1's byte for byte, which the frozen check cannot judge (signoff/pending);
+# make spares-chip-unchanged compares the two.
 [frozen]
 start = "build/kupa_lec_bypass/final.odb"
 keep = ["ports", "netlist", "placement", "pins", "pin_order", "outline"]
