@@ -17,10 +17,11 @@ set revision(decode_high) sg13g2_nor4_1
 set revision(decode_low) sg13g2_nor2_1
 set revision(decode) sg13g2_and3_1
 set clock_reach 60.0
+set split_reach 150.0
 set reset_reach 100.0
 set decap(master) sg13g2_decap_8
-set expected(logic) 1340
-set expected(decap) 12840
+set expected(logic) 1321
+set expected(decap) 12862
 set decap(keep) 4
 set decap(free_run) 40
 
@@ -208,34 +209,34 @@ foreach inst [$block getInsts] {
   }
   dict lappend leaf_flops [lindex [dict get $leaves [$net getName]] 1] $inst
 }
-set branch(lane) $spares(lane_gate)
-foreach domain {clk bclk sclk} {
-  set branch($domain) $spares(clock_mux,$domain)
-}
-foreach {kind gate} [array get branch] {
+foreach domain {lane clk bclk sclk} {
+  set branch($domain) $spares(branches,$domain)
   set count 0
   dict for {name entry} $leaves {
-    if {[lindex $entry 1] eq $gate} {
+    if {[lindex $entry 1] in $branch($domain)} {
       incr count
     }
   }
   if {$count == 0} {
-    flow_error "no clock leaf below $gate"
+    flow_error "no clock leaf below $branch($domain)"
   }
-  puts "flow: $count leaves below $gate"
+  puts "flow: $count leaves for $domain below [llength $branch($domain)] gates or clock multiplexers"
 }
 
-# Pick a leaf of a branch with room nearest a point, or split the nearest full one
-# A new leaf buffer, of the full leaf's master, on the nearest net above it that has room, takes the spare flop.
-proc clock_leaf {gate x y name} {
-  global leaves change clock_reach dbu splits
+# Pick a leaf of a domain's branches with room nearest a point, or split a full one near it
+# A new leaf buffer, of the full leaf's master, stands beside that leaf's buffer on the same parent net and takes
+# the spare flop, so that the parent gains a short stub and no sink of the tree a long wire. The nearest full leaf
+# whose parent has room, within 150 um, is taken. A build that hung such buffers on the hub's trunk, at the groups,
+# raised CLK insertion by 0.43 ns, so a leaf whose parent is full is passed over. Past that reach the nearest leaf
+# with room serves.
+proc clock_leaf {gates x y name} {
+  global leaves change clock_reach split_reach dbu splits
   set best ""
   set reach 1e30
-  set full ""
-  set full_reach 1e30
+  set full {}
   dict for {leaf_name entry} $leaves {
     lassign $entry net leaf_gate
-    if {$leaf_gate ne $gate} continue
+    if {$leaf_gate ni $gates} continue
     set driver [$net getFirstOutput]
     lassign [[$driver getInst] getLocation] net_x net_y
     set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
@@ -244,33 +245,36 @@ proc clock_leaf {gate x y name} {
         set reach $distance
         set best $net
       }
-    } elseif {$distance < $full_reach} {
-      set full_reach $distance
-      set full $net
+    } else {
+      lappend full [list $distance $net $leaf_gate]
     }
   }
-  if {$best ne "" && ($reach <= $clock_reach * $dbu || $full eq "")} {
+  if {$best ne "" && $reach <= $clock_reach * $dbu} {
     return $best
   }
-  set leaf_buffer [[$full getFirstOutput] getInst]
-  set parent [pin_net $leaf_buffer A]
-  while {[sink_count $parent] >= $change(max_fanout)} {
-    set upper [[$parent getFirstOutput] getInst]
-    if {![regexp {^sg13g2_buf_} [[$upper getMaster] getName]]} {
-      flow_error "no net above the leaf [$full getName] nearest $name has room"
-    }
-    set parent [pin_net $upper A]
+  foreach entry [lsort -real -index 0 $full] {
+    lassign $entry distance net
+    if {$distance > $split_reach * $dbu} break
+    set leaf_buffer [[$net getFirstOutput] getInst]
+    if {![regexp {^sg13g2_buf_} [[$leaf_buffer getMaster] getName]]} continue
+    set parent [pin_net $leaf_buffer A]
+    if {[sink_count $parent] >= $change(max_fanout)} continue
+    lassign [$leaf_buffer getLocation] buffer_x buffer_y
+    set buffer [add_cell [[$leaf_buffer getMaster] getName] ${name}_clock $buffer_x $buffer_y]
+    connect $buffer A $parent
+    set new [add_net ${name}_clock_x]
+    $new setSigType CLOCK
+    connect $buffer X $new
+    dict set leaves [$new getName] [list $new [lindex $entry 2]]
+    dict incr splits clock
+    puts [format "flow: %s splits [$net getName] %.1f um away, the nearest leaf with room being %.1f um away" $name \
+      [expr {$distance / double($dbu)}] [expr {$reach / double($dbu)}]]
+    return $new
   }
-  set buffer [add_cell [[$leaf_buffer getMaster] getName] ${name}_clock $x $y]
-  connect $buffer A $parent
-  set net [add_net ${name}_clock_x]
-  $net setSigType CLOCK
-  connect $buffer X $net
-  dict set leaves [$net getName] [list $net $gate]
-  dict incr splits clock
-  puts [format "flow: %s splits [$full getName], nearest leaf with room %.1f um away" $name \
-    [expr {$reach / double($dbu)}]]
-  return $net
+  if {$best eq ""} {
+    flow_error "no leaf below $gates has room, and no full leaf's parent within reach has"
+  }
+  return $best
 }
 
 # Follow a reset net up its buffers to the net that its reset logic drives
@@ -328,9 +332,11 @@ set points [spare_points $floorplan(halo)]
 set hub_clock {}
 foreach {domain unit count} $spares(hub_units) {
   set members {}
-  foreach flop [dict get $leaf_flops $branch($domain)] {
-    if {[string match $unit/* [$flop getName]]} {
-      lappend members $flop
+  foreach gate $branch($domain) {
+    foreach flop [dict get $leaf_flops $gate] {
+      if {[string match $unit/* [$flop getName]]} {
+        lappend members $flop
+      }
     }
   }
   if {[llength $members] == 0} {

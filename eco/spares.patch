@@ -52,7 +52,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 diff -ruN a/doc/specification.rst b/doc/specification.rst
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -1554,3 +1554,251 @@
+@@ -1554,3 +1554,253 @@
  1.0 cell that a round resized keeps its new size only where the larger cell covers free sites of its row, and
  returns to its 1.0 size otherwise. A 1.0 driver that the round would upsize and that has no such room gets a buffer
  among its loads instead.
@@ -181,11 +181,14 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 +net, while every layer is still open. A metal change could not add a sink to a clock leaf or reset net that is
 +already at the fanout limit, and release 1.2's sign-off then judges fanout, skew and idle power with the spare
 +flip-flops as sinks. In channels U, L and V the clock is the lane clock (below ``u_gate_lane``). In the hub it is
-+the CLK branch of the sequencer and registers (below ``u_clkmux_clk``, ungated), except for the two groups nearest
-+the TDM unit's BCLK flip-flops, which take BCLK, and the two nearest the SPI unit's SCLK flip-flops, which take
-+SCLK. Every spare flip-flop takes the rising edge. A flip-flop joins the nearest leaf of its branch that has room
-+under the limit within 60 um, so that no leaf gains a long wire. Where there is none, a new leaf buffer of the
-+nearest full leaf's cell, driven by the nearest net above that leaf with room, takes it.
++the CLK branch of the sequencer, registers and channel unit (below ``u_clkmux_clk``, ungated or below one of the
++register, sequencer, SPI, TDM or channel-unit gates), except for the two groups nearest the TDM unit's BCLK
++flip-flops, which take BCLK, and the two nearest the SPI unit's SCLK flip-flops, which take SCLK. Every spare
++flip-flop takes the rising edge. A flip-flop joins the nearest leaf of its branches that has room under the limit
++within 60 um, so that no leaf gains a long wire. Where there is none, the nearest full leaf within 150 um whose
++parent net has room gets a sibling, a new leaf buffer of its cell beside it on the same parent, which takes the
++flip-flop. Otherwise the nearest leaf with room serves. The ECO's log names each spare flip-flop's leaf, so that a
++change can take a flip-flop whose clock gate suits it.
 +
 +The reset is one of the domain's resets:
 +
@@ -276,8 +279,8 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 +     - Cells
 +   * - Spare groups: 79 kits of twelve cells, diodes included, with their three ties
 +     - 1,185
-+   * - Clock leaf buffers for spare flip-flops with no leaf with room within 60 um
-+     - 25
++   * - Clock leaf buffers beside full leaves, for spare flip-flops with no leaf with room within 60 um
++     - 6
 +   * - Reset buffers for spare flip-flops with no reset pin with room within 100 um
 +     - 73
 +   * - REVISION tie cells
@@ -287,11 +290,10 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 +   * - Address buffers where a bit's buffer tree is full
 +     - 4
 +   * - In all
-+     - 1,340
++     - 1,321
 +
-+The repair rounds that follow add hold buffers, antenna diodes and resized drivers. The new clock leaf buffers load
-+their parents, which moves the clock of neighbouring chain hops, so the shift round's hold repair adds most of them.
-+The partition's sign-off allows 120 cells for the rounds.
++The repair rounds that follow add hold buffers, antenna diodes and resized drivers, and the partition's sign-off
++allows 120 cells for them.
 +
 +Decap
 +~~~~~
@@ -300,7 +302,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 +before the ECO's own detailed route, so the router sees their Metal1. Each run of fewer than 40 free sites keeps
 +four sites at both ends, for the repair rounds' cells and for fill, and takes as many decap cells as fit between.
 +Runs of 40 sites or more stay free, because the legalizer moves no locked cell, and the repair rounds' largest cell
-+(a clock buffer of 25 sites) must find room near any pin. In the release 1.1 database this places 12,840 decap
++(a clock buffer of 25 sites) must find room near any pin. In the release 1.1 database this places 12,862 decap
 +cells. The DRC of the
 +final partition judges them. Fill goes in last, and fill is a base layer from this release on, so this is the last
 +release that can add decap.

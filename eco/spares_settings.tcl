@@ -39,12 +39,18 @@ set spares(spread) 50.0
 set spares(anchor_master) sg13g2_sdfrbpq_1
 set spares(anchor_sites) 40
 
-# Clock of the flops per region
-# In the hub, the groups nearest the TDM unit's and the SPI unit's flops take those units' clocks.
-set spares(lane_gate) u_gate_lane.u_cell
-set spares(clock_mux,clk) u_clkmux_clk.u_cell
-set spares(clock_mux,bclk) u_clkmux_bclk.u_cell
-set spares(clock_mux,sclk) u_clkmux_sclk.u_cell
+# Clock branches of the flops per region
+# Each domain lists the clock gates and clock multiplexers whose leaves its spares may join. In the hub, the groups
+# nearest the TDM unit's and the SPI unit's flops take those units' clocks, and the rest the CLK branch of the
+# sequencer, registers and channel unit, ungated or below one of their gates, whichever leaf lies nearest.
+set spares(branches,lane) {u_gate_lane.u_cell}
+set spares(branches,clk) {
+  u_clkmux_clk.u_cell u_gate_chan.u_cell u_regs/u_gate_control.u_cell u_regs/u_gate_status.u_cell
+  u_spi/u_gate_response.u_cell u_tdm/u_gate_buffer.u_cell u_seq/u_gate_arrival.u_cell u_seq/u_gate_access.u_cell
+  u_seq/u_gate_pass.u_cell u_seq/u_gate_report.u_cell
+}
+set spares(branches,bclk) {u_clkmux_bclk.u_cell}
+set spares(branches,sclk) {u_clkmux_sclk.u_cell}
 set spares(hub_units) {bclk u_tdm 2 sclk u_spi 2}
 
 # Resets of the flops per clock domain

@@ -25,14 +25,14 @@ from = ["rst_n"]
 to = ["spare_*_flop_0"]
 reason = "the spare flip-flops of the groups beside the SPI unit are clocked by SCLK and reset by rst_n, like u_spi's own sclk flip-flops, which have no reset synchronizer because SCLK runs only inside a transaction; their D is tied low, so nothing crosses until a later change uses one"
 
-# The change adds 1,340 cells (specification, "Release 1.2: a base for metal-only changes", section "Cells added").
+# The change adds 1,321 cells (specification, "Release 1.2: a base for metal-only changes", section "Cells added").
 # The frozen check counts the cells of the final netlist, which leaves out the 79 spare diodes (antenna cells, as
-# the repair rounds' diodes are) and the 16 REVISION tie cells whose output is open, so it counts 1,245 of them. The
+# the repair rounds' diodes are) and the 16 REVISION tie cells whose output is open, so it counts 1,226 of them. The
 # repair rounds may add up to 120 more. Decap cells, like fill, are physical cells.
 [[goal]]
 figure = "cells_added"
-min = 1245
-max = 1365
+min = 1226
+max = 1346
 
 [[goal]]
 figure = "cells_removed"
