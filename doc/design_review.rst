@@ -353,8 +353,8 @@ no fault in the logic. R1 to R5 are its findings on the documents and the plan.
        synchronizer stage's raw ``rst_n``, or the core reset for a register fix that must survive it.
      - medium
      - Each clock domain lists the resets that its spares may take (specification, "Spare groups"), which leave
-       out synchronizer stages and the SPI unit's transfer reset. Hub spares on CLK take the chip reset near the
-       registers and the core reset near the sequencer.
+       out synchronizer stages and the SPI unit's transfer reset, and a spare takes the nearest reset pin of those.
+       Hub spares on CLK take the chip reset near the registers and the core reset near the sequencer.
      - the ECO's log, which names each spare's clock leaf and reset
    * - R2
      - The interface document gave the wrong cost of making the release probe on an enabled channel.

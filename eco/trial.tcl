@@ -42,7 +42,16 @@ $bit_net setDoNotTouch 0
 lappend touched $bit_net
 puts "flow: REVISION bit 0 now on [$high getName]"
 
-# Take the spare group nearest the revision decode
+# Follow a clock net up its buffers to the cell that drives the branch
+proc clock_source {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL" && \
+    [regexp {^sg13g2_(buf|inv)} [[[$driver getInst] getMaster] getName]]} {
+    set net [pin_net [$driver getInst] A]
+  }
+  return [expr {$driver eq "NULL" ? "" : [[$driver getInst] getName]}]
+}
+
+# Take the spare group on CLK nearest the revision decode
 # Its NAND, with input B left on its tie, inverts address bit 3 into its flip-flop, and its diode joins the NAND's
 # new input net.
 set decode [find_inst u_regs/eco_revision_decode]
@@ -51,6 +60,7 @@ set group ""
 set reach 1e30
 foreach inst [$block getInsts] {
   if {![regexp {^(spare_hub_[0-9]+)_flop_0$} [$inst getName] -> name]} continue
+  if {[clock_source [pin_net $inst CLK]] ne "u_clkmux_clk.u_cell"} continue
   lassign [$inst getLocation] flop_x flop_y
   set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
   if {$distance < $reach} {

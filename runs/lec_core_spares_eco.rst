@@ -11,7 +11,7 @@ a20ebfa, whose checksums ``signoff/release_checksums.sha256`` records.
 First builds
 ------------
 
-Four builds of the ECO stage were stopped or changed before the one that was signed off.
+Five builds of the ECO stage were stopped or changed before the one that was signed off.
 
 The first placed the groups at their grid points and let the legalizer spread them. With every 1.1 cell locked, the
 legalizer took the flip-flop of a group beside ``u_state`` 103 um away, since no run of free sites there held it.
@@ -54,3 +54,36 @@ A spare flip-flop now joins the net of the nearest reset pin of its domain where
 net has room for it and a diode, and otherwise that pin and the flip-flop get a ``sg13g2_buf_4`` beside the pin.
 Its first sign-off run then stopped in the crossings check, because the groups' tie cells and their nets had the
 same names, which a Verilog netlist does not allow. The tie nets now end in ``_net``.
+
+The fifth build, with those reset buffers, closed with no miss, and its partition sign-off passed every check but
+three: ``crossings``, since the two groups on SCLK take the sclk domain's ``rst_n`` like the SPI unit's own
+flip-flops and needed the same entry; ``goals``, whose count of 1,320 cells added lay under the stated 1,340,
+because the frozen check counts the final netlist, which holds neither antenna cells nor the 16 REVISION tie cells
+whose output is open; and ``record``, which only a ``--record`` run fills. DRC passed with the decap in place:
+
+::
+
+  PASS  drc          3 of 3 items passed, 2281 s
+  FAIL  goals        3 of 4 items passed, 0 s
+          fail cells_added/min: 1320 (at least 1340)
+
+Its chip run showed that the chip database of release 1.2 is release 1.1's byte for byte, because the partition's
+abstract is unchanged, and the frozen check refuses that case:
+
+::
+
+  ERROR frozen       0 of 1 items passed, 0 s
+          error run: frozen.start is the final layout itself
+
+The check and the two goals that it measures stand in ``signoff/pending`` with a ``tool:`` reason, and
+``make spares-chip-unchanged`` compares the two databases instead. A start from release 1.1's DEF, tried instead,
+stopped on the corner and bond pad cells that the check does not read. Flat timing of that build then failed:
+
+::
+
+  flat_timing: FAIL CLK insertion 3.723 ns at u_core/u_seq/coef_addr[8]_reg/CLK at func/slow; CLK skew 0.716 ns
+
+Seven of the hub's spare flip-flops had found no CLK leaf with room within 60 um, whose leaves are few, and the
+buffers that split their leaves had climbed to the hub's trunk net and stood at the groups, so the trunk drove wires
+of hundreds of microns. A hub spare flip-flop now joins any leaf of the CLK branch, ungated or below one of the
+units' gates, and a split buffer stands beside the full leaf that it copies, on that leaf's own parent.
