@@ -406,3 +406,125 @@ Closed in release 1.1:
   ``make test``). Mutants 14, 33 and 97 are proved, and the same real changes are refuted.
 - ``make handoff`` on the clean-checkout run's build gives 25 views for each release in ``build/handoff/1.0`` and
   ``build/handoff/1.1``, each row naming commit a20ebfa and its sign-off's PASS.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 plus 79 spare-cell groups over every standard-cell region, a REVISION register at 0x08
+whose value (0x0102) is set by tie cells that a metal change can rewire, and 12,862 decap cells. It changes no other
+function, and it is the base that later metal-only releases keep. The change is specified in the specification's
+section "Release 1.2: a base for metal-only changes" and in the interface document's REVISION entry, both as
+patched.
+
+The RTL, model, bench and document change is ``eco/spares.patch``, which make applies after release 1.1's patch to
+a copy in ``build/spares/src``. The script ``eco/lec_core_spares.tcl``, with the grid in ``eco/spares_settings.tcl``,
+adds the change's 1,321 cells and the decap to the routed 1.1 partition before fill, and the chip is reassembled
+around it. The ECO, its earlier builds and the trial of a metal-only change are recorded in "Release 1.2 ECO: spare
+groups, REVISION and decap" in ``runs/``.
+
+Its sign-off configurations are ``signoff/lec_core_spares.toml`` and ``signoff/kupa_lec_spares.toml``, each with a
+``[frozen]`` table against release 1.1's databases and goals for the cells added. The chip database of release 1.2
+is release 1.1's byte for byte, because the partition's abstract is unchanged, and the frozen check stops on a
+start equal to the final layout. That check and the two goals that it measures stand in ``signoff/pending`` with a
+``tool:`` reason, and ``make spares-chip-unchanged`` compares the two databases instead, so the chip's sign-off
+reads SIGNOFF OPEN rather than PASS.
+
+The figures below come from the clean-checkout ``FLOW_THREADS=12 make signoff SIGNOFF_FLAGS=--record`` that
+started at commit b1e5b0c and was brought forward to 1a4c45d before its release 1.2 steps, with the flat timing in
+``runs/spares_flat_timing.txt`` and the steps in ``runs/release_summary.txt``. It rebuilt releases 1.0 and 1.1 equal
+to their recorded checksums and gave SIGNOFF PASS on ``lec_core-spares`` with 29 checks, and 30 at the release bars,
+and SIGNOFF OPEN on ``kupa_lec-spares`` with 28 checks passed and ``frozen`` and its goals open; the chip's run at the release bars had not finished at this commit.
+
+.. list-table:: Release 1.2 against its targets
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.2
+     - Checked by
+   * - Channels, REVISION
+     - 32 of 1024 taps, bit-exact; REVISION 0x0102
+     - met in every bench run, with ``+test=revision``, which also carries the SPI register checks
+     - bench
+   * - Cells
+     - planned 48,000 (specification, "RTL freeze")
+     - 48,307 when the patched RTL is synthesized, 57,678 placed
+     - ``signoff`` size, placement
+   * - ECO: cells added, moved, removed
+     - 1,226 to 1,346 added as the frozen check counts them, none moved or removed (goals)
+     - 1,232 added (the change's 1,321 less the 79 spare diodes and 16 open REVISION ties, which the netlist leaves
+       out, plus 6 of repair), 0 moved, 0 removed, 0 resized, 3,406 nets rerouted, ports, placement, pins, pin
+       order and outline unchanged; 12,862 decap
+     - ``signoff`` frozen, goals
+   * - Spare groups
+     - every region's grid complete, no logic cell farther than 250 um from a group
+     - 79 of 79 groups, farthest cell 234.7 um (hub), and the check fails with region U's groups removed
+     - ``make spares-check``, ``make spares-check-probe``
+   * - Utilization of the free core area
+     - 53%
+     - 53.1%
+     - ``make utilization-spares``
+   * - CLK 90.112 MHz, setup, slow corner
+     - 0 ns
+     - partition +0.001 ns, chip +1.88 ns, flat +0.001 ns
+     - ``signoff`` slack, ``make flat-timing-spares``
+   * - Hold, func and shift
+     - 0 ns
+     - partition +0.030 ns, chip +2.95 ns, flat +0.030 ns
+     - ``signoff`` slack, ``make flat-timing-spares``
+   * - CLK insertion, skew
+     - 3.5 ns, 0.6 ns
+     - insertion 3.33 ns, skew 0.30 ns, TCLK at the chain ends 3.773 to 3.828 ns, flat at the slow corner
+     - ``make flat-timing-spares``
+   * - Slew, capacitance, fanout
+     - Liberty limits
+     - met at every corner in both modes
+     - ``signoff`` electrical
+   * - Scan shift through six chains, spares off the chains
+     - every bit
+     - 6 chains of 825 and 824 flip-flops, 0 mismatches, 79 spare flip-flops off the chains with scan enable tied
+       low
+     - ``make scan-shift-spares``, ``make floorplan-check-spares``
+   * - No unknown control output after reset
+     - none
+     - none
+     - ``make four-state-spares``
+   * - Idle standard-cell power
+     - at most 15% of full load
+     - 2.32 of 29.92 mW, 7.7% (typical corner, zero-delay activity)
+     - ``make idle-power-spares``
+   * - Static IR drop, current density
+     - 2% in the partition, 1% pads to pins; LEF limits
+     - partition 0.037% (VSS), chip 0.087% (VDD); worst segment 16.3% of its limit in the partition, 9.6% at the chip
+     - ``signoff`` ir, ``make ir-em-spares``
+   * - DRC, LVS, antenna
+     - clean
+     - clean at both levels, with the decap in place
+     - ``signoff`` drc, lvs, antenna
+   * - Equivalence with the patched RTL
+     - proved
+     - proved, the spare flip-flops and ties being outside the RTL's registers
+     - ``signoff`` equiv
+   * - Coverage, lines and branches
+     - 90% and 90%
+     - 99.3% and 98.8%
+     - ``signoff`` coverage
+   * - Mutants, all modules and control logic
+     - 85% and 70%
+     - partition 93.3% and 80%, chip 93.3% and 95%, with the survivors of ``mutants/mutants.csv``
+     - ``signoff`` mutants, ``scripts/mutant_equiv.sh 1.2``
+
+Closed in release 1.2:
+
+- The change was specified first and reviewed from the requirements, the specification and the patch alone (design
+  review, section "Release 1.2: a base for metal-only changes", P1 to P4 and R1 to R5).
+- The model gained REVISION, and ``+test=revision`` reads it first after each reset, during a core reset and at
+  0x07 to 0x09, and makes the release probe on disabled channels. The 1.0 and 1.1 benches still pass on their RTL.
+  The new surviving mutant 103 is proved equivalent.
+- Decap placed before the ECO's detailed route passed DRC, so the fill script's note that blamed rule M1.b was
+  corrected.
+- The trial of a metal-only change on a copy of the final 1.2 partition (REVISION to 0x0103, a spare NAND, flip-flop
+  and diode wired in by metal alone) kept the base layers and passed DRC, antennas and slack (``runs/``).
+- ``make signoff`` builds all three releases from a clean checkout, compares releases 1.0 and 1.1 with the checksums
+  recorded at their release, signs off release 1.2 with its own checks and at the release bars, and runs no two
+  chip-level sign-offs side by side.

@@ -87,3 +87,98 @@ Seven of the hub's spare flip-flops had found no CLK leaf with room within 60 um
 buffers that split their leaves had climbed to the hub's trunk net and stood at the groups, so the trunk drove wires
 of hundreds of microns. A hub spare flip-flop now joins any leaf of the CLK branch, ungated or below one of the
 units' gates, and a split buffer stands beside the full leaf that it copies, on that leaf's own parent.
+
+The signed-off build
+--------------------
+
+The clean-checkout ``make signoff`` below built the ECO with those changes:
+
+::
+
+  flow: REVISION 0x0102 on 16 tie pairs, 57 cells, 4 of them address splits
+  flow: 79 spare groups, 1264 cells, 6 clock leaves and 73 reset nets split
+  flow: 12862 decap cells placed
+  flow: 14183 cells added: 1264 for the spare groups, 57 for the revision, 12862 decap
+  flow: 4894 nets to route again
+  flow: left before round 21: slew 0 capacitance 0 fanout 0 setup 0 hold 2, 2 in all
+  flow: closing keeps 9_2_eco.odb with 0 misses
+
+.. list-table:: Cells added by kind
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+   * - Spare groups (79 of 15: twelve kit cells with the diode, three ties)
+     - 1,185
+   * - Clock leaf buffers beside full leaves
+     - 6
+   * - Reset buffers beside reset pins
+     - 73
+   * - REVISION ties, read gates, decode and its buffers, address buffers
+     - 57
+   * - The change in all, as the specification counts it
+     - 1,321
+   * - The repair rounds (hold buffers and antenna diodes in shift)
+     - 6 counted by the frozen check, which counts 1,232 in all
+   * - Decap
+     - 12,862
+
+Every region's grid is complete, and the farthest logic cell lies 234.7 um from a group (hub), 201.6 um (V),
+190.0 um (U) and 180.1 um (L), against the rule of 250 um. With region U's groups removed from a copy in memory, the
+check fails as it must (12,518 cells out of reach in the build before). The route of the change ended with no
+violation, and the final DRC passed with the decap in place, so the fill script's note that blamed rule M1.b
+described the order of the test, not the cells.
+
+.. list-table:: Before and after the ECO, partition, from the sign-off runs
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (a20ebfa)
+     - Release 1.2
+   * - Setup, CLK, slow
+     - +0.009 ns
+     - +0.001 ns
+   * - Hold, worst of func and shift
+     - +0.051 ns
+     - +0.030 ns
+   * - Setup in shift, slow
+     - +0.77 ns
+     - +0.87 ns
+   * - Cells placed
+     - 56,342
+     - 57,678
+   * - Utilization of the free core
+     - 52.1%
+     - 53.1%
+   * - Full-load power
+     - 32.93 mW
+     - 33.25 mW
+   * - Static IR drop
+     - 0.040%
+     - 0.038%
+
+Setup margin is thin at +0.001 ns, on a path that the change did not touch. The spare flip-flops are sinks of
+the clock leaves and reset nets that they joined, and the sign-off judges fanout, slew and skew with them.
+
+Trial of a metal-only change
+----------------------------
+
+``make spares-trial`` copies the final 1.2 partition and changes it by metal alone (``eco/trial.tcl``): REVISION bit
+0 moves from its tie-low to its tie-high cell (0x0103), and the NAND of the CLK group nearest the revision decode
+(``spare_hub_8``, 112 um away) takes address bit 3 on input A, with input B left on its tie, and drives its
+flip-flop's D, and the group's diode joins the NAND's new input net. No cell is added, moved or resized. Its
+sign-off on the clean-checkout run's database:
+
+::
+
+  PASS  antenna      1 of 1 items passed, 68 s
+  PASS  slack        36 of 36 items passed, 186 s
+  PASS  frozen       5 of 5 items passed, 220 s
+  PASS  drc          3 of 3 items passed, 1830 s
+  PASS  goals        2 of 2 items passed, 0 s
+  figures: period_ns=11.097 setup_slack_ns=0.000688 hold_slack_ns=0.030006
+
+The frozen check kept ports, base layers, pins, pin order and outline, and counted one cell added and one removed,
+which is the tie swap seen in the netlist (a tie cell appears there only while its output is wired), with 16 nets
+rerouted. The base therefore serves a metal-only change. Not tried: a change on a spare of every region, and a
+spare flip-flop on a gated leaf, BCLK or SCLK.

@@ -35,6 +35,24 @@ kupa_lec-bypass,setup_slack_ns,1.13771
 kupa_lec-bypass,synth_cells,28
 kupa_lec-bypass,timed_endpoints,37
 kupa_lec-bypass,wire_length_um,6832.7
+kupa_lec-spares,bench_channel_cycles,317
+kupa_lec-spares,bench_channels,32
+kupa_lec-spares,bench_idle_end_ns,511666
+kupa_lec-spares,bench_idle_start_ns,11666
+kupa_lec-spares,cell_area_um2,0
+kupa_lec-spares,core_area_um2,5.88916e+06
+kupa_lec-spares,die_area_um2,1.06733e+07
+kupa_lec-spares,excepted_endpoints,18
+kupa_lec-spares,exceptions,14
+kupa_lec-spares,frame_cycles,10144
+kupa_lec-spares,hold_slack_ns,2.94548
+kupa_lec-spares,max_delays_ns,11
+kupa_lec-spares,period_ns,11.0973
+kupa_lec-spares,power_mw,33.3519
+kupa_lec-spares,setup_slack_ns,1.14984
+kupa_lec-spares,synth_cells,28
+kupa_lec-spares,timed_endpoints,37
+kupa_lec-spares,wire_length_um,6832.7
 lec_core,bench_channel_cycles,317
 lec_core,bench_channels,32
 lec_core,bench_idle_end_ns,511666
@@ -69,3 +87,20 @@ lec_core-bypass,setup_slack_ns,0.009364
 lec_core-bypass,synth_cells,48263
 lec_core-bypass,timed_endpoints,22220
 lec_core-bypass,wire_length_um,3.40202e+06
+lec_core-spares,bench_channel_cycles,317
+lec_core-spares,bench_channels,32
+lec_core-spares,bench_idle_end_ns,511666
+lec_core-spares,bench_idle_start_ns,11666
+lec_core-spares,cell_area_um2,886278
+lec_core-spares,core_area_um2,5.88829e+06
+lec_core-spares,die_area_um2,5.88916e+06
+lec_core-spares,excepted_endpoints,352
+lec_core-spares,exceptions,20
+lec_core-spares,hold_slack_ns,0.030006
+lec_core-spares,max_delays_ns,11
+lec_core-spares,period_ns,11.0973
+lec_core-spares,power_mw,33.2516
+lec_core-spares,setup_slack_ns,0.000795
+lec_core-spares,synth_cells,48307
+lec_core-spares,timed_endpoints,22299
+lec_core-spares,wire_length_um,3.43043e+06
