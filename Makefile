@@ -127,11 +127,15 @@ release-checksums:
 	grep -v '^#' signoff/release_checksums.sha256 | sha256sum --check --strict
 
 # Hand-off views of both levels of each release
-# The views must match what the last sign-off of each level read, so run make signoff first.
+# The views must match what the last sign-off of each level read, so run each release's sign-off first. make signoff
+# signs off release 1.2 only, and make handoff-spares collects its views after it.
+handoff-spares: spares-chip
+	$(PYTHON_EXE) scripts/handoff.py --build $(BUILD) --release 1.2 --out $(BUILD)/handoff/1.2
+
 handoff: flow-final chip bypass-chip spares-chip
 	$(PYTHON_EXE) scripts/handoff.py --build $(BUILD) --release 1.0 --out $(BUILD)/handoff/1.0
 	$(PYTHON_EXE) scripts/handoff.py --build $(BUILD) --release 1.1 --out $(BUILD)/handoff/1.1
 	$(PYTHON_EXE) scripts/handoff.py --build $(BUILD) --release 1.2 --out $(BUILD)/handoff/1.2
 
 .PHONY: lec_core signoff signoff-lec_core signoff-kupa_lec signoff-lec_core-run signoff-kupa_lec-run signoff-lec_core-release \
-  signoff-kupa_lec-release handoff release-checksums
+  signoff-kupa_lec-release handoff handoff-spares release-checksums

@@ -56,7 +56,8 @@ Each release has its own make targets. ``build/`` holds every result, is best ma
      - the trial of a metal-only change on a copy of release 1.2's partition, judged by ``signoff`` (not a release)
    * - ``make handoff``
      - collects GDS, LEF, Liberty, netlists, SPEF and SDC of both levels of each release into ``build/handoff/1.0``,
-       ``1.1`` and ``1.2``, each with a manifest
+       ``1.1`` and ``1.2``, each with a manifest, from each release's last sign-off runs; ``make handoff-spares``
+       collects release 1.2's alone, which is what ``make signoff`` signs off
    * - ``make mutant-equiv``
      - the proofs of the chip mutants that ``mutants/mutants.csv`` calls equivalent, on each release's modules
    * - ``make floorplan-image``
@@ -433,7 +434,7 @@ The figures below come from the clean-checkout ``FLOW_THREADS=12 make signoff SI
 started at commit b1e5b0c and was brought forward to 1a4c45d before its release 1.2 steps, with the flat timing in
 ``runs/spares_flat_timing.txt`` and the steps in ``runs/release_summary.txt``. It rebuilt releases 1.0 and 1.1 equal
 to their recorded checksums and gave SIGNOFF PASS on ``lec_core-spares`` with 29 checks, and 30 at the release bars,
-and SIGNOFF OPEN on ``kupa_lec-spares`` with 28 checks passed and ``frozen`` and its goals open; the chip's run at the release bars had not finished at this commit.
+and SIGNOFF OPEN on ``kupa_lec-spares`` with 28 checks passed and ``frozen`` and its goals open. At the release bars the chip read SIGNOFF FAIL with 29 checks passed, because those bars take no pending row, so the run ended in FAIL on that step alone.
 
 .. list-table:: Release 1.2 against its targets
    :header-rows: 1
@@ -528,3 +529,5 @@ Closed in release 1.2:
 - ``make signoff`` builds all three releases from a clean checkout, compares releases 1.0 and 1.1 with the checksums
   recorded at their release, signs off release 1.2 with its own checks and at the release bars, and runs no two
   chip-level sign-offs side by side.
+- ``make handoff-spares`` on the clean-checkout run's build collected 25 views of release 1.2 in
+  ``build/handoff/1.2``, the partition's sign-off reading PASS and the chip's OPEN.

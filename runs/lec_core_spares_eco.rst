@@ -182,3 +182,25 @@ The frozen check kept ports, base layers, pins, pin order and outline, and count
 which is the tie swap seen in the netlist (a tie cell appears there only while its output is wired), with 16 nets
 rerouted. The base therefore serves a metal-only change. Not tried: a change on a spare of every region, and a
 spare flip-flop on a gated leaf, BCLK or SCLK.
+
+Sign-off
+--------
+
+The clean-checkout ``make signoff`` (``runs/release_summary.txt``) started at b1e5b0c and was brought forward to
+1a4c45d before its release 1.2 steps, while release 1.0's partition and chip and release 1.1's partition were
+built, since the commits between changed the spare flip-flops' clocking and the configurations above. It ended:
+
+::
+
+  release-checksums PASS 1s
+  signoff-lec_core_spares-run PASS 2010s SIGNOFF PASS lec_core-spares: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+  signoff-kupa_lec_spares-run PASS 2562s SIGNOFF OPEN kupa_lec-spares (not signed off): 28 passed; open: frozen, goals; not applicable: lock, rebuilt, faults, record
+  signoff-lec_core_spares-release PASS 1158s SIGNOFF PASS lec_core-spares: 30 passed; not applicable: lock, rebuilt, levels, faults
+  signoff-kupa_lec_spares-release FAIL 2458s SIGNOFF FAIL kupa_lec-spares (not signed off): 29 passed; failed: frozen, goals; not applicable: lock, rebuilt, faults
+
+The chip fails only on the frozen check and the two goals that it measures, which ``signoff/pending`` lists with a
+``tool:`` reason and which the release bars do not excuse. ``make spares-chip-unchanged``, run by hand on the same
+build because the script that ran predates that step, found the two chip databases equal. Every own check of
+release 1.2 passed: flat timing (setup +0.001 ns, hold +0.030 ns, CLK insertion 3.33 ns, skew 0.30 ns), IR and EM
+(0.037% and 0.087%, 16.3% and 9.6% of the current limits), idle power (2.32 of 29.92 mW, 7.7%), scan shift,
+four-state, utilization (53.1%), floorplan and chains, and the spare check with its failing probe.

@@ -225,3 +225,23 @@ uncertainty alone. Area is the standard-cell area in um2.
      - 0
      - 0
      - 869,912
+   * - build/lec_core_spares, first builds (release 1.2 ECO on the a20ebfa run's 1.1 databases)
+     - 1833aff
+     - partition signed off but crossings, goals and record; the chip's frozen check refused its unchanged database;
+       flat CLK insertion 3.723 ns and skew 0.716 ns over their limits
+     - +0.016 (clk)
+     - 0.00
+     - 0.011
+     - 0
+     - 0
+     - 888,260
+   * - release (clean checkout), release 1.2
+     - b1e5b0c to 1a4c45d
+     - lec_core-spares SIGNOFF PASS, at the release bars too; kupa_lec-spares OPEN (frozen, tool); every own check
+       passed; 1.0 and 1.1 databases equal to their checksums
+     - +0.001 (clk)
+     - 0.00
+     - 0.030
+     - 0
+     - 0
+     - 886,278

@@ -23,7 +23,7 @@ with its check. SRAM timing rests on the kit's Liberty views.
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 |
 |---|---|---|---|---|
 | Design commit | | 4392c97 | af537f7 | 1a4c45d |
-| Sign-off checks, partition, chip | SIGNOFF PASS | 27, 29; release bars 28, 30 | 29, 30; release bars 30, 31 | 29, 28 OPEN; release bars 30, not yet run |
+| Sign-off checks, partition, chip | SIGNOFF PASS | 27, 29; release bars 28, 30 | 29, 30; release bars 30, 31 | 29, 28 OPEN; release bars 30, 29 FAIL |
 | Channels, bit-exact with the model | 32 of 1024 taps | met | met, BYPASS too | met, REVISION too |
 | Longest pass x channels | at most 10,880 cycles | 317 x 32 | 317 x 32 | 317 x 32 |
 | Cells synthesized, placed | planned 48,000 | 48,128, 56,214 | 48,263, 56,342 | 48,307, 57,678 |
@@ -63,7 +63,7 @@ kit in `$PDK_ROOT` and OpenROAD-flow-scripts' platform in `$FLOW_HOME`.
 | `make bypass-lec_core bypass-chip` | release 1.1: the ECO on release 1.0's database, and the chip around it |
 | `make spares-lec_core spares-chip` | release 1.2: the ECO on release 1.1's database, and the chip around it |
 | `make signoff` | every release from a clean checkout, 1.0 and 1.1 against their checksums, `signoff` and the own checks of 1.2 (hours) |
-| `make handoff` | the views of each release in `build/handoff/` |
+| `make handoff` | the views of each release in `build/handoff/` (`make handoff-spares`: release 1.2's) |
 
 `doc/releases.rst` gives every make target and each release in full. The other documents are:
 - `doc/specification.rst`: function, arithmetic, schedule, clocking, floorplan, budgets and test plan
@@ -87,8 +87,8 @@ partition passed `frozen` with its base layers kept, DRC, antennas and slack. `l
 project's folder, and passes in it. `doc/releases.rst` lists what each release closed.
 
 Open:
-- `kupa_lec-spares` reads SIGNOFF OPEN, not PASS, with 28 checks passed, and its run at the release bars on the same
-  build had not finished at this commit. Its `frozen` check and the two goals that it measures
+- `kupa_lec-spares` reads SIGNOFF OPEN, not PASS, with 28 checks passed, and SIGNOFF FAIL at the release bars, with
+  29 passed, since the release bars take no pending row, so `make signoff` ends in FAIL on that one step. Its `frozen` check and the two goals that it measures
   stand in `signoff/pending` with a `tool:` reason. The chip database of release 1.2 is release 1.1's byte for byte,
   because the partition's abstract is unchanged, and the check stops on a start equal to the final layout;
   `make spares-chip-unchanged` compares the two databases instead.
