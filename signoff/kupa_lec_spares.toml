@@ -24,13 +24,14 @@ gds = "$core/final.gds"
 lib = { slow = "$core/views/lec_core_slow.lib", typical = "$core/views/lec_core_typ.lib", fast = "$core/views/lec_core_fast.lib" }
 report = "$core_run/report.json"
 
-# Release 1.1's final chip database
-# Release 1.2's chip database is release 1.1's byte for byte, which the frozen check cannot judge (signoff/pending);
-# make spares-chip-unchanged compares the two.
+# Release 1.0's chip database
+# The chip's top level is release 1.0's, unchanged through releases 1.1 and 1.2: both reassemble it around a
+# partition abstract whose pins and outline are release 1.0's, and release 1.2's chip database is release 1.1's byte
+# for byte (make spares-chip-unchanged), which the frozen check refuses as a start equal to the final layout.
 [frozen]
-start = "build/kupa_lec_bypass/final.odb"
+start = "build/kupa_lec/final.odb"
 keep = ["ports", "netlist", "placement", "pins", "pin_order", "outline"]
-reason = "release 1.2 changes only the inside of the partition, whose pins and outline are those of release 1.1, so the chip's netlist, placement and routes are release 1.1's"
+reason = "the chip's top level is release 1.0's, unchanged through releases 1.1 and 1.2: both change only the inside of the partition, whose pins and outline are those of release 1.0, so the chip's netlist, placement and routes are release 1.0's"
 
 [[goal]]
 figure = "cells_added"
