@@ -32,7 +32,7 @@ model-check:
 	$(PYTHON) model/check_convergence.py
 
 # Function checks by signoff
-# Releases 1.1 and 1.2 are checked on their patched copies of the sources. Each run has a folder of its own, since a run empties
+# Releases 1.1 to 1.3 are checked on their patched copies of the sources. Each run has a folder of its own, since a run empties
 # its folder and the sign-off runs' reports must stay.
 test: | $(BUILD)
 	$(PYTHON) model/gen_cases.py --out tests/cases --check
@@ -47,6 +47,10 @@ test: | $(BUILD)
 	bash scripts/mutant_equiv.sh 1.2
 	signoff run signoff/kupa_lec_spares.toml --only lock,design,bench,mutants,coverage -j 12 \
 	  --out build/signoff/kupa_lec_spares.function
+	$(MAKE) --no-print-directory overrun-src
+	signoff run signoff/kupa_lec_overrun.toml --only lock,design,bench,mutants,coverage -j 12 \
+	  --out build/signoff/kupa_lec_overrun.function
+	$(MAKE) --no-print-directory overrun-bench-probe
 
 bench: | $(BUILD)
 	signoff run signoff/kupa_lec.toml --only lock,design,bench --out build/signoff/kupa_lec.bench
@@ -122,20 +126,24 @@ signoff-kupa_lec: flow-final chip
 signoff: | $(BUILD)
 	SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash scripts/signoff_all.sh
 
-# Databases of releases 1.0 and 1.1 against the checksums recorded at their release
+# Databases of releases 1.0 to 1.2 against the checksums recorded at their release
 release-checksums:
 	grep -v '^#' signoff/release_checksums.sha256 | sha256sum --check --strict
 
 # Hand-off views of both levels of each release
 # The views must match what the last sign-off of each level read, so run each release's sign-off first. make signoff
-# signs off release 1.2 only, and make handoff-spares collects its views after it.
+# signs off release 1.3 only, and make handoff-overrun collects its views after it.
 handoff-spares: spares-chip
 	$(PYTHON_EXE) scripts/handoff.py --build $(BUILD) --release 1.2 --out $(BUILD)/handoff/1.2
 
-handoff: flow-final chip bypass-chip spares-chip
+handoff-overrun: overrun-chip
+	$(PYTHON_EXE) scripts/handoff.py --build $(BUILD) --release 1.3 --out $(BUILD)/handoff/1.3
+
+handoff: flow-final chip bypass-chip spares-chip overrun-chip
 	$(PYTHON_EXE) scripts/handoff.py --build $(BUILD) --release 1.0 --out $(BUILD)/handoff/1.0
 	$(PYTHON_EXE) scripts/handoff.py --build $(BUILD) --release 1.1 --out $(BUILD)/handoff/1.1
 	$(PYTHON_EXE) scripts/handoff.py --build $(BUILD) --release 1.2 --out $(BUILD)/handoff/1.2
+	$(PYTHON_EXE) scripts/handoff.py --build $(BUILD) --release 1.3 --out $(BUILD)/handoff/1.3
 
 .PHONY: lec_core signoff signoff-lec_core signoff-kupa_lec signoff-lec_core-run signoff-kupa_lec-run signoff-lec_core-release \
-  signoff-kupa_lec-release handoff handoff-spares release-checksums
+  signoff-kupa_lec-release handoff handoff-spares handoff-overrun release-checksums

@@ -200,9 +200,11 @@ earlier on Rin, so it does not see it.
      - With CLK at 60 ns and every channel enabled, an arrival that meets another channel's held store overwrites
        it, and an accepted arrival is lost without an overrun.
      - medium (outside the nominal clock)
-     - None in release 1.0, whose RTL is frozen, nor in release 1.1, which changes only the bypass. A fix would
-       keep one held store per channel, or count the overwritten arrival as an overrun.
-     - none; listed in the README as open
+     - Open in releases 1.0 to 1.2, whose logic it predates. Fixed in release 1.3 by metal alone: the arrival that
+       meets a pending store is the overrun, so the held store is kept (section "Release 1.3: the held-store
+       overrun" below).
+     - releases 1.0 to 1.2: none, listed in the README as open. Release 1.3: the bench's ``+test=overload`` run,
+       which fails on the release 1.2 sources
 
 Release 1.1: transparent bypass
 -------------------------------
@@ -377,3 +379,97 @@ no fault in the logic. R1 to R5 are its findings on the documents and the plan.
      - low
      - Judged by the idle power check of release 1.2.
      - ``make idle-power-spares``
+
+Release 1.3: the held-store overrun
+-----------------------------------
+
+The plan of release 1.3 (specification, section "Release 1.3: the held-store overrun") was reviewed from the
+requirements and the plan before the change was written, which gave M1 to M5. The change itself, as its
+specification section, interface entries, RTL and model, was then given with the requirements and the specification
+alone to a reviewer who had not seen it being made. That review built a bench of its own around the patched
+sequencer and channel unit, tagged every arrival's bytes, and followed each one to the pass that read it or to
+OVERRUN_COUNT. It found the rule true in every run from the nominal clock down to 65 cycles a timeslot, and the same
+bench on the release 1.2 RTL lost 55 arrivals at 100 cycles a timeslot. V1 to V5 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Channel 5's store is held behind its own pass and channel 6, still queued, arrives. Read as loading the store
+       registers on any initialized arrival, the fault statement had channel 6's bytes replace the held store.
+     - none in the design
+     - The store registers load on the queue term, which is false for a queued channel, so that arrival loads
+       nothing and is counted once. The specification states the load term and lists the case as unchanged.
+     - directed case of ``+test=overload``: a queued channel arrives during a hold
+   * - M2
+     - The rule "every arrival is processed with its own bytes or counted" is false on correct RTL for the first
+       arrival after an enable, a chip or core reset during a hold, and a disable and re-enable of the held
+       channel, so a scoreboard of that rule fails on good RTL.
+     - medium
+     - The rule covers enabled, initialized channels, and the three exceptions and their outcomes are in the
+       specification and the interface document. The scoreboard excludes exactly those cases.
+     - directed cases of ``+test=overload`` for each exception, and its scoreboard
+   * - M3
+     - The plan's conflict term included "not issued in this cycle", an issue term decoded from the end of a pass
+       and the state port's arbitration. Paths from it through two spare gates and a wire to the load enable of 21
+       store bits are new, so the 1.2 slack of the arrival decode does not bound them.
+     - medium
+     - The conflict term is the store-load term and ``store_pending`` alone, so an arrival in the issuing cycle is
+       also an overrun (stated). The spares were chosen from the 1.2 arrival and required times with each pair's
+       gate and wire delays added, keeping only pairs that leave positive slack.
+     - the slack table of the ECO record, check ``slack`` of ``lec_core-overrun``, and the directed case of an
+       arrival in the issuing cycle
+   * - M4
+     - Base layers were kept only in the partition's frozen check. The chip GDS is reassembled with its fill at each
+       build, and the chip's frozen start (release 1.0's database) holds no fill, so a changed Activ or GatPoly fill
+       shape in the chip GDS would pass every check.
+     - medium
+     - ``scripts/base_xor.py`` compares every layer of the 1.3 chip GDS outside Metal1 to Metal5 and their vias
+       with release 1.2's, and fails on a copy with one Activ shape moved.
+     - ``make base-xor`` and ``make base-xor-probe`` in ``make signoff``
+   * - M5
+     - The plan put the overload threshold at a CLK period of 60 ns, although a 340-cycle pass outlasts a timeslot
+       from 11.49 ns, so its 30 ns run was an overload too.
+     - low
+     - The specification derives the limit. The bench's 317-cycle passes stop fitting a frame above 12 ns, so a
+       run at 12 ns sees no collision and the overload runs are at 13, 30 and 60 ns.
+     - ``+test=overload`` at the three periods
+   * - V1
+     - The bench and the L1 row were those of release 1.2, whose ``overrun`` run checks only that each Rout byte
+       appeared earlier on Rin. A sequencer with the conflict term forced to 0 (release 1.2's logic) passed it.
+     - medium
+     - The overload run tags each arrival's bytes and checks that every enabled, initialized arrival is processed
+       with its own bytes or counted, and that OVERRUN_COUNT equals the number dropped. L1 is updated above.
+     - ``+test=overload``, seen to fail on the release 1.2 sources
+   * - V2
+     - The overload limit left out the sequencer's four cycles around each pass. With the queue backed up a pass
+       begins every 344 cycles (321 for the bench's 317-cycle passes), so the queue backs up from 11.36 ns rather
+       than 11.49 ns, and the margin at the nominal clock is 8 cycles rather than 12.
+     - low
+     - The specification and the interface document give both figures and the 344-cycle interval.
+     - documentation only; the overload runs at 13 ns and above are past both limits
+   * - V3
+     - The reference model follows the queue but not the sequencer's cycles, so its overrun counts under overload
+       differ from the RTL's, although the specification said it implements the document bit for bit.
+     - low
+     - The specification says that the model is exact at the nominal clock only, and the overload run checks the
+       rule with its own scoreboard.
+     - ``+test=overload``
+   * - V4
+     - The interface table said that an uninitialized channel arriving while bytes are held is queued without an
+       overrun, although one that is still queued for its initializing pass is an overrun.
+     - low
+     - The row now reads "not yet initialized and not queued".
+     - documentation only
+   * - V5
+     - Both documents still said that every arrival of an enabled channel queues a pass, and the word 8c row did not
+       name the held store of a channel disabled during its pass.
+     - low
+     - Both sentences and the row are corrected.
+     - documentation only

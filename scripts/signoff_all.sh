@@ -1,9 +1,9 @@
 #!/bin/bash
 # Build of every release and sign-off of the newest
 # Each step runs even when an earlier one fails, and steps that share no input run side by side. Each release is an
-# ECO on the routed partition and final chip of the one before, so its steps follow theirs. Releases 1.0 and 1.1
-# are rebuilt and compared with the checksums recorded at their release; release 1.2 is signed off in full and at
-# the release bars, with its own checks. The summary gives each step's verdict and its last result line.
+# ECO on the partition and final chip of the one before, so its steps follow theirs. Releases 1.0 to 1.2 are
+# rebuilt and compared with the checksums recorded at their release; release 1.3 is signed off in full and at the
+# release bars, with its own checks. The summary gives each step's verdict and its last result line.
 set -uo pipefail
 summary=build/summary
 mkdir -p "$summary"
@@ -41,33 +41,39 @@ step bypass-chip &
 step spares-lec_core FLOW_THREADS=${ECO_THREADS:-8} &
 wait
 
-# Compare releases 1.0 and 1.1 with their recorded databases, build release 1.2's chip and sign off its partition
-step release-checksums
+# Build release 1.2's chip and release 1.3's partition
 step spares-chip &
-step signoff-lec_core_spares-run &
+step overrun-lec_core FLOW_THREADS=${ECO_THREADS:-8} &
 wait
 
-# Compare release 1.2's chip with release 1.1's, sign it off, check its partition and judge the partition at the
-# release bars
+# Compare releases 1.0 to 1.2 with their recorded databases, build release 1.3's chip and sign off its partition
+step release-checksums
+step overrun-chip &
+step signoff-lec_core_overrun-run &
+wait
+
+# Compare release 1.3's chip database with release 1.2's, sign it off, check its partition and its chip GDS's base
+# layers, and judge the partition at the release bars
 # A chip-level sign-off run holds up to 25 GB, so no two run side by side on a 47 GB machine.
-step spares-chip-unchanged
-step signoff-kupa_lec_spares-run &
-(step scan-shift-spares; step four-state-spares; step utilization-spares; step floorplan-check-spares; \
-  step spares-check; step spares-check-probe; step idle-power-spares) &
-step signoff-lec_core_spares-release &
+step overrun-chip-unchanged
+step signoff-kupa_lec_overrun-run &
+(step scan-shift-overrun; step four-state-overrun; step utilization-overrun; step floorplan-check-overrun; \
+  step overrun-check; step base-xor; step base-xor-probe; step idle-power-overrun) &
+step signoff-lec_core_overrun-release &
 wait
 
-# Check release 1.2 across the levels, and judge its chip at the release bars
-step flat-timing-spares &
-step ir-em-spares &
-step signoff-kupa_lec_spares-release &
+# Check release 1.3 across the levels, and judge its chip at the release bars
+step flat-timing-overrun &
+step ir-em-overrun &
+step signoff-kupa_lec_overrun-release &
 wait
 
 echo "signoff: summary"
-names=(flow-final chip bypass-lec_core bypass-chip spares-lec_core release-checksums spares-chip
-  spares-chip-unchanged signoff-lec_core_spares-run signoff-kupa_lec_spares-run scan-shift-spares four-state-spares utilization-spares
-  floorplan-check-spares spares-check spares-check-probe idle-power-spares flat-timing-spares ir-em-spares
-  signoff-lec_core_spares-release signoff-kupa_lec_spares-release)
+names=(flow-final chip bypass-lec_core bypass-chip spares-lec_core spares-chip overrun-lec_core release-checksums
+  overrun-chip overrun-chip-unchanged signoff-lec_core_overrun-run signoff-kupa_lec_overrun-run scan-shift-overrun
+  four-state-overrun utilization-overrun floorplan-check-overrun overrun-check base-xor base-xor-probe
+  idle-power-overrun flat-timing-overrun ir-em-overrun signoff-lec_core_overrun-release
+  signoff-kupa_lec_overrun-release)
 for name in "${names[@]}"; do
   if [[ ! -f $summary/$name.result ]]; then
     echo "$name FAIL no result"

@@ -50,14 +50,29 @@ proc driver {net} {
   return ""
 }
 
+proc output_wired {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Check each group's cells, ties and flop
+# A cell whose output is wired, or whose input has left its tie, has been taken by a change: its group is in use,
+# no longer complete, and its other cells count as free inventory.
 set problems {}
 set complete {}
 set per_region {}
+set in_use {}
+set inventory {}
+set used_cells {}
 foreach point $points {
   lassign $point name region
   set faults {}
   set members {}
+  set used {}
   foreach entry $spares(ties) {
     lassign $entry tie master pin
     set inst [$block findInst ${name}_$tie]
@@ -85,11 +100,18 @@ foreach point $points {
       continue
     }
     lappend members $inst
+    set taken [output_wired $inst]
     foreach {pin tie} $inputs {
       set net [[$inst findITerm $pin] getNet]
       if {![info exists tie_net($tie)] || $net ne $tie_net($tie)} {
-        lappend faults "${name}_$cell/$pin is not on the group's $tie tie"
+        set taken 1
       }
+    }
+    if {$taken} {
+      lappend used $cell
+      lappend used_cells [list ${name}_$cell $master $region]
+    } else {
+      dict incr inventory "$region $master"
     }
     foreach pin {CLK RESET_B} {
       set iterm [$inst findITerm $pin]
@@ -114,6 +136,10 @@ foreach point $points {
     lappend problems {*}$faults
     continue
   }
+  if {[llength $used]} {
+    dict incr in_use $region
+    continue
+  }
   set sum_x 0.0
   set sum_y 0.0
   foreach inst $members {
@@ -125,13 +151,26 @@ foreach point $points {
   dict incr per_region $region
 }
 
-# Count the complete groups per region
+# List the cells taken and the inventory left
+foreach entry $used_cells {
+  lassign $entry name master region
+  set inst [$block findInst $name]
+  lassign [centre_of $inst] x y
+  puts [format "spare_check: used %s (%s, region %s) at %.1f %.1f um" $name $master $region \
+    [expr {$x / $dbu}] [expr {$y / $dbu}]]
+}
+dict for {key count} $inventory {
+  puts "spare_check: free $key $count"
+}
+
+# Count the groups per region
 foreach entry $spares(grid) {
   lassign $entry region columns rows
   set count [expr {[dict exists $per_region $region] ? [dict get $per_region $region] : 0}]
+  set taken [expr {[dict exists $in_use $region] ? [dict get $in_use $region] : 0}]
   set planned [expr {$columns * $rows}]
-  puts "spare_check: region $region has $count complete groups of $planned planned"
-  if {$count != $planned} {
+  puts "spare_check: region $region has $count complete groups and $taken in use of $planned planned"
+  if {$count + $taken != $planned} {
     lappend problems "region $region has $count complete groups, not $planned"
   }
 }
@@ -169,8 +208,13 @@ dict for {region entry} $worst {
   puts [format "spare_check: cells nearest region %s lie at most %.1f um from a group (%s)" $region {*}$entry]
 }
 puts [format "spare_check: %d logic cells, %d farther than %.0f um from a complete group" $cells $far $spares(reach)]
-if {$far} {
+# The rule binds the base as release 1.2 built it. Once a change has taken cells of some groups, the reach of the
+# groups still complete is reported for the next change, and not failed, since spending spares is their purpose.
+if {$far && [dict size $in_use] == 0} {
   lappend problems "$far logic cells lie farther than $spares(reach) um from a complete group"
+} elseif {$far} {
+  puts "spare_check: with [llength $used_cells] spare cells in use, $far logic cells lie farther than $spares(reach) um\
+    from a complete group (reported, not failed)"
 }
 
 foreach problem [lrange $problems 0 19] {
