@@ -48,6 +48,7 @@ test: | $(BUILD)
 	signoff run signoff/kupa_lec_spares.toml --only lock,design,bench,mutants,coverage -j 12 \
 	  --out build/signoff/kupa_lec_spares.function
 	$(MAKE) --no-print-directory overrun-src
+	bash scripts/mutant_equiv.sh 1.3
 	signoff run signoff/kupa_lec_overrun.toml --only lock,design,bench,mutants,coverage -j 12 \
 	  --out build/signoff/kupa_lec_overrun.function
 	$(MAKE) --no-print-directory overrun-bench-probe
@@ -65,6 +66,8 @@ mutant-equiv: | $(BUILD)
 	bash scripts/mutant_equiv.sh 1.1
 	$(MAKE) --no-print-directory spares-src
 	bash scripts/mutant_equiv.sh 1.2
+	$(MAKE) --no-print-directory overrun-src
+	bash scripts/mutant_equiv.sh 1.3
 
 include flow/flow.mk
 include flow/floorplan_image.mk
@@ -97,8 +100,8 @@ include tb/sims.mk
 include eco/eco.mk
 
 # Build of every release and full sign-off of the newest
-# Each release is built from its committed files, releases 1.0 and 1.1 are compared with their recorded databases,
-# and release 1.2 is signed off at both levels, at the release bars too, with the project's own checks.
+# Each release is built from its committed files, releases 1.0 to 1.2 are compared with their recorded databases,
+# and release 1.3 is signed off at both levels, at the release bars too, with the project's own checks.
 # scripts/signoff_all.sh orders the steps, runs the independent ones side by side and writes the summary. The
 # *-run targets sign off what is already built and never rebuild it; those of releases 1.0 and 1.1 rerun their
 # sign-off.

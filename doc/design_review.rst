@@ -203,8 +203,8 @@ earlier on Rin, so it does not see it.
      - Open in releases 1.0 to 1.2, whose logic it predates. Fixed in release 1.3 by metal alone: the arrival that
        meets a pending store is the overrun, so the held store is kept (section "Release 1.3: the held-store
        overrun" below).
-     - releases 1.0 to 1.2: none, listed in the README as open. Release 1.3: the bench's ``+test=overload`` run,
-       which fails on the release 1.2 sources
+     - releases 1.0 to 1.2: none, listed in the README as open. Release 1.3: the overload phases of the bench's
+       ``+test=overrun`` run, which fail on the release 1.2 sources
 
 Release 1.1: transparent bypass
 -------------------------------
@@ -389,7 +389,8 @@ specification section, interface entries, RTL and model, was then given with the
 alone to a reviewer who had not seen it being made. That review built a bench of its own around the patched
 sequencer and channel unit, tagged every arrival's bytes, and followed each one to the pass that read it or to
 OVERRUN_COUNT. It found the rule true in every run from the nominal clock down to 65 cycles a timeslot, and the same
-bench on the release 1.2 RTL lost 55 arrivals at 100 cycles a timeslot. V1 to V5 are its findings.
+bench on the release 1.2 RTL lost 55 arrivals at 100 cycles a timeslot. V1 to V5 are its findings, and V6 was
+found while the testbench was written.
 
 .. list-table::
    :header-rows: 1
@@ -406,7 +407,7 @@ bench on the release 1.2 RTL lost 55 arrivals at 100 cycles a timeslot. V1 to V5
      - none in the design
      - The store registers load on the queue term, which is false for a queued channel, so that arrival loads
        nothing and is counted once. The specification states the load term and lists the case as unchanged.
-     - directed case of ``+test=overload``: a queued channel arrives during a hold
+     - directed case of the ``+test=overrun`` run: a queued channel arrives during a hold
    * - M2
      - The rule "every arrival is processed with its own bytes or counted" is false on correct RTL for the first
        arrival after an enable, a chip or core reset during a hold, and a disable and re-enable of the held
@@ -414,7 +415,7 @@ bench on the release 1.2 RTL lost 55 arrivals at 100 cycles a timeslot. V1 to V5
      - medium
      - The rule covers enabled, initialized channels, and the three exceptions and their outcomes are in the
        specification and the interface document. The scoreboard excludes exactly those cases.
-     - directed cases of ``+test=overload`` for each exception, and its scoreboard
+     - directed cases of the ``+test=overrun`` run for each exception, and its overload scoreboard
    * - M3
      - The plan's conflict term included "not issued in this cycle", an issue term decoded from the end of a pass
        and the state port's arbitration. Paths from it through two spare gates and a wire to the load enable of 21
@@ -423,8 +424,9 @@ bench on the release 1.2 RTL lost 55 arrivals at 100 cycles a timeslot. V1 to V5
      - The conflict term is the store-load term and ``store_pending`` alone, so an arrival in the issuing cycle is
        also an overrun (stated). The spares were chosen from the 1.2 arrival and required times with each pair's
        gate and wire delays added, keeping only pairs that leave positive slack.
-     - the slack table of the ECO record, check ``slack`` of ``lec_core-overrun``, and the directed case of an
-       arrival in the issuing cycle
+     - the slack table of the ECO record and check ``slack`` of ``lec_core-overrun``. The arrival in the issuing
+       cycle was shown as an overrun by the review's own bench (below); the testbench does not aim at that cycle,
+       since the ports do not show it, which stays open
    * - M4
      - Base layers were kept only in the partition's frozen check. The chip GDS is reassembled with its fill at each
        build, and the chip's frozen start (release 1.0's database) holds no fill, so a changed Activ or GatPoly fill
@@ -439,28 +441,28 @@ bench on the release 1.2 RTL lost 55 arrivals at 100 cycles a timeslot. V1 to V5
      - low
      - The specification derives the limit. The bench's 317-cycle passes stop fitting a frame above 12 ns, so a
        run at 12 ns sees no collision and the overload runs are at 13, 30 and 60 ns.
-     - ``+test=overload`` at the three periods
+     - the overload phases of the ``+test=overrun`` run at the three periods
    * - V1
      - The bench and the L1 row were those of release 1.2, whose ``overrun`` run checks only that each Rout byte
        appeared earlier on Rin. A sequencer with the conflict term forced to 0 (release 1.2's logic) passed it.
      - medium
      - The overload run tags each arrival's bytes and checks that every enabled, initialized arrival is processed
        with its own bytes or counted, and that OVERRUN_COUNT equals the number dropped. L1 is updated above.
-     - ``+test=overload``, seen to fail on the release 1.2 sources
+     - the ``+test=overrun`` run, seen to fail on the release 1.2 sources (``make overrun-bench-probe``)
    * - V2
      - The overload limit left out the sequencer's four cycles around each pass. With the queue backed up a pass
        begins every 344 cycles (321 for the bench's 317-cycle passes), so the queue backs up from 11.36 ns rather
        than 11.49 ns, and the margin at the nominal clock is 8 cycles rather than 12.
      - low
      - The specification and the interface document give both figures and the 344-cycle interval.
-     - documentation only; the overload runs at 13 ns and above are past both limits
+     - documentation only; the overload phases at 13 ns and above are past both limits
    * - V3
      - The reference model follows the queue but not the sequencer's cycles, so its overrun counts under overload
        differ from the RTL's, although the specification said it implements the document bit for bit.
      - low
      - The specification says that the model is exact at the nominal clock only, and the overload run checks the
        rule with its own scoreboard.
-     - ``+test=overload``
+     - the ``+test=overrun`` run
    * - V4
      - The interface table said that an uninitialized channel arriving while bytes are held is queued without an
        overrun, although one that is still queued for its initializing pass is an overrun.
@@ -472,4 +474,11 @@ bench on the release 1.2 RTL lost 55 arrivals at 100 cycles a timeslot. V1 to V5
        name the held store of a channel disabled during its pass.
      - low
      - Both sentences and the row are corrected.
+     - documentation only
+   * - V6
+     - Queued channels were said to be served in arrival order. The sequencer serves the first queued channel after
+       the last arrival's slot, which differs once a channel waits more than a frame (overload only), and the model
+       serves them first in, first out.
+     - low
+     - The specification now states the sequencer's order. The overload scoreboard does not check the order.
      - documentation only

@@ -759,3 +759,21 @@ partition as before.
 The picture is drawn from the final DEF of release 1.2 by ``make floorplan-image-spares``. Each red square is the centre
 of one group's cells, and the thin red boxes are the regions over which the grid of ``eco/spares_settings.tcl`` spreads
 the groups.
+
+Release 1.3
+-----------
+
+Release 1.3 changes the partition in Metal1 to Metal5 and their vias alone. Its base layers, pins, pin order,
+outline and abstract are those of release 1.2, and the chip's database is release 1.2's, so you integrate it as
+before. REVISION reads 0x0103.
+
+At the nominal clock nothing changes. Below about 88 MHz the passes fall behind the frame, and an arrival that meets
+another channel's held bytes is now counted in OVERRUN_COUNT and dropped, where releases 1.0 to 1.2 lost the held
+bytes without a count. The interface document's section "Overruns" gives the rule and its exceptions.
+
+.. image:: ../runs/overrun/lec_core_eco_closeup.png
+   :alt: Close-up of the two spare groups that release 1.3 uses, with the new wires by layer
+
+The close-up is drawn by ``scripts/eco_picture.py`` from the final DEF and GDS of release 1.3. The two groups'
+cells are red, and the new nets are drawn by layer (Metal1 blue, Metal2 green, Metal3 orange, Metal4 purple, Metal5
+teal).

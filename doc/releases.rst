@@ -35,12 +35,12 @@ Each release has its own make targets. ``build/`` holds every result, is best ma
    * - ``make chip``
      - the chip around the routed partition: pad ring, grid, routes, seal ring, fill and GDS
    * - ``make signoff``
-     - every release from a clean checkout, each from the one before; releases 1.0 and 1.1 compared with the
-       checksums recorded at their release (``make release-checksums``); ``signoff`` on both levels of release 1.2,
+     - every release from a clean checkout, each from the one before; releases 1.0 to 1.2 compared with the
+       checksums recorded at their release (``make release-checksums``); ``signoff`` on both levels of release 1.3,
        at the release bars too, and its own checks, with a summary (hours)
    * - ``make signoff-lec_core-run`` and so on
      - ``signoff`` on what is built of one level of one release (``-bypass-`` for release 1.1, ``-spares-`` for 1.2,
-       ``-release`` for the release bars)
+       ``-overrun-`` for 1.3, ``-release`` for the release bars)
    * - ``make bypass-src``
      - release 1.1's sources: the patch applied to a copy in ``build/bypass/src``, with its cases
    * - ``make bypass-lec_core``
@@ -54,18 +54,30 @@ Each release has its own make targets. ``build/`` holds every result, is best ma
        ``make spares-check-probe`` shows that the check fails with one region's groups removed
    * - ``make spares-trial``
      - the trial of a metal-only change on a copy of release 1.2's partition, judged by ``signoff`` (not a release)
+   * - ``make overrun-src``, ``make overrun-lec_core``, ``make overrun-chip``
+     - release 1.3's sources, partition (the metal-only ECO on release 1.2's final database) and chip
+   * - ``make overrun-map``, ``make overrun-slack``
+     - the mapping of release 1.3's change onto release 1.2's netlist without changing it, and the slack of the
+       changed paths and of the worst path in releases 1.2 and 1.3
+   * - ``make overrun-check``
+     - the spares that release 1.3 used, the inventory left per region and kind, and the reach of the complete groups
+   * - ``make base-xor``, ``make base-xor-probe``
+     - every layer of release 1.3's chip GDS outside Metal1 to Metal5 and their vias against release 1.2's, and the
+       same on a copy with one Activ shape moved, which must fail
+   * - ``make overrun-bench-probe``
+     - release 1.3's overrun run on release 1.2's RTL, which must fail on the held-store fault
    * - ``make handoff``
      - collects GDS, LEF, Liberty, netlists, SPEF and SDC of both levels of each release into ``build/handoff/1.0``,
-       ``1.1`` and ``1.2``, each with a manifest, from each release's last sign-off runs; ``make handoff-spares``
-       collects release 1.2's alone, which is what ``make signoff`` signs off
+       ``1.1``, ``1.2`` and ``1.3``, each with a manifest, from each release's last sign-off runs; ``make
+       handoff-overrun`` collects release 1.3's alone, which is what ``make signoff`` signs off
    * - ``make mutant-equiv``
      - the proofs of the chip mutants that ``mutants/mutants.csv`` calls equivalent, on each release's modules
    * - ``make floorplan-image``
      - the floorplan picture of ``lec_core`` in ``runs/``, and ``make floorplan-image-spares`` that of release 1.2
        with its spare grid
    * - ``make flat-timing`` and so on
-     - each own check alone, on the sign-off runs' results, and ``make flat-timing-bypass`` or
-       ``make flat-timing-spares`` and so on for releases 1.1 and 1.2
+     - each own check alone, on the sign-off runs' results, and ``make flat-timing-bypass``,
+       ``make flat-timing-spares`` or ``make flat-timing-overrun`` and so on for releases 1.1 to 1.3
    * - ``make ci``
      - all of the above that CI runs
 
@@ -426,9 +438,13 @@ groups, REVISION and decap" in ``runs/``.
 Its sign-off configurations are ``signoff/lec_core_spares.toml`` and ``signoff/kupa_lec_spares.toml``, each with a
 ``[frozen]`` table against release 1.1's databases and goals for the cells added. The chip database of release 1.2
 is release 1.1's byte for byte, because the partition's abstract is unchanged, and the frozen check stops on a
-start equal to the final layout. That check and the two goals that it measures stand in ``signoff/pending`` with a
-``tool:`` reason, and ``make spares-chip-unchanged`` compares the two databases instead, so the chip's sign-off
-reads SIGNOFF OPEN rather than PASS.
+start equal to the final layout. In the release run that check and the two goals that it measures stood in
+``signoff/pending`` with a ``tool:`` reason, so the chip's sign-off read SIGNOFF OPEN. The chip's frozen start is now
+release 1.0's chip database, which release 1.1's chip was judged against, since the chip's top level is release
+1.0's, unchanged through releases 1.1 and 1.2. Run again on the release run's 1.2 build, whose databases equal the
+checksums in ``signoff/release_checksums.sha256``, ``kupa_lec-spares`` gave SIGNOFF PASS with 32 checks, at the
+release bars too, with no cell added and no net rerouted (``runs/kupa_lec_spares_rerun.txt``), and the rows left
+``signoff/pending``. ``make spares-chip-unchanged`` still compares the two databases.
 
 The figures below come from the clean-checkout ``FLOW_THREADS=12 make signoff SIGNOFF_FLAGS=--record`` that
 started at commit b1e5b0c and was brought forward to 1a4c45d before its release 1.2 steps, with the flat timing in
@@ -531,3 +547,24 @@ Closed in release 1.2:
   chip-level sign-offs side by side.
 - ``make handoff-spares`` on the clean-checkout run's build collected 25 views of release 1.2 in
   ``build/handoff/1.2``, the partition's sign-off reading PASS and the chip's OPEN.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with the held-store overrun fixed in Metal1 to Metal5 and their vias alone, on spare
+cells of release 1.2, and REVISION 0x0103. An arrival of an enabled, initialized channel that is not queued, while
+another arrival's bytes still wait to be written to the channel's state, is now an overrun: its bytes are dropped,
+it is not queued, and OVERRUN_COUNT and STATUS.OVERRUN count it. Releases 1.0 to 1.2 overwrote the waiting bytes
+without a count (design review, L1). Nothing changes at the nominal clock. The change is specified in the
+specification's section "Release 1.3: the held-store overrun", with the mapping onto release 1.2's netlist in its
+section "Layout change", and in the interface document's section "Overruns", both as patched.
+
+The RTL, model, bench and document change is ``eco/overrun.patch``, which make applies after release 1.2's patch to
+a copy in ``build/overrun/src``. The script ``eco/lec_core_overrun.tcl`` rewires eleven spare cells of two hub
+groups on CLK and REVISION bit 0 on release 1.2's final partition, which keeps every cell, filler and decap in its
+place, and the chip is release 1.2's top level read around the unchanged abstract. The ECO is recorded in "Release
+1.3 ECO: the held-store overrun by metal alone" in ``runs/``.
+
+Its sign-off configurations are ``signoff/lec_core_overrun.toml``, whose ``[frozen]`` start is release 1.2's final
+partition with the base layers kept, and ``signoff/kupa_lec_overrun.toml``, whose start is release 1.0's chip
+database, since the chip's top level is unchanged since release 1.0.

@@ -1,8 +1,9 @@
 #!/bin/bash
 # Equivalence proofs of the surviving chip mutants, on one release's modules
-# Usage: mutant_equiv.sh 1.0|1.1|1.2 [output folder]. Release 1.1's modules are the patched copy in build/bypass/src
-# (make bypass-src) and release 1.2's that in build/spares/src (make spares-src). Release 1.2 keeps release 1.1's
-# sequencer and channel unit, so in both the mutated lines sit lower and those modules have the BYPASS ports.
+# Usage: mutant_equiv.sh 1.0|1.1|1.2|1.3 [output folder]. Release 1.1's modules are the patched copy in build/bypass/src
+# (make bypass-src), release 1.2's that in build/spares/src (make spares-src) and release 1.3's that in
+# build/overrun/src (make overrun-src). Releases 1.2 and 1.3 keep release 1.1's channel unit, and release 1.3 adds the
+# conflict term to the sequencer, so the mutated lines sit lower and those modules have the BYPASS ports.
 
 set -euo pipefail
 
@@ -35,8 +36,16 @@ case $release in
     line103=542
     line_status=581
     ;;
+  1.3)
+    rtl=$root/build/overrun/src/rtl
+    out=${2:-$root/build/mutant_equiv_overrun}
+    sync_mutant=15
+    noise_mutant=33
+    line33=741
+    line97=396
+    ;;
   *)
-    echo "mutant_equiv: FAIL, give the release, 1.0, 1.1 or 1.2"
+    echo "mutant_equiv: FAIL, give the release, 1.0, 1.1, 1.2 or 1.3"
     exit 2
     ;;
 esac
