@@ -568,3 +568,96 @@ place, and the chip is release 1.2's top level read around the unchanged abstrac
 Its sign-off configurations are ``signoff/lec_core_overrun.toml``, whose ``[frozen]`` start is release 1.2's final
 partition with the base layers kept, and ``signoff/kupa_lec_overrun.toml``, whose start is release 1.0's chip
 database, since the chip's top level is unchanged since release 1.0.
+
+The figures below come from release 1.3's build and sign-off runs at commit dac30ee on the release 1.2 databases of
+the clean-checkout run that started at b1e5b0c, not from a clean-checkout run of release 1.3. The sign-off runs
+recorded their figures in ``runs/signoff.csv``; the flat timing is in ``runs/overrun_flat_timing.txt``.
+``lec_core-overrun`` gave SIGNOFF PASS with 30 checks, and 31 at the release bars, and ``kupa_lec-overrun`` gave
+SIGNOFF PASS with 31 checks. ``make handoff-overrun`` collected 25 views of release 1.3 in ``build/handoff/1.3``.
+
+.. list-table:: Release 1.3 against its targets
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.3
+     - Checked by
+   * - Channels, REVISION, overload rule
+     - 32 of 1024 taps, bit-exact; REVISION 0x0103; every enabled, initialized arrival sent with its own bytes or
+       counted
+     - met in every bench run on RTL, on the synthesized netlist and on the final netlist; the overrun run's overload
+       phases fail on release 1.2's RTL
+     - bench, gatesim, ``make overrun-bench-probe``
+   * - Equivalence with the patched RTL
+     - proved
+     - proved for every register, the spare cells being outside the RTL's registers
+     - ``signoff`` equiv, rtl
+   * - ECO: cells and nets
+     - 1 added and 1 removed as the frozen check counts a tie swap, 0 moved, at most 40 nets rerouted (goals); base
+       layers, ports, pins, pin order and outline kept
+     - 1 added, 1 removed, 0 moved, 0 resized, 40 nets rerouted (25 changed, 15 neighbours); base layers kept
+     - ``signoff`` frozen, goals
+   * - Chip
+     - no cell added, no net rerouted against release 1.0's chip; base layers of the chip GDS equal release 1.2's
+     - 0 and 0; only Metal1 to Metal5 and their vias differ, and the XOR fails on a copy with one Activ shape moved;
+       the chip database is release 1.2's byte for byte
+     - ``signoff`` frozen, goals; ``make base-xor``, ``make base-xor-probe``, ``make overrun-chip-unchanged``
+   * - Changed paths, slack at the slow corner
+     - a positive slack stated before the change
+     - estimated 3.127 ns for the chosen pair of groups, 3.111 ns after the route (release 1.2: 3.507 ns)
+     - the ECO's log, ``make overrun-slack``
+   * - Spares
+     - report of the spares used, the inventory left and the reach of the complete groups
+     - 11 cells of groups ``spare_hub_4`` and ``spare_hub_0`` used, 77 of 79 groups complete, farthest logic cell
+       254.2 um from a complete group (3 cells beyond 250 um)
+     - ``make overrun-check``
+   * - CLK 90.112 MHz, setup and hold, slow and fast corners
+     - 0 ns
+     - setup: partition +0.001 ns, chip +1.88 ns, flat +0.001 ns; hold: partition +0.030 ns, chip +2.95 ns, flat
+       +0.030 ns
+     - ``signoff`` slack, ``make flat-timing-overrun``
+   * - CLK insertion, skew
+     - 3.5 ns, 0.6 ns
+     - 3.33 ns, 0.29 ns, TCLK at the chain ends 3.773 to 3.829 ns
+     - ``make flat-timing-overrun``
+   * - Scan, four-state, utilization, floorplan
+     - every bit; none unknown; 53%; chains and floorplan rules
+     - 0 mismatches on six chains; none; 53.1%; pass
+     - ``make scan-shift-overrun``, ``four-state-overrun``, ``utilization-overrun``, ``floorplan-check-overrun``
+   * - Idle standard-cell power
+     - at most 15% of full load
+     - 2.32 of 29.92 mW, 7.7% (typical corner, zero-delay activity)
+     - ``make idle-power-overrun``
+   * - Static IR drop, current density
+     - 2% in the partition, 1% pads to pins; LEF limits
+     - partition 0.037% (VSS), chip 0.087% (VDD); worst segment 16.3% of its limit in the partition, 9.6% at the chip
+     - ``signoff`` ir, ``make ir-em-overrun``
+   * - DRC, LVS, antenna
+     - clean
+     - clean at both levels
+     - ``signoff`` drc, lvs, antenna
+   * - Coverage, lines and branches
+     - 90% and 90%
+     - 99.3% and 98.8%
+     - ``signoff`` coverage
+   * - Mutants, all modules and control logic
+     - 85% and 70%
+     - partition 93.3% and 75%, chip 93.3% and 95%, with the survivors of ``mutants/mutants.csv``
+     - ``signoff`` mutants, ``scripts/mutant_equiv.sh 1.3``
+
+Closed in release 1.3:
+
+- The held-store overrun (design review, L1) is fixed in the metal layers alone, on two spare groups of release
+  1.2, with REVISION 0x0103, and the change was specified first: the conflict term, its outcomes, the rule and its
+  three exceptions, the overload limit with the sequencer's own cycles, and the mapping onto the 1.2 netlist.
+- The plan's review gave M1 to M5, and a fresh review of the change from the requirements, the specification and
+  the patch alone gave V1 to V5, with V6 found as the bench was written (design review, section "Release 1.3").
+- The bench's overrun run gained three overload phases with a scoreboard of the rule and the held-store cases, and
+  a case that a partition mutant of the conflict term survived; it fails on release 1.2's RTL.
+- Release 1.2's chip sign-off passes with release 1.0's chip database as its frozen start, and release 1.2's
+  checksums are recorded.
+
+Open in release 1.3: the clean-checkout run of all four releases, the chip's sign-off at the release bars, the 15
+neighbouring nets that the ECO reroutes,
+the issuing-cycle case and the disabled-partner case that the bench does not aim at, and the 4.2 um by which three
+cells exceed the spare reach once two groups are spent (README, "Closed and open").

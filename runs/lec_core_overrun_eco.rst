@@ -193,9 +193,13 @@ Metal1 to Metal5 and their vias differ:
 
 ::
 
-  base_xor: 30/0 (Metal3) differs in 593 shapes, allowed
-  base_xor: 67/22 (Metal5) differs in 78 shapes, allowed
+  base_xor: 8/0 (Metal1) differs in 21 shapes, allowed
+  base_xor: 10/0 (Metal2) differs in 1224 shapes, allowed
+  base_xor: 30/0 (Metal3) differs in 673 shapes, allowed
+  base_xor: 67/22 (Metal5) differs in 94 shapes, allowed
   base_xor: PASS every layer outside Metal1 to Metal5 and their vias is equal
+
+The fill datatypes (22) of Metal2 to Metal5 differ too, since the chip's metal fill is redone around the new wires.
 
 ``make base-xor-probe`` moves one Activ shape of a copy of release 1.2's chip GDS by 1 um and fails:
 

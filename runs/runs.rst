@@ -245,3 +245,21 @@ uncertainty alone. Area is the standard-cell area in um2.
      - 0
      - 0
      - 886,278
+   * - build/lec_core_overrun, first build (release 1.3 ECO on the b1e5b0c run's 1.2 databases)
+     - 6af8abf, before the fourth gated net
+     - routed, 22 nets changed and 15 neighbours rerouted; equiv and rtl failed on store_channel[4]
+     - +0.001 (clk)
+     - 0.00
+     - 0.030
+     - 0
+     - 0
+     - 886,278
+   * - build/lec_core_overrun (release 1.3 ECO)
+     - 6af8abf
+     - routed, 25 nets changed and 15 neighbours rerouted; lec_core-overrun and kupa_lec-overrun signed off
+     - +0.001 (clk)
+     - 0.00
+     - 0.030
+     - 0
+     - 0
+     - 886,278

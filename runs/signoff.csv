@@ -35,6 +35,24 @@ kupa_lec-bypass,setup_slack_ns,1.13771
 kupa_lec-bypass,synth_cells,28
 kupa_lec-bypass,timed_endpoints,37
 kupa_lec-bypass,wire_length_um,6832.7
+kupa_lec-overrun,bench_channel_cycles,317
+kupa_lec-overrun,bench_channels,32
+kupa_lec-overrun,bench_idle_end_ns,511666
+kupa_lec-overrun,bench_idle_start_ns,11666
+kupa_lec-overrun,cell_area_um2,0
+kupa_lec-overrun,core_area_um2,5.88916e+06
+kupa_lec-overrun,die_area_um2,1.06733e+07
+kupa_lec-overrun,excepted_endpoints,18
+kupa_lec-overrun,exceptions,14
+kupa_lec-overrun,frame_cycles,10144
+kupa_lec-overrun,hold_slack_ns,2.94548
+kupa_lec-overrun,max_delays_ns,11
+kupa_lec-overrun,period_ns,11.0973
+kupa_lec-overrun,power_mw,33.3523
+kupa_lec-overrun,setup_slack_ns,1.14921
+kupa_lec-overrun,synth_cells,28
+kupa_lec-overrun,timed_endpoints,37
+kupa_lec-overrun,wire_length_um,6832.7
 kupa_lec-spares,bench_channel_cycles,317
 kupa_lec-spares,bench_channels,32
 kupa_lec-spares,bench_idle_end_ns,511666
@@ -87,6 +105,23 @@ lec_core-bypass,setup_slack_ns,0.009364
 lec_core-bypass,synth_cells,48263
 lec_core-bypass,timed_endpoints,22220
 lec_core-bypass,wire_length_um,3.40202e+06
+lec_core-overrun,bench_channel_cycles,317
+lec_core-overrun,bench_channels,32
+lec_core-overrun,bench_idle_end_ns,511666
+lec_core-overrun,bench_idle_start_ns,11666
+lec_core-overrun,cell_area_um2,886278
+lec_core-overrun,core_area_um2,5.88829e+06
+lec_core-overrun,die_area_um2,5.88916e+06
+lec_core-overrun,excepted_endpoints,352
+lec_core-overrun,exceptions,20
+lec_core-overrun,hold_slack_ns,0.030009
+lec_core-overrun,max_delays_ns,11
+lec_core-overrun,period_ns,11.0973
+lec_core-overrun,power_mw,33.2521
+lec_core-overrun,setup_slack_ns,0.000695
+lec_core-overrun,synth_cells,48333
+lec_core-overrun,timed_endpoints,22299
+lec_core-overrun,wire_length_um,3.43142e+06
 lec_core-spares,bench_channel_cycles,317
 lec_core-spares,bench_channels,32
 lec_core-spares,bench_idle_end_ns,511666
