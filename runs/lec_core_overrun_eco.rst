@@ -163,8 +163,8 @@ The third is the stage as committed:
   [INFO ANT-0002] Found 0 net violations.
   flow: 0 antenna violations after the route
 
-Eight of the 15 are clock nets: three root nets of the CLK, SCLK and register clock trees and five split nets of the
-hub's leaves. So the requirement that every other route be kept is not met, and the partition's goal on
+Eight of the 15 are clock nets: the root nets of lane U's CLK branch, of SCLK and of the register clock, and five
+split nets of the hub's leaves. So the requirement that every other route be kept is not met, and the partition's goal on
 ``nets_rerouted`` is the 40 that the stage reports. No new wire broke the antenna rule, so no group's diode was
 taken.
 
@@ -216,3 +216,19 @@ Picture
 ``runs/overrun/lec_core_eco_closeup.png`` (``scripts/eco_picture.py`` on the final DEF and GDS) shows groups
 ``spare_hub_4`` and ``spare_hub_0`` in red and the twelve new nets by layer. The new wires reach up to 555 um, so
 the picture, held to the groups, cuts the longer ones.
+
+Sign-off
+--------
+
+Both levels were signed off with ``--record`` at commit dac30ee on this build (``runs/signoff.csv``):
+
+::
+
+  SIGNOFF PASS lec_core-overrun: 30 passed; not applicable: rebuilt, levels, faults, record
+  SIGNOFF PASS kupa_lec-overrun: 31 passed; not applicable: rebuilt, faults, record
+
+``frozen`` of the partition kept ports, base layers, pins, pin order and outline, and counted 1 cell added, 1 removed,
+0 resized, 0 moved and 40 nets rerouted, each within its goal; ``equiv`` proved every register against the synthesis
+of the 1.3 RTL, and ``gatesim`` passed every bench run, the overload phases included, on the final netlist. The
+chip's ``frozen`` against release 1.0's chip database counted no cell added and no net rerouted. The partition passed
+the release bars with 31 checks; the chip's release-bar run was not part of this record.
