@@ -385,9 +385,9 @@ Release 1.3: the held-store overrun
 
 The plan of release 1.3 (specification, section "Release 1.3: the held-store overrun") was reviewed from the
 requirements and the plan before the change was written, which gave M1 to M5. The change itself, as its
-specification section, interface entries, RTL and model, was then given with the requirements and the specification
-alone to a reviewer who had not seen it being made. That review built a bench of its own around the patched
-sequencer and channel unit, tagged every arrival's bytes, and followed each one to the pass that read it or to
+specification section, interface entries, RTL and model, was then reviewed afresh from the requirements, the
+specification and the patch alone, by working cases through it. That review built a bench of its own around the
+patched sequencer and channel unit, tagged every arrival's bytes, and followed each one to the pass that read it or to
 OVERRUN_COUNT. It found the rule true in every run from the nominal clock down to 65 cycles a timeslot, and the same
 bench on the release 1.2 RTL lost 55 arrivals at 100 cycles a timeslot. V1 to V5 are its findings, and V6 was
 found while the testbench was written.
