@@ -573,7 +573,7 @@ The figures below come from release 1.3's build and sign-off runs at commit dac3
 the clean-checkout run that started at b1e5b0c, not from a clean-checkout run of release 1.3. The sign-off runs
 recorded their figures in ``runs/signoff.csv``; the flat timing is in ``runs/overrun_flat_timing.txt``.
 ``lec_core-overrun`` gave SIGNOFF PASS with 30 checks, and 31 at the release bars, and ``kupa_lec-overrun`` gave
-SIGNOFF PASS with 31 checks. ``make handoff-overrun`` collected 25 views of release 1.3 in ``build/handoff/1.3``.
+SIGNOFF PASS with 31 checks, and 32 at the release bars. ``make handoff-overrun`` collected 25 views of release 1.3 in ``build/handoff/1.3``.
 
 .. list-table:: Release 1.3 against its targets
    :header-rows: 1
@@ -657,7 +657,6 @@ Closed in release 1.3:
 - Release 1.2's chip sign-off passes with release 1.0's chip database as its frozen start, and release 1.2's
   checksums are recorded.
 
-Open in release 1.3: the clean-checkout run of all four releases, the chip's sign-off at the release bars, the 15
-neighbouring nets that the ECO reroutes,
+Open in release 1.3: the clean-checkout run of all four releases, the 15 neighbouring nets that the ECO reroutes,
 the issuing-cycle case and the disabled-partner case that the bench does not aim at, and the 4.2 um by which three
 cells exceed the spare reach once two groups are spent (README, "Closed and open").

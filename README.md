@@ -30,7 +30,7 @@ check. SRAM timing rests on the kit's Liberty views.
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 |
 |---|---|---|---|---|---|
 | Design commit | | 4392c97 | af537f7 | 1a4c45d | dac30ee |
-| Sign-off checks, partition, chip | SIGNOFF PASS | 27, 29; release bars 28, 30 | 29, 30; release bars 30, 31 | 29, 32 (chip run again); release bars 30, 32 | 30, 31; release bars 31, chip not run |
+| Sign-off checks, partition, chip | SIGNOFF PASS | 27, 29; release bars 28, 30 | 29, 30; release bars 30, 31 | 29, 32 (chip run again); release bars 30, 32 | 30, 31; release bars 31, 32 |
 | Channels, bit-exact with the model | 32 of 1024 taps | met | met, BYPASS too | met, REVISION too | met, overload rule too |
 | Longest pass x channels | at most 10,880 cycles | 317 x 32 | 317 x 32 | 317 x 32 | 317 x 32 |
 | Cells synthesized, placed | planned 48,000 | 48,128, 56,214 | 48,263, 56,342 | 48,307, 57,678 | 48,333, 57,678 |
@@ -94,7 +94,7 @@ Run again on that build with release 1.0's chip database as its frozen start, `k
 `signoff/release_checksums.sha256`. `lock` is not applicable outside the project's folder, and passes in it.
 
 Release 1.3, built and signed off at commit dac30ee on those release 1.2 databases: SIGNOFF PASS on
-`lec_core-overrun` (30 checks, 31 at the release bars) and `kupa_lec-overrun` (31 checks), with the chip's frozen start release 1.0's chip database, and every
+`lec_core-overrun` (30 checks, 31 at the release bars) and `kupa_lec-overrun` (31 checks, 32 at the release bars), with the chip's frozen start release 1.0's chip database, and every
 own check of release 1.3 passing: flat timing, IR and EM, utilization, floorplan and chains, scan shift,
 four-state, idle power, the spare check, the base-layer XOR against release 1.2's chip GDS and its failing probe,
 the chip database against release 1.2's, and the overrun run's failing probe on release 1.2's RTL. The ECO's
@@ -103,8 +103,6 @@ mapping, slack table, routes and pictures are in `runs/lec_core_overrun_eco.rst`
 Open:
 - Release 1.3 has not been built by a clean-checkout `make signoff`. The committed `make signoff` builds all four
   releases and signs off 1.3 in one run of one commit (about five hours); it has not run as a whole.
-- Release 1.3's chip has not been signed off at the release bars (`make signoff-kupa_lec_overrun-release`); its
-  partition passed them with 31 checks.
 - Release 1.3's ECO reroutes 15 nets besides its own 25, eight of them clock nets, where new connections need
   their tracks. Holding every other net as a special net left 7 violations at pins that release 1.2's wires cross
   and crashed the router as it wrote its result; holding the clock nets alone gave 1,833 violations
