@@ -52,6 +52,7 @@ test: | $(BUILD)
 	signoff run signoff/kupa_lec_overrun.toml --only lock,design,bench,mutants,coverage -j 12 \
 	  --out build/signoff/kupa_lec_overrun.function
 	$(MAKE) --no-print-directory overrun-bench-probe
+	$(MAKE) --no-print-directory overrun-issue-probe
 
 bench: | $(BUILD)
 	signoff run signoff/kupa_lec.toml --only lock,design,bench --out build/signoff/kupa_lec.bench

@@ -206,6 +206,43 @@ earlier on Rin, so it does not see it.
      - releases 1.0 to 1.2: none, listed in the README as open. Release 1.3: the overload phases of the bench's
        ``+test=overrun`` run, which fail on the release 1.2 sources
 
+Finding from the partition mutants
+----------------------------------
+
+Working the partition's mutant 94 of release 1.3 (``lec_tdm``, ``slot_start`` inverted for ``load_seen``) through
+the TDM send side showed a fault of release 1.0 after an early frame sync. The send side takes a byte from a buffer
+only at the start of a timeslot of that buffer's parity. After a frame sync in the last bit of an even timeslot, the
+load that follows that timeslot's arrival reaches the even buffer after timeslot 0 has started, stays pending, and
+the load for timeslot 2 toggles the same buffer back, so timeslot 2 sees no load. ``lec_tdm`` is the same file in
+every release, so every release has the fault. The mutant sends channel 2's bytes there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L2
+     - A frame sync in the last bit of timeslot 30, 14 or 0, which the interface allows and which restarts the
+       count, makes timeslot 2 of the new frame send 0xFF on Sout and Rout instead of channel 2's bytes (CA and EB
+       in the bench's first case). After an odd timeslot nothing is lost beyond timeslots 0 and 1, which the
+       interface document lets send 0xFF.
+     - low (one sample of channel 2 for each early frame sync)
+     - Open in every release. The fix needs an RTL or metal change to ``lec_tdm``, for example letting a buffer's
+       reference follow its toggle through a timeslot of its parity after the first bit, so that a late load is
+       dropped rather than cancel the next one (the change of mutant 94, run on this case only, not proved).
+     - the bench's ``+test=frame_restart`` run, in a sign-off configuration of its own (``make
+       frame-restart-case``), listed in ``signoff/pending``; it passes with the mutant's change
+   * - L3
+     - By the same mechanism, a load that reaches the TDM side after its own timeslot has started, as under a CLK
+       far below the nominal one, would cancel the next load into the same buffer.
+     - low (outside the nominal clock)
+     - Open in every release, with L2.
+     - none; found by reading the RTL, not simulated
+
 Release 1.1: transparent bypass
 -------------------------------
 
@@ -424,9 +461,11 @@ found while the testbench was written.
      - The conflict term is the store-load term and ``store_pending`` alone, so an arrival in the issuing cycle is
        also an overrun (stated). The spares were chosen from the 1.2 arrival and required times with each pair's
        gate and wire delays added, keeping only pairs that leave positive slack.
-     - the slack table of the ECO record and check ``slack`` of ``lec_core-overrun``. The arrival in the issuing
-       cycle was shown as an overrun by the review's own bench (below); the testbench does not aim at that cycle,
-       since the ports do not show it, which stays open
+     - the slack table of the ECO record and check ``slack`` of ``lec_core-overrun``. The ``+test=overrun`` run
+       stops CLK for 0 to 19 cycles inside a hold before an unqueued channel arrives, so that one step of the sweep
+       arrives in the issuing cycle, and checks that the outcome turns once from sent to counted;
+       ``make overrun-issue-probe`` builds the same run with a probe of the issue cycle and fails unless exactly
+       one step landed in it and was counted
    * - M4
      - Base layers were kept only in the partition's frozen check. The chip GDS is reassembled with its fill at each
        build, and the chip's frozen start (release 1.0's database) holds no fill, so a changed Activ or GatPoly fill

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Equivalence proofs of the surviving chip mutants, on one release's modules
+# Equivalence proofs of the surviving chip and partition mutants, on one release's modules
 # Usage: mutant_equiv.sh 1.0|1.1|1.2|1.3 [output folder]. Release 1.1's modules are the patched copy in build/bypass/src
 # (make bypass-src), release 1.2's that in build/spares/src (make spares-src) and release 1.3's that in
 # build/overrun/src (make overrun-src). Releases 1.2 and 1.3 keep release 1.1's channel unit, and release 1.3 adds the
@@ -43,6 +43,10 @@ case $release in
     noise_mutant=33
     line33=741
     line97=396
+    line_start=526
+    line_nlp=531
+    line_seen=535
+    line_read=314
     ;;
   *)
     echo "mutant_equiv: FAIL, give the release, 1.0, 1.1, 1.2 or 1.3"
@@ -610,10 +614,214 @@ if [ "$release" = 1.2 ]; then
   check "$out/m103_finish" counterexample
 fi
 
+# Partition mutants 92, 96 and 104 of release 1.3, all in the channel unit
+if [ "$release" = 1.3 ]; then
+  unit_sources="lec_g711.sv lec_channel_unit.sv"
+
+  # Mutant 96: nlp_en_q loaded in every idle cycle
+  # The copy loads it ahead of the pass_start test, which leaves the load inside that test redundant. NLP_EN is read
+  # only from the start phase on, after the load that pass_start makes.
+  nlp_every_idle="${line_start}s/^          if (pass_start) begin\$/          nlp_en_q <= pass_nlp_en;\n&/"
+
+  echo "mutant_equiv: 96, lec_channel_unit.sv:$line_start of release $release, pass_start stuck at 1 for nlp_en_q"
+  make_copies "$out/m96" lec_channel_unit.sv 1 "$nlp_every_idle" $unit_sources
+  build_miter "$out/m96" "--top lec_channel_unit" "$unit_sources" "$harness_channel" async2sync "" \
+    '  assign bad = trigger;'
+  check "$out/m96" proved
+
+  echo "mutant_equiv: self-test, pass_start stuck at 0 for nlp_en_q"
+  make_copies "$out/m96_stuck" lec_channel_unit.sv 1 \
+    "${line_nlp}s/nlp_en_q <= pass_nlp_en;/nlp_en_q <= 1'b0;/" $unit_sources
+  build_miter "$out/m96_stuck" "--top lec_channel_unit" "$unit_sources" "$harness_channel" async2sync "" \
+    '  assign bad = trigger;'
+  check "$out/m96_stuck" counterexample
+
+  # Mutant 92: lanes_seen_q kept at pass_start
+  # With the pass invariants the sequencer raises lanes_done only at the end of a lane run, so the channel unit never
+  # sets lanes_seen_q and the clear that the mutant drops never acts. The proof shows this on the unchanged modules,
+  # with both copies of the miter alike. A copy that sets the flag at pass_start is refuted on the channel unit
+  # alone, because the pair of modules needs more cycles than the time limit allows to reach a normal pass.
+  seen_invariant="${pass_invariant/'assign bad = trigger ||'/'assign bad = trigger || gold_u_chan_lanes_seen_q ||'}"
+
+  echo "mutant_equiv: 92, lec_channel_unit.sv:$line_start of release $release, pass_start never taken for" \
+    "lanes_seen_q: the flag is never set, on the sequencer and the channel unit"
+  make_copies "$out/m92" lec_channel_unit.sv 0 "" $pass_sources
+  build_miter "$out/m92" "--top lec_sequencer --top lec_channel_unit --top lec_clock_gate" "$pass_sources" \
+    "$harness_pass" clk2fflogic "$pass_exposed" "$seen_invariant"
+  check "$out/m92" proved
+
+  echo "mutant_equiv: self-test, lanes_seen_q set at pass_start, on the channel unit alone"
+  make_copies "$out/m92_stuck" lec_channel_unit.sv 1 \
+    "${line_seen}s/lanes_seen_q <= 1'b0;/lanes_seen_q <= 1'b1;/" $unit_sources
+  build_miter "$out/m92_stuck" "--top lec_channel_unit" "$unit_sources" "$harness_channel" async2sync "" \
+    '  assign bad = trigger;'
+  check "$out/m92_stuck" counterexample
+
+  # Mutant 104: read_valid_q set after writes too
+  # A state word is then captured in the cycle after its own write. The macro reads only when A_WEN is low, so its
+  # output still holds the last word read, and the harness models that output register. Each register so loaded is
+  # reloaded by the next start phase before it is used again. The harness compares what the sequencer and the
+  # lanes take: the step and shift while params_valid is high, the head until the finish's first write, and the
+  # access's bytes at access_done of a read.
+  harness_read=$harness_channel
+  edit_harness harness_read \
+    '  wire [63:0] state_wdata;' '  wire [63:0] state_wdata;
+  wire [15:0] unit_step;
+  wire [5:0]  unit_shift;
+  wire [7:0]  unit_head, unit_sout, unit_rout;
+  reg  [63:0] state_dout = 64'"'"'d0;
+  reg         read_accepted = 1'"'"'b0, read_staged = 1'"'"'b0, read_done = 1'"'"'b0;
+  reg         finish_written = 1'"'"'b0;
+  always @(posedge clk) begin
+    if (state_enable && !state_write)
+      state_dout <= state_rdata;
+  end
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_accepted <= 1'"'"'b0;
+      read_staged <= 1'"'"'b0;
+      read_done <= 1'"'"'b0;
+      finish_written <= 1'"'"'b0;
+    end else begin
+      read_accepted <= access_valid && access_ready && !access_store;
+      read_staged <= read_accepted;
+      read_done <= read_staged;
+      finish_written <= params_valid && (finish_written || (state_enable && state_write && state_addr[2:0] != 3'"'"'d0));
+    end
+  end
+  assign lane_step = params_valid ? unit_step : 16'"'"'d0;
+  assign lane_shift = params_valid ? unit_shift : 6'"'"'d0;
+  assign lane_head = (params_valid && !finish_written) ? unit_head : 8'"'"'d0;
+  assign access_sout = read_done ? unit_sout : 8'"'"'d0;
+  assign access_rout = read_done ? unit_rout : 8'"'"'d0;' \
+    '.state_rdata(state_rdata)' '.state_rdata(state_dout)' \
+    '.lane_step(lane_step), .lane_shift(lane_shift),' '.lane_step(unit_step), .lane_shift(unit_shift),' \
+    '.lane_head(lane_head)' '.lane_head(unit_head)' \
+    '.access_sout(access_sout), .access_rout(access_rout)' '.access_sout(unit_sout), .access_rout(unit_rout)'
+
+  read_exposed="u_chan.phase_q u_chan.count_q u_chan.read_valid_q u_chan.read_word_q u_chan.access_stage_q
+    u_chan.port_enable_q u_chan.port_write_q u_chan.port_addr_q u_chan.port_access_q u_chan.params_valid_q u_chan.rin_q
+    u_chan.sin_q u_chan.step_q u_chan.shift_q u_chan.wmax_q u_chan.head_q u_chan.level_x_q u_chan.level_s_q
+    u_chan.level_e_q u_chan.level_n_q u_chan.hangover_q u_chan.lfsr_q u_chan.access_sout_q u_chan.access_rout_q
+    u_chan.x_q u_chan.s_q u_chan.floor_q u_chan.gain_shift_q u_chan.magnitude_q u_chan.multiplicand_q u_chan.product_q
+    u_chan.comfort_noise_q u_chan.e_q u_chan.double_talk_q u_chan.output_sample_q u_chan.sout_q state_dout
+    read_accepted read_staged read_done finish_written"
+
+  # The invariants tie the state port to the phase count: reads of the seven words in the start phase, each pass
+  # write at its own finish count. A word's registers may then differ only between its finish write and its next
+  # start read, and the extra read_valid_q follows a write. Every register computed from them agrees.
+  read_invariant='  localparam IDLE = 3'"'"'d0, INIT = 3'"'"'d1, START = 3'"'"'d2, RUN = 3'"'"'d3, FINISH = 3'"'"'d4;
+  wire [2:0] phase = gold_u_chan_phase_q;
+  wire [5:0] count = gold_u_chan_count_q;
+  wire counts_in_range = phase <= FINISH && (phase != INIT || count <= 6'"'"'d8)
+                         && (phase != START || count <= 6'"'"'d29) && (phase != FINISH || count <= 6'"'"'d40);
+
+  wire [2:0] port_word = gold_u_chan_port_addr_q[2:0];
+  wire [2:0] read_word = gold_u_chan_read_word_q;
+  wire [6:0] port_finish = (port_word == 3'"'"'d1) ? 7'"'"'d10 : (port_word == 3'"'"'d3) ? 7'"'"'d11 : (port_word == 3'"'"'d4) ? 7'"'"'d12
+                           : (port_word == 3'"'"'d5) ? 7'"'"'d13 : (port_word == 3'"'"'d6) ? 7'"'"'d14 : (port_word == 3'"'"'d7) ? 7'"'"'d15
+                           : (port_word == 3'"'"'d2) ? 7'"'"'d39 : 7'"'"'d100;
+  wire [6:0] read_finish = (read_word == 3'"'"'d1) ? 7'"'"'d10 : (read_word == 3'"'"'d3) ? 7'"'"'d11 : (read_word == 3'"'"'d4) ? 7'"'"'d12
+                           : (read_word == 3'"'"'d5) ? 7'"'"'d13 : (read_word == 3'"'"'d6) ? 7'"'"'d14 : (read_word == 3'"'"'d7) ? 7'"'"'d15
+                           : (read_word == 3'"'"'d2) ? 7'"'"'d39 : 7'"'"'d100;
+
+  // A word'"'"'s registers may differ outside the span from their start read to their finish write
+  wire outside = phase == IDLE || phase == INIT;
+  wire differ_received = outside || (phase == START && count < 6'"'"'d3);
+  wire differ_step = outside || (phase == START && count < 6'"'"'d4);
+  wire differ_wmax = outside || (phase == START && count < 6'"'"'d5) || (phase == FINISH && count >= 6'"'"'d14);
+  wire differ_head = outside || (phase == START && count < 6'"'"'d6) || (phase == FINISH && count >= 6'"'"'d15);
+  wire differ_levels = outside || (phase == START && count < 6'"'"'d7) || (phase == FINISH && count >= 6'"'"'d16);
+  wire differ_hangover = outside || (phase == START && count < 6'"'"'d8) || (phase == FINISH && count >= 6'"'"'d17);
+  wire differ_noise = outside || (phase == START && count < 6'"'"'d9) || (phase == FINISH && count >= 6'"'"'d18);
+
+  wire same_port = gold_u_chan_port_enable_q == gate_u_chan_port_enable_q
+                   && gold_u_chan_port_write_q == gate_u_chan_port_write_q
+                   && gold_u_chan_port_addr_q == gate_u_chan_port_addr_q
+                   && gold_u_chan_port_access_q == gate_u_chan_port_access_q
+                   && gold_u_chan_read_word_q == gate_u_chan_read_word_q
+                   && gold_u_chan_access_stage_q == gate_u_chan_access_stage_q
+                   && gold_state_dout == gate_state_dout;
+  wire extra = gate_u_chan_read_valid_q && !gold_u_chan_read_valid_q && !gold_u_chan_access_stage_q;
+  wire read_ok = (!gold_u_chan_read_valid_q || gate_u_chan_read_valid_q)
+                 && (!extra || phase == IDLE || phase == INIT
+                     || (phase == FINISH && {1'"'"'b0, count} == read_finish + 7'"'"'d2));
+
+  // Ports by phase: reads in the start phase, pass writes in the finish at their counts
+  wire pass_port = gold_u_chan_port_enable_q && !gold_u_chan_port_access_q;
+  wire port_ok = (phase != START || !pass_port || (!gold_u_chan_port_write_q && count >= 6'"'"'d1 && count <= 6'"'"'d7
+                                                   && port_word == ((count == 6'"'"'d1) ? 3'"'"'d0 : count[2:0])))
+                 && (phase != START || count < 6'"'"'d1 || count > 6'"'"'d7 || pass_port)
+                 && (phase != START || count < 6'"'"'d2 || count > 6'"'"'d8
+                     || (gold_u_chan_read_valid_q && !gold_u_chan_access_stage_q
+                         && read_word == ((count == 6'"'"'d2) ? 3'"'"'d0 : count[2:0] - 3'"'"'d1)))
+                 && (phase != RUN || !pass_port)
+                 && (phase != FINISH || !pass_port || (gold_u_chan_port_write_q
+                                                       && {1'"'"'b0, count} == port_finish + 7'"'"'d1))
+                 && (!gold_u_chan_port_access_q || gold_u_chan_port_enable_q);
+
+  // Parameters valid from the start'"'"'s sixth cycle to the finish, and the finish'"'"'s first write seen
+  wire params_ok = gold_u_chan_params_valid_q == ((phase == START && count >= 6'"'"'d6) || phase == RUN
+                                                  || phase == FINISH)
+                   && (!gold_finish_written || (phase == FINISH && count >= 6'"'"'d12) || phase == IDLE)
+                   && (!(phase == FINISH && count >= 6'"'"'d12) || gold_finish_written);
+
+  // Access bytes agree at the end of every read
+  wire access_ok = (!gold_read_accepted || (gold_u_chan_port_access_q && !gold_u_chan_port_write_q))
+                   && (!gold_read_staged || (gold_u_chan_access_stage_q && gold_u_chan_read_valid_q))
+                   && (!gold_read_done || (gold_u_chan_access_sout_q == gate_u_chan_access_sout_q
+                                           && gold_u_chan_access_rout_q == gate_u_chan_access_rout_q));
+
+  wire words_ok = (differ_received || (gold_u_chan_rin_q == gate_u_chan_rin_q
+                                                      && gold_u_chan_sin_q == gate_u_chan_sin_q))
+                  && (differ_step || (gold_u_chan_step_q == gate_u_chan_step_q
+                                                         && gold_u_chan_shift_q == gate_u_chan_shift_q))
+                  && (differ_wmax || gold_u_chan_wmax_q == gate_u_chan_wmax_q)
+                  && (differ_head || gold_u_chan_head_q == gate_u_chan_head_q)
+                  && (differ_levels || (gold_u_chan_level_x_q == gate_u_chan_level_x_q
+                                                         && gold_u_chan_level_s_q == gate_u_chan_level_s_q
+                                                         && gold_u_chan_level_e_q == gate_u_chan_level_e_q
+                                                         && gold_u_chan_level_n_q == gate_u_chan_level_n_q))
+                  && (differ_hangover || gold_u_chan_hangover_q == gate_u_chan_hangover_q)
+                  && (differ_noise || gold_u_chan_lfsr_q == gate_u_chan_lfsr_q);
+
+  wire derived_ok = gold_u_chan_x_q == gate_u_chan_x_q && gold_u_chan_s_q == gate_u_chan_s_q
+                    && gold_u_chan_floor_q == gate_u_chan_floor_q
+                    && gold_u_chan_gain_shift_q == gate_u_chan_gain_shift_q
+                    && gold_u_chan_magnitude_q == gate_u_chan_magnitude_q
+                    && gold_u_chan_multiplicand_q == gate_u_chan_multiplicand_q
+                    && gold_u_chan_product_q == gate_u_chan_product_q
+                    && gold_u_chan_comfort_noise_q == gate_u_chan_comfort_noise_q
+                    && gold_u_chan_e_q == gate_u_chan_e_q && gold_u_chan_double_talk_q == gate_u_chan_double_talk_q
+                    && gold_u_chan_output_sample_q == gate_u_chan_output_sample_q
+                    && gold_u_chan_sout_q == gate_u_chan_sout_q;
+
+  assign bad = trigger || !counts_in_range || !same_port || !read_ok || !port_ok || !params_ok || !access_ok
+               || !words_ok || !derived_ok;'
+
+  echo "mutant_equiv: 104, lec_channel_unit.sv:$line_read of release $release, '~port_write_q' stuck at 1 for" \
+    "read_valid_q"
+  make_copies "$out/m104" lec_channel_unit.sv 1 \
+    "${line_read}s/read_valid_q <= port_enable_q & ~port_write_q;/read_valid_q <= port_enable_q;/" $unit_sources
+  build_miter "$out/m104" "--top lec_channel_unit" "$unit_sources" "$harness_read" async2sync "$read_exposed" \
+    "$read_invariant"
+  check "$out/m104" proved
+
+  echo "mutant_equiv: self-test, '~port_write_q' stuck at 0 on the same line"
+  make_copies "$out/m104_stuck" lec_channel_unit.sv 1 \
+    "${line_read}s/read_valid_q <= port_enable_q & ~port_write_q;/read_valid_q <= 1'b0;/" $unit_sources
+  build_miter "$out/m104_stuck" "--top lec_channel_unit" "$unit_sources" "$harness_read" async2sync "$read_exposed" \
+    "$read_invariant"
+  check "$out/m104_stuck" counterexample
+fi
+
 # Report
 runs=6
 if [ "$release" = 1.2 ]; then
   runs=10
+fi
+if [ "$release" = 1.3 ]; then
+  runs=12
 fi
 if [ "$failures" -ne 0 ]; then
   echo "mutant_equiv: FAIL, release $release, $failures of $runs runs not as expected"

@@ -58,7 +58,8 @@ wait
 step overrun-chip-unchanged
 step signoff-kupa_lec_overrun-run &
 (step scan-shift-overrun; step four-state-overrun; step utilization-overrun; step floorplan-check-overrun; \
-  step overrun-check; step base-xor; step base-xor-probe; step idle-power-overrun) &
+  step overrun-check; step base-xor; step base-xor-probe; step overrun-issue-probe; step frame-restart-case; \
+  step idle-power-overrun) &
 step signoff-lec_core_overrun-release &
 wait
 
@@ -72,8 +73,8 @@ echo "signoff: summary"
 names=(flow-final chip bypass-lec_core bypass-chip spares-lec_core spares-chip overrun-lec_core release-checksums
   overrun-chip overrun-chip-unchanged signoff-lec_core_overrun-run signoff-kupa_lec_overrun-run scan-shift-overrun
   four-state-overrun utilization-overrun floorplan-check-overrun overrun-check base-xor base-xor-probe
-  idle-power-overrun flat-timing-overrun ir-em-overrun signoff-lec_core_overrun-release
-  signoff-kupa_lec_overrun-release)
+  overrun-issue-probe frame-restart-case idle-power-overrun flat-timing-overrun ir-em-overrun
+  signoff-lec_core_overrun-release signoff-kupa_lec_overrun-release)
 for name in "${names[@]}"; do
   if [[ ! -f $summary/$name.result ]]; then
     echo "$name FAIL no result"
