@@ -101,7 +101,7 @@ include tb/sims.mk
 include eco/eco.mk
 
 # Build of every release and full sign-off of the newest
-# Each release is built from its committed files, releases 1.0 to 1.2 are compared with their recorded databases,
+# Each release is built from its committed files, releases 1.0 to 1.3 are compared with their recorded databases,
 # and release 1.3 is signed off at both levels, at the release bars too, with the project's own checks.
 # scripts/signoff_all.sh orders the steps, runs the independent ones side by side and writes the summary. The
 # *-run targets sign off what is already built and never rebuild it; those of releases 1.0 and 1.1 rerun their
@@ -130,7 +130,7 @@ signoff-kupa_lec: flow-final chip
 signoff: | $(BUILD)
 	SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash scripts/signoff_all.sh
 
-# Databases of releases 1.0 to 1.2 against the checksums recorded at their release
+# Databases of releases 1.0 to 1.3 against the checksums recorded at their release
 release-checksums:
 	grep -v '^#' signoff/release_checksums.sha256 | sha256sum --check --strict
 

@@ -35,7 +35,7 @@ Each release has its own make targets. ``build/`` holds every result, is best ma
    * - ``make chip``
      - the chip around the routed partition: pad ring, grid, routes, seal ring, fill and GDS
    * - ``make signoff``
-     - every release from a clean checkout, each from the one before; releases 1.0 to 1.2 compared with the
+     - every release from a clean checkout, each from the one before; releases 1.0 to 1.3 compared with the
        checksums recorded at their release (``make release-checksums``); ``signoff`` on both levels of release 1.3,
        at the release bars too, and its own checks, with a summary (hours)
    * - ``make signoff-lec_core-run`` and so on
@@ -66,6 +66,18 @@ Each release has its own make targets. ``build/`` holds every result, is best ma
        same on a copy with one Activ shape moved, which must fail
    * - ``make overrun-bench-probe``
      - release 1.3's overrun run on release 1.2's RTL, which must fail on the held-store fault
+   * - ``make overrun-issue-probe``
+     - release 1.3's overrun run with a probe of the held store's issue cycle, which fails unless exactly one step of
+       the sweep arrives in that cycle and is counted
+   * - ``make frame-restart-case``
+     - the early frame sync case of release 1.3's bench in a configuration of its own, a listed miss of every
+       release (design review, L2), which reads OPEN while every mismatch is in timeslot 2
+   * - ``make overrun-held``, ``make signoff-lec_core_overrun_held``
+     - the trial of release 1.3's change with every other net held, on release 1.2's final database, and its
+       frozen, goals, DRC, antenna and slack checks (not a release)
+   * - ``make overrun-held-wires``, ``make overrun-held-wires-probe``
+     - every net's wires of the trial against release 1.2's, and the same with one more net's wires taken off,
+       which must fail
    * - ``make handoff``
      - collects GDS, LEF, Liberty, netlists, SPEF and SDC of both levels of each release into ``build/handoff/1.0``,
        ``1.1``, ``1.2`` and ``1.3``, each with a manifest, from each release's last sign-off runs; ``make
@@ -569,11 +581,14 @@ Its sign-off configurations are ``signoff/lec_core_overrun.toml``, whose ``[froz
 partition with the base layers kept, and ``signoff/kupa_lec_overrun.toml``, whose start is release 1.0's chip
 database, since the chip's top level is unchanged since release 1.0.
 
-The figures below come from release 1.3's build and sign-off runs at commit dac30ee on the release 1.2 databases of
-the clean-checkout run that started at b1e5b0c, not from a clean-checkout run of release 1.3. The sign-off runs
-recorded their figures in ``runs/signoff.csv``; the flat timing is in ``runs/overrun_flat_timing.txt``.
-``lec_core-overrun`` gave SIGNOFF PASS with 30 checks, and 31 at the release bars, and ``kupa_lec-overrun`` gave
-SIGNOFF PASS with 31 checks, and 32 at the release bars. ``make handoff-overrun`` collected 25 views of release 1.3 in ``build/handoff/1.3``.
+The figures below come from the clean-checkout ``make signoff SIGNOFF_FLAGS=--record`` of commit 12a79a3, which
+built releases 1.0 to 1.3 in one run of about four hours, each from the one before, and found releases 1.0 to 1.2
+equal to their recorded checksums (``runs/release_13_summary.txt``). Its release 1.3 databases and figures are those of
+the first build of 1.3 (built at commit 6af8abf, signed off at dac30ee) on the earlier run's release 1.2 databases. The sign-off runs recorded their
+figures in ``runs/signoff.csv``; the flat timing is in ``runs/overrun_flat_timing.txt``. ``lec_core-overrun`` gave
+SIGNOFF PASS with 29 checks, and 30 at the release bars, and ``kupa_lec-overrun`` gave SIGNOFF PASS with 30 checks,
+and 31 at the release bars; ``lock`` is not applicable in a clean checkout, and passed in the project's folder at
+dac30ee (30 and 31 checks, 31 and 32 at the release bars). ``make handoff-overrun`` collected 25 views of release 1.3 in ``build/handoff/1.3``.
 
 .. list-table:: Release 1.3 against its targets
    :header-rows: 1
@@ -642,7 +657,8 @@ SIGNOFF PASS with 31 checks, and 32 at the release bars. ``make handoff-overrun`
      - ``signoff`` coverage
    * - Mutants, all modules and control logic
      - 85% and 70%
-     - partition 93.3% and 75%, chip 93.3% and 95%, with the survivors of ``mutants/mutants.csv``
+     - partition 93.3% and 75%, chip 93.3% and 95%, with the survivors of ``mutants/mutants.csv``; partition
+       93.3% and 80% at commit 643b8fd
      - ``signoff`` mutants, ``scripts/mutant_equiv.sh 1.3``
 
 Closed in release 1.3:
@@ -656,7 +672,13 @@ Closed in release 1.3:
   a case that a partition mutant of the conflict term survived; it fails on release 1.2's RTL.
 - Release 1.2's chip sign-off passes with release 1.0's chip database as its frozen start, and release 1.2's
   checksums are recorded.
+- One clean-checkout ``make signoff`` of commit 12a79a3 built all four releases and signed off release 1.3, and
+  release 1.3's partition checksums are recorded.
+- After that run, at commit 643b8fd, the overrun run sweeps an arrival across the cycle in which a held store
+  issues (``make overrun-issue-probe`` shows that one step lands in it), a directed case disables a held
+  channel's slot-bit-4 partner, and the partition survivors 90, 92, 96 and 104 are caught or proved. The new
+  cases pass on release 1.3's RTL and final netlists (``signoff`` bench and gatesim at that commit).
 
-Open in release 1.3: the clean-checkout run of all four releases, the 15 neighbouring nets that the ECO reroutes,
-the issuing-cycle case and the disabled-partner case that the bench does not aim at, and the 4.2 um by which three
-cells exceed the spare reach once two groups are spent (README, "Closed and open").
+Open in release 1.3: the 15 neighbouring nets that the ECO reroutes, which a trial with every other net held avoids
+(``make overrun-held``, not a release), the 4.2 um by which three cells exceed the spare reach once two groups are
+spent, and the early frame sync fault L2 of every release (README, "Closed and open").

@@ -2,6 +2,11 @@
 source flow/common/kit.tcl
 source flow/lec_core/settings.tcl
 source eco/overrun_settings.tcl
+
+# Read a trial's own settings over the release's
+if {[info exists ::env(OVERRUN_SETTINGS)]} {
+  source $::env(OVERRUN_SETTINGS)
+}
 set build $::env(FLOW_BUILD)
 set ::clock_tree_built 1
 
@@ -515,11 +520,7 @@ if {[dict size $changed] != $overrun(nets_changed)} {
   flow_error "[dict size $changed] nets change, not the $overrun(nets_changed) stated"
 }
 
-# Route the changed nets alone
-# Every other routed net is held as a special net whose wires are special copies of its own, so the detailed router
-# can neither move nor reroute it. The copies are removed after the route and each held net's own wires are checked
-# against their shapes before the route. The held nets' global routes are taken off while they are held, since the
-# router reads a route guide only for a net that it routes, and put back after.
+# Take the changed nets' wires off and route them globally
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -527,30 +528,28 @@ dict for {name net} $changed {
 }
 global_route -end_incremental -congestion_report_file $build/reports/overrun_congestion.rpt -allow_congestion
 
-proc wire_shapes {wire} {
-  set shapes {}
-  set iterator [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $iterator begin $wire
-  while {[$iterator getNextPath $path]} {
-    while {[$iterator getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      set box [$shape getBox]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lappend shapes [list via $via {*}[$shape getViaXY]]
-      } else {
-        lappend shapes [list wire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
+# Hand the changed nets to sessions of their own
+# Held nets crash the detailed router of this session as it writes its result (updateDbAccessPoints), so the
+# patched database and its DEF are written with the changed nets unrouted, and the changed and released nets are
+# listed with their global routes. eco/overrun_route.tcl routes them from the DEF with every other net held, and
+# eco/overrun_splice.tcl puts their wires into this database.
+if {$overrun(hold) eq "scratch"} {
+  set out [open $build/9_patch_nets.txt w]
+  dict for {name net} $changed {
+    puts $out [list net $name [net_guides $net]]
   }
-  return $shapes
+  foreach name $overrun(released) {
+    set net [find_net $name]
+    puts $out [list released [$net getName] [net_guides $net]]
+  }
+  close $out
+  save_stage $build/9_patch.odb
+  write_def $build/9_patch.def
+  puts "flow: wrote $build/9_patch.def"
+  exit 0
 }
 
+# Record every other net's wires
 set before {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $changed [$net getName]]} continue
@@ -559,30 +558,19 @@ foreach net [$block getNets] {
   }
 }
 
+# Route the changed nets alone
+# Every other routed net is held as a special net whose wires are special copies of its own, so the detailed router
+# can neither move nor reroute it. The copies are removed after the route and each held net's own wires are checked
+# against their shapes before the route. The held nets' global routes are taken off while they are held, since the
+# router reads a route guide only for a net that it routes, and put back after.
 set held {}
 if {$overrun(hold) ne "none"} {
   dict for {name entry} $before {
     lassign $entry net shapes
     if {$overrun(hold) eq "clock" && [$net getSigType] ne "CLOCK"} continue
-    set copy [odb::dbSWire_create $net ROUTED]
-    foreach shape $shapes {
-      if {[lindex $shape 0] eq "via"} {
-        lassign $shape kind via x y
-        odb::dbSBox_create $copy $via $x $y NONE
-      } else {
-        lassign $shape kind layer x1 y1 x2 y2
-        odb::dbSBox_create $copy $layer $x1 $y1 $x2 $y2 NONE
-      }
-    }
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    dict set held $name [list $net $guides]
+    dict set held $name [list $net [net_guides $net]]
     $net clearGuides
-    $net setSpecial
+    hold_net $net
   }
   puts "flow: [dict size $held] nets held"
 }
@@ -595,12 +583,7 @@ dict for {name entry} $held {
     odb::dbSWire_destroy $copy
   }
   $net clearSpecial
-  foreach entry $guides {
-    lassign $entry layer via_layer x1 y1 x2 y2 congested jumper connected
-    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
-    $guide setIsJumper $jumper
-    $guide setIsConnectedToTerm $connected
-  }
+  add_guides $net $guides
 }
 
 # List the other nets that the router moved
@@ -623,15 +606,6 @@ foreach name [lsort [dict keys $changed]] {
   }
 }
 
-
 # Check the antennas of the changed nets
 # A changed net over the rule takes the diode of the group that drives it, and is routed again.
-set violations [check_antennas -verbose]
-puts "flow: $violations antenna violations after the route"
-if {$violations} {
-  flow_error "the changed nets break the antenna rule"
-}
-
-report_worst_slack -max
-report_worst_slack -min
-save_stage $::env(OVERRUN_OUTPUT)
+save_change $::env(OVERRUN_OUTPUT)

@@ -273,3 +273,140 @@ proc record_release {names release} {
   }
   puts "flow: $count cells of release $release recorded"
 }
+
+# List a wire's shapes, patches included, by layer and via name
+proc wire_shapes {wire} {
+  set shapes {}
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend shapes [list via [$via getName] {*}[$shape getViaXY]]
+      } else {
+        set box [$shape getBox]
+        lappend shapes [list wire [[$shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+
+  # Add the patches, which the path iterator skips
+  # A patch is stored as four offsets from the last point, on the layer that the path has reached.
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_POINT} {
+      lassign [$decoder getPoint] x y
+    } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint_ext] x y
+    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+      set id [$decoder getJunctionId]
+      lappend shapes [list wire [[$decoder getLayer] getName] [expr {$x + [$wire getData $id]}] \
+        [expr {$y + [$wire getData [expr {$id + 1}]]}] [expr {$x + [$wire getData [expr {$id + 2}]]}] \
+        [expr {$y + [$wire getData [expr {$id + 3}]]}]]
+    }
+  }
+  return $shapes
+}
+
+# Hold a net as a special net, with its own shapes as special wires
+proc hold_net {net} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set copy [odb::dbSWire_create $net ROUTED]
+  foreach shape [wire_shapes [$net getWire]] {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape kind name x y
+      set via [$tech findVia $name]
+      if {$via eq "NULL"} {
+        set via [$block findVia $name]
+      }
+      odb::dbSBox_create $copy $via $x $y NONE
+    } else {
+      lassign $shape kind name x1 y1 x2 y2
+      odb::dbSBox_create $copy [$tech findLayer $name] $x1 $y1 $x2 $y2 NONE
+    }
+  }
+  $net setSpecial
+}
+
+# List a net's global routes by layer name
+proc net_guides {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [[$guide getLayer] getName] [[$guide getViaLayer] getName] [$box xMin] [$box yMin] \
+      [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  return $guides
+}
+
+proc add_guides {net guides} {
+  set tech [[ord::get_db] getTech]
+  foreach entry $guides {
+    lassign $entry layer via_layer x1 y1 x2 y2 congested jumper connected
+    set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] \
+      [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $connected
+  }
+}
+
+# Read the nets that a held route takes, each with its kind (net or released) and its global routes
+proc patch_nets {file} {
+  set nets {}
+  set in [open $file]
+  while {[gets $in line] >= 0} {
+    lassign $line kind name guides
+    dict set nets $name [list $kind $guides]
+  }
+  close $in
+  return $nets
+}
+
+# List the signal nets whose wires differ between a block and a base, leaving out the names in skip
+# A net of only one of the two counts as rerouted.
+proc rerouted_nets {block base skip} {
+  set rerouted {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $skip $name]} continue
+    set match [$base findNet $name]
+    if {$match eq "NULL" || [wire_list $net] ne [wire_list $match]} {
+      lappend rerouted $name
+    }
+  }
+  foreach net [$base getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ni {POWER GROUND} && ![dict exists $skip $name] && [$block findNet $name] eq "NULL"} {
+      lappend rerouted $name
+    }
+  }
+  return [lsort $rerouted]
+}
+
+proc wire_list {net} {
+  if {[$net getWire] eq "NULL"} {
+    return {}
+  }
+  return [wire_shapes [$net getWire]]
+}
+
+# Check the antennas and write the changed database
+proc save_change {output} {
+  set violations [check_antennas -verbose]
+  puts "flow: $violations antenna violations after the route"
+  if {$violations} {
+    flow_error "the changed nets break the antenna rule"
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+  save_stage $output
+}

@@ -232,3 +232,11 @@ Both levels were signed off with ``--record`` at commit dac30ee on this build (`
 of the 1.3 RTL, and ``gatesim`` passed every bench run, the overload phases included, on the final netlist. The
 chip's ``frozen`` against release 1.0's chip database counted no cell added and no net rerouted. At the release
 bars the partition passed with 31 checks and the chip with 32.
+
+The clean-checkout ``make signoff`` of commit 12a79a3 rebuilt release 1.2 equal to its checksums and then this ECO,
+whose database came out byte for byte the same (``e59cd8f3...``, now in ``signoff/release_checksums.sha256``). Its
+sign-off runs gave the same figures in ``runs/signoff.csv``, SIGNOFF PASS with 29 and 30 checks, 30 and 31 at the
+release bars, since ``lock`` is not applicable outside the project's folder (``runs/release_13_summary.txt``).
+
+A trial with every other net held routes the same change without moving any neighbour
+(``runs/lec_core_overrun_held.rst``); release 1.3 itself is built as recorded here.

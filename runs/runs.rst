@@ -263,3 +263,33 @@ uncertainty alone. Area is the standard-cell area in um2.
      - 0
      - 0
      - 886,278
+   * - release (clean checkout), releases 1.0 to 1.3
+     - 12a79a3
+     - lec_core-overrun and kupa_lec-overrun SIGNOFF PASS, at the release bars too; every own check passed; 1.0 to
+       1.2 databases equal to their checksums, 1.3's equal to the build at 6af8abf
+     - +0.001 (clk)
+     - 0.00
+     - 0.030
+     - 0
+     - 0
+     - 886,278
+   * - build/lec_core_overrun_held, first build (trial of release 1.3's change with every other net held)
+     - 12a79a3 plus the trial's scripts, two neighbours released, 4 threads
+     - routed, 25 nets changed and 2 released neighbours rerouted, no clock net; frozen, goals, routing, DRC,
+       antenna and slack passed
+     - +0.001 (clk)
+     - 0.00
+     - 0.030
+     - 0
+     - 0
+     - 886,278
+   * - build/lec_core_overrun_held (trial, strict hold, not a release)
+     - 12a79a3 plus the committed trial scripts, 8 threads
+     - routed, 25 nets changed and no other net rerouted, no clock net; frozen, goals (25), DRC, antenna and slack
+       passed
+     - +0.001 (clk)
+     - 0.00
+     - 0.030
+     - 0
+     - 0
+     - 886,278

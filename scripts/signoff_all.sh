@@ -1,9 +1,10 @@
 #!/bin/bash
 # Build of every release and sign-off of the newest
 # Each step runs even when an earlier one fails, and steps that share no input run side by side. Each release is an
-# ECO on the partition and final chip of the one before, so its steps follow theirs. Releases 1.0 to 1.2 are
-# rebuilt and compared with the checksums recorded at their release; release 1.3 is signed off in full and at the
-# release bars, with its own checks. The summary gives each step's verdict and its last result line.
+# ECO on the partition and final chip of the one before, so its steps follow theirs. Releases 1.0 to 1.2 and
+# release 1.3's partition are rebuilt and compared with the checksums recorded at their release; release 1.3 is
+# signed off in full and at the release bars, with its own checks. The summary gives each step's verdict and its last
+# result line.
 set -uo pipefail
 summary=build/summary
 mkdir -p "$summary"
@@ -46,7 +47,7 @@ step spares-chip &
 step overrun-lec_core FLOW_THREADS=${ECO_THREADS:-8} &
 wait
 
-# Compare releases 1.0 to 1.2 with their recorded databases, build release 1.3's chip and sign off its partition
+# Compare releases 1.0 to 1.3 with their recorded databases, build release 1.3's chip and sign off its partition
 step release-checksums
 step overrun-chip &
 step signoff-lec_core_overrun-run &
