@@ -123,7 +123,8 @@ Open:
   `make overrun-held` (not a release) makes the same change and routes the 25 nets in sessions read from the DEF
   with every other net held as a special net, and splices them in: no other net rerouted, no clock net, 0 route,
   DRC and antenna violations, setup +0.0008 ns as in release 1.2 (`runs/lec_core_overrun_held.rst`). Release 1.3
-  keeps its signed-off build; taking the trial's method needs its full sign-off and a clean-checkout run.
+  keeps its signed-off build; taking the trial's method needs its full sign-off and a clean-checkout run. The item
+  stands in `signoff/pending` as `overrun_routes` with its figure and its four attempts.
 - After a frame sync in the last bit of an even timeslot, which the interface allows, timeslot 2 of the new frame
   sends 0xFF on Sout and Rout instead of channel 2's bytes, in every release (design review, L2). The bench's
   `+test=frame_restart` run shows it in a configuration of its own (`make frame-restart-case`, 6 of 1,082 bytes),
