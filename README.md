@@ -145,5 +145,5 @@ Open:
 - The kit's pad LEF has no antenna data, so the nets from the partition's outputs to the output pads' `c2p` pins
   and every pad pin are not judged for antennas.
 - LANES = 3 is not built. It would give 24 channels and seven SRAMs against the specification's 32 and nine.
-- CI took 53 minutes on 4bbccdd (`make test` 45), against an aim of 20: `make test` runs every release's bench,
+- CI took about 50 minutes on 4bbccdd (`make test` 45), against an aim of 20: `make test` runs every release's bench,
   mutants and proofs one after another.
