@@ -151,12 +151,37 @@ foreach point $points {
   dict incr per_region $region
 }
 
+# Read the release before, whose spare cells in use are told from this one's
+set base_block ""
+if {[info exists ::env(SPARES_BASE)]} {
+  set base [odb::dbDatabase_create]
+  odb::read_db $base $::env(SPARES_BASE)
+  set base_block [[$base getChip] getBlock]
+}
+
+proc wired_in {block name} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # List the cells taken and the inventory left
 foreach entry $used_cells {
   lassign $entry name master region
   set inst [$block findInst $name]
   lassign [centre_of $inst] x y
-  puts [format "spare_check: used %s (%s, region %s) at %.1f %.1f um" $name $master $region \
+  set release ""
+  if {$base_block ne ""} {
+    set release [expr {[wired_in $base_block $name] ? ", $::env(SPARES_BASE_LABEL)" : ", $::env(SPARES_LABEL)"}]
+  }
+  puts [format "spare_check: used %s (%s, region %s%s) at %.1f %.1f um" $name $master $region $release \
     [expr {$x / $dbu}] [expr {$y / $dbu}]]
 }
 dict for {key count} $inventory {

@@ -1,8 +1,7 @@
-# lec_core release 1.3 splice of the changed nets
+# lec_core splice of the changed nets
 source flow/common/kit.tcl
 source flow/lec_core/settings.tcl
-source eco/overrun_settings.tcl
-source $::env(OVERRUN_SETTINGS)
+source $::env(HELD_SETTINGS)
 set build $::env(FLOW_BUILD)
 set ::clock_tree_built 1
 
@@ -134,14 +133,14 @@ dict for {name text} $routes {
 }
 puts "flow: [dict size $routes] routed nets spliced"
 
-# Compare every other net's wires with release 1.2's
+# Compare every other net's wires with the base's
 set base [odb::dbDatabase_create]
-odb::read_db $base $::env(OVERRUN_INPUT)
+odb::read_db $base $::env(HELD_BASE)
 set moved [rerouted_nets $block [[$base getChip] getBlock] $own]
 puts "flow: [llength $moved] other nets rerouted: $moved"
 puts "flow: nets_rerouted [expr {[dict size $own] + [llength $moved]}]"
-if {[llength $moved] > $overrun(neighbours)} {
-  flow_error "[llength $moved] other nets moved, more than the $overrun(neighbours) stated"
+if {[llength $moved] > $held(neighbours)} {
+  flow_error "[llength $moved] other nets moved, more than the $held(neighbours) stated"
 }
 
-save_change $::env(OVERRUN_OUTPUT)
+save_change $::env(HELD_OUTPUT)

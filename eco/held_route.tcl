@@ -1,11 +1,10 @@
-# lec_core release 1.3 changed nets, routed with every other net held
+# lec_core changed nets, routed with every other net held
 source flow/common/kit.tcl
 source flow/lec_core/settings.tcl
-source eco/overrun_settings.tcl
-source $::env(OVERRUN_SETTINGS)
+source $::env(HELD_SETTINGS)
 source eco/procs.tcl
 set build $::env(FLOW_BUILD)
-set pass $::env(OVERRUN_PASS)
+set pass $::env(HELD_PASS)
 
 # Choose the nets of this pass
 # The first pass routes the changed and released nets. The second routes again those of the first that break the
@@ -54,7 +53,7 @@ puts "flow: pass $pass routes [dict size $routed] nets"
 # Each signal net becomes a special net whose special wires are its own shapes, patches included, so the router
 # routes this pass's nets alone and treats every other wire as fixed. The released nets keep their wires, which the
 # router changes only where it must.
-set held 0
+set held_count 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $routed [$net getName]]} continue
   if {[$net getWire] ne "NULL"} {
@@ -63,9 +62,9 @@ foreach net [$block getNets] {
   } else {
     $net setSpecial
   }
-  incr held
+  incr held_count
 }
-puts "flow: $held nets held"
+puts "flow: $held_count nets held"
 
 # Route the nets of this pass
 # A pin that the change wires up can lie under a held net's Metal2 wire, as REVISION bit 0's tie-high does under
@@ -73,12 +72,12 @@ puts "flow: $held nets held"
 # below Metal4: a jog up to Metal4 near its driver had left the long Metal3 wire beyond it without the driver's
 # diffusion while Metal3 is etched.
 if {$pass == 1} {
-  set layers $overrun(route_min_layer)-$route(max_layer)
+  set layers $held(route_min_layer)-$route(max_layer)
 } else {
-  set layers $route(min_layer)-$overrun(antenna_max_layer)
+  set layers $route(min_layer)-$held(antenna_max_layer)
 }
 set_routing_layers -signal $layers -clock $route(clock_min_layer)-$route(max_layer)
-set report $build/reports/overrun_route_$pass.rpt
+set report $build/reports/held_route_$pass.rpt
 detailed_route -output_drc $report -droute_end_iter $route(end_iteration) -verbose 1
 write_def $build/9_route_$pass.def
 puts "flow: pass $pass routed on $layers, wrote $build/9_route_$pass.def"
