@@ -5,12 +5,12 @@ PYTHON ?= python3
 BUILD := build
 export TMPDIR ?= /tmp
 
-.PHONY: all test bench mutants mutant-equiv coverage cases cases-check model-check place floorplan-check chip-synth early ci help
+.PHONY: all test function-history bench mutants mutant-equiv coverage cases cases-check model-check place floorplan-check chip-synth early ci help
 
 all: test
 
 help:
-	@echo "make test          bench, lock and design checks, mutants of every release (the CI test command)"
+	@echo "make test          lock, design, bench, mutants and coverage of the newest release (the CI test command)"
 	@echo "make cases         regenerate tests/cases from the reference model"
 	@echo "make model-check   convergence check of the reference model"
 	@echo "make place         lec_core through global placement"
@@ -32,27 +32,38 @@ model-check:
 	$(PYTHON) model/check_convergence.py
 
 # Function checks by signoff
-# Releases 1.1 to 1.3 are checked on their patched copies of the sources. Each run has a folder of its own, since a run empties
-# its folder and the sign-off runs' reports must stay.
+# make test checks the newest release, 1.4, on its patched copy of the sources, with the fixed subset of its sweeps
+# that its bench runs. The earlier releases' benches, mutants and proofs and the full sweeps run in make signoff, each
+# release on its own sources. Each run has a folder of its own, since a run empties its folder.
+SIGNOFF_FUNCTION_JOBS ?= 14
+
 test: | $(BUILD)
 	$(PYTHON) model/gen_cases.py --out tests/cases --check
-	signoff run signoff/kupa_lec.toml --only lock,design,bench,mutants,coverage -j 12 \
+	$(MAKE) --no-print-directory reframe-src
+	signoff run signoff/kupa_lec_reframe.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_FUNCTION_JOBS) \
+	  --out build/signoff/kupa_lec_reframe.function
+	bash scripts/mutant_equiv.sh 1.4
+
+# Benches, mutants and proofs of releases 1.0 to 1.3, each on its own sources
+function-history: | $(BUILD)
+	signoff run signoff/kupa_lec.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_FUNCTION_JOBS) \
 	  --out build/signoff/kupa_lec.function
 	bash scripts/mutant_equiv.sh 1.0
 	$(MAKE) --no-print-directory bypass-src
 	bash scripts/mutant_equiv.sh 1.1
-	signoff run signoff/kupa_lec_bypass.toml --only lock,design,bench,mutants,coverage -j 12 \
+	signoff run signoff/kupa_lec_bypass.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_FUNCTION_JOBS) \
 	  --out build/signoff/kupa_lec_bypass.function
 	$(MAKE) --no-print-directory spares-src
 	bash scripts/mutant_equiv.sh 1.2
-	signoff run signoff/kupa_lec_spares.toml --only lock,design,bench,mutants,coverage -j 12 \
+	signoff run signoff/kupa_lec_spares.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_FUNCTION_JOBS) \
 	  --out build/signoff/kupa_lec_spares.function
 	$(MAKE) --no-print-directory overrun-src
 	bash scripts/mutant_equiv.sh 1.3
-	signoff run signoff/kupa_lec_overrun.toml --only lock,design,bench,mutants,coverage -j 12 \
+	signoff run signoff/kupa_lec_overrun.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_FUNCTION_JOBS) \
 	  --out build/signoff/kupa_lec_overrun.function
 	$(MAKE) --no-print-directory overrun-bench-probe
 	$(MAKE) --no-print-directory overrun-issue-probe
+	@echo "function-history: PASS"
 
 bench: | $(BUILD)
 	signoff run signoff/kupa_lec.toml --only lock,design,bench --out build/signoff/kupa_lec.bench
@@ -69,6 +80,8 @@ mutant-equiv: | $(BUILD)
 	bash scripts/mutant_equiv.sh 1.2
 	$(MAKE) --no-print-directory overrun-src
 	bash scripts/mutant_equiv.sh 1.3
+	$(MAKE) --no-print-directory reframe-src
+	bash scripts/mutant_equiv.sh 1.4
 
 include flow/flow.mk
 include flow/floorplan_image.mk
@@ -102,7 +115,7 @@ include eco/eco.mk
 
 # Build of every release and full sign-off of the newest
 # Each release is built from its committed files, releases 1.0 to 1.3 are compared with their recorded databases,
-# and release 1.3 is signed off at both levels, at the release bars too, with the project's own checks.
+# and release 1.4 is signed off at both levels at the release bars, with the project's own checks.
 # scripts/signoff_all.sh orders the steps, runs the independent ones side by side and writes the summary. The
 # *-run targets sign off what is already built and never rebuild it; those of releases 1.0 and 1.1 rerun their
 # sign-off.
@@ -136,18 +149,22 @@ release-checksums:
 
 # Hand-off views of both levels of each release
 # The views must match what the last sign-off of each level read, so run each release's sign-off first. make signoff
-# signs off release 1.3 only, and make handoff-overrun collects its views after it.
+# signs off release 1.4 only, and make handoff-reframe collects its views after it.
 handoff-spares: spares-chip
 	$(PYTHON_EXE) scripts/handoff.py --build $(BUILD) --release 1.2 --out $(BUILD)/handoff/1.2
 
 handoff-overrun: overrun-chip
 	$(PYTHON_EXE) scripts/handoff.py --build $(BUILD) --release 1.3 --out $(BUILD)/handoff/1.3
 
-handoff: flow-final chip bypass-chip spares-chip overrun-chip
+handoff-reframe: reframe-chip
+	$(PYTHON_EXE) scripts/handoff.py --build $(BUILD) --release 1.4 --out $(BUILD)/handoff/1.4
+
+handoff: flow-final chip bypass-chip spares-chip overrun-chip reframe-chip
 	$(PYTHON_EXE) scripts/handoff.py --build $(BUILD) --release 1.0 --out $(BUILD)/handoff/1.0
 	$(PYTHON_EXE) scripts/handoff.py --build $(BUILD) --release 1.1 --out $(BUILD)/handoff/1.1
 	$(PYTHON_EXE) scripts/handoff.py --build $(BUILD) --release 1.2 --out $(BUILD)/handoff/1.2
 	$(PYTHON_EXE) scripts/handoff.py --build $(BUILD) --release 1.3 --out $(BUILD)/handoff/1.3
+	$(PYTHON_EXE) scripts/handoff.py --build $(BUILD) --release 1.4 --out $(BUILD)/handoff/1.4
 
 .PHONY: lec_core signoff signoff-lec_core signoff-kupa_lec signoff-lec_core-run signoff-kupa_lec-run signoff-lec_core-release \
-  signoff-kupa_lec-release handoff handoff-spares handoff-overrun release-checksums
+  signoff-kupa_lec-release handoff handoff-spares handoff-overrun handoff-reframe release-checksums

@@ -231,17 +231,21 @@ every release, so every release has the fault. The mutant sends channel 2's byte
        in the bench's first case). After an odd timeslot nothing is lost beyond timeslots 0 and 1, which the
        interface document lets send 0xFF.
      - low (one sample of channel 2 for each early frame sync)
-     - Open in every release. The fix needs an RTL or metal change to ``lec_tdm``, for example letting a buffer's
-       reference follow its toggle through a timeslot of its parity after the first bit, so that a late load is
-       dropped rather than cancel the next one (the change of mutant 94, run on this case only, not proved).
-     - the bench's ``+test=frame_restart`` run, in a sign-off configuration of its own (``make
-       frame-restart-case``), listed in ``signoff/pending``; it passes with the mutant's change
+     - Open in releases 1.0 to 1.3. Fixed in release 1.4 by metal alone: each reference follows its toggle in every
+       bit period of a timeslot of its parity and in the first two of every timeslot, so a late load is dropped
+       rather than cancel the next one (section "Release 1.4: late send loads after a frame restart" below).
+     - releases 1.0 to 1.3: the bench's ``+test=frame_restart`` run in a sign-off configuration of its own (``make
+       frame-restart-case``), listed in ``signoff/pending``. Release 1.4: the same run inside the sign-off bench's
+       ``+test=send_restart`` run, and ``+test=restart_sweep``, which puts the frame sync in each of the 256 bit
+       periods and fails on the release 1.3 RTL at the 32 that the specification gives
    * - L3
      - By the same mechanism, a load that reaches the TDM side after its own timeslot has started, as under a CLK
-       far below the nominal one, would cancel the next load into the same buffer.
+       far below the nominal one, cancels the next load into the same buffer.
      - low (outside the nominal clock)
-     - Open in every release, with L2.
-     - none; found by reading the RTL, not simulated
+     - Open in releases 1.0 to 1.3. Fixed in release 1.4 with L2 for a load seen by the second rising BCLK edge of
+       the following timeslot. A later load still cancels the next one, which no enable rule can avoid (N2).
+     - releases 1.0 to 1.3: none. Release 1.4: the ``+test=late_load`` run, whose points in the late row fail on
+       the release 1.3 RTL (``make reframe-sweeps``)
 
 Release 1.1: transparent bypass
 -------------------------------
@@ -521,3 +525,158 @@ found while the testbench was written.
      - low
      - The specification now states the sequencer's order. The overload scoreboard does not check the order.
      - documentation only
+
+Release 1.4: late send loads after a frame restart
+--------------------------------------------------
+
+The plan of release 1.4 (specification, section "Release 1.4: late send loads after a frame restart") was reviewed
+from the requirements and the plan, with the release 1.3 send side and sequencer RTL, the crossing sections of the
+specification and the two 1.3 ECO records, before the change was written. It found the fix sound for on-time loads at
+the nominal clocks, across the 31 to 0 boundary, for restarting frame syncs in every bit period, and for the three
+resets and scan, and gave N1 to N3. The rows after them were found while the change, its documents and its bench were
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - CLK restarts so that a load's toggle changes just after the sixth rising edge of its own timeslot s. The
+       synchronizer's second stage has it after the seventh edge, so the reference could take it only at the first
+       edge of timeslot s+1, which has the other parity, where the planned rule held it. The load for s+2 then
+       toggles the buffer back, and s+2 sends 0xFF as in release 1.3.
+     - high
+     - Each reference also takes its toggle in the first two bit periods of every timeslot. The on-time load of the
+       next timeslot of that parity follows an arrival sampled at the falling edge before the first of them, so it
+       cannot show before the third.
+     - ``+test=late_load``: its points in the last bit periods of timeslot s and the first of s+1 fail on the release
+       1.3 RTL and pass on release 1.4
+   * - N2
+     - CLK is stopped across the arrival of timeslot s and restarts in bit 2 of s+1. The late load for s and the load
+       for s+2 then both toggle buffer p inside s+1, and s+2 sends 0xFF on release 1.4 as on 1.3. A toggle cannot
+       count two events, so no enable rule gives the planned outcome for such a load.
+     - medium
+     - The table splits the late-load row at the second rising edge of the following timeslot and states the later
+       case as unchanged. The specification derives both CLK-side times (3,173.83 and 7,568.36 ns).
+     - ``+test=late_load``: its points from the last bit period of timeslot s into s+1 expect the unchanged outcome
+       on both releases
+   * - N3
+     - The plan let CI sit near 30 minutes. The requirements aim at 20, CI took about 50 on release 1.3, and release
+       1.4 adds a fifth bench and two sweeps.
+     - medium
+     - ``make test`` runs release 1.4's lock, design, bench, mutants and coverage with a fixed subset of the sweeps.
+       The earlier releases' benches, mutants and proofs and the full sweeps run in ``make signoff``, each on its
+       own release.
+     - CI's own timing on the landing, and the clean-checkout ``make signoff``
+   * - P1
+     - After a restarting frame sync, timeslot 0 of the new frame carries the rest of the byte that the sync cut
+       short, followed by ones, because the send shift registers go on shifting when no load is due. The documents
+       said that timeslots 0 and 1 send 0xFF. Both releases behave so.
+     - low
+     - The interface document gives timeslot 0's outcome for each bit period of the frame.
+     - ``+test=restart_sweep`` reports what timeslot 0 sent at each point (it passed with the rest of the cut byte
+       at 207 of the 224 mid-timeslot points on release 1.4) but does not check it, nor timeslot 1
+   * - P2
+     - The late-load row that release 1.4 leaves unchanged cannot be reached by one CLK stop across the arrival of
+       timeslot s, because such a stop also spans the arrival of s-1 and loses both arrivals. A stop long enough can
+       also lose a load rather than make it late, since a later arrival replaces a read that has not issued.
+     - low
+     - The specification states both. The bench lets CLK run three cycles after the arrival of s-1 and then stops it
+       across the arrival of s, which meets the pending store of s-1 and is counted as an overrun.
+     - ``+test=late_load``, whose row-3 points check OVERRUN_COUNT and the next frame's bytes
+   * - P3
+     - In releases 1.0 to 1.3 a core reset from bit 1 of timeslot 31 on, after an odd number of loads of even
+       timeslots since the last reset (which a frame restart can leave), changes the even toggle after timeslot 0
+       has started, and the change cancels the first load after the reset, that of timeslot 2.
+     - low
+     - Found by working the case through the RTL and by a scratch simulation of ``lec_tdm`` alone. Release 1.4 drops
+       the late change, so timeslot 2 keeps its byte. The interface document states the case for releases 1.0 to
+       1.3.
+     - none in the project's benches
+   * - P4
+     - The send side counts a toggle's changes modulo 2. A late load still pending at the start of timeslot c+4,
+       with the load for c+4 changing the toggle only in the last two bit periods before that start, sends c+4's
+       bytes, and the load for c+4 is then late in turn.
+     - low
+     - The specification states the rule, and the outcomes table assumes that the next load is on time.
+     - none
+   * - P5
+     - The first mapping of the ECO admitted a spare pin whose only access point had another net's Metal2 wire on the
+       neighbouring track, and the route with every other net held left a short there after 64 iterations. A later
+       choice rerouted a tie net whose other pins the held wires crowded.
+     - medium (layout only)
+     - A pin that the change wires needs an access point with its own and both neighbouring Metal2 tracks clear,
+       the other pins of the tie nets that a spare leaves need one that a via can land on, and the last complete
+       spare group of a region is not used.
+     - the ECO record's table of routes, and the release's route with 0 violations and 0 other nets rerouted
+
+The change itself, as its RTL, model and document patch, was then reviewed afresh from the requirements, the
+specification and the patch alone. That review rebuilt the send side of the patched ``lec_tdm`` with a modelled CLK
+side, ran both releases side by side, and found the rule sound for on-time loads at the nominal clocks, across the 31
+to 0 boundary, for restarting frame syncs in all 256 bit periods (matching the interface document's table), for held
+and repeated frame syncs, at both late-load limits, for core resets in each bit of timeslot 31 (P3) and for scan. It
+recomputed every derived figure and found them right. R1 to R7 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - CLK stays slow, so that every load lands 6.5 to 8.5 bit periods after its arrival (a CLK period of about 200
+       to 260 ns with 16-edge loads, or more with shorter ones). Release 1.3 then sends every timeslot's bytes,
+       because each late change is taken at the next start of its parity, when the buffer already holds that
+       timeslot's bytes. Release 1.4 drops every late load and sends 0xFF in every timeslot. The documents treated
+       the slow-CLK case as fixed.
+     - medium
+     - A toggle per buffer cannot keep both behaviours, and release 1.4 keeps the rule that a late load is never
+       sent in another timeslot's place. Such a CLK is far past the overload limit, where arrivals overrun anyway.
+       The specification and the interface document state each release's outcome for a run of late loads.
+     - none in the project's benches; the review's own simulation at CLK periods of 250 to 680 ns
+   * - R2
+     - No run covered the dropping of a late load, and the restart rows that release 1.4 changes were reasoning
+       only. ``+test=frame_restart`` accepts any byte in timeslots 0 and 1.
+     - medium
+     - The review saw the patch without its bench. The bench's ``+test=late_load`` and ``+test=restart_sweep`` runs
+       cover both, and the interface document states what timeslot 0 sends (P1).
+     - ``+test=late_load``, ``+test=restart_sweep``, and ``make reframe-sweeps`` on the release 1.3 RTL
+   * - R3
+     - The patch edits ``rtl/`` in place, and the ECO script, sign-off configuration and spare mapping are not in it.
+     - none in the design
+     - The patch is ``eco/reframe.patch``, which make applies to a copy of release 1.3's sources. The script, the
+       sign-off configurations and the mapping are in ``eco/`` and ``signoff/`` and in the ECO record.
+     - the clean-checkout ``make signoff``
+   * - R4
+     - The documents put the late-load limit at the start of the load's timeslot. A load landing 4,071 ns after its
+       arrival, before timeslot c+2 starts at 4,150 ns, is still late, since the limit is the seventh rising edge of
+       timeslot c+1 (3,173.83 ns).
+     - low
+     - Both documents define a late load by the seventh rising edge of the timeslot before its own.
+     - documentation; ``+test=late_load`` measures the limit at 978.1 ns before the timeslot starts
+   * - R5
+     - A stop of more than about 6,750 ns before a load also makes the load of the next timeslot late, and with a
+       steady CLK period above 473.02 ns the next load is never on time, so the late-load table's last row could
+       not apply as written.
+     - low
+     - Both documents state the case of the next timeslot and no longer give the steady period for that row.
+     - documentation
+   * - R6
+     - "Every other rising edge" read as alternate edges, and the interface row for a load seen in the first two bit
+       periods of a timeslot did not except that timeslot's own send decision.
+     - low
+     - The documents name the edges.
+     - documentation
+   * - R7
+     - The new comment in ``lec_tdm`` ran to six lines above the wrong statement.
+     - low
+     - It is two short comments above the statements they describe.
+     - none

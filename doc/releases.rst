@@ -18,8 +18,11 @@ Each release has its own make targets. ``build/`` holds every result, is best ma
    * - Command
      - What it does
    * - ``make test``
-     - the test command: lock, design, bench, coverage and mutants of every release's chip by ``signoff``, the case
-       files against the model, and the proofs of the equivalent mutants
+     - the CI test command: the case files against the model, and on release 1.4 lock, design, bench, mutants and
+       coverage by ``signoff`` with a fixed subset of the two sweeps, and the proofs of its equivalent mutants
+   * - ``make function-history``
+     - lock, design, bench, mutants and coverage of releases 1.0 to 1.3 by ``signoff``, each on its own sources, the
+       proofs of their equivalent mutants, ``make overrun-bench-probe`` and ``make overrun-issue-probe``
    * - ``make cases``
      - regenerates ``tests/cases`` from the reference model
    * - ``make model-check``
@@ -35,12 +38,13 @@ Each release has its own make targets. ``build/`` holds every result, is best ma
    * - ``make chip``
      - the chip around the routed partition: pad ring, grid, routes, seal ring, fill and GDS
    * - ``make signoff``
-     - every release from a clean checkout, each from the one before; releases 1.0 to 1.3 compared with the
-       checksums recorded at their release (``make release-checksums``); ``signoff`` on both levels of release 1.3,
-       at the release bars too, and its own checks, with a summary (hours)
+     - every release from a clean checkout, each from the one before, with ``make function-history`` beside the
+       builds; releases 1.0 to 1.3 compared with the checksums recorded at their release (``make
+       release-checksums``); ``signoff`` on both levels of release 1.4 at the release bars, its own checks and the
+       full sweeps on releases 1.4 and 1.3, with a summary (hours)
    * - ``make signoff-lec_core-run`` and so on
      - ``signoff`` on what is built of one level of one release (``-bypass-`` for release 1.1, ``-spares-`` for 1.2,
-       ``-overrun-`` for 1.3, ``-release`` for the release bars)
+       ``-overrun-`` for 1.3, ``-reframe-`` for 1.4, ``-release`` for the release bars)
    * - ``make bypass-src``
      - release 1.1's sources: the patch applied to a copy in ``build/bypass/src``, with its cases
    * - ``make bypass-lec_core``
@@ -78,25 +82,62 @@ Each release has its own make targets. ``build/`` holds every result, is best ma
    * - ``make overrun-held-wires``, ``make overrun-held-wires-probe``
      - every net's wires of the trial against release 1.2's, and the same with one more net's wires taken off,
        which must fail
+   * - ``make reframe-src``, ``make reframe-lec_core``, ``make reframe-chip``
+     - release 1.4's sources, partition (the metal-only ECO on release 1.3's final database, with the changed nets
+       routed in sessions that hold every other net, and spliced in) and chip
+   * - ``make reframe-map``, ``make reframe-slack``
+     - the mapping of release 1.4's change onto release 1.3's netlist without changing it, and the slack of the
+       changed paths at the slow and fast corners in releases 1.3 and 1.4
+   * - ``make reframe-check``
+     - the spares that releases 1.3 and 1.4 used, the inventory left and the reach of the complete groups
+   * - ``make reframe-wires``, ``make reframe-wires-probe``
+     - every net's wires of release 1.4's partition against release 1.3's, and the same with one more net's wires
+       (a clock root) taken off, which must fail
+   * - ``make base-xor-reframe``, ``make reframe-chip-unchanged``
+     - the base layers of release 1.4's chip GDS against release 1.3's, and its chip database against release 1.3's
+   * - ``make reframe-sweeps``
+     - the full restart sweep on release 1.4, and both full sweeps on release 1.3's RTL, which must fail where the
+       specification's table says (``scripts/sweep_probe.py``) and pass with release 1.3's own outcome
    * - ``make handoff``
-     - collects GDS, LEF, Liberty, netlists, SPEF and SDC of both levels of each release into ``build/handoff/1.0``,
-       ``1.1``, ``1.2`` and ``1.3``, each with a manifest, from each release's last sign-off runs; ``make
-       handoff-overrun`` collects release 1.3's alone, which is what ``make signoff`` signs off
+     - collects GDS, LEF, Liberty, netlists, SPEF and SDC of both levels of each release into ``build/handoff/1.0``
+       to ``1.4``, each with a manifest, from each release's last sign-off runs; ``make handoff-overrun`` collects
+       release 1.3's alone, and ``make handoff-reframe`` release 1.4's, which is what ``make signoff`` signs off
    * - ``make mutant-equiv``
      - the proofs of the chip mutants that ``mutants/mutants.csv`` calls equivalent, on each release's modules
+       (releases 1.0 to 1.4)
    * - ``make floorplan-image``
      - the floorplan picture of ``lec_core`` in ``runs/``, and ``make floorplan-image-spares`` that of release 1.2
        with its spare grid
    * - ``make flat-timing`` and so on
      - each own check alone, on the sign-off runs' results, and ``make flat-timing-bypass``,
-       ``make flat-timing-spares`` or ``make flat-timing-overrun`` and so on for releases 1.1 to 1.3
+       ``make flat-timing-spares``, ``make flat-timing-overrun`` or ``make flat-timing-reframe`` and so on for
+       releases 1.1 to 1.4
    * - ``make ci``
-     - all of the above that CI runs
+     - ``make test``, ``make floorplan-check`` and ``make early``, as CI runs them
+
+CI runs ``make test``, then the flow of release 1.0's partition through placement with its checks (``make
+floorplan-check``) and the early sign-off of release 1.0's two levels (``make early``). The sweeps in ``make test``
+take the last bit of each even timeslot, the first bit of each odd one, and the late-load points. Everything else
+runs in ``make signoff``, each check on its own release. Until release 1.4, ``make test`` ran every release's bench,
+mutants and proofs one after another, and CI took about 50 minutes on commit 4bbccdd (``make test`` 45) against an
+aim of 20. Releases 1.1 to 1.3 run no ``signoff --early`` in CI. They have no placed database short of the full
+routes, and on their synthesized netlists the scan ports' exceptions match nothing, since scan is stitched at
+placement.
 
 The layout picture of release 1.1's partition in ``runs/lec_core_bypass_overview.png`` is drawn from its final GDS
-by ``$PYTHON_EXE scripts/layout_picture.py build/lec_core_bypass/final.gds runs/lec_core_bypass_overview.png``.
+by ``$PYTHON_EXE scripts/layout_picture.py build/lec_core_bypass/final.gds runs/lec_core_bypass_overview.png``. That
+of release 1.2's partition, ``runs/spares/lec_core_spares_overview.png``, is drawn by the same script from the
+``final.gds`` of the clean-checkout run of commit 1a4c45d, with two 60 um close-ups. Release 1.3 keeps every cell of
+it, and ``runs/overrun/lec_core_eco_closeup.png`` shows the two spare groups that release 1.3 rewires and its new
+wires.
 
-Both releases below were built and signed off by one clean-checkout run of commit a20ebfa, in which
+The other documents are the specification (function, arithmetic, schedule, clocking, floorplan, budgets and test
+plan), the interface document (pins, TDM and SPI protocols, registers, resets and the outcomes of requests that
+meet), the integration notes, the pad ring with its bond order, and the design review, which gives the failing cases
+and what covers each. ``runs/`` holds the table of runs and the records of the runs that decided something, and
+``mutants/mutants.csv`` the reason for each surviving mutant.
+
+Releases 1.0 and 1.1 were built and signed off by one clean-checkout run of commit a20ebfa, in which
 ``FLOW_THREADS=12 make signoff SIGNOFF_FLAGS=--record SIGNOFF_RELEASE=1`` started from an empty build folder. It built
 release 1.0 from its sources and then release 1.1 as the ECO on the 1.0 databases that it had just built. Of its 25
 steps, 24 passed, among them the four sign-off runs that recorded their figures and every own check of both
@@ -112,6 +153,148 @@ it. In the project's folder it passes on all four configurations (``signoff run 
 
 Figures from the SRAMs rest on the kit's Liberty views of the macros, and the fast view is characterized at -55 C
 against the fast corner's -40 C. The chip's timing through the partition rests on the partition's Liberty views.
+
+Releases 1.1 to 1.3 side by side
+--------------------------------
+
+The figures of release 1.1 come from the clean-checkout run of commit a20ebfa, and those of release 1.2 from the
+clean-checkout run of commit 1a4c45d, which rebuilt releases 1.0 and 1.1 equal to their recorded checksums
+(``runs/signoff.csv``, ``runs/*_flat_timing.txt``). Release 1.2's chip sign-off was run again on that build with its
+new frozen start (``runs/kupa_lec_spares_rerun.txt``). Release 1.3's figures come from the clean-checkout ``make
+signoff`` of commit 12a79a3, which built all four releases in one run, found releases 1.0 to 1.2 equal to their
+recorded checksums, and gave the same release 1.3 databases and figures as the first build of 1.3 (built at 6af8abf,
+signed off at dac30ee), in ``runs/release_13_summary.txt``, ``runs/lec_core_overrun_eco.rst`` and
+``runs/overrun_flat_timing.txt``. The bench cases added after that run come from the runs at commit 643b8fd that
+"Closed in release 1.3" names. Each release's own section below gives its figures in more detail, with the check
+behind each.
+
+.. list-table:: Releases 1.1 to 1.3 against their targets
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.1
+     - Release 1.2
+     - Release 1.3
+   * - Design commit
+     -
+     - af537f7
+     - 1a4c45d
+     - dac30ee (run at 12a79a3)
+   * - Sign-off checks, partition, chip
+     - SIGNOFF PASS
+     - 29, 30; release bars 30, 31
+     - 29, 32 (chip run again); release bars 30, 32
+     - 29, 30; release bars 30, 31 (``lock`` not applicable in a clean checkout)
+   * - Channels, bit-exact with the model
+     - 32 of 1024 taps
+     - met, BYPASS too
+     - met, REVISION too
+     - met, overload rule too
+   * - Longest pass x channels
+     - at most 10,880 cycles
+     - 317 x 32
+     - 317 x 32
+     - 317 x 32
+   * - Cells synthesized, placed
+     - planned 48,000
+     - 48,263, 56,342
+     - 48,307, 57,678
+     - 48,333, 57,678
+   * - ECO cells added, moved, removed
+     - 1.1: 113 to 173, 0, 0; 1.2: 1,226 to 1,346, 0, 0; 1.3: 1, 0, 1
+     - 123, 0, 0
+     - 1,232, 0, 0; 12,862 decap
+     - 1, 0, 1 as a tie swap; 40 nets rerouted
+   * - Spare groups, farthest logic cell
+     - 1.2: every region, 250 um
+     -
+     - 79 of 79, 234.7 um
+     - 77 of 79 complete, 11 cells used; 254.2 um
+   * - Utilization
+     - 53%
+     - 52.1%
+     - 53.1%
+     - 53.1%
+   * - Die
+     - 10,673,289 um2
+     - 3,267 um square
+     - 3,267 um square
+     - 3,267 um square
+   * - Setup, CLK, partition, chip, flat
+     - 0 ns
+     - +0.009, +1.95, +0.009 ns
+     - +0.001, +1.88, +0.001 ns
+     - +0.001, +1.88, +0.001 ns
+   * - Setup, shift, partition, chip, flat
+     - 0 ns
+     - +0.77, +1.14, +1.09 ns
+     - +0.87, +1.15, +1.10 ns
+     - +0.87, +1.15, +1.10 ns
+   * - Hold, partition, chip
+     - 0 ns
+     - +0.051, +2.94 ns
+     - +0.030, +2.95 ns
+     - +0.030, +2.95 ns
+   * - Board windows through the pads
+     - 12 ns out, 2 ns hold
+     - met
+     - met
+     - met
+   * - CLK insertion, skew
+     - 3.5 ns, 0.6 ns
+     - 3.29, 0.26 ns
+     - 3.33, 0.30 ns
+     - 3.33, 0.29 ns
+   * - TCLK insertion at chain ends
+     - 4.0 ns
+     - 3.819 ns
+     - 3.828 ns
+     - 3.829 ns
+   * - Slew, capacitance, fanout
+     - Liberty
+     - met
+     - met
+     - met
+   * - Scan shift, six chains
+     - every bit
+     - 0 mismatches
+     - 0 mismatches, spares off the chains
+     - 0 mismatches
+   * - Idle power of full load
+     - 15%
+     - 7.6%
+     - 7.7%
+     - 7.7%
+   * - IR drop, partition and chip
+     - 2%, 1%
+     - 0.040%, 0.086%
+     - 0.037%, 0.087%
+     - 0.037%, 0.087%
+   * - Current density, partition and chip
+     - LEF limits
+     - 16.4%, 9.5%
+     - 16.3%, 9.6%
+     - 16.3%, 9.6%
+   * - DRC, LVS, antenna
+     - clean
+     - clean
+     - clean, decap included
+     - clean; base layers equal 1.2 by XOR
+   * - Coverage, lines and branches
+     - 90%, 90%
+     - 99.3%, 98.8%
+     - 99.3%, 98.8%
+     - 99.3%, 98.8%
+   * - Mutants, all and control, partition and chip
+     - 85%, 70%
+     - the same
+     - 93.3%, 80%; 93.3%, 95%
+     - 93.3%, 75%; 93.3%, 95%; partition 93.3%, 80% at 643b8fd
+
+DRC and LVS judge the SRAMs and pads as the kit's black boxes, and the chip with the partition, checked in its own
+run, as a black box. The chip judges antennas into the partition by the abstract's gate areas. Idle power is at the
+typical corner with zero-delay activity.
 
 Release 1.0
 -----------
@@ -260,6 +443,17 @@ Closed in release 1.0:
 - ``make handoff`` with its manifest, and CI (test, floorplan checks, ``signoff --early``).
 - Chip mutant survivors 14, 33 and 97 are proved equivalent by ``scripts/mutant_equiv.sh``, and each proof was seen
   to fail on a real change of the same line. Survivor 21 is free in the documents (``mutants/mutants.csv``).
+
+Open in release 1.0, and in every release built on it:
+
+- Release 1.0's repair round (``flow/lec_core/eco.tcl``) splits only nets one sink over the fanout limit, because
+  its report parser skips lines that carry a slack. The 1.1 ECO leaves no net further over.
+- The kit's pad LEF has no antenna data, so the nets from the partition's outputs to the output pads' ``c2p`` pins
+  and every pad pin are not judged for antennas.
+- LANES = 3 is not built. It would give 24 channels and seven SRAMs against the specification's 32 and nine.
+- Held-store overruns are lost without a count in releases 1.0 to 1.2 (design review, L1), which release 1.3 fixes.
+- After a frame sync in the last bit of an even timeslot, timeslot 2 of the new frame sends 0xFF in every release
+  up to 1.3 (design review, L2), which release 1.4 is to fix. "Open in release 1.3" gives the case.
 
 Release 1.1
 -----------
@@ -458,11 +652,14 @@ checksums in ``signoff/release_checksums.sha256``, ``kupa_lec-spares`` gave SIGN
 release bars too, with no cell added and no net rerouted (``runs/kupa_lec_spares_rerun.txt``), and the rows left
 ``signoff/pending``. ``make spares-chip-unchanged`` still compares the two databases.
 
-The figures below come from the clean-checkout ``FLOW_THREADS=12 make signoff SIGNOFF_FLAGS=--record`` that
-started at commit b1e5b0c and was brought forward to 1a4c45d before its release 1.2 steps, with the flat timing in
+The figures below come from the clean-checkout ``FLOW_THREADS=12 make signoff SIGNOFF_FLAGS=--record`` that started
+at commit b1e5b0c and was brought forward to 1a4c45d before its release 1.2 steps, with the flat timing in
 ``runs/spares_flat_timing.txt`` and the steps in ``runs/release_summary.txt``. It rebuilt releases 1.0 and 1.1 equal
 to their recorded checksums and gave SIGNOFF PASS on ``lec_core-spares`` with 29 checks, and 30 at the release bars,
-and SIGNOFF OPEN on ``kupa_lec-spares`` with 28 checks passed and ``frozen`` and its goals open. At the release bars the chip read SIGNOFF FAIL with 29 checks passed, because those bars take no pending row, so the run ended in FAIL on that step alone.
+and SIGNOFF OPEN on ``kupa_lec-spares`` with 28 checks passed and ``frozen`` and its goals open. At the release bars
+the chip read SIGNOFF FAIL with 29 checks passed, because those bars take no pending row, so the run ended in FAIL on
+that step alone. With the chip's rerun above, release 1.2 is signed off at both levels. ``lock`` is not applicable
+outside the project's folder, and passes in it.
 
 .. list-table:: Release 1.2 against its targets
    :header-rows: 1
@@ -574,21 +771,26 @@ section "Layout change", and in the interface document's section "Overruns", bot
 The RTL, model, bench and document change is ``eco/overrun.patch``, which make applies after release 1.2's patch to
 a copy in ``build/overrun/src``. The script ``eco/lec_core_overrun.tcl`` rewires eleven spare cells of two hub
 groups on CLK and REVISION bit 0 on release 1.2's final partition, which keeps every cell, filler and decap in its
-place, and the chip is release 1.2's top level read around the unchanged abstract. The ECO is recorded in "Release
-1.3 ECO: the held-store overrun by metal alone" in ``runs/``.
+place, and the chip is release 1.2's top level read around the unchanged abstract. The ECO, with its mapping, slack
+table, routes and pictures, is recorded in "Release 1.3 ECO: the held-store overrun by metal alone" in ``runs/``.
 
 Its sign-off configurations are ``signoff/lec_core_overrun.toml``, whose ``[frozen]`` start is release 1.2's final
 partition with the base layers kept, and ``signoff/kupa_lec_overrun.toml``, whose start is release 1.0's chip
 database, since the chip's top level is unchanged since release 1.0.
 
-The figures below come from the clean-checkout ``make signoff SIGNOFF_FLAGS=--record`` of commit 12a79a3, which
-built releases 1.0 to 1.3 in one run of about four hours, each from the one before, and found releases 1.0 to 1.2
-equal to their recorded checksums (``runs/release_13_summary.txt``). Its release 1.3 databases and figures are those of
-the first build of 1.3 (built at commit 6af8abf, signed off at dac30ee) on the earlier run's release 1.2 databases. The sign-off runs recorded their
-figures in ``runs/signoff.csv``; the flat timing is in ``runs/overrun_flat_timing.txt``. ``lec_core-overrun`` gave
-SIGNOFF PASS with 29 checks, and 30 at the release bars, and ``kupa_lec-overrun`` gave SIGNOFF PASS with 30 checks,
-and 31 at the release bars; ``lock`` is not applicable in a clean checkout, and passed in the project's folder at
-dac30ee (30 and 31 checks, 31 and 32 at the release bars). ``make handoff-overrun`` collected 25 views of release 1.3 in ``build/handoff/1.3``.
+The figures below come from the clean-checkout ``make signoff SIGNOFF_FLAGS=--record`` of commit 12a79a3, which built
+releases 1.0 to 1.3 in one run of about four hours, each from the one before, and found releases 1.0 to 1.2 equal to
+their recorded checksums (``runs/release_13_summary.txt``). Its release 1.3 databases and figures are those of the
+first build of 1.3 (built at commit 6af8abf, signed off at dac30ee) on the earlier run's release 1.2 databases. The
+sign-off runs recorded their figures in ``runs/signoff.csv``; the flat timing is in ``runs/overrun_flat_timing.txt``.
+``lec_core-overrun`` gave SIGNOFF PASS with 29 checks, and 30 at the release bars, and ``kupa_lec-overrun`` gave
+SIGNOFF PASS with 30 checks, and 31 at the release bars; ``lock`` is not applicable in a clean checkout, and passed
+in the project's folder at dac30ee (30 and 31 checks, 31 and 32 at the release bars). Every own check of release 1.3
+passed in that run: flat timing, IR and EM, utilization, floorplan and chains, scan shift, four-state, idle power,
+the spare check, the base-layer XOR against release 1.2's chip GDS and its failing probe, the chip database against
+release 1.2's, and the overrun run's failing probe on release 1.2's RTL. Release 1.3's partition database equals the
+one first built at 6af8abf, and its checksums are in ``signoff/release_checksums.sha256``. Release 1.3 is signed off
+at both levels. ``make handoff-overrun`` collected 25 views of release 1.3 in ``build/handoff/1.3``.
 
 .. list-table:: Release 1.3 against its targets
    :header-rows: 1
@@ -674,11 +876,35 @@ Closed in release 1.3:
   checksums are recorded.
 - One clean-checkout ``make signoff`` of commit 12a79a3 built all four releases and signed off release 1.3, and
   release 1.3's partition checksums are recorded.
-- After that run, at commit 643b8fd, the overrun run sweeps an arrival across the cycle in which a held store
-  issues (``make overrun-issue-probe`` shows that one step lands in it), a directed case disables a held
-  channel's slot-bit-4 partner, and the partition survivors 90, 92, 96 and 104 are caught or proved. The new
-  cases pass on release 1.3's RTL and final netlists (``signoff`` bench and gatesim at that commit).
+- After that run, at commit 643b8fd and on its build, the overrun run sweeps an arrival across the cycle in which a
+  held store issues (0 to 19 CLK cycles stopped inside the hold) and checks that the outcome turns once from sent
+  to counted. ``make overrun-issue-probe`` builds the same run with a probe of the issue cycle that fails unless
+  exactly one step landed in it and was counted. A directed case disables an initialized channel's slot-bit-4
+  partner during a hold. The revision run resets the chip in each TCLK cycle of a read's crossing in test mode,
+  which catches release 1.2's partition survivor 90, and ``scripts/mutant_equiv.sh 1.3`` proves survivors 92, 96
+  and 104. ``gatesim`` passed every bench run, the new cases included, on the final netlists of both levels, and
+  the partition's mutants scored 93.3% and 80% (``runs/release_13_summary.txt``).
 
-Open in release 1.3: the 15 neighbouring nets that the ECO reroutes, which a trial with every other net held avoids
-(``make overrun-held``, not a release), the 4.2 um by which three cells exceed the spare reach once two groups are
-spent, and the early frame sync fault L2 of every release (README, "Closed and open").
+Open in release 1.3:
+
+- Release 1.3 as signed off reroutes 15 nets besides its own 25, eight of them clock nets, where new connections
+  need their tracks. Holding every other net inside the ECO's session crashed the router as it wrote its result,
+  and holding the clock nets alone gave 1,833 violations (``runs/lec_core_overrun_eco.rst``). The trial ``make
+  overrun-held`` (not a release) makes the same change and routes the 25 nets in sessions read from the DEF with
+  every other net held as a special net, and splices them in. No other net is rerouted, no clock net, with 0 route,
+  DRC and antenna violations and setup +0.0008 ns as in release 1.2 (recorded in "Release 1.3 trial: the changed
+  nets routed with every other net held" in ``runs/``). Release 1.3 keeps its signed-off build, since taking the
+  trial's method needs its full sign-off and a clean-checkout run. The item stands in ``signoff/pending`` as
+  ``overrun_routes`` with its figure and its four attempts. Release 1.4 is to route its own change in the trial's way.
+- After a frame sync in the last bit of an even timeslot, which the interface allows, timeslot 2 of the new frame
+  sends 0xFF on Sout and Rout instead of channel 2's bytes, in every release up to 1.3 (design review, L2). The
+  bench's ``+test=frame_restart`` run shows it in a configuration of its own (``make frame-restart-case``, 6 of
+  1,082 bytes at 643b8fd), listed in ``signoff/pending``, and the fix needs an RTL or metal change to ``lec_tdm``.
+  By the same mechanism a load that reaches the TDM side late, as under a CLK far below the nominal one, would
+  cancel the next load (L3, found by reading the RTL, not simulated). Release 1.4 is to fix both.
+- The partition's mutant draw leaves 6 survivors (``mutants/mutants.csv``, ``lec_core-overrun``). Survivor 12
+  cannot change REVISION, 92, 96 and 104 are proved equivalent, 24 moves only cycles that the documents leave free,
+  and 94 differs only where the design has fault L2, so the frame restart case catches it outside the sign-off's
+  bench. The check passes with 93.3% and 80% (at 643b8fd).
+- With two hub groups spent, three cells lie up to 254.2 um from a complete spare group, 4.2 um beyond release
+  1.2's rule. The spare check reports this and fails the rule only on a base with no group in use.

@@ -15,16 +15,17 @@ Method
 (``eco/overrun_held_settings.tcl``, named by ``OVERRUN_SETTINGS``). It takes the same spares and wires the same 25
 nets, and then writes the patched database and its DEF with those nets unrouted, and lists them with their global
 routes. Holding nets in that session crashes the detailed router as it writes its result, so the routes are made in
-sessions of their own that read the DEF (``eco/overrun_route.tcl``). Each one turns every other signal net into a
+sessions of their own that read the DEF (``eco/overrun_route.tcl``, now ``eco/held_route.tcl``, which release 1.4
+also uses). Each one turns every other signal net into a
 special net whose special wires are its own shapes, patches included, and routes only its own nets:
 
 - Pass 1 routes the 25 changed nets on Metal1 to Metal5, with 56,857 nets held.
 - Pass 2 routes again, on Metal2 and Metal3 alone, each net of pass 1 that breaks the antenna rule, with the other
   24 held.
 
-``eco/overrun_splice.tcl`` then writes the routed nets' DEF statements as wires into the patched database, compares
-every other net's wires with release 1.2's database, and checks the antennas. Fill and GDS follow by release 1.0's
-own rules.
+``eco/overrun_splice.tcl`` (now ``eco/held_splice.tcl``) then writes the routed nets' DEF statements as wires into
+the patched database, compares every other net's wires with release 1.2's database, and checks the antennas. Fill
+and GDS follow by release 1.0's own rules.
 
 Pins under held wires
 ---------------------

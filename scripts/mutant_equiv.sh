@@ -1,9 +1,10 @@
 #!/bin/bash
 # Equivalence proofs of the surviving chip and partition mutants, on one release's modules
-# Usage: mutant_equiv.sh 1.0|1.1|1.2|1.3 [output folder]. Release 1.1's modules are the patched copy in build/bypass/src
-# (make bypass-src), release 1.2's that in build/spares/src (make spares-src) and release 1.3's that in
-# build/overrun/src (make overrun-src). Releases 1.2 and 1.3 keep release 1.1's channel unit, and release 1.3 adds the
-# conflict term to the sequencer, so the mutated lines sit lower and those modules have the BYPASS ports.
+# Usage: mutant_equiv.sh 1.0|1.1|1.2|1.3|1.4 [output folder]. Release 1.1's modules are the patched copy in
+# build/bypass/src (make bypass-src), release 1.2's that in build/spares/src (make spares-src), release 1.3's that in
+# build/overrun/src (make overrun-src) and release 1.4's that in build/reframe/src (make reframe-src). Releases 1.2 to
+# 1.4 keep release 1.1's channel unit, and release 1.3 adds the conflict term to the sequencer, which release 1.4
+# keeps, so the mutated lines sit lower and those modules have the BYPASS ports.
 
 set -euo pipefail
 
@@ -47,9 +48,25 @@ case $release in
     line_nlp=531
     line_seen=535
     line_read=314
+    nlp_mutant=96
+    read_mutant=104
+    ;;
+  1.4)
+    rtl=$root/build/reframe/src/rtl
+    out=${2:-$root/build/mutant_equiv_reframe}
+    sync_mutant=15
+    noise_mutant=33
+    line33=741
+    line97=396
+    line_start=526
+    line_nlp=531
+    line_seen=535
+    line_read=314
+    nlp_mutant=95
+    read_mutant=103
     ;;
   *)
-    echo "mutant_equiv: FAIL, give the release, 1.0, 1.1, 1.2 or 1.3"
+    echo "mutant_equiv: FAIL, give the release, 1.0, 1.1, 1.2, 1.3 or 1.4"
     exit 2
     ;;
 esac
@@ -614,8 +631,9 @@ if [ "$release" = 1.2 ]; then
   check "$out/m103_finish" counterexample
 fi
 
-# Partition mutants 92, 96 and 104 of release 1.3, all in the channel unit
-if [ "$release" = 1.3 ]; then
+# Partition mutants 92, 96 and 104 of release 1.3, all in the channel unit, which release 1.4 keeps as its 92, 95
+# and 103
+if [ "$release" = 1.3 ] || [ "$release" = 1.4 ]; then
   unit_sources="lec_g711.sv lec_channel_unit.sv"
 
   # Mutant 96: nlp_en_q loaded in every idle cycle
@@ -623,7 +641,8 @@ if [ "$release" = 1.3 ]; then
   # only from the start phase on, after the load that pass_start makes.
   nlp_every_idle="${line_start}s/^          if (pass_start) begin\$/          nlp_en_q <= pass_nlp_en;\n&/"
 
-  echo "mutant_equiv: 96, lec_channel_unit.sv:$line_start of release $release, pass_start stuck at 1 for nlp_en_q"
+  echo "mutant_equiv: $nlp_mutant, lec_channel_unit.sv:$line_start of release $release, pass_start stuck at 1 for" \
+    "nlp_en_q"
   make_copies "$out/m96" lec_channel_unit.sv 1 "$nlp_every_idle" $unit_sources
   build_miter "$out/m96" "--top lec_channel_unit" "$unit_sources" "$harness_channel" async2sync "" \
     '  assign bad = trigger;'
@@ -799,7 +818,7 @@ if [ "$release" = 1.3 ]; then
   assign bad = trigger || !counts_in_range || !same_port || !read_ok || !port_ok || !params_ok || !access_ok
                || !words_ok || !derived_ok;'
 
-  echo "mutant_equiv: 104, lec_channel_unit.sv:$line_read of release $release, '~port_write_q' stuck at 1 for" \
+  echo "mutant_equiv: $read_mutant, lec_channel_unit.sv:$line_read of release $release, '~port_write_q' stuck at 1 for" \
     "read_valid_q"
   make_copies "$out/m104" lec_channel_unit.sv 1 \
     "${line_read}s/read_valid_q <= port_enable_q & ~port_write_q;/read_valid_q <= port_enable_q;/" $unit_sources
@@ -815,6 +834,62 @@ if [ "$release" = 1.3 ]; then
   check "$out/m104_stuck" counterexample
 fi
 
+# Partition mutant 12 of release 1.4: REVISION bit 4 stuck at 0
+# REVISION 0x0104 takes bit 4 from its tie-low cell, so the mutant changes nothing. The self-test sticks bit 2, which
+# 0x0104 takes from its tie-high cell, at 0 and must be refuted.
+if [ "$release" = 1.4 ]; then
+  revision=$(sed -n "s/^ *localparam logic \[15:0\] REVISION *= *16'h\([0-9A-Fa-f]*\);.*/\1/p" "$rtl/lec_regs.sv")
+  cat >> "$out/cells.sv" <<'EOF'
+
+module sg13g2_tiehi (output logic L_HI);
+  assign L_HI = 1'b1;
+endmodule
+
+module sg13g2_tielo (output logic L_LO);
+  assign L_LO = 1'b0;
+endmodule
+EOF
+  for bit in 4 2; do
+    work=$out/m12_bit$bit
+    stuck="s/^  assign value = (VALUE \& high) | (~VALUE \& low);\$/  assign value = ((VALUE \& high) | (~VALUE \& low)) \& ~(16'h1 << $bit);/"
+    if [ "$bit" = 4 ]; then
+      echo "mutant_equiv: 12, lec_revision.sv of release $release, REVISION 0x$revision, bit 4 stuck at 0"
+    else
+      echo "mutant_equiv: self-test, bit 2 stuck at 0"
+    fi
+    make_copies "$work" lec_revision.sv 1 "$stuck" lec_revision.sv
+    cat > "$work/sat.ys" <<EOF
+read_slang -j 1 --top lec_revision -G VALUE=16'h$revision $out/cells.sv $work/gold/lec_revision.sv
+proc
+flatten
+rename lec_revision gold
+design -stash gold
+read_slang -j 1 --top lec_revision -G VALUE=16'h$revision $out/cells.sv $work/gate/lec_revision.sv
+proc
+flatten
+rename lec_revision gate
+design -stash gate
+design -copy-from gold -as gold gold
+design -copy-from gate -as gate gate
+miter -equiv -flatten -make_outputs gold gate miter
+hierarchy -top miter
+sat -verify -prove trigger 0 -show-outputs miter
+EOF
+    if yosys -q -l "$work/sat.log" "$work/sat.ys" > /dev/null 2>&1; then
+      verdict=proved
+    elif grep -q "model found: FAIL" "$work/sat.log"; then
+      verdict=counterexample
+    else
+      verdict=undecided
+    fi
+    echo "  m12_bit$bit: $verdict"
+    if { [ "$bit" = 4 ] && [ "$verdict" != proved ]; } || { [ "$bit" = 2 ] && [ "$verdict" != counterexample ]; }; then
+      failures=$((failures + 1))
+    fi
+  done
+fi
+
+
 # Report
 runs=6
 if [ "$release" = 1.2 ]; then
@@ -822,6 +897,9 @@ if [ "$release" = 1.2 ]; then
 fi
 if [ "$release" = 1.3 ]; then
   runs=12
+fi
+if [ "$release" = 1.4 ]; then
+  runs=14
 fi
 if [ "$failures" -ne 0 ]; then
   echo "mutant_equiv: FAIL, release $release, $failures of $runs runs not as expected"

@@ -1,10 +1,10 @@
 #!/bin/bash
 # Build of every release and sign-off of the newest
 # Each step runs even when an earlier one fails, and steps that share no input run side by side. Each release is an
-# ECO on the partition and final chip of the one before, so its steps follow theirs. Releases 1.0 to 1.2 and
-# release 1.3's partition are rebuilt and compared with the checksums recorded at their release; release 1.3 is
-# signed off in full and at the release bars, with its own checks. The summary gives each step's verdict and its last
-# result line.
+# ECO on the partition and final chip of the one before, so its steps follow theirs. Releases 1.0 to 1.3 are rebuilt
+# and compared with the checksums recorded at their release, and their benches, mutants and proofs run on their own
+# sources. Release 1.4 is signed off in full at the release bars, with its own checks and full sweeps. The summary
+# gives each step's verdict and its last result line.
 set -uo pipefail
 summary=build/summary
 mkdir -p "$summary"
@@ -22,10 +22,15 @@ step() {
     result=FAIL
   fi
   local line
-  line=$(grep -E '^(SIGNOFF|[a-z_-]+: (PASS|FAIL)|flow: FAIL|make: \*\*\*)' "$summary/$name.log" | tail -1)
+  line=$(grep -E '^(SIGNOFF|[a-z_-]+: (PASS|FAIL|OPEN)|flow: FAIL|make: \*\*\*)' "$summary/$name.log" | tail -1)
   echo "$name $result $((SECONDS - start))s $line" > "$summary/$name.result"
   echo "signoff: step $name $result in $((SECONDS - start)) s"
 }
+
+# Check the earlier releases' function on their own sources while the partitions build
+# The function runs take 6 threads beside a flow of 8.
+step function-history SIGNOFF_FUNCTION_JOBS=6 &
+history=$!
 
 # Build release 1.0's partition
 step flow-final
@@ -34,48 +39,54 @@ step flow-final
 # The ECOs' flows run at a fixed thread count of their own (8, the count their recorded runs used), since a route
 # repeats exactly only at the same count.
 step chip &
+first=$!
 step bypass-lec_core FLOW_THREADS=${ECO_THREADS:-8} &
-wait
+wait $first $!
 
 # Build release 1.1's chip and release 1.2's partition
 step bypass-chip &
+first=$!
 step spares-lec_core FLOW_THREADS=${ECO_THREADS:-8} &
-wait
+wait $first $!
 
 # Build release 1.2's chip and release 1.3's partition
 step spares-chip &
+first=$!
 step overrun-lec_core FLOW_THREADS=${ECO_THREADS:-8} &
-wait
+wait $first $!
 
-# Compare releases 1.0 to 1.3 with their recorded databases, build release 1.3's chip and sign off its partition
+# Compare releases 1.0 to 1.3 with their recorded databases, and build release 1.3's chip and release 1.4's partition
 step release-checksums
 step overrun-chip &
-step signoff-lec_core_overrun-run &
-wait
+first=$!
+step reframe-lec_core FLOW_THREADS=${ECO_THREADS:-8} &
+wait $first $! $history
 
-# Compare release 1.3's chip database with release 1.2's, sign it off, check its partition and its chip GDS's base
-# layers, and judge the partition at the release bars
+# Build release 1.4's chip and compare its database with release 1.3's
+step reframe-chip
+step reframe-chip-unchanged
+
+# Sign off release 1.4's partition at the release bars, check it and its chip GDS's base layers, and run the sweeps
 # A chip-level sign-off run holds up to 25 GB, so no two run side by side on a 47 GB machine.
-step overrun-chip-unchanged
-step signoff-kupa_lec_overrun-run &
-(step scan-shift-overrun; step four-state-overrun; step utilization-overrun; step floorplan-check-overrun; \
-  step overrun-check; step base-xor; step base-xor-probe; step overrun-issue-probe; step frame-restart-case; \
-  step idle-power-overrun) &
-step signoff-lec_core_overrun-release &
+step signoff-lec_core_reframe-release &
+(step scan-shift-reframe; step four-state-reframe; step utilization-reframe; step floorplan-check-reframe; \
+  step reframe-check; step reframe-wires; step reframe-wires-probe; step reframe-slack; step base-xor-reframe; \
+  step base-xor-probe; step reframe-sweeps; step frame-restart-case) &
 wait
 
-# Check release 1.3 across the levels, and judge its chip at the release bars
-step flat-timing-overrun &
-step ir-em-overrun &
-step signoff-kupa_lec_overrun-release &
+# Sign off release 1.4's chip at the release bars, and check the release across the levels
+step signoff-kupa_lec_reframe-release &
+step idle-power-reframe &
 wait
+step flat-timing-reframe
+step ir-em-reframe
 
 echo "signoff: summary"
-names=(flow-final chip bypass-lec_core bypass-chip spares-lec_core spares-chip overrun-lec_core release-checksums
-  overrun-chip overrun-chip-unchanged signoff-lec_core_overrun-run signoff-kupa_lec_overrun-run scan-shift-overrun
-  four-state-overrun utilization-overrun floorplan-check-overrun overrun-check base-xor base-xor-probe
-  overrun-issue-probe frame-restart-case idle-power-overrun flat-timing-overrun ir-em-overrun
-  signoff-lec_core_overrun-release signoff-kupa_lec_overrun-release)
+names=(function-history flow-final chip bypass-lec_core bypass-chip spares-lec_core spares-chip overrun-lec_core
+  release-checksums overrun-chip reframe-lec_core reframe-chip reframe-chip-unchanged signoff-lec_core_reframe-release
+  scan-shift-reframe four-state-reframe utilization-reframe floorplan-check-reframe reframe-check reframe-wires
+  reframe-wires-probe reframe-slack base-xor-reframe base-xor-probe reframe-sweeps frame-restart-case
+  signoff-kupa_lec_reframe-release idle-power-reframe flat-timing-reframe ir-em-reframe)
 for name in "${names[@]}"; do
   if [[ ! -f $summary/$name.result ]]; then
     echo "$name FAIL no result"

@@ -1,0 +1,89 @@
+{
+  "top": "kupa_lec",
+  "files": [
+    "build/reframe/src/rtl/lec_clock_mux.sv",
+    "build/reframe/src/rtl/lec_clock_gate.sv",
+    "build/reframe/src/rtl/lec_sync.sv",
+    "build/reframe/src/rtl/lec_reset_sync.sv",
+    "build/reframe/src/rtl/lec_sram_2048x64.sv",
+    "build/reframe/src/rtl/lec_sram_256x64.sv",
+    "build/reframe/src/rtl/lec_g711.sv",
+    "build/reframe/src/rtl/lec_lane.sv",
+    "build/reframe/src/rtl/lec_channel_unit.sv",
+    "build/reframe/src/rtl/lec_sequencer.sv",
+    "build/reframe/src/rtl/lec_tdm.sv",
+    "build/reframe/src/rtl/lec_spi.sv",
+    "build/reframe/src/rtl/lec_revision.sv",
+    "build/reframe/src/rtl/lec_regs.sv",
+    "build/reframe/src/rtl/lec_core.sv",
+    "build/reframe/src/rtl/lec_pad_in.sv",
+    "build/reframe/src/rtl/lec_pad_out.sv",
+    "build/reframe/src/rtl/lec_pad_supply.sv",
+    "build/reframe/src/rtl/kupa_lec.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 11.0973,
+      "target_ns": 11.0973
+    },
+    {
+      "port": "tdm_bclk",
+      "period_ns": 488.2813,
+      "target_ns": 488.2813
+    },
+    {
+      "port": "spi_sclk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    },
+    {
+      "port": "tclk",
+      "period_ns": null,
+      "target_ns": 50.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "kupa_lec_tb",
+    "files": [
+      "build/reframe/src/tb/kupa_lec_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/reframe/src/tests/cases"
+    ],
+    "seconds": 20,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=restart_sweep +points=all"
+    ]
+  },
+  "spec": "build/reframe/src/doc/specification.rst",
+  "model": "build/reframe/src/model/lec_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_2048x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "lec_core"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/kupa_lec_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "frame_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
