@@ -63,16 +63,15 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=single",
-      "+test=converge",
+      "+test=model_cases",
       "+test=laws",
       "+test=resets",
       "+test=resets +seed=2",
       "+test=overrun +clk_ns=60",
       "+test=chain +bclk_ns=61.035",
-      "+test=geigel",
       "+test=bypass +cases=build/reframe/src/tests/cases",
-      "+test=revision"
+      "+test=revision",
+      "+test=send_restart +points=ci"
     ],
     "instance": "dut.u_core"
   },

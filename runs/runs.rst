@@ -293,3 +293,23 @@ uncertainty alone. Area is the standard-cell area in um2.
      - 0
      - 0
      - 886,278
+   * - build/lec_core_reframe, first three builds (release 1.4 ECO on the 12a79a3 run's 1.3 databases)
+     - 063f888 before its pin-access and coverage rules
+     - held route of the 13 changed nets: 1 short (0.35 um access rule), clean but the last ``hub_south`` group
+       spent, 1 spacing violation (coverage rule); ``runs/lec_core_reframe_eco.rst``
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 1, 0, 1
+     - 886,278
+   * - build/lec_core_reframe (release 1.4 ECO)
+     - 063f888
+     - routed, 13 nets changed and no other net rerouted, no clock net; lec_core-reframe SIGNOFF PASS with
+       ``--record`` (30 checks), release-bar run failed only on the missing record row
+     - +0.001 (clk)
+     - 0.00
+     - 0.030
+     - 0
+     - 0
+     - 886,278
