@@ -5,7 +5,7 @@ PYTHON ?= python3
 BUILD := build
 export TMPDIR ?= /tmp
 
-.PHONY: all test function-history bench mutants mutant-equiv coverage cases cases-check model-check place floorplan-check chip-synth early ci help
+.PHONY: all test sources function-history bench mutants mutant-equiv coverage cases cases-check model-check place floorplan-check chip-synth early ci help
 
 all: test
 
@@ -43,6 +43,10 @@ test: | $(BUILD)
 	signoff run signoff/kupa_lec_reframe.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_FUNCTION_JOBS) \
 	  --out build/signoff/kupa_lec_reframe.function
 	bash scripts/mutant_equiv.sh 1.4
+
+# Patched copies of the sources of releases 1.1 to 1.4
+sources: bypass-src spares-src overrun-src reframe-src
+	@echo "sources: PASS"
 
 # Benches, mutants and proofs of releases 1.0 to 1.3, each on its own sources
 function-history: | $(BUILD)

@@ -53,6 +53,24 @@ kupa_lec-overrun,setup_slack_ns,1.14921
 kupa_lec-overrun,synth_cells,28
 kupa_lec-overrun,timed_endpoints,37
 kupa_lec-overrun,wire_length_um,6832.7
+kupa_lec-reframe,bench_channel_cycles,317
+kupa_lec-reframe,bench_channels,32
+kupa_lec-reframe,bench_idle_end_ns,511666
+kupa_lec-reframe,bench_idle_start_ns,11666
+kupa_lec-reframe,cell_area_um2,0
+kupa_lec-reframe,core_area_um2,5.88916e+06
+kupa_lec-reframe,die_area_um2,1.06733e+07
+kupa_lec-reframe,excepted_endpoints,18
+kupa_lec-reframe,exceptions,14
+kupa_lec-reframe,frame_cycles,10144
+kupa_lec-reframe,hold_slack_ns,2.94548
+kupa_lec-reframe,max_delays_ns,11
+kupa_lec-reframe,period_ns,11.0973
+kupa_lec-reframe,power_mw,33.3526
+kupa_lec-reframe,setup_slack_ns,1.14924
+kupa_lec-reframe,synth_cells,28
+kupa_lec-reframe,timed_endpoints,37
+kupa_lec-reframe,wire_length_um,6832.7
 kupa_lec-spares,bench_channel_cycles,317
 kupa_lec-spares,bench_channels,32
 kupa_lec-spares,bench_idle_end_ns,511666
@@ -122,6 +140,23 @@ lec_core-overrun,setup_slack_ns,0.000695
 lec_core-overrun,synth_cells,48333
 lec_core-overrun,timed_endpoints,22299
 lec_core-overrun,wire_length_um,3.43142e+06
+lec_core-reframe,bench_channel_cycles,317
+lec_core-reframe,bench_channels,32
+lec_core-reframe,bench_idle_end_ns,511666
+lec_core-reframe,bench_idle_start_ns,11666
+lec_core-reframe,cell_area_um2,886278
+lec_core-reframe,core_area_um2,5.88829e+06
+lec_core-reframe,die_area_um2,5.88916e+06
+lec_core-reframe,excepted_endpoints,352
+lec_core-reframe,exceptions,20
+lec_core-reframe,hold_slack_ns,0.030009
+lec_core-reframe,max_delays_ns,11
+lec_core-reframe,period_ns,11.0973
+lec_core-reframe,power_mw,33.2523
+lec_core-reframe,setup_slack_ns,0.00069
+lec_core-reframe,synth_cells,48338
+lec_core-reframe,timed_endpoints,22299
+lec_core-reframe,wire_length_um,3.43296e+06
 lec_core-spares,bench_channel_cycles,317
 lec_core-spares,bench_channels,32
 lec_core-spares,bench_idle_end_ns,511666

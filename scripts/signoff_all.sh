@@ -27,6 +27,9 @@ step() {
   echo "signoff: step $name $result in $((SECONDS - start)) s"
 }
 
+# Make the patched copies of the sources first, so that no two steps make one at the same time
+step sources
+
 # Check the earlier releases' function on their own sources while the partitions build
 # The function runs take 6 threads beside a flow of 8.
 step function-history SIGNOFF_FUNCTION_JOBS=6 &
@@ -82,7 +85,7 @@ step flat-timing-reframe
 step ir-em-reframe
 
 echo "signoff: summary"
-names=(function-history flow-final chip bypass-lec_core bypass-chip spares-lec_core spares-chip overrun-lec_core
+names=(sources function-history flow-final chip bypass-lec_core bypass-chip spares-lec_core spares-chip overrun-lec_core
   release-checksums overrun-chip reframe-lec_core reframe-chip reframe-chip-unchanged signoff-lec_core_reframe-release
   scan-shift-reframe four-state-reframe utilization-reframe floorplan-check-reframe reframe-check reframe-wires
   reframe-wires-probe reframe-slack base-xor-reframe base-xor-probe reframe-sweeps frame-restart-case
