@@ -10,7 +10,9 @@ signal net held, and ``eco/held_splice.tcl`` splices their wires into the patche
 net's wires differ from release 1.3's. The figures below come from ``make reframe-lec_core reframe-chip`` at 8
 threads on the build of release 1.3 made by the clean-checkout run of commit 12a79a3, with the scripts of commit
 063f888 and the settings named below, and from ``make reframe-check reframe-wires reframe-wires-probe reframe-slack
-base-xor-reframe reframe-chip-unchanged`` after it.
+base-xor-reframe reframe-chip-unchanged`` after it. The clean-checkout ``make signoff`` of commit 04065ee built the
+same partition database byte for byte (sha256 ac0345c2..., ``runs/release_14_summary.txt``) and repeated every
+figure of the route, slack, spare, wire and XOR checks below.
 
 Mapping
 -------
@@ -190,7 +192,8 @@ reports this and does not fail on it.
 
 ``make base-xor-reframe`` finds every layer of the 1.4 chip GDS outside Metal1 to Metal5 and their vias equal to
 release 1.3's, and ``make reframe-chip-unchanged`` finds the chip database equal to release 1.3's (sha256
-5b871c7a...). The XOR's own probe, ``make base-xor-probe``, moves one Activ shape and fails.
+5b871c7a...). The XOR's own probe, ``make base-xor-probe``, moves one Activ shape in a copy and fails, as it did
+in the clean-checkout run.
 
 Picture
 -------
@@ -203,4 +206,6 @@ Not checked here
 ----------------
 
 The records of the clean-checkout run and of the sign-off runs are in ``runs/runs.rst``. The access rule counts
-Metal2 only, and the route with every other net held is what shows that a chosen pin can be reached.
+Metal2 only, and the route with every other net held is what shows that a chosen pin can be reached. The slack
+figures above come from the timing views' parasitics without OCV, and the hold figures of the new nets from the
+fast view alone; the sign-off's ``slack`` check is the release's own figure.

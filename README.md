@@ -20,27 +20,27 @@ Idle power is at the typical corner with zero-delay activity, and SRAM timing re
 
 | Target | Limit | Release 1.4 | Release 1.0 |
 |---|---|---|---|
-| Design commit | | TBD-1.4 | 4392c97 |
-| Sign-off checks, partition, chip | SIGNOFF PASS | TBD-1.4 | 27, 29; release bars 28, 30 |
-| Channels, bit-exact with the model | 32 of 1024 taps | TBD-1.4 | met |
-| Every byte from timeslot 2 after a frame restart | all 256 bit periods | TBD-1.4 | not met (L2) |
-| Longest pass x channels | at most 10,880 cycles | TBD-1.4 | 317 x 32 |
-| Cells synthesized, placed | planned 48,000 | TBD-1.4 | 48,128, 56,214 |
-| ECO cells added, removed, moved, nets rerouted | 1.4: 3, 3, 0, 13 | TBD-1.4 | |
-| Utilization | 53% | TBD-1.4 | 51.8% |
-| Die | 10,673,289 um2 | TBD-1.4 | 3,267 um square |
-| Setup, CLK, partition, chip, flat | 0 ns | TBD-1.4 | +0.012, +1.97, +0.012 ns |
-| Setup, shift, partition, chip, flat | 0 ns | TBD-1.4 | +0.85, +1.13, +1.09 ns |
-| Hold, partition, chip | 0 ns | TBD-1.4 | +0.051, +2.94 ns |
-| Board windows through the pads | 12 ns out, 2 ns hold | TBD-1.4 | met |
-| CLK insertion, skew, TCLK at chain ends | 3.5, 0.6, 4.0 ns | TBD-1.4 | 3.28, 0.28, 3.779 ns |
-| Slew, capacitance, fanout | Liberty | TBD-1.4 | met |
-| Scan shift, six chains | every bit | TBD-1.4 | 0 mismatches |
-| Idle power of full load | 15% | TBD-1.4 | 7.6% |
-| IR drop; current density of the limit | 2%, 1%; LEF | TBD-1.4 | 0.040%, 0.086%; 16.3%, 9.5% |
-| DRC, LVS, antenna | clean, 1.4's base layers equal 1.3's | TBD-1.4 | clean |
-| Coverage, lines and branches | 90%, 90% | TBD-1.4 | 99.3%, 98.2% |
-| Mutants, all and control, partition and chip | 85%, 70% | TBD-1.4 | 96.7%, 75%; 90.0%, 95% |
+| Design commit | | 04065ee | 4392c97 |
+| Sign-off checks, partition, chip | SIGNOFF PASS | TBDREL | 27, 29; release bars 28, 30 |
+| Channels, bit-exact with the model | 32 of 1024 taps | met | met |
+| Every byte from timeslot 2 after a frame restart | all 256 bit periods | met | not met (L2) |
+| Longest pass x channels | at most 10,880 cycles | 317 x 32 | 317 x 32 |
+| Cells synthesized, placed | planned 48,000 | 48,338, 57,678 | 48,128, 56,214 |
+| ECO cells added, removed, moved, nets rerouted | 1.4: 3, 3, 0, 13 | 3, 3, 0, 13 | |
+| Utilization | 53% | 53.1% | 51.8% |
+| Die | 10,673,289 um2 | 3,267 um square | 3,267 um square |
+| Setup, CLK, partition, chip, flat | 0 ns | +0.001, +1.88, +0.001 ns | +0.012, +1.97, +0.012 ns |
+| Setup, shift, partition, chip, flat | 0 ns | +0.87, +1.15, +1.10 ns | +0.85, +1.13, +1.09 ns |
+| Hold, partition, chip | 0 ns | +0.030, +2.95 ns | +0.051, +2.94 ns |
+| Board windows through the pads | 12 ns out, 2 ns hold | met | met |
+| CLK insertion, skew, TCLK at chain ends | 3.5, 0.6, 4.0 ns | 3.33, 0.29, 3.829 ns | 3.28, 0.28, 3.779 ns |
+| Slew, capacitance, fanout | Liberty | met | met |
+| Scan shift, six chains | every bit | 0 mismatches | 0 mismatches |
+| Idle power of full load | 15% | 7.7% | 7.6% |
+| IR drop; current density of the limit | 2%, 1%; LEF | TBDIR | 0.040%, 0.086%; 16.3%, 9.5% |
+| DRC, LVS, antenna | clean, 1.4's base layers equal 1.3's | clean, equal | clean |
+| Coverage, lines and branches | 90%, 90% | 99.3%, 98.8% | 99.3%, 98.2% |
+| Mutants, all and control, partition and chip | 85%, 70% | TBDMUT | 96.7%, 75%; 90.0%, 95% |
 
 ## Using it
 
