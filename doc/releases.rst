@@ -453,7 +453,7 @@ Open in release 1.0, and in every release built on it:
 - LANES = 3 is not built. It would give 24 channels and seven SRAMs against the specification's 32 and nine.
 - Held-store overruns are lost without a count in releases 1.0 to 1.2 (design review, L1), which release 1.3 fixes.
 - After a frame sync in the last bit of an even timeslot, timeslot 2 of the new frame sends 0xFF in every release
-  up to 1.3 (design review, L2), which release 1.4 is to fix. "Open in release 1.3" gives the case.
+  up to 1.3 (design review, L2), which release 1.4 fixes. "Open in release 1.3" gives the case.
 
 Release 1.1
 -----------
@@ -895,16 +895,42 @@ Open in release 1.3:
   DRC and antenna violations and setup +0.0008 ns as in release 1.2 (recorded in "Release 1.3 trial: the changed
   nets routed with every other net held" in ``runs/``). Release 1.3 keeps its signed-off build, since taking the
   trial's method needs its full sign-off and a clean-checkout run. The item stands in ``signoff/pending`` as
-  ``overrun_routes`` with its figure and its four attempts. Release 1.4 is to route its own change in the trial's way.
+  ``overrun_routes`` with its figure and its four attempts. Release 1.4 routes its own change in the trial's way.
 - After a frame sync in the last bit of an even timeslot, which the interface allows, timeslot 2 of the new frame
   sends 0xFF on Sout and Rout instead of channel 2's bytes, in every release up to 1.3 (design review, L2). The
   bench's ``+test=frame_restart`` run shows it in a configuration of its own (``make frame-restart-case``, 6 of
   1,082 bytes at 643b8fd), listed in ``signoff/pending``, and the fix needs an RTL or metal change to ``lec_tdm``.
   By the same mechanism a load that reaches the TDM side late, as under a CLK far below the nominal one, would
-  cancel the next load (L3, found by reading the RTL, not simulated). Release 1.4 is to fix both.
+  cancel the next load (L3, found by reading the RTL, not simulated in release 1.3's runs). Release 1.4 fixes both.
 - The partition's mutant draw leaves 6 survivors (``mutants/mutants.csv``, ``lec_core-overrun``). Survivor 12
   cannot change REVISION, 92, 96 and 104 are proved equivalent, 24 moves only cycles that the documents leave free,
   and 94 differs only where the design has fault L2, so the frame restart case catches it outside the sign-off's
   bench. The check passes with 93.3% and 80% (at 643b8fd).
 - With two hub groups spent, three cells lie up to 254.2 um from a complete spare group, 4.2 um beyond release
   1.2's rule. The spare check reports this and fails the rule only on a base with no group in use.
+
+Release 1.4
+-----------
+
+Release 1.4 (specification, section "Release 1.4: late send loads after a frame restart") changes the enables of the
+two send references of ``lec_tdm`` by metal alone on three spare NOR gates of release 1.3's partition, and sets
+REVISION to 0x0104 by three tie swaps. Its 13 changed nets are routed with every other net held and spliced in, so no
+other net is rerouted (``runs/lec_core_reframe_eco.rst``). The clean-checkout ``make signoff`` of commit 04065ee
+built all five releases in 3 h 22 min, found releases 1.0 to 1.3 equal to their recorded checksums, and gave SIGNOFF
+PASS at the release bars on ``lec_core-reframe`` (30 checks) and ``kupa_lec-reframe`` (31), with every own check
+passing (``runs/release_14_summary.txt``). Its partition database equals the first build's (sha256 ac0345c2...).
+``make handoff-reframe`` collected 25 views from that run.
+
+Before that run, the first build at 063f888 was signed off with ``--record`` on both levels (30 and 31 checks) on
+the 12a79a3 run's release 1.3, which wrote release 1.4's rows of ``runs/signoff.csv``. Its release-bar run of the
+partition had failed only on the missing row. Local CI of 22b6c6d took 27 minutes beside that chip run (``make test``
+22, floorplan 4, early sign-off under 1).
+
+Open in release 1.4:
+
+- A CLK held between about 200 and 260 ns makes every load late, and release 1.4 then sends 0xFF in every timeslot
+  where releases 1.0 to 1.3 sent the bytes (design review, R1). No bench run covers it.
+- After both ECOs, 12 logic cells lie up to 264.3 um from a complete spare group.
+- Partition mutant 95 is killed by the final bench although ``scripts/mutant_equiv.sh 1.4`` proves it equivalent from
+  a start of zeros; the killing run is not traced.
+- Timeslot 1 after a restart and timeslot 0's leftover bits are reported by the restart sweep but not checked.

@@ -313,3 +313,13 @@ uncertainty alone. Area is the standard-cell area in um2.
      - 0
      - 0
      - 886,278
+   * - release (clean checkout), releases 1.0 to 1.4
+     - 04065ee
+     - lec_core-reframe and kupa_lec-reframe SIGNOFF PASS at the release bars (30, 31); every own check passed; 1.0
+       to 1.3 databases equal to their checksums, 1.4's equal to the build at 063f888; 3 h 22 min
+     - +0.001 (clk)
+     - 0.00
+     - 0.030
+     - 0
+     - 0
+     - 886,278

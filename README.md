@@ -14,14 +14,15 @@ cells light green, filler and decap pale, spare groups red, with two 60 um close
 
 ## Targets and results
 
-Release 1.0's figures come from the clean-checkout run of commit a20ebfa (`runs/signoff.csv`,
+Release 1.4's figures come from the clean-checkout run of commit 04065ee (`runs/release_14_summary.txt`,
+`runs/reframe_flat_timing.txt`), and release 1.0's from that of commit a20ebfa (`runs/signoff.csv`,
 `runs/release_flat_timing.txt`). Kupa-LEC releases gives those of releases 1.1 to 1.3 and the check behind each.
 Idle power is at the typical corner with zero-delay activity, and SRAM timing rests on the kit's Liberty views.
 
 | Target | Limit | Release 1.4 | Release 1.0 |
 |---|---|---|---|
 | Design commit | | 04065ee | 4392c97 |
-| Sign-off checks, partition, chip | SIGNOFF PASS | TBDREL | 27, 29; release bars 28, 30 |
+| Sign-off checks, partition, chip | SIGNOFF PASS | release bars 30, 31 | 27, 29; release bars 28, 30 |
 | Channels, bit-exact with the model | 32 of 1024 taps | met | met |
 | Every byte from timeslot 2 after a frame restart | all 256 bit periods | met | not met (L2) |
 | Longest pass x channels | at most 10,880 cycles | 317 x 32 | 317 x 32 |
@@ -37,10 +38,10 @@ Idle power is at the typical corner with zero-delay activity, and SRAM timing re
 | Slew, capacitance, fanout | Liberty | met | met |
 | Scan shift, six chains | every bit | 0 mismatches | 0 mismatches |
 | Idle power of full load | 15% | 7.7% | 7.6% |
-| IR drop; current density of the limit | 2%, 1%; LEF | TBDIR | 0.040%, 0.086%; 16.3%, 9.5% |
+| IR drop; current density of the limit | 2%, 1%; LEF | 0.037%, 0.087%; 16.3%, 9.6% | 0.040%, 0.086%; 16.3%, 9.5% |
 | DRC, LVS, antenna | clean, 1.4's base layers equal 1.3's | clean, equal | clean |
 | Coverage, lines and branches | 90%, 90% | 99.3%, 98.8% | 99.3%, 98.2% |
-| Mutants, all and control, partition and chip | 85%, 70% | TBDMUT | 96.7%, 75%; 90.0%, 95% |
+| Mutants, all and control, partition and chip | 85%, 70% | 93.3%, 90%; 93.3%, 95% | 96.7%, 75%; 90.0%, 95% |
 
 ## Using it
 
@@ -70,22 +71,26 @@ gives every make target. `runs/` holds the table of runs and their records.
 
 ## Closed and open
 
-Releases 1.0 to 1.3 are signed off at both levels, at the release bars too. The last clean-checkout `make signoff`,
-of commit 12a79a3, built releases 1.0 to 1.3 in about four hours, found 1.0 to 1.2 equal to their recorded
-checksums, and signed off 1.3 with every own check passing (`runs/release_13_summary.txt`). Release 1.3 fixed the
-held-store overruns that releases 1.0 to 1.2 lose without a count (design review, L1). Kupa-LEC releases gives each
-release's runs and what each closed. Each miss stands in `signoff/pending` with its figure.
+All five releases are signed off at both levels. The clean-checkout `make signoff` of commit 04065ee ran whole in
+3 h 22 min: it built releases 1.0 to 1.4, found 1.0 to 1.3 equal to their recorded checksums, and gave SIGNOFF PASS
+at the release bars on `lec_core-reframe` (30 checks) and `kupa_lec-reframe` (31), with every own check of release
+1.4 passing (`runs/release_14_summary.txt`). The 1.4 column above comes from that run.
 
-Open:
-- Release 1.4's specification and interface, and its mutants: TBD-1.4.
-- The frame-restart fault L2 of releases 1.0 to 1.3, seen in release 1.3's bench at 643b8fd (6 of 1,082 bytes,
-  `kupa_lec-restart:bench` in `signoff/pending`), and the late loads of L3, not simulated. Both sweeps failing on
-  1.3 and passing on 1.4, on RTL and on the final netlist: TBD-1.4.
-- Release 1.3 reroutes 15 neighbouring nets (12a79a3, `overrun_routes` in `signoff/pending`). Release 1.4
-  rerouting only its 13 changed nets: TBD-1.4.
-- SIGNOFF PASS on `lec_core-reframe` and `kupa_lec-reframe` at the release bars, with the own checks, the base-layer
-  XOR against release 1.3 and the spare inventory after both changes: TBD-1.4. After 1.3 (12a79a3), three cells lie
-  254.2 um from a complete spare group, beyond release 1.2's 250 um.
-- A clean-checkout `make signoff` of all five releases within about five hours: TBD-1.4.
-- CI time with this split: TBD-1.4. The aim is 20 minutes, and before the split CI took about 50 on 4bbccdd.
+Closed by release 1.4 (design review, L2, L3, N1 to N3 and R1 to R7):
+- A late send load, as after a frame restart, no longer cancels the next load of its parity. The full restart sweep
+  passes at all 256 bit periods on release 1.4 and fails on release 1.3's RTL at exactly the 32 that the
+  specification gives, and every late-row point of the late-load sweep fails there (`make reframe-sweeps`). The CI
+  subset and the frame-restart case run in the sign-off bench, on the RTL and on both levels' final netlists.
+- The ECO reroutes its 13 changed nets alone, none of them a clock net, with every other net held
+  (`runs/lec_core_reframe_eco.rst`). Base layers and the chip database equal release 1.3's.
+
+Open, each in `signoff/pending` or the design review with its figure:
+- Releases 1.0 to 1.3 keep L2 (`kupa_lec-restart:bench`, 6 of 1,082 bytes in the frame-restart case) and release
+  1.3 keeps its 15 rerouted neighbours (`overrun_routes`).
+- With a CLK held between about 200 and 260 ns, release 1.4 sends 0xFF in every timeslot where release 1.3 sent the
+  bytes (design review, R1); no bench run covers it, and such a CLK is far past the overload limit.
+- 12 logic cells lie up to 264.3 um from a complete spare group after both ECOs, beyond release 1.2's 250 um.
+- Partition mutant 95 is killed by the bench although proved equivalent from a start of zeros; the killing run is not
+  traced (`mutants/mutants.csv`).
+- CI took 27 minutes on 22b6c6d beside a chip sign-off run, against the aim of 20 (`make test` 22).
 - The ECO releases run no early sign-off, the pad pins are not judged for antennas, and LANES = 3 is not built.
