@@ -924,7 +924,8 @@ passing (``runs/release_14_summary.txt``). Its partition database equals the fir
 Before that run, the first build at 063f888 was signed off with ``--record`` on both levels (30 and 31 checks) on
 the 12a79a3 run's release 1.3, which wrote release 1.4's rows of ``runs/signoff.csv``. Its release-bar run of the
 partition had failed only on the missing row. Local CI of 22b6c6d took 27 minutes beside that chip run (``make test``
-22, floorplan 4, early sign-off under 1).
+22, floorplan 4, early sign-off under 1), and local CI of 633081b on an idle machine 24 (``make test`` 20, floorplan
+4, early sign-off under 1).
 
 Open in release 1.4:
 
