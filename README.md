@@ -3,14 +3,15 @@
 Kupa-LEC is a 32-channel, 128 ms line echo canceller for carrier voice-gateway line cards, built in IHP SG13G2. Each
 channel runs a 1024-tap proportionate NLMS filter on G.711 samples from two 2.048 Mb/s TDM ports, with Geigel
 double-talk detection and a nonlinear processor with comfort noise. Four lanes with their own coefficient and history
-SRAMs run at 90.112 MHz, and a host reaches the registers over SPI. Releases 1.1 to 1.3 are ECOs on release 1.0,
-the last two with spare cells and metal alone. Release 1.4, in progress, is a metal-only ECO in the BCLK domain that
-stops a late send load, as after a frame restart, from cancelling the next one (design review, L2 and L3).
+SRAMs run at 90.112 MHz, and a host reaches the registers over SPI. Releases 1.1 to 1.4 are ECOs on release 1.0,
+the last three with spare cells and metal alone. Release 1.4 stops a late send load, as after a frame restart, from
+cancelling the next one.
 
 ![lec_core, release 1.2](runs/spares/lec_core_spares_overview.png)
 
 Release 1.2's partition from the clean-checkout run of commit 1a4c45d: SRAMs blue, flip-flops dark green, other
-cells light green, filler and decap pale, spare groups red, with two 60 um close-ups. Release 1.3 keeps every cell.
+cells light green, filler and decap pale, spare groups red, with two 60 um close-ups. Releases 1.3 and 1.4 keep
+every cell.
 
 ## Targets and results
 
@@ -58,13 +59,11 @@ the IHP SG13G2 kit in `$PDK_ROOT` and OpenROAD-flow-scripts' platform in `$FLOW_
 | `make signoff` | builds all five releases from a clean checkout and signs off release 1.4 (hours) |
 | `make handoff` | the views of each release in `build/handoff/`, or release 1.4's alone by `make handoff-reframe` |
 
-CI runs `make test`, then the flow through placement with its checks (`make floorplan-check`) and the early sign-off
-(`make early`), both on release 1.0. `make test` runs release 1.4's lock, design, bench, mutants and coverage, with a
-fixed subset of the frame-restart and late-load sweeps (the last bit of each even timeslot, the first bit of each odd
-one, and the late-load points) and the proofs of release 1.4's equivalent mutants. `make signoff` runs the rest from
-a clean checkout: `make function-history`, the full restart sweep on release 1.4 and both sweeps on release 1.3's RTL
-(`make reframe-sweeps`), every build, the checksum comparison of releases 1.0 to 1.3, and release 1.4's sign-offs at
-the release bars with the own checks.
+CI runs `make test`, then `make floorplan-check` and `make early` on release 1.0. `make test` runs release 1.4's
+lock, design, bench (with the sweeps' subset: the last bit of each even timeslot, the first of each odd one, and the
+late-load points), mutants and coverage, and the proofs of its equivalent mutants. `make signoff` runs the rest:
+`make function-history`, `make reframe-sweeps`, every build, the checksums of releases 1.0 to 1.3, and release 1.4's
+sign-offs at the release bars with the own checks.
 
 Kupa-LEC releases, in `doc/` beside the specification, interface, integration notes, pad ring and design review,
 gives every make target. `runs/` holds the table of runs and their records.
@@ -76,13 +75,10 @@ All five releases are signed off at both levels. The clean-checkout `make signof
 at the release bars on `lec_core-reframe` (30 checks) and `kupa_lec-reframe` (31), with every own check of release
 1.4 passing (`runs/release_14_summary.txt`). The 1.4 column above comes from that run.
 
-Closed by release 1.4 (design review, L2, L3, N1 to N3 and R1 to R7):
-- A late send load, as after a frame restart, no longer cancels the next load of its parity. The full restart sweep
-  passes at all 256 bit periods on release 1.4 and fails on release 1.3's RTL at exactly the 32 that the
-  specification gives, and every late-row point of the late-load sweep fails there (`make reframe-sweeps`). The CI
-  subset and the frame-restart case run in the sign-off bench, on the RTL and on both levels' final netlists.
-- The ECO reroutes its 13 changed nets alone, none of them a clock net, with every other net held
-  (`runs/lec_core_reframe_eco.rst`). Base layers and the chip database equal release 1.3's.
+Release 1.4 closes design review L2 and L3. Both sweeps pass on it. On release 1.3's RTL the restart sweep fails at
+exactly the 32 bit periods that the specification gives, and the late-load sweep at every point of its late row
+(`make reframe-sweeps`). The ECO reroutes its 13 changed nets alone, with every other net held
+(`runs/lec_core_reframe_eco.rst`).
 
 Open, each in `signoff/pending` or the design review with its figure:
 - Releases 1.0 to 1.3 keep L2 (`kupa_lec-restart:bench`, 6 of 1,082 bytes in the frame-restart case) and release
