@@ -113,6 +113,7 @@ ci: test floorplan-check early
 lec_core: flow-final
 
 include flow/kupa_lec.mk
+include flow/lec64.mk
 include scripts/checks.mk
 include tb/sims.mk
 include eco/eco.mk

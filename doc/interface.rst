@@ -280,3 +280,43 @@ Outcomes of requests that meet
      - SPI: the first transaction after ``rst_n`` rises or ``spi_cs_n`` falls is served. TDM: the first frame after
        the first frame sync is received and sent. Core: an arrival in the first cycle after the core reset ends is
        ignored until the next timeslot 0
+
+Kupa-LEC-64
+-----------
+
+Kupa-LEC-64 is the 64 ms member of the family. Its pins, ports, registers and outcomes are those that this document
+gives for Kupa-LEC release 1.4, with the differences below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Kupa-LEC release 1.4
+     - Kupa-LEC-64
+   * - ID at 0x00
+     - 0x4C45
+     - 0x4C36
+   * - REVISION at 0x08
+     - 0x0104
+     - 0x0100, the major and minor release of Kupa-LEC-64 itself
+   * - Echo tail
+     - 1024 taps, 128 ms
+     - 512 taps, 64 ms
+   * - PASS_CYCLES
+     - at most 340
+     - at most 212
+   * - CLK period above which the queue can back up and overruns can occur
+     - 3,906.25 / 344 = 11.36 ns
+     - 3,906.25 / 216 = 18.08 ns
+   * - Package
+     - 56-lead QFN, 8 x 8 mm, 0.5 mm pitch
+     - 56-lead QFN, 7 x 7 mm, 0.4 mm pitch, lead n carrying the same signal as on Kupa-LEC
+
+Read ID first to tell the parts apart, then REVISION for the release of that part. Every release of Kupa-LEC-64 has
+the REVISION register, so a read of 0 at 0x08 after ID has read 0x4C36 means that ``clk`` runs too slowly for the
+read (see "SPI").
+
+The part of an echo path that lies beyond 511 samples (63.9 ms) is not cancelled and leaves on Sout at its own
+level. A converged channel's echo return loss enhancement is then at most 10 log10(E / E_beyond), where E is the
+energy of the echo path's impulse response and E_beyond that of its part beyond 511 samples. The Kupa-LEC-64
+specification gives the figures of the model for a path across the window's end.

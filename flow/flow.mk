@@ -9,8 +9,14 @@ YOSYS ?= yosys
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 
+FLOW_PARENT ?=
+FLOW_MACROS ?= RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
 flow_level := flow/$(FLOW_DESIGN)
-flow_common := flow/common/kit.tcl $(flow_level)/settings.tcl
+# A derived level runs some of its parent's stage scripts, so every stage stamp takes them in
+flow_derived := $(if $(FLOW_PARENT),flow/common/derived.tcl $(sort $(wildcard flow/$(FLOW_PARENT)/*.tcl flow/$(FLOW_PARENT)/*.sh)))
+flow_common := flow/common/kit.tcl $(flow_level)/settings.tcl $(flow_derived)
+flow_port_diodes := $(firstword $(wildcard $(flow_level)/port_diodes.tcl) flow/$(FLOW_PARENT)/port_diodes.tcl)
 flow_sdc := constraints/$(FLOW_DESIGN)_func.sdc constraints/$(FLOW_DESIGN)_shift.sdc
 flow_rtl = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_JSON))
 flow_env := FLOW_BUILD=$(FLOW_BUILD) FLOW_JSON=$(FLOW_JSON) TMPDIR=/tmp
@@ -108,7 +114,7 @@ $(B)/6_2_shift_hold.odb: $(B)/6_2_shift_hold.stamp
 
 # Global route with repair and antennas
 $(B)/7_global_route.stamp: flow-force $(B)/6_2_shift_hold.odb
-	@$(flow_stamp) $@ $(B)/6_2_shift_hold.odb $(flow_level)/route.tcl $(flow_level)/port_diodes.tcl $(flow_common) \
+	@$(flow_stamp) $@ $(B)/6_2_shift_hold.odb $(flow_level)/route.tcl $(flow_port_diodes) $(flow_common) \
 	  $(flow_sdc)
 
 $(B)/7_global_route.odb: $(B)/7_global_route.stamp
@@ -166,15 +172,14 @@ $(B)/final.odb: $(B)/final.stamp
 # The DEF is streamed with the kit's cell and macro GDS by the flow's own KLayout script, whose technology file
 # finds the LEFs relative to the DEF's folder.
 flow_platform = $(FLOW_HOME)/platforms/ihp-sg13g2
-flow_gds_inputs = $(flow_platform)/gds/sg13g2_stdcell.gds $(flow_platform)/gds/RM_IHPSG13_1P_2048x64_c2_bm_bist.gds \
-  $(flow_platform)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+flow_gds_inputs = $(flow_platform)/gds/sg13g2_stdcell.gds $(foreach macro,$(FLOW_MACROS),$(flow_platform)/gds/$(macro).gds)
 $(B)/final.gds: $(B)/final.odb
 	@echo "flow: GDS"
 	@mkdir -p $(B)/kit
 	cp $(flow_platform)/lef/sg13g2_tech.lef $(B)/kit/klayout_tech.lef
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(flow_platform)/sg13g2.lyt \
 	  --output $(B)/kit/klayout.lyt --lef-files $(B)/kit/klayout_tech.lef $(flow_platform)/lef/sg13g2_stdcell.lef \
-	  $(flow_platform)/lef/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef $(flow_platform)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	  $(foreach macro,$(FLOW_MACROS),$(flow_platform)/lef/$(macro).lef) \
 	  --reference-dir $(B) --map-files $(flow_platform)/sg13g2.map > $(B)/logs/9_gds.log 2>&1
 	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 	  $(flow_time) klayout -zz -rd design_name=$(FLOW_DESIGN) -rd in_def=$(B)/final.def -rd in_files="$(flow_gds_inputs)" \
@@ -210,8 +215,7 @@ flow_mode_views := $(foreach corner,slow typ fast,$(foreach mode,func shift,$(B)
 # Abstract for the chip level
 # write_abstract_lef bloats the obstructions 0.63 um past the outline, over the edge pins, so they are clipped.
 # It has no antenna areas either, so each pin gets those of the cells on its net in the final netlist.
-flow_antenna_lefs = $(flow_platform)/lef/sg13g2_stdcell.lef $(flow_platform)/lef/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef \
-  $(flow_platform)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+flow_antenna_lefs = $(flow_platform)/lef/sg13g2_stdcell.lef $(foreach macro,$(FLOW_MACROS),$(flow_platform)/lef/$(macro).lef)
 $(B)/views/$(FLOW_DESIGN)_abstract.lef: $(B)/final.odb flow/common/clip_lef.py flow/common/lef_antenna.py
 	$(PYTHON_EXE) flow/common/clip_lef.py $(B)/views/$(FLOW_DESIGN).lef $@.clipped
 	$(PYTHON_EXE) flow/common/lef_antenna.py $@.clipped $(B)/final.v $@ $(addprefix --lef ,$(flow_antenna_lefs))

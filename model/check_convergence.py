@@ -6,7 +6,7 @@ import math
 import sys
 import time
 
-from lec_model import ADDR_CHAN_CTRL, ADDR_MU, MU_RESET, SLOTS, Chip
+from lec_model import ADDR_CHAN_CTRL, ADDR_MU, MU_RESET, SLOTS, TAIL_CONSTANTS, TAPS, Chip
 from signals import SAMPLE_RATE, EchoPath, LineStimulus, Noise, Silence, Speech
 
 # Echo path seen from Rin (sample delay, tap gains)
@@ -26,6 +26,7 @@ def parse_arguments():
     parser.add_argument("--signal", choices=("noise", "speech"), default="noise", help="far-end signal")
     parser.add_argument("--alaw", action="store_true", help="use A-law instead of mu-law")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--taps", type=int, choices=sorted(TAIL_CONSTANTS), default=TAPS, help="tail length")
     parser.add_argument("--skip-onset", action="store_true", help="leave out the onset after silence")
     return parser.parse_args()
 
@@ -66,7 +67,7 @@ def main():
     window = SAMPLE_RATE // 2
 
     # Configure one channel
-    chip = Chip(keep_log=True)
+    chip = Chip(keep_log=True, taps=arguments.taps)
     chip.configure(ADDR_MU, arguments.mu)
     chip.configure(ADDR_CHAN_CTRL + CHANNEL, 1 | (2 if arguments.alaw else 0))
     if arguments.signal == "noise":
@@ -74,9 +75,9 @@ def main():
     else:
         far = Speech(arguments.seed, FAR_RMS)
     stimulus = LineStimulus(far, Silence(), EchoPath(ECHO_DELAY, ECHO_GAINS))
-    print("echo path: delay %d samples, gains %s; far end %s at %d rms; MU 0x%04x; %s"
+    print("echo path: delay %d samples, gains %s; far end %s at %d rms; MU 0x%04x; %s; %d taps"
           % (ECHO_DELAY, ECHO_GAINS, arguments.signal, FAR_RMS, arguments.mu,
-             "A-law" if arguments.alaw else "mu-law"))
+             "A-law" if arguments.alaw else "mu-law", arguments.taps))
 
     # Converge from zero coefficients
     print("converging for %d frames (%.2f s)" % (arguments.frames, arguments.frames / SAMPLE_RATE))

@@ -23,8 +23,27 @@ MODERATE_ECHO = (0, (0.3, -0.1, 0.05))
 DELAYED_ECHO = (2, (0.25, 0.1, -0.05))
 WEAK_ECHO = (1, (0.02,))
 
-# Long echo path of the chain case, with a reflection in every lane and one at the oldest tap
-CHAIN_ECHO = ((100, 0.08), (300, -0.12), (600, 0.25), (1000, 0.1), (1023, -0.1))
+# Long echo path of the chain case by tail length, with a reflection in every lane and one at the oldest tap
+CHAIN_ECHO = {
+    1024: ((100, 0.08), (300, -0.12), (600, 0.25), (1000, 0.1), (1023, -0.1)),
+    512: ((50, 0.08), (150, -0.12), (300, 0.25), (500, 0.1), (511, -0.1)),
+}
+
+# Chain case by tail length: frames, the near-end burst's first and last frame, and the last double-talk frame
+CHAIN_TIMING = {
+    1024: (1100, 350, 389, 623),
+    512: (600, 175, 214, 452),
+}
+
+# Echo paths at the end of the 64 ms window and across it, the second with a reflection 2.5 ms past the oldest tap
+WINDOW_END_ECHO = ((480, 0.1), (496, -0.25), (511, 0.1))
+WINDOW_BEYOND_ECHO = ((480, 0.1), (496, -0.25), (532, 0.15))
+WINDOW_END_FRAMES = 1400
+WINDOW_BEYOND_FRAMES = 1200
+WINDOW_CHANNEL = 9
+WINDOW_MEASURED = 256
+WINDOW_CONVERGED = 20.0
+WINDOW_MARGIN = 2.0
 
 # Geigel case: near-end samples 16 below and exactly at half the far-end peak, so that a peak taken even 32 low
 # turns the first into double talk
@@ -224,18 +243,72 @@ def case_chip_reset():
 
 
 def case_chain(channel=5):
-    case = Case("chain", 1100, "Channel 5 alone enabled (mu-law, adapting, no NLP) with loud far-end noise "
-                "through echo reflections at 100, 300, 600, 1000 and 1023 samples, run at 8 times the nominal "
-                "BCLK. The history reaches lane 1 after 256 frames and lane 3 after 768, so the coefficients "
-                "of every lane adapt, and from frame 1025 the update of tap 1023 uses the oldest sample "
-                "x(n-1024). The largest coefficient lies in lane 2. A near-end burst in frames 350 to 389 "
-                "sets double talk, whose 240-pass hangover stops adaptation until frame 623.",
+    taps = Chip.default_taps
+    echo = CHAIN_ECHO[taps]
+    frames, burst_first, burst_last, talk_last = CHAIN_TIMING[taps]
+    delays = ", ".join("%d" % delay for delay, _ in echo[:-1]) + " and %d" % echo[-1][0]
+    case = Case("chain", frames, "Channel 5 alone enabled (mu-law, adapting, no NLP) with loud far-end noise "
+                "through echo reflections at %s samples, run at 8 times the nominal "
+                "BCLK. The history reaches lane 1 after %d frames and lane 3 after %d, so the coefficients "
+                "of every lane adapt, and from frame %d the update of tap %d uses the oldest sample "
+                "x(n-%d). The largest coefficient lies in lane 2. A near-end burst in frames %d to %d "
+                "sets double talk, whose 240-pass hangover stops adaptation until frame %d."
+                % (delays, taps // 4, 3 * taps // 4, taps + 1, taps - 1, taps, burst_first, burst_last, talk_last),
                 slot_cycles=FAST_SLOT_CYCLES)
     case.before_start(ADDR_CHAN_CTRL + channel, ENABLE)
     traffic(case, 9000)
-    near = Burst(Noise(9105, 12000), 350, 390)
-    case.stimulus[channel] = LineStimulus(Noise(9005, 8000), near, SparseEchoPath(CHAIN_ECHO))
+    near = Burst(Noise(9105, 12000), burst_first, burst_last + 1)
+    case.stimulus[channel] = LineStimulus(Noise(9005, 8000), near, SparseEchoPath(echo))
     return case
+
+
+# Echo return loss enhancement of a run of passes, and its upper limit set by the echo beyond the taps
+def enhancement(records):
+    # Import here, because the release patches rewrite this module's import lines
+    from math import log10
+
+    echo = sum(record.s * record.s for record in records)
+    residual = sum(record.e * record.e for record in records)
+    return 10.0 * log10(max(echo, 1) / max(residual, 1))
+
+
+def enhancement_limit(echo, taps):
+    from math import inf, log10
+
+    whole = sum(gain * gain for _, gain in echo)
+    beyond = sum(gain * gain for delay, gain in echo if delay >= taps)
+    return 10.0 * log10(whole / beyond) if beyond else inf
+
+
+def window_case(name, frames, echo, summary, seed):
+    case = Case(name, frames, summary, slot_cycles=FAST_SLOT_CYCLES)
+    case.before_start(ADDR_CHAN_CTRL + WINDOW_CHANNEL, ENABLE)
+    traffic(case, seed)
+    case.stimulus[WINDOW_CHANNEL] = LineStimulus(Noise(seed + WINDOW_CHANNEL, 8000), Silence(), SparseEchoPath(echo))
+    return case
+
+
+def case_window_end():
+    return window_case("window_end", WINDOW_END_FRAMES, WINDOW_END_ECHO, "Channel %d alone enabled (mu-law, "
+                       "adapting, no NLP) with far-end noise through reflections at 480, 496 and 511 samples (60 "
+                       "to 63.9 ms), the last on the oldest tap, run at 8 times the nominal BCLK. The path lies "
+                       "inside the 64 ms window, so the echo converges: the echo return loss enhancement over the "
+                       "last %d passes is at least %.0f dB." % (WINDOW_CHANNEL, WINDOW_MEASURED, WINDOW_CONVERGED),
+                       17000)
+
+
+def case_window_beyond():
+    return window_case("window_beyond", WINDOW_BEYOND_FRAMES, WINDOW_BEYOND_ECHO, "As window_end, with the "
+                       "reflection at 511 samples replaced by one of gain 0.15 at 532 samples (66.5 ms), beyond "
+                       "the window. The taps cancel the two reflections inside it and the third stays in Sout, so "
+                       "the echo return loss enhancement over the last %d passes stays within %.0f dB of the "
+                       "%.1f dB that the reflection beyond the window allows."
+                       % (WINDOW_MEASURED, WINDOW_MARGIN, enhancement_limit(WINDOW_BEYOND_ECHO, Chip.default_taps)),
+                       17000)
+
+
+# Cases of the 64 ms tail alone, which the generator adds at the end of the list
+WINDOW_CASES = {512: (case_window_end, case_window_beyond)}
 
 
 def case_geigel():
@@ -332,13 +405,31 @@ def check(case, chip, frame_lines, status_lines, sin_bytes):
 
     if case.name == "chain":
         coefficients = chip.channels[5].coefficients
-        lanes = [max(abs(value) for value in coefficients[lane * 256:(lane + 1) * 256]) for lane in range(4)]
+        taps = len(coefficients)
+        share = taps // 4
+        lanes = [max(abs(value) for value in coefficients[lane * share:(lane + 1) * share]) for lane in range(4)]
         double_talk = [record.frame for record in log if record.double_talk]
-        print("  largest coefficient by lane %s, tap 1023 %d, double talk in frames %d to %d (%d passes)"
-              % (lanes, coefficients[TAPS - 1], double_talk[0], double_talk[-1], len(double_talk)))
-        if min(lanes) == 0 or lanes[2] != max(lanes) or coefficients[TAPS - 1] == 0:
+        print("  largest coefficient by lane %s, tap %d %d, double talk in frames %d to %d (%d passes)"
+              % (lanes, taps - 1, coefficients[taps - 1], double_talk[0], double_talk[-1], len(double_talk)))
+        if min(lanes) == 0 or lanes[2] != max(lanes) or coefficients[taps - 1] == 0:
             return False
-        if double_talk[-1] != 623 or double_talk[-1] - double_talk[0] + 1 != len(double_talk):
+        if double_talk[-1] != CHAIN_TIMING[taps][3] or double_talk[-1] - double_talk[0] + 1 != len(double_talk):
+            return False
+
+    if case.name.startswith("window_"):
+        passes = [record for record in log if record.channel == WINDOW_CHANNEL]
+        echo = WINDOW_END_ECHO if case.name == "window_end" else WINDOW_BEYOND_ECHO
+        achieved = enhancement(passes[-WINDOW_MEASURED:])
+        allowed = enhancement_limit(echo, chip.taps)
+        bound = "%.1f dB" % allowed if allowed != float("inf") else "any figure"
+        print("  echo return loss enhancement over the last %d passes %.1f dB (the path allows %s), "
+              "double talk in %d passes" % (WINDOW_MEASURED, achieved, bound,
+                                             sum(record.double_talk for record in passes)))
+        if any(record.double_talk for record in passes):
+            return False
+        if case.name == "window_end" and achieved < WINDOW_CONVERGED:
+            return False
+        if case.name == "window_beyond" and abs(achieved - allowed) > WINDOW_MARGIN:
             return False
 
     if case.name == "geigel":
@@ -400,8 +491,9 @@ def write_readme(out, cases):
     for case in cases:
         table += ["   * - %s" % case.name, "     - %d" % case.frames, "     - %s" % case.summary]
     nominal = sum(case.frames for case in cases if case.slot_cycles == SLOT_CYCLES)
-    fast = sum(case.frames for case in cases if case.slot_cycles != SLOT_CYCLES)
-    text = """Testbench cases
+    fast = sum(case.frames for case in cases if case.name == "chain")
+    window = [case for case in cases if case.name.startswith("window_")]
+    heading = """Testbench cases
 ===============
 
 Every file under tests/cases is generated by model/gen_cases.py from the reference model
@@ -413,7 +505,28 @@ repository root::
 To check that the committed files match the model, run::
 
     python3 model/gen_cases.py --out tests/cases --check
+"""
+    window_text = ""
+    if Chip.default_taps != TAPS:
+        command = "python3 build/reframe/src/model/gen_cases.py --taps %d --out %s" % (Chip.default_taps, out)
+        title = "Testbench cases at %d taps" % Chip.default_taps
+        heading = """{title}
+{underline}
 
+Every file under {out} is generated from the reference model of Kupa-LEC release 1.4 at
+{taps} taps, the model that make reframe-src patches into build/reframe/src from model/, and must
+not be edited by hand. To regenerate them, run this from the repository root after make reframe-src::
+
+    {command}
+
+To check that the committed files match the model, run::
+
+    {command} --check
+""".format(title=title, underline="=" * len(title), taps=Chip.default_taps, out=out, command=command)
+        window_text = """The window cases run {frames} frames at the chain case's BCLK.
+
+""".format(frames=sum(case.frames for case in window))
+    text = heading + """
 Each case directory holds header.hex, frames.hex and events.hex in the case file format of the
 specification, and status.hex, which gives the expected CHAN_STATUS value of each channel (32 lines
 of 4 hex digits) once every pass of the last frame has finished. The testbench stops BCLK after the
@@ -424,16 +537,24 @@ The cases at the nominal BCLK take {nominal} frames of 11,264 CLK cycles. The ch
 {fast} frames at 8 times the nominal BCLK (+bclk_ns=61.035), which gives 1,408 CLK cycles per frame,
 enough for the pass of its single channel, so that the history of every lane fills.
 
-{table}
-""".format(nominal=nominal, fast=fast, table="\n".join(table))
+{window}{table}
+""".format(nominal=nominal, fast=fast, window=window_text, table="\n".join(table))
     return text
 
 
 def main():
+    global CASES
     parser = argparse.ArgumentParser(description="Write the testbench case files from the reference model")
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("--check", action="store_true", help="compare with the files in --out instead of writing")
+    parser.add_argument("--taps", type=int, choices=(512, TAPS), default=TAPS, help="tail length of the model")
     arguments = parser.parse_args()
+
+    # Select the tail length, which also adds the cases of its own window. The list is extended where it stands,
+    # because the release patches rewrite the loop below.
+    Chip.default_taps = arguments.taps
+    CASES = CASES + WINDOW_CASES.get(arguments.taps, ())
+    print("%d taps, cases in %s" % (arguments.taps, arguments.out))
 
     cases = []
     passed = True

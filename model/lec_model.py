@@ -14,6 +14,12 @@ LFSR_TAPS = 0xB400
 IDLE_MULAW = 0xFF
 IDLE_ALAW = 0xD5
 
+# Constants that follow from the tail length: REG_D, and the longest normal and initializing passes in CLK cycles
+TAIL_CONSTANTS = {
+    1024: (REG_D, 340, 80),
+    512: (REG_D // 2, 212, 48),
+}
+
 # Register map
 ADDR_ID = 0x00
 ADDR_CTRL = 0x01
@@ -147,12 +153,14 @@ class PassRecord:
 
 class Channel:
 
-    def __init__(self):
+    def __init__(self, taps=TAPS):
+        self.taps = taps
+        self.regularizer = TAIL_CONSTANTS[taps][0]
         self.initialize(False)
 
     def initialize(self, alaw):
-        self.coefficients = [0] * TAPS
-        self.history = [0] * TAPS
+        self.coefficients = [0] * self.taps
+        self.history = [0] * self.taps
         self.step = 0
         self.step_shift = 0
         self.wmax = 0
@@ -177,18 +185,19 @@ class Channel:
         gain_shift = 14 - msb(largest)
         floor = largest >> 7
 
-        # Build filter samples x(n) .. x(n-1023)
+        # Build filter samples x(n) .. x(n-taps+1)
+        taps = self.taps
         update_samples = self.history
-        filter_samples = [x] + update_samples[:TAPS - 1]
+        filter_samples = [x] + update_samples[:taps - 1]
 
         # Update taps
         step = self.step
         shift = self.step_shift
         rounding = (1 << (shift - 1)) if shift >= 1 else 0
         coefficients = self.coefficients
-        new_coefficients = [0] * TAPS
+        new_coefficients = [0] * taps
         D = 0
-        for i in range(TAPS):
+        for i in range(taps):
             w = coefficients[i]
             xu = update_samples[i]
             a = 32767 if w == -32768 else abs(w)
@@ -230,7 +239,7 @@ class Channel:
         adapt = (not freeze) and (not double_talk)
 
         # Normalize the step for the next pass
-        Dt = D + REG_D
+        Dt = D + self.regularizer
         k = msb(Dt)
         Dn = (Dt >> (k - 15)) if k >= 15 else (Dt << (15 - k))
         num = (mu * e) >> 15
@@ -290,13 +299,18 @@ class QueuedPass:
 
 class Chip:
 
-    def __init__(self, cycles_per_slot=352, normal_pass_cycles=340, init_pass_cycles=80, keep_log=False,
-                 strict=True):
+    # Tail length of a chip built without one, which a generator may set once for a whole run
+    default_taps = TAPS
+
+    def __init__(self, cycles_per_slot=352, normal_pass_cycles=None, init_pass_cycles=None, keep_log=False,
+                 strict=True, taps=None):
+        self.taps = taps or Chip.default_taps
+        _, longest_pass, init_pass = TAIL_CONSTANTS[self.taps]
         self.cycles_per_slot = cycles_per_slot
         self.strict = strict
-        self.normal_pass_cycles = normal_pass_cycles
-        self.init_pass_cycles = init_pass_cycles
-        self.channels = [Channel() for _ in range(CHANNELS)]
+        self.normal_pass_cycles = normal_pass_cycles or longest_pass
+        self.init_pass_cycles = init_pass_cycles or init_pass
+        self.channels = [Channel(self.taps) for _ in range(CHANNELS)]
         self.log = [] if keep_log else None
         self.time = -cycles_per_slot
         self.chip_reset(-1)

@@ -16,7 +16,8 @@ def main():
     config = options.lefdef_config
     lefs = [os.path.join(platform, "lef", name) for name in ("sg13g2_tech.lef", "sg13g2_stdcell.lef")]
     lefs += [os.path.join(platform, "lef", name + ".lef")
-             for name in ("RM_IHPSG13_1P_2048x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist")]
+             for name in ("RM_IHPSG13_1P_2048x64_c2_bm_bist", "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+                         "RM_IHPSG13_1P_256x64_c2_bm_bist")]
     config.lef_files = lefs
     config.read_lef_with_def = False
     layout = db.Layout()
