@@ -921,6 +921,10 @@ PASS at the release bars on ``lec_core-reframe`` (30 checks) and ``kupa_lec-refr
 passing (``runs/release_14_summary.txt``). Its partition database equals the first build's (sha256 ac0345c2...).
 ``make handoff-reframe`` collected 25 views from that run.
 
+The partition's draw in that run leaves survivors 12, 24, 92 and 103 (``mutants/mutants.csv``, ``lec_core-reframe``).
+Mutant 95, release 1.3's 96, is caught by none of the eleven bench runs. The sign-off set it aside by rule
+without a proof and drew another in its place, and ``scripts/mutant_equiv.sh 1.4`` proves it equivalent.
+
 Before that run, the first build at 063f888 was signed off with ``--record`` on both levels (30 and 31 checks) on
 the 12a79a3 run's release 1.3, which wrote release 1.4's rows of ``runs/signoff.csv``. Its release-bar run of the
 partition had failed only on the missing row. Local CI of 22b6c6d took 27 minutes beside that chip run (``make test``
@@ -932,6 +936,4 @@ Open in release 1.4:
 - A CLK held between about 200 and 260 ns makes every load late, and release 1.4 then sends 0xFF in every timeslot
   where releases 1.0 to 1.3 sent the bytes (design review, R1). No bench run covers it.
 - After both ECOs, 12 logic cells lie up to 264.3 um from a complete spare group.
-- Partition mutant 95 is killed by the final bench although ``scripts/mutant_equiv.sh 1.4`` proves it equivalent from
-  a start of zeros; the killing run is not traced.
 - Timeslot 1 after a restart and timeslot 0's leftover bits are reported by the restart sweep but not checked.

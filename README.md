@@ -86,8 +86,6 @@ Open, each in `signoff/pending` or the design review with its figure:
 - With a CLK held between about 200 and 260 ns, release 1.4 sends 0xFF in every timeslot where release 1.3 sent the
   bytes (design review, R1); no bench run covers it, and such a CLK is far past the overload limit.
 - 12 logic cells lie up to 264.3 um from a complete spare group after both ECOs, beyond release 1.2's 250 um.
-- Partition mutant 95 is killed by the bench although proved equivalent from a start of zeros; the killing run is not
-  traced (`mutants/mutants.csv`).
 - Local CI of 633081b on an idle machine took 24 minutes, against the aim of 20 (`make test` 20, most of it the
   bench's build and the mutants of release 1.4, the floorplan check 4, the early sign-off under 1).
 - The ECO releases run no early sign-off, the pad pins are not judged for antennas, and LANES = 3 is not built.
