@@ -680,3 +680,135 @@ recomputed every derived figure and found them right. R1 to R7 are its findings.
      - low
      - It is two short comments above the statements they describe.
      - none
+
+Kupa-LEC-64: a 64 ms derivative
+-------------------------------
+
+The plan of Kupa-LEC-64 was reviewed from the requirements and the plan's section on the derivative, with the earlier
+sections that it builds on, before the derivative's specification was written. Its figures were recomputed from the
+kit's SRAM views (macro size, read time, area, die, pass, bond wires and idle ratio) and held within the plan's
+rounding. D1 to D3 are its findings. It also noted, as a risk and not a fault, that the hub column holds about
+277,000 um2 beside ``u_state`` against about 354,000 um2 that the hub logic and the lanes' share need, so the hub
+logic also takes the two 40 um gaps and the lanes' overflow the column's ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Release 1.4's overload runs start at a 13 ns CLK, just past the period at which its 317-cycle passes stop
+       fitting a timeslot. At 13 ns a 189-cycle pass takes 2.46 us of the 3.906 us timeslot, so the queue never
+       backs up, no store is held and OVERRUN_COUNT stays 0. The scoreboard then passes with nothing tested, and a
+       mutant that drops the overrun term survives.
+     - medium
+     - The specification derives the overload periods from the derivative's pass (20.67 ns for the pass alone,
+       20.24 ns with the sequencer's four cycles), so the runs are at 22, 30 and 60 ns. Each overload run and
+       held-store case fails when it saw no held store and no overrun.
+     - ``+test=overrun`` of the derivative's testbench, whose phases fail with no overrun and no held store, and the
+       same run with ``+overload_ns=13``, which must fail; the derivative's mutants
+   * - D2
+     - The plan kept the derivative in a target of its own, outside ``make signoff``, and gave CI only its bench and
+       mutants. A landing that leaves a 1024x64 macro's VDDARRAY! pin unconnected, or lets ``u_state``'s halo
+       overlap a lane channel, then passes CI, and ``make signoff`` passes at every level it builds while
+       ``kupa_lec64`` has never signed off.
+     - medium
+     - ``make signoff`` builds and signs off both parts in one run of one commit. CI runs the derivative's lock,
+       design, bench and mutants, its flow through global placement, ``--early`` on both its levels and the
+       floorplan and scan check, near 20 minutes with fixed subsets.
+     - ``make lec64-place`` and ``make floorplan-check-64``. Open: CI and ``make signoff`` still run Kupa-LEC's
+       steps alone, and Kupa-LEC's CI alone took 24 minutes. The derivative's steps in both, and CI's own timing on
+       that landing, would cover it.
+   * - D3
+     - The plan took the early idle figure at first placement, with a 13% trigger. Placement has ideal clocks, and in
+       idle nearly all the power is the ungated hub's clock, so the tree adds more to idle than to full load. A
+       placement figure of 12.9%, with the tree adding 40% to the idle power and 15% to the rest, ends at 15.3%
+       after routing with no review triggered.
+     - low
+     - The early figure is taken after clock-tree synthesis on the first placed database, with the 13% trigger
+       kept.
+     - ``make idle-power-cts-64`` on the clock-tree database, which fails above 13%, then ``make idle-power-64``
+       for the sign-off figure
+
+The specification, with the Kupa-LEC-64 sections of the interface document and the pad ring document, was then
+reviewed afresh against the requirements, the plan and release 1.4's specification, by recomputing every derived
+figure from the tail length, the 1024x64 macro's LEF and slow Liberty views, the pass schedule and the model. The
+figures hold: the macro's 784.48 x 336.46 um and 7.16 to 7.58 ns read, 2.45 mm2 of macros and halos and a side of
+about 2,030 um, the 140-cycle lane phase and the 189-cycle pass (bound 210, limit 212, 6,784 cycles a frame),
+REG_D = 256 with Dt below 2^32, the overload limits of 20.67, 20.24, 18.43 and 18.08 ns and the 11.5 frames in which
+the 22 ns phase falls a frame behind, the window cases' 22.3 and 5.3 dB (8.2 and 20.3 dB with the last reflection
+moved to 513 and 511 samples), the convergence figures at both tail lengths, and the corner wires of 3.19 mm at
+44.6 degrees and 2.38 mm at 41.8 degrees. The idle ratio comes to 12.4% when every gated part of release 1.4's 2.32 of
+29.92 mW scales with the lane cycles, inside the estimate. Plain wording errors were corrected in the specification
+itself (the sign bit of the lane accumulator, the gain at which REG_D's -45 dBFS holds, and the pass interval of the
+held-store cases). S1 to S5 are the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The documents say that the filter covers echo delays of 0 to 511 samples and that the part of a path beyond
+       511 samples (63.9 ms) is not cancelled, without saying where a delay is counted. The model counts it from the
+       Rin sample of the same arrival. Rout carries that sample one frame later, so a path measured from the Rout
+       pin, as a line card or a G.168 test set sees it, lands one tap further. With its last reflection 511 samples
+       after Rout, ``window_end`` needs tap 512, and the model gives 8.2 dB over the last 256 passes instead of
+       22.3 dB. Seen from the pins the window is 0 to 510 samples (63.75 ms), and Kupa-LEC's 0 to 1,022.
+     - medium
+     - Both documents state that a delay counts from the Rin sample that the pass filters, and give the window at
+       the Rout and Sin pins as 0 to 510 samples.
+     - open: documentation. A window case whose path is built from the Rout side would show the edge.
+   * - S2
+     - The bound of 10 log10(E / E_beyond) on the echo return loss enhancement, and the statement that the part of a
+       path beyond the window is not cancelled, hold only while the far-end samples are uncorrelated across the
+       distance from the last tap to the reflection. With a tone in place of the noise, ``window_beyond``'s path
+       converges in the model to 34.3 dB at 300 Hz and 41.3 dB at 1 kHz, against the stated maximum of 6.3 dB,
+       because the taps inside the window also model the periodic reflection beyond it.
+     - low
+     - Both documents give the bound for a far-end signal such as the cases' noise, and note that a narrowband or
+       periodic far-end signal can be cancelled beyond the window.
+     - open: documentation. ``window_beyond`` keeps its noise.
+   * - S3
+     - The plan places the spare groups (release 1.2's kit, every logic cell within 250 um of a complete group), the
+       REVISION tie cells and the decap in the flow rather than by ECO, and the specification states none of it.
+       Read through release 1.4's specification, which it otherwise follows, the kit comes from release 1.1's cell
+       counts, the groups go in by ECO on regions named hub, hub_south, V, U and L that this floorplan does not have,
+       and the cells added are counted against a frozen database. The flow and the spare check therefore rest on
+       settings that no document gives (a 250 um reach, a 200 um cover radius, four lane regions and the hub), and
+       so do the lane clock regions of the tree.
+     - medium
+     - A section of the specification gives the spare groups at placement (kit, the regions of this floorplan, grid
+       and count, the 250 um rule), the REVISION ties for 0x0100, the decap before detailed routing and the clock
+       regions.
+     - ``make spares-check-64`` and ``make spares-check-64-probe`` judge the reach on the final database. The
+       regions and counts are open until the specification states them.
+   * - S4
+     - The specification moves release 1.4's held-store cases to about 78 ns, where 193 cycles last as long as 321
+       did at 47 ns. At 78 ns a read over SPI at the nominal 20 MHz SCLK returns 0, since the interface document
+       needs CLK at 20 MHz or faster, and those cases read OVERRUN_COUNT throughout. The derivative's testbench
+       instead lengthens the chain of back-to-back passes to slots 2 to 24, holds channel 24's store and brings
+       channel 25 (partner 9 in slot bit 4) into the hold near 48 ns. The two readings give different channels,
+       periods and SCLK.
+     - low
+     - The specification gives the chain, the channels of each case and the period that the testbench uses, or the
+       slower SCLK that a run at 78 ns needs.
+     - the hold cases of ``+test=overrun`` in the derivative's testbench
+   * - S5
+     - Each held-store case is to fail when it saw no held store and no overrun. The cases of a disable, a core
+       reset, a chip reset and a first arrival after an enable during a hold must count nothing, so at the ports a
+       hold that happened and a chain that kept up look alike. Read literally, the rule fails these cases on good
+       RTL. Read as the expected outcome, it passes them with nothing tested.
+     - low
+     - The specification says how such a case shows its hold, for example by a counted case of the same chain at a
+       CLK period within a stated number of cycles, as the testbench does with 40 cycles.
+     - ``+test=overrun`` in the derivative's testbench, whose no-count hold cases fail unless a counted point of the
+       same chain lies within 40 cycles

@@ -67,8 +67,8 @@ listed below with both values. A constant that the table gives as unchanged is t
      - 512
      - 256
      - D sums over the taps, so for the same far-end level and gain profile it halves with the tail. Halving REG_D
-       keeps the far-end level at which the regularizer halves the step where it was (about -45 dBFS with uniform
-       gains, where D = TAPS x xu^2 / 2^16).
+       keeps the far-end level at which the regularizer halves the step where it was (about -45 dBFS while every
+       gain is 128, as in a channel enabled from zero, where D = TAPS x xu^2 / 2^16).
    * - Range of Dt = D + REG_D and of k = msb(Dt)
      - below 2^33, k from 9 to 32, sh at most 33
      - below 2^32, k from 8 to 31, sh at most 32
@@ -77,12 +77,12 @@ listed below with both values. A constant that the table gives as unchanged is t
        Dn = Dt[32:17]
      - as given
      - unchanged
-     - at 512 taps the top bit is never set, which the wider register holds exactly. From Dt = 256 (bit 8) the
+     - at 512 taps Dt never sets its top bit, and the 33-bit register holds it exactly. From Dt = 256 (bit 8) the
        shift takes 12 cycles, as from 512, inside the 18-cycle window of the finish.
    * - Lane accumulator Y
      - 40 bits
      - 40 bits, unchanged
-     - 128 products below 2^30 need 37 bits
+     - 128 products below 2^30 need 38 bits with the sign
    * - Geigel window, xmax over the filter samples
      - x(n) to x(n-1023), 128 ms
      - x(n) to x(n-511), 64 ms
@@ -306,8 +306,8 @@ queue falls 340 ns further behind in every timeslot and a whole frame behind aft
 frames). At 13 ns, release 1.4's first period, the passes take 2.46 us and the queue never backs up, so that period
 tests nothing on this part. Each overload run and each held-store case fails when it saw no held store and no
 overrun. A stimulus that release 1.4 placed by the duration of a pass is placed again from the derivative's pass:
-release 1.4's held-store cases run near 47 ns, where its 321-cycle passes last 15.1 us, and 193-cycle passes last as
-long at about 78 ns.
+release 1.4's held-store cases run near 47 ns, where a pass and the sequencer's four cycles (321 cycles) last
+15.1 us, and 193 cycles last as long at about 78 ns.
 
 Echo paths beyond 64 ms
 -----------------------
@@ -490,6 +490,6 @@ limits of the two levels.
      - overload runs at 22, 30 and 60 ns, each of which fails when it sees no held store and no overrun
    * - D2, the derivative outside ``make signoff`` and CI
      - one ``make signoff`` that builds and signs off both parts, and the derivative's lock, design, bench, mutants,
-       flow through global placement, early sign-off and floorplan check in CI
+       flow through global placement, early sign-off and the floorplan and scan check in CI
    * - D3, the early idle figure taken before the clock tree
      - the idle figure after clock-tree synthesis on the first placed database, with the 13% trigger
