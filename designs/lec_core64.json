@@ -70,9 +70,10 @@
       "+test=resets +seed=2",
       "+test=overrun +clk_ns=60",
       "+test=chain +bclk_ns=61.035",
-      "+test=bypass +cases=build/reframe/src/tests/cases",
+      "+test=bypass",
       "+test=revision",
-      "+test=send_restart +points=ci"
+      "+test=send_restart +points=ci",
+      "+test=window +bclk_ns=61.035"
     ],
     "instance": "dut.u_core"
   },
