@@ -230,6 +230,7 @@ $(FLOW_RUNS)/$(FLOW_DESIGN)_layout.png: $(B)/final.odb flow/common/layout_image.
 
 # Checks of the placed design
 # The two modes and the floorplan are checked side by side, within FLOW_THREADS in all.
+flow_check_settings := $(firstword $(wildcard $(flow_level)/check_settings.tcl) $(flow_level)/settings.tcl)
 check_threads := $(shell echo $$(( $(FLOW_THREADS) > 2 ? ($(FLOW_THREADS) - 1) / 2 : 1 )))
 flow-check: $(B)/5_3_scan.odb
 	@echo "flow: checking the func and shift constraints and the floorplan"
@@ -239,7 +240,8 @@ flow-check: $(B)/5_3_scan.odb
 	    $(OPENROAD) -exit -no_init -threads $(check_threads) flow/common/check_design.tcl > $(B)/logs/check_$$mode.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
-	CHECK_ODB=$(B)/5_3_scan.odb $(OPENROAD) -exit -no_init -threads 1 scripts/check_floorplan.tcl \
+	CHECK_ODB=$(B)/5_3_scan.odb CHECK_SETTINGS=$(flow_check_settings) FLOW_BUILD=$(B) \
+	  $(OPENROAD) -exit -no_init -threads 1 scripts/check_floorplan.tcl \
 	  > $(B)/logs/check_floorplan.log 2>&1; \
 	status=$$?; \
 	for pid in $$pids; do wait $$pid || status=1; done; \

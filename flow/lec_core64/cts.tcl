@@ -48,7 +48,7 @@ proc branch_of {iterm} {
       return root
     }
     set name [[$driver getInst] getName]
-    if {[regexp {^trunk_lane_(NW|SW|SE|NE)$} $name -> region]} {
+    if {[regexp {^trunk_lane_([0-3])$} $name -> region]} {
       return lane_$region
     }
     if {$name eq "u_gate_lane.u_cell"} {
@@ -120,7 +120,7 @@ proc shift_branch {branch steps round} {
     set top ""
     foreach inst $path {
       set name [$inst getName]
-      if {[regexp {^lane_(NW|SW|SE|NE)$} $branch -> region]} {
+      if {[regexp {^lane_([0-3])$} $branch -> region]} {
         if {$name eq "trunk_lane_$region"} {
           set top $inst
         }
@@ -176,15 +176,13 @@ proc insert_clock_buffer {pins name net_name location} {
   return $inst
 }
 
-# Place the clock root beside the clk pin
-# The muxes, the two root gates and the gates' enable flip-flops stand in a column in the hub, just east of
-# u_state's halo and level with the clk pin at the core's middle, so that the gates see their enables early.
-set pin_box [[$block findBTerm clk] getBBox]
-set root_y [expr {[$pin_box yMin] / double($dbu)}]
-set root_x 0.0
-foreach inst [find_macro $cts(root_beside)] {
-  set root_x [expr {max($root_x, [[$inst getBBox] xMax] / double($dbu) + $floorplan(halo) + 2.0)}]
-}
+# Place the clock root at the core's middle
+# The muxes, the two root gates and the gates' enable flip-flops stand in columns just north of u_state's halo,
+# centred on it, so that the trunks to the four lanes are short and alike and the gates see their enables early.
+set state_box [[lindex [find_macro $cts(root_beside)] 0] getBBox]
+set root_columns [expr {([llength $cts(root_cells)] + 3) / 4}]
+set root_x [expr {([$state_box xMin] + [$state_box xMax]) / 2.0 / $dbu - $root_columns * 10.0}]
+set root_y [expr {[$state_box yMax] / double($dbu) + $floorplan(halo) + 4 * 3.78}]
 set offset 0
 foreach name $cts(root_cells) {
   set inst [$block findInst $name]
@@ -198,7 +196,7 @@ foreach name $cts(root_cells) {
   incr offset
 }
 set_placement_padding -global -left 1 -right 1
-detailed_placement
+detailed_placement -max_displacement {1500 500}
 foreach name $cts(root_cells) {
   set box [[$block findInst $name] getBBox]
   puts [format "flow: root cell %s at (%.2f, %.2f)" $name [expr {[$box xMin] / double($dbu)}] \
@@ -278,12 +276,13 @@ insert_clock_buffer $hub_pins trunk_hub $cts(hub_net) \
   [list [expr {[$mux_box xMax] / double($dbu) + 30.0}] [expr {[$mux_box yMin] / double($dbu)}]]
 
 # Split the lane branch into one trunk a lane
-# Each lane's channel opens only onto the hub column, so one tree over all lanes would hang leaves in one channel
-# on buffers in another. Each channel gets a buffer of its own at the centre of its sinks, fed through a repeater
-# in the hub column level with it, and the tree builder grows one tree inside each channel.
-set block_box [$block getCoreArea]
-set middle_x [expr {([$block_box xMin] + [$block_box xMax]) / 2.0 / $dbu}]
-set middle_y [expr {([$block_box yMin] + [$block_box yMax]) / 2.0 / $dbu}]
+# Each lane lies along its own edge of the core, and one tree over all lanes would hang leaves of one lane on
+# buffers of another across the middle. Each lane gets a buffer of its own at the centre of its sinks, fed through a
+# repeater halfway to the core's middle, and the tree builder grows one tree inside each lane.
+set core_box [$block getCoreArea]
+set middle_x [expr {([$core_box xMin] + [$core_box xMax]) / 2.0 / $dbu}]
+set middle_y [expr {([$core_box yMin] + [$core_box yMax]) / 2.0 / $dbu}]
+set side [expr {([$core_box xMax] - [$core_box xMin]) / double($dbu)}]
 set lane_net [$block findNet $cts(lane_net)]
 set region_pins {}
 set region_sums {}
@@ -296,7 +295,11 @@ foreach iterm [$lane_net getITerms] {
   lassign [$iterm getAvgXY] found x y
   set x [expr {$x / double($dbu)}]
   set y [expr {$y / double($dbu)}]
-  set region [expr {$y > $middle_y ? "N" : "S"}][expr {$x < $middle_x ? "W" : "E"}]
+  if {![regexp {^g_lane\\\[(\d)\\\]} [[$iterm getInst] getName] -> region]} {
+    set distances [list north [expr {$side - $y}] east [expr {$side - $x}] south $y west $x]
+    set nearest [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+    set region [dict get $cts(lane_edges) $nearest]
+  }
   dict lappend region_pins $region [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   lassign [dict get $region_sums $region] count sum_x sum_y
   dict set region_sums $region [list [incr count] [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
@@ -310,17 +313,19 @@ foreach region $cts(lane_regions) {
   set x [expr {$sum_x / $count}]
   set y [expr {$sum_y / $count}]
   insert_clock_buffer [dict get $region_pins $region] trunk_lane_$region $cts(lane_net)_$region [list $x $y]
-  puts [format "flow: region %s, %d sinks, trunk buffer at (%.0f, %.0f)" $region $count $x $y]
+  puts [format "flow: lane %s, %d sinks, trunk buffer at (%.0f, %.0f)" $region $count $x $y]
   insert_clock_buffer [list trunk_lane_$region/A] trunk_lane_${region}_repeater $cts(lane_net)_${region}_trunk \
-    [list $middle_x $y]
+    [list [expr {($x + $middle_x) / 2.0}] [expr {($y + $middle_y) / 2.0}]]
   lappend trunk_pins trunk_lane_${region}_repeater/A
 }
 set gate_box [[$block findInst u_gate_lane.u_cell] getBBox]
 insert_clock_buffer $trunk_pins trunk_lane_root $cts(lane_net)_trunk \
   [list [expr {[$gate_box xMax] / double($dbu) + 20.0}] [expr {[$gate_box yMin] / double($dbu)}]]
-detailed_placement
+detailed_placement -max_displacement {1500 500}
 
 # Build the trees
+# The legalizer searches farther than its default throughout, because the tree builder puts some buffers over the
+# macros, whose nearest legal sites can lie beyond the default reach.
 # Liberty's fanout limit of 8 binds the clock nets too. Only the listed nets get a tree, so the trunks stay as
 # placed.
 repair_clock_inverters
@@ -329,6 +334,36 @@ clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) -sink_c
   -distance_between_buffers $cts(buffer_distance) -repair_clock_nets {*}$cts(options) \
   -clk_nets $cts(tree_nets)
 set_propagated_clock [all_clocks]
+
+# Bring the tree's buffers into the middle
+# The tree builder puts some buffers at the die's edge, behind the edge macros, where only the notches hold rows,
+# and the wires to them crowd the notches. Each buffer outside the middle, where the logic lies, moves to the
+# nearest point of it before legalization.
+set middle_box {}
+foreach edge {west south east north} pattern {*u_coef?3?.u_sram.u_macro *u_coef?2?.u_sram.u_macro
+  *u_coef?1?.u_sram.u_macro *u_coef?0?.u_sram.u_macro} {
+  set box [[lindex [find_macro $pattern] 0] getBBox]
+  set margin [expr {round(($floorplan(halo) + 4.0) * $dbu)}]
+  switch $edge {
+    west { lappend middle_box [expr {[$box xMax] + $margin}] }
+    south { lappend middle_box [expr {[$box yMax] + $margin}] }
+    east { lappend middle_box [expr {[$box xMin] - $margin}] }
+    north { lappend middle_box [expr {[$box yMin] - $margin}] }
+  }
+}
+lassign $middle_box middle_x1 middle_y1 middle_x2 middle_y2
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clk(buf|load)} [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  set new_x [expr {min(max($x, $middle_x1), $middle_x2)}]
+  set new_y [expr {min(max($y, $middle_y1), $middle_y2)}]
+  if {$new_x != $x || $new_y != $y} {
+    $inst setLocation $new_x $new_y
+    incr moved
+  }
+}
+puts "flow: $moved tree buffers brought into the middle"
 
 # Hang each SRAM on its read register's leaf net
 foreach entry $sram_clocks {
@@ -340,7 +375,7 @@ foreach entry $sram_clocks {
 }
 split_clock_fanout $cts(max_fanout) $cts(balance_buffer) split
 estimate_parasitics -placement
-detailed_placement
+detailed_placement -max_displacement {1500 500}
 
 # Balance the branches
 # The trees are built apart, so each branch is brought to the latest lane region's mean latency at the slow corner
@@ -367,7 +402,7 @@ for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
   if {!$changed} {
     break
   }
-  detailed_placement
+  detailed_placement -max_displacement {1500 500}
 }
 
 # Read the constraints again on the built tree
@@ -383,7 +418,7 @@ report_worst_slack -min
 repair_timing -setup -setup_margin $place(setup_margin) -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $cts(hold_margin)
 global_connect
-detailed_placement
+detailed_placement -max_displacement {1500 500}
 check_placement -verbose
 save_stage $build/6_1_cts.odb
 

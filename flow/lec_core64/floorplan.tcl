@@ -47,39 +47,52 @@ proc snap {value grid} {
 }
 
 # Lay out the macros for a core side
-# Both columns are stacks flush with the north and south edges, with the column gap between the upper lane's
-# history macro and the lower lane's coefficient macro, so each lane's channel takes half of what is left. u_state
-# stands in the hub column against the west column's halo, its foot the state lift above the core's middle, so the
-# west gap opens onto the hub below it.
+# The lane macros stand in a pinwheel round the core, two to a side with their pins facing the middle: north and
+# south in rows, west and east in turned columns, each row or column flush with one corner and leaving a notch at
+# the other. The logic forms one region inside, each lane along its own side, and u_state lies across the middle.
+# The east column's two macros stand apart by the east gap, which the upper scan pins enter, because no signal
+# crosses a turned macro on Metal5 beside its supply via stacks.
+# The east column steps in from the edge, where it must, until a VDD strap lies within 15 um of the middle of its
+# periphery band, 38.8 um wide at its pin edge, as the west column's does by the strap offset.
 proc macro_boxes {side} {
-  global placements state_placement floorplan
+  global placements state_placement floorplan pdn
   set row_height 3.78
   set site_width 0.48
-  set right [snap $side $site_width]
   set boxes {}
-  set column_width 0.0
+  set strap_x [expr {$pdn(strap_offset) + $pdn(strap_width) / 2.0}]
   foreach placement $placements {
-    lassign $placement inst orient column slot
+    lassign $placement inst orient edge slot
     lassign [placed_size $inst $orient] width height
-    set column_width [expr {max($column_width, $width)}]
-    set channel [expr {($side - 4 * $height - $floorplan(column_gap)) / 2.0}]
-    switch $column {
-      west { set x 0.0 }
-      east { set x [expr {ceil(($right - $width) / $site_width) * $site_width}] }
-    }
-    switch $slot {
-      upper_coef { set y [expr {$side - $height}] }
-      upper_hist { set y [expr {$side - 2 * $height - $channel}] }
-      lower_coef { set y [expr {$height + $channel}] }
-      lower_hist { set y 0.0 }
+    switch $edge {
+      north {
+        set x [expr {$slot * $width}]
+        set y [expr {$side - $height}]
+      }
+      south {
+        set x [snap [expr {$side - ($slot + 1) * $width}] $site_width]
+        set y 0.0
+      }
+      west {
+        set x 0.0
+        set y [expr {$slot * $height}]
+      }
+      east {
+        set band_x [expr {$side - $width + 19.4}]
+        set below [expr {$strap_x + floor(($band_x - $strap_x) / $pdn(strap_pitch)) * $pdn(strap_pitch)}]
+        if {$band_x - $below > 15.0 && $below + $pdn(strap_pitch) - $band_x > 15.0} {
+          set band_x [expr {$below + 15.0}]
+        }
+        set x [snap [expr {$band_x - 19.4}] $site_width]
+        set y [expr {$side - ($slot + 1) * $height - $slot * $floorplan(east_gap)}]
+      }
     }
     set y [expr {round($y * 200) / 200.0}]
     lappend boxes [list $inst $orient $x $y [expr {$x + $width}] [expr {$y + $height}]]
   }
   lassign $state_placement inst orient
   lassign [placed_size $inst $orient] width height
-  set x [expr {ceil(($column_width + $floorplan(halo)) / $site_width) * $site_width}]
-  set y [snap [expr {$side / 2.0 + $floorplan(state_lift)}] $row_height]
+  set x [snap [expr {($side - $width) / 2.0}] $site_width]
+  set y [snap [expr {($side - $height) / 2.0}] $row_height]
   lappend boxes [list $inst $orient $x $y [expr {$x + $width}] [expr {$y + $height}]]
   return $boxes
 }
@@ -127,26 +140,27 @@ puts [format "flow: core side %.2f um, macros and halos %.0f um2, free %.0f um2"
 puts [format "flow: utilization %.1f%% now, %.1f%% with the allowance" [expr {100.0 * $cell_area / $free_area}] \
   [expr {100.0 * $cell_area * (1.0 + $floorplan(allowance)) / $free_area}]]
 
-# Measure the channels
+# Measure the middle and the notches
 set boxes [macro_boxes $side]
-set west_right 0.0
-set east_left $side
 foreach box [lrange $boxes 0 end-1] {
   lassign $box inst orient x1 y1 x2 y2
-  if {$x1 == 0.0} {
-    set west_right [expr {max($west_right, $x2)}]
-  } else {
-    set east_left [expr {min($east_left, $x1)}]
-  }
-  set slot_box([lindex [lsearch -inline -index 0 $placements $inst] 3],[expr {$x1 == 0.0 ? "west" : "east"}]) \
-    [list $x1 $y1 $x2 $y2]
+  lassign [lsearch -inline -index 0 $placements $inst] - - edge slot
+  set edge_box($edge,$slot) [list $x1 $y1 $x2 $y2]
 }
-set lane_channel [expr {[lindex $slot_box(upper_coef,west) 1] - [lindex $slot_box(upper_hist,west) 3]}]
-set hub_width [expr {$east_left - $west_right}]
-puts [format "flow: hub column %.1f um wide, lane channels %.1f um tall, %.1f um of rows" $hub_width $lane_channel \
-  [expr {$lane_channel - 2 * $floorplan(halo)}]]
-if {$lane_channel < 150.0 || $hub_width < 300.0} {
-  flow_error "the side is too small for the macro plan"
+set inner_x1 [lindex $edge_box(west,0) 2]
+set inner_x2 [lindex $edge_box(east,0) 0]
+set inner_y1 [lindex $edge_box(south,0) 3]
+set inner_y2 [lindex $edge_box(north,0) 1]
+set notch(north) [list [lindex $edge_box(north,1) 2] $inner_x2]
+set notch(south) [list $inner_x1 [lindex $edge_box(south,1) 0]]
+set notch(west) [list [lindex $edge_box(west,1) 3] $inner_y2]
+set notch(east) [list $inner_y1 [lindex $edge_box(east,1) 1]]
+puts [format "flow: middle %.1f by %.1f um, notches %.1f %.1f %.1f %.1f um" [expr {$inner_x2 - $inner_x1}] \
+  [expr {$inner_y2 - $inner_y1}] {*}[lmap edge {north east south west} {expr {[lindex $notch($edge) 1] - [lindex $notch($edge) 0]}}]]
+foreach edge {north east south west} {
+  if {[lindex $notch($edge) 1] - [lindex $notch($edge) 0] < 20.0} {
+    flow_error "the $edge notch is under 20 um, the side is too small for the macro plan"
+  }
 }
 
 # Place the macros
@@ -172,14 +186,30 @@ foreach box $boxes {
     [expr {round(min($side, $x2 + $halo) * $dbu)}] [expr {round(min($side, $y2 + $halo) * $dbu)}]
 }
 
+# Keep cells out of the strip behind the east column
+if {$side - [lindex $edge_box(east,0) 2] > 0.01} {
+  odb::dbBlockage_create $block [expr {round([lindex $edge_box(east,0) 2] * $dbu)}] \
+    [expr {round([lindex $edge_box(east,1) 1] * $dbu)}] [expr {round($side * $dbu)}] [expr {round($side * $dbu)}]
+}
+
+# Keep cells out of the east gap and notch
+# Between the east macros' halos these leave a row or two, in which legalization found no room for the cells that
+# global placement put there. Their ties and buffers go just inside them instead.
+foreach pocket [list [list [lindex $edge_box(east,1) 3] [lindex $edge_box(east,0) 1]] $notch(east)] {
+  lassign $pocket low high
+  odb::dbBlockage_create $block [expr {round($inner_x2 * $dbu)}] [expr {round($low * $dbu)}] \
+    [expr {round($side * $dbu)}] [expr {round($high * $dbu)}]
+}
+
 # Place the pins
-# Each group is centred on its channel, on that layer's tracks.
-set gap_low [lindex $slot_box(lower_coef,west) 3]
-set gap_high [lindex $slot_box(upper_hist,west) 1]
-set span(hub) [list $west_right $east_left]
-set span(west_gap) [list $gap_low $gap_high]
-set span(east_upper) [list [lindex $slot_box(upper_hist,east) 3] [lindex $slot_box(upper_coef,east) 1]]
-set span(east_lower) [list [lindex $slot_box(lower_hist,east) 3] [lindex $slot_box(lower_coef,east) 1]]
+# Each group is centred on its channel, on that layer's tracks. The north, south and west pins enter by the notch
+# of their edge. East of the core the notch takes the lower scan group and the east gap the upper one, so that the
+# pad ring's two east scan runs stand apart.
+set span(north_notch) $notch(north)
+set span(south_notch) $notch(south)
+set span(west_notch) $notch(west)
+set span(east_notch) $notch(east)
+set span(east_gap) [list [lindex $edge_box(east,1) 3] [lindex $edge_box(east,0) 1]]
 
 # Move a north or south pin off the supply straps
 # Each TopMetal1 strap has a via stack down to the Metal1 rails of the first and last rows, whose Metal4 pads would

@@ -72,18 +72,57 @@ while 1 {
 }
 puts [format "flow: %d spare groups cover every logic cell within %.1f um" [llength $centres] $far]
 
-# Find the clock and reset nets of a group
-# A group whose centre lies in a lane's channel joins the lane clock and the core reset, one in the hub the
-# ungated clock and the chip reset's clk-domain release.
-proc lane_channel_at {x y} {
-  foreach inst [find_macro *u_coef?*.u_sram.u_macro] {
-    set box [$inst getBBox]
-    set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
-    if {$x >= [$box xMin] / $dbu && $x <= [$box xMax] / $dbu} {
+# Keep the groups off the macros and the core's edge
+# Global placement leaves some cells over macros before legalization. A centre there steps toward the core's
+# middle until it clears every macro's halo, and a centre within the edge margin of the core's edge moves that far
+# in, so that the whole group finds free rows near it.
+set keepouts {}
+foreach inst [find_macro *u_macro] {
+  set box [$inst getBBox]
+  set reach [expr {$floorplan(halo) + $spares(edge_margin)}]
+  lappend keepouts [list [expr {[$box xMin] / $dbu - $reach}] [expr {[$box yMin] / $dbu - $reach}] \
+    [expr {[$box xMax] / $dbu + $reach}] [expr {[$box yMax] / $dbu + $reach}]]
+}
+proc over_macro {x y} {
+  global keepouts
+  foreach box $keepouts {
+    lassign $box x1 y1 x2 y2
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
       return 1
     }
   }
   return 0
+}
+set centres [lmap centre $centres {
+  lassign $centre x y
+  set length [expr {max(1.0, hypot($centre_x - $x, $centre_y - $y))}]
+  set step_x [expr {10.0 * ($centre_x - $x) / $length}]
+  set step_y [expr {10.0 * ($centre_y - $y) / $length}]
+  while {[over_macro $x $y]} {
+    set x [expr {$x + $step_x}]
+    set y [expr {$y + $step_y}]
+  }
+  list $x $y
+}]
+set core_x1 [expr {[$core xMin] / $dbu}]
+set core_x2 [expr {[$core xMax] / $dbu}]
+set core_y1 [expr {[$core yMin] / $dbu}]
+set core_y2 [expr {[$core yMax] / $dbu}]
+set centres [lmap centre $centres {
+  lassign $centre x y
+  list [expr {min(max($x, $core_x1 + $spares(edge_margin)), $core_x2 - $spares(edge_margin))}] \
+    [expr {min(max($y, $core_y1 + $spares(edge_margin)), $core_y2 - $spares(edge_margin))}]
+}]
+
+# Find the clock and reset nets of a group
+# A group along an edge, among the lanes, joins the lane clock and the core reset, one in the middle the ungated
+# clock and the chip reset's clk-domain release.
+proc in_lanes {x y} {
+  global spares
+  set core [[ord::get_db_block] getCoreArea]
+  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set edge [expr {min($x - [$core xMin] / $dbu, [$core xMax] / $dbu - $x, $y - [$core yMin] / $dbu, [$core yMax] / $dbu - $y)}]
+  return [expr {$edge < $spares(lane_depth)}]
 }
 foreach name [list $cts(lane_net) $cts(root_net) core_rst_n clk_rst_n] {
   if {[$block findNet $name] eq "NULL"} {
@@ -115,7 +154,7 @@ foreach centre $centres {
       [$inst findITerm $pin] connect [lindex [dict get $ties $tie] 1]
     }
     if {[string match *flop* $cell]} {
-      set in_lane [lane_channel_at $x $y]
+      set in_lane [in_lanes $x $y]
       [$inst findITerm CLK] connect [$block findNet [expr {$in_lane ? $cts(lane_net) : $cts(root_net)}]]
       [$inst findITerm RESET_B] connect [$block findNet [expr {$in_lane ? "core_rst_n" : "clk_rst_n"}]]
     }

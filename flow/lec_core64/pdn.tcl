@@ -26,21 +26,24 @@ add_pdn_connect -grid core -layers [list Metal1 $pdn(strap_layer)]
 # Join the upright SRAMs by Metal5 straps
 # Their Metal4 VDD!, VDDARRAY! and VSS! pins run upright. A VDD strap is kept over the 38.8 um periphery band at
 # the pin edge, where the short VDD! pins lie, and the rest alternate at a pitch that leaves most Metal5 tracks free.
-set lane_macro [lindex $kit(macros) 0]
-set lane_height [expr {[[[ord::get_db] findMaster $lane_macro] getHeight] / double([$block getDbUnitsPerMicron])}]
-set pairs [expr {int(($lane_height - 2 * 19.4) / $pdn(sram_strap_pitch))}]
-foreach orient {R0 MX} {
-  if {$orient eq "R0"} {
-    set offset 19.4
-  } else {
-    set offset [expr {$lane_height - 19.4 - $pairs * $pdn(sram_strap_pitch)}]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+foreach macro $kit(macros) {
+  set height [expr {[[[ord::get_db] findMaster $macro] getHeight] / $dbu}]
+  set pairs [expr {int(($height - 2 * 19.4) / $pdn(sram_strap_pitch))}]
+  foreach orient {R0 MX} {
+    if {$orient eq "R0"} {
+      set offset 19.4
+    } else {
+      set offset [expr {$height - 19.4 - $pairs * $pdn(sram_strap_pitch)}]
+    }
+    define_pdn_grid -macro -name ${macro}_$orient -cells $macro -orient $orient -grid_over_boundary \
+      -voltage_domains CORE
+    add_pdn_stripe -grid ${macro}_$orient -layer Metal5 -width $pdn(sram_strap_width) \
+      -pitch $pdn(sram_strap_pitch) -offset $offset \
+      -spacing [expr {$pdn(sram_strap_pitch) / 2.0 - $pdn(sram_strap_width)}] -starts_with POWER
+    add_pdn_connect -grid ${macro}_$orient -layers {Metal4 Metal5}
+    add_pdn_connect -grid ${macro}_$orient -layers [list Metal5 $pdn(strap_layer)]
   }
-  define_pdn_grid -macro -name sram_$orient -cells $lane_macro -orient $orient -grid_over_boundary \
-    -voltage_domains CORE
-  add_pdn_stripe -grid sram_$orient -layer Metal5 -width $pdn(sram_strap_width) -pitch $pdn(sram_strap_pitch) \
-    -offset $offset -spacing [expr {$pdn(sram_strap_pitch) / 2.0 - $pdn(sram_strap_width)}] -starts_with POWER
-  add_pdn_connect -grid sram_$orient -layers {Metal4 Metal5}
-  add_pdn_connect -grid sram_$orient -layers [list Metal5 $pdn(strap_layer)]
 }
 
 # Join the turned SRAMs to the TopMetal1 straps

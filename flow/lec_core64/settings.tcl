@@ -11,53 +11,52 @@ set synth(clock_period_ps) 11097
 
 # Utilization
 # The side is solved from the scan netlist's cells with an allowance of 10% for the tree, hold and repair cells,
-# which Kupa-LEC's first full pass measured at 7.7%.
+# which Kupa-LEC's first full pass measured at 7.7%. It was frozen with the RTL at the solved 1,976.94 um, and
+# later growth of the cells is taken within the utilization tolerance.
 set floorplan(utilization) 0.53
 set floorplan(allowance) 0.10
 set floorplan(tolerance) 0.03
+set floorplan(side) 1976.94
 
 # Macro plan
-# Each entry: instance pattern, orientation, column (west, east) and place in the column's stack, from the north
-# edge: the upper lane's coefficient and history macros, then the lower lane's. Coefficient macros face down and
-# history macros up, into their lane's channel.
+# Each entry: instance pattern, orientation, edge of the core and place along it (0 at the corner that the edge's
+# row or column is flush with, going clockwise). Every macro's pins face the middle. Lane k's two macros share one
+# edge, and the lanes follow the history chain clockwise from the north.
 set floorplan(macros) {
-  {*u_coef?0?.u_sram.u_macro R0 west upper_coef}
-  {*u_hist?0?.u_sram.u_macro MX west upper_hist}
-  {*u_coef?1?.u_sram.u_macro R0 west lower_coef}
-  {*u_hist?1?.u_sram.u_macro MX west lower_hist}
-  {*u_coef?2?.u_sram.u_macro R0 east lower_coef}
-  {*u_hist?2?.u_sram.u_macro MX east lower_hist}
-  {*u_coef?3?.u_sram.u_macro R0 east upper_coef}
-  {*u_hist?3?.u_sram.u_macro MX east upper_hist}
+  {*u_coef?0?.u_sram.u_macro R0 north 0}
+  {*u_hist?0?.u_sram.u_macro R0 north 1}
+  {*u_coef?1?.u_sram.u_macro R270 east 0}
+  {*u_hist?1?.u_sram.u_macro R270 east 1}
+  {*u_coef?2?.u_sram.u_macro MX south 0}
+  {*u_hist?2?.u_sram.u_macro MX south 1}
+  {*u_coef?3?.u_sram.u_macro R90 west 0}
+  {*u_hist?3?.u_sram.u_macro R90 west 1}
 }
-set floorplan(state) {*u_state.u_sram.u_macro R90}
+set floorplan(state) {*u_state.u_sram.u_macro R0}
 set floorplan(halo) 12.0
-set floorplan(column_gap) 40.0
-set floorplan(state_lift) 40.0
+set floorplan(east_gap) 20.0
 
 # Pin plan
 # Each side lists its pins in order (west to east, south to north), the channel that they enter and, where it
-# differs from the common one, its pitch. The hub column takes the north and south pins and the west column's gap
-# the clock and TDM pins. The scan pins enter the east lanes' channels rather than the east gap, so that the pad
-# ring keeps Kupa-LEC's east order, whose two scan runs stand apart.
+# differs from the common one, its pitch.
 set pins(north) {
-  layer Metal4 channel hub
+  layer Metal4 channel north_notch
   ports {spi_sclk spi_cs_n spi_mosi spi_miso rst_n irq_n}
 }
 set pins(south) {
-  layer Metal4 channel hub
+  layer Metal4 channel south_notch
   ports {tclk test_mode scan_en scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}
 }
 set pins(east_upper) {
-  layer Metal3 channel east_upper
+  layer Metal3 channel east_gap
   ports {scan_in[0] scan_out[0] scan_out[1] scan_out[2]}
 }
 set pins(east_lower) {
-  layer Metal3 channel east_lower
+  layer Metal3 channel east_notch
   ports {scan_out[3] scan_out[4] scan_out[5]}
 }
 set pins(west) {
-  layer Metal5 channel west_gap pitch 3.0
+  layer Metal5 channel west_notch pitch 3.0
   ports {tdm_sout tdm_rout tdm_bclk clk tdm_fsync tdm_rin tdm_sin}
 }
 set pins(layers) {Metal2 Metal3 Metal4 Metal5}
@@ -68,9 +67,9 @@ set pdn(rail_width) 0.44
 set pdn(strap_layer) TopMetal1
 set pdn(strap_width) 4.0
 set pdn(strap_pitch) 50.0
-# The offset puts a VDD strap over the periphery band of u_state, 38.8 um wide at its east edge, which is
-# 796.8 + 118.78 um from the west edge wherever the side lands.
-set pdn(strap_offset) 44.0
+# The offset puts a VDD strap over the west column's periphery band, 38.8 um wide at its pin edge 336.46 um from
+# the west edge, and the floorplan steps the east column onto another.
+set pdn(strap_offset) 15.06
 set pdn(sram_strap_width) 4.0
 set pdn(sram_strap_pitch) 80.0
 
@@ -114,7 +113,10 @@ set spares(ties) {
   {low_1 sg13g2_tielo L_LO}
 }
 set spares(reach) 250.0
-set spares(cover_radius) 200.0
+set spares(cover_radius) 190.0
+set spares(edge_margin) 40.0
+# Lanes lie within this depth of the core edge, behind their macros
+set spares(lane_depth) 640.0
 
 # Clock tree
 set cts(root_beside) {*u_state.u_sram.u_macro}
@@ -147,15 +149,18 @@ set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts(cluster_size) 7
 set cts(cluster_diameter) 150
 set cts(buffer_distance) 800
-set cts(options) {-balance_levels -obstruction_aware}
+# Without obstruction awareness: the tree builder moved buffers off the edge macros to the die's edge, out of reach
+# of every row, and legalization takes them from over a macro to the lane beside it instead.
+set cts(options) {-balance_levels}
 set cts(root_net) clk_root
 set cts(hub_net) clk_hub
 set cts(lane_net) clk_lane
-# Each lane's channel is a region of the lane tree, named by its corner of the core
-set cts(lane_regions) {NW SW SE NE}
-set cts(tree_nets) {clk_hub clk_chan clk_lane_NW clk_lane_SW clk_lane_SE clk_lane_NE bclk_root sclk_root}
+# Each lane is a region of the lane tree, and the lane clock's other sinks join the lane along the nearest edge
+set cts(lane_regions) {0 1 2 3}
+set cts(lane_edges) {north 0 east 1 south 2 west 3}
+set cts(tree_nets) {clk_hub clk_chan clk_lane_0 clk_lane_1 clk_lane_2 clk_lane_3 bclk_root sclk_root}
 set cts(max_fanout) 8
-set cts(branches) {lane_NW lane_SW lane_SE lane_NE chan root control status response buffer arrival access pass report}
+set cts(branches) {lane_0 lane_1 lane_2 lane_3 chan root control status response buffer arrival access pass report}
 set cts(hold_margin) 0.05
 set route(clock_min_layer) Metal4
 set route(clock_wire_layer) Metal4
