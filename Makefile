@@ -5,7 +5,7 @@ PYTHON ?= python3
 BUILD := build
 export TMPDIR ?= /tmp
 
-.PHONY: all test sources function-history bench mutants mutant-equiv coverage cases cases-check model-check place floorplan-check chip-synth early ci help
+.PHONY: all test test-reframe test-64 sources function-history bench mutants mutant-equiv coverage cases cases-check model-check place floorplan-check chip-synth early ci help
 
 all: test
 
@@ -40,9 +40,21 @@ SIGNOFF_FUNCTION_JOBS ?= 14
 test: | $(BUILD)
 	$(PYTHON) model/gen_cases.py --out tests/cases --check
 	$(MAKE) --no-print-directory reframe-src
+	$(MAKE) --no-print-directory -j 2 test-reframe test-64 SIGNOFF_FUNCTION_JOBS=7
+
+test-reframe: | $(BUILD)
 	signoff run signoff/kupa_lec_reframe.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_FUNCTION_JOBS) \
 	  --out build/signoff/kupa_lec_reframe.function
 	bash scripts/mutant_equiv.sh 1.4
+
+# Kupa-LEC-64's function: its cases come from release 1.4's patched model at 512 taps
+test-64: | $(BUILD)
+	$(MAKE) --no-print-directory reframe-src
+	$(PYTHON) build/reframe/src/model/gen_cases.py --taps 512 --out tests/cases/taps512 --check
+	signoff run signoff/kupa_lec64.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_FUNCTION_JOBS) \
+	  --out build/signoff/kupa_lec64.function
+	bash scripts/taps_equiv.sh
+	bash scripts/mutant_equiv.sh 64
 
 # Patched copies of the sources of releases 1.1 to 1.4
 sources: bypass-src spares-src overrun-src reframe-src
@@ -119,7 +131,7 @@ include tb/sims.mk
 include eco/eco.mk
 
 # Build of every release and full sign-off of the newest
-# Each release is built from its committed files, releases 1.0 to 1.3 are compared with their recorded databases,
+# Each release is built from its committed files, releases 1.0 to 1.4 are compared with their recorded databases,
 # and release 1.4 is signed off at both levels at the release bars, with the project's own checks.
 # scripts/signoff_all.sh orders the steps, runs the independent ones side by side and writes the summary. The
 # *-run targets sign off what is already built and never rebuild it; those of releases 1.0 and 1.1 rerun their

@@ -745,7 +745,7 @@ moved to 513 and 511 samples), the convergence figures at both tail lengths, and
 44.6 degrees and 2.38 mm at 41.8 degrees. The idle ratio comes to 12.4% when every gated part of release 1.4's 2.32 of
 29.92 mW scales with the lane cycles, inside the estimate. Plain wording errors were corrected in the specification
 itself (the sign bit of the lane accumulator, the gain at which REG_D's -45 dBFS holds, and the pass interval of the
-held-store cases). S1 to S5 are the findings.
+held-store cases). K1 to K5 are the findings.
 
 .. list-table::
    :header-rows: 1
@@ -756,7 +756,7 @@ held-store cases). S1 to S5 are the findings.
      - Severity
      - Fix
      - Covered by
-   * - S1
+   * - K1
      - The documents say that the filter covers echo delays of 0 to 511 samples and that the part of a path beyond
        511 samples (63.9 ms) is not cancelled, without saying where a delay is counted. The model counts it from the
        Rin sample of the same arrival. Rout carries that sample one frame later, so a path measured from the Rout
@@ -767,7 +767,7 @@ held-store cases). S1 to S5 are the findings.
      - Both documents state that a delay counts from the Rin sample that the pass filters, and give the window at
        the Rout and Sin pins as 0 to 510 samples.
      - open: documentation. A window case whose path is built from the Rout side would show the edge.
-   * - S2
+   * - K2
      - The bound of 10 log10(E / E_beyond) on the echo return loss enhancement, and the statement that the part of a
        path beyond the window is not cancelled, hold only while the far-end samples are uncorrelated across the
        distance from the last tap to the reflection. With a tone in place of the noise, ``window_beyond``'s path
@@ -777,7 +777,7 @@ held-store cases). S1 to S5 are the findings.
      - Both documents give the bound for a far-end signal such as the cases' noise, and note that a narrowband or
        periodic far-end signal can be cancelled beyond the window.
      - open: documentation. ``window_beyond`` keeps its noise.
-   * - S3
+   * - K3
      - The plan places the spare groups (release 1.2's kit, every logic cell within 250 um of a complete group), the
        REVISION tie cells and the decap in the flow rather than by ECO, and the specification states none of it.
        Read through release 1.4's specification, which it otherwise follows, the kit comes from release 1.1's cell
@@ -789,9 +789,10 @@ held-store cases). S1 to S5 are the findings.
      - A section of the specification gives the spare groups at placement (kit, the regions of this floorplan, grid
        and count, the 250 um rule), the REVISION ties for 0x0100, the decap before detailed routing and the clock
        regions.
-     - ``make spares-check-64`` and ``make spares-check-64-probe`` judge the reach on the final database. The
-       regions and counts are open until the specification states them.
-   * - S4
+     - The specification's section "Floorplan" now states the kit, the farthest-cell placement with its 190 um cover
+       radius, the lane and hub clock and reset rules, and the decap. ``make spares-check-64`` and
+       ``make spares-check-64-probe`` judge the 250 um rule on the final database.
+   * - K4
      - The specification moves release 1.4's held-store cases to about 78 ns, where 193 cycles last as long as 321
        did at 47 ns. At 78 ns a read over SPI at the nominal 20 MHz SCLK returns 0, since the interface document
        needs CLK at 20 MHz or faster, and those cases read OVERRUN_COUNT throughout. The derivative's testbench
@@ -801,8 +802,9 @@ held-store cases). S1 to S5 are the findings.
      - low
      - The specification gives the chain, the channels of each case and the period that the testbench uses, or the
        slower SCLK that a run at 78 ns needs.
-     - the hold cases of ``+test=overrun`` in the derivative's testbench
-   * - S5
+     - the hold cases of ``+test=overrun`` in the derivative's testbench. The specification's section "Overload
+       limit" now gives the testbench's chain and periods.
+   * - K5
      - Each held-store case is to fail when it saw no held store and no overrun. The cases of a disable, a core
        reset, a chip reset and a first arrival after an enable during a hold must count nothing, so at the ports a
        hold that happened and a chain that kept up look alike. Read literally, the rule fails these cases on good
@@ -811,4 +813,4 @@ held-store cases). S1 to S5 are the findings.
      - The specification says how such a case shows its hold, for example by a counted case of the same chain at a
        CLK period within a stated number of cycles, as the testbench does with 40 cycles.
      - ``+test=overrun`` in the derivative's testbench, whose no-count hold cases fail unless a counted point of the
-       same chain lies within 40 cycles
+       same chain lies within 40 cycles. The specification's section "Overload limit" now states the rule.

@@ -305,9 +305,14 @@ Kupa-LEC specification) therefore run at 22, 30 and 60 ns. At 22 ns a pass and i
 queue falls 340 ns further behind in every timeslot and a whole frame behind after about 370 timeslots (11.5
 frames). At 13 ns, release 1.4's first period, the passes take 2.46 us and the queue never backs up, so that period
 tests nothing on this part. Each overload run and each held-store case fails when it saw no held store and no
-overrun. A stimulus that release 1.4 placed by the duration of a pass is placed again from the derivative's pass:
-release 1.4's held-store cases run near 47 ns, where a pass and the sequencer's four cycles (321 cycles) last
-15.1 us, and 193 cycles last as long at about 78 ns.
+overrun. A stimulus that release 1.4 placed by the duration of a pass is placed again from the derivative's pass.
+Release 1.4's held-store cases run near 47 ns, with a chain of back-to-back passes in slots 2 to 13. Stretching the
+same chain to the shorter pass would put them near 78 ns, where SPI reads at the nominal 20 MHz SCLK no longer
+return, so the derivative's testbench lengthens the chain instead. Channels 2 to 25 arrive in their slots, channel
+24's store is held and channel 25 (with partner channel 9) arrives into the hold, and the bracketing CLK periods
+are computed from the pass length, near 48 ns. A case that must count nothing (a disable, a core or chip reset, a
+first arrival after an enable) shows its hold by a counted case of the same chain within 40 cycles of its own
+period, and fails without one.
 
 Echo paths beyond 64 ms
 -----------------------
@@ -387,59 +392,61 @@ table between the markers below.
 
 .. Outline table ends here.
 
-The first plan puts each lane in a horizontal channel between its coefficient macro above (R0, pins down) and its
-history macro below (MX, pins up), so both 64-bit buses run straight across the channel. Lanes 0 and 1 form the west
-macro column and lanes 2 and 3 the east one. Each column is a stack of coefficient macro, lane, history macro, a
-40 um gap, coefficient macro, lane and history macro, flush with the north and south edges.
+The first plan puts each lane in a horizontal channel between its coefficient macro above and its history macro
+below, in two macro columns either side of a hub column. The first full pass built it and found that no wire can
+cross a column's middle macros from north to south, because the macros block Metal1 to Metal4 and Metal5 runs east
+to west. Placement estimates every wire straight across the macros, so it spread each lane over both channels of its
+column and put cells in the 40 um gaps, and the global router, which searches only near each net, could not find the
+detours through the hub column (overflow 12,233 after three iterations and no convergence in 50). The runs and the
+changes tried are in the project's run records. The built floorplan is therefore a pinwheel, in which the logic
+forms one region and no net needs to cross a macro.
 
-.. list-table:: First plan, north to south
+.. list-table:: Built floorplan
    :header-rows: 1
 
-   * - West column
-     - Hub column, about 410 um wide
-     - East column
-   * - ``u_coef[0]``, R0
-     - hub, north pins at its end
-     - ``u_coef[2]``, R0
-   * - lane 0
-     - hub
+   * - Edge
+     - Macros, flush with one corner
+     - Orientation, pins facing the middle
+     - Lane along the edge inside
+   * - North
+     - ``u_coef[0]``, ``u_hist[0]``, from the north-west corner
+     - R0
+     - lane 0
+   * - East
+     - ``u_coef[1]``, ``u_hist[1]``, from the north-east corner, 40 um apart
+     - R270
+     - lane 1
+   * - South
+     - ``u_coef[2]``, ``u_hist[2]``, from the south-east corner
+     - MX
      - lane 2
-   * - ``u_hist[0]``, MX
-     - hub
-     - ``u_hist[2]``, MX
-   * - 40 um gap
-     - hub, clock root at the centre
-     - 40 um gap
-   * - ``u_coef[1]``, R0
-     - hub
-     - ``u_coef[3]``, R0
-   * - lane 1
-     - hub
+   * - West
+     - ``u_coef[3]``, ``u_hist[3]``, from the south-west corner
+     - R90
      - lane 3
-   * - ``u_hist[1]``, MX
-     - hub, south pins at its end
-     - ``u_hist[3]``, MX
 
-The hub holds the sequencer, the channel unit, the registers, TDM, SPI, the clock root and ``u_state``, turned R90
-with its pins facing the hub logic.
+Each edge's two macros stand side by side and leave a notch about 70 um wide at the next corner. The lanes follow the
+history chain clockwise, so each hands its samples to the next across one corner of the middle. The hub logic lies
+in the middle with ``u_state`` (R0, pins facing south) across the centre and the clock root just north of it. The
+north pins (SPI, ``rst_n``, ``irq_n``) enter by the north-east notch, the south test pins by the south-west notch
+and the west pins (``clk``, TDM) by the north-west notch. The lower scan group enters by the south-east notch and
+the upper one by the 40 um gap between the east macros, so that the pad ring's two east scan runs stand apart as on
+Kupa-LEC. The east column stands in from the edge where that puts a VDD strap over its periphery band. The gap and
+the notch east of the core are too thin for cells and are blocked.
 
-Every lane channel opens onto the hub, so the lanes reach the sequencer, the channel unit and each other (the
-history chain from lane 0 to lane 3) without crossing a macro, and the clock trunk from the centre to the four lanes
-is short and symmetric. At a 2,030 um side each lane channel is about 274 um tall and holds about 220,000 um2 of the
-330,000 um2 that a lane needs at 53%. Each lane takes the rest in the hub column at its own height, and the hub
-logic takes the middle of that column. The hub column is the tight part. Beside ``u_state`` it holds about
-277,000 um2 against about 354,000 um2 that the hub logic and the lanes' share need, so the hub logic also takes the
-two 40 um gaps and the lanes' overflow the column's ends. The north pins (SPI, ``rst_n``, ``irq_n``) and the south
-test pins enter at the hub column's ends, and the west pins (``clk``, TDM) and the east test pins through the two
-columns' 40 um gaps. The final arrangement is derived from the measured areas, and any change to this plan is
-written down with its reason.
+The spare groups (release 1.2's kit of 12 cells and 3 ties) are placed by the flow at global placement. Each next
+group goes to the logic cell farthest from every group so far, until every logic cell lies within 190 um of one,
+which leaves room under the 250 um rule for legalization and later cells. A group within 640 um of the core's edge,
+among the lanes, takes the lane clock and the core reset, and one in the middle the ungated clock and the clk-domain
+release of the chip reset. The spare flops are left out of the scan chains. Decap cells fill the short free runs of
+each row before detailed routing.
 
 Power and clocks
 ----------------
 
 The grid is Kupa-LEC's by layer (section "Power" of the Kupa-LEC specification): Metal5 straps over the R0 and MX
-macros, TopMetal1 in the partition and TopMetal2 at the chip. No macro is turned R90 except ``u_state``, whose
-Metal4 pins meet TopMetal1 directly. The static drop is shared as 2% in the partition and 1% at the chip. CLK
+macros, ``u_state`` included, TopMetal1 in the partition and TopMetal2 at the chip. The turned macros of the west
+and east edges meet TopMetal1 directly from their Metal4 pins, with a VDD strap over each one's periphery band. The static drop is shared as 2% in the partition and 1% at the chip. CLK
 insertion is at most 3.5 ns and skew at most 0.6 ns from the pad, and TCLK insertion at the chain ends at most
 4.0 ns, as for Kupa-LEC.
 

@@ -1,6 +1,18 @@
 # Floorplan and scan check of a placed database
 source flow/common/kit.tcl
-set settings [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : "flow/lec_core/settings.tcl"}]
+
+# Choose the settings
+# Without CHECK_SETTINGS, a level that the flow names by FLOW_DESIGN is checked with its check settings where it
+# has them, else with its flow settings.
+set settings flow/lec_core/settings.tcl
+if {[info exists ::env(CHECK_SETTINGS)]} {
+  set settings $::env(CHECK_SETTINGS)
+} elseif {[info exists ::env(FLOW_DESIGN)]} {
+  set settings flow/$::env(FLOW_DESIGN)/settings.tcl
+  if {[file exists flow/$::env(FLOW_DESIGN)/check_settings.tcl]} {
+    set settings flow/$::env(FLOW_DESIGN)/check_settings.tcl
+  }
+}
 source $settings
 set odb $::env(CHECK_ODB)
 set failures 0
@@ -30,10 +42,15 @@ set core [$block getCoreArea]
 set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 
 # Find the macros and their keep-outs
+# A plan may also name a state macro, which lies across the middle of the core.
 set halo [expr {round($floorplan(halo) * $dbu)}]
 set keepouts {}
 set problems {}
-foreach entry $floorplan(macros) {
+set entries $floorplan(macros)
+if {[info exists floorplan(state)]} {
+  lappend entries [list {*}$floorplan(state) middle state]
+}
+foreach entry $entries {
   lassign $entry pattern orient column row
   set found [find_macro $pattern]
   if {[llength $found] != 1} {
@@ -52,6 +69,7 @@ foreach entry $floorplan(macros) {
   if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
     lappend problems "[$inst getName] is [$inst getPlacementStatus], not fixed"
   }
+  if {[string is integer -strict $row] || $row eq "state"} continue
   switch $row {
     top { set on_row [expr {[$box yMax] == [$core yMax]}] }
     bottom { set on_row [expr {[$box yMin] == [$core yMin]}] }
@@ -71,6 +89,71 @@ foreach row {top middle bottom} {
   if {[info exists placed(a,$row)] && [info exists placed(b,$row)]} {
     if {[[$placed(a,$row) getBBox] xMax] >= [[$placed(b,$row) getBBox] xMin]} {
       lappend problems "column a is not west of column b in the $row row"
+    }
+  }
+}
+
+# Check the macros of an edge plan
+# Each edge's macros are numbered from the corner that the first one is flush with, going clockwise. The east
+# column may stand in from its edge by up to one strap pitch, to put a supply strap over its periphery band.
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set step [expr {[info exists pdn(strap_pitch)] ? round($pdn(strap_pitch) * $dbu) : $site}]
+foreach edge {north east south west} {
+  for {set slot 0} {[info exists placed($edge,$slot)]} {incr slot} {
+    set inst $placed($edge,$slot)
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend problems [format "[$inst getName] reaches outside the core, to (%.2f, %.2f) (%.2f, %.2f) um" \
+        {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]]
+      continue
+    }
+    switch $edge {
+      north { set on_edge [expr {[$box yMax] == [$core yMax]}] }
+      east { set on_edge [expr {[$core xMax] - [$box xMax] < $step}] }
+      south { set on_edge [expr {[$box yMin] == [$core yMin]}] }
+      west { set on_edge [expr {[$box xMin] == [$core xMin]}] }
+    }
+    if {!$on_edge} {
+      lappend problems "[$inst getName] is not on the $edge edge"
+    }
+    if {$slot == 0} {
+      switch $edge {
+        north { set in_place [expr {[$box xMin] == [$core xMin]}] }
+        east { set in_place [expr {[$box yMax] == [$core yMax]}] }
+        south { set in_place [expr {[$core xMax] - [$box xMax] < $site}] }
+        west { set in_place [expr {[$box yMin] == [$core yMin]}] }
+      }
+    } else {
+      set before [$placed($edge,[expr {$slot - 1}]) getBBox]
+      switch $edge {
+        north { set in_place [expr {[$box xMin] >= [$before xMax]}] }
+        east { set in_place [expr {[$box yMax] <= [$before yMin]}] }
+        south { set in_place [expr {[$box xMax] <= [$before xMin]}] }
+        west { set in_place [expr {[$box yMin] >= [$before yMax]}] }
+      }
+    }
+    if {!$in_place} {
+      lappend problems "[$inst getName] is not in place $slot of the $edge edge"
+    }
+  }
+}
+
+# Check the state macro
+# It covers the middle of the core, with its halo clear of every other macro's halo.
+if {[info exists placed(middle,state)]} {
+  set inst $placed(middle,state)
+  set box [$inst getBBox]
+  set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+  set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+  if {[$box xMin] > $middle_x || [$box xMax] < $middle_x || [$box yMin] > $middle_y || [$box yMax] < $middle_y} {
+    lappend problems "[$inst getName] does not cover the middle of the core"
+  }
+  foreach other [dict values [array get placed]] {
+    if {$other eq $inst} continue
+    set near [$other getBBox]
+    if {[$box xMin] - $halo < [$near xMax] + $halo && [$near xMin] - $halo < [$box xMax] + $halo &&
+        [$box yMin] - $halo < [$near yMax] + $halo && [$near yMin] - $halo < [$box yMax] + $halo} {
+      lappend problems "the halo of [$inst getName] meets that of [$other getName]"
     }
   }
 }
@@ -372,13 +455,13 @@ for {set chain 0} {$chain < 6} {incr chain} {
 }
 # Count the scan flops, and hold the spares off the chains with their scan enable tied low
 set scan_flops 0
-set spares 0
+set spare_flops 0
 set off_chain [expr {[info exists floorplan(off_chain)] ? $floorplan(off_chain) : ""}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
     set name [string map {\\ ""} [$inst getName]]
     if {$off_chain ne "" && [string match $off_chain $name]} {
-      incr spares
+      incr spare_flops
       set enable [[$inst findITerm SCE] getNet]
       set driver [expr {$enable eq "NULL" ? "NULL" : [$enable getFirstOutput]}]
       if {[info exists visited($inst)]} {
@@ -395,8 +478,8 @@ foreach inst [$block getInsts] {
   }
 }
 if {$off_chain ne ""} {
-  puts "check_floorplan: $spares spare flip-flops off the chains"
-  if {$spares == 0} {
+  puts "check_floorplan: $spare_flops spare flip-flops off the chains"
+  if {$spare_flops == 0} {
     lappend problems "no spare flip-flop matches $off_chain"
   }
 }

@@ -5,6 +5,8 @@ set chip_run [expr {[info exists ::env(FLAT_CHIP_RUN)] ? $::env(FLAT_CHIP_RUN) :
 set core_run [expr {[info exists ::env(FLAT_CORE_RUN)] ? $::env(FLAT_CORE_RUN) : "build/signoff/lec_core"}]
 set out [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : "build/flat_timing"}]
 set jobs [expr {[info exists ::env(FLAT_JOBS)] ? $::env(FLAT_JOBS) : 2}]
+set chip [expr {[info exists ::env(FLAT_CHIP)] ? $::env(FLAT_CHIP) : "kupa_lec"}]
+set core [expr {[info exists ::env(FLAT_CORE)] ? $::env(FLAT_CORE) : "lec_core"}]
 set sessions {func/slow func/fast shift/slow shift/fast}
 set spef_corner(slow) slow_1p08V_125C
 set spef_corner(fast) fast_1p32V_m40C
@@ -56,7 +58,7 @@ proc port_slack {direction port delay} {
 
 # One mode at one corner
 proc run_session {session} {
-  global kit chip_run core_run out spef_corner pad_lib
+  global kit chip core chip_run core_run out spef_corner pad_lib
   lassign [split $session /] mode corner
   set result [open $out/[string map {/ _} $session].txt.tmp w]
   puts "flat_timing: $session: reading Liberty, netlists and parasitics"
@@ -64,6 +66,9 @@ proc run_session {session} {
   # Read the kit's Liberty
   set ::env(FLOW_BUILD) $out
   source flow/common/kit.tcl
+  if {[info exists ::env(FLAT_MACROS)]} {
+    set kit(macros) $::env(FLAT_MACROS)
+  }
   lassign $kit(lib,$corner) cell_lib macro_corner
   read_liberty [need_file $kit(platform)/lib/$cell_lib.lib]
   foreach macro $kit(macros) {
@@ -74,12 +79,12 @@ proc run_session {session} {
   # Link both levels
   read_verilog [need_file $core_run/layout/final.v]
   read_verilog [need_file $chip_run/layout/final.v]
-  if {![link_design kupa_lec]} {
-    error "kupa_lec does not link"
+  if {![link_design $chip]} {
+    error "$chip does not link"
   }
-  set partition [get_cells -quiet -filter {ref_name == lec_core} *]
+  set partition [get_cells -quiet -filter "ref_name == $core" *]
   if {[llength $partition] != 1 || ![get_property $partition is_hierarchical]} {
-    error "kupa_lec holds [llength $partition] linked instances of lec_core, not one"
+    error "$chip holds [llength $partition] linked instances of $core, not one"
   }
   set partition [get_full_name $partition]
 
@@ -87,7 +92,7 @@ proc run_session {session} {
   # The chip's SDC bounds the partition's clock crossings only when told that the partition is flat.
   set ::clock_tree_built 1
   set ::flat_partition 1
-  read_sdc constraints/kupa_lec_$mode.sdc
+  read_sdc constraints/${chip}_$mode.sdc
   set_propagated_clock [all_clocks]
 
   # Annotate both levels
@@ -278,7 +283,7 @@ foreach run [list $chip_run $core_run] {
     }
   }
 }
-puts "flat_timing: kupa_lec from $chip_run, lec_core from $core_run, $jobs sessions at a time"
+puts "flat_timing: $chip from $chip_run, $core from $core_run, $jobs sessions at a time"
 
 # Run the sessions, each in its own sta
 proc drain {channel session} {

@@ -26,27 +26,29 @@ def main():
     parser.add_argument("--after-us", type=float, default=6.0)
     parser.add_argument("--out", default="build/sim/four_state")
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--part", choices=sorted(sim_kit.PARTS), default="kupa_lec",
+                        help="part whose chip, partition, bench and SRAM macros are simulated")
     arguments = parser.parse_args()
+    part = sim_kit.PARTS[arguments.part]
     os.chdir(ROOT)
     out = arguments.out
     os.makedirs(out, exist_ok=True)
 
     # Collect the chip and core sources
-    core_rtl = rtl_files("designs/lec_core.json")
-    chip_rtl = [path for path in rtl_files("design.json") if path not in core_rtl]
+    core_rtl = rtl_files(part.core_design) if "rtl" in (arguments.chip, arguments.core) else []
     sources = []
     if arguments.chip == "rtl":
-        sources += chip_rtl
+        sources += [path for path in rtl_files(part.chip_design) if path not in core_rtl]
         say(NAME, "chip level from RTL")
     else:
         sources.append(os.path.abspath(sim_kit.need_file(arguments.chip, "chip netlist")))
         say(NAME, f"chip level from {arguments.chip}")
     if arguments.core == "rtl":
         sources += core_rtl
-        say(NAME, "lec_core from RTL")
+        say(NAME, f"{part.core} from RTL")
     else:
-        sources.append(os.path.abspath(sim_kit.need_file(arguments.core, "lec_core netlist")))
-        say(NAME, f"lec_core from {arguments.core}")
+        sources.append(os.path.abspath(sim_kit.need_file(arguments.core, f"{part.core} netlist")))
+        say(NAME, f"{part.core} from {arguments.core}")
 
     # Output pads with an enable would need their enables watched too
     pad_types = set()
@@ -61,9 +63,9 @@ def main():
     # Simulate with Icarus
     models = sim_kit.write_cell_models(f"{out}/models/sg13g2_stdcell.v", 0.1)
     models += sim_kit.pad_models(f"{out}/models/sg13g2_io.v")
-    files = [os.path.join(ROOT, "tb", "kupa_lec_xcheck_tb.sv")] + sources + models + sim_kit.sram_models()
+    files = [part.bench_file(f"{part.chip}_xcheck_tb")] + sources + models + sim_kit.sram_models(part.macros)
     say(NAME, "compiling with Icarus")
-    compile_time = sim_kit.run(["iverilog", "-g2012", "-DFUNCTIONAL", "-DSYNTHESIS", "-s", "kupa_lec_xcheck_tb",
+    compile_time = sim_kit.run(["iverilog", "-g2012", "-DFUNCTIONAL", "-DSYNTHESIS", "-s", f"{part.chip}_xcheck_tb",
                                 "-o", f"{out}/xcheck.vvp", *files], f"{out}/compile.log", arguments.timeout)
     say(NAME, f"compiled in {compile_time:.0f} s, simulating")
     run_time = sim_kit.run(["vvp", "-n", f"{out}/xcheck.vvp", f"+after_us={arguments.after_us}"],

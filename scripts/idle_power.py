@@ -14,32 +14,49 @@ from sim_kit import Failure, ROOT, say
 
 NAME = "idle_power"
 LIMIT = 0.15
-SCOPE = ("kupa_lec_activity_tb", "bench", "dut", "u_core")
 CORE_CLOCK_NS = 11.0973
 net_re = re.compile(r"^\s*\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TZ (\d+)\) \(TX (\d+)\) \(TB (\d+)\) \(TC (\d+)\)\)$")
 
+# Netlist and placement parasitics of a stage database at the typical corner
+EXPORT = r"""
+source $::env(POWER_SETTINGS)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+foreach macro $::env(POWER_MACROS) {
+  read_liberty $platform/lib/${macro}_typ_1p20V_25C.lib
+}
+read_db $::env(POWER_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(POWER_SDC)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $route(clock_wire_layer)
+estimate_parasitics -placement -spef_file $::env(POWER_SPEF)
+write_verilog $::env(POWER_NETLIST)
+puts "idle_power: exported [llength [get_cells *]] instances"
+"""
 
-# Gate-level model of the chip bench around the lec_core netlist
-def build_model(netlist, out, timeout):
-    chip_rtl = [os.path.join(ROOT, "rtl", name) for name in
-                ("lec_pad_in.sv", "lec_pad_out.sv", "lec_pad_supply.sv", "kupa_lec.sv")]
+
+# Gate-level model of the chip bench around the partition's netlist
+def build_model(part, netlist, out, timeout):
+    chip_rtl = [os.path.join(ROOT, part.rtl, name) for name in
+                ("lec_pad_in.sv", "lec_pad_out.sv", "lec_pad_supply.sv", f"{part.chip}.sv")]
     models = sim_kit.write_cell_models(f"{out}/models/sg13g2_stdcell.v", 0.1)
     models += sim_kit.pad_models(f"{out}/models/sg13g2_io.v")
-    sources = [os.path.join(ROOT, "tb", "kupa_lec_activity_tb.sv"), os.path.join(ROOT, "tb", "kupa_lec_tb.sv")]
+    sources = [part.bench_file(f"{part.chip}_activity_tb"), part.bench_file(f"{part.chip}_tb")]
     sources += chip_rtl + [os.path.abspath(netlist)] + [os.path.abspath(path) for path in models]
-    sources += sim_kit.sram_models()
+    sources += sim_kit.sram_models(part.macros)
     command = ["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore", "-Wno-fatal", "-Wno-lint",
-               "-Wno-style", "-DFUNCTIONAL", "--top-module", "kupa_lec_activity_tb", "-j", "3", "--threads", "1", "-O1",
-               "--Mdir", os.path.abspath(f"{out}/obj"), "-o", "activity", *sources]
+               "-Wno-style", "-DFUNCTIONAL", "--top-module", f"{part.chip}_activity_tb", "-j", "3", "--threads", "1",
+               "-O1", "--Mdir", os.path.abspath(f"{out}/obj"), "-o", "activity", *sources]
     return sim_kit.run(command, f"{out}/build.log", timeout)
 
 
 # Runs of one case: the whole case for its verdict and window, then one stopped at each end of the window
-def run_case(out, case, timeout):
+def run_case(out, case, timeout, extra):
     binary = os.path.abspath(f"{out}/obj/activity")
     log = f"{out}/{case}_full.log"
     started = time.time()
-    sim_kit.run([binary, f"+test={case}", f"+period_ns={CORE_CLOCK_NS}"], log, timeout)
+    sim_kit.run([binary, f"+test={case}", f"+period_ns={CORE_CLOCK_NS}", *extra], log, timeout)
     with open(log) as handle:
         text = handle.read()
     verdicts = [line for line in text.splitlines() if line.startswith("BENCH ")]
@@ -70,7 +87,7 @@ def run_case(out, case, timeout):
         activity = f"{out}/{case}_{edge}.saif"
         log_path = f"{out}/{case}_{edge}.log"
         handle = open(log_path, "w")
-        command = [binary, f"+test={case}", f"+period_ns={CORE_CLOCK_NS}", f"+activity={activity}",
+        command = [binary, f"+test={case}", f"+period_ns={CORE_CLOCK_NS}", *extra, f"+activity={activity}",
                    f"+stop_ns={stop_ns:.3f}"]
         jobs.append((subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT, cwd=ROOT), handle,
                      log_path, activity))
@@ -88,14 +105,14 @@ def run_case(out, case, timeout):
     return window
 
 
-def read_saif(path):
-    """Per-pin T1 and TC under the lec_core instance, with the run's duration in ps."""
+def read_saif(path, scope):
+    """Per-pin T1 and TC under the partition's instance, with the run's duration in ps."""
     scale = None
     duration = None
     stack = []
     in_net = False
     values = {}
-    depth = len(SCOPE)
+    depth = len(scope)
     with open(sim_kit.need_file(path, "activity file")) as handle:
         for number, line in enumerate(handle, 1):
             text = line.strip()
@@ -103,7 +120,7 @@ def read_saif(path):
                 continue
             match = net_re.match(line)
             if match:
-                if in_net and tuple(stack[:depth]) == SCOPE and len(stack) > depth:
+                if in_net and tuple(stack[:depth]) == scope and len(stack) > depth:
                     name = re.sub(r"\\(.)", r"\1", match.group(1))
                     values[(stack[depth], name)] = (int(match.group(3)), int(match.group(7)))
                 continue
@@ -128,13 +145,13 @@ def read_saif(path):
     if scale != "(TIMESCALE 1ps)" or duration is None:
         raise Failure(f"{path}: timescale or duration missing")
     if not values:
-        raise Failure(f"{path}: nothing under {'/'.join(SCOPE)}")
+        raise Failure(f"{path}: nothing under {'/'.join(scope)}")
     return values, duration
 
 
-def write_activity(case, out, window, pins):
-    first, start_ps = read_saif(f"{out}/{case}_from.saif")
-    last, end_ps = read_saif(f"{out}/{case}_to.saif")
+def write_activity(case, out, window, pins, scope):
+    first, start_ps = read_saif(f"{out}/{case}_from.saif", scope)
+    last, end_ps = read_saif(f"{out}/{case}_to.saif", scope)
     for edge, ps, wanted in (("from", start_ps, window[0]), ("to", end_ps, window[1])):
         if abs(ps / 1000.0 - wanted) > 1.0:
             raise Failure(f"{case}_{edge}.saif ends at {ps / 1000.0:.1f} ns, not {wanted:.1f} ns")
@@ -161,32 +178,68 @@ def write_activity(case, out, window, pins):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Standard-cell power of lec_core, idle against full load")
+    parser = argparse.ArgumentParser(description="Standard-cell power of a partition, idle against full load")
     parser.add_argument("--netlist", default="build/signoff/lec_core/layout/final.v")
     parser.add_argument("--spef", default="build/signoff/lec_core/parasitics/typ_1p20V_25C.spef")
+    parser.add_argument("--odb", help="stage database whose netlist and placement parasitics are used instead, "
+                                      "for an estimate before routing")
+    parser.add_argument("--part", choices=sorted(sim_kit.PARTS), default="kupa_lec",
+                        help="part whose chip, partition, bench and SRAM macros are simulated")
+    parser.add_argument("--cases", help="case folder for the bench, in place of its own")
+    parser.add_argument("--trigger", type=float,
+                        help="ratio in percent, below the limit, above which the figure fails")
     parser.add_argument("--out", default="build/sim/idle_power")
     parser.add_argument("--timeout", type=int, default=3600)
     arguments = parser.parse_args()
+    part = sim_kit.PARTS[arguments.part]
     os.chdir(ROOT)
     out = arguments.out
     os.makedirs(out, exist_ok=True)
-    sim_kit.need_file(arguments.netlist, "lec_core netlist")
-    sim_kit.need_file(arguments.spef, "parasitics")
-    for tool in ("verilator", "sta", "yosys"):
+    limit = LIMIT
+    if arguments.trigger is not None:
+        if not 0.0 < arguments.trigger <= 100 * LIMIT:
+            raise Failure(f"--trigger {arguments.trigger:g} is not a percentage above 0 and at most {100 * LIMIT:.0f}")
+        limit = arguments.trigger / 100.0
+    for tool in ("verilator", "sta", "yosys", *(["openroad"] if arguments.odb else [])):
         sim_kit.need_tool(tool)
+    sdc = f"constraints/{part.core}_func.sdc"
+
+    # Export the netlist and placement parasitics of a stage database
+    # Wires are estimated from placement, so the figure is an estimate of what the routed database will give.
+    if arguments.odb:
+        sim_kit.need_file(arguments.odb, "stage database")
+        arguments.netlist = f"{out}/stage.v"
+        arguments.spef = f"{out}/stage_typ.spef"
+        for path in (arguments.netlist, arguments.spef):
+            if os.path.exists(path):
+                os.remove(path)
+        with open(f"{out}/export.tcl", "w") as handle:
+            handle.write(EXPORT)
+        environment = dict(os.environ, POWER_SETTINGS=f"flow/{part.core}/settings.tcl",
+                           POWER_MACROS=" ".join(part.macros), POWER_ODB=arguments.odb, POWER_SDC=sdc,
+                           POWER_SPEF=arguments.spef, POWER_NETLIST=arguments.netlist)
+        say(NAME, f"exporting the netlist and placement parasitics of {arguments.odb}")
+        sim_kit.run(["openroad", "-exit", "-no_init", "-threads", "1", f"{out}/export.tcl"], f"{out}/export.log",
+                    arguments.timeout, env=environment)
+        with open(f"{out}/export.log") as handle:
+            exported = re.search(r"^idle_power: exported (\d+) instances$", handle.read(), re.M)
+        if not exported:
+            raise Failure(f"the export of {arguments.odb} did not finish, see {out}/export.log")
+    sim_kit.need_file(arguments.netlist, f"{part.core} netlist")
+    sim_kit.need_file(arguments.spef, "parasitics")
 
     # Read the netlist's cells
     say(NAME, f"netlist {arguments.netlist}, parasitics {arguments.spef}")
-    sim_kit.netlist_json(arguments.netlist, "lec_core", f"{out}/netlist.json", f"{out}/yosys.log")
+    sim_kit.netlist_json(arguments.netlist, part.core, f"{out}/netlist.json", f"{out}/yosys.log", part.macros)
     cells = sim_kit.read_cells()
-    netlist = sim_kit.Netlist(f"{out}/netlist.json", "lec_core", cells)
+    netlist = sim_kit.Netlist(f"{out}/netlist.json", part.core, cells, part.macros)
     pins = []
     macros = 0
     for name, (cell_type, connections) in netlist.instances.items():
         if cell_type in cells:
             pins += [(name, pin) for pin, direction in sorted(cells[cell_type].directions.items())
                      if direction in ("input", "output")]
-        elif cell_type in sim_kit.MACROS:
+        elif cell_type in part.macros:
             macros += 1
             for port, bits in sorted(connections.items()):
                 pins += [(name, f"{port}[{index}]" if len(bits) > 1 else port) for index in range(len(bits))]
@@ -196,19 +249,22 @@ def main():
 
     # Simulate the netlist in the chip bench
     say(NAME, "building the gate-level bench with Verilator")
-    build_time = build_model(arguments.netlist, out, arguments.timeout)
+    build_time = build_model(part, arguments.netlist, out, arguments.timeout)
     say(NAME, f"built in {build_time:.0f} s")
+    extra = [f"+cases={arguments.cases}"] if arguments.cases else []
     windows = {}
     for case in ("idle", "workload"):
-        windows[case] = run_case(out, case, arguments.timeout)
+        windows[case] = run_case(out, case, arguments.timeout, extra)
 
     # Turn the window's toggles into pin activity
-    activity = {case: write_activity(case, out, windows[case], pins) for case in windows}
+    scope = (f"{part.chip}_activity_tb", "bench", "dut", "u_core")
+    activity = {case: write_activity(case, out, windows[case], pins, scope) for case in windows}
 
     # Report power with the parasitics
     environment = dict(os.environ, POWER_NETLIST=os.path.abspath(arguments.netlist),
                        POWER_SPEF=os.path.abspath(arguments.spef), POWER_IDLE=os.path.abspath(activity["idle"]),
-                       POWER_WORKLOAD=os.path.abspath(activity["workload"]), POWER_OUT=os.path.abspath(out))
+                       POWER_WORKLOAD=os.path.abspath(activity["workload"]), POWER_OUT=os.path.abspath(out),
+                       POWER_TOP=part.core, POWER_SDC=sdc, POWER_MACROS=" ".join(part.macros))
     say(NAME, "reporting power in sta at the typical corner")
     sim_kit.run(["sta", "-no_init", "-no_splash", "-exit", "-threads", "1",
                  os.path.join(ROOT, "scripts", "idle_power.tcl")], f"{out}/sta.log", arguments.timeout,
@@ -236,9 +292,11 @@ def main():
     if figures["workload"]["cells"] <= 0.0:
         raise Failure("full-load power is zero")
     ratio = figures["idle"]["cells"] / figures["workload"]["cells"]
+    bound = f"limit {100 * LIMIT:.0f}%" if limit == LIMIT else f"trigger {100 * limit:g}%, limit {100 * LIMIT:.0f}%"
+    estimate = f", an estimate on the placement parasitics of {arguments.odb}" if arguments.odb else ""
     say(NAME, f"idle / full load = {figures['idle']['cells'] * 1e3:.3f} / {figures['workload']['cells'] * 1e3:.3f} mW"
-              f" = {100 * ratio:.1f}% (limit {100 * LIMIT:.0f}%)")
-    sim_kit.finish(NAME, [] if ratio <= LIMIT else [f"idle power is {100 * ratio:.1f}% of full load"])
+              f" = {100 * ratio:.1f}% ({bound}){estimate}")
+    sim_kit.finish(NAME, [] if ratio <= limit else [f"idle power is {100 * ratio:.1f}% of full load"])
 
 
 if __name__ == "__main__":

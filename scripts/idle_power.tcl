@@ -1,15 +1,21 @@
-# Power of lec_core from pin activity, typical corner
+# Power of a partition from pin activity, typical corner
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set top [expr {[info exists ::env(POWER_TOP)] ? $::env(POWER_TOP) : "lec_core"}]
+set sdc [expr {[info exists ::env(POWER_SDC)] ? $::env(POWER_SDC) : "constraints/lec_core_func.sdc"}]
+set macros {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+if {[info exists ::env(POWER_MACROS)]} {
+  set macros $::env(POWER_MACROS)
+}
 
 # Read views and parasitics
 read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-foreach macro {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
+foreach macro $macros {
   read_liberty $platform/lib/${macro}_typ_1p20V_25C.lib
 }
 read_verilog $::env(POWER_NETLIST)
-link_design lec_core
+link_design $top
 set ::clock_tree_built 1
-read_sdc constraints/lec_core_func.sdc
+read_sdc $sdc
 read_spef $::env(POWER_SPEF)
 
 # Apply one case's pin activity

@@ -1,15 +1,17 @@
 #!/bin/bash
 # Equivalence proofs of the surviving chip and partition mutants, on one release's modules
-# Usage: mutant_equiv.sh 1.0|1.1|1.2|1.3|1.4 [output folder]. Release 1.1's modules are the patched copy in
+# Usage: mutant_equiv.sh 1.0|1.1|1.2|1.3|1.4|64 [output folder]. Release 1.1's modules are the patched copy in
 # build/bypass/src (make bypass-src), release 1.2's that in build/spares/src (make spares-src), release 1.3's that in
 # build/overrun/src (make overrun-src) and release 1.4's that in build/reframe/src (make reframe-src). Releases 1.2 to
 # 1.4 keep release 1.1's channel unit, and release 1.3 adds the conflict term to the sequencer, which release 1.4
-# keeps, so the mutated lines sit lower and those modules have the BYPASS ports.
+# keeps, so the mutated lines sit lower and those modules have the BYPASS ports. Mode 64 proves Kupa-LEC-64's
+# survivors on rtl64, which has release 1.4's function with the tail length as the parameter TAPS (512 by default).
 
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 release=${1:-}
+label="release $release"
 case $release in
   1.0)
     rtl=$root/rtl
@@ -65,8 +67,17 @@ case $release in
     nlp_mutant=95
     read_mutant=103
     ;;
+  64)
+    rtl=$root/rtl64
+    out=${2:-$root/build/mutant_equiv64}
+    label=Kupa-LEC-64
+    sync_mutant=15
+    noise_mutant=32
+    line33=742
+    line97=402
+    ;;
   *)
-    echo "mutant_equiv: FAIL, give the release, 1.0, 1.1, 1.2, 1.3 or 1.4"
+    echo "mutant_equiv: FAIL, give the release, 1.0, 1.1, 1.2, 1.3 or 1.4, or 64 for Kupa-LEC-64"
     exit 2
     ;;
 esac
@@ -371,7 +382,7 @@ channel_invariant='  localparam INIT = 3'"'"'d1, START = 3'"'"'d2, RUN = 3'"'"'d
   assign bad = trigger || !counts_in_range || !same_control || !(same_product || product_may_differ)
                || !same_results;'
 
-echo "mutant_equiv: $noise_mutant, lec_channel_unit.sv:$line33 of release $release, noise multiply condition stuck at 1"
+echo "mutant_equiv: $noise_mutant, lec_channel_unit.sv:$line33 of $label, noise multiply condition stuck at 1"
 make_copies "$out/m33" lec_channel_unit.sv 1 \
   "${line33}s/count_q > START_NOISE_LOAD && count_q <= START_NOISE_LAST/1'b1/" \
   lec_channel_unit.sv lec_g711.sv
@@ -564,9 +575,25 @@ if [ "$release" != 1.0 ]; then
     'pass_freeze, pass_nlp_en, params_valid;' 'pass_freeze, pass_nlp_en, pass_bypass, params_valid;' \
     '.pass_nlp_en(pass_nlp_en), .pass_mu' '.pass_nlp_en(pass_nlp_en), .pass_bypass(pass_bypass), .pass_mu'
 fi
+
+# Shorten the lane run and the history address for 512 taps
+# The lane run ends at run count 140 instead of 268, the last history read (run index 123) leaves the address at
+# the head word from count 124 on, and a channel's history takes 32 words, so the address loses its top bit.
+if [ "$release" = 64 ]; then
+  edit_harness harness_pass \
+    'output [10:0]  coef_addr,' 'output [9:0]   coef_addr,' \
+    'output reg [10:0] lane_hist_addr,' 'output reg [9:0]  lane_hist_addr,' \
+    'wire [10:0] hist_addr;' 'wire [9:0]  hist_addr;' \
+    "lane_hist_addr <= 11'd0;" "lane_hist_addr <= 10'd0;"
+  edit_harness pass_invariant \
+    'wire [10:0] head_address = {gold_u_seq_pass_channel, head[7:2]};' \
+    'wire [9:0]  head_address = {gold_u_seq_pass_channel, head[6:2]};' \
+    "9'd268" "9'd140" \
+    "9'd252" "9'd124"
+fi
 pass_sources="lec_clock_gate.sv lec_g711.sv lec_channel_unit.sv lec_sequencer.sv"
 
-echo "mutant_equiv: 97, lec_sequencer.sv:$line97 of release $release, 'pass_state == PASS_PARAM' stuck at 1 in run_now"
+echo "mutant_equiv: 97, lec_sequencer.sv:$line97 of $label, 'pass_state == PASS_PARAM' stuck at 1 in run_now"
 make_copies "$out/m97" lec_sequencer.sv 1 \
   "${line97}s/(pass_state == PASS_PARAM) && params_valid/1'b1 \&\& params_valid/" $pass_sources
 build_miter "$out/m97" "--top lec_sequencer --top lec_channel_unit --top lec_clock_gate" "$pass_sources" \
@@ -902,7 +929,7 @@ if [ "$release" = 1.4 ]; then
   runs=14
 fi
 if [ "$failures" -ne 0 ]; then
-  echo "mutant_equiv: FAIL, release $release, $failures of $runs runs not as expected"
+  echo "mutant_equiv: FAIL, $label, $failures of $runs runs not as expected"
   exit 1
 fi
-echo "mutant_equiv: PASS, release $release, $((runs / 2)) proofs complete and $((runs / 2)) real changes refuted"
+echo "mutant_equiv: PASS, $label, $((runs / 2)) proofs complete and $((runs / 2)) real changes refuted"

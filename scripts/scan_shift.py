@@ -279,7 +279,10 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--off-chain", default="",
                         help="prefix of the scan flip-flops that must stay off the chains, with scan enable held at 0")
+    parser.add_argument("--part", choices=sorted(sim_kit.PARTS), default="kupa_lec",
+                        help="part whose partition, bench and SRAM macros the netlist has")
     arguments = parser.parse_args()
+    part = sim_kit.PARTS[arguments.part]
     os.chdir(ROOT)
     out = arguments.out
     os.makedirs(out, exist_ok=True)
@@ -287,9 +290,9 @@ def main():
 
     # Read the netlist
     say(NAME, f"reading {arguments.netlist}")
-    sim_kit.netlist_json(arguments.netlist, "lec_core", f"{out}/netlist.json", f"{out}/yosys.log")
+    sim_kit.netlist_json(arguments.netlist, part.core, f"{out}/netlist.json", f"{out}/yosys.log", part.macros)
     cells = sim_kit.read_cells()
-    netlist = sim_kit.Netlist(f"{out}/netlist.json", "lec_core", cells)
+    netlist = sim_kit.Netlist(f"{out}/netlist.json", part.core, cells, part.macros)
     if netlist.unknown_types:
         raise Failure(f"cells without a Liberty view: {', '.join(sorted(netlist.unknown_types))}")
     for port in ("scan_in", "scan_out", "tclk", *SHIFT_MODE):
@@ -393,7 +396,7 @@ def main():
         handle.write("".join(f"{word:06x}\n" for word in words))
 
     # Probe the SRAM enables
-    macros = [name for name, (cell_type, _) in netlist.instances.items() if cell_type in sim_kit.MACROS]
+    macros = [name for name, (cell_type, _) in netlist.instances.items() if cell_type in part.macros]
     if not macros:
         raise Failure("no SRAM macro in the netlist")
     with open(f"{out}/probes.svh", "w") as handle:
@@ -404,11 +407,11 @@ def main():
 
     # Simulate
     models = sim_kit.write_cell_models(f"{out}/models/sg13g2_stdcell.v", 0.1)
-    sources = [os.path.join(ROOT, "tb", "lec_core_scan_tb.sv"), os.path.abspath(arguments.netlist)]
-    sources += models + sim_kit.sram_models()
+    sources = [part.bench_file(f"{part.core}_scan_tb"), os.path.abspath(arguments.netlist)]
+    sources += models + sim_kit.sram_models(part.macros)
     say(NAME, "compiling with Icarus")
     compile_time = sim_kit.run(["iverilog", "-g2012", "-DFUNCTIONAL", f"-I{os.path.abspath(out)}",
-                                "-s", "lec_core_scan_tb", "-o", f"{out}/scan.vvp", *sources],
+                                "-s", f"{part.core}_scan_tb", "-o", f"{out}/scan.vvp", *sources],
                                f"{out}/compile.log", arguments.timeout)
     say(NAME, f"compiled in {compile_time:.0f} s, shifting")
     run_time = sim_kit.run(["vvp", "-n", f"{out}/scan.vvp", f"+vectors={out}/vectors.hex", f"+cycles={cycles}"],

@@ -1,10 +1,12 @@
 #!/bin/bash
-# Build of every release and sign-off of the newest
-# Each step runs even when an earlier one fails, and steps that share no input run side by side. Each release is an
-# ECO on the partition and final chip of the one before, so its steps follow theirs. Releases 1.0 to 1.3 are rebuilt
-# and compared with the checksums recorded at their release, and their benches, mutants and proofs run on their own
-# sources. Release 1.4 is signed off in full at the release bars, with its own checks and full sweeps. The summary
-# gives each step's verdict and its last result line.
+# Build of every release of both parts and sign-off of the newest
+# Each step runs even when an earlier one fails, and steps that share no input run side by side. Each Kupa-LEC
+# release is an ECO on the partition and final chip of the one before, so its steps follow theirs. Releases 1.0 to
+# 1.4 are rebuilt and compared with the checksums recorded at their release, and the benches, mutants and proofs of
+# 1.0 to 1.3 run on their own sources. Release 1.4 is signed off in full at the release bars, with its own checks and
+# full sweeps. Kupa-LEC-64 is built from its RTL beside Kupa-LEC's chain and signed off at both levels with its own
+# checks; its chip's sign-off follows Kupa-LEC's, since no two chip sign-offs run side by side. The summary gives
+# each step's verdict and its last result line.
 set -uo pipefail
 summary=build/summary
 mkdir -p "$summary"
@@ -35,6 +37,12 @@ step sources
 step function-history SIGNOFF_FUNCTION_JOBS=6 &
 history=$!
 
+# Build Kupa-LEC-64's partition and chip, and sign off the partition, beside Kupa-LEC's chain
+(step lec64-final; step chip64; step chip64-bond; step signoff-lec_core64-run; step scan-shift-64; step four-state-64;
+  step utilization-64 CHECKS64_STAGE=final; step floorplan-check-64 CHECKS64_STAGE=final; step spares-check-64;
+  step spares-check-64-probe; step idle-power-cts-64; step idle-power-64) &
+derivative=$!
+
 # Build release 1.0's partition
 step flow-final
 
@@ -58,16 +66,17 @@ first=$!
 step overrun-lec_core FLOW_THREADS=${ECO_THREADS:-8} &
 wait $first $!
 
-# Compare releases 1.0 to 1.3 with their recorded databases, and build release 1.3's chip and release 1.4's partition
-step release-checksums
+# Build release 1.3's chip and release 1.4's partition
 step overrun-chip &
 first=$!
 step reframe-lec_core FLOW_THREADS=${ECO_THREADS:-8} &
 wait $first $! $history
 
-# Build release 1.4's chip and compare its database with release 1.3's
+# Build release 1.4's chip, compare its database with release 1.3's, and compare releases 1.0 to 1.4 with their
+# recorded databases
 step reframe-chip
 step reframe-chip-unchanged
+step release-checksums
 
 # Sign off release 1.4's partition at the release bars, check it and its chip GDS's base layers, and run the sweeps
 # A chip-level sign-off run holds up to 25 GB, so no two run side by side on a 47 GB machine.
@@ -84,12 +93,20 @@ wait
 step flat-timing-reframe
 step ir-em-reframe
 
+# Sign off Kupa-LEC-64's chip and check the part across its levels
+wait $derivative
+step signoff-kupa_lec64-run
+step flat-timing-64
+step ir-em-64
+
 echo "signoff: summary"
 names=(sources function-history flow-final chip bypass-lec_core bypass-chip spares-lec_core spares-chip overrun-lec_core
-  release-checksums overrun-chip reframe-lec_core reframe-chip reframe-chip-unchanged signoff-lec_core_reframe-release
+  overrun-chip reframe-lec_core reframe-chip reframe-chip-unchanged release-checksums signoff-lec_core_reframe-release
   scan-shift-reframe four-state-reframe utilization-reframe floorplan-check-reframe reframe-check reframe-wires
   reframe-wires-probe reframe-slack base-xor-reframe base-xor-probe reframe-sweeps frame-restart-case
-  signoff-kupa_lec_reframe-release idle-power-reframe flat-timing-reframe ir-em-reframe)
+  signoff-kupa_lec_reframe-release idle-power-reframe flat-timing-reframe ir-em-reframe lec64-final chip64 chip64-bond
+  signoff-lec_core64-run scan-shift-64 four-state-64 utilization-64 floorplan-check-64 spares-check-64
+  spares-check-64-probe idle-power-cts-64 idle-power-64 signoff-kupa_lec64-run flat-timing-64 ir-em-64)
 for name in "${names[@]}"; do
   if [[ ! -f $summary/$name.result ]]; then
     echo "$name FAIL no result"

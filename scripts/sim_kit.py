@@ -19,6 +19,30 @@ CELL_LIBERTY = os.path.join(PLATFORM, "lib", "sg13g2_stdcell_typ_1p20V_25C.lib")
 MACROS = ["RM_IHPSG13_1P_2048x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]
 
 
+# Names of each part
+# Every bench file of a part follows its partition's or chip's name, e.g. tb64/kupa_lec64_xcheck_tb.sv.
+class Part:
+    def __init__(self, core, chip, rtl, bench, core_design, chip_design, macros):
+        self.core = core
+        self.chip = chip
+        self.rtl = rtl
+        self.bench = bench
+        self.core_design = core_design
+        self.chip_design = chip_design
+        self.macros = macros
+
+    def bench_file(self, name):
+        return os.path.join(ROOT, self.bench, f"{name}.sv")
+
+
+PARTS = {
+    "kupa_lec": Part("lec_core", "kupa_lec", "rtl", "tb", "designs/lec_core.json", "design.json", MACROS),
+    "kupa_lec64": Part("lec_core64", "kupa_lec64", "rtl64", "tb64", "designs/lec_core64.json",
+                       "designs/kupa_lec64.json",
+                       ["RM_IHPSG13_1P_1024x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]),
+}
+
+
 class Failure(Exception):
     pass
 
@@ -109,8 +133,8 @@ def pad_models(path):
     return [path]
 
 
-def sram_models():
-    files = [need_file(os.path.join(SRAM_VERILOG, f"{macro}.v"), "SRAM model") for macro in MACROS]
+def sram_models(macros=MACROS):
+    files = [need_file(os.path.join(SRAM_VERILOG, f"{macro}.v"), "SRAM model") for macro in macros]
     files.append(need_file(os.path.join(SRAM_VERILOG, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"), "SRAM model"))
     return files
 
@@ -297,10 +321,10 @@ def read_cells():
 
 
 # Netlist in Yosys's JSON form
-def netlist_json(netlist, top, json_path, log_path):
+def netlist_json(netlist, top, json_path, log_path, macros=MACROS):
     need_file(netlist, "netlist")
     commands = [f"read_liberty -lib -overwrite {CELL_LIBERTY}"]
-    for macro in MACROS:
+    for macro in macros:
         commands.append(f"read_liberty -lib -overwrite {os.path.join(PLATFORM, 'lib', macro + '_typ_1p20V_25C.lib')}")
     commands += [f"read_verilog -defer {netlist}", f"hierarchy -check -top {top}", "flatten", f"write_json {json_path}"]
     script = json_path + ".ys"
@@ -310,7 +334,7 @@ def netlist_json(netlist, top, json_path, log_path):
 
 
 class Netlist:
-    def __init__(self, json_path, top, cells):
+    def __init__(self, json_path, top, cells, macros=MACROS):
         with open(json_path) as handle:
             module = json.load(handle)["modules"][top]
         self.cells = cells
@@ -341,7 +365,7 @@ class Netlist:
             connections = {pin: bits for pin, bits in instance["connections"].items()}
             self.instances[name] = (cell_type, connections)
             library_cell = cells.get(cell_type)
-            if library_cell is None and cell_type not in MACROS:
+            if library_cell is None and cell_type not in macros:
                 unknown.add(cell_type)
             directions = instance.get("port_directions", {})
             for pin, bits in connections.items():

@@ -1,8 +1,13 @@
 # Spare groups of lec_core
 
 source flow/common/kit.tcl
-source flow/lec_core/settings.tcl
-source eco/spares_settings.tcl
+set settings {flow/lec_core/settings.tcl eco/spares_settings.tcl}
+if {[info exists ::env(SPARES_SETTINGS)]} {
+  set settings $::env(SPARES_SETTINGS)
+}
+foreach file $settings {
+  source $file
+}
 
 proc fail {reason} {
   puts "spare_check: FAIL $reason"
@@ -16,10 +21,29 @@ if {![file readable $odb]} {
 read_db $odb
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set points [spare_points $floorplan(halo)]
-puts "spare_check: [llength $points] grid points in $odb"
 
-# Remove one region's groups, to show that the check fails
+# Find the groups
+# Groups on a grid per region are named by their settings. Groups that the flow placed where the logic needs them
+# are numbered from 0 in one region, core, and a number missing below the highest is a group missing.
+if {[llength [info procs spare_points]]} {
+  set points [spare_points $floorplan(halo)]
+  puts "spare_check: [llength $points] grid points in $odb"
+} else {
+  set highest -1
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_(\d+)_} [$inst getName] -> number]} {
+      set highest [expr {max($highest, $number)}]
+    }
+  }
+  set points {}
+  for {set number 0} {$number <= $highest} {incr number} {
+    lappend points [list spare_$number core]
+  }
+  set spares(grid) [list [list core [llength $points] 1]]
+  puts "spare_check: [llength $points] numbered groups in $odb"
+}
+
+# Remove one region's or one numbered group's cells, to show that the check fails
 if {[info exists ::env(SPARES_REMOVE)]} {
   set removed 0
   foreach inst [$block getInsts] {
@@ -33,7 +57,8 @@ if {[info exists ::env(SPARES_REMOVE)]} {
       incr removed
     }
   }
-  puts "spare_check: removed $removed cells of region $::env(SPARES_REMOVE) from the copy in memory"
+  set removed_from [expr {[llength [info procs spare_points]] ? "region" : "group"}]
+  puts "spare_check: removed $removed cells of $removed_from $::env(SPARES_REMOVE) from the copy in memory"
 }
 
 proc centre_of {inst} {
@@ -200,6 +225,9 @@ foreach entry $spares(grid) {
   }
 }
 if {[llength $complete] == 0} {
+  foreach problem [lrange $problems 0 19] {
+    puts "spare_check: $problem"
+  }
   fail "no complete group"
 }
 

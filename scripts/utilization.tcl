@@ -1,7 +1,8 @@
 # Standard-cell utilization of lec_core
 
 source flow/common/kit.tcl
-source flow/lec_core/settings.tcl
+set settings [expr {[info exists ::env(UTIL_SETTINGS)] ? $::env(UTIL_SETTINGS) : "flow/lec_core/settings.tcl"}]
+source $settings
 set script [file normalize [info script]]
 
 proc fail {reason} {
@@ -23,7 +24,11 @@ if {[info exists ::env(UTIL_MEASURE)]} {
   set core [$block getCoreArea]
   set halo [expr {round($floorplan(halo) * $dbu)}]
   set rects {}
-  foreach entry $floorplan(macros) {
+  set entries $floorplan(macros)
+  if {[info exists floorplan(state)]} {
+    lappend entries $floorplan(state)
+  }
+  foreach entry $entries {
     set found [find_macro [lindex $entry 0]]
     if {[llength $found] != 1} {
       fail "[lindex $entry 0] matches [llength $found] macros in $odb"
