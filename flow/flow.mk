@@ -236,7 +236,8 @@ flow-check: $(B)/5_3_scan.odb
 	@echo "flow: checking the func and shift constraints and the floorplan"
 	@pids=""; \
 	for mode in func shift; do \
-	  FLOW_ODB=$(B)/5_3_scan.odb FLOW_SDC=constraints/$(FLOW_DESIGN)_$$mode.sdc $(flow_env) $(flow_time) \
+	  FLOW_ODB=$(B)/5_3_scan.odb FLOW_SDC=constraints/$(FLOW_DESIGN)_$$mode.sdc FLOW_SETTINGS=$(flow_level)/settings.tcl \
+	    $(flow_env) $(flow_time) \
 	    $(OPENROAD) -exit -no_init -threads $(check_threads) flow/common/check_design.tcl > $(B)/logs/check_$$mode.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \

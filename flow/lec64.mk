@@ -1,6 +1,7 @@
 # Kupa-LEC-64: flow of lec_core64 and its chip
 
-LEC64_FLOW := FLOW_DESIGN=lec_core64 FLOW_PARENT=lec_core \
+# The first full pass keeps one closing round, the measure after it included
+LEC64_FLOW := FLOW_DESIGN=lec_core64 FLOW_PARENT=lec_core FLOW_CLOSING_ROUNDS=1 \
   FLOW_MACROS="RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 include flow/kupa_lec64.mk

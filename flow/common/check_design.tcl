@@ -1,5 +1,9 @@
 # Constraint, macro and supply checks of a stage database
 source flow/common/kit.tcl
+# Read the level's settings where the flow names them, for its own macros
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  source $::env(FLOW_SETTINGS)
+}
 set odb $::env(FLOW_ODB)
 set sdc $::env(FLOW_SDC)
 set failures 0

@@ -58,6 +58,7 @@ proc macro_boxes {side} {
   global placements state_placement floorplan pdn
   set row_height 3.78
   set site_width 0.48
+  set right [snap $side $site_width]
   set boxes {}
   set strap_x [expr {$pdn(strap_offset) + $pdn(strap_width) / 2.0}]
   foreach placement $placements {
@@ -69,7 +70,7 @@ proc macro_boxes {side} {
         set y [expr {$side - $height}]
       }
       south {
-        set x [snap [expr {$side - ($slot + 1) * $width}] $site_width]
+        set x [snap [expr {[snap [expr {$right - $width}] $site_width] - $slot * $width}] $site_width]
         set y 0.0
       }
       west {
@@ -77,7 +78,7 @@ proc macro_boxes {side} {
         set y [expr {$slot * $height}]
       }
       east {
-        set band_x [expr {$side - $width + 19.4}]
+        set band_x [expr {$right - $width + 19.4}]
         set below [expr {$strap_x + floor(($band_x - $strap_x) / $pdn(strap_pitch)) * $pdn(strap_pitch)}]
         if {$band_x - $below > 15.0 && $below + $pdn(strap_pitch) - $band_x > 15.0} {
           set band_x [expr {$below + 15.0}]
