@@ -709,8 +709,9 @@ logic also takes the two 40 um gaps and the lanes' overflow the column's ends.
      - The specification derives the overload periods from the derivative's pass (20.67 ns for the pass alone,
        20.24 ns with the sequencer's four cycles), so the runs are at 22, 30 and 60 ns. Each overload run and
        held-store case fails when it saw no held store and no overrun.
-     - ``+test=overrun`` of the derivative's testbench, whose phases fail with no overrun and no held store, and the
-       same run with ``+overload_ns=13``, which must fail; the derivative's mutants
+     - ``+test=overrun`` of the derivative's testbench, whose phases fail with no overrun and no held store (111
+       overruns at 22 ns, 14 held stores in the run). The same run with ``+overload_ns=13`` ends in BENCH FAIL with
+       "no overrun and no held store" (``runs/lec_core64_first_pass.rst``). The derivative's mutants, 93.3% caught.
    * - D2
      - The plan kept the derivative in a target of its own, outside ``make signoff``, and gave CI only its bench and
        mutants. A landing that leaves a 1024x64 macro's VDDARRAY! pin unconnected, or lets ``u_state``'s halo
@@ -720,9 +721,11 @@ logic also takes the two 40 um gaps and the lanes' overflow the column's ends.
      - ``make signoff`` builds and signs off both parts in one run of one commit. CI runs the derivative's lock,
        design, bench and mutants, its flow through global placement, ``--early`` on both its levels and the
        floorplan and scan check, near 20 minutes with fixed subsets.
-     - ``make lec64-place`` and ``make floorplan-check-64``. Open: CI and ``make signoff`` still run Kupa-LEC's
-       steps alone, and Kupa-LEC's CI alone took 24 minutes. The derivative's steps in both, and CI's own timing on
-       that landing, would cover it.
+     - CI runs ``make test`` on both parts side by side, ``make floorplan-check lec64-check`` and
+       ``make early early-64``. Its floorplan step failed once on the first build (a macro 0.16 um past the core
+       and 512 unconstrained SRAM endpoints), before the fix. ``scripts/signoff_all.sh`` builds the derivative
+       beside Kupa-LEC's chain. Open: that ``make signoff`` has not run whole from a clean checkout, and CI took
+       over 20 minutes (README).
    * - D3
      - The plan took the early idle figure at first placement, with a 13% trigger. Placement has ideal clocks, and in
        idle nearly all the power is the ungated hub's clock, so the tree adds more to idle than to full load. A
@@ -731,8 +734,9 @@ logic also takes the two 40 um gaps and the lanes' overflow the column's ends.
      - low
      - The early figure is taken after clock-tree synthesis on the first placed database, with the 13% trigger
        kept.
-     - ``make idle-power-cts-64`` on the clock-tree database, which fails above 13%, then ``make idle-power-64``
-       for the sign-off figure
+     - ``make idle-power-cts-64`` on the first pass's clock-tree database: 10.2% (2.43 of 23.86 mW, an estimate on
+       placement parasitics), under the trigger, so the hub's gating was not reviewed. ``make idle-power-64`` gives
+       the sign-off figure.
 
 The specification, with the Kupa-LEC-64 sections of the interface document and the pad ring document, was then
 reviewed afresh against the requirements, the plan and release 1.4's specification, by recomputing every derived

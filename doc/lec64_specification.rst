@@ -376,21 +376,30 @@ table between the markers below.
      - First full pass
    * - Synthesized cells
      - about 48,000
-     - not yet measured
-   * - Placed standard-cell area, with scan, tree, repair and spare cells
-     - about 0.89 mm2
-     - not yet measured
+     - 48,320 (686,101 um2)
+   * - Standard-cell area of the scan netlist, with the 10% allowance, at 53%
+     - 1.67 mm2 of free core
+     - 757,913 um2, 833,704 um2, 1.57 mm2
    * - Macros with halos
      - 2.45 mm2
-     - not yet measured
-   * - Partition side
+     - 2.33 mm2 in the pinwheel (edge macros' halos fall outside the core)
+   * - Partition side, solved and frozen
      - about 2,030 um
-     - not yet measured
+     - 1,976.94 um, frozen with the RTL
+   * - Placed cells, final cells without fill and decap
+     - about 0.89 mm2
+     - 802,039 um2 (50.7%), 889,426 um2 (56.2%)
    * - Die side
      - about 2,870 um
-     - not yet measured
+     - 2,817 um (7.94 mm2), the partition at (420, 420)
 
 .. Outline table ends here.
+
+The frozen outline is the partition's 1,976.94 um square and the die's 2,817 um square, with 420 um a side for the
+core ring room, pads, bond pads and seal ring. The pad order and the bond order are Kupa-LEC's (pad ring document,
+section "Pad list"), and the bond table of the 7 x 7 mm frame is in the pad ring document's section "Kupa-LEC-64
+lead frame".
+
 
 The first plan puts each lane in a horizontal channel between its coefficient macro above and its history macro
 below, in two macro columns either side of a hub column. The first full pass built it and found that no wire can

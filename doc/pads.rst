@@ -1105,120 +1105,120 @@ north.
      - IOPadVss
      - VSS
      - supply
-     - 1304, -858
+     - 1304, -852
      - 3100, -2200
-     - 2243
-     - 36.8
+     - 2246
+     - 36.9
    * - 31
      - east
      - ``u_pad_e05_scan_out3``
      - IOPadOut16mA
      - ``scan_out[3]``
      - out
-     - 1304, -726
+     - 1304, -716
      - 3100, -1800
-     - 2093
-     - 30.9
+     - 2098
+     - 31.1
    * - 32
      - east
      - ``u_pad_e04_scan_out4``
      - IOPadOut16mA
      - ``scan_out[4]``
      - out
-     - 1304, -636
+     - 1304, -626
      - 3100, -1400
-     - 1952
-     - 23.0
+     - 1956
+     - 23.3
    * - 33
      - east
      - ``u_pad_e03_scan_out5``
      - IOPadOut16mA
      - ``scan_out[5]``
      - out
-     - 1304, -546
+     - 1304, -536
      - 3100, -1000
-     - 1853
-     - 14.2
+     - 1855
+     - 14.5
    * - 34
      - east
      - ``u_pad_e06_iovss``
      - IOPadIOVss
      - IOVSS
      - supply
-     - 1304, -398
+     - 1304, -388
      - 3100, -600
-     - 1808
-     - 6.4
+     - 1809
+     - 6.7
    * - 35
      - east
      - ``u_pad_e07_vss``
      - IOPadVss
      - VSS
      - supply
-     - 1304, -248
+     - 1304, -238
      - 3100, -200
      - 1797
-     - 1.5
+     - 1.2
    * - 36
      - east
      - ``u_pad_e08_iovdd``
      - IOPadIOVdd
      - IOVDD
      - supply
-     - 1304, -100
+     - 1304, -90
      - 3100, 200
-     - 1821
-     - 9.5
+     - 1820
+     - 9.2
    * - 37
      - east
      - ``u_pad_e09_scan_in0``
      - IOPadIn
      - ``scan_in[0]``
      - in
-     - 1304, 48
+     - 1304, 58
      - 3100, 600
-     - 1879
-     - 17.1
+     - 1876
+     - 16.8
    * - 38
      - east
      - ``u_pad_e12_scan_out0``
      - IOPadOut16mA
      - ``scan_out[0]``
      - out
-     - 1304, 138
+     - 1304, 148
      - 3100, 1000
-     - 1992
-     - 25.6
+     - 1988
+     - 25.4
    * - 39
      - east
      - ``u_pad_e11_scan_out1``
      - IOPadOut16mA
      - ``scan_out[1]``
      - out
-     - 1304, 228
+     - 1304, 238
      - 3100, 1400
-     - 2145
-     - 33.1
+     - 2139
+     - 32.9
    * - 40
      - east
      - ``u_pad_e10_scan_out2``
      - IOPadOut16mA
      - ``scan_out[2]``
      - out
-     - 1304, 318
+     - 1304, 328
      - 3100, 1800
-     - 2329
-     - 39.5
+     - 2322
+     - 39.3
    * - 41
      - east
      - ``u_pad_e14_vss``
      - IOPadVss
      - VSS
      - supply
-     - 1304, 654
+     - 1304, 658
      - 3100, 2200
-     - 2370
-     - 40.7
+     - 2367
+     - 40.6
    * - 42
      - east
      - ``u_pad_e13_vdd``
