@@ -52,7 +52,8 @@ proc snap {value grid} {
 # the other. The logic forms one region inside, each lane along its own side, and u_state lies across the middle.
 # The east column's two macros stand apart by the east gap, which the upper scan pins enter, because no signal
 # crosses a turned macro on Metal5 beside its supply via stacks.
-# The east column steps in from the edge, where it must, until a VDD strap lies within 15 um of the middle of its
+# The two macros of a row abut exactly, since a sliver between them breaks the well rules. The east column steps in
+# from the edge, where it must, until a VDD strap lies within 15 um of the middle of its
 # periphery band, 38.8 um wide at its pin edge, as the west column's does by the strap offset.
 proc macro_boxes {side} {
   global placements state_placement floorplan pdn
@@ -70,7 +71,7 @@ proc macro_boxes {side} {
         set y [expr {$side - $height}]
       }
       south {
-        set x [snap [expr {[snap [expr {$right - $width}] $site_width] - $slot * $width}] $site_width]
+        set x [expr {[snap [expr {$right - $width}] $site_width] - $slot * $width}]
         set y 0.0
       }
       west {
