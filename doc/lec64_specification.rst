@@ -383,9 +383,9 @@ table between the markers below.
    * - Macros with halos
      - 2.45 mm2
      - 2.33 mm2 in the pinwheel (edge macros' halos fall outside the core)
-   * - Partition side, solved and frozen
+   * - Partition side
      - about 2,030 um
-     - 1,976.94 um, frozen with the RTL
+     - 1,976.94 um, solved with a 10% allowance
    * - Placed cells, final cells without fill and decap
      - about 0.89 mm2
      - 802,039 um2 (50.7%), 889,426 um2 (56.2%)
@@ -395,8 +395,11 @@ table between the markers below.
 
 .. Outline table ends here.
 
-The frozen outline is the partition's 1,976.94 um square and the die's 2,817 um square, with 420 um a side for the
-core ring room, pads, bond pads and seal ring. The pad order and the bond order are Kupa-LEC's (pad ring document,
+The cells grew by 17.4% from the scan netlist to the final database, against the 10% allowance that the first pass
+was solved with, and ended at 56.2% of the free core. The outline is therefore frozen from the measured growth: the
+side is solved with an 18% allowance, which gives 2,007.18 um, and the die, with 420 um a side for the core ring
+room, pads, bond pads and seal ring, is about 2,847 um square (8.1 mm2). That partition has been placed (51 groups,
+the placed-design check passing) but not yet built to GDS. The pad order and the bond order are Kupa-LEC's (pad ring document,
 section "Pad list"), and the bond table of the 7 x 7 mm frame is in the pad ring document's section "Kupa-LEC-64
 lead frame".
 

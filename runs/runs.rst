@@ -323,3 +323,21 @@ uncertainty alone. Area is the standard-cell area in um2.
      - 0
      - 0
      - 886,278
+   * - build/lec_core64, column plan (runs 1 and 2 of ``runs/lec_core64_floorplan.rst``)
+     - b9cc033
+     - global route, stopped unconverged
+     - +0.69 (clk), after the tree
+     - 0.00
+     - 0.05
+     - 12,233 after 3 iterations
+     - n/a
+     - n/a
+   * - build/lec_core64, pinwheel, first full pass
+     - 80e2b87, one closing round
+     - GDS; signoff run on lec_core64 and kupa_lec64
+     - -1.767 (clk)
+     - -10.24
+     - -0.015
+     - 0
+     - 10 (partition)
+     - 889,426

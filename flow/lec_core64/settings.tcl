@@ -10,13 +10,14 @@ set synth(keep_modules) {lec_lane lec_channel_unit lec_sequencer lec_tdm lec_spi
 set synth(clock_period_ps) 11097
 
 # Utilization
-# The side is solved from the scan netlist's cells with an allowance of 10% for the tree, hold and repair cells,
-# which Kupa-LEC's first full pass measured at 7.7%. It was frozen with the RTL at the solved 1,976.94 um, and
-# later growth of the cells is taken within the utilization tolerance.
+# The side was taken at RTL freeze for the scan netlist's cell area plus 18% for the tree, hold, repair and spare
+# cells, as the first full pass measured 17.4% (757,913 um2 to 889,426 um2), and is kept since. The placed design,
+# which holds the scan and placement repair cells, is held to the target with an allowance of 10% (the first pass
+# grew 10.9% from placement to the final database).
 set floorplan(utilization) 0.53
 set floorplan(allowance) 0.10
 set floorplan(tolerance) 0.03
-set floorplan(side) 1976.94
+set floorplan(side) 2007.18
 
 # Macro plan
 # Each entry: instance pattern, orientation, edge of the core and place along it (0 at the corner that the edge's
