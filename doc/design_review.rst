@@ -734,9 +734,9 @@ logic also takes the two 40 um gaps and the lanes' overflow the column's ends.
      - low
      - The early figure is taken after clock-tree synthesis on the first placed database, with the 13% trigger
        kept.
-     - ``make idle-power-cts-64`` on the first pass's clock-tree database: 10.2% (2.43 of 23.86 mW, an estimate on
-       placement parasitics), under the trigger, so the hub's gating was not reviewed. ``make idle-power-64`` gives
-       the sign-off figure.
+     - ``make idle-power-cts-64`` on the first pass's clock-tree database: 12.2% (2.420 of 19.840 mW, an estimate on
+       placement parasitics), under the trigger, so the hub's gating was not reviewed; the column plan's database
+       had given 13.7%. ``make idle-power-64`` on the signed-off netlist: 12.6% (2.557 of 20.256 mW).
 
 The specification, with the Kupa-LEC-64 sections of the interface document and the pad ring document, was then
 reviewed afresh against the requirements, the plan and release 1.4's specification, by recomputing every derived

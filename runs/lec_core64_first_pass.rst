@@ -57,8 +57,10 @@ Overload probe. The bench's overload phase was run once with its first period se
 ``BENCH FAIL: 0 mismatches, 1 errors`` with "overload 13 ns: no overrun and no held store, so the passes kept up
 (they stop fitting from 20.24 ns)", as design review case D1 asks.
 
-Idle power at the tree (design review D3). ``make idle-power-cts-64`` on the clock-tree database with placement
-parasitics gave 2.43 mW idle against 23.86 mW at full load, 10.2%, under the 13% trigger; an estimate.
+Idle power at the tree (design review D3). ``make idle-power-cts-64`` on the clock-tree database that was routed, with
+placement parasitics, gave 2.420 mW idle against 19.840 mW at full load, 12.2%, under the 13% trigger; an estimate.
+The column plan's clock-tree database had given 13.7%. On the signed-off netlist and its typical SPEF,
+``make idle-power-64`` gives 12.6% (2.557 of 20.256 mW) against the 15% limit.
 
 The chip. ``make chip64 chip64-bond`` on the partition's final views: a 2,817 um square die with the partition at
 (420, 420), 28 signal nets routed with 0 violations and 0 antenna violations, seal ring and fill. The bond check on
@@ -67,5 +69,8 @@ must with the 8 x 8 mm frame (eight corner wires of 3,223 um at 44.6 degrees).
 
 Own checks on the first pass: scan shift through the six chains PASS, four-state PASS, utilization FAIL (56.2%
 final against 53% +- 3), floorplan and scan check FAIL (the same utilization, and ``u_coef[2]`` 0.16 um past the
-core's site grid), spare check FAIL (54 complete groups, one cell 472.5 um from the nearest) and its probe PASS
-(the check fails with group 0 removed).
+core's site grid), spare check FAIL (54 complete groups, but 899 logic cells beyond 250 um, the farthest 472.5 um,
+mostly port buffers, ties and lane flops in the notches) and its probe PASS (the check fails with group 0 removed).
+Across both levels: flat timing FAIL (setup -1.767 ns, hold -0.015 ns, CLK insertion 4.757 ns against 3.5, skew
+1.268 ns against 0.6, TCLK insertion 4.04 to 4.35 ns against 4.0, port budgets met) and IR/EM PASS (drop 0.036% and
+0.042% of the partition's 2%, 0.056% and 0.047% of the chip's 1%, EM at most 12.4% of the limit).

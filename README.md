@@ -62,9 +62,11 @@ measured cell growth at 2,007.18 um, so the next build starts from the newest co
 | Setup and hold, partition | 0 ns | -1.767 ns (14 endpoints), -0.015 ns (2) |
 | Slew, capacitance, clock slew | Liberty, 150 ps | 89, 32 and 15 pins over |
 | Bond wires on the 7 x 7 mm QFN | 3.0 mm, 45 degrees | 2.417 mm, 42.0 degrees |
-| Idle power of full load, after the tree | 13% trigger, 15% | 10.2% (estimate) |
+| Idle power of full load, after the tree and signed off | 13% trigger, 15% | 12.2% (estimate), 12.6% |
 | Scan shift, four-state | every bit, no X | pass, pass |
-| Spare groups | every cell within 250 um | 472.5 um at most |
+| Spare groups | every cell within 250 um | 899 cells beyond, 472.5 um at most |
+| Flat timing through the pads: CLK insertion, skew | 3.5, 0.6 ns | 4.757, 1.268 ns |
+| IR drop, partition and chip | 2%, 1% | 0.042%, 0.056% |
 | Coverage, lines and branches | 90%, 90% | 99.3%, 98.8% |
 | Mutants, all and control | 85%, 70% | 93.3%, 95% |
 
