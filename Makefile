@@ -5,7 +5,7 @@ PYTHON ?= python3
 BUILD := build
 export TMPDIR ?= /tmp
 
-.PHONY: all test test-reframe test-64 sources function-history bench mutants mutant-equiv coverage cases cases-check model-check place floorplan-check chip-synth early ci help
+.PHONY: all test test-select test-reframe test-64 sources function-history bench mutants mutant-equiv coverage cases cases-check model-check place floorplan-check chip-synth early ci help
 
 all: test
 
@@ -32,15 +32,20 @@ model-check:
 	$(PYTHON) model/check_convergence.py
 
 # Function checks by signoff
-# make test checks the newest release, 1.4, on its patched copy of the sources, with the fixed subset of its sweeps
+# make test checks the newest release, 1.5, on its patched copy of the sources, with the fixed subset of its sweeps
 # that its bench runs. The earlier releases' benches, mutants and proofs and the full sweeps run in make signoff, each
 # release on its own sources. Each run has a folder of its own, since a run empties its folder.
 SIGNOFF_FUNCTION_JOBS ?= 14
 
 test: | $(BUILD)
 	$(PYTHON) model/gen_cases.py --out tests/cases --check
-	$(MAKE) --no-print-directory reframe-src
-	$(MAKE) --no-print-directory -j 2 test-reframe test-64 SIGNOFF_FUNCTION_JOBS=7
+	$(MAKE) --no-print-directory select-src
+	$(MAKE) --no-print-directory -j 2 test-select test-64 SIGNOFF_FUNCTION_JOBS=7
+
+test-select: | $(BUILD)
+	signoff run signoff/kupa_lec_select.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_FUNCTION_JOBS) \
+	  --out build/signoff/kupa_lec_select.function
+	bash scripts/mutant_equiv.sh 1.5
 
 test-reframe: | $(BUILD)
 	signoff run signoff/kupa_lec_reframe.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_FUNCTION_JOBS) \
@@ -49,18 +54,18 @@ test-reframe: | $(BUILD)
 
 # Kupa-LEC-64's function: its cases come from release 1.4's patched model at 512 taps
 test-64: | $(BUILD)
-	$(MAKE) --no-print-directory reframe-src
+	$(MAKE) --no-print-directory select-src
 	$(PYTHON) build/reframe/src/model/gen_cases.py --taps 512 --out tests/cases/taps512 --check
 	signoff run signoff/kupa_lec64.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_FUNCTION_JOBS) \
 	  --out build/signoff/kupa_lec64.function
 	bash scripts/taps_equiv.sh
 	bash scripts/mutant_equiv.sh 64
 
-# Patched copies of the sources of releases 1.1 to 1.4
-sources: bypass-src spares-src overrun-src reframe-src
+# Patched copies of the sources of releases 1.1 to 1.5
+sources: bypass-src spares-src overrun-src reframe-src select-src
 	@echo "sources: PASS"
 
-# Benches, mutants and proofs of releases 1.0 to 1.3, each on its own sources
+# Benches, mutants and proofs of releases 1.0 to 1.4, each on its own sources
 function-history: | $(BUILD)
 	signoff run signoff/kupa_lec.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_FUNCTION_JOBS) \
 	  --out build/signoff/kupa_lec.function
@@ -79,6 +84,8 @@ function-history: | $(BUILD)
 	  --out build/signoff/kupa_lec_overrun.function
 	$(MAKE) --no-print-directory overrun-bench-probe
 	$(MAKE) --no-print-directory overrun-issue-probe
+	$(MAKE) --no-print-directory reframe-src
+	$(MAKE) --no-print-directory test-reframe
 	@echo "function-history: PASS"
 
 bench: | $(BUILD)
@@ -98,6 +105,8 @@ mutant-equiv: | $(BUILD)
 	bash scripts/mutant_equiv.sh 1.3
 	$(MAKE) --no-print-directory reframe-src
 	bash scripts/mutant_equiv.sh 1.4
+	$(MAKE) --no-print-directory select-src
+	bash scripts/mutant_equiv.sh 1.5
 
 include flow/flow.mk
 include flow/floorplan_image.mk
@@ -129,10 +138,11 @@ include flow/lec64.mk
 include scripts/checks.mk
 include tb/sims.mk
 include eco/eco.mk
+include eco/select.mk
 
 # Build of every release and full sign-off of the newest
 # Each release is built from its committed files, releases 1.0 to 1.4 are compared with their recorded databases,
-# and release 1.4 is signed off at both levels at the release bars, with the project's own checks.
+# and release 1.5 is signed off at both levels at the release bars, with the project's own checks.
 # scripts/signoff_all.sh orders the steps, runs the independent ones side by side and writes the summary. The
 # *-run targets sign off what is already built and never rebuild it; those of releases 1.0 and 1.1 rerun their
 # sign-off.
@@ -166,7 +176,7 @@ release-checksums:
 
 # Hand-off views of both levels of each release
 # The views must match what the last sign-off of each level read, so run each release's sign-off first. make signoff
-# signs off release 1.4 only, and make handoff-reframe collects its views after it.
+# signs off release 1.5 only, and make handoff-select collects its views after it.
 handoff-spares: spares-chip
 	$(PYTHON_EXE) scripts/handoff.py --build $(BUILD) --release 1.2 --out $(BUILD)/handoff/1.2
 
@@ -176,12 +186,16 @@ handoff-overrun: overrun-chip
 handoff-reframe: reframe-chip
 	$(PYTHON_EXE) scripts/handoff.py --build $(BUILD) --release 1.4 --out $(BUILD)/handoff/1.4
 
-handoff: flow-final chip bypass-chip spares-chip overrun-chip reframe-chip
+handoff-select: select-chip
+	$(PYTHON_EXE) scripts/handoff.py --build $(BUILD) --release 1.5 --out $(BUILD)/handoff/1.5
+
+handoff: flow-final chip bypass-chip spares-chip overrun-chip reframe-chip select-chip
 	$(PYTHON_EXE) scripts/handoff.py --build $(BUILD) --release 1.0 --out $(BUILD)/handoff/1.0
 	$(PYTHON_EXE) scripts/handoff.py --build $(BUILD) --release 1.1 --out $(BUILD)/handoff/1.1
 	$(PYTHON_EXE) scripts/handoff.py --build $(BUILD) --release 1.2 --out $(BUILD)/handoff/1.2
 	$(PYTHON_EXE) scripts/handoff.py --build $(BUILD) --release 1.3 --out $(BUILD)/handoff/1.3
 	$(PYTHON_EXE) scripts/handoff.py --build $(BUILD) --release 1.4 --out $(BUILD)/handoff/1.4
+	$(PYTHON_EXE) scripts/handoff.py --build $(BUILD) --release 1.5 --out $(BUILD)/handoff/1.5
 
 .PHONY: lec_core signoff signoff-lec_core signoff-kupa_lec signoff-lec_core-run signoff-kupa_lec-run signoff-lec_core-release \
-  signoff-kupa_lec-release handoff handoff-spares handoff-overrun handoff-reframe release-checksums
+  signoff-kupa_lec-release handoff handoff-spares handoff-overrun handoff-reframe handoff-select release-checksums

@@ -54,8 +54,9 @@ set_output_delay -clock sclk -max 11.5 [get_ports spi_miso]
 set_output_delay -clock sclk -min 0.0 [get_ports spi_miso]
 
 # Asynchronous reset
-# rst_n is released through lec_reset_sync in the clk and bclk domains and through spi_cs_n in the sclk domain,
-# so its paths are bounded in delay rather than checked against any one clock.
+# rst_n is released through lec_reset_sync in the clk and bclk domains, and in the sclk domain by the SPI unit's
+# select flag at the first spi_cs_n falling edge after it, so its paths are bounded in delay rather than checked
+# against any one clock.
 set_max_delay 11.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

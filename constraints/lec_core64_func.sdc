@@ -22,6 +22,19 @@ create_clock -name sclk -period 50.0 [get_ports spi_sclk]
 set_clock_uncertainty -setup 0.3329 [get_clocks clk]
 set_clock_uncertainty -setup 14.6484 [get_clocks bclk]
 set_clock_uncertainty -setup 1.5 [get_clocks sclk]
+
+# Select flag clock
+# The SPI unit's select flag is set at the falling edge of spi_cs_n, which ends the SCLK side's reset, so its release
+# is timed as a recovery check against the next SCLK rising edge. The clock is created on the flag's clock multiplexer
+# rather than on the port, since the port also reaches the reset as data and SCLK reaches the multiplexer's test
+# input. spi_cs_n changes 2 to 12 ns after SCLK falling at the board and reaches the core through pads and wires like
+# SCLK's, which gives 1.97 to 12.03 ns at the core's ports with 5% derate. The late latency adds 0.5 ns for the
+# inverter and multiplexer ahead of the pin, which take under 0.3 ns at the slow corner.
+create_clock -name spi_cs -period 50.0 -waveform {25.0 50.0} [get_pins u_spi/u_select_mux.u_cell/X]
+set_clock_latency -source -early 1.97 [get_clocks spi_cs]
+set_clock_latency -source -late 12.53 [get_clocks spi_cs]
+set_clock_uncertainty -setup 1.5 [get_clocks spi_cs]
+
 set_clock_uncertainty -hold 0.05 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
@@ -61,8 +74,9 @@ set_output_delay {*}$outside -max 19.59 [get_ports spi_miso]
 set_output_delay {*}$outside -min 0.0 [get_ports spi_miso]
 
 # Asynchronous reset
-# rst_n is released through lec_reset_sync in the clk and bclk domains and through spi_cs_n in the sclk domain,
-# so its paths are bounded in delay rather than checked against any one clock.
+# rst_n is released through lec_reset_sync in the clk and bclk domains, and in the sclk domain by the SPI unit's
+# select flag at the first spi_cs_n falling edge after it, so its paths are bounded in delay rather than checked
+# against any one clock.
 set_max_delay 11.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
@@ -89,3 +103,10 @@ set_max_delay 11.0 -ignore_clock_latency -from [get_clocks sclk] -to [get_clocks
 set_false_path -hold -from [get_clocks sclk] -to [get_clocks clk]
 set_max_delay 11.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks sclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks sclk]
+
+# Scan path from the select flag
+# The scan chain that holds the select flag passes from it through a lockup latch into the clk tree, and the flag's
+# clock opens that latch in this mode. The path carries data only while shifting, so it is bounded like the
+# crossings above.
+set_max_delay 11.0 -ignore_clock_latency -from [get_clocks spi_cs] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks spi_cs] -to [get_clocks clk]

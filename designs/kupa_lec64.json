@@ -67,7 +67,7 @@
       "+test=model_cases",
       "+test=laws",
       "+test=resets",
-      "+test=resets +seed=2",
+      "+test=select_reset +seed=2",
       "+test=overrun +clk_ns=60",
       "+test=chain +bclk_ns=61.035",
       "+test=bypass",

@@ -632,15 +632,16 @@ recomputed every derived figure and found them right. R1 to R7 are its findings.
      - Fix
      - Covered by
    * - R1
-     - CLK stays slow, so that every load lands 6.5 to 8.5 bit periods after its arrival (a CLK period of about 200
-       to 260 ns with 16-edge loads, or more with shorter ones). Release 1.3 then sends every timeslot's bytes,
-       because each late change is taken at the next start of its parity, when the buffer already holds that
-       timeslot's bytes. Release 1.4 drops every late load and sends 0xFF in every timeslot. The documents treated
-       the slow-CLK case as fixed.
+     - CLK stays slow, so that loads land 6.5 to 8.5 bit periods after their arrival (at a CLK period of about 200
+       to 260 ns, the loads of 15 CLK edges or more, such as a store and a read). Release 1.3 then sends a
+       timeslot's bytes when its load and the previous load of its parity are both late, because each late change
+       is taken at the next start of its parity, when the buffer already holds that timeslot's bytes. Release 1.4
+       drops every late load and sends 0xFF in its timeslot. The documents treated the slow-CLK case as fixed.
      - medium
      - A toggle per buffer cannot keep both behaviours, and release 1.4 keeps the rule that a late load is never
-       sent in another timeslot's place. Such a CLK is far past the overload limit, where arrivals overrun anyway.
-       The specification and the interface document state each release's outcome for a run of late loads.
+       sent in another timeslot's place. Such a CLK is far past the overload limit, where arrivals overrun anyway,
+       and the load after an overrun is a read alone, which stays on time up to about 288 ns (an idle code up to
+       about 529 ns). The specification and the interface document state each release's outcome under a slow CLK.
      - none in the project's benches; the review's own simulation at CLK periods of 250 to 680 ns
    * - R2
      - No run covered the dropping of a late load, and the restart rows that release 1.4 changes were reasoning

@@ -285,19 +285,19 @@ Kupa-LEC-64
 -----------
 
 Kupa-LEC-64 is the 64 ms member of the family. Its pins, ports, registers and outcomes are those that this document
-gives for Kupa-LEC release 1.4, with the differences below.
+gives for Kupa-LEC release 1.5, with the differences below.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Kupa-LEC release 1.4
+     - Kupa-LEC release 1.5
      - Kupa-LEC-64
    * - ID at 0x00
      - 0x4C45
      - 0x4C36
    * - REVISION at 0x08
-     - 0x0104
+     - 0x0105
      - 0x0100, the major and minor release of Kupa-LEC-64 itself
    * - Echo tail
      - 1024 taps, 128 ms
@@ -313,8 +313,8 @@ gives for Kupa-LEC release 1.4, with the differences below.
      - 56-lead QFN, 7 x 7 mm, 0.4 mm pitch, lead n carrying the same signal as on Kupa-LEC
 
 Read ID first to tell the parts apart, then REVISION for the release of that part. Every release of Kupa-LEC-64 has
-the REVISION register, so a read of 0 at 0x08 after ID has read 0x4C36 means that ``clk`` runs too slowly for the
-read (see "SPI").
+the REVISION register, and its value is never 0. Take both values only while ``clk`` runs fast enough for reads
+(see "SPI").
 
 The part of an echo path that lies beyond 511 samples (63.9 ms) is not cancelled and leaves on Sout at its own
 level. A converged channel's echo return loss enhancement is then at most 10 log10(E / E_beyond), where E is the

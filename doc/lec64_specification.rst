@@ -2,20 +2,22 @@ Kupa-LEC-64 specification
 =========================
 
 Kupa-LEC-64 is the 64 ms member of the Kupa-LEC family. It has the function, ports, clocks, registers and board
-timing of Kupa-LEC release 1.4, with a 512-tap (64 ms) proportionate NLMS filter per channel instead of 1024 taps.
+timing of Kupa-LEC release 1.5, with a 512-tap (64 ms) proportionate NLMS filter per channel instead of 1024 taps.
 The eight lane memories are 1024x64 macros, so the die is smaller and a pass is shorter. Line cards for networks
 whose echo paths stay within 64 ms use it for its smaller die and lower power.
 
 This document gives what differs from Kupa-LEC. Everything else is as the Kupa-LEC specification and the Kupa-LEC
-interface document state it for release 1.4, and sections of those documents are cited by their titles. Release
-1.4's bypass, held-store overrun rule and late-load send rule are part of the RTL from the start, not ECOs.
+interface document state it for release 1.5, and sections of those documents are cited by their titles. The bypass,
+the held-store overrun rule, the late-load send rule and the SPI select flag of releases 1.1 to 1.5 are part of the
+RTL from the start, not ECOs.
 
 Constants
 ---------
 
 The core takes the tail length as the parameter ``TAPS`` (1024 or 512). Every constant that follows from it is
 listed below with both values. A constant that the table gives as unchanged is the same at both tail lengths, and
-``TAPS`` = 1024 gives release 1.4 bit for bit.
+``TAPS`` = 1024 gives release 1.5 bit for bit, except ID and REVISION, which come from the parameters ``CHIP_ID`` and
+``REVISION`` (0x4C36 and 0x0100 unless set).
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +131,7 @@ listed below with both values. A constant that the table gives as unchanged is t
      - RM_IHPSG13_1P_1024x64_c2_bm_bist
      - 1,024 words are needed
    * - ID, REVISION
-     - 0x4C45, 0x0104
+     - 0x4C45, 0x0105
      - 0x4C36, 0x0100
      - the part and its own release count
    * - Everything else in the arithmetic: MU and its reset value 0x4000, the levels and their smoothing, NLP and
@@ -147,7 +149,7 @@ Differences from Kupa-LEC
    :widths: 18 24 24 34
 
    * - Item
-     - Kupa-LEC release 1.4
+     - Kupa-LEC release 1.5
      - Kupa-LEC-64
      - Reason
    * - Echo tail
@@ -163,7 +165,7 @@ Differences from Kupa-LEC
      - ``lec_core64``, ``kupa_lec64``
      - no hand-off view of one part can be taken for the other's
    * - ID, REVISION
-     - 0x4C45, 0x0104
+     - 0x4C45, 0x0105
      - 0x4C36, 0x0100
      - a host tells the parts apart by ID, and REVISION counts each part's own releases
    * - Longest pass and its limit
@@ -179,7 +181,7 @@ Differences from Kupa-LEC
      - about 2,870 um square, 7 x 7 mm QFN at 0.4 mm pitch
      - the smaller macros, and bond wires within 3.0 mm
    * - Idle power ratio
-     - 7.7% measured
+     - 7.7% measured on release 1.4
      - 12 to 14% estimated
      - the lanes run fewer cycles while the idle hub is unchanged
 
@@ -425,7 +427,7 @@ forms one region and no net needs to cross a macro.
      - R0
      - lane 0
    * - East
-     - ``u_coef[1]``, ``u_hist[1]``, from the north-east corner, 40 um apart
+     - ``u_coef[1]``, ``u_hist[1]``, from the north-east corner, 20 um apart
      - R270
      - lane 1
    * - South
@@ -442,9 +444,10 @@ history chain clockwise, so each hands its samples to the next across one corner
 in the middle with ``u_state`` (R0, pins facing south) across the centre and the clock root just north of it. The
 north pins (SPI, ``rst_n``, ``irq_n``) enter by the north-east notch, the south test pins by the south-west notch
 and the west pins (``clk``, TDM) by the north-west notch. The lower scan group enters by the south-east notch and
-the upper one by the 40 um gap between the east macros, so that the pad ring's two east scan runs stand apart as on
-Kupa-LEC. The east column stands in from the edge where that puts a VDD strap over its periphery band. The gap and
-the notch east of the core are too thin for cells and are blocked.
+the upper one by the 20 um gap between the east macros, so that the pad ring's two east scan runs stand apart as on
+Kupa-LEC. The east column stands in from the edge where that puts a VDD strap over its periphery band. The gap is
+too thin for cells and is blocked. The south-east notch holds cells, among them the ties, buffers and antenna diodes
+of the SRAM pins on its edges, whose nearest other rows lie over 300 um away.
 
 The spare groups (release 1.2's kit of 12 cells and 3 ties) are placed by the flow at global placement. Each next
 group goes to the logic cell farthest from every group so far, until every logic cell lies within 190 um of one,
@@ -495,7 +498,7 @@ cases added. ``model/check_convergence.py --taps 512`` runs one channel for 2 s 
 31.6 dB with far-end noise and 33.0 dB with speech, against 29.5 and 31.4 dB at 1024 taps.
 
 The testbench is Kupa-LEC's at 512 taps. It must be bit-exact with the model on every case and include every run of
-release 1.4's testbench. It prints ``FIGURE channel_cycles`` and ``FIGURE channels`` from the workload run, whose
+release 1.5's testbench. It prints ``FIGURE channel_cycles`` and ``FIGURE channels`` from the workload run, whose
 product must be at most 6,784. It plays ``window_end`` and ``window_beyond``, and its overload runs follow the
 section "Overload limit" above. The sign-off configurations ``lec_core64`` and ``kupa_lec64`` include the locked
 limits of the two levels.

@@ -18,10 +18,11 @@ Each release has its own make targets. ``build/`` holds every result, is best ma
    * - Command
      - What it does
    * - ``make test``
-     - the CI test command: the case files against the model, and on release 1.4 lock, design, bench, mutants and
-       coverage by ``signoff`` with a fixed subset of the two sweeps, and the proofs of its equivalent mutants
+     - the CI test command: the case files against the model, and on release 1.5 lock, design, bench, mutants and
+       coverage by ``signoff`` with a fixed subset of the two sweeps, and the proofs of its equivalent mutants, beside
+       Kupa-LEC-64's
    * - ``make function-history``
-     - lock, design, bench, mutants and coverage of releases 1.0 to 1.3 by ``signoff``, each on its own sources, the
+     - lock, design, bench, mutants and coverage of releases 1.0 to 1.4 by ``signoff``, each on its own sources, the
        proofs of their equivalent mutants, ``make overrun-bench-probe`` and ``make overrun-issue-probe``
    * - ``make cases``
      - regenerates ``tests/cases`` from the reference model
@@ -39,12 +40,12 @@ Each release has its own make targets. ``build/`` holds every result, is best ma
      - the chip around the routed partition: pad ring, grid, routes, seal ring, fill and GDS
    * - ``make signoff``
      - every release from a clean checkout, each from the one before, with ``make function-history`` beside the
-       builds; releases 1.0 to 1.3 compared with the checksums recorded at their release (``make
-       release-checksums``); ``signoff`` on both levels of release 1.4 at the release bars, its own checks and the
-       full sweeps on releases 1.4 and 1.3, with a summary (hours)
+       builds; releases 1.0 to 1.4 compared with the checksums recorded at their release (``make
+       release-checksums``); ``signoff`` on both levels of release 1.5 at the release bars, its own checks and the
+       full sweeps on releases 1.4 and 1.3; Kupa-LEC-64's chain beside them, with a summary (hours)
    * - ``make signoff-lec_core-run`` and so on
      - ``signoff`` on what is built of one level of one release (``-bypass-`` for release 1.1, ``-spares-`` for 1.2,
-       ``-overrun-`` for 1.3, ``-reframe-`` for 1.4, ``-release`` for the release bars)
+       ``-overrun-`` for 1.3, ``-reframe-`` for 1.4, ``-select-`` for 1.5, ``-release`` for the release bars)
    * - ``make bypass-src``
      - release 1.1's sources: the patch applied to a copy in ``build/bypass/src``, with its cases
    * - ``make bypass-lec_core``
@@ -98,20 +99,30 @@ Each release has its own make targets. ``build/`` holds every result, is best ma
    * - ``make reframe-sweeps``
      - the full restart sweep on release 1.4, and both full sweeps on release 1.3's RTL, which must fail where the
        specification's table says (``scripts/sweep_probe.py``) and pass with release 1.3's own outcome
+   * - ``make select-src``, ``make select-lec_core``, ``make select-chip``
+     - release 1.5's sources, partition (the metal-only ECO on release 1.4's final database, with the changed nets
+       routed in sessions that hold every other net, and spliced in) and chip
+   * - ``make select-map``
+     - the mapping of release 1.5's change onto release 1.4's netlist without changing it
+   * - ``make select-check``, ``make select-wires``, ``make select-wires-probe``
+     - the spares that releases 1.3 to 1.5 used and the reach of the complete groups, and every net's wires of
+       release 1.5's partition against release 1.4's, with the same on one more net, which must fail
+   * - ``make base-xor-select``, ``make select-chip-unchanged``
+     - the base layers of release 1.5's chip GDS against release 1.4's, and its chip database against release 1.4's
    * - ``make handoff``
      - collects GDS, LEF, Liberty, netlists, SPEF and SDC of both levels of each release into ``build/handoff/1.0``
-       to ``1.4``, each with a manifest, from each release's last sign-off runs; ``make handoff-overrun`` collects
-       release 1.3's alone, and ``make handoff-reframe`` release 1.4's, which is what ``make signoff`` signs off
+       to ``1.5``, each with a manifest, from each release's last sign-off runs; ``make handoff-reframe`` collects
+       release 1.4's alone, and ``make handoff-select`` release 1.5's, which is what ``make signoff`` signs off
    * - ``make mutant-equiv``
      - the proofs of the chip mutants that ``mutants/mutants.csv`` calls equivalent, on each release's modules
-       (releases 1.0 to 1.4)
+       (releases 1.0 to 1.5)
    * - ``make floorplan-image``
      - the floorplan picture of ``lec_core`` in ``runs/``, and ``make floorplan-image-spares`` that of release 1.2
        with its spare grid
    * - ``make flat-timing`` and so on
      - each own check alone, on the sign-off runs' results, and ``make flat-timing-bypass``,
-       ``make flat-timing-spares``, ``make flat-timing-overrun`` or ``make flat-timing-reframe`` and so on for
-       releases 1.1 to 1.4
+       ``make flat-timing-spares``, ``make flat-timing-overrun``, ``make flat-timing-reframe`` or
+       ``make flat-timing-select`` and so on for releases 1.1 to 1.5
    * - ``make ci``
      - ``make test``, ``make floorplan-check`` and ``make early``, as CI runs them
 
@@ -933,7 +944,8 @@ partition had failed only on the missing row. Local CI of 22b6c6d took 27 minute
 
 Open in release 1.4:
 
-- A CLK held between about 200 and 260 ns makes every load late, and release 1.4 then sends 0xFF in every timeslot
-  where releases 1.0 to 1.3 sent the bytes (design review, R1). No bench run covers it.
+- A CLK held between about 200 and 260 ns makes late the loads of 15 CLK edges or more (a store and a read), and
+  release 1.4 then sends 0xFF in their timeslots while the others carry their bytes (design review, R1). No bench
+  run covers it.
 - After both ECOs, 12 logic cells lie up to 264.3 um from a complete spare group.
 - Timeslot 1 after a restart and timeslot 0's leftover bits are reported by the restart sweep but not checked.

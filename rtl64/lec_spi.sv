@@ -25,6 +25,8 @@ module lec_spi (
   localparam logic [5:0] BIT_DATA       = 6'd24;
   localparam logic [5:0] BIT_LAST    = 6'd32;
 
+  logic        select_clk;
+  logic        selected;
   logic        transfer_rst_n;
   logic [5:0]  bit_count;
   logic [22:0] shift_in;
@@ -53,8 +55,26 @@ module lec_spi (
 
   // SCLK side
 
-  // Reset the bit counter and shift register while deselected; test mode leaves rst_n alone
-  assign transfer_rst_n = rst_n & (test_mode | ~cs_n);
+  // Set the select flag at the first spi_cs_n falling edge after the chip reset, so that a transaction already in
+  // flight when rst_n rises is ignored whole; in test mode sclk clocks it like the rest of the unit
+  lec_clock_mux u_select_mux (
+    .clk_func  (~cs_n),
+    .clk_test  (sclk),
+    .test_mode (test_mode),
+    .clk_out   (select_clk)
+  );
+
+  always_ff @(posedge select_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      selected <= 1'b0;
+    end else begin
+      selected <= 1'b1;
+    end
+  end
+
+  // Reset the bit counter and shift register while deselected and until that first falling edge; test mode leaves
+  // rst_n alone
+  assign transfer_rst_n = rst_n & (test_mode | (~cs_n & selected));
 
   // Count and shift on SCLK rising
   assign bit_count_next = bit_count + 6'd1;

@@ -19,7 +19,8 @@ RELEASES = {"1.0": {"lec_core": "lec_core", "kupa_lec": "kupa_lec"},
             "1.1": {"lec_core": "lec_core_bypass", "kupa_lec": "kupa_lec_bypass"},
             "1.2": {"lec_core": "lec_core_spares", "kupa_lec": "kupa_lec_spares"},
             "1.3": {"lec_core": "lec_core_overrun", "kupa_lec": "kupa_lec_overrun"},
-            "1.4": {"lec_core": "lec_core_reframe", "kupa_lec": "kupa_lec_reframe"}}
+            "1.4": {"lec_core": "lec_core_reframe", "kupa_lec": "kupa_lec_reframe"},
+            "1.5": {"lec_core": "lec_core_select", "kupa_lec": "kupa_lec_select"}}
 
 # A netlist written more than this long apart from its database comes from another run of the final stage
 NETLIST_SKEW_S = 120.0

@@ -1,11 +1,12 @@
 #!/bin/bash
 # Equivalence proofs of the surviving chip and partition mutants, on one release's modules
-# Usage: mutant_equiv.sh 1.0|1.1|1.2|1.3|1.4|64 [output folder]. Release 1.1's modules are the patched copy in
+# Usage: mutant_equiv.sh 1.0|1.1|1.2|1.3|1.4|1.5|64 [output folder]. Release 1.1's modules are the patched copy in
 # build/bypass/src (make bypass-src), release 1.2's that in build/spares/src (make spares-src), release 1.3's that in
-# build/overrun/src (make overrun-src) and release 1.4's that in build/reframe/src (make reframe-src). Releases 1.2 to
-# 1.4 keep release 1.1's channel unit, and release 1.3 adds the conflict term to the sequencer, which release 1.4
-# keeps, so the mutated lines sit lower and those modules have the BYPASS ports. Mode 64 proves Kupa-LEC-64's
-# survivors on rtl64, which has release 1.4's function with the tail length as the parameter TAPS (512 by default).
+# build/overrun/src (make overrun-src), release 1.4's that in build/reframe/src (make reframe-src) and release 1.5's
+# that in build/select/src (make select-src). Releases 1.2 to 1.5 keep release 1.1's channel unit, and release 1.3
+# adds the conflict term to the sequencer, which releases 1.4 and 1.5 keep, so the mutated lines sit lower and those
+# modules have the BYPASS ports. Mode 64 proves Kupa-LEC-64's survivors on rtl64, which has release 1.5's function
+# with the tail length as the parameter TAPS (512 by default).
 
 set -euo pipefail
 
@@ -67,6 +68,20 @@ case $release in
     nlp_mutant=95
     read_mutant=103
     ;;
+  1.5)
+    rtl=$root/build/select/src/rtl
+    out=${2:-$root/build/mutant_equiv_select}
+    sync_mutant=15
+    noise_mutant=33
+    line33=741
+    line97=396
+    line_start=526
+    line_nlp=531
+    line_seen=535
+    line_read=314
+    nlp_mutant=95
+    read_mutant=103
+    ;;
   64)
     rtl=$root/rtl64
     out=${2:-$root/build/mutant_equiv64}
@@ -77,7 +92,7 @@ case $release in
     line97=402
     ;;
   *)
-    echo "mutant_equiv: FAIL, give the release, 1.0, 1.1, 1.2, 1.3 or 1.4, or 64 for Kupa-LEC-64"
+    echo "mutant_equiv: FAIL, give the release, 1.0, 1.1, 1.2, 1.3, 1.4 or 1.5, or 64 for Kupa-LEC-64"
     exit 2
     ;;
 esac
@@ -660,7 +675,7 @@ fi
 
 # Partition mutants 92, 96 and 104 of release 1.3, all in the channel unit, which release 1.4 keeps as its 92, 95
 # and 103
-if [ "$release" = 1.3 ] || [ "$release" = 1.4 ]; then
+if [ "$release" = 1.3 ] || [ "$release" = 1.4 ] || [ "$release" = 1.5 ]; then
   unit_sources="lec_g711.sv lec_channel_unit.sv"
 
   # Mutant 96: nlp_en_q loaded in every idle cycle
@@ -861,10 +876,10 @@ if [ "$release" = 1.3 ] || [ "$release" = 1.4 ]; then
   check "$out/m104_stuck" counterexample
 fi
 
-# Partition mutant 12 of release 1.4: REVISION bit 4 stuck at 0
-# REVISION 0x0104 takes bit 4 from its tie-low cell, so the mutant changes nothing. The self-test sticks bit 2, which
-# 0x0104 takes from its tie-high cell, at 0 and must be refuted.
-if [ "$release" = 1.4 ]; then
+# Partition mutant 12 of releases 1.4 and 1.5: REVISION bit 4 stuck at 0
+# REVISION 0x0104 or 0x0105 takes bit 4 from its tie-low cell, so the mutant changes nothing. The self-test sticks
+# bit 2, which both take from its tie-high cell, at 0 and must be refuted.
+if [ "$release" = 1.4 ] || [ "$release" = 1.5 ]; then
   revision=$(sed -n "s/^ *localparam logic \[15:0\] REVISION *= *16'h\([0-9A-Fa-f]*\);.*/\1/p" "$rtl/lec_regs.sv")
   cat >> "$out/cells.sv" <<'EOF'
 
@@ -925,7 +940,7 @@ fi
 if [ "$release" = 1.3 ]; then
   runs=12
 fi
-if [ "$release" = 1.4 ]; then
+if [ "$release" = 1.4 ] || [ "$release" = 1.5 ]; then
   runs=14
 fi
 if [ "$failures" -ne 0 ]; then

@@ -3,9 +3,9 @@
 # Each step runs even when an earlier one fails, and steps that share no input run side by side. Each Kupa-LEC
 # release is an ECO on the partition and final chip of the one before, so its steps follow theirs. Releases 1.0 to
 # 1.4 are rebuilt and compared with the checksums recorded at their release, and the benches, mutants and proofs of
-# 1.0 to 1.3 run on their own sources. Release 1.4 is signed off in full at the release bars, with its own checks and
-# full sweeps. Kupa-LEC-64 is built from its RTL beside Kupa-LEC's chain and signed off at both levels with its own
-# checks; its chip's sign-off follows Kupa-LEC's, since no two chip sign-offs run side by side. The summary gives
+# 1.0 to 1.4 run on their own sources. Release 1.5 is signed off in full at the release bars, with its own checks and
+# the full sweeps. Kupa-LEC-64 is built from its RTL beside Kupa-LEC's chain and signed off at both levels with its
+# own checks; its chip's sign-off follows Kupa-LEC's, since no two chip sign-offs run side by side. The summary gives
 # each step's verdict and its last result line.
 set -uo pipefail
 summary=build/summary
@@ -72,26 +72,31 @@ first=$!
 step reframe-lec_core FLOW_THREADS=${ECO_THREADS:-8} &
 wait $first $! $history
 
-# Build release 1.4's chip, compare its database with release 1.3's, and compare releases 1.0 to 1.4 with their
-# recorded databases
-step reframe-chip
-step reframe-chip-unchanged
-step release-checksums
+# Build release 1.4's chip and release 1.5's partition, compare release 1.4's chip database with release 1.3's, and
+# compare releases 1.0 to 1.4 with their recorded databases
+(step reframe-chip; step reframe-chip-unchanged; step release-checksums) &
+first=$!
+step select-lec_core FLOW_THREADS=${ECO_THREADS:-8} &
+wait $first $!
 
-# Sign off release 1.4's partition at the release bars, check it and its chip GDS's base layers, and run the sweeps
+# Build release 1.5's chip and compare its database with release 1.4's
+step select-chip
+step select-chip-unchanged
+
+# Sign off release 1.5's partition at the release bars, check it and its chip GDS's base layers, and run the sweeps
 # A chip-level sign-off run holds up to 25 GB, so no two run side by side on a 47 GB machine.
-step signoff-lec_core_reframe-release &
-(step scan-shift-reframe; step four-state-reframe; step utilization-reframe; step floorplan-check-reframe; \
-  step reframe-check; step reframe-wires; step reframe-wires-probe; step reframe-slack; step base-xor-reframe; \
-  step base-xor-probe; step reframe-sweeps; step frame-restart-case) &
+step signoff-lec_core_select-release &
+(step scan-shift-select; step four-state-select; step utilization-select; step floorplan-check-select; \
+  step select-check; step select-wires; step select-wires-probe; step base-xor-select; step base-xor-probe; \
+  step reframe-sweeps; step frame-restart-case) &
 wait
 
-# Sign off release 1.4's chip at the release bars, and check the release across the levels
-step signoff-kupa_lec_reframe-release &
-step idle-power-reframe &
+# Sign off release 1.5's chip at the release bars, and check the release across the levels
+step signoff-kupa_lec_select-release &
+step idle-power-select &
 wait
-step flat-timing-reframe
-step ir-em-reframe
+step flat-timing-select
+step ir-em-select
 
 # Sign off Kupa-LEC-64's chip and check the part across its levels
 wait $derivative
@@ -101,12 +106,12 @@ step ir-em-64
 
 echo "signoff: summary"
 names=(sources function-history flow-final chip bypass-lec_core bypass-chip spares-lec_core spares-chip overrun-lec_core
-  overrun-chip reframe-lec_core reframe-chip reframe-chip-unchanged release-checksums signoff-lec_core_reframe-release
-  scan-shift-reframe four-state-reframe utilization-reframe floorplan-check-reframe reframe-check reframe-wires
-  reframe-wires-probe reframe-slack base-xor-reframe base-xor-probe reframe-sweeps frame-restart-case
-  signoff-kupa_lec_reframe-release idle-power-reframe flat-timing-reframe ir-em-reframe lec64-final chip64 chip64-bond
-  signoff-lec_core64-run scan-shift-64 four-state-64 utilization-64 floorplan-check-64 spares-check-64
-  spares-check-64-probe idle-power-cts-64 idle-power-64 signoff-kupa_lec64-run flat-timing-64 ir-em-64)
+  overrun-chip reframe-lec_core reframe-chip reframe-chip-unchanged release-checksums select-lec_core select-chip
+  select-chip-unchanged signoff-lec_core_select-release scan-shift-select four-state-select utilization-select
+  floorplan-check-select select-check select-wires select-wires-probe base-xor-select base-xor-probe reframe-sweeps
+  frame-restart-case signoff-kupa_lec_select-release idle-power-select flat-timing-select ir-em-select lec64-final
+  chip64 chip64-bond signoff-lec_core64-run scan-shift-64 four-state-64 utilization-64 floorplan-check-64
+  spares-check-64 spares-check-64-probe idle-power-cts-64 idle-power-64 signoff-kupa_lec64-run flat-timing-64 ir-em-64)
 for name in "${names[@]}"; do
   if [[ ! -f $summary/$name.result ]]; then
     echo "$name FAIL no result"

@@ -1,19 +1,19 @@
 #!/bin/bash
-# Kupa-LEC-64 RTL at 1024 taps against release 1.4
-# Usage: taps_equiv.sh [output folder]. Release 1.4's sources are the patched copy in build/reframe/src
-# (make reframe-src).
+# Kupa-LEC-64 RTL at 1024 taps against release 1.5
+# Usage: taps_equiv.sh [output folder]. Release 1.5's sources are the patched copy in build/select/src
+# (make select-src).
 
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-gold=$root/build/reframe/src/rtl
+gold=$root/build/select/src/rtl
 gate=$root/rtl64
 out=${1:-$root/build/taps_equiv}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2
 failures=0
 
 if [ ! -f "$gold/lec_core.sv" ]; then
-  echo "taps_equiv: FAIL, no release 1.4 sources in $gold (make reframe-src)"
+  echo "taps_equiv: FAIL, no release 1.5 sources in $gold (make select-src)"
   exit 2
 fi
 if [ ! -f "$gate/lec_core64.sv" ]; then
@@ -77,7 +77,7 @@ for macro in RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist R
 "
 done
 
-# Prove one module of the gate tree equal to one of release 1.4, with the gate's parameters and any extra
+# Prove one module of the gate tree equal to one of release 1.5, with the gate's parameters and any extra
 # commands applied to the gate side before the equivalence cells are made
 prove() {
   local name=$1 gold_top=$2 gate_top=$3 gate_tree=$4 options=$5 gold_extra=$6 gate_extra=$7
@@ -136,7 +136,7 @@ expect() {
 }
 
 # Compare the files that the derivative keeps unchanged
-echo "taps_equiv: files unchanged from release 1.4"
+echo "taps_equiv: files unchanged from release 1.5"
 for source in "$gold"/*.sv; do
   file=$(basename "$source")
   if [ -f "$gate/$file" ] && cmp -s "$source" "$gate/$file"; then
@@ -146,7 +146,7 @@ done
 
 # Prove the units, each with its own submodules
 taps="-G TAPS=1024"
-ident="-G CHIP_ID=16'h4C45 -G REVISION=16'h0104"
+ident="-G CHIP_ID=16'h4C45 -G REVISION=16'h0105"
 
 echo "taps_equiv: units at 1024 taps"
 for unit in lec_lane lec_sequencer lec_channel_unit lec_regs lec_tdm lec_spi lec_g711; do
@@ -209,4 +209,4 @@ if [ "$failures" -ne 0 ]; then
   echo "taps_equiv: FAIL, $failures checks not as expected, logs in $out"
   exit 1
 fi
-echo "taps_equiv: PASS, 9 modules proved equal to release 1.4 at 1024 taps and 3 deliberate changes refuted"
+echo "taps_equiv: PASS, 9 modules proved equal to release 1.5 at 1024 taps and 3 deliberate changes refuted"

@@ -41,7 +41,8 @@ puts "wire_compare: [llength $clocks] clock nets rerouted: $clocks"
 if {[llength $rerouted] > $::env(COMPARE_MAX)} {
   fail "[llength $rerouted] nets rerouted, more than $::env(COMPARE_MAX)"
 }
-if {[llength $clocks]} {
-  fail "[llength $clocks] clock nets rerouted"
+set clocks_max [expr {[info exists ::env(COMPARE_CLOCKS)] ? $::env(COMPARE_CLOCKS) : 0}]
+if {[llength $clocks] > $clocks_max} {
+  fail "[llength $clocks] clock nets rerouted, more than $clocks_max"
 }
 puts "wire_compare: PASS"

@@ -67,7 +67,7 @@ optional = true
 scheme = "other"
 from = ["rst_n"]
 to = ["u_core.rst_n"]
-reason = "rst_n passes through its input pad to the partition, where lec_reset_sync releases it in the clk and bclk domains and the sclk domain is reset directly, as signoff/lec_core64.toml lists"
+reason = "rst_n passes through its input pad to the partition, where lec_reset_sync releases it in the clk and bclk domains and the select flag releases the sclk domain at the next spi_cs_n falling edge, as signoff/lec_core64.toml lists"
 
 # Output pads' board side
 # The pads' Liberty limits (0.7 to 2.6 pF, 1.2 ns) lie below the specification's 10 pF board load, which their delay

@@ -1,17 +1,9 @@
-# Kupa-LEC core partition: views, modes, port budgets and crossings of every release
+# Kupa-LEC core partition: views, port budgets and crossings of every release
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/lec_core_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/lec_core_shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -80,12 +72,6 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_rst_clk.*", "u_rst_bclk.*"]
 reason = "the chip reset asserts asynchronously and is released through the lec_reset_sync of the clk and bclk domains"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_spi.*"]
-reason = "the sclk domain has no reset synchronizer because SCLK runs only inside a transaction; its flip-flops are reset while rst_n is low or spi_cs_n is high, and the release at spi_cs_n falling is timed as a recovery check against the first SCLK rising edge"
 
 [[crossing]]
 scheme = "reset"

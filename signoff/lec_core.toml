@@ -1,5 +1,5 @@
 # Kupa-LEC core partition
-include = ["signoff/lec_core.limits.toml", "signoff/lec_core.common.toml"]
+include = ["signoff/lec_core.limits.toml", "signoff/lec_core.modes.toml", "signoff/lec_core.common.toml"]
 design = "designs/lec_core.json"
 patience = 4
 

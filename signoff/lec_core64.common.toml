@@ -69,7 +69,7 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from the sclk or bclk tree to the clk tree; transparent while the launching clock is low, so the chain holds across the two trees' skew"
 
-# Crossings between the four clocks, as the specification's section "Ports, crossings and pads" describes them
+# Crossings between the five clocks, as the specification's section "Ports, crossings and pads" describes them
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_spi.request_toggle_reg", "u_spi.response_toggle_reg", "u_tdm.arrival_toggle_reg", "u_tdm.g_load_sync[*].u_sync.d_reg"]
@@ -85,7 +85,13 @@ reason = "the chip reset asserts asynchronously and is released through the lec_
 scheme = "other"
 from = ["rst_n"]
 to = ["u_spi.*"]
-reason = "the sclk domain has no reset synchronizer because SCLK runs only inside a transaction; its flip-flops are reset while rst_n is low or spi_cs_n is high, and the release at spi_cs_n falling is timed as a recovery check against the first SCLK rising edge"
+reason = "the sclk domain has no reset synchronizer because SCLK runs only inside a transaction; rst_n clears the select flag, which is set again only at a spi_cs_n falling edge, so the SCLK side's reset ends at the first spi_cs_n falling edge after rst_n rises, and that release is timed as a recovery check against the first SCLK rising edge"
+
+[[crossing]]
+scheme = "other"
+from = ["u_spi.selected_reg"]
+to = ["u_spi.*"]
+reason = "the select flag is set at the spi_cs_n falling edge that starts a transaction and holds until the chip reset; its rise ends the SCLK side's reset and is timed as a recovery check against the first SCLK rising edge"
 
 [[crossing]]
 scheme = "reset"

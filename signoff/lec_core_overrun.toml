@@ -1,5 +1,5 @@
 # Kupa-LEC core partition, release 1.3
-include = ["signoff/lec_core.limits.toml", "signoff/lec_core.common.toml"]
+include = ["signoff/lec_core.limits.toml", "signoff/lec_core.modes.toml", "signoff/lec_core.common.toml"]
 name = "lec_core-overrun"
 design = "designs/lec_core_overrun.json"
 patience = 4

@@ -1,5 +1,5 @@
 # Kupa-LEC core partition, trial of release 1.3's change with every other net held (not a release)
-include = ["signoff/lec_core.limits.toml", "signoff/lec_core.common.toml"]
+include = ["signoff/lec_core.limits.toml", "signoff/lec_core.modes.toml", "signoff/lec_core.common.toml"]
 name = "lec_core-overrun-held"
 design = "designs/lec_core_overrun.json"
 patience = 4

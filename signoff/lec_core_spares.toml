@@ -1,5 +1,5 @@
 # Kupa-LEC core partition, release 1.2
-include = ["signoff/lec_core.limits.toml", "signoff/lec_core.common.toml"]
+include = ["signoff/lec_core.limits.toml", "signoff/lec_core.modes.toml", "signoff/lec_core.common.toml"]
 name = "lec_core-spares"
 design = "designs/lec_core_spares.json"
 patience = 4

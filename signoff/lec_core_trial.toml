@@ -1,5 +1,5 @@
 # Kupa-LEC core partition, trial of a metal-only change on release 1.2 (not a release)
-include = ["signoff/lec_core.limits.toml", "signoff/lec_core.common.toml"]
+include = ["signoff/lec_core.limits.toml", "signoff/lec_core.modes.toml", "signoff/lec_core.common.toml"]
 name = "lec_core-trial"
 design = "designs/lec_core_spares.json"
 patience = 4

@@ -2987,6 +2987,147 @@ module kupa_lec64_tb;
     outputs_high_watch = 1'b0;
   endtask
 
+  // Play the reset cases, then the directed reset tests
+  task automatic test_resets();
+    play_case("core_reset", 1'b0, 1'b0);
+    play_case("tdm_reset", 1'b0, 1'b0);
+    play_case("chip_reset", 1'b0, 1'b0);
+    test_resets_directed();
+    test_reset_release(1'b0);
+    test_reset_release(1'b1);
+  endtask
+
+  // Release the chip reset inside a read or a write, which must then have no effect
+  // The SCLK side leaves reset only at a falling edge of spi_cs_n, so a transaction whose spi_cs_n fell before or
+  // inside the chip reset is ignored whole, whichever SCLK edge rst_n rises after. Every channel is disabled with
+  // frames running, so both TDM outputs send 0xFF in every timeslot throughout.
+  localparam real SELECT_WATCHDOG_US = 30000.0;
+  localparam int SELECT_CHANNEL = 18;
+  bit select_miso_watch = 1'b0;
+  int select_points = 0;
+
+  always @(posedge spi_miso) begin
+    if (select_miso_watch) begin
+      report_error("spi_miso rose in a transaction that the chip reset cut");
+    end
+  end
+
+  // Release the reset at one point of a transaction, then check the next transaction and every address
+  task automatic select_point(input bit is_read, input int address, input bit ones, input bit early,
+                              input int rising_edge, input real offset, output bit passed);
+    logic [39:0] bits;
+    logic [15:0] unused;
+    string kind_text;
+    string fill_text;
+    string label;
+    int errors_before;
+    int mismatches_before;
+    real reset_start;
+    real release_time;
+    real first_edge;
+
+    // Fill every bit after the command with ones or zeros
+    if (is_read) begin
+      bits = {8'h00, 1'b1, 7'(address), ones ? 24'hFF_FFFF : 24'h00_0000};
+    end else begin
+      bits = write_bits(address, ones ? 16'hFFFF : 16'h0000);
+    end
+    kind_text = is_read ? "read" : "write";
+    fill_text = ones ? "ones" : "zeros";
+    label = $sformatf("%s 0x%02x, MOSI %s, spi_cs_n fell %s the reset, rst_n rose ", kind_text, {is_read, 7'(address)},
+                      fill_text, early ? "before" : "inside");
+    if (rising_edge == 0) begin
+      label = {label, "8 ns before the first SCLK rising edge"};
+    end else begin
+      label = {label, $sformatf("%0.0f ns after SCLK rising edge %0d", offset, rising_edge)};
+    end
+    errors_before = error_count;
+    mismatches_before = mismatch_count;
+
+    // Drop spi_cs_n ahead of the reset, or leave it to the transaction inside the reset
+    wait_until(spi_ready_time);
+    if (early) begin
+      spi_cs_n = 1'b0;
+      wait_until($realtime + random_real(20.0, 200.0));
+    end
+    reset_start = $realtime;
+    rst_n = 1'b0;
+    select_miso_watch = 1'b1;
+
+    // Place the SCLK edges around the release and complete the transaction
+    release_time = reset_start + CHIP_RESET_NS + random_real(0.0, 100.0);
+    if (rising_edge == 0) begin
+      first_edge = release_time + 8.0;
+    end else begin
+      first_edge = release_time - offset - sclk_period * real'(rising_edge - 1);
+    end
+    fork
+      spi_transfer(bits, is_read ? 32 : 24, is_read ? 32 : 24, SCLK_HALF + 12.0, first_edge - sclk_period / 2.0,
+                   unused);
+      release_chip_reset(release_time);
+    join
+    select_miso_watch = 1'b0;
+
+    // Serve the next transaction, a read of ID or a write read back
+    // The write sets FREEZE alone on a disabled channel, which keeps sending its idle code.
+    if (select_points % 2 == 0) begin
+      check_register(REG_ID, shadow[REG_ID], {"first read after a ", label});
+    end else begin
+      register_write(REG_CHAN_CTRL + SELECT_CHANNEL, 16'h0004);
+      check_register(REG_CHAN_CTRL + SELECT_CHANNEL, 16'h0004, {"first write after a ", label});
+    end
+    check_all_registers({"every address after a ", label});
+    select_points = select_points + 1;
+    passed = error_count == errors_before && mismatch_count == mismatches_before;
+    $display("select_reset: %s, %s", label, passed ? "PASS" : "FAIL");
+  endtask
+
+  task automatic test_select_reset();
+    int rising_edges [11] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 16, 24};
+    real offsets [3] = '{3.0, SCLK_HALF - 2.0, SCLK_HALF + 3.0};
+    int read_addresses [2] = '{REG_CHAN_STATUS + 9, REG_ID};
+    int write_addresses [2] = '{REG_CHAN_CTRL + 7, REG_MU};
+    int address;
+    int failed;
+    int bytes_before;
+    bit passed;
+
+    $display("select_reset: chip reset released inside reads and writes, every channel disabled, frames running");
+    stop_framing();
+    forecast_on = 1'b0;
+    outputs_high_watch = 1'b0;
+    irq_watch = 1'b0;
+    wait_until(spi_ready_time);
+    pulse_chip_reset(CHIP_RESET_NS);
+    outputs_high_watch = 1'b1;
+    irq_watch = 1'b1;
+    fill_stimulus();
+    clear_expectations();
+    compare_frames = MAX_FRAMES;
+    start_framing();
+    bytes_before = checked_bytes;
+
+    // Sweep the release over the first rising edges of reads and writes
+    // Each edge takes both commands of its kind with both fills. spi_cs_n falls before the reset for one command
+    // and inside it for the other, swapping at the next edge, and the release rotates over 3 ns after the rising
+    // edge and 2 ns before and 3 ns after the falling edge.
+    failed = 0;
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int index = 0; index < 11; index++) begin
+        for (int variant = 0; variant < 4; variant++) begin
+          address = (kind == 0) ? read_addresses[variant / 2] : write_addresses[variant / 2];
+          select_point(kind == 0, address, variant % 2 == 0, (index + variant / 2) % 2 == 1, rising_edges[index],
+                       offsets[(index + variant + 1) % 3], passed);
+          failed = failed + (passed ? 0 : 1);
+        end
+      end
+    end
+    stop_framing();
+    outputs_high_watch = 1'b0;
+    $display("select_reset: %0d points, %0d failed, %0d bytes compared, %s", select_points, failed,
+             checked_bytes - bytes_before, (failed == 0) ? "PASS" : "FAIL");
+  endtask
+
   // Pick a CHAN_CTRL value whose BYPASS differs from that of every channel one bit away
   function automatic logic [15:0] bypass_setting(input int channel, input int round);
     logic [15:0] setting;
@@ -3808,6 +3949,9 @@ module kupa_lec64_tb;
     if (case_name == "overrun") begin
       watchdog_us = 80000.0;
     end
+    if (case_name == "select_reset") begin
+      watchdog_us = 40000.0 + SELECT_WATCHDOG_US;
+    end
     if (case_name == "frame_restart") begin
       watchdog_us = RESTART_WATCHDOG_US;
     end
@@ -3847,12 +3991,13 @@ module kupa_lec64_tb;
     end else if (test_name == "laws") begin
       play_case(file_exists({cases_root, "/laws/header.hex"}) ? "laws" : "laws_switch", 1'b0, 1'b0);
     end else if (test_name == "resets") begin
-      play_case("core_reset", 1'b0, 1'b0);
-      play_case("tdm_reset", 1'b0, 1'b0);
-      play_case("chip_reset", 1'b0, 1'b0);
-      test_resets_directed();
-      test_reset_release(1'b0);
-      test_reset_release(1'b1);
+      test_resets();
+    end else if (test_name == "select_reset") begin
+      test_select_reset();
+
+      // Run the resets run's tests after it
+      // Signoff takes at most twelve runs, so the select_reset run carries the resets run's second seed.
+      test_resets();
     end else if (test_name == "bypass") begin
       play_case("bypass_codes", 1'b0, 1'b0);
       play_case("bypass_quiet", 1'b0, 1'b0);

@@ -194,14 +194,14 @@ if {$side - [lindex $edge_box(east,0) 2] > 0.01} {
     [expr {round([lindex $edge_box(east,1) 1] * $dbu)}] [expr {round($side * $dbu)}] [expr {round($side * $dbu)}]
 }
 
-# Keep cells out of the east gap and notch
-# Between the east macros' halos these leave a row or two, in which legalization found no room for the cells that
-# global placement put there. Their ties and buffers go just inside them instead.
-foreach pocket [list [list [lindex $edge_box(east,1) 3] [lindex $edge_box(east,0) 1]] $notch(east)] {
-  lassign $pocket low high
-  odb::dbBlockage_create $block [expr {round($inner_x2 * $dbu)}] [expr {round($low * $dbu)}] \
-    [expr {round($side * $dbu)}] [expr {round($high * $dbu)}]
-}
+# Keep cells out of the east gap
+# Between the east macros' halos it leaves no whole row, in which legalization found no room for the cells that
+# global placement put there. The south-east notch stays open: the ties, buffers and antenna diodes of the SRAM pins
+# on its edges must stand in it, since the nearest rows outside it lie over 300 um away.
+set low [lindex $edge_box(east,1) 3]
+set high [lindex $edge_box(east,0) 1]
+odb::dbBlockage_create $block [expr {round($inner_x2 * $dbu)}] [expr {round($low * $dbu)}] \
+  [expr {round($side * $dbu)}] [expr {round($high * $dbu)}]
 
 # Place the pins
 # Each group is centred on its channel, on that layer's tracks. The north, south and west pins enter by the notch
