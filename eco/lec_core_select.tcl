@@ -8,7 +8,10 @@ set ::clock_tree_built 1
 open_stage $::env(SELECT_INPUT) constraints/lec_core_func.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set_routing_layers -signal $route(min_layer)-$route(max_layer) -clock $route(clock_min_layer)-$route(max_layer)
+# Keep the new signal wires below Metal4
+# They run a few hundred microns, and on the upper layers a long run reached a gate ahead of its driver and broke the
+# antenna rule, as in release 1.4's second pass.
+set_routing_layers -signal $route(min_layer)-$held(antenna_max_layer) -clock $route(clock_min_layer)-$route(max_layer)
 source eco/procs.tcl
 
 proc master_of {inst} {
@@ -28,19 +31,22 @@ proc output_net_or_null {inst} {
   return NULL
 }
 
-# Follow a net up through buffers and inverter pairs to the net that the logic drives
+# Follow a net up through buffers and hold delay cells to the net that the logic drives
 proc unbuffered {net} {
-  while {[set driver [$net getFirstOutput]] ne "NULL" && [regexp {^sg13g2_buf_} [master_of [$driver getInst]]]} {
+  while {[set driver [$net getFirstOutput]] ne "NULL" && \
+    [regexp {^sg13g2_(buf_|dlygate)} [master_of [$driver getInst]]]} {
     set net [pin_net [$driver getInst] A]
   }
   return $net
 }
 
 # Find the SCLK side's reset
-# Every register that the reset clears must hang on one net that the logic drives, through buffers alone.
+# Every register that the reset clears must hang on one net that the logic drives, through buffers and hold delay
+# cells alone. The last
+# MISO shift bit is named after the output it drives.
 set transfer_registers {}
 foreach inst [$block getInsts] {
-  if {[regexp {^u_spi/(bit_count|shift_in|read_ready|miso_shift)(\\?\[[0-9]+\\?\])?_reg$} [$inst getName]]} {
+  if {[regexp {^u_spi/(bit_count|shift_in|read_ready|miso_shift|miso)(\\?\[[0-9]+\\?\])?_reg$} [$inst getName]]} {
     lappend transfer_registers $inst
   }
 }
@@ -148,15 +154,21 @@ if {[info exists ::env(SELECT_MAP_ONLY)]} {
   exit 0
 }
 
-# Rewire a pin, remembering the nets that change and the spares used
+# Rewire a pin, remembering the nets that change, the spares used and the nets held from optimization
 set changed {}
 set used {}
+set untouched {}
 proc rewire {inst pin net} {
-  global changed used
+  global changed used untouched
   set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
+  foreach touched [list $old $net] {
+    if {$touched ne "NULL" && [$touched isDoNotTouch]} {
+      dict set untouched [$touched getName] $touched
+      $touched setDoNotTouch 0
+    }
+  }
   if {$old ne "NULL"} {
-    $old setDoNotTouch 0
     dict set changed [$old getName] $old
     $iterm disconnect
   }
@@ -182,7 +194,7 @@ set select_clk [add_net u_spi/select_clk]
 set selected [add_net u_spi/selected]
 set select_hold_n [add_net u_spi/select_hold_n]
 set transfer_rst [add_net u_spi/transfer_rst]
-set transfer_rst_n [add_net u_spi/transfer_rst_n]
+set select_rst_n [add_net u_spi/select_rst_n]
 
 rewire [find_inst ${group}_inv_0] A $cs_net
 rewire [find_inst ${group}_inv_0] Y $select_edge
@@ -201,9 +213,33 @@ rewire [find_inst ${group}_inv_1] Y $transfer_rst
 rewire [find_inst ${group}_nor2_1] A $transfer_rst
 rewire [find_inst ${group}_nor2_1] B $select_hold_n
 foreach iterm $transfer_loads {
-  rewire [$iterm getInst] [[$iterm getMTerm] getName] $transfer_rst_n
+  rewire [$iterm getInst] [[$iterm getMTerm] getName] $select_rst_n
 }
-rewire [find_inst ${group}_nor2_1] Y $transfer_rst_n
+rewire [find_inst ${group}_nor2_1] Y $select_rst_n
+
+# Protect test_mode
+# test_mode is routed on the clock layers, and its new wire breaks the antenna rule at a gate that was on the net
+# before, so that gate gets the nearest spare diode whose pin is still tied.
+foreach {name gate} $select(protect) {
+  lassign [[find_inst $gate] getLocation] gate_x gate_y
+  set nearest ""
+  set reach 1e30
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_.*_diode_0$} [$inst getName]]} continue
+    if {[master_of [driver_of [pin_net $inst A]]] ne "sg13g2_tielo"} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$distance < $reach} {
+      set reach $distance
+      set nearest $inst
+    }
+  }
+  if {$nearest eq ""} {
+    flow_error "no tied spare diode is left"
+  }
+  puts [format "flow: %s's diode %s, %.1f um from %s" $name [$nearest getName] [expr {$reach / double($dbu)}] $gate]
+  rewire $nearest A [find_net $name]
+}
 
 # Set REVISION by swapping tie cells
 # A bit whose value changes moves from its tie cell of the old value to that of the new one.
@@ -230,6 +266,11 @@ for {set bit 0} {$bit < 16} {incr bit} {
   incr swaps
 }
 puts "flow: $swaps REVISION tie swaps"
+
+# Hold the tie nets from optimization again
+dict for {name net} $untouched {
+  $net setDoNotTouch 1
+}
 
 # State the figures that the frozen check will report
 puts "flow: [dict size $used] spare cells used: [lsort [dict keys $used]]"
@@ -258,10 +299,14 @@ global_route -end_incremental -congestion_report_file $build/reports/select_cong
 
 # Hand the changed nets to sessions of their own
 # The patched database and its DEF are written with the changed nets unrouted and listed with their global routes,
-# for eco/held_route.tcl and eco/held_splice.tcl.
+# with the released nets, which keep their wires, for eco/held_route.tcl and eco/held_splice.tcl.
 set out [open $build/9_patch_nets.txt w]
 dict for {name net} $changed {
   puts $out [list net $name [net_guides $net]]
+}
+foreach name $select(released) {
+  set net [find_net $name]
+  puts $out [list released [$net getName] [net_guides $net]]
 }
 close $out
 save_stage $build/9_patch.odb

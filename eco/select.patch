@@ -195,7 +195,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
 diff -ruN a/doc/specification.rst b/doc/specification.rst
 --- a/doc/specification.rst	2026-12-27 07:08:35.244296508 +0000
-+++ b/doc/specification.rst	2026-12-27 07:24:34.294294172 +0000
++++ b/doc/specification.rst	2026-12-27 10:09:33.550371431 +0000
 @@ -53,15 +53,22 @@
       - 50 ns (20 MHz)
       - SPI shift register
@@ -407,7 +407,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
     * - frame sync that restarts the count, in any bit period of the frame
       - timeslots 0 and 1 of the new frame can send 0xFF. After a restart in the last bit period of an even timeslot
         or the first bit period of an odd one, timeslot 2 sends 0xFF too.
-@@ -2391,3 +2427,91 @@
+@@ -2391,3 +2427,96 @@
  compares every other net's wires with release 1.3's and stops if any changed. REVISION moves from 0x0103 to 0x0104,
  so bits 0 and 1 move to ``u_bit0_low`` and ``u_bit1_low``, and bit 2 moves to ``u_bit2_high``, whose output was
  open. The frozen check counts these three swaps as cells added and removed.
@@ -489,16 +489,21 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 +~~~~~~~~~~~~~
 +
 +The change is made on release 1.4's final ``lec_core`` database with spare cells wired in Metal1 to Metal5 and their
-+vias. No cell is added, moved, resized or removed. The flag is the spare flip-flop of a free group on SCLK beside the
-+SPI unit, whose reset is already ``rst_n``. Its D moves from its tie-low to the group's tie-high, and its clock pin
-+from its SCLK leaf to the group's multiplexer, which stands in for ``u_select_mux``. The multiplexer takes
-+``spi_cs_n`` through one of the group's inverters and, in test mode, that SCLK leaf. The group's other inverter and
-+its two NOR gates form the new release term from the old one, ``test_mode`` and the flag, and every register that
-+the old term reset moves to it. The nets of the release term, ``spi_cs_n`` and ``test_mode`` are found by query in
-+the release 1.4 netlist. The changed nets, among them the SCLK leaf that the flag leaves, are routed with every
-+other net held and spliced in, as for release 1.4. The flag stays off the scan chains, as every spare flip-flop
-+does, so scan capture does not cover it. REVISION moves from 0x0104 to 0x0105, so bit 0 moves from ``u_bit0_low``
-+to ``u_bit0_high``. The cells and nets that change, and the goals of the frozen check, follow from the run.
++vias. No cell is added, moved, resized or removed. The flag is the spare flip-flop of ``spare_hub_16``, the nearer of
++the two free groups on SCLK, about 350 um from the SPI unit's reset gate, and its reset is already ``rst_n``. Its D
++moves from its tie-low to the group's tie-high, and its clock pin from its SCLK leaf to the group's multiplexer,
++which stands in for ``u_select_mux``. The multiplexer takes ``spi_cs_n`` through one of the group's inverters and, in
++test mode, that SCLK leaf. The group's other inverter and its two NOR gates form the new release term from the old
++one, ``test_mode`` and the flag, and the three buffers that the old term drove move to it. The nets of the release
++term, ``spi_cs_n`` and ``test_mode`` are found by query in the release 1.4 netlist.
++
++The changed nets are routed with every other net held and spliced in, as for release 1.4, with their signal wires
++below Metal4 so that no long run reaches a gate ahead of its driver. ``test_mode`` keeps the clock layers, and its
++new wire takes an existing gate over the antenna rule, so the spare diode of ``spare_V_2`` protects it. Two
++neighbours are released to the router: a lane net whose Metal2 wire passes a track from the flag's D pin, and one
++over the diode's tie-low pin. The flag stays off the scan chains, as every spare flip-flop does, so scan capture does
++not cover it. REVISION moves from 0x0104 to 0x0105, so bit 0 moves from ``u_bit0_low`` to ``u_bit0_high``. The
++frozen check counts that tie swap as one cell added and one removed, and 17 nets rerouted.
 diff -ruN a/model/lec_model.py b/model/lec_model.py
 --- a/model/lec_model.py	2026-12-27 07:08:35.243810128 +0000
 +++ b/model/lec_model.py	2026-12-27 07:08:37.227220606 +0000

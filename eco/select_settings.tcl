@@ -2,10 +2,17 @@
 set change(mux2) sg13g2_mux2_1
 set select(revision) 0x0105
 set select(clock_cell) u_clkmux_sclk.u_cell
-set select(nets_changed) 14
+set select(nets_changed) 15
 
 # Route of the changed nets
-# As in release 1.4: the route starts on Metal1, and a net over the antenna rule is routed again below Metal4.
+# As in release 1.4, the route starts on Metal1 and a net over the antenna rule is routed again below Metal4. The
+# Metal2 wire of g_lane[3].u_lane/_04199_ passes a track from the flip-flop's D pin, whose new tie-high wire broke
+# its spacing in every iteration while it was held, and that of net14119 runs over the tie-low pin of the spare
+# diode that protects test_mode, whose tie net is routed again, so both nets are released to the router.
 set held(route_min_layer) Metal1
 set held(antenna_max_layer) Metal3
-set held(neighbours) 0
+set select(released) {g_lane[3].u_lane/_04199_ net14119}
+set held(neighbours) 2
+
+# Gates that a new wire takes over the antenna rule, each after its net
+set select(protect) {test_mode_buffered _1334_}

@@ -72,7 +72,7 @@ case $release in
     rtl=$root/build/select/src/rtl
     out=${2:-$root/build/mutant_equiv_select}
     sync_mutant=15
-    noise_mutant=33
+    noise_mutant="release 1.4's 33"
     line33=741
     line97=396
     line_start=526
@@ -87,7 +87,7 @@ case $release in
     out=${2:-$root/build/mutant_equiv64}
     label=Kupa-LEC-64
     sync_mutant=15
-    noise_mutant=32
+    noise_mutant=33
     line33=742
     line97=402
     ;;
