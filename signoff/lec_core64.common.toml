@@ -117,3 +117,10 @@ reason = "read data held on the clk side and loaded into the sclk shift register
 scheme = "qualified"
 from = ["u_tdm.buffer_sout[*][*]_reg", "u_tdm.buffer_rout[*][*]_reg", "u_tdm.buffer_slot[*][*]_reg"]
 reason = "pending Sout and Rout bytes written on the clk side into a holding buffer and read by the bclk side only after the synchronized load toggle changes"
+
+# The select flag's clock, spi_cs_n at SCLK's rate, with SCLK's uncertainty
+[[timing.clock]]
+name = "spi_cs"
+modes = ["func"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 1.5]

@@ -18,3 +18,10 @@ scheme = "other"
 from = ["u_spi.selected"]
 to = ["u_spi.*"]
 reason = "the select flag is set at the spi_cs_n falling edge that starts a transaction and holds until the chip reset; its rise ends the SCLK side's reset and is timed as a recovery check against the first SCLK rising edge"
+
+# The select flag's clock, spi_cs_n at SCLK's rate, with SCLK's uncertainty
+[[timing.clock]]
+name = "spi_cs"
+modes = ["func"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 1.5]
