@@ -296,6 +296,7 @@ dict for {name net} $changed {
   }
 }
 global_route -end_incremental -congestion_report_file $build/reports/select_congestion.rpt -allow_congestion
+set_routing_layers -signal $route(min_layer)-$route(max_layer) -clock $route(clock_min_layer)-$route(max_layer)
 
 # Hand the changed nets to sessions of their own
 # The patched database and its DEF are written with the changed nets unrouted and listed with their global routes,
