@@ -792,7 +792,7 @@ north.
    * - Wire angle from the die edge's perpendicular
      - at most 45 degrees
    * - Longest wire
-     - 2.417 mm
+     - 2.397 mm
    * - Steepest wire
      - 42.0 degrees
 
@@ -815,9 +815,9 @@ north.
      - IOPadVdd
      - VDD
      - supply
-     - -1304, 988
+     - -1319, 1003
      - -3100, 2600
-     - 2413
+     - 2392
      - 41.9
    * - 2
      - west
@@ -825,9 +825,9 @@ north.
      - IOPadVss
      - VSS
      - supply
-     - -1304, 862
+     - -1319, 871
      - -3100, 2200
-     - 2240
+     - 2222
      - 36.7
    * - 3
      - west
@@ -835,89 +835,89 @@ north.
      - IOPadVdd
      - VDD
      - supply
-     - -1304, 736
+     - -1319, 739
      - -3100, 1800
-     - 2088
-     - 30.6
+     - 2073
+     - 30.8
    * - 4
      - west
      - ``u_pad_w13_vss``
      - IOPadVss
      - VSS
      - supply
-     - -1304, 610
+     - -1319, 608
      - -3100, 1400
-     - 1963
-     - 23.8
+     - 1949
+     - 24.0
    * - 5
      - west
      - ``u_pad_w14_vdd``
      - IOPadVdd
      - VDD
      - supply
-     - -1304, 484
+     - -1319, 476
      - -3100, 1000
-     - 1869
-     - 16.0
+     - 1856
+     - 16.4
    * - 6
      - west
      - ``u_pad_w12_tdm_sin``
      - IOPadIn
      - ``tdm_sin``
      - in
-     - -1304, 358
+     - -1319, 344
      - -3100, 600
-     - 1813
-     - 7.7
+     - 1799
+     - 8.2
    * - 7
      - west
      - ``u_pad_w11_tdm_rin``
      - IOPadIn
      - ``tdm_rin``
      - in
-     - -1304, 268
+     - -1319, 254
      - -3100, 200
-     - 1798
-     - 2.2
+     - 1782
+     - 1.7
    * - 8
      - west
      - ``u_pad_w10_tdm_fsync``
      - IOPadIn
      - ``tdm_fsync``
      - in
-     - -1304, 178
+     - -1319, 164
      - -3100, -200
-     - 1836
-     - 11.9
+     - 1818
+     - 11.6
    * - 9
      - west
      - ``u_pad_w07_clk``
      - IOPadIn
      - ``clk``
      - in
-     - -1304, 88
+     - -1319, 74
      - -3100, -600
-     - 1924
-     - 20.9
+     - 1904
+     - 20.7
    * - 10
      - west
      - ``u_pad_w09_tdm_bclk``
      - IOPadIn
      - ``tdm_bclk``
      - in
-     - -1304, -2
+     - -1319, -16
      - -3100, -1000
-     - 2055
-     - 29.0
+     - 2035
+     - 28.9
    * - 11
      - west
      - ``u_pad_w03_tdm_rout``
      - IOPadOut16mA
      - ``tdm_rout``
      - out
-     - -1304, -92
+     - -1319, -106
      - -3100, -1400
-     - 2222
+     - 2201
      - 36.0
    * - 12
      - west
@@ -925,9 +925,9 @@ north.
      - IOPadOut16mA
      - ``tdm_sout``
      - out
-     - -1304, -182
+     - -1319, -196
      - -3100, -1800
-     - 2417
+     - 2397
      - 42.0
    * - 13
      - west
@@ -935,9 +935,9 @@ north.
      - IOPadIOVss
      - IOVSS
      - supply
-     - -1304, -586
+     - -1319, -600
      - -3100, -2200
-     - 2415
+     - 2394
      - 41.9
    * - 14
      - west
@@ -945,9 +945,9 @@ north.
      - IOPadIOVdd
      - IOVDD
      - supply
-     - -1304, -988
+     - -1319, -1004
      - -3100, -2600
-     - 2413
+     - 2391
      - 41.9
    * - 15
      - south
@@ -955,9 +955,9 @@ north.
      - IOPadIn
      - ``tclk``
      - in
-     - -988, -1304
+     - -1004, -1319
      - -2600, -3100
-     - 2413
+     - 2391
      - 41.9
    * - 16
      - south
@@ -965,39 +965,39 @@ north.
      - IOPadIn
      - ``test_mode``
      - in
-     - -882, -1304
+     - -884, -1319
      - -2200, -3100
-     - 2228
-     - 36.3
+     - 2214
+     - 36.5
    * - 17
      - south
      - ``u_pad_s03_scan_en``
      - IOPadIn
      - ``scan_en``
      - in
-     - -792, -1304
+     - -794, -1319
      - -1800, -3100
-     - 2060
-     - 29.3
+     - 2045
+     - 29.5
    * - 18
      - south
      - ``u_pad_s12_scan_in5``
      - IOPadIn
      - ``scan_in[5]``
      - in
-     - -702, -1304
+     - -704, -1319
      - -1400, -3100
-     - 1927
-     - 21.2
+     - 1912
+     - 21.3
    * - 19
      - south
      - ``u_pad_s11_scan_in4``
      - IOPadIn
      - ``scan_in[4]``
      - in
-     - -612, -1304
+     - -614, -1319
      - -1000, -3100
-     - 1838
+     - 1822
      - 12.2
    * - 20
      - south
@@ -1005,79 +1005,79 @@ north.
      - IOPadIn
      - ``scan_in[3]``
      - in
-     - -522, -1304
+     - -524, -1319
      - -600, -3100
-     - 1798
-     - 2.5
+     - 1783
+     - 2.4
    * - 21
      - south
      - ``u_pad_s07_scan_in2``
      - IOPadIn
      - ``scan_in[2]``
      - in
-     - -432, -1304
+     - -434, -1319
      - -200, -3100
-     - 1811
-     - 7.4
+     - 1796
+     - 7.5
    * - 22
      - south
      - ``u_pad_s06_scan_in1``
      - IOPadIn
      - ``scan_in[1]``
      - in
-     - -342, -1304
+     - -344, -1319
      - 200, -3100
-     - 1877
-     - 16.8
+     - 1862
+     - 17.0
    * - 23
      - south
      - ``u_pad_s08_iovdd``
      - IOPadIOVdd
      - IOVDD
      - supply
-     - -120, -1304
+     - -119, -1319
      - 600, -3100
-     - 1936
-     - 21.9
+     - 1921
+     - 22.0
    * - 24
      - south
      - ``u_pad_s09_iovss``
      - IOPadIOVss
      - IOVSS
      - supply
-     - 102, -1304
+     - 105, -1319
      - 1000, -3100
-     - 2009
-     - 26.6
+     - 1993
+     - 26.7
    * - 25
      - south
      - ``u_pad_s04_vdd``
      - IOPadVdd
      - VDD
      - supply
-     - 324, -1304
+     - 330, -1319
      - 1400, -3100
-     - 2094
-     - 30.9
+     - 2078
+     - 31.0
    * - 26
      - south
      - ``u_pad_s05_vss``
      - IOPadVss
      - VSS
      - supply
-     - 544, -1304
+     - 554, -1319
      - 1800, -3100
-     - 2192
-     - 34.9
+     - 2174
+     - 35.0
    * - 27
      - south
      - ``u_pad_s13_vdd``
      - IOPadVdd
      - VDD
      - supply
-     - 766, -1304
+     - 779, -1319
      - 2200, -3100
-     - 2298
+     - 2278
      - 38.6
    * - 28
      - south
@@ -1085,9 +1085,9 @@ north.
      - IOPadVss
      - VSS
      - supply
-     - 988, -1304
+     - 1003, -1319
      - 2600, -3100
-     - 2413
+     - 2392
      - 41.9
    * - 29
      - east
@@ -1095,9 +1095,9 @@ north.
      - IOPadVdd
      - VDD
      - supply
-     - 1304, -988
+     - 1319, -1004
      - 3100, -2600
-     - 2413
+     - 2391
      - 41.9
    * - 30
      - east
@@ -1105,109 +1105,109 @@ north.
      - IOPadVss
      - VSS
      - supply
-     - 1304, -852
+     - 1319, -860
      - 3100, -2200
-     - 2246
-     - 36.9
+     - 2229
+     - 37.0
    * - 31
      - east
      - ``u_pad_e05_scan_out3``
      - IOPadOut16mA
      - ``scan_out[3]``
      - out
-     - 1304, -716
+     - 1319, -717
      - 3100, -1800
-     - 2098
-     - 31.1
+     - 2084
+     - 31.3
    * - 32
      - east
      - ``u_pad_e04_scan_out4``
      - IOPadOut16mA
      - ``scan_out[4]``
      - out
-     - 1304, -626
+     - 1319, -627
      - 3100, -1400
-     - 1956
-     - 23.3
+     - 1942
+     - 23.5
    * - 33
      - east
      - ``u_pad_e03_scan_out5``
      - IOPadOut16mA
      - ``scan_out[5]``
      - out
-     - 1304, -536
+     - 1319, -537
      - 3100, -1000
-     - 1855
-     - 14.5
+     - 1840
+     - 14.6
    * - 34
      - east
      - ``u_pad_e06_iovss``
      - IOPadIOVss
      - IOVSS
      - supply
-     - 1304, -388
+     - 1319, -384
      - 3100, -600
-     - 1809
-     - 6.7
+     - 1794
+     - 6.9
    * - 35
      - east
      - ``u_pad_e07_vss``
      - IOPadVss
      - VSS
      - supply
-     - 1304, -238
+     - 1319, -232
      - 3100, -200
-     - 1797
-     - 1.2
+     - 1781
+     - 1.0
    * - 36
      - east
      - ``u_pad_e08_iovdd``
      - IOPadIOVdd
      - IOVDD
      - supply
-     - 1304, -90
+     - 1319, -79
      - 3100, 200
-     - 1820
-     - 9.2
+     - 1803
+     - 8.9
    * - 37
      - east
      - ``u_pad_e09_scan_in0``
      - IOPadIn
      - ``scan_in[0]``
      - in
-     - 1304, 58
+     - 1319, 73
      - 3100, 600
-     - 1876
-     - 16.8
+     - 1857
+     - 16.5
    * - 38
      - east
      - ``u_pad_e12_scan_out0``
      - IOPadOut16mA
      - ``scan_out[0]``
      - out
-     - 1304, 148
+     - 1319, 163
      - 3100, 1000
-     - 1988
-     - 25.4
+     - 1968
+     - 25.2
    * - 39
      - east
      - ``u_pad_e11_scan_out1``
      - IOPadOut16mA
      - ``scan_out[1]``
      - out
-     - 1304, 238
+     - 1319, 253
      - 3100, 1400
-     - 2139
-     - 32.9
+     - 2118
+     - 32.8
    * - 40
      - east
      - ``u_pad_e10_scan_out2``
      - IOPadOut16mA
      - ``scan_out[2]``
      - out
-     - 1304, 328
+     - 1319, 343
      - 3100, 1800
-     - 2322
+     - 2301
      - 39.3
    * - 41
      - east
@@ -1215,9 +1215,9 @@ north.
      - IOPadVss
      - VSS
      - supply
-     - 1304, 658
+     - 1319, 673
      - 3100, 2200
-     - 2367
+     - 2346
      - 40.6
    * - 42
      - east
@@ -1225,9 +1225,9 @@ north.
      - IOPadVdd
      - VDD
      - supply
-     - 1304, 988
+     - 1319, 1003
      - 3100, 2600
-     - 2413
+     - 2392
      - 41.9
    * - 43
      - north
@@ -1235,9 +1235,9 @@ north.
      - IOPadVss
      - VSS
      - supply
-     - 988, 1304
+     - 1003, 1319
      - 2600, 3100
-     - 2413
+     - 2392
      - 41.9
    * - 44
      - north
@@ -1245,99 +1245,99 @@ north.
      - IOPadVdd
      - VDD
      - supply
-     - 868, 1304
+     - 878, 1319
      - 2200, 3100
-     - 2236
-     - 36.5
+     - 2218
+     - 36.6
    * - 45
      - north
      - ``u_pad_n04_vss``
      - IOPadVss
      - VSS
      - supply
-     - 748, 1304
+     - 753, 1319
      - 1800, 3100
-     - 2082
-     - 30.3
+     - 2066
+     - 30.5
    * - 46
      - north
      - ``u_pad_n03_vdd``
      - IOPadVdd
      - VDD
      - supply
-     - 628, 1304
+     - 629, 1319
      - 1400, 3100
-     - 1955
-     - 23.2
+     - 1941
+     - 23.4
    * - 47
      - north
      - ``u_pad_n07_iovdd``
      - IOPadIOVdd
      - IOVDD
      - supply
-     - 508, 1304
+     - 504, 1319
      - 1000, 3100
-     - 1863
-     - 15.3
+     - 1849
+     - 15.6
    * - 48
      - north
      - ``u_pad_n14_iovss``
      - IOPadIOVss
      - IOVSS
      - supply
-     - 388, 1304
+     - 379, 1319
      - 600, 3100
-     - 1809
-     - 6.7
+     - 1795
+     - 7.1
    * - 49
      - north
      - ``u_pad_n13_irq_n``
      - IOPadOut16mA
      - ``irq_n``
      - out
-     - 268, 1304
+     - 254, 1319
      - 200, 3100
-     - 1798
-     - 2.2
+     - 1782
+     - 1.7
    * - 50
      - north
      - ``u_pad_n12_rst_n``
      - IOPadIn
      - ``rst_n``
      - in
-     - 178, 1304
+     - 164, 1319
      - -200, 3100
-     - 1836
-     - 11.9
+     - 1818
+     - 11.6
    * - 51
      - north
      - ``u_pad_n08_spi_miso``
      - IOPadOut16mA
      - ``spi_miso``
      - out
-     - 88, 1304
+     - 74, 1319
      - -600, 3100
-     - 1924
-     - 20.9
+     - 1904
+     - 20.7
    * - 52
      - north
      - ``u_pad_n11_spi_mosi``
      - IOPadIn
      - ``spi_mosi``
      - in
-     - -2, 1304
+     - -16, 1319
      - -1000, 3100
-     - 2055
-     - 29.0
+     - 2035
+     - 28.9
    * - 53
      - north
      - ``u_pad_n10_spi_cs_n``
      - IOPadIn
      - ``spi_cs_n``
      - in
-     - -92, 1304
+     - -106, 1319
      - -1400, 3100
-     - 2222
+     - 2201
      - 36.0
    * - 54
      - north
@@ -1345,9 +1345,9 @@ north.
      - IOPadIn
      - ``spi_sclk``
      - in
-     - -182, 1304
+     - -196, 1319
      - -1800, 3100
-     - 2417
+     - 2397
      - 42.0
    * - 55
      - north
@@ -1355,9 +1355,9 @@ north.
      - IOPadVdd
      - VDD
      - supply
-     - -586, 1304
+     - -600, 1319
      - -2200, 3100
-     - 2415
+     - 2394
      - 41.9
    * - 56
      - north
@@ -1365,9 +1365,9 @@ north.
      - IOPadVss
      - VSS
      - supply
-     - -988, 1304
+     - -1004, 1319
      - -2600, 3100
-     - 2413
+     - 2391
      - 41.9
 
 .. Kupa-LEC-64 bond table ends here.
