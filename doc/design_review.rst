@@ -819,3 +819,32 @@ held-store cases). K1 to K5 are the findings.
        CLK period within a stated number of cycles, as the testbench does with 40 cycles.
      - ``+test=overrun`` in the derivative's testbench, whose no-count hold cases fail unless a counted point of the
        same chain lies within 40 cycles. The specification's section "Overload limit" now states the rule.
+
+A chip reset released during an SPI transaction
+-----------------------------------------------
+
+Working a chip reset that ends while ``spi_cs_n`` is low through the SPI slave showed a fault of releases 1.0 to 1.4
+and of Kupa-LEC-64's first pass. The SCLK side's reset ended when ``rst_n`` rose, so the SCLK side counted the rest
+of the transaction from zero and could store a write to any register. The requirements ask that no port accepts a
+transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - ``rst_n`` rises after the second rising SCLK edge of a read of CHAN_STATUS[9] whose ``spi_cs_n`` fell during
+       the reset. The rest is taken as a write of 0x001F to CHAN_CTRL[7], and timeslot 7 sends 0xD5 in place of
+       0xFF. Other release points write CTRL, IRQ_EN, MU or the counters, and a release near an SCLK edge can leave
+       the bit counter metastable.
+     - high
+     - A select flag, cleared by ``rst_n`` and set at the falling edge of ``spi_cs_n``, holds the SCLK side's reset
+       until the first falling edge after the chip reset (specification, section "Release 1.5: a chip reset released
+       during an SPI transaction"). Release 1.5 by metal alone, and Kupa-LEC-64's RTL.
+     - ``+test=select_reset`` in both testbenches: 88 release points of a read and a write in flight, of which 13
+       fail on the RTL without the flag

@@ -157,6 +157,23 @@ lec_core-reframe,setup_slack_ns,0.00069
 lec_core-reframe,synth_cells,48338
 lec_core-reframe,timed_endpoints,22299
 lec_core-reframe,wire_length_um,3.43296e+06
+lec_core-select,bench_channel_cycles,317
+lec_core-select,bench_channels,32
+lec_core-select,bench_idle_end_ns,511666
+lec_core-select,bench_idle_start_ns,11666
+lec_core-select,cell_area_um2,886278
+lec_core-select,core_area_um2,5.88829e+06
+lec_core-select,die_area_um2,5.88916e+06
+lec_core-select,excepted_endpoints,352
+lec_core-select,exceptions,21
+lec_core-select,hold_slack_ns,0.030039
+lec_core-select,max_delays_ns,11
+lec_core-select,period_ns,11.0973
+lec_core-select,power_mw,33.252
+lec_core-select,setup_slack_ns,0.00067
+lec_core-select,synth_cells,48078
+lec_core-select,timed_endpoints,22299
+lec_core-select,wire_length_um,3.43478e+06
 lec_core-spares,bench_channel_cycles,317
 lec_core-spares,bench_channels,32
 lec_core-spares,bench_idle_end_ns,511666
