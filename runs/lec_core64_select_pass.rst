@@ -80,4 +80,56 @@ Stages
      -
      - 108 and 126 items before them, so the flow keeps round 2's database
 
-The sign-off figures of this build are in the README and ``runs/signoff.csv``.
+Sign-off
+--------
+
+``signoff run signoff/lec_core64.toml --record``: SIGNOFF FAIL, 23 checks passed, DRC, LVS, equivalence, gate-level
+simulation, crossings and IR among them. Open: slack and electrical. Failed: sdc, because the run read the
+configuration before commit ba2cc26 gave the select clock its limits, and three pending rows that no longer fail
+(clocks, DRC and record). A run of sdc, constrained and exceptions on the same final database with the new
+configuration passes.
+
+::
+
+  fail setup/func/slow_1p08V_125C: -1.1747 ns (at least 0), u_chan/_8412_/Q to u_chan/d_carry_q_reg/D; 7 of 10833 endpoints miss, by 2.24 ns in all
+  fail slew/func/slow_1p08V_125C: 86 pins over; worst u_chan/eco_2_split_2116233/A 3.602 ns (at most 2.507)
+  fail capacitance/func/slow_1p08V_125C: 13 pins over; worst u_state.u_sram.u_macro/A_DOUT[49] 128.5 fF (at most 64)
+  SIGNOFF FAIL lec_core64 (not signed off): 23 passed; failed: drc, clocks, sdc, record; open: slack, electrical
+
+.. list-table:: Against the first pass
+   :header-rows: 1
+
+   * - Figure
+     - First pass
+     - This build
+   * - setup WNS, endpoints, TNS
+     - -1.767 ns, 14, -10.24 ns
+     - -1.175 ns, 7, -2.24 ns
+   * - hold WNS
+     - -0.015 ns
+     - +0.011 ns
+   * - slew, capacitance, clock slew misses
+     - 89, 32, 15
+     - 86, 13, 0
+   * - utilization of the free core
+     - 56.2%
+     - 52.2%
+   * - DRC markers
+     - 10
+     - 0
+   * - spare reach: cells beyond 250 um, farthest
+     - 899, 472.5 um
+     - 4,837, 531.3 um
+   * - flat CLK insertion, skew
+     - 4.757, 1.268 ns
+     - 3.803, 0.518 ns
+
+``signoff run signoff/kupa_lec64.toml --record`` passed 20 checks (slack, electrical, clocks, sdc, constrained,
+exceptions, crossings, equivalence and RTL among them) and was stopped in DRC's extra rules after 50 minutes: a run of
+both chips side by side had just run out of memory and lost release 1.5's chip run, which was started again alone.
+DRC, LVS, IR, bench, gate-level simulation, mutants and the record of the chip were not judged.
+
+Own checks on this build: scan shift, four-state, utilization (52.2%), the floorplan check and the bond check (56
+wires, 2.397 mm and 42.0 degrees at most on the 7 x 7 mm frame) pass; the spare check fails (48 of 55 groups
+complete, 4,837 cells beyond 250 um) and its probe fails as it must; flat timing fails on setup and CLK insertion
+(3.803 ns against 3.5) with skew and TCLK met. Idle power and IR/EM were not run on this build.
