@@ -949,3 +949,38 @@ Open in release 1.4:
   run covers it.
 - After both ECOs, 12 logic cells lie up to 264.3 um from a complete spare group.
 - Timeslot 1 after a restart and timeslot 0's leftover bits are reported by the restart sweep but not checked.
+
+Release 1.5
+-----------
+
+Release 1.5 (specification, section "Release 1.5: a chip reset released during an SPI transaction") ends the SCLK
+side's reset of ``lec_spi`` at the first falling edge of ``spi_cs_n`` after a chip reset, with a select flag on the
+spare flip-flop of ``spare_hub_16`` and its multiplexer, inverters and NOR gates, by metal alone on release 1.4's
+partition, and sets REVISION to 0x0105 by one tie swap. Its 15 changed nets and two released neighbours are routed
+with every other net held and spliced in (``runs/lec_core_select_eco.rst``). The bench's ``+test=select_reset`` run
+releases ``rst_n`` at 88 points of a read and a write in flight and fails 13 of them on release 1.4's ``lec_spi``.
+
+The figures come from this machine's rebuild of releases 1.0 to 1.4 from the committed files, which ``make
+release-checksums`` found equal to the recorded databases, and from ``make select-lec_core select-chip`` at 8 threads
+on it, signed off with ``--record`` at commit 88457e2's scripts. ``lec_core-select`` gives SIGNOFF PASS with 30 checks:
+setup +0.001 ns in func and +0.87 ns in shift at the slow corner, hold +0.030 ns, IR drop 0.038%, frozen with one cell
+added and one removed (the tie swap) and 17 nets rerouted, and partition mutants at 93.3% and 85% (survivors 12, 24,
+92, 95 and 103, as in release 1.4). ``kupa_lec-select`` fails gate-level simulation from one random start state (Verilator seed 3), in 20 of 24 runs
+whose first transactions after the first chip reset are misread, and passed 27 checks before the landing, its DRC,
+mutants and record still running; the README gives the reason found so far. The function run of release 1.5's
+sources catches 29 of 30 chip mutants and 19 of 20 in control logic (survivors 15 and 97, proved by
+``scripts/mutant_equiv.sh 1.5``), with coverage of 99.3% of lines and 98.8% of branches. ``make select-check
+select-wires select-wires-probe base-xor-select select-chip-unchanged scan-shift-select four-state-select
+utilization-select floorplan-check-select`` pass: 21 spare cells in use, 17 nets rerouted, one of them a clock net,
+the base layers equal to release 1.4's, and the chip database equal to release 1.4's. ``make idle-power-select
+flat-timing-select ir-em-select`` pass: idle power 7.7%, CLK insertion 3.325 ns and skew 0.294 ns, IR drop 0.037% in
+the partition and 0.087% in the chip (``runs/select_flat_timing.txt``).
+
+Open in release 1.5:
+
+- The chip's gate-level runs fail from one random start state (see above); the release-bar runs of release 1.5 and a
+  clean-checkout ``make signoff`` that builds it were not run.
+- The flag is a spare flip-flop, off the scan chains, so scan capture does not cover it.
+- The chip-level and flat timing see the flag's clock only inside the partition: ``kupa_lec_func.sdc`` has no
+  ``spi_cs``, so the flat check leaves the flag unclocked and its recovery path to the partition's sign-off.
+- R1 and the spare reach of release 1.4 stand as they were.
