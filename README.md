@@ -110,8 +110,8 @@ REVISION 0x0105. Its partition gives SIGNOFF PASS (30 checks) and its chip fails
 own check of release 1.5 passes (scan shift, four-state, utilization, floorplan, spares, wires, base layers, chip
 database, idle power 7.7%, flat timing, IR/EM). The RTL of releases 1.0 to 1.4, their SDC and sign-off configurations' reasons
 stay as signed off; the fault that release 1.5 mends is in the design review (T1). The chip's gate-level runs fail
-from one random start state (Verilator seed 3), whose first transactions after the first chip reset are misread,
-while its RTL bench, the partition's gate-level runs and every other start pass. By reasoning, not yet confirmed by a
+from one random start state (Verilator seed 3; of seeds 4 to 9 run again on the revision run, seed 6 fails alike),
+whose first transactions after the first chip reset are misread, while its RTL bench, the partition's gate-level runs and every other start pass. By reasoning, not yet confirmed by a
 run: when that start leaves the select flag at 0, the SCLK side's reset is low from time zero and never falls, so the
 RTL's edge-triggered asynchronous reset never clears the bit counter in simulation; the benches' power-up stimulus
 (spi_cs_n low from time zero) predates the flag, and silicon, whose resets act on their level, is not affected. A
