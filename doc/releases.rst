@@ -966,8 +966,8 @@ on it, signed off with ``--record`` at commit 88457e2's scripts. ``lec_core-sele
 setup +0.001 ns in func and +0.87 ns in shift at the slow corner, hold +0.030 ns, IR drop 0.038%, frozen with one cell
 added and one removed (the tie swap) and 17 nets rerouted, and partition mutants at 93.3% and 85% (survivors 12, 24,
 92, 95 and 103, as in release 1.4). ``kupa_lec-select`` fails gate-level simulation from one random start state (Verilator seed 3), in 20 of 24 runs
-whose first transactions after the first chip reset are misread, and passed 27 checks before the landing, its DRC,
-mutants and record still running; the README gives the reason found so far. The function run of release 1.5's
+whose first transactions after the first chip reset are misread, and passes its other 30 checks, DRC, LVS and levels
+among them; the README gives the reason found so far. The function run of release 1.5's
 sources catches 29 of 30 chip mutants and 19 of 20 in control logic (survivors 15 and 97, proved by
 ``scripts/mutant_equiv.sh 1.5``), with coverage of 99.3% of lines and 98.8% of branches. ``make select-check
 select-wires select-wires-probe base-xor-select select-chip-unchanged scan-shift-select four-state-select

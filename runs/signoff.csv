@@ -71,6 +71,24 @@ kupa_lec-reframe,setup_slack_ns,1.14924
 kupa_lec-reframe,synth_cells,28
 kupa_lec-reframe,timed_endpoints,37
 kupa_lec-reframe,wire_length_um,6832.7
+kupa_lec-select,bench_channel_cycles,317
+kupa_lec-select,bench_channels,32
+kupa_lec-select,bench_idle_end_ns,511666
+kupa_lec-select,bench_idle_start_ns,11666
+kupa_lec-select,cell_area_um2,0
+kupa_lec-select,core_area_um2,5.88916e+06
+kupa_lec-select,die_area_um2,1.06733e+07
+kupa_lec-select,excepted_endpoints,18
+kupa_lec-select,exceptions,14
+kupa_lec-select,frame_cycles,10144
+kupa_lec-select,hold_slack_ns,3.04901
+kupa_lec-select,max_delays_ns,11
+kupa_lec-select,period_ns,11.0973
+kupa_lec-select,power_mw,33.3523
+kupa_lec-select,setup_slack_ns,1.15387
+kupa_lec-select,synth_cells,28
+kupa_lec-select,timed_endpoints,37
+kupa_lec-select,wire_length_um,6832.7
 kupa_lec-spares,bench_channel_cycles,317
 kupa_lec-spares,bench_channels,32
 kupa_lec-spares,bench_idle_end_ns,511666

@@ -32,7 +32,7 @@ corner with zero-delay activity, and SRAM timing rests on the kit's Liberty view
 | Target | Limit | Release 1.5 | Release 1.4 |
 |---|---|---|---|
 | Design commit | | 88457e2 | 04065ee |
-| Sign-off checks, partition, chip | SIGNOFF PASS | partition PASS, 30; chip FAIL on gatesim (20 of 24 runs at one random start), 27 passed, DRC, mutants and the record still running at landing | release bars 30, 31 |
+| Sign-off checks, partition, chip | SIGNOFF PASS | partition PASS, 30; chip FAIL, 30 passed and gatesim failed (20 of 24 runs at one random start) | release bars 30, 31 |
 | Channels, bit-exact with the model | 32 of 1024 taps | met, 12 runs, `select_reset` included | met |
 | SPI transaction in flight at a chip reset's release | no effect | 88 of 88 points of `select_reset` pass | 13 of 88 fail (its `lec_spi` in release 1.5's bench) |
 | Longest pass x channels | at most 10,880 cycles | 317 x 32 | 317 x 32 |
@@ -45,7 +45,7 @@ corner with zero-delay activity, and SRAM timing rests on the kit's Liberty view
 | CLK insertion, skew, TCLK at chain ends | 3.5, 0.6, 4.0 ns | 3.33, 0.29, 3.828 ns | 3.33, 0.29, 3.829 ns |
 | Idle power of full load | 15% | not run | 7.7% |
 | IR drop; current density of the limit | 2%, 1%; LEF | 0.037%, 0.087%; 16.3%, 9.6% | 0.037%, 0.087%; 16.3%, 9.6% |
-| DRC, LVS, antenna; base layers | clean; equal to the release before | clean, clean, clean in the partition, chip LVS clean and its DRC still running at landing; equal to 1.4's | clean; equal to 1.3's |
+| DRC, LVS, antenna; base layers | clean; equal to the release before | clean, clean, clean at both levels; equal to 1.4's | clean; equal to 1.3's |
 | Coverage, lines and branches | 90%, 90% | 99.3%, 98.8% | 99.3%, 98.8% |
 | Mutants, all and control, partition and chip | 85%, 70% | 93.3%, 85%; 96.7%, 95% | 93.3%, 90%; 93.3%, 95% |
 
