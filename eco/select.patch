@@ -1,6 +1,6 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-27 07:08:35.244465818 +0000
-+++ b/doc/interface.rst	2026-12-27 07:23:05.507834493 +0000
+--- a/doc/interface.rst	2026-12-27 13:17:54.106384207 +0000
++++ b/doc/interface.rst	2026-12-27 13:17:54.132566870 +0000
 @@ -86,7 +86,8 @@
  
  When ``tdm_fsync`` is sampled high in bit period j, bit period j+1 carries bit 7 of timeslot 0. Drive it high for one
@@ -194,8 +194,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
         ignored until the next timeslot 0
  
 diff -ruN a/doc/specification.rst b/doc/specification.rst
---- a/doc/specification.rst	2026-12-27 07:08:35.244296508 +0000
-+++ b/doc/specification.rst	2026-12-27 10:09:33.550371431 +0000
+--- a/doc/specification.rst	2026-12-27 13:17:54.106232841 +0000
++++ b/doc/specification.rst	2026-12-27 13:17:54.132962740 +0000
 @@ -53,15 +53,22 @@
       - 50 ns (20 MHz)
       - SPI shift register
@@ -505,8 +505,8 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 +not cover it. REVISION moves from 0x0104 to 0x0105, so bit 0 moves from ``u_bit0_low`` to ``u_bit0_high``. The
 +frozen check counts that tie swap as one cell added and one removed, and 17 nets rerouted.
 diff -ruN a/model/lec_model.py b/model/lec_model.py
---- a/model/lec_model.py	2026-12-27 07:08:35.243810128 +0000
-+++ b/model/lec_model.py	2026-12-27 07:08:37.227220606 +0000
+--- a/model/lec_model.py	2026-12-27 13:17:54.103059724 +0000
++++ b/model/lec_model.py	2026-12-27 13:17:54.133408806 +0000
 @@ -34,7 +34,7 @@
  ADDR_CHAN_STATUS = 0x40
  ADDR_CHIP_RESET = 0x80
@@ -517,8 +517,8 @@ diff -ruN a/model/lec_model.py b/model/lec_model.py
  CORE_RESET_CYCLES = 16
  
 diff -ruN a/rtl/lec_regs.sv b/rtl/lec_regs.sv
---- a/rtl/lec_regs.sv	2026-12-27 07:08:35.243161637 +0000
-+++ b/rtl/lec_regs.sv	2026-12-27 07:08:37.224789576 +0000
+--- a/rtl/lec_regs.sv	2026-12-27 13:17:54.097164165 +0000
++++ b/rtl/lec_regs.sv	2026-12-27 13:17:54.133524377 +0000
 @@ -47,7 +47,7 @@
    localparam logic [1:0] BANK_CHAN_CTRL     = 2'b01;
    localparam logic [1:0] BANK_CHAN_STATUS   = 2'b10;
@@ -529,8 +529,8 @@ diff -ruN a/rtl/lec_regs.sv b/rtl/lec_regs.sv
  
    logic        write_strobe;
 diff -ruN a/rtl/lec_spi.sv b/rtl/lec_spi.sv
---- a/rtl/lec_spi.sv	2026-12-27 07:08:35.242933081 +0000
-+++ b/rtl/lec_spi.sv	2026-12-27 07:08:42.908179837 +0000
+--- a/rtl/lec_spi.sv	2026-12-27 13:17:54.096619573 +0000
++++ b/rtl/lec_spi.sv	2026-12-27 13:17:54.133625754 +0000
 @@ -25,6 +25,8 @@
    localparam logic [5:0] BIT_DATA       = 6'd24;
    localparam logic [5:0] BIT_LAST    = 6'd32;
@@ -570,8 +570,8 @@ diff -ruN a/rtl/lec_spi.sv b/rtl/lec_spi.sv
    // Count and shift on SCLK rising
    assign bit_count_next = bit_count + 6'd1;
 diff -ruN a/tb/kupa_lec_tb.sv b/tb/kupa_lec_tb.sv
---- a/tb/kupa_lec_tb.sv	2026-12-27 07:08:35.243221789 +0000
-+++ b/tb/kupa_lec_tb.sv	2026-12-27 08:17:25.588005345 +0000
+--- a/tb/kupa_lec_tb.sv	2026-12-27 13:17:54.099581894 +0000
++++ b/tb/kupa_lec_tb.sv	2026-12-27 13:33:53.161010711 +0000
 @@ -28,7 +28,7 @@
    localparam int REG_CHAN_CTRL = 'h20;
    localparam int REG_CHAN_STATUS = 'h40;
@@ -581,7 +581,25 @@ diff -ruN a/tb/kupa_lec_tb.sv b/tb/kupa_lec_tb.sv
  
    // Schedule entry kinds
    localparam int ENTRY_WRITE = 0;
-@@ -2830,6 +2830,137 @@
+@@ -42,9 +42,14 @@
+   logic tdm_rin = 1'b1;
+   logic tdm_sin = 1'b1;
+   logic spi_sclk = 1'b0;
+-  // Hold spi_cs_n low from power-up into the first chip reset. Its rise is then an edge on the SCLK domain's
+-  // reset, which a random start state otherwise never sees while spi_cs_n stays high from time zero.
+-  logic spi_cs_n = 1'b0;
++  // Power-up, ahead of the first chip reset: two pulses of rst_n, then spi_cs_n falling and low into the first
++  // chip reset, which comes three BCLK periods or more later. Silicon clears a register while its reset is low,
++  // but a simulator acts on an asynchronous reset at its edge only, and a reset that starts low from a random
++  // start state and never falls clears nothing. CLK's reset synchronizer may start low, so only the second pulse
++  // is sure to be an edge on its output; that clears CTRL's TDM and core reset bits, which gate the BCLK and core
++  // resets. The spi_cs_n fall then sets the select flag, which gates the SCLK side's reset. With the BCLK
++  // synchronizer released as well, every reset is high before the first chip reset, whose fall is an edge on each.
++  logic spi_cs_n = 1'b1;
+   logic spi_mosi = 1'b0;
+   logic rst_n = 1'b1;
+   logic tclk = 1'b0;
+@@ -2830,6 +2835,137 @@
      outputs_high_watch = 1'b0;
    endtask
  
@@ -719,7 +737,7 @@ diff -ruN a/tb/kupa_lec_tb.sv b/tb/kupa_lec_tb.sv
    // Pick a CHAN_CTRL value whose BYPASS differs from that of every channel one bit away
    function automatic logic [15:0] bypass_setting(input int channel, input int round);
      logic [15:0] setting;
-@@ -3650,6 +3781,9 @@
+@@ -3650,6 +3786,9 @@
      if (case_name == "overrun") begin
        watchdog_us = 80000.0;
      end
@@ -729,7 +747,26 @@ diff -ruN a/tb/kupa_lec_tb.sv b/tb/kupa_lec_tb.sv
      if (case_name == "frame_restart") begin
        watchdog_us = RESTART_WATCHDOG_US;
      end
-@@ -3710,6 +3844,8 @@
+@@ -3672,7 +3811,17 @@
+       run_core_clock();
+       run_bit_clock();
+     join_none
+-    wait_until(random_real(100.0, 600.0));
++    wait_until(10.0);
++    rst_n = 1'b0;
++    #(3.0 * clk_period);
++    rst_n = 1'b1;
++    #(4.0 * clk_period);
++    rst_n = 1'b0;
++    #(3.0 * clk_period);
++    rst_n = 1'b1;
++    #(clk_period);
++    spi_cs_n = 1'b0;
++    wait_until($realtime + 3.0 * bclk_period + random_real(100.0, 600.0));
+     pulse_chip_reset(CHIP_RESET_NS);
+     outputs_high_watch = 1'b1;
+ 
+@@ -3710,6 +3859,8 @@
        test_spi();
      end else if (test_name == "spi") begin
        test_spi();

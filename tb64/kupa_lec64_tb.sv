@@ -67,9 +67,14 @@ module kupa_lec64_tb;
   logic tdm_rin = 1'b1;
   logic tdm_sin = 1'b1;
   logic spi_sclk = 1'b0;
-  // Hold spi_cs_n low from power-up into the first chip reset. Its rise is then an edge on the SCLK domain's
-  // reset, which a random start state otherwise never sees while spi_cs_n stays high from time zero.
-  logic spi_cs_n = 1'b0;
+  // Power-up, ahead of the first chip reset: two pulses of rst_n, then spi_cs_n falling and low into the first
+  // chip reset, which comes three BCLK periods or more later. Silicon clears a register while its reset is low,
+  // but a simulator acts on an asynchronous reset at its edge only, and a reset that starts low from a random
+  // start state and never falls clears nothing. CLK's reset synchronizer may start low, so only the second pulse
+  // is sure to be an edge on its output; that clears CTRL's TDM and core reset bits, which gate the BCLK and core
+  // resets. The spi_cs_n fall then sets the select flag, which gates the SCLK side's reset. With the BCLK
+  // synchronizer released as well, every reset is high before the first chip reset, whose fall is an edge on each.
+  logic spi_cs_n = 1'b1;
   logic spi_mosi = 1'b0;
   logic rst_n = 1'b1;
   logic tclk = 1'b0;
@@ -3974,7 +3979,17 @@ module kupa_lec64_tb;
       run_core_clock();
       run_bit_clock();
     join_none
-    wait_until(random_real(100.0, 600.0));
+    wait_until(10.0);
+    rst_n = 1'b0;
+    #(3.0 * clk_period);
+    rst_n = 1'b1;
+    #(4.0 * clk_period);
+    rst_n = 1'b0;
+    #(3.0 * clk_period);
+    rst_n = 1'b1;
+    #(clk_period);
+    spi_cs_n = 1'b0;
+    wait_until($realtime + 3.0 * bclk_period + random_real(100.0, 600.0));
     pulse_chip_reset(CHIP_RESET_NS);
     outputs_high_watch = 1'b1;
 
