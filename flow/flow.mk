@@ -150,9 +150,10 @@ $(eval $(call flow_eco_round,8_detail_route,9_1_eco,1,func))
 $(eval $(call flow_eco_round,9_1_eco,9_2_eco,2,shift))
 
 FLOW_CLOSING_ROUNDS ?= 5
+# A level's targeted round after the closing rounds, if it has one, is in its fix.tcl.
 $(B)/9_eco.stamp: flow-force $(B)/9_2_eco.odb
 	@$(flow_stamp) $@ $(B)/9_2_eco.odb $(flow_level)/eco.tcl $(flow_level)/extract.tcl $(flow_level)/closing.sh \
-	  $(flow_common) $(flow_sdc)
+	  $(wildcard $(flow_level)/fix.tcl) $(flow_common) $(flow_sdc)
 
 $(B)/9_eco.odb: $(B)/9_eco.stamp
 	@echo "flow: closing repair on the routes"

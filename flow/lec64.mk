@@ -1,7 +1,8 @@
 # Kupa-LEC-64: flow of lec_core64 and its chip
 
-# The first full pass keeps one closing round, the measure after it included
-LEC64_FLOW := FLOW_DESIGN=lec_core64 FLOW_PARENT=lec_core FLOW_CLOSING_ROUNDS=1 \
+# The first full pass keeps one closing round, the measure after it included. The build at the frozen outline ran at
+# 7 threads, and the placer and routers repeat a run exactly only at the same count, so the count is fixed.
+LEC64_FLOW := FLOW_DESIGN=lec_core64 FLOW_PARENT=lec_core FLOW_CLOSING_ROUNDS=1 FLOW_THREADS=7 \
   FLOW_MACROS="RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 include flow/kupa_lec64.mk
