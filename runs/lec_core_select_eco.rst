@@ -102,8 +102,64 @@ The estimated recovery slack of the SCLK side's reset at placement parasitics is
 release 1.0's constraints, which do not define the flag's clock. The sign-off figures are in the README and
 ``runs/signoff.csv``.
 
+Gate-level simulation from a random start
+-----------------------------------------
+
+The first ``--record`` runs, on commit 88457e2's scripts, gave SIGNOFF PASS for the partition and failed the chip's
+``gatesim`` in 20 of 24 runs, all from Verilator's random start of seed 3: the first transactions after the first
+chip reset were misread.
+
+::
+
+  ERROR at 4113.2 ns: REVISION in the first read after the chip reset: register 0x08 read 0000, expected 0105
+
+Silicon clears a register while its asynchronous reset is low, but a simulator acts on the reset's edge only. A reset
+that a register bit gates can start low from a random start and never fall, and the registers behind it then keep
+their random values through the first chip reset. The select flag gates the SCLK side's reset, and CTRL's TDM reset
+bit gates the BCLK side's. The benches held ``spi_cs_n`` low from time zero, which served release 1.4's ``lec_spi``
+only. Both benches (release 1.5's and Kupa-LEC-64's) now start with two ``rst_n`` pulses, so that the second is an
+edge on CLK's reset synchronizer and clears CTRL, then drop ``spi_cs_n`` to set the flag, and wait three BCLK periods
+before the first chip reset. The design is unchanged. Runs on the chip's gate-level binary:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Seeds of ``+test=revision``
+     - Failing seeds and what they show
+   * - ``spi_cs_n`` low from time zero
+     - 1 to 9
+     - 3 (REVISION read 0000) and 6 (MISO high in the chip reset)
+   * - ``spi_cs_n`` falling at 20 ns, no pulse
+     - 1 to 14
+     - 6, 8, 9 and 11 (TDM outputs low 20 ns after ``rst_n`` fell, the BCLK side never reset)
+   * - two pulses, then ``spi_cs_n`` falling
+     - 1 to 28
+     - none, and all twelve sign-off runs pass at seeds 3 and 6 and from all ones
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Partition
+     - Chip
+   * - ``--record``, bench before the fix
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF FAIL, 30 passed, gatesim 4 of 24 runs
+   * - ``--record``, bench with the power-up pulses
+     - SIGNOFF PASS, 30 checks
+     - 30 passed, gatesim 24 of 24 runs, and the pending row of the failure failed as stale
+   * - ``--release``
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 32 checks
+
+The record figures changed only in the bench's idle window, which starts 1.465 us later, and in power, 0.2% lower.
+
 Not done
 --------
 
-The flag is a spare flip-flop and stays off the scan chains, so scan capture does not cover it. The release-bar
-sign-off runs of release 1.5 were not run, and no clean-checkout ``make signoff`` has built release 1.5.
+The flag is a spare flip-flop and stays off the scan chains, so scan capture does not cover it. No clean-checkout
+``make signoff`` has built release 1.5.

@@ -73,8 +73,8 @@ kupa_lec-reframe,timed_endpoints,37
 kupa_lec-reframe,wire_length_um,6832.7
 kupa_lec-select,bench_channel_cycles,317
 kupa_lec-select,bench_channels,32
-kupa_lec-select,bench_idle_end_ns,511666
-kupa_lec-select,bench_idle_start_ns,11666
+kupa_lec-select,bench_idle_end_ns,513131
+kupa_lec-select,bench_idle_start_ns,13131
 kupa_lec-select,cell_area_um2,0
 kupa_lec-select,core_area_um2,5.88916e+06
 kupa_lec-select,die_area_um2,1.06733e+07
@@ -84,7 +84,7 @@ kupa_lec-select,frame_cycles,10144
 kupa_lec-select,hold_slack_ns,3.04901
 kupa_lec-select,max_delays_ns,11
 kupa_lec-select,period_ns,11.0973
-kupa_lec-select,power_mw,33.3523
+kupa_lec-select,power_mw,33.2856
 kupa_lec-select,setup_slack_ns,1.15387
 kupa_lec-select,synth_cells,28
 kupa_lec-select,timed_endpoints,37
@@ -177,8 +177,8 @@ lec_core-reframe,timed_endpoints,22299
 lec_core-reframe,wire_length_um,3.43296e+06
 lec_core-select,bench_channel_cycles,317
 lec_core-select,bench_channels,32
-lec_core-select,bench_idle_end_ns,511666
-lec_core-select,bench_idle_start_ns,11666
+lec_core-select,bench_idle_end_ns,513131
+lec_core-select,bench_idle_start_ns,13131
 lec_core-select,cell_area_um2,886278
 lec_core-select,core_area_um2,5.88829e+06
 lec_core-select,die_area_um2,5.88916e+06
@@ -187,7 +187,7 @@ lec_core-select,exceptions,21
 lec_core-select,hold_slack_ns,0.030039
 lec_core-select,max_delays_ns,11
 lec_core-select,period_ns,11.0973
-lec_core-select,power_mw,33.252
+lec_core-select,power_mw,33.1855
 lec_core-select,setup_slack_ns,0.00067
 lec_core-select,synth_cells,48078
 lec_core-select,timed_endpoints,22299

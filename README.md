@@ -23,16 +23,16 @@ given up.
 ## Kupa-LEC: targets and results
 
 Release 1.5's figures come from this machine's rebuild of releases 1.0 to 1.4 (equal to their recorded checksums)
-and the ECO of commit 88457e2's scripts on it, signed off by `signoff run --record` (`runs/lec_core_select_eco.rst`,
-`runs/signoff.csv`), with bench, coverage and mutant figures from the function run of release 1.5's sources.
-Release 1.4's come from the clean-checkout run of commit 04065ee (`runs/release_14_summary.txt`,
-`runs/reframe_flat_timing.txt`). Kupa-LEC releases gives those of releases 1.0 to 1.3. Idle power is at the typical
-corner with zero-delay activity, and SRAM timing rests on the kit's Liberty views.
+and the ECO of commit 88457e2's scripts on it, signed off by `signoff run --record` and then at the release bars with
+the benches of commit 51effdf (`runs/lec_core_select_eco.rst`, `runs/signoff.csv`), with bench, coverage and mutant
+figures from those runs. Release 1.4's come from the clean-checkout run of commit 04065ee
+(`runs/release_14_summary.txt`, `runs/reframe_flat_timing.txt`). Kupa-LEC releases gives those of releases 1.0 to
+1.3. Idle power is at the typical corner with zero-delay activity, and SRAM timing rests on the kit's Liberty views.
 
 | Target | Limit | Release 1.5 | Release 1.4 |
 |---|---|---|---|
-| Design commit | | 88457e2 | 04065ee |
-| Sign-off checks, partition, chip | SIGNOFF PASS | partition PASS, 30; chip FAIL, 30 passed and gatesim failed (20 of 24 runs at one random start) | release bars 30, 31 |
+| Design commit | | 88457e2 (layout), 51effdf (benches) | 04065ee |
+| Sign-off checks, partition, chip | SIGNOFF PASS | release bars 31, 32 | release bars 30, 31 |
 | Channels, bit-exact with the model | 32 of 1024 taps | met, 12 runs, `select_reset` included | met |
 | SPI transaction in flight at a chip reset's release | no effect | 88 of 88 points of `select_reset` pass | 13 of 88 fail (its `lec_spi` in release 1.5's bench) |
 | Longest pass x channels | at most 10,880 cycles | 317 x 32 | 317 x 32 |
@@ -43,7 +43,7 @@ corner with zero-delay activity, and SRAM timing rests on the kit's Liberty view
 | Setup, shift, partition, chip, flat | 0 ns | +0.87, +1.15, +1.11 ns | +0.87, +1.15, +1.10 ns |
 | Hold, partition, chip | 0 ns | +0.030, +3.05 ns | +0.030, +2.95 ns |
 | CLK insertion, skew, TCLK at chain ends | 3.5, 0.6, 4.0 ns | 3.33, 0.29, 3.828 ns | 3.33, 0.29, 3.829 ns |
-| Idle power of full load | 15% | not run | 7.7% |
+| Idle power of full load | 15% | 7.7% | 7.7% |
 | IR drop; current density of the limit | 2%, 1%; LEF | 0.037%, 0.087%; 16.3%, 9.6% | 0.037%, 0.087%; 16.3%, 9.6% |
 | DRC, LVS, antenna; base layers | clean; equal to the release before | clean, clean, clean at both levels; equal to 1.4's | clean; equal to 1.3's |
 | Coverage, lines and branches | 90%, 90% | 99.3%, 98.8% | 99.3%, 98.8% |
@@ -103,24 +103,21 @@ holds the table of runs and their records.
 
 ## Closed and open
 
-Kupa-LEC: releases 1.0 to 1.4 are signed off at both levels, release 1.4 by the clean-checkout `make signoff` of
-commit 04065ee at the release bars (`runs/release_14_summary.txt`). This machine rebuilt releases 1.0 to 1.4 from the
-committed files, equal to `signoff/release_checksums.sha256`. Release 1.5 carries the SPI select flag and reads
-REVISION 0x0105. Its partition gives SIGNOFF PASS (30 checks) and its chip fails gate-level simulation, each run with `--record`; every
-own check of release 1.5 passes (scan shift, four-state, utilization, floorplan, spares, wires, base layers, chip
-database, idle power 7.7%, flat timing, IR/EM). The RTL of releases 1.0 to 1.4, their SDC and sign-off configurations' reasons
-stay as signed off; the fault that release 1.5 mends is in the design review (T1). The chip's gate-level runs fail
-from one random start state (Verilator seed 3; of seeds 4 to 9 run again on the revision run, seed 6 fails alike),
-whose first transactions after the first chip reset are misread, while its RTL bench, the partition's gate-level runs and every other start pass. By reasoning, not yet confirmed by a
-run: when that start leaves the select flag at 0, the SCLK side's reset is low from time zero and never falls, so the
-RTL's edge-triggered asynchronous reset never clears the bit counter in simulation; the benches' power-up stimulus
-(spi_cs_n low from time zero) predates the flag, and silicon, whose resets act on their level, is not affected. A
-falling edge of spi_cs_n at power-up in both benches is the next step (`signoff/pending`). Open, each in
-`signoff/pending` or the design review: the release-bar runs of release 1.5 and a clean-checkout `make signoff` that builds it; L2 in
-releases 1.0 to 1.3; release 1.3's 15 rerouted neighbours; R1 (0xFF in the timeslots whose load takes 15 CLK edges
-or more under a CLK held near 200 to 260 ns); 12 cells up to 264.3 um from a spare group after the ECOs; the select
-flag off the scan chains; no early sign-off for the ECO releases; no antenna data for the pad pins; LANES = 3 not
-built.
+Kupa-LEC: releases 1.0 to 1.5 are signed off at both levels. Release 1.4 was signed off by the clean-checkout `make
+signoff` of commit 04065ee at the release bars (`runs/release_14_summary.txt`). This machine rebuilt releases 1.0 to
+1.4 from the committed files, equal to `signoff/release_checksums.sha256`, and release 1.5 on them. Release 1.5
+carries the SPI select flag and reads REVISION 0x0105. Its partition and chip give SIGNOFF PASS at the release bars
+(31 and 32 checks), after `--record` runs, and every own check of release 1.5 passes (scan shift, four-state,
+utilization, floorplan, spares, wires, base layers, chip database, idle power 7.7%, flat timing, IR/EM). The first
+chip run failed gate-level simulation from one random start state, because a simulator acts on an asynchronous reset
+at its edge only and the select flag gates the SCLK side's reset. The benches now start with two `rst_n` pulses and
+a `spi_cs_n` fall before the first chip reset, and the design is unchanged (`runs/lec_core_select_eco.rst`). The RTL
+of releases 1.0 to 1.4, their SDC and sign-off configurations' reasons stay as signed off, and the fault that release
+1.5 mends is in the design review (T1). Open, each in `signoff/pending` or the design review: a clean-checkout `make
+signoff` that builds release 1.5; L2 in releases 1.0 to 1.3; release 1.3's 15 rerouted neighbours; R1 (0xFF in the
+timeslots whose load takes 15 CLK edges or more under a CLK held near 200 to 260 ns); 12 cells up to 264.3 um from a
+spare group after the ECOs; the select flag off the scan chains; no early sign-off for the ECO releases; no antenna
+data for the pad pins; LANES = 3 not built.
 
 Kupa-LEC-64: the specification, RTL (with the select flag), model, bench (bit-exact at 512 taps with the window,
 re-derived overload and select_reset runs), mutants and coverage are in CI, and the RTL is frozen with its outline,
