@@ -133,3 +133,84 @@ Own checks on this build: scan shift, four-state, utilization (52.2%), the floor
 wires, 2.397 mm and 42.0 degrees at most on the 7 x 7 mm frame) pass; the spare check fails (48 of 55 groups
 complete, 4,837 cells beyond 250 um) and its probe fails as it must; flat timing fails on setup and CLK insertion
 (3.803 ns against 3.5) with skew and TCLK met. Idle power and IR/EM were not run on this build.
+
+Repair on the routes, second run
+--------------------------------
+
+Most of the slew misses and the setup miss of this build sat on nets that the repair rounds had split. A gate
+already at its largest size gets a buffer on its net, and that buffer went to the centre of the loads, so the gate
+still drove the long wire. On this die the channel unit's gates reach the lanes over up to 1 mm of wire:
+
+::
+
+  u_chan/_8313_/Y (sg13g2_o21ai_1)   205.1 fF   slew 3.03 ns   2.48 ns to u_chan/eco_2_split_1816230/A
+  slack (VIOLATED)  -1.1747   u_chan/_8412_ to u_chan/d_carry_q_reg
+
+The repair now puts that buffer beside the driver, and beside a macro's output pin when the pin is over its
+capacitance limit (the SRAMs' ``A_DOUT``, 64 fF), which the old round skipped. A closing round with the resizer's own
+repair still ended with more misses than it began with (8 to 12), since the resizer judges the nets it changes by
+placement estimates. The closing rounds are therefore followed by a targeted round (``flow/lec_core64/fix.tcl``) that
+splits and upsizes on the extracted values alone and gives each hold miss a delay cell at its pin. All rounds ran
+again from the same routed database at 7 threads.
+
+.. list-table:: Repair rounds, misses counted at the start of each round
+   :header-rows: 1
+
+   * - Round
+     - This build's first run
+     - Second run
+   * - 1 (func)
+     - 284, setup -2.63 ns
+     - 284, then 85 nets split at their drivers (37 of them SRAM outputs) and 28 drivers upsized
+   * - 2 (shift)
+     - 114, setup -1.17 ns in func
+     - 16, setup +0.87 ns in shift
+   * - closing 3 and 4 (func)
+     - 108 and 126, round 2 kept
+     - 8 and 12, round 2 kept, setup +0.32 ns and hold -0.05 ns
+   * - targeted
+     -
+     - 8, then 2 nets split at their drivers and 4 delay cells on SRAM data inputs
+
+A sign-off run of the closing rounds' database alone gave setup met, hold -0.048 ns at three SRAM inputs
+(``u_state.u_sram.u_macro/A_DIN[2]`` from ``u_chan/port_addr_q[2]_reg``, whose path had lost a slow split buffer)
+and four pins over the slew limit (2.589 ns against 2.507). The targeted round mends both:
+
+::
+
+  flow: u_state.u_sram.u_macro/A_DIN[2], hold -0.048 ns and setup 6.005 ns, gets sg13g2_dlygate4sd1_1
+  flow: 4 delay cells for hold
+  SIGNOFF PASS lec_core64: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+.. list-table:: lec_core64 sign-off, slow corner unless named
+   :header-rows: 1
+
+   * - Figure
+     - First run of this build
+     - Second run
+   * - verdict
+     - FAIL, 23 passed
+     - SIGNOFF PASS, 28 checks
+   * - setup WNS
+     - -1.175 ns, 7 endpoints
+     - +0.328 ns
+   * - hold WNS
+     - +0.011 ns
+     - +0.029 ns
+   * - slew, capacitance misses
+     - 86, 13
+     - 0, 0
+   * - wire length, power
+     - 3.110 m, 16.36 mW
+     - 3.103 m, 16.32 mW
+
+The partition mutants' survivors are the same six (12, 24, 92, 94, 96 and 104).
+
+The chip was built again around the new abstract (bond check: 56 wires, 2.397 mm and 42.0 degrees at most). Its
+``--record`` run passed 26 checks, among them slack, electrical, clocks, crossings, IR, bench, gate-level simulation
+(24 of 24 runs) and mutants (survivors 15, 33 and 97, as in the function run); DRC's extra rules and LVS were still
+running when this record was written. Own checks on this build: utilization 52.2%, the floorplan check, scan shift
+and four-state pass; idle power is 13.3% of full load against 15%; IR/EM passes (drop 0.026% in the partition and
+0.047% in the chip from the pads at full load); flat timing meets setup (+0.328 ns), hold (+0.029 ns), skew
+(0.503 ns) and TCLK, and fails CLK insertion (3.780 ns against 3.5); the spare check fails as before (48 of 55 groups
+complete, 4,824 cells beyond 250 um) and its probe fails as it must.

@@ -211,18 +211,18 @@ lec_core-spares,timed_endpoints,22299
 lec_core-spares,wire_length_um,3.43043e+06
 lec_core64,bench_channel_cycles,189
 lec_core64,bench_channels,32
-lec_core64,bench_idle_end_ns,511666
-lec_core64,bench_idle_start_ns,11666
-lec_core64,cell_area_um2,881762
+lec_core64,bench_idle_end_ns,513131
+lec_core64,bench_idle_start_ns,13131
+lec_core64,cell_area_um2,881700
 lec_core64,core_area_um2,4.02817e+06
 lec_core64,die_area_um2,4.02877e+06
 lec_core64,excepted_endpoints,352
 lec_core64,exceptions,23
-lec_core64,hold_slack_ns,0.011782
+lec_core64,hold_slack_ns,0.029274
 lec_core64,max_delays_ns,11
 lec_core64,period_ns,11.0973
-lec_core64,power_mw,16.3581
-lec_core64,setup_slack_ns,-1.17471
+lec_core64,power_mw,16.3242
+lec_core64,setup_slack_ns,0.327913
 lec_core64,synth_cells,48009
 lec_core64,timed_endpoints,22222
-lec_core64,wire_length_um,3.10972e+06
+lec_core64,wire_length_um,3.10296e+06

@@ -51,29 +51,29 @@ figures from those runs. Release 1.4's come from the clean-checkout run of commi
 
 ## Kupa-LEC-64: build at the frozen outline
 
-The figures of the build at the frozen outline come from one build of commit 88457e2's flow with one closing round
-and the SPI select flag in the RTL, signed off by `signoff run --record` on both levels
-(`runs/lec_core64_select_pass.rst`, `runs/signoff.csv`), and bench, coverage and mutant figures from the function
-run on the same RTL. Those of the first full pass come from one build of commit 80e2b87's flow at a 1,976.94 um
-side (`runs/lec_core64_first_pass.rst`). Own checks that were not run on the new build say so.
+The figures of the build at the frozen outline come from one build of commit bd93f93's flow at 7 threads with one
+closing round and a targeted round, with the SPI select flag in the RTL, signed off by `signoff run --record` on
+both levels (`runs/lec_core64_select_pass.rst`, `runs/signoff.csv`), with bench, coverage and mutant figures from
+those runs. Those of the first full pass come from one build of commit 80e2b87's flow at a 1,976.94 um side
+(`runs/lec_core64_first_pass.rst`).
 
 | Target | Limit | Build at the frozen outline | First pass |
 |---|---|---|---|
-| Sign-off checks, partition, chip | SIGNOFF PASS | FAIL, 23 passed (slack and electrical open; sdc, run before the select clock's limits were given, and three stale pending rows failed); chip: 20 checks passed, among them slack, electrical, clocks, sdc and crossings, and the run was stopped in DRC's extra rules after 50 minutes to give its memory to release 1.5's chip run, so DRC, LVS, IR, gatesim, mutants and the record were not judged | FAIL, 24 passed; chip: 26 passed and LVS failed |
+| Sign-off checks, partition, chip | SIGNOFF PASS | partition PASS, 28; chip: 26 checks passed (slack, electrical, IR, gatesim and mutants among them), DRC and LVS not yet ended at this commit | FAIL, 24 passed; chip: 26 passed and LVS failed |
 | Channels, bit-exact with the model | 32 of 512 taps | met, 12 runs, `select_reset` included | met, 12 runs |
 | Longest pass x channels | at most 6,784 cycles | 189 x 32 | 189 x 32 |
-| Cells synthesized, placed | planned 48,000 | 48,009, 56,859 | 48,320, 57,411 |
+| Cells synthesized, placed | planned 48,000 | 48,009, 56,858 | 48,320, 57,411 |
 | Utilization | 53% +- 3 | 52.2% | 56.2% |
 | Partition side, die | frozen at RTL freeze | 2,007.18 um, 2,848 um | 1,976.94 um, 2,817 um |
-| Setup and hold, partition | 0 ns | -1.175 ns (7 endpoints), +0.011 ns | -1.767 ns (14 endpoints), -0.015 ns (2) |
-| Slew, capacitance, clock slew | Liberty, 150 ps | 86 and 13 pins over, clock slew met (102.8 ps) | 89, 32 and 15 pins over |
+| Setup and hold, partition | 0 ns | +0.328 ns, +0.029 ns | -1.767 ns (14 endpoints), -0.015 ns (2) |
+| Slew, capacitance, clock slew | Liberty, 150 ps | met, met, 102.1 ps | 89, 32 and 15 pins over |
 | DRC, LVS of the partition | clean | clean, clean | 10 markers, clean |
 | Bond wires on the 7 x 7 mm QFN | 3.0 mm, 45 degrees | 2.397 mm, 42.0 degrees | 2.417 mm, 42.0 degrees |
-| Idle power of full load, after the tree and signed off | 13% trigger, 15% | not run | 12.2% (estimate), 12.6% |
+| Idle power of full load, after the tree and signed off | 13% trigger, 15% | 13.3% signed off, after the tree not run | 12.2% (estimate), 12.6% |
 | Scan shift, four-state | every bit, no X | pass, pass | pass, pass |
-| Spare groups | every cell within 250 um | 4,837 cells beyond, 531.3 um at most; 48 of 55 groups complete | 899 cells beyond, 472.5 um at most |
-| Flat timing through the pads: CLK insertion, skew | 3.5, 0.6 ns | 3.803, 0.518 ns; setup -1.175 ns, TCLK met | 4.757, 1.268 ns |
-| IR drop, partition and chip | 2%, 1% | 0.026%, not run | 0.042%, 0.056% |
+| Spare groups | every cell within 250 um | 4,824 cells beyond, 531.3 um at most; 48 of 55 groups complete | 899 cells beyond, 472.5 um at most |
+| Flat timing through the pads: CLK insertion, skew | 3.5, 0.6 ns | 3.780, 0.503 ns; setup +0.328 ns, hold and TCLK met | 4.757, 1.268 ns |
+| IR drop, partition and chip | 2%, 1% | 0.026%, 0.047% | 0.042%, 0.056% |
 | Coverage, lines and branches | 90%, 90% | 99.3%, 98.8% | 99.3%, 98.8% |
 | Mutants, all and control, chip and partition | 85%, 70% | 93.3%, 95%; 93.3%, 80% | 93.3%, 95% |
 
@@ -121,11 +121,12 @@ data for the pad pins; LANES = 3 not built.
 
 Kupa-LEC-64: the specification, RTL (with the select flag), model, bench (bit-exact at 512 taps with the window,
 re-derived overload and select_reset runs), mutants and coverage are in CI, and the RTL is frozen with its outline,
-pad order and bond order. The build at the frozen outline reached GDS at both levels. Open: the misses of the table
-above, each in `signoff/pending` with its figure (setup -1.175 ns, slew and capacitance, the spare reach, flat
-timing, the chip's LVS, which needs a clean partition), the partition mutants 12, 24, 92, 94, 96 and 104 without a
-proof on rtl64, idle power of this build, and `make signoff` with the derivative's chain beside Kupa-LEC's from a
-clean checkout (D2).
+pad order and bond order. The build at the frozen outline reached GDS at both levels, and its partition gives SIGNOFF
+PASS (28 checks) after the second repair run on the routes (`runs/lec_core64_select_pass.rst`). The chip's `--record` run of this build had passed 26 checks, among them slack, electrical, IR, gate-level
+simulation and mutants, and its DRC and LVS had not ended at this commit. Open,
+each in `signoff/pending` with its figure: the spare reach (4,824 cells beyond 250 um, 7 groups incomplete) and
+flat timing (CLK insertion 3.780 ns against 3.5). Also open: the partition mutants 12, 24, 92, 94, 96 and 104
+without a proof on rtl64, and `make signoff` with the derivative's chain beside Kupa-LEC's from a clean checkout (D2).
 
-Local CI of commit 88457e2 passed in 43 minutes (`make test` 37, floorplan 5, early sign-off under 1) beside the
-sign-off runs of both parts on the same machine, against the aim of 20 minutes.
+Local CI of commit b161f29 passed in 32 minutes (`make test` 26, floorplan 5, early sign-off under 1) beside the
+sign-off runs of Kupa-LEC-64 on the same machine, against the aim of 20 minutes.
