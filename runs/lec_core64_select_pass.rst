@@ -208,8 +208,9 @@ The partition mutants' survivors are the same six (12, 24, 92, 94, 96 and 104).
 
 The chip was built again around the new abstract (bond check: 56 wires, 2.397 mm and 42.0 degrees at most). Its
 ``--record`` run passed 26 checks, among them slack, electrical, clocks, crossings, IR, bench, gate-level simulation
-(24 of 24 runs) and mutants (survivors 15, 33 and 97, as in the function run); DRC's extra rules and LVS were still
-running when this record was written. Own checks on this build: utilization 52.2%, the floorplan check, scan shift
+(24 of 24 runs) and mutants (survivors 15, 33 and 97, as in the function run). It was stopped after 2 hours in DRC, when
+four of the six extra-rule decks had ended with no error and two had not ended, so DRC, LVS and the record were not
+judged. Own checks on this build: utilization 52.2%, the floorplan check, scan shift
 and four-state pass; idle power is 13.3% of full load against 15%; IR/EM passes (drop 0.026% in the partition and
 0.047% in the chip from the pads at full load); flat timing meets setup (+0.328 ns), hold (+0.029 ns), skew
 (0.503 ns) and TCLK, and fails CLK insertion (3.780 ns against 3.5); the spare check fails as before (48 of 55 groups

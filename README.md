@@ -59,7 +59,7 @@ those runs. Those of the first full pass come from one build of commit 80e2b87's
 
 | Target | Limit | Build at the frozen outline | First pass |
 |---|---|---|---|
-| Sign-off checks, partition, chip | SIGNOFF PASS | partition PASS, 28; chip: 26 checks passed (slack, electrical, IR, gatesim and mutants among them), DRC and LVS not yet ended at this commit | FAIL, 24 passed; chip: 26 passed and LVS failed |
+| Sign-off checks, partition, chip | SIGNOFF PASS | partition PASS, 28; chip: 26 checks passed (slack, electrical, IR, gatesim and mutants among them), and the run was stopped after 2 hours in DRC, with two extra-rule decks unfinished, so DRC, LVS and the record were not judged | FAIL, 24 passed; chip: 26 passed and LVS failed |
 | Channels, bit-exact with the model | 32 of 512 taps | met, 12 runs, `select_reset` included | met, 12 runs |
 | Longest pass x channels | at most 6,784 cycles | 189 x 32 | 189 x 32 |
 | Cells synthesized, placed | planned 48,000 | 48,009, 56,858 | 48,320, 57,411 |
@@ -121,12 +121,14 @@ data for the pad pins; LANES = 3 not built.
 
 Kupa-LEC-64: the specification, RTL (with the select flag), model, bench (bit-exact at 512 taps with the window,
 re-derived overload and select_reset runs), mutants and coverage are in CI, and the RTL is frozen with its outline,
-pad order and bond order. The build at the frozen outline reached GDS at both levels, and its partition gives SIGNOFF
-PASS (28 checks) after the second repair run on the routes (`runs/lec_core64_select_pass.rst`). The chip's `--record` run of this build had passed 26 checks, among them slack, electrical, IR, gate-level
-simulation and mutants, and its DRC and LVS had not ended at this commit. Open,
-each in `signoff/pending` with its figure: the spare reach (4,824 cells beyond 250 um, 7 groups incomplete) and
-flat timing (CLK insertion 3.780 ns against 3.5). Also open: the partition mutants 12, 24, 92, 94, 96 and 104
-without a proof on rtl64, and `make signoff` with the derivative's chain beside Kupa-LEC's from a clean checkout (D2).
+pad order and bond order. The build at the frozen outline reached GDS at both levels, and its partition gives
+SIGNOFF PASS (28 checks) after the second repair run on the routes (`runs/lec_core64_select_pass.rst`). The chip's
+`--record` run of this build passed 26 checks, among them slack, electrical, IR, gate-level simulation and mutants,
+and was stopped after 2 hours in DRC, with two extra-rule decks unfinished, so its DRC, LVS and record were not
+judged. Open, each in `signoff/pending` with its figure: the spare reach (4,824 cells beyond 250 um, 7 groups
+incomplete) and flat timing (CLK insertion 3.780 ns against 3.5). Also open: the partition mutants 12, 24, 92, 94,
+96 and 104 without a proof on rtl64, and `make signoff` with the derivative's chain beside Kupa-LEC's from a clean
+checkout (D2).
 
 Local CI of commit b161f29 passed in 32 minutes (`make test` 26, floorplan 5, early sign-off under 1) beside the
 sign-off runs of Kupa-LEC-64 on the same machine, against the aim of 20 minutes.
