@@ -208,9 +208,39 @@ The partition mutants' survivors are the same six (12, 24, 92, 94, 96 and 104).
 
 The chip was built again around the new abstract (bond check: 56 wires, 2.397 mm and 42.0 degrees at most). Its
 ``--record`` run passed 26 checks, among them slack, electrical, clocks, crossings, IR, bench, gate-level simulation
-(24 of 24 runs) and mutants (survivors 15, 33 and 97, as in the function run). It was stopped after 2 hours in DRC, when
-four of the six extra-rule decks had ended with no error and two had not ended, so DRC, LVS and the record were not
-judged. Own checks on this build: utilization 52.2%, the floorplan check, scan shift
+(24 of 24 runs) and mutants (survivors 15, 33 and 97, as in the function run). It was stopped after 2 hours in DRC,
+beside other runs, when four of the six extra-rule decks had ended with no error and two had not ended. A second
+``--record`` run of the same databases, alone on the machine at 8 jobs, gave SIGNOFF PASS in 40 minutes:
+
+::
+
+  PASS  lvs          24 of 24 items passed, 1618 s
+  PASS  mutants      2 of 2 items passed, 2132 s
+  PASS  drc          3 of 3 items passed, 2394 s
+  SIGNOFF PASS kupa_lec64: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table:: kupa_lec64 sign-off (second ``--record`` run)
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - setup, worst mode and corner
+     - +1.194 ns (shift, slow, ``spi_miso``)
+   * - hold, worst mode and corner
+     - +2.913 ns (func, fast, ``spi_cs_n``)
+   * - slew, capacitance, fanout
+     - 0 pins over
+   * - DRC, LVS, antenna
+     - 863 rules and density clean, 291 instances and 60 nets equal, 0 nets
+   * - IR drop, VDD and VSS
+     - 0.047%, 0.045%
+   * - power on the workload run, typical corner
+     - 16.45 mW
+   * - gate-level simulation, mutants
+     - 24 of 24 runs; 28 of 30 and 19 of 20 caught, survivors 15, 33 and 97
+
+The chip's DRC counts the partition as a black box, judged by the partition's own run, and leaves out the 828
+markers where a bond pad meets its I/O cell. Own checks on this build: utilization 52.2%, the floorplan check, scan shift
 and four-state pass; idle power is 13.3% of full load against 15%; IR/EM passes (drop 0.026% in the partition and
 0.047% in the chip from the pads at full load); flat timing meets setup (+0.328 ns), hold (+0.029 ns), skew
 (0.503 ns) and TCLK, and fails CLK insertion (3.780 ns against 3.5); the spare check fails as before (48 of 55 groups

@@ -341,3 +341,22 @@ uncertainty alone. Area is the standard-cell area in um2.
      - 0
      - 10 (partition)
      - 889,426
+   * - build/lec_core_select (release 1.5 ECO)
+     - 88457e2 (layout), 51effdf (benches)
+     - routed by metal alone on release 1.4; lec_core-select and kupa_lec-select SIGNOFF PASS with ``--record``
+       and at the release bars (31, 32)
+     - +0.001 (clk)
+     - 0.00
+     - 0.030
+     - 0
+     - 0
+     - 886,278
+   * - build/lec_core64, pinwheel at the frozen outline, second repair run
+     - bd93f93, one closing round and a targeted round
+     - GDS; lec_core64 and kupa_lec64 SIGNOFF PASS with ``--record`` (28, 30)
+     - +0.328 (clk)
+     - 0.00
+     - 0.029
+     - 0
+     - 0
+     - 881,700

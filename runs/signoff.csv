@@ -107,6 +107,24 @@ kupa_lec-spares,setup_slack_ns,1.14984
 kupa_lec-spares,synth_cells,28
 kupa_lec-spares,timed_endpoints,37
 kupa_lec-spares,wire_length_um,6832.7
+kupa_lec64,bench_channel_cycles,189
+kupa_lec64,bench_channels,32
+kupa_lec64,bench_idle_end_ns,513131
+kupa_lec64,bench_idle_start_ns,13131
+kupa_lec64,cell_area_um2,0
+kupa_lec64,core_area_um2,4.02877e+06
+kupa_lec64,die_area_um2,8.1111e+06
+kupa_lec64,excepted_endpoints,18
+kupa_lec64,exceptions,14
+kupa_lec64,frame_cycles,6048
+kupa_lec64,hold_slack_ns,2.91296
+kupa_lec64,max_delays_ns,11
+kupa_lec64,period_ns,11.0973
+kupa_lec64,power_mw,16.4464
+kupa_lec64,setup_slack_ns,1.19422
+kupa_lec64,synth_cells,28
+kupa_lec64,timed_endpoints,37
+kupa_lec64,wire_length_um,12007.7
 lec_core,bench_channel_cycles,317
 lec_core,bench_channels,32
 lec_core,bench_idle_end_ns,511666

@@ -11,8 +11,9 @@ slave's reset at the first falling edge of `spi_cs_n` after a chip reset, so tha
 Kupa-LEC-64 is the family's second part: release 1.5's function (the SPI select flag included), ports, registers and
 board timing with a 512-tap (64 ms) filter, eight 1024x64 SRAMs, a smaller die and a 7 x 7 mm QFN. Its RTL
 (`rtl64/`) is release 1.5's with the tail length as the parameter `TAPS`, and its specification is
-`doc/lec64_specification.rst`. Its REVISION reads 0x0100, since no earlier build of it was released. It has been
-built at its frozen outline and is not signed off.
+`doc/lec64_specification.rst`. Its REVISION reads 0x0100, since no earlier build of it was released. Its build at
+the frozen outline gives SIGNOFF PASS with `--record` at both levels, and two of its own checks (the spare reach and
+CLK insertion) still fail, so it is not released.
 
 ![lec_core64, build with the select flag](runs/lec_core64_layout.png)
 
@@ -59,7 +60,7 @@ those runs. Those of the first full pass come from one build of commit 80e2b87's
 
 | Target | Limit | Build at the frozen outline | First pass |
 |---|---|---|---|
-| Sign-off checks, partition, chip | SIGNOFF PASS | partition PASS, 28; chip: 26 checks passed (slack, electrical, IR, gatesim and mutants among them), and the run was stopped after 2 hours in DRC, with two extra-rule decks unfinished, so DRC, LVS and the record were not judged | FAIL, 24 passed; chip: 26 passed and LVS failed |
+| Sign-off checks, partition, chip | SIGNOFF PASS | PASS, 28; PASS, 30 (`--record`) | FAIL, 24 passed; chip: 26 passed and LVS failed |
 | Channels, bit-exact with the model | 32 of 512 taps | met, 12 runs, `select_reset` included | met, 12 runs |
 | Longest pass x channels | at most 6,784 cycles | 189 x 32 | 189 x 32 |
 | Cells synthesized, placed | planned 48,000 | 48,009, 56,858 | 48,320, 57,411 |
@@ -67,7 +68,7 @@ those runs. Those of the first full pass come from one build of commit 80e2b87's
 | Partition side, die | frozen at RTL freeze | 2,007.18 um, 2,848 um | 1,976.94 um, 2,817 um |
 | Setup and hold, partition | 0 ns | +0.328 ns, +0.029 ns | -1.767 ns (14 endpoints), -0.015 ns (2) |
 | Slew, capacitance, clock slew | Liberty, 150 ps | met, met, 102.1 ps | 89, 32 and 15 pins over |
-| DRC, LVS of the partition | clean | clean, clean | 10 markers, clean |
+| DRC, LVS, partition and chip | clean | clean, clean at both levels | 10 markers, clean; chip LVS failed |
 | Bond wires on the 7 x 7 mm QFN | 3.0 mm, 45 degrees | 2.397 mm, 42.0 degrees | 2.417 mm, 42.0 degrees |
 | Idle power of full load, after the tree and signed off | 13% trigger, 15% | 13.3% signed off, after the tree not run | 12.2% (estimate), 12.6% |
 | Scan shift, four-state | every bit, no X | pass, pass | pass, pass |
@@ -121,14 +122,12 @@ data for the pad pins; LANES = 3 not built.
 
 Kupa-LEC-64: the specification, RTL (with the select flag), model, bench (bit-exact at 512 taps with the window,
 re-derived overload and select_reset runs), mutants and coverage are in CI, and the RTL is frozen with its outline,
-pad order and bond order. The build at the frozen outline reached GDS at both levels, and its partition gives
-SIGNOFF PASS (28 checks) after the second repair run on the routes (`runs/lec_core64_select_pass.rst`). The chip's
-`--record` run of this build passed 26 checks, among them slack, electrical, IR, gate-level simulation and mutants,
-and was stopped after 2 hours in DRC, with two extra-rule decks unfinished, so its DRC, LVS and record were not
-judged. Open, each in `signoff/pending` with its figure: the spare reach (4,824 cells beyond 250 um, 7 groups
-incomplete) and flat timing (CLK insertion 3.780 ns against 3.5). Also open: the partition mutants 12, 24, 92, 94,
-96 and 104 without a proof on rtl64, and `make signoff` with the derivative's chain beside Kupa-LEC's from a clean
-checkout (D2).
+pad order and bond order. The build at the frozen outline reached GDS at both levels. Its partition gives SIGNOFF PASS
+(28 checks) after the second repair run on the routes, and its chip SIGNOFF PASS (30 checks, DRC and LVS clean), both
+with `--record` (`runs/lec_core64_select_pass.rst`). Open, each in `signoff/pending` with its figure: the spare reach
+(4,824 cells beyond 250 um, 7 groups incomplete) and flat timing (CLK insertion 3.780 ns against 3.5). Also open: the
+partition mutants 12, 24, 92, 94, 96 and 104 without a proof on rtl64, and `make signoff` with the derivative's chain
+beside Kupa-LEC's from a clean checkout (D2).
 
 Local CI of commit b161f29 passed in 32 minutes (`make test` 26, floorplan 5, early sign-off under 1) beside the
 sign-off runs of Kupa-LEC-64 on the same machine, against the aim of 20 minutes.
