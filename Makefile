@@ -5,7 +5,8 @@ PYTHON ?= python3
 BUILD := build
 export TMPDIR ?= /tmp
 
-.PHONY: all test test-select test-reframe test-64 sources function-history bench mutants mutant-equiv coverage cases cases-check model-check place floorplan-check chip-synth early ci help
+.PHONY: all test test-select test-select-function test-select-proofs test-reframe test-64 test-64-function \
+  test-64-proofs test-proofs sources function-history bench mutants mutant-equiv coverage cases cases-check model-check place floorplan-check chip-synth early ci help
 
 all: test
 
@@ -36,15 +37,23 @@ model-check:
 # that its bench runs. The earlier releases' benches, mutants and proofs and the full sweeps run in make signoff, each
 # release on its own sources. Each run has a folder of its own, since a run empties its folder.
 SIGNOFF_FUNCTION_JOBS ?= 14
+SELECT_FUNCTION_JOBS ?= $(SIGNOFF_FUNCTION_JOBS)
+LEC64_FUNCTION_JOBS ?= $(SIGNOFF_FUNCTION_JOBS)
 
+# Split the cores by the draws' run times, since Kupa-LEC-64's bench and draw run about a third longer than release
+# 1.5's, and run the proofs, which take one core, beside them
 test: | $(BUILD)
 	$(PYTHON) model/gen_cases.py --out tests/cases --check
-	$(MAKE) --no-print-directory select-src
-	$(MAKE) --no-print-directory -j 2 test-select test-64 SIGNOFF_FUNCTION_JOBS=7
+	$(MAKE) --no-print-directory -j 3 test-select-function test-64-function test-proofs SELECT_FUNCTION_JOBS=6 \
+	  LEC64_FUNCTION_JOBS=8
 
-test-select: | $(BUILD)
-	signoff run signoff/kupa_lec_select.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_FUNCTION_JOBS) \
+test-select: test-select-function test-select-proofs
+
+test-select-function: select-src | $(BUILD)
+	signoff run signoff/kupa_lec_select.toml --only lock,design,bench,mutants,coverage -j $(SELECT_FUNCTION_JOBS) \
 	  --out build/signoff/kupa_lec_select.function
+
+test-select-proofs: select-src | $(BUILD)
 	bash scripts/mutant_equiv.sh 1.5
 
 test-reframe: | $(BUILD)
@@ -53,13 +62,20 @@ test-reframe: | $(BUILD)
 	bash scripts/mutant_equiv.sh 1.4
 
 # Kupa-LEC-64's function: its cases come from release 1.4's patched model at 512 taps
-test-64: | $(BUILD)
-	$(MAKE) --no-print-directory select-src
+test-64: test-64-function test-64-proofs
+
+test-64-function: select-src | $(BUILD)
 	$(PYTHON) build/reframe/src/model/gen_cases.py --taps 512 --out tests/cases/taps512 --check
-	signoff run signoff/kupa_lec64.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_FUNCTION_JOBS) \
+	signoff run signoff/kupa_lec64.toml --only lock,design,bench,mutants,coverage -j $(LEC64_FUNCTION_JOBS) \
 	  --out build/signoff/kupa_lec64.function
+
+test-64-proofs: select-src | $(BUILD)
 	bash scripts/taps_equiv.sh
 	bash scripts/mutant_equiv.sh 64
+
+# Proofs of both parts, one after the other
+test-proofs: test-select-proofs test-64-proofs
+.NOTPARALLEL: test-proofs
 
 # Patched copies of the sources of releases 1.1 to 1.5
 sources: bypass-src spares-src overrun-src reframe-src select-src
@@ -107,6 +123,7 @@ mutant-equiv: | $(BUILD)
 	bash scripts/mutant_equiv.sh 1.4
 	$(MAKE) --no-print-directory select-src
 	bash scripts/mutant_equiv.sh 1.5
+	bash scripts/mutant_equiv.sh 64
 
 include flow/flow.mk
 include flow/floorplan_image.mk

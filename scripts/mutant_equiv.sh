@@ -90,6 +90,13 @@ case $release in
     noise_mutant=33
     line33=742
     line97=402
+    line_start=527
+    line_nlp=532
+    line_seen=536
+    line_read=315
+    line_shift=552
+    nlp_mutant=96
+    read_mutant=104
     ;;
   *)
     echo "mutant_equiv: FAIL, give the release, 1.0, 1.1, 1.2, 1.3, 1.4 or 1.5, or 64 for Kupa-LEC-64"
@@ -174,8 +181,11 @@ make_copies() {
 
 # Build the miter of gold and gate harnesses, expose the invariant signals and write one AIGER per property
 build_miter() {
-  local work=$1 tops=$2 sources=$3 harness=$4 clocking=$5 exposed=$6 invariant=$7
-  local side
+  local work=$1 tops=$2 sources=$3 harness=$4 clocking=$5 exposed=$6 invariant=$7 kept=${8:-}
+  local side signal keep_commands=""
+  for signal in $kept; do
+    keep_commands+="setattr -set keep 1 w:$signal"$'\n'
+  done
   : > "$work/build.ys"
   for side in gold gate; do
     cat >> "$work/build.ys" <<EOF
@@ -184,7 +194,7 @@ read_verilog -formal $work/harness.v
 hierarchy -top proof_top
 proc
 flatten
-opt_clean
+${keep_commands}opt_clean
 rename proof_top $side
 design -stash $side
 EOF
@@ -674,8 +684,8 @@ if [ "$release" = 1.2 ]; then
 fi
 
 # Partition mutants 92, 96 and 104 of release 1.3, all in the channel unit, which release 1.4 keeps as its 92, 95
-# and 103
-if [ "$release" = 1.3 ] || [ "$release" = 1.4 ] || [ "$release" = 1.5 ]; then
+# and 103 and Kupa-LEC-64 draws as 92, 96 and 104
+if [ "$release" = 1.3 ] || [ "$release" = 1.4 ] || [ "$release" = 1.5 ] || [ "$release" = 64 ]; then
   unit_sources="lec_g711.sv lec_channel_unit.sv"
 
   # Mutant 96: nlp_en_q loaded in every idle cycle
@@ -683,7 +693,7 @@ if [ "$release" = 1.3 ] || [ "$release" = 1.4 ] || [ "$release" = 1.5 ]; then
   # only from the start phase on, after the load that pass_start makes.
   nlp_every_idle="${line_start}s/^          if (pass_start) begin\$/          nlp_en_q <= pass_nlp_en;\n&/"
 
-  echo "mutant_equiv: $nlp_mutant, lec_channel_unit.sv:$line_start of release $release, pass_start stuck at 1 for" \
+  echo "mutant_equiv: $nlp_mutant, lec_channel_unit.sv:$line_start of $label, pass_start stuck at 1 for" \
     "nlp_en_q"
   make_copies "$out/m96" lec_channel_unit.sv 1 "$nlp_every_idle" $unit_sources
   build_miter "$out/m96" "--top lec_channel_unit" "$unit_sources" "$harness_channel" async2sync "" \
@@ -704,7 +714,7 @@ if [ "$release" = 1.3 ] || [ "$release" = 1.4 ] || [ "$release" = 1.5 ]; then
   # alone, because the pair of modules needs more cycles than the time limit allows to reach a normal pass.
   seen_invariant="${pass_invariant/'assign bad = trigger ||'/'assign bad = trigger || gold_u_chan_lanes_seen_q ||'}"
 
-  echo "mutant_equiv: 92, lec_channel_unit.sv:$line_start of release $release, pass_start never taken for" \
+  echo "mutant_equiv: 92, lec_channel_unit.sv:$line_start of $label, pass_start never taken for" \
     "lanes_seen_q: the flag is never set, on the sequencer and the channel unit"
   make_copies "$out/m92" lec_channel_unit.sv 0 "" $pass_sources
   build_miter "$out/m92" "--top lec_sequencer --top lec_channel_unit --top lec_clock_gate" "$pass_sources" \
@@ -860,7 +870,7 @@ if [ "$release" = 1.3 ] || [ "$release" = 1.4 ] || [ "$release" = 1.5 ]; then
   assign bad = trigger || !counts_in_range || !same_port || !read_ok || !port_ok || !params_ok || !access_ok
                || !words_ok || !derived_ok;'
 
-  echo "mutant_equiv: $read_mutant, lec_channel_unit.sv:$line_read of release $release, '~port_write_q' stuck at 1 for" \
+  echo "mutant_equiv: $read_mutant, lec_channel_unit.sv:$line_read of $label, '~port_write_q' stuck at 1 for" \
     "read_valid_q"
   make_copies "$out/m104" lec_channel_unit.sv 1 \
     "${line_read}s/read_valid_q <= port_enable_q & ~port_write_q;/read_valid_q <= port_enable_q;/" $unit_sources
@@ -876,11 +886,198 @@ if [ "$release" = 1.3 ] || [ "$release" = 1.4 ] || [ "$release" = 1.5 ]; then
   check "$out/m104_stuck" counterexample
 fi
 
-# Partition mutant 12 of releases 1.4 and 1.5: REVISION bit 4 stuck at 0
-# REVISION 0x0104 or 0x0105 takes bit 4 from its tie-low cell, so the mutant changes nothing. The self-test sticks
-# bit 2, which both take from its tie-high cell, at 0 and must be refuted.
-if [ "$release" = 1.4 ] || [ "$release" = 1.5 ]; then
-  revision=$(sed -n "s/^ *localparam logic \[15:0\] REVISION *= *16'h\([0-9A-Fa-f]*\);.*/\1/p" "$rtl/lec_regs.sv")
+# Partition mutant 94 of Kupa-LEC-64: hist_shift_now's run-index bound stuck at 1
+# The mutant adds history shifts at run index 131, 135 and 139. The first moves the window on the edge that takes the
+# last tap's samples (index 131) into stage 1, and the shifts at index 2 and 3 of the next pass refill the window
+# before its first tap. The harness runs the sequencer and one lane behind the lane gate, with the channel unit's
+# outputs, the macro read data and the lane's sample input free, and compares the lane's macro pins, xmax and the
+# sample that it hands on. The four lanes take the same commands.
+# The multiplier stages are left out, because a SAT solver cannot match two copies of a multiplier. Every later
+# stage loads only from the stage before it and is read only under its own valid flag, so the invariants compare
+# both samples of stage 1 whenever it is valid, and the harness keeps xu, whose only readers are the multipliers.
+if [ "$release" = 64 ]; then
+  harness_lane='module proof_top (
+  input          clk, rst_n,
+  input          arrival_next, arrival_valid,
+  input  [4:0]   arrival_slot,
+  input  [7:0]   arrival_rin, arrival_sin,
+  input  [31:0]  chan_enable, chan_alaw, chan_freeze, chan_nlp_en, chan_bypass,
+  input  [15:0]  mu,
+  input          params_valid,
+  input  [7:0]   lane_head,
+  input          unit_pass_done, unit_double_talk, unit_nlp_active, cu_busy,
+  input          access_ready, access_done,
+  input  [7:0]   access_sout, access_rout,
+  input  [15:0]  lane_step,
+  input  [5:0]   lane_shift,
+  input  [7:0]   lane_floor,
+  input  [2:0]   lane_gain_shift,
+  input  [15:0]  sample_in,
+  input  [63:0]  coef_rdata, hist_rdata,
+  output         out_load_next, out_load,
+  output [4:0]   out_slot,
+  output [7:0]   out_sout, out_rout,
+  output         overrun_next, overrun,
+  output [31:0]  chan_initialized,
+  output         status_valid,
+  output [4:0]   status_channel,
+  output         status_double_talk, status_nlp_active, pass_done_next, pass_done,
+  output [8:0]   pass_cycles,
+  output         pass_start, pass_init,
+  output [4:0]   pass_channel,
+  output         pass_alaw, pass_freeze, pass_nlp_en, pass_bypass,
+  output [15:0]  pass_mu,
+  output         lanes_done,
+  output         access_valid, access_store,
+  output [4:0]   access_channel,
+  output [7:0]   access_rin, access_sin,
+  output         chan_clock_enable,
+  output [15:0]  sample_out,
+  output         coef_enable, coef_write,
+  output [9:0]   coef_addr,
+  output [63:0]  coef_wmask,
+  output         hist_enable, hist_write,
+  output [9:0]   hist_addr,
+  output [63:0]  hist_wdata, hist_wmask,
+  output [14:0]  xmax
+);
+  reg started = 1'"'"'b0;
+  always @($global_clock) started <= 1'"'"'b1;
+  wire clk_root = clk & started;
+
+  wire        lane_init, command_coef_enable, command_coef_write;
+  wire        command_hist_enable, command_hist_write, hist_shift, hist_first;
+  wire        tap_valid, tap_first, tap_last;
+  wire [1:0]  hist_offset, tap_phase;
+  wire [9:0]  command_coef_addr, command_hist_addr;
+  wire        lane_clock_enable, clk_lane;
+  wire [63:0] coef_wdata;
+  wire [39:0] acc_y;
+  wire [30:0] acc_d;
+  wire [14:0] wmax;
+
+  lec_clock_gate u_gate_lane (.clk(clk_root), .enable(lane_clock_enable), .test_enable(1'"'"'b0),
+                              .gated_clk(clk_lane));
+
+  lec_sequencer u_seq (
+    .clk(clk_root), .rst_n(rst_n), .scan_en(1'"'"'b0),
+    .arrival_next(arrival_next), .arrival_valid(arrival_valid), .arrival_slot(arrival_slot),
+    .arrival_rin(arrival_rin), .arrival_sin(arrival_sin),
+    .out_load_next(out_load_next), .out_load(out_load), .out_slot(out_slot), .out_sout(out_sout),
+    .out_rout(out_rout),
+    .chan_enable(chan_enable), .chan_alaw(chan_alaw), .chan_freeze(chan_freeze), .chan_nlp_en(chan_nlp_en),
+    .chan_bypass(chan_bypass),
+    .mu(mu), .overrun_next(overrun_next), .overrun(overrun), .chan_initialized(chan_initialized),
+    .status_valid(status_valid), .status_channel(status_channel), .status_double_talk(status_double_talk),
+    .status_nlp_active(status_nlp_active), .pass_done_next(pass_done_next), .pass_done(pass_done),
+    .pass_cycles(pass_cycles),
+    .pass_start(pass_start), .pass_init(pass_init), .pass_channel(pass_channel), .pass_alaw(pass_alaw),
+    .pass_freeze(pass_freeze), .pass_nlp_en(pass_nlp_en), .pass_bypass(pass_bypass), .pass_mu(pass_mu),
+    .params_valid(params_valid),
+    .lane_head(lane_head), .lanes_done(lanes_done), .unit_pass_done(unit_pass_done),
+    .unit_double_talk(unit_double_talk), .unit_nlp_active(unit_nlp_active), .cu_busy(cu_busy),
+    .access_valid(access_valid), .access_store(access_store), .access_channel(access_channel),
+    .access_rin(access_rin), .access_sin(access_sin), .access_ready(access_ready), .access_done(access_done),
+    .access_sout(access_sout), .access_rout(access_rout),
+    .lane_init(lane_init), .coef_enable(command_coef_enable), .coef_write(command_coef_write),
+    .coef_addr(command_coef_addr),
+    .hist_enable(command_hist_enable), .hist_write(command_hist_write), .hist_addr(command_hist_addr),
+    .hist_offset(hist_offset), .hist_shift(hist_shift), .hist_first(hist_first), .tap_valid(tap_valid),
+    .tap_phase(tap_phase), .tap_first(tap_first), .tap_last(tap_last),
+    .lane_clock_enable(lane_clock_enable), .chan_clock_enable(chan_clock_enable)
+  );
+
+  lec_lane u_lane (
+    .clk(clk_lane), .rst_n(rst_n),
+    .step(lane_step), .shift(lane_shift), .gain_floor(lane_floor), .gain_shift(lane_gain_shift),
+    .sample_in(sample_in), .sample_out(sample_out),
+    .cmd_init(lane_init), .cmd_coef_enable(command_coef_enable), .cmd_coef_write(command_coef_write),
+    .cmd_coef_addr(command_coef_addr), .cmd_hist_enable(command_hist_enable), .cmd_hist_write(command_hist_write),
+    .cmd_hist_addr(command_hist_addr), .cmd_hist_offset(hist_offset), .cmd_hist_shift(hist_shift),
+    .cmd_hist_first(hist_first), .cmd_tap_valid(tap_valid), .cmd_tap_phase(tap_phase), .cmd_tap_first(tap_first),
+    .cmd_tap_last(tap_last),
+    .coef_enable(coef_enable), .coef_write(coef_write), .coef_addr(coef_addr), .coef_wdata(coef_wdata),
+    .coef_wmask(coef_wmask), .coef_rdata(coef_rdata),
+    .hist_enable(hist_enable), .hist_write(hist_write), .hist_addr(hist_addr), .hist_wdata(hist_wdata),
+    .hist_wmask(hist_wmask), .hist_rdata(hist_rdata),
+    .acc_y(acc_y), .acc_d(acc_d), .wmax(wmax), .xmax(xmax)
+  );
+endmodule'
+  lane_exposed="u_seq.pass_state u_seq.run_count u_seq.lane_clock_enable u_seq.hist_shift u_seq.tap_valid
+    u_gate_lane.u_cell.enable_latched u_lane.hist_shift_q u_lane.tap_valid_q u_lane.window_high_q
+    u_lane.window_low_q u_lane.s1_valid_q u_lane.s2_valid_q u_lane.s3_valid_q u_lane.s4_valid_q u_lane.s5_valid_q
+    u_lane.s1_xu_q u_lane.s1_xf_q u_lane.s2_xf_q u_lane.s3_xf_q u_lane.s4_xf_q u_lane.s5_xf_q"
+
+  # The invariants place the sequencer's taps at run counts 5 to 132 and the lane's at 6 to 133, let the shift
+  # commands differ only at the mutant's counts and, in the lane, while its gate is closed after the run, and hold
+  # the window equal from its refill to the last tap. The operands of every valid stage then agree.
+  lane_invariant='  localparam IDLE = 3'"'"'d0, OPEN = 3'"'"'d1, START = 3'"'"'d2, PARAM = 3'"'"'d3, RUN = 3'"'"'d4, FINISH = 3'"'"'d5;
+  localparam ZERO = 3'"'"'d6, ZERO_WAIT = 3'"'"'d7;
+  wire [2:0] state = gold_u_seq_pass_state;
+  wire [8:0] count = gold_u_seq_run_count;
+  wire running = state == RUN;
+
+  wire counts_ok = !running || (count >= 9'"'"'d1 && count <= 9'"'"'d140);
+  wire gate_ok = gold_u_seq_lane_clock_enable == !(state == IDLE || state == FINISH)
+                 && (gold_u_gate_lane_u_cell_enable_latched
+                     || !(state == START || state == PARAM || running || state == ZERO || state == ZERO_WAIT));
+  wire taps_ok = (!gold_u_seq_tap_valid || (running && count >= 9'"'"'d5 && count <= 9'"'"'d132))
+                 && (!gold_u_lane_tap_valid_q || (running && count >= 9'"'"'d6 && count <= 9'"'"'d133));
+
+  wire shifts_ok = (gold_u_seq_hist_shift == gate_u_seq_hist_shift
+                    || (running && (count == 9'"'"'d132 || count == 9'"'"'d136 || count == 9'"'"'d140)))
+                   && (gold_u_lane_hist_shift_q == gate_u_lane_hist_shift_q
+                       || (running && (count == 9'"'"'d133 || count == 9'"'"'d137))
+                       || state == FINISH || state == IDLE || state == OPEN);
+  wire window_ok = (gold_u_lane_window_high_q == gate_u_lane_window_high_q
+                    || !(running && count >= 9'"'"'d5 && count <= 9'"'"'d133))
+                   && (gold_u_lane_window_low_q == gate_u_lane_window_low_q
+                       || !(running && count >= 9'"'"'d6 && count <= 9'"'"'d133));
+
+  wire stages_ok = (!gold_u_lane_s1_valid_q || (gold_u_lane_s1_xu_q == gate_u_lane_s1_xu_q
+                                                && gold_u_lane_s1_xf_q == gate_u_lane_s1_xf_q))
+                   && (!gold_u_lane_s2_valid_q || gold_u_lane_s2_xf_q == gate_u_lane_s2_xf_q)
+                   && (!gold_u_lane_s3_valid_q || gold_u_lane_s3_xf_q == gate_u_lane_s3_xf_q)
+                   && (!gold_u_lane_s4_valid_q || gold_u_lane_s4_xf_q == gate_u_lane_s4_xf_q)
+                   && (!gold_u_lane_s5_valid_q || gold_u_lane_s5_xf_q == gate_u_lane_s5_xf_q);
+
+  assign bad = trigger || !counts_ok || !gate_ok || !taps_ok || !shifts_ok || !window_ok || !stages_ok;'
+  lane_sources="lec_clock_gate.sv lec_sequencer.sv lec_lane.sv"
+  lane_tops="--top lec_sequencer --top lec_lane --top lec_clock_gate"
+  shift_bound="run_index <= 9'(LANE_TAPS - 1)));"
+
+  echo "mutant_equiv: 94, lec_sequencer.sv:$line_shift of $label, 'run_index <= 9'(LANE_TAPS - 1)' stuck at 1 for" \
+    "hist_shift_now, on the sequencer and a lane"
+  make_copies "$out/m94" lec_sequencer.sv 1 "${line_shift}s/$shift_bound/1'b1));/" $lane_sources
+  build_miter "$out/m94" "$lane_tops" "$lane_sources" "$harness_lane" clk2fflogic "$lane_exposed" "$lane_invariant" \
+    u_lane.s1_xu_q
+  check "$out/m94" proved
+
+  echo "mutant_equiv: self-test, 'run_index[1:0] == 2'd3' stuck at 1 on the same line, a shift in every run cycle"
+  make_copies "$out/m94_stuck" lec_sequencer.sv 1 "${line_shift}s/run_index\[1:0\] == 2'd3 \&\& /1'b1 \&\& /" \
+    $lane_sources
+  build_miter "$out/m94_stuck" "$lane_tops" "$lane_sources" "$harness_lane" clk2fflogic "$lane_exposed" \
+    "$lane_invariant" u_lane.s1_xu_q
+  check "$out/m94_stuck" counterexample
+fi
+
+# Partition mutant 12 of releases 1.4 and 1.5 and of Kupa-LEC-64: REVISION bit 4 stuck at 0
+# REVISION 0x0104, 0x0105 or 0x0100 takes bit 4 from its tie-low cell, so the mutant changes nothing. The self-test
+# sticks a bit that the value takes from its tie-high cell at 0 (bit 2 of releases 1.4 and 1.5, bit 8 of
+# Kupa-LEC-64) and must be refuted. Kupa-LEC-64's value is the default of lec_core64's parameter.
+if [ "$release" = 1.4 ] || [ "$release" = 1.5 ] || [ "$release" = 64 ]; then
+  if [ "$release" = 64 ]; then
+    revision=$(sed -n "s/^ *parameter logic \[15:0\] REVISION *= *16'h\([0-9A-Fa-f]*\)[,)]\{0,1\} *\$/\1/p" \
+      "$rtl/lec_core64.sv")
+    high_bit=8
+  else
+    revision=$(sed -n "s/^ *localparam logic \[15:0\] REVISION *= *16'h\([0-9A-Fa-f]*\);.*/\1/p" "$rtl/lec_regs.sv")
+    high_bit=2
+  fi
+  if [ -z "$revision" ] || (( (16#$revision >> 4) & 1 )) || (( ((16#$revision >> high_bit) & 1) == 0 )); then
+    echo "mutant_equiv: FAIL, REVISION '$revision' not found, or bit 4 set or bit $high_bit clear"
+    exit 2
+  fi
   cat >> "$out/cells.sv" <<'EOF'
 
 module sg13g2_tiehi (output logic L_HI);
@@ -891,13 +1088,13 @@ module sg13g2_tielo (output logic L_LO);
   assign L_LO = 1'b0;
 endmodule
 EOF
-  for bit in 4 2; do
+  for bit in 4 $high_bit; do
     work=$out/m12_bit$bit
     stuck="s/^  assign value = (VALUE \& high) | (~VALUE \& low);\$/  assign value = ((VALUE \& high) | (~VALUE \& low)) \& ~(16'h1 << $bit);/"
     if [ "$bit" = 4 ]; then
-      echo "mutant_equiv: 12, lec_revision.sv of release $release, REVISION 0x$revision, bit 4 stuck at 0"
+      echo "mutant_equiv: 12, lec_revision.sv of $label, REVISION 0x$revision, bit 4 stuck at 0"
     else
-      echo "mutant_equiv: self-test, bit 2 stuck at 0"
+      echo "mutant_equiv: self-test, bit $bit stuck at 0"
     fi
     make_copies "$work" lec_revision.sv 1 "$stuck" lec_revision.sv
     cat > "$work/sat.ys" <<EOF
@@ -925,7 +1122,7 @@ EOF
       verdict=undecided
     fi
     echo "  m12_bit$bit: $verdict"
-    if { [ "$bit" = 4 ] && [ "$verdict" != proved ]; } || { [ "$bit" = 2 ] && [ "$verdict" != counterexample ]; }; then
+    if { [ "$bit" = 4 ] && [ "$verdict" != proved ]; } || { [ "$bit" != 4 ] && [ "$verdict" != counterexample ]; }; then
       failures=$((failures + 1))
     fi
   done
@@ -942,6 +1139,9 @@ if [ "$release" = 1.3 ]; then
 fi
 if [ "$release" = 1.4 ] || [ "$release" = 1.5 ]; then
   runs=14
+fi
+if [ "$release" = 64 ]; then
+  runs=16
 fi
 if [ "$failures" -ne 0 ]; then
   echo "mutant_equiv: FAIL, $label, $failures of $runs runs not as expected"

@@ -125,9 +125,10 @@ re-derived overload and select_reset runs), mutants and coverage are in CI, and 
 pad order and bond order. The build at the frozen outline reached GDS at both levels. Its partition gives SIGNOFF PASS
 (28 checks) after the second repair run on the routes, and its chip SIGNOFF PASS (30 checks, DRC and LVS clean), both
 with `--record` (`runs/lec_core64_select_pass.rst`). Open, each in `signoff/pending` with its figure: the spare reach
-(4,824 cells beyond 250 um, 7 groups incomplete) and flat timing (CLK insertion 3.780 ns against 3.5). Also open: the
-partition mutants 12, 24, 92, 94, 96 and 104 without a proof on rtl64, and `make signoff` with the derivative's chain
-beside Kupa-LEC's from a clean checkout (D2).
+(4,824 cells beyond 250 um, 7 groups incomplete) and flat timing (CLK insertion 3.780 ns against 3.5). Also open:
+`make signoff` with the derivative's chain beside Kupa-LEC's from a clean checkout (D2). Of the partition draw's
+survivors, `scripts/mutant_equiv.sh 64` proves 12, 92, 94, 96 and 104 equivalent on rtl64, the proof of 94 without the
+lane's multiplier stages, and 24 is free (`mutants/mutants.csv`).
 
 Local CI of commit b161f29 passed in 32 minutes (`make test` 26, floorplan 5, early sign-off under 1) beside the
 sign-off runs of Kupa-LEC-64 on the same machine, against the aim of 20 minutes.
