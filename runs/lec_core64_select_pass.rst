@@ -245,3 +245,43 @@ and four-state pass; idle power is 13.3% of full load against 15%; IR/EM passes 
 0.047% in the chip from the pads at full load); flat timing meets setup (+0.328 ns), hold (+0.029 ns), skew
 (0.503 ns) and TCLK, and fails CLK insertion (3.780 ns against 3.5); the spare check fails as before (48 of 55 groups
 complete, 4,824 cells beyond 250 um) and its probe fails as it must.
+
+Where CLK insertion goes
+------------------------
+
+The flat timing of both levels was run once more on the same sign-off netlists and parasitics with a path report to
+the latest CLK sink added (a probe, not committed). The capture side of that report gives the clock path at the slow
+corner with the early derate (0.95), 3.367 ns from the package pin; the late derate (1.05) makes it the 3.780 ns of
+the check.
+
+.. list-table:: CLK path to ``g_lane[3].u_lane/acc_y[34]_reg``, slow corner, early derate
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Delay
+   * - package pin and pad cell
+     - ``sg13g2_IOPadIn``
+     - 0.493 ns
+   * - chip wire and the partition's input buffer
+     - ``wire15038`` (``sg13g2_buf_16``)
+     - 0.353 ns
+   * - clock mux, driving 124 fF to a split buffer far from it
+     - ``u_clkmux_clk`` (``sg13g2_mux2_2``)
+     - 0.443 ns
+   * - split buffer and lane clock gate
+     - ``split_0_115041``, ``u_gate_lane``
+     - 0.527 ns
+   * - lane trunk to lane 3
+     - root, repeater, balance buffer (``sg13g2_buf_4``), lane 3 trunk
+     - 0.789 ns
+   * - tree of lane 3, four levels
+     - ``clkbuf_0`` to ``clkbuf_leaf_81``
+     - 0.762 ns
+
+Two stages stand out. The mux, at (946, 1081) um, drives a 124 fF wire with a 0.405 ns slew to its split buffer at
+(741, 1164) um, which stands among the loads and drives back to the lane clock gate beside the mux. This is the fault
+that the repair on the routes mends for data nets by placing the buffer beside its driver.
+The lane trunk carries a balance buffer on the latest lane, so the lanes' trunks are not balanced at their shortest.
+Both are set before the tree is built and need a new clock tree and placement, which the spare reach needs as well,
+so no ECO was made on this build.
