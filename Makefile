@@ -145,7 +145,10 @@ early: flow-place build/kupa_lec/synth.v
 	signoff run signoff/lec_core.toml --early build/lec_core/5_3_scan.odb -j 8 --out build/signoff/lec_core.early
 	signoff run signoff/kupa_lec.toml --early build/kupa_lec/synth.v -j 8 --out build/signoff/kupa_lec.early
 
-ci: test floorplan-check early
+ci:
+	$(MAKE) --no-print-directory test
+	$(MAKE) --no-print-directory -j 2 floorplan-check lec64-check FLOW_THREADS=7
+	$(MAKE) --no-print-directory -j 2 early early-64
 
 # Physical flow of lec_core to GDS and views, and of the chip around it
 lec_core: flow-final

@@ -124,10 +124,12 @@ Each release has its own make targets. ``build/`` holds every result, is best ma
        ``make flat-timing-spares``, ``make flat-timing-overrun``, ``make flat-timing-reframe`` or
        ``make flat-timing-select`` and so on for releases 1.1 to 1.5
    * - ``make ci``
-     - ``make test``, ``make floorplan-check`` and ``make early``, as CI runs them
+     - ``make test``, ``make floorplan-check lec64-check`` and ``make early early-64``, as CI runs them
 
-CI runs ``make test``, then the flow of release 1.0's partition through placement with its checks (``make
-floorplan-check``) and the early sign-off of release 1.0's two levels (``make early``). The sweeps in ``make test``
+CI runs ``make test``, then the flows of release 1.0's partition and of ``lec_core64`` through placement with their
+checks (``make floorplan-check lec64-check``) and the early sign-off of both parts' levels (``make early
+early-64``). ``make test`` runs release 1.5's and Kupa-LEC-64's function checks side by side, with 6 and 8 jobs,
+and the proofs of their equivalent mutants beside them on one core. The sweeps in ``make test``
 take the last bit of each even timeslot, the first bit of each odd one, and the late-load points. Everything else
 runs in ``make signoff``, each check on its own release. Until release 1.4, ``make test`` ran every release's bench,
 mutants and proofs one after another, and CI took about 50 minutes on commit 4bbccdd (``make test`` 45) against an
