@@ -246,6 +246,18 @@ and four-state pass; idle power is 13.3% of full load against 15%; IR/EM passes 
 (0.503 ns) and TCLK, and fails CLK insertion (3.780 ns against 3.5); the spare check fails as before (48 of 55 groups
 complete, 4,824 cells beyond 250 um) and its probe fails as it must.
 
+Both levels were then run at the release bars, the partition first and the chip after it, each alone on the machine
+with 8 jobs, on the same databases:
+
+::
+
+  SIGNOFF PASS lec_core64: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+  SIGNOFF PASS kupa_lec64: 31 passed; not applicable: frozen, rebuilt, faults
+
+The record check compares 19 and 20 figures with the rows of the ``--record`` runs and passes. At the release bars
+the partition's DRC leaves out the kit's extra rules for a design of over 10,000 cells, which its ``--record`` run
+had passed, and neither partition run checks density. The survivors are those of the ``--record`` runs.
+
 Where CLK insertion goes
 ------------------------
 

@@ -353,7 +353,7 @@ uncertainty alone. Area is the standard-cell area in um2.
      - 886,278
    * - build/lec_core64, pinwheel at the frozen outline, second repair run
      - bd93f93, one closing round and a targeted round
-     - GDS; lec_core64 and kupa_lec64 SIGNOFF PASS with ``--record`` (28, 30)
+     - GDS; lec_core64 and kupa_lec64 SIGNOFF PASS with ``--record`` (28, 30) and at the release bars (29, 31)
      - +0.328 (clk)
      - 0.00
      - 0.029

@@ -12,8 +12,8 @@ Kupa-LEC-64 is the family's second part: release 1.5's function (the SPI select 
 board timing with a 512-tap (64 ms) filter, eight 1024x64 SRAMs, a smaller die and a 7 x 7 mm QFN. Its RTL
 (`rtl64/`) is release 1.5's with the tail length as the parameter `TAPS`, and its specification is
 `doc/lec64_specification.rst`. Its REVISION reads 0x0100, since no earlier build of it was released. Its build at
-the frozen outline gives SIGNOFF PASS with `--record` at both levels, and two of its own checks (the spare reach and
-CLK insertion) still fail, so it is not released.
+the frozen outline gives SIGNOFF PASS at the release bars at both levels, and two of its own checks (the spare reach
+and CLK insertion) still fail, so it is not released.
 
 ![lec_core64, build with the select flag](runs/lec_core64_layout.png)
 
@@ -53,14 +53,14 @@ figures from those runs. Release 1.4's come from the clean-checkout run of commi
 ## Kupa-LEC-64: build at the frozen outline
 
 The figures of the build at the frozen outline come from one build of commit bd93f93's flow at 7 threads with one
-closing round and a targeted round, with the SPI select flag in the RTL, signed off by `signoff run --record` on
-both levels (`runs/lec_core64_select_pass.rst`, `runs/signoff.csv`), with bench, coverage and mutant figures from
-those runs. Those of the first full pass come from one build of commit 80e2b87's flow at a 1,976.94 um side
-(`runs/lec_core64_first_pass.rst`).
+closing round and a targeted round, with the SPI select flag in the RTL, signed off by `signoff run --record` and then
+at the release bars on both levels (`runs/lec_core64_select_pass.rst`, `runs/signoff.csv`), with bench, coverage and
+mutant figures from those runs. Those of the first full pass come from one build of commit 80e2b87's flow at a
+1,976.94 um side (`runs/lec_core64_first_pass.rst`).
 
 | Target | Limit | Build at the frozen outline | First pass |
 |---|---|---|---|
-| Sign-off checks, partition, chip | SIGNOFF PASS | PASS, 28; PASS, 30 (`--record`) | FAIL, 24 passed; chip: 26 passed and LVS failed |
+| Sign-off checks, partition, chip | SIGNOFF PASS | release bars 29, 31, after `--record` runs (28, 30) | FAIL, 24 passed; chip: 26 passed and LVS failed |
 | Channels, bit-exact with the model | 32 of 512 taps | met, 12 runs, `select_reset` included | met, 12 runs |
 | Longest pass x channels | at most 6,784 cycles | 189 x 32 | 189 x 32 |
 | Cells synthesized, placed | planned 48,000 | 48,009, 56,858 | 48,320, 57,411 |
@@ -123,12 +123,12 @@ data for the pad pins; LANES = 3 not built.
 Kupa-LEC-64: the specification, RTL (with the select flag), model, bench (bit-exact at 512 taps with the window,
 re-derived overload and select_reset runs), mutants and coverage are in CI, and the RTL is frozen with its outline,
 pad order and bond order. The build at the frozen outline reached GDS at both levels. Its partition gives SIGNOFF PASS
-(28 checks) after the second repair run on the routes, and its chip SIGNOFF PASS (30 checks, DRC and LVS clean), both
-with `--record` (`runs/lec_core64_select_pass.rst`). Open, each in `signoff/pending` with its figure: the spare reach
-(4,824 cells beyond 250 um, 7 groups incomplete) and flat timing (CLK insertion 3.780 ns against 3.5). Also open:
-`make signoff` with the derivative's chain beside Kupa-LEC's from a clean checkout (D2). Of the partition draw's
-survivors, `scripts/mutant_equiv.sh 64` proves 12, 92, 94, 96 and 104 equivalent on rtl64, the proof of 94 without the
-lane's multiplier stages, and 24 is free (`mutants/mutants.csv`).
+after the second repair run on the routes, and its chip SIGNOFF PASS with DRC and LVS clean, both with `--record` (28
+and 30 checks) and then at the release bars (29 and 31 checks, `runs/lec_core64_select_pass.rst`). Open, each in
+`signoff/pending` with its figure: the spare reach (4,824 cells beyond 250 um, 7 groups incomplete) and flat timing
+(CLK insertion 3.780 ns against 3.5). Also open: `make signoff` with the derivative's chain beside Kupa-LEC's from a
+clean checkout (D2). Of the partition draw's survivors, `scripts/mutant_equiv.sh 64` proves 12, 92, 94, 96 and 104
+equivalent on rtl64, the proof of 94 without the lane's multiplier stages, and 24 is free (`mutants/mutants.csv`).
 
 Local CI of commit b161f29 passed in 32 minutes (`make test` 26, floorplan 5, early sign-off under 1) beside the
 sign-off runs of Kupa-LEC-64 on the same machine, against the aim of 20 minutes.
