@@ -130,5 +130,6 @@ and 30 checks) and then at the release bars (29 and 31 checks, `runs/lec_core64_
 clean checkout (D2). Of the partition draw's survivors, `scripts/mutant_equiv.sh 64` proves 12, 92, 94, 96 and 104
 equivalent on rtl64, the proof of 94 without the lane's multiplier stages, and 24 is free (`mutants/mutants.csv`).
 
-Local CI of commit b161f29 passed in 32 minutes (`make test` 26, floorplan 5, early sign-off under 1) beside the
-sign-off runs of Kupa-LEC-64 on the same machine, against the aim of 20 minutes.
+Local CI of commit 41229bb passed in 33 minutes alone on this machine (`make test` 28, floorplan 4, early sign-off
+under 1), against the aim of 20 minutes. Most of `make test` is Kupa-LEC-64's mutant check, in which the sign-off
+builds the mutated model for 10 minutes and runs the unmutated bench for 11 before the mutants' own runs.
