@@ -149,6 +149,7 @@ ci:
 	$(MAKE) --no-print-directory test
 	$(MAKE) --no-print-directory -j 2 floorplan-check lec64-check FLOW_THREADS=7
 	$(MAKE) --no-print-directory -j 2 early early-64
+	$(MAKE) --no-print-directory antenna-probe
 
 # Physical flow of lec_core to GDS and views, and of the chip around it
 lec_core: flow-final

@@ -449,6 +449,12 @@ Kupa-LEC. The east column stands in from the edge where that puts a VDD strap ov
 too thin for cells and is blocked. The south-east notch holds cells, among them the ties, buffers and antenna diodes
 of the SRAM pins on its edges, whose nearest other rows lie over 300 um away.
 
+Before global routing, an antenna diode (``sg13g2_antennanp``) is placed just outside the halo in line with each SRAM
+input pin, and one beside each gate that an SRAM output drives (``flow/lec_core64/macro_diodes.tcl``). The router's
+antenna check counts neither the metal inside a macro nor a driver that only a higher metal joins to the gate, so it
+passes nets that break the rule in the GDS. ``make antenna-64`` checks the GDS with the kit's antenna deck edited to
+count a diode or driver only from the layer that joins it to the gate.
+
 The spare groups (release 1.2's kit of 12 cells and 3 ties) are placed by the flow at global placement. Each next
 group goes to the logic cell farthest from every group so far, until every logic cell lies within 190 um of one,
 which leaves room under the 250 um rule for legalization and later cells. A group within 640 um of the core's edge,

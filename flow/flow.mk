@@ -114,8 +114,8 @@ $(B)/6_2_shift_hold.odb: $(B)/6_2_shift_hold.stamp
 
 # Global route with repair and antennas
 $(B)/7_global_route.stamp: flow-force $(B)/6_2_shift_hold.odb
-	@$(flow_stamp) $@ $(B)/6_2_shift_hold.odb $(flow_level)/route.tcl $(flow_port_diodes) $(flow_common) \
-	  $(flow_sdc)
+	@$(flow_stamp) $@ $(B)/6_2_shift_hold.odb $(flow_level)/route.tcl $(flow_port_diodes) \
+	  $(wildcard $(flow_level)/macro_diodes.tcl) $(flow_common) $(flow_sdc)
 
 $(B)/7_global_route.odb: $(B)/7_global_route.stamp
 	@echo "flow: global route"

@@ -27,3 +27,27 @@ ir-em:
 utilization:
 	UTIL_PLACED=$(CHECKS_CORE)/5_2_detail_place.odb UTIL_FINAL=$(CHECKS_CORE)/final.odb TMPDIR=/tmp \
 	  $(OPENROAD) -exit -no_init -threads 1 scripts/utilization.tcl
+
+# Strict antenna check of the GDS of lec_core release 1.5 and lec_core64
+# The kit's deck, edited at run time, counts a diode or driver only from the layer that joins it to the gate, with
+# the metal inside the SRAMs. A ratio up to 220 stands.
+ANTENNA_THREADS ?= 4
+.PHONY: antenna-select antenna-64 antenna-probe
+antenna-select:
+	TMPDIR=/tmp $(PYTHON_EXE) scripts/antenna_strict.py build/lec_core_select/final.gds lec_core \
+	  --out $(CHECKS_BUILD)/antenna_select --threads $(ANTENNA_THREADS)
+
+antenna-64:
+	TMPDIR=/tmp $(PYTHON_EXE) scripts/antenna_strict.py build/lec_core64/final.gds lec_core64 \
+	  --out $(CHECKS_BUILD)/antenna_64 --threads $(ANTENNA_THREADS)
+
+# The same on a written GDS, where the gate that only Metal3 joins to its driver must fail and the other pass
+antenna-probe:
+	@mkdir -p $(CHECKS_BUILD)
+	TMPDIR=/tmp $(PYTHON_EXE) scripts/antenna_strict.py --probe --out $(CHECKS_BUILD)/antenna_probe --threads 2 \
+	  > $(CHECKS_BUILD)/antenna_probe.log 2>&1; status=$$?; cat $(CHECKS_BUILD)/antenna_probe.log; \
+	  if [[ $$status -ne 0 ]] && grep -q "^antenna_strict: 1 gates marked, 1 over" $(CHECKS_BUILD)/antenna_probe.log && \
+	    grep -q "^antenna_strict: over Ant.b_Metal2 ratio 769.3 in antenna_probe at polygon: (0.435,0;" \
+	      $(CHECKS_BUILD)/antenna_probe.log; then \
+	    echo "antenna-probe: PASS"; else echo "antenna-probe: FAIL the check did not fail on the probe's gate alone"; \
+	    exit 1; fi
