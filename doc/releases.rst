@@ -43,6 +43,9 @@ Each release has its own make targets. ``build/`` holds every result, is best ma
        builds; releases 1.0 to 1.4 compared with the checksums recorded at their release (``make
        release-checksums``); ``signoff`` on both levels of release 1.5 at the release bars, its own checks and the
        full sweeps on releases 1.4 and 1.3; Kupa-LEC-64's chain beside them, with a summary (hours)
+   * - ``make antenna-select``, ``make antenna-64``
+     - the strict antenna check of release 1.5's and Kupa-LEC-64's partition GDS (about 20 minutes each), and ``make
+       antenna-probe`` shows that it fails on a written gate that only Metal3 joins to its driver
    * - ``make signoff-lec_core-run`` and so on
      - ``signoff`` on what is built of one level of one release (``-bypass-`` for release 1.1, ``-spares-`` for 1.2,
        ``-overrun-`` for 1.3, ``-reframe-`` for 1.4, ``-select-`` for 1.5, ``-release`` for the release bars)
@@ -961,6 +964,13 @@ spare flip-flop of ``spare_hub_16`` and its multiplexer, inverters and NOR gates
 partition, and sets REVISION to 0x0105 by one tie swap. Its 15 changed nets and two released neighbours are routed
 with every other net held and spliced in (``runs/lec_core_select_eco.rst``). The bench's ``+test=select_reset`` run
 releases ``rst_n`` at 88 points of a read and a write in flight and fails 13 of them on release 1.4's ``lec_spi``.
+
+Release 1.5 also mends, by metal alone, three SRAM address nets that break the antenna rule in release 1.4's GDS:
+``u_state``'s ``A_ADDR[7]`` and ``A_ADDR[5]`` and ``u_hist[3]``'s ``A_ADDR[6]``, with ratios of 241.7, 228.0 and
+220.2 against 200 in ``scripts/antenna_strict.py``, which counts a diode or driver only from the layer that joins it
+to the gate, with the metal inside the macro. Each takes a spare diode and is routed again with the changed nets,
+and ``A_ADDR[7]`` moves behind the spare buffer of ``spare_hub_12`` to keep its edge within the SRAM's slew limit
+(``runs/antenna_strict.rst``). Releases 1.0 to 1.4 keep those nets as they were signed off.
 
 The figures come from this machine's rebuild of releases 1.0 to 1.4 from the committed files, which ``make
 release-checksums`` found equal to the recorded databases, and from ``make select-lec_core select-chip`` at 8 threads

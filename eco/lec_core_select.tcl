@@ -217,18 +217,16 @@ foreach iterm $transfer_loads {
 }
 rewire [find_inst ${group}_nor2_1] Y $select_rst_n
 
-# Protect test_mode
-# test_mode is routed on the clock layers, and its new wire breaks the antenna rule at a gate that was on the net
-# before, so that gate gets the nearest spare diode whose pin is still tied.
-foreach {name gate} $select(protect) {
-  lassign [[find_inst $gate] getLocation] gate_x gate_y
+# Tie the nearest spare diode whose pin is still tied to net, at x y
+proc protect {net x y label} {
+  global block dbu
   set nearest ""
   set reach 1e30
   foreach inst [$block getInsts] {
     if {![regexp {^spare_.*_diode_0$} [$inst getName]]} continue
     if {[master_of [driver_of [pin_net $inst A]]] ne "sg13g2_tielo"} continue
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    lassign [$inst getLocation] diode_x diode_y
+    set distance [expr {abs($diode_x - $x) + abs($diode_y - $y)}]
     if {$distance < $reach} {
       set reach $distance
       set nearest $inst
@@ -237,8 +235,64 @@ foreach {name gate} $select(protect) {
   if {$nearest eq ""} {
     flow_error "no tied spare diode is left"
   }
-  puts [format "flow: %s's diode %s, %.1f um from %s" $name [$nearest getName] [expr {$reach / double($dbu)}] $gate]
-  rewire $nearest A [find_net $name]
+  puts [format "flow: %s's diode %s, %.1f um from %s" [plain [$net getName]] [$nearest getName] \
+    [expr {$reach / double($dbu)}] $label]
+  rewire $nearest A $net
+}
+
+# Protect test_mode
+# test_mode is routed on the clock layers, and its new wire breaks the antenna rule at a gate that was on the net
+# before, so that gate gets a spare diode.
+foreach {name gate} $select(protect) {
+  protect [find_net $name] {*}[[find_inst $gate] getLocation] $gate
+}
+
+# Buffer and protect the SRAM inputs whose nets are too long for a diode alone
+# The spare diode's branch and the route below Metal4 slow the edge at such a pin past the SRAM's slew limit, so
+# the pin moves to a net of its own, driven by the spare buffer of the nearest group whose buffer and diode are both
+# free, with that diode beside it. The buffer's input then ends the long wire from the driver, so it takes the
+# nearest free diode too.
+foreach {name pin} $select(buffer_pins) {
+  set iterm [[find_inst $name] findITerm $pin]
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  set reach 1e30
+  foreach inst [$block getInsts] {
+    if {![regexp {^(spare_.*)_buf_0$} [$inst getName] -> group]} continue
+    set diode [find_inst ${group}_diode_0]
+    if {[output_net_or_null $inst] ne "NULL" || [master_of [driver_of [pin_net $diode A]]] ne "sg13g2_tielo"} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $reach} {
+      set reach $distance
+      set nearest $group
+    }
+  }
+  if {$nearest eq ""} {
+    flow_error "no group has a free buffer and diode"
+  }
+  set net [$iterm getNet]
+  set sram_net [add_net "[plain [$net getName]]_sram"]
+  puts [format "flow: %s's buffer and diode %s, %.1f um from %s/%s" [plain [$net getName]] $nearest \
+    [expr {$reach / double($dbu)}] [plain $name] $pin]
+  rewire [find_inst ${nearest}_buf_0] A $net
+  rewire [find_inst $name] $pin $sram_net
+  rewire [find_inst ${nearest}_buf_0] X $sram_net
+  rewire [find_inst ${nearest}_diode_0] A $sram_net
+  protect $net {*}[[find_inst ${nearest}_buf_0] getLocation] ${nearest}_buf_0
+}
+
+# Protect the SRAM inputs
+# Release 1.0's routes of these nets break the antenna rule in the GDS, where the metal inside the macro and the
+# higher metal that joins the driver count, and the flow's check_antennas sees neither. Each takes a spare diode at
+# its pin and is routed again below Metal4, where its driver joins it.
+foreach {name pin} $select(protect_pins) {
+  set iterm [[find_inst $name] findITerm $pin]
+  set box [$iterm getBBox]
+  protect [$iterm getNet] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+    [plain $name]/$pin
 }
 
 # Set REVISION by swapping tie cells

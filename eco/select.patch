@@ -407,7 +407,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
     * - frame sync that restarts the count, in any bit period of the frame
       - timeslots 0 and 1 of the new frame can send 0xFF. After a restart in the last bit period of an even timeslot
         or the first bit period of an odd one, timeslot 2 sends 0xFF too.
-@@ -2391,3 +2427,96 @@
+@@ -2391,3 +2427,104 @@
  compares every other net's wires with release 1.3's and stops if any changed. REVISION moves from 0x0103 to 0x0104,
  so bits 0 and 1 move to ``u_bit0_low`` and ``u_bit1_low``, and bit 2 moves to ``u_bit2_high``, whose output was
  open. The frozen check counts these three swaps as cells added and removed.
@@ -502,8 +502,16 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 +new wire takes an existing gate over the antenna rule, so the spare diode of ``spare_V_2`` protects it. Two
 +neighbours are released to the router: a lane net whose Metal2 wire passes a track from the flag's D pin, and one
 +over the diode's tie-low pin. The flag stays off the scan chains, as every spare flip-flop does, so scan capture does
-+not cover it. REVISION moves from 0x0104 to 0x0105, so bit 0 moves from ``u_bit0_low`` to ``u_bit0_high``. The
-+frozen check counts that tie swap as one cell added and one removed, and 17 nets rerouted.
++not cover it. REVISION moves from 0x0104 to 0x0105, so bit 0 moves from ``u_bit0_low`` to ``u_bit0_high``.
++
++Three SRAM address nets of release 1.4 break the antenna rule in the GDS, where the metal inside the macro counts and
++the driver joins the gate only through a higher metal: ``A_ADDR[7]`` and ``A_ADDR[5]`` of ``u_state`` and
++``A_ADDR[6]`` of ``u_hist[3]``. Each takes the spare diode nearest its pin whose pin is still tied, and is routed
++again below Metal4 with the changed nets, so that its driver joins it by Metal3. ``A_ADDR[7]``'s net is about 330 um
++long from a ``sg13g2_buf_1``, and with the diode's branch its edge at the pin exceeds the SRAM's slew limit, so the
++pin moves to a net of its own driven by the spare buffer of ``spare_hub_12``, whose diode it also takes. The
++buffer's input, at the end of the long wire, takes the diode of ``spare_hub_16``. The frozen check counts the tie
++swap as one cell added and one removed, and 24 nets rerouted.
 diff -ruN a/model/lec_model.py b/model/lec_model.py
 --- a/model/lec_model.py	2026-12-27 13:17:54.103059724 +0000
 +++ b/model/lec_model.py	2026-12-27 13:17:54.133408806 +0000

@@ -19,8 +19,9 @@ EDITS = [
 ]
 LIMIT = 200.0
 STANDS = 220.0
-CUMULATIVE = {"Metal1": "m1_ratio", "Metal2": "sum_m1_m2", "Metal3": "sum_m1_m3", "Metal4": "sum_m1_m4",
-              "Metal5": "sum_m1_m5", "TopMetal1": "sum_m1_tm1", "TopMetal2": "sum_m1_tm2"}
+LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+METALS = ["m1_ratio", "m2_ratio", "m3_ratio", "m4_ratio", "m5_ratio", "tm1_ratio", "tm2_ratio"]
+VIAS = ["v1_ratio", "v2_ratio", "v3_ratio", "v4_ratio", "tv1_ratio", "tv2_ratio"]
 
 
 def fail(message):
@@ -115,14 +116,13 @@ def read_report(path):
 
 
 def marker_ratio(category, values):
-    """Cumulative metal ratio that a metal marker reports, or None for any other rule"""
+    """Cumulative ratio of a metal marker, the vias below its layer included, or None for any other rule"""
     layer = re.fullmatch(r"Ant\.[be]_(\w+)", category)
-    if not layer or layer.group(1) not in CUMULATIVE:
+    if not layer or layer.group(1) not in LAYERS:
         return None
-    name = CUMULATIVE[layer.group(1)]
-    if name not in values:
-        fail(f"a {category} marker has no {name}")
-    return values[name]
+    level = LAYERS.index(layer.group(1))
+    names = METALS[:level + 1] + VIAS[:level]
+    return sum(values.get(name, 0.0) for name in names)
 
 
 def main():
@@ -131,6 +131,7 @@ def main():
     parser.add_argument("top", nargs="?")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--reuse", action="store_true", help="judge the report of an earlier run in --out again")
     parser.add_argument("--probe", action="store_true",
                         help="check a written GDS whose gate driven through Metal3 alone must fail")
     args = parser.parse_args()
@@ -149,25 +150,27 @@ def main():
     args.gds = args.gds.resolve()
     deck = write_deck(args.out)
     report = args.out / "antenna.lyrdb"
-    report.unlink(missing_ok=True)
 
     # Run the deck
-    print(f"antenna_strict: {args.gds} ({args.top}) with {deck}, {args.threads} threads", flush=True)
-    start = time.time()
-    with open(args.out / "klayout.log", "w") as log:
-        result = subprocess.run(["klayout", "-b", "-r", str(deck), "-rd", f"input={args.gds}",
-                                 "-rd", f"topcell={args.top}", "-rd", f"report={report}",
-                                 "-rd", f"threads={args.threads}", "-rd", f"log={args.out / 'deck.log'}"],
-                                stdout=log, stderr=subprocess.STDOUT)
-    print(f"antenna_strict: deck ran {time.time() - start:.0f} s, exit {result.returncode}", flush=True)
-    if result.returncode != 0:
-        fail(f"klayout exit {result.returncode}, see {args.out / 'klayout.log'}")
+    if not args.reuse:
+        report.unlink(missing_ok=True)
+        print(f"antenna_strict: {args.gds} ({args.top}) with {deck}, {args.threads} threads", flush=True)
+        start = time.time()
+        with open(args.out / "klayout.log", "w") as log:
+            result = subprocess.run(["klayout", "-b", "-r", str(deck), "-rd", f"input={args.gds}",
+                                     "-rd", f"topcell={args.top}", "-rd", f"report={report}",
+                                     "-rd", f"threads={args.threads}", "-rd", f"log={args.out / 'deck.log'}"],
+                                    stdout=log, stderr=subprocess.STDOUT)
+        print(f"antenna_strict: deck ran {time.time() - start:.0f} s, exit {result.returncode}", flush=True)
+        if result.returncode != 0:
+            fail(f"klayout exit {result.returncode}, see {args.out / 'klayout.log'}")
     if not report.is_file():
         fail(f"no report {report}")
 
     # Judge the markers
     # A gate over the limit is reported at each layer from the first that takes it over, so each gate is listed once,
-    # with its worst metal ratio. A ratio up to 220 stands, and any other rule's marker fails.
+    # with its worst cumulative ratio, the vias below the layer included. A ratio up to 220 stands, and any other
+    # rule's marker fails.
     gates = {}
     for category, cell, polygon, values in read_report(report):
         if not category.startswith("Ant."):

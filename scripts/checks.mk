@@ -47,7 +47,7 @@ antenna-probe:
 	TMPDIR=/tmp $(PYTHON_EXE) scripts/antenna_strict.py --probe --out $(CHECKS_BUILD)/antenna_probe --threads 2 \
 	  > $(CHECKS_BUILD)/antenna_probe.log 2>&1; status=$$?; cat $(CHECKS_BUILD)/antenna_probe.log; \
 	  if [[ $$status -ne 0 ]] && grep -q "^antenna_strict: 1 gates marked, 1 over" $(CHECKS_BUILD)/antenna_probe.log && \
-	    grep -q "^antenna_strict: over Ant.b_Metal2 ratio 769.3 in antenna_probe at polygon: (0.435,0;" \
+	    grep -q "^antenna_strict: over Ant.b_Metal3 ratio 769.9 in antenna_probe at polygon: (0.435,0;" \
 	      $(CHECKS_BUILD)/antenna_probe.log; then \
 	    echo "antenna-probe: PASS"; else echo "antenna-probe: FAIL the check did not fail on the probe's gate alone"; \
 	    exit 1; fi

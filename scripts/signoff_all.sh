@@ -40,7 +40,7 @@ history=$!
 # Build Kupa-LEC-64's partition and chip, and sign off the partition, beside Kupa-LEC's chain
 (step lec64-final; step chip64; step chip64-bond; step signoff-lec_core64-run; step scan-shift-64; step four-state-64;
   step utilization-64 CHECKS64_STAGE=final; step floorplan-check-64 CHECKS64_STAGE=final; step spares-check-64;
-  step spares-check-64-probe; step idle-power-cts-64; step idle-power-64) &
+  step spares-check-64-probe; step idle-power-cts-64; step idle-power-64; step antenna-64) &
 derivative=$!
 
 # Build release 1.0's partition
@@ -88,7 +88,7 @@ step select-chip-unchanged
 step signoff-lec_core_select-release &
 (step scan-shift-select; step four-state-select; step utilization-select; step floorplan-check-select; \
   step select-check; step select-wires; step select-wires-probe; step base-xor-select; step base-xor-probe; \
-  step reframe-sweeps; step frame-restart-case) &
+  step reframe-sweeps; step frame-restart-case; step antenna-probe; step antenna-select) &
 wait
 
 # Sign off release 1.5's chip at the release bars, and check the release across the levels
@@ -109,9 +109,9 @@ names=(sources function-history flow-final chip bypass-lec_core bypass-chip spar
   overrun-chip reframe-lec_core reframe-chip reframe-chip-unchanged release-checksums select-lec_core select-chip
   select-chip-unchanged signoff-lec_core_select-release scan-shift-select four-state-select utilization-select
   floorplan-check-select select-check select-wires select-wires-probe base-xor-select base-xor-probe reframe-sweeps
-  frame-restart-case signoff-kupa_lec_select-release idle-power-select flat-timing-select ir-em-select lec64-final
+  frame-restart-case antenna-probe antenna-select signoff-kupa_lec_select-release idle-power-select flat-timing-select ir-em-select lec64-final
   chip64 chip64-bond signoff-lec_core64-run scan-shift-64 four-state-64 utilization-64 floorplan-check-64
-  spares-check-64 spares-check-64-probe idle-power-cts-64 idle-power-64 signoff-kupa_lec64-run flat-timing-64 ir-em-64)
+  spares-check-64 spares-check-64-probe idle-power-cts-64 idle-power-64 antenna-64 signoff-kupa_lec64-run flat-timing-64 ir-em-64)
 for name in "${names[@]}"; do
   if [[ ! -f $summary/$name.result ]]; then
     echo "$name FAIL no result"

@@ -16,7 +16,7 @@ gds = "$core/final.gds"
 [frozen]
 start = "build/lec_core_reframe/final.odb"
 keep = ["ports", "base_layers", "pins", "pin_order", "outline"]
-reason = "release 1.5 wires the SPI select flag into a spare group beside the SPI unit and moves REVISION bit 0 between its tie cells by Metal1 to Metal5 and their vias alone, so every cell, fill and decap included, keeps its place and master, and the base layers are release 1.4's"
+reason = "release 1.5 wires the SPI select flag into a spare group beside the SPI unit, ties three spare diodes and a spare buffer to SRAM address nets and moves REVISION bit 0 between its tie cells by Metal1 to Metal5 and their vias alone, so every cell, fill and decap included, keeps its place and master, and the base layers are release 1.4's"
 
 # Spare flip-flops beside the SPI unit, as in release 1.2
 [[crossing]]
@@ -28,10 +28,12 @@ reason = "the spare flip-flops of the groups beside the SPI unit are reset by rs
 # Figures stated before the change (specification, "Release 1.5: SPI select flag", section "Layout change")
 # The frozen check holds a tie cell in the netlist only while its output is wired, so the REVISION tie swap counts as
 # one cell added and one removed. The spare cells that take the change were in the netlist already.
-# 17 nets are rerouted: the six new ones (the select edge, clock and flag, the hold term, the old reset inverted and
-# the new reset), spi_cs_n, test_mode and the old reset that they tap, the SCLK leaf that the flip-flop leaves for
-# the multiplexer, the group's three tie nets, the tie net of the spare diode that protects test_mode, REVISION bit
-# 0, and the two neighbours released to the router (eco/select_settings.tcl).
+# 24 nets are rerouted: the seven new ones (the select edge, clock and flag, the hold term, the old reset inverted,
+# the new reset, and u_state's A_ADDR[7] behind its spare buffer), spi_cs_n, test_mode and the old reset that they
+# tap, the SCLK leaf that the flip-flop leaves for the multiplexer, the group's three tie nets, the tie net of the
+# spare diode that protects test_mode, REVISION bit 0, the three SRAM address nets that take spare diodes and those
+# diodes' three tie nets (the diode on the buffer's input is spare_hub_16's, whose tie net is the group's), and the
+# two neighbours released to the router (eco/select_settings.tcl).
 [[goal]]
 figure = "cells_added"
 min = 1
@@ -48,5 +50,5 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 17
-max = 17
+min = 24
+max = 24
