@@ -67,6 +67,35 @@ The marked gates lie inside the macros beside the pins named (``u_state`` at x 0
 ``A_ADDR[5]`` at y 1,197.5 and 1,217.9 um, ``u_hist[3]``'s ``A_ADDR[6]`` at 376.2 um). Each gate's ratio is
 reported at the highest layer that reaches it, one via higher than the layer that took it over.
 
+lec_core64 sign-off
+-------------------
+
+The first ``signoff run signoff/lec_core64.toml --record`` on the build with diodes failed two items that the flow's
+own parasitics had put inside its margins. The targeted round (``flow/lec_core64/fix.tcl``) now splits that SRAM
+output at its pin and gives the scan input's flip-flop a delay cell, and the second run passes:
+
+::
+
+  fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_hist[0].u_sram.u_macro/A_DOUT[5] 64.55 fF (at most 64)
+  fail hold/shift/fast_1p32V_m40C: -0.03098 ns (at least 0), scan_in[2] to u_spi/req_wdata[15]_reg/SCD
+  SIGNOFF PASS lec_core64: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Build before the diodes (commit bd93f93's flow)
+     - Build with the diodes
+   * - setup, hold
+     - +0.328 ns, +0.029 ns
+     - +0.397 ns, +0.019 ns
+   * - cell area
+     - 881,700 um2
+     - 901,891 um2
+   * - utilization, final (``make utilization-64``)
+     - 52.2%
+     - 53.4%
+
 Not run
 -------
 

@@ -231,16 +231,16 @@ lec_core64,bench_channel_cycles,189
 lec_core64,bench_channels,32
 lec_core64,bench_idle_end_ns,513131
 lec_core64,bench_idle_start_ns,13131
-lec_core64,cell_area_um2,881700
+lec_core64,cell_area_um2,901891
 lec_core64,core_area_um2,4.02817e+06
 lec_core64,die_area_um2,4.02877e+06
 lec_core64,excepted_endpoints,352
 lec_core64,exceptions,23
-lec_core64,hold_slack_ns,0.029274
+lec_core64,hold_slack_ns,0.018537
 lec_core64,max_delays_ns,11
 lec_core64,period_ns,11.0973
-lec_core64,power_mw,16.3242
-lec_core64,setup_slack_ns,0.327913
+lec_core64,power_mw,16.4408
+lec_core64,setup_slack_ns,0.39703
 lec_core64,synth_cells,48009
 lec_core64,timed_endpoints,22222
-lec_core64,wire_length_um,3.10296e+06
+lec_core64,wire_length_um,3.13579e+06

@@ -39,6 +39,39 @@ proc fix_hold {} {
   return $count
 }
 
+# Mend the misses that only sign-off's parasitics show
+# The sign-off run of commit f4e0cce's build read 64.55 fF on u_hist[0]'s A_DOUT[5], whose load diode and wire the
+# flow's extraction put under its 10% margin, and hold -0.031 ns in shift at the fast corner from scan_in[2], a path
+# that this round, run in func, does not time. The SRAM output is split at the pin, and the scan input's flip-flop
+# gets a delay cell at its pin, as fix_hold gives one.
+set eco64(signoff_splits) {{u_hist\[0\].u_sram.u_macro} A_DOUT[5]}
+set eco64(signoff_holds) {{u_spi/req_wdata\[15\]_reg} SCD}
+proc fix_signoff {} {
+  global eco eco64
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach {inst_name pin_name} $eco64(signoff_splits) {
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set buffer_name eco_${::round}_split_[incr ::eco_split_count]
+    insert_buffer -buffer_cell $eco(split_buffer) -net [[$iterm getNet] getName] -buffer_name $buffer_name \
+      -net_name ${buffer_name}_net -location [driver_place $iterm -5.0]
+    puts "flow: $inst_name/$pin_name split at the pin"
+    incr count
+  }
+  foreach {inst_name pin_name} $eco64(signoff_holds) {
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    lassign [$iterm getAvgXY] found x y
+    set buffer_name eco_${::round}_hold_[incr ::eco_split_count]
+    insert_buffer -buffer_cell $eco64(hold_cell) -load_pins [list [string map {\\ ""} $inst_name]/$pin_name] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 5.0}]]
+    puts "flow: $inst_name/$pin_name gets $eco64(hold_cell)"
+    incr count
+  }
+  return $count
+}
+
 # Run eco.tcl with the targeted edit added to its list
 set file [open flow/lec_core64/eco.tcl]
 set text [read $file]
@@ -52,6 +85,7 @@ set targeted {  {repair_design -slew_margin $eco(electrical_margin) -cap_margin 
 # Buffers are never taken out, since the tree's balance buffers would go with them.
 repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100 -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin $eco(hold_margin)}
-  {puts "flow: [fix_hold] delay cells for hold"}
+  {puts "flow: [fix_hold] delay cells for hold"
+puts "flow: [fix_signoff] pins from sign-off mended"}
 }
 eval [string map [list $call "$call$targeted"] $text]
