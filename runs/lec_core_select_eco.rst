@@ -57,7 +57,7 @@ two buffers and one hold delay cell. Of the two free spare groups on SCLK the sc
 Route
 -----
 
-Four trials of the held route went before the one that landed:
+Seven trials of the held route went before the one that landed:
 
 .. list-table::
    :header-rows: 1
@@ -81,22 +81,33 @@ Four trials of the held route went before the one that landed:
    * - signal wires below Metal4, no diodes
      - ``test_mode_buffered``, routed on the clock layers, still over the rule at ``_1334_/A``
      - the diode on ``test_mode`` alone
-   * - landed: signal wires below Metal4, a diode on ``test_mode``, two nets released
-     - 17 nets rerouted, 0 violations, 0 antenna violations
+   * - signal wires below Metal4, a diode on ``test_mode``, two nets released
+     - 17 nets rerouted, 0 violations, 0 antenna violations; signed off, and later found to keep three SRAM address
+       nets of release 1.4 over the antenna rule in the GDS
+     - spare diodes on the three address nets (``runs/antenna_strict.rst``)
+   * - spare diodes on the address nets
+     - 23 nets rerouted, clean; ``u_state``'s ``A_ADDR[7]`` slew 0.688 ns against 0.595 at sign-off
+     - that pin behind the spare buffer of ``spare_hub_12``
+   * - the buffer's input net without a diode
+     - pass 2 stopped on DRT-0155, since the net's guides used Metal4
+     - ``spare_hub_16``'s diode on the buffer's input
+   * - landed: as above
+     - 24 nets rerouted, 0 violations, 0 antenna violations
      -
 
 ::
 
-  flow: pass 1 routes 17 nets
+  flow: pass 2 has no net to route
   flow: 2 other nets rerouted: {g_lane\[3\].u_lane/_04199_} net14119
-  flow: nets_rerouted 17
+  flow: nets_rerouted 24
   flow: 0 antenna violations after the route
 
 The first build's database also kept the ECO session's signal layer limit (Metal3), which the floorplan check
-refused, so the script sets Metal5 again before it saves. ``make select-wires`` finds 17 nets rerouted, among them
+refused, so the script sets Metal5 again before it saves. ``make select-wires`` finds 24 nets rerouted, among them
 one clock net, the SCLK leaf that the flip-flop leaves for the multiplexer (``COMPARE_CLOCKS=1``), and
-``make select-wires-probe`` fails on one more net as it must. ``make select-check`` finds 21 spare cells in use and
-the same 12 logic cells beyond 250 um of a complete group as after release 1.4.
+``make select-wires-probe`` fails on one more net as it must. ``make select-check`` finds 26 spare cells in use and
+382 logic cells beyond 250 um of a complete group, up to 301.9 um, since three more groups gave up their diode or
+buffer.
 
 The estimated recovery slack of the SCLK side's reset at placement parasitics is +6.93 ns in the ECO session, on
 release 1.0's constraints, which do not define the flag's clock. The sign-off figures are in the README and

@@ -117,11 +117,11 @@ kupa_lec64,die_area_um2,8.1111e+06
 kupa_lec64,excepted_endpoints,18
 kupa_lec64,exceptions,14
 kupa_lec64,frame_cycles,6048
-kupa_lec64,hold_slack_ns,2.91296
+kupa_lec64,hold_slack_ns,2.99384
 kupa_lec64,max_delays_ns,11
 kupa_lec64,period_ns,11.0973
-kupa_lec64,power_mw,16.4464
-kupa_lec64,setup_slack_ns,1.19422
+kupa_lec64,power_mw,16.5664
+kupa_lec64,setup_slack_ns,1.14464
 kupa_lec64,synth_cells,28
 kupa_lec64,timed_endpoints,37
 kupa_lec64,wire_length_um,12007.7
