@@ -973,19 +973,20 @@ and ``A_ADDR[7]`` moves behind the spare buffer of ``spare_hub_12`` to keep its 
 (``runs/antenna_strict.rst``). Releases 1.0 to 1.4 keep those nets as they were signed off.
 
 The figures come from this machine's rebuild of releases 1.0 to 1.4 from the committed files, which ``make
-release-checksums`` found equal to the recorded databases, and from ``make select-lec_core select-chip`` at 8 threads
-on it with commit 0aaa1cd's scripts, which add the antenna mend. The partition gives SIGNOFF PASS at the release bars
-with 31 checks, its figures within the record of the build before the mend: setup +0.001 ns in func and +0.76 ns in
-shift at the slow corner, hold +0.030 ns, IR drop 0.038%, frozen with one cell added and one removed (the tie swap)
-and 24 nets rerouted, and partition mutants at 93.3% and 85% (survivors 12, 24, 92, 95 and 103, as in release 1.4),
-with coverage of 99.3% of lines and 98.8% of branches. The chip was signed off at the release bars with 32 checks before the mend and not yet again after it. The first chip run of the build before the mend
-failed gate-level simulation from Verilator's random start of seed 3, because a simulator clears on an asynchronous
-reset's edge only and the select flag gates the SCLK side's reset; the benches now start with two ``rst_n`` pulses
-and a ``spi_cs_n`` fall ahead of the first chip reset (``runs/lec_core_select_eco.rst``). ``make select-check
-select-wires select-wires-probe base-xor-select select-chip-unchanged scan-shift-select four-state-select
-utilization-select floorplan-check-select antenna-select`` pass: 26 spare cells in use, 24 nets rerouted, one of them
-a clock net, the base layers equal to release 1.4's, the chip database equal to release 1.4's, and no gate over the
-antenna rule's 220 in the strict check.
+release-checksums`` found equal to the recorded databases, and from ``make select-lec_core select-chip`` at 8 threads on
+it with commit 0aaa1cd's scripts, which add the antenna mend. The partition gives SIGNOFF PASS at the release bars with
+31 checks, its figures within the record of the build before the mend: setup +0.001 ns in func and +0.76 ns in shift at
+the slow corner, hold +0.030 ns, IR drop 0.038%, frozen with one cell added and one removed (the tie swap) and 24 nets
+rerouted, and partition mutants at 93.3% and 85% (survivors 12, 24, 92, 95 and 103, as in release 1.4), with coverage of
+99.3% of lines and 98.8% of branches. The chip gives SIGNOFF PASS at the release bars with 32 checks, hold +3.05 ns and
+IR drop 0.087%, and catches 29 of 30 mutants and 19 of 20 in control logic (survivors 15 and 97, proved by
+``scripts/mutant_equiv.sh 1.5``). The first chip run of the build before the mend failed gate-level simulation from
+Verilator's random start of seed 3, because a simulator clears on an asynchronous reset's edge only and the select flag
+gates the SCLK side's reset; the benches now start with two ``rst_n`` pulses and a ``spi_cs_n`` fall ahead of the first
+chip reset (``runs/lec_core_select_eco.rst``). ``make select-check select-wires select-wires-probe base-xor-select
+select-chip-unchanged scan-shift-select four-state-select utilization-select floorplan-check-select antenna-select``
+pass: 26 spare cells in use, 24 nets rerouted, one of them a clock net, the base layers equal to release 1.4's, the chip
+database equal to release 1.4's, and no gate over the antenna rule's 220 in the strict check.
 
 Open in release 1.5:
 
