@@ -961,7 +961,7 @@ Release 1.5
 Release 1.5 (specification, section "Release 1.5: a chip reset released during an SPI transaction") ends the SCLK
 side's reset of ``lec_spi`` at the first falling edge of ``spi_cs_n`` after a chip reset, with a select flag on the
 spare flip-flop of ``spare_hub_16`` and its multiplexer, inverters and NOR gates, by metal alone on release 1.4's
-partition, and sets REVISION to 0x0105 by one tie swap. Its 15 changed nets and two released neighbours are routed
+partition, and sets REVISION to 0x0105 by one tie swap. Its 22 changed nets and two released neighbours are routed
 with every other net held and spliced in (``runs/lec_core_select_eco.rst``). The bench's ``+test=select_reset`` run
 releases ``rst_n`` at 88 points of a read and a write in flight and fails 13 of them on release 1.4's ``lec_spi``.
 
@@ -994,4 +994,5 @@ Open in release 1.5:
 - The flag is a spare flip-flop, off the scan chains, so scan capture does not cover it.
 - The chip-level and flat timing see the flag's clock only inside the partition: ``kupa_lec_func.sdc`` has no
   ``spi_cs``, so the flat check leaves the flag unclocked and its recovery path to the partition's sign-off.
-- R1 and the spare reach of release 1.4 stand as they were.
+- R1 stands as in release 1.4. After the ECOs, 382 logic cells lie more than 250 um and up to 301.9 um from a
+  complete spare group (``make select-check``).
