@@ -253,7 +253,8 @@ abc_verdict() {
 
 # Prove the miter with its invariants from a start of zeros; a negative run must instead reach an output difference
 # A negative run uses BMC on both properties, because PDR can spend its whole time limit on a miter that fails
-# only after some 70 cycles.
+# only after some 70 cycles. Each BMC run has 900 s, since the channel unit's self-test for mutant 92 needs 40
+# frames, about 240 s on an idle machine and more beside the sign-off runs.
 check() {
   local work=$1 expect=$2 verdict outputs
   if [ "$expect" = proved ]; then
@@ -265,10 +266,10 @@ check() {
     fi
     return
   fi
-  yosys-abc -c "read_aiger $work/proof.aig; &get; &scorr; &put; bmc3 -F 300 -T 300" > "$work/bmc_proof.log" 2>&1 \
+  yosys-abc -c "read_aiger $work/proof.aig; &get; &scorr; &put; bmc3 -F 300 -T 900" > "$work/bmc_proof.log" 2>&1 \
     || true
   verdict=$(abc_verdict "$work/bmc_proof.log")
-  yosys-abc -c "read_aiger $work/outputs_proof.aig; &get; &scorr; &put; bmc3 -F 300 -T 300" > "$work/bmc.log" 2>&1 || true
+  yosys-abc -c "read_aiger $work/outputs_proof.aig; &get; &scorr; &put; bmc3 -F 300 -T 900" > "$work/bmc.log" 2>&1 || true
   outputs=$(abc_verdict "$work/bmc.log")
   echo "  $(basename "$work"): proof $verdict, outputs $outputs ($(grep -E 'asserted' "$work/bmc.log" | tail -1))"
   if [ "$verdict" = proved ] || [ "$outputs" != counterexample ]; then
