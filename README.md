@@ -144,7 +144,7 @@ again on it. Also open: `make signoff` with the derivative's chain beside Kupa-L
 partition draw's survivors, `scripts/mutant_equiv.sh 64` proves 12, 92, 94, 96 and 104 equivalent on rtl64, the proof of
 94 without the lane's multiplier stages, and 24 is free (`mutants/mutants.csv`).
 
-Local CI of commit 01e3f2f passed in 36 minutes beside nothing else of note (`make test` 31, floorplan 4, early sign-off
-under 1, antenna probe 2 s). Local CI of commit 41229bb passed in 33 minutes alone on this machine (`make test` 28, floorplan 4, early sign-off
-under 1), against the aim of 20 minutes. Most of `make test` is Kupa-LEC-64's mutant check, in which the sign-off
+Local CI of commit d55b13c passed in 63 minutes alone on this machine (`make test` 53, floorplan 9, early sign-off 1,
+antenna probe 4 s), against the aim of 20 minutes; the same steps took 36 minutes at commit 01e3f2f on the machine
+before it. Most of `make test` is Kupa-LEC-64's mutant check, in which the sign-off
 builds the mutated model for 10 minutes and runs the unmutated bench for 11 before the mutants' own runs.
